@@ -1,0 +1,299 @@
+.. -----------------------------------------------------------------------------
+.. interface.rst    ports, streams, registers and resets of cvf
+.. -----------------------------------------------------------------------------
+
+=================================
+Bremen-CVF interface specification
+=================================
+
+Bremen-CVF (module ``cvf``) filters a stream of matching-cost slices with a
+3 x 3 convolution over the displacement axes followed by a 3 x 3 convolution
+over the spatial axes, and returns INT8 results on a second stream. This
+document gives everything that is seen at the ports and registers. The
+arithmetic, the internal pipeline and the floorplan are in the plan.
+
+1. Ports
+========
+
+The block has the ports below. Every output is driven from a flop and every
+input is registered before any logic, except ``res_ready``, which drives the
+output register and skid FIFO of the result stream directly.
+
+===============================  =====  ==========  =====  ==========================
+Port                             Dir    Clock       Edge   Budget in mode func
+===============================  =====  ==========  =====  ==========================
+``clk``                          in     core        west   841.75 ps period
+``rst_n``                        in     async       west   asynchronous assertion
+``pclk``                         in     APB         west   10 ns period
+``presetn``                      in     async       west   asynchronous assertion
+``paddr[11:0]``                  in     pclk        west   5 ns input
+``psel``, ``penable``            in     pclk        west   5 ns input
+``pwrite``, ``pwdata[31:0]``     in     pclk        west   5 ns input
+``prdata[31:0]``                 out    pclk        west   5 ns output, 10 fF
+``pready``, ``pslverr``          out    pclk        west   5 ns output, 10 fF
+``vol_valid``                    in     clk         north  337 ps input
+``vol_data[127:0]``              in     clk         north  337 ps input
+``vol_start``, ``vol_last``      in     clk         north  337 ps input
+``vol_ready``                    out    clk         north  337 ps output, 5 fF
+``res_valid``                    out    clk         south  379 ps output, 5 fF
+``res_data[31:0]``               out    clk         south  379 ps output, 5 fF
+``res_keep[3:0]``                out    clk         south  379 ps output, 5 fF
+``res_start``, ``res_last``      out    clk         south  379 ps output, 5 fF
+``res_ready``                    in     clk         south  379 ps input
+``scan_en``                      in     clk, pclk   west   mode shift only
+``scan_in[7:0]``                 in     clk, pclk   west   mode shift only
+``scan_out[7:0]``                out    clk, pclk   west   mode shift only
+===============================  =====  ==========  =====  ==========================
+
+Port budgets count from the mean clock arrival at the registers. In mode
+shift both clocks run at 10 ns, ``scan_en`` is 1, and the scan ports have an
+input and output budget of 2 ns. ``scan_in[7]`` and ``scan_out[7]`` belong to
+the pclk chain, the other seven chains to clk.
+
+2. Volume stream
+================
+
+2.1 Framing
+-----------
+
+A frame is one cost volume of W x H positions (1 <= W <= 1024,
+1 <= H <= 1024, sizes set in register VOL_SIZE). The volume is cut into
+S = ceil(W / 22) vertical strips. Strip s holds the 24 columns 22s-1 to
+22s+22, called positions 0 to 23 of the strip. A strip row is one strip at
+one volume row.
+
+A frame is sent strip by strip (s = 0 to S-1), and within a strip row by row
+(r = 0 to H-1). A strip row is 162 beats, two for each displacement
+d = 9 dv + du (0 to 80) in increasing order:
+
+=========  ======================================================
+Beat       Content
+=========  ======================================================
+2d         cost of displacement d at positions 0 to 15, byte q at bits 8q+7 to 8q
+2d + 1     cost of displacement d at positions 16 to 23 in bytes 0 to 7; bytes 8 to 15 are ignored
+=========  ======================================================
+
+A frame therefore has N = 162 x S x H beats. ``vol_start`` is 1 on the
+first beat of a frame and ``vol_last`` on its last. Costs are signed INT8.
+The costs of positions whose column lies outside 0 to W-1 are replaced by
+zero inside the block, so the stream may carry anything there.
+
+A beat is transferred at a rising edge of ``clk`` where ``vol_valid`` and
+``vol_ready`` are both 1. ``vol_valid`` and the data may not be withdrawn
+until the beat is taken.
+
+2.2 When the block takes beats
+------------------------------
+
+``vol_ready`` is 0 while ``rst_n`` or its synchronized copy is asserted,
+while the block holds no valid configuration (section 4.3), while both
+displacement banks are full, while a frame is being completed with zero
+beats (section 2.3), and while a beat with ``vol_start`` waits because the
+configuration copy of the previous frame has not yet been taken by the
+displacement pass. A frame's configuration is the one that was live at the
+edge that took its ``vol_start`` beat.
+
+2.3 Framing errors
+------------------
+
+The block counts beats against N of the frame's own configuration. Each error
+below sets a sticky flag in register STATUS, and the block recovers as
+listed, so that the next correctly framed volume is processed correctly.
+
+=====================================  ==============  =====================================================
+Case                                   Flag            Action
+=====================================  ==============  =====================================================
+``vol_start`` on beat n > 0            EARLY_START     the beat is held, not taken; the rest of the frame
+                                                       is filled with zero beats, then the held beat starts
+                                                       the next frame
+``vol_last`` on beat n < N-1           EARLY_LAST      the beat is taken; the rest of the frame is filled
+                                                       with zero beats
+beat N-1 without ``vol_last``          MISSING_LAST    the beat is taken and ends the frame
+beat outside a frame without           NO_START        the beat is taken and discarded
+``vol_start``
+=====================================  ==============  =====================================================
+
+A beat with both flags set on beat n > 0 counts as EARLY_START only; once it
+starts the next frame, its ``vol_last`` counts as EARLY_LAST of that frame. A
+frame completed with zero beats is processed and output like any other. Zero
+beats are written at one per cycle whenever a bank is free.
+
+3. Result stream
+================
+
+3.1 Order and format
+--------------------
+
+For each strip s, each row r and each displacement d (in that nesting, all in
+increasing order), the block sends the results of the interior positions 1 to
+n of the strip, with n = min(22, W - 22s); position q holds column 22s-1+q.
+These n entries go out in ceil(n / 4) beats of up to four entries, lowest
+column first: entry i of a beat is ``res_data[8i+7:8i]`` and is valid where
+``res_keep[i]`` is 1. Only the last beat of a group may be partial, and its
+valid entries are the low ones. Results are signed INT8.
+
+``res_start`` is 1 on the first beat of a frame (s = 0, r = 0, d = 0) and
+``res_last`` on its last (s = S-1, r = H-1, d = 80). A beat is transferred at
+a rising edge of ``clk`` where ``res_valid`` and ``res_ready`` are both 1.
+``res_valid`` never depends on ``res_ready``, so a sink may wait for
+``res_valid`` before it raises ``res_ready``. Data and flags are stable while
+``res_valid`` is 1 and the beat has not been taken.
+
+3.2 Latency and rate
+--------------------
+
+With both streams unthrottled, the displacement pass retires LANES entries a
+cycle (three in this build) and a strip row takes 82 steps of 24 / LANES
+cycles. The last two output rows of a frame are produced by two drain periods
+that follow the frame's last strip row whatever comes next, so ``res_last``
+leaves without a following frame. Result rows lag their input rows by two
+row periods. Results of frames that follow each other are never mixed or
+reordered.
+
+4. Registers
+============
+
+4.1 Map
+-------
+
+The APB slave (APB3, no wait state on reads) decodes ``paddr[11:0]`` as
+byte addresses of 32-bit registers. Addresses that are not listed answer
+with PSLVERR = 1 and read data 0. A write to a read-only register answers
+with PSLVERR = 1 and has no effect. Unused bits read 0.
+
+======  ==========  ======  ================================================  =============
+Offset  Name        Access  Fields                                            Reset value
+======  ==========  ======  ================================================  =============
+0x000   ID          RO      [31:0] 0x43564631                                 0x43564631
+0x004   CTRL        W       [0] COMMIT, [1] CLEAR_ERRORS                      0x00000000
+0x008   STATUS      RO      [0] COMMIT_PENDING, [1] CORE_BUSY,                0x00000000
+                            [2] CORE_CONFIGURED, [4] EARLY_START,
+                            [5] EARLY_LAST, [6] MISSING_LAST, [7] NO_START
+0x00C   FRAMES      RO      [15:0] frames completed, modulo 2^16              0x00000000
+0x010   VOL_SIZE    RW      [9:0] COLS_M1 (W-1), [25:16] ROWS_M1 (H-1)        0x021B03BF
+0x014   SHIFTS      RW      [4:0] SHIFT1, [13:8] SHIFT2                       0x00000000
+0x018   SCALE2      RW      [15:0] SCALE2                                     0x00000001
+0x020   WEIGHT1_0   RW      bytes 0 to 3: pass-1 taps 0 to 3                  0x00000000
+0x024   WEIGHT1_1   RW      bytes 0 to 3: pass-1 taps 4 to 7                  0x00000001
+0x028   WEIGHT1_2   RW      byte 0: pass-1 tap 8                              0x00000000
+0x030   WEIGHT2_0   RW      bytes 0 to 3: pass-2 taps 0 to 3                  0x00000000
+0x034   WEIGHT2_1   RW      bytes 0 to 3: pass-2 taps 4 to 7                  0x00000001
+0x038   WEIGHT2_2   RW      byte 0: pass-2 tap 8                              0x00000000
+======  ==========  ======  ================================================  =============
+
+CTRL reads 0. The reset values give W = 960, H = 540 and two identity
+filters (centre tap 1, SHIFT1 = 0, SCALE2 = 1, SHIFT2 = 0). Tap t = 3i + j
+weights the neighbour at offset (i-1, j-1): in pass 1 the offset is
+(dv, du), in pass 2 it is (row, column). Weights are signed INT8.
+
+4.2 Frame count and status
+--------------------------
+
+FRAMES counts result frames whose ``res_last`` beat has been transferred.
+CORE_BUSY is 1 while a frame is being loaded, while the pipeline holds any
+part of a frame, and while the result stream holds an untaken beat. Status
+bits and FRAMES reach the APB side through synchronizers, so they lag the
+core by up to four pclk cycles. FRAMES is passed in Gray code and never reads
+a value that the counter did not hold.
+
+4.3 Commit
+----------
+
+The registers from VOL_SIZE to WEIGHT2_2 are held in the pclk domain and
+reach the core only by a commit. Writing CTRL with COMMIT = 1 starts one:
+COMMIT_PENDING rises, the register values are held, the core captures all of
+them at once into its live set, and COMMIT_PENDING falls after the core has
+acknowledged. With CLEAR_ERRORS = 1 in the same write, the core clears the
+four sticky error flags when it captures. A frame uses the live set of the
+edge that took its ``vol_start`` beat, and keeps it in every pass, so every
+register may change between back-to-back frames.
+
+After ``rst_n`` the core holds no live set (CORE_CONFIGURED = 0). The APB
+side then starts a commit by itself whenever it sees CORE_CONFIGURED = 0 and
+no commit is pending, so the core takes the register file's current values
+without software action. ``vol_ready`` stays 0 until then.
+
+5. Requests that meet
+=====================
+
+The table gives the outcome wherever two requests can meet on one register
+or resource.
+
+============================================  ====================================================
+Requests                                      Outcome
+============================================  ====================================================
+APB write to VOL_SIZE..WEIGHT2_2 or CTRL      the write is extended with wait states (PREADY = 0)
+while COMMIT_PENDING = 1                      until the commit completes, then takes effect
+APB read while COMMIT_PENDING = 1             completes without wait states
+Commit captured at the edge that takes a      the frame uses the set live before the capture;
+``vol_start`` beat                            the commit applies from the next frame
+Frame start while a commit is pending         the frame may use the old or the new set; software
+                                              that needs one of them waits for COMMIT_PENDING = 0
+Error event and CLEAR_ERRORS in one cycle     the flag is set: the event wins
+Two error events in one frame                 both flags are set
+Loader writing a bank while the displacement  cannot occur: a bank is read only after its strip
+pass reads it                                 row is complete, and written again only after the
+                                              period that read it has ended
+Displacement-pass write and spatial-pass      cannot occur: the schedule of the plan gives them
+read on one line SRAM in one cycle            distinct cycles (an assertion checks it)
+``res_ready`` falling while the skid FIFO     beats wait in the FIFO in order; none is lost or
+fills                                         sent twice
+============================================  ====================================================
+
+6. Resets
+=========
+
+6.1 Core reset ``rst_n``
+------------------------
+
+``rst_n`` low asynchronously clears ``vol_ready``, ``res_valid`` and the
+core's reset synchronizer. Its release reaches the core after two rising
+edges of ``clk``. The core reset alone empties the loader, both banks'
+state, the pipeline, the skid FIFO and the output register, drops any frame
+in progress (the next frame must start with ``vol_start``), clears the live
+set (CORE_CONFIGURED = 0), the sticky errors and the frame counter. The APB
+register file keeps its values and re-commits them by itself (section 4.3).
+A commit in flight completes normally, since its handshake is level based.
+
+The minimum length of ``rst_n`` is 4 cycles of ``clk``, with ``clk``
+running. The block needs one edge of the synchronized reset to clear its
+flops, and the synchronizer holds that reset for at least two edges after
+``rst_n`` rises, so this length leaves margin. A beat is never taken at an
+edge that comes 400 ps or more after ``rst_n`` falls; at an edge closer than
+that, the clear may not yet have reached the port flop, and a beat taken
+there is discarded. After the release, ``vol_ready`` rises at the earliest
+three edges after the synchronized reset ends.
+
+6.2 APB reset ``presetn``
+-------------------------
+
+``presetn`` low asynchronously clears ``pready`` and the APB reset
+synchronizer, and its release reaches the APB side after two rising edges of
+``pclk``. The APB reset alone returns every register to its reset value and
+abandons a commit in flight on the APB side (the core then drops its
+acknowledge). The core keeps processing with its live set, which no longer
+matches the register file until software commits again. Status
+synchronizers restart and read the core's state four pclk cycles later. An
+APB access that starts while the synchronized reset is still asserted is
+held with PREADY = 0 until the release, and then completes.
+
+The minimum length of ``presetn`` is 4 cycles of ``pclk``, with ``pclk``
+running.
+
+6.3 Both resets
+---------------
+
+Both resets together give the reset state of sections 6.1 and 6.2, in
+either order of release. After both, the first commit is started by the APB
+side as in section 4.3.
+
+7. Test
+=======
+
+In mode shift, ``scan_en`` = 1 turns every scan flop into a shift register
+stage. Eight chains run from ``scan_in[c]`` to ``scan_out[c]``; chain 7
+holds the pclk flops and chains 0 to 6 the clk flops. Reset synchronizers,
+synchronizer stages and the three asynchronously cleared port flops
+(``vol_ready``, ``res_valid``, ``pready``) are not on a chain. Clock gates
+pass the clock while ``scan_en`` is 1. The chain order is set by placement
+and is listed with the netlist handed off. In mode func ``scan_en`` must be 0.

@@ -1,0 +1,456 @@
+.. -----------------------------------------------------------------------------
+.. plan.rst    specification of the cost-volume filter
+.. -----------------------------------------------------------------------------
+
+==============================
+Bremen-CVF block specification
+==============================
+
+Bremen-CVF is the separable 4-D cost-volume filter of the optical-flow NPU.
+It takes a volume of up to 960 x 540 positions, each a 9 x 9 window of INT8
+matching costs, applies a 3 x 3 convolution over the two displacement axes
+(pass 1) and then a 3 x 3 convolution over the two spatial axes (pass 2), and
+requantizes the result to INT8. It is one flat ASAP7 block, level ``cvf``,
+clocked at 1.188 GHz, with six SRAM macros. Ports, registers, stream formats
+and resets are in the interface specification.
+
+1. Arithmetic
+=============
+
+1.1 Pass 1
+----------
+
+For a position and output displacement (dv, du), with costs c and the pass-1
+weights w1 (tap t = 3i + j),
+
+  s1 = sum over i, j in 0..2 of w1[3i+j] * c(dv+i-1, du+j-1)
+
+where a cost outside 0 <= dv, du <= 8 reads zero. All operands are signed
+INT8 and s1 is a 20-bit signed value (largest magnitude 9 x 128 x 128 =
+147,456). The pass-1 result is y = sat8(rne(s1, SHIFT1)).
+
+1.2 Pass 2
+----------
+
+For a position (x, r) of the volume and a displacement d,
+
+  s2 = sum over i, j in 0..2 of w2[3i+j] * y(r+i-1, x+j-1, d)
+
+where a pass-1 result outside the volume (row -1 or H, column -1 or W) reads
+zero. s2 is a 20-bit signed value, p = s2 * SCALE2 is a 36-bit signed value
+(SCALE2 unsigned, 16 bits), and the result is sat8(rne(p, SHIFT2)).
+
+1.3 Rounding and saturation
+---------------------------
+
+rne(x, k) is x divided by 2^k and rounded to the nearest integer, ties to
+even. For k = 0 it is x. For k > 0, with q = floor(x / 2^k) and
+m = x - q 2^k, it is q + 1 if m > 2^(k-1), q if m < 2^(k-1), and q + (q mod 2)
+if m = 2^(k-1). Shifts beyond the operand's width follow the same rule.
+sat8 clips to -128 .. 127. The reference model in ``model/`` implements
+exactly these formulas and is the judge of every result.
+
+2. Data flow
+============
+
+2.1 Strips
+----------
+
+The volume is processed in vertical strips of 24 positions (section 2.1 of
+the interface specification). Strip s covers columns 22s-1 to 22s+22 and
+outputs its 22 interior positions, so neighbouring strips recompute a
+two-column halo. The engine walks strip 0 from row 0 to row H-1, then strip 1,
+and so on. Each strip row is processed in one row period.
+
+2.2 Units
+---------
+
+The units are listed below in the order that data passes through them. L is
+the lane count, set by ``LANES`` in ``cvf_pkg`` (3 in this build; 2, 3 and 4
+are supported).
+
+=====================  ==================  ==================================================
+Unit                   Module              Job
+=====================  ==================  ==================================================
+Stream loader          cvf_loader          input register, framing, column zeroing, bank writes
+Displacement banks     2 x cvf_bank_sram   fakeram_256x128, one strip row each, ping-pong
+Slice window           cvf_slice_window    nine slices of 24 positions, lane operand select
+Displacement pass      cvf_disp_pass       L lanes of cvf_dot9, shift, round and saturate
+Transpose crossbar     cvf_xbar            line-word assembly and the write to the line SRAMs
+Line buffer            4 x cvf_line_sram   fakeram_256x64, one strip row each, rotating
+Spatial pass           cvf_spatial_pass    line window, L lanes of cvf_dot9
+Requantizer            cvf_requant         L lanes of scale multiply, shift, round, saturate
+Output packer          cvf_out_pack        beats of four entries, skid FIFO, output register
+Sequencer              cvf_sequencer       periods, steps, read schedule, rotation, tokens
+Advance enable         cvf_advance_tree    duplicated enable flops for every pipeline flop
+Register file          cvf_apb_regs        APB slave, commit handshake, status synchronizers
+Wrappers               cvf_clock_gate,     ICG, level synchronizer, reset synchronizer
+                       cvf_sync,
+                       cvf_reset_sync
+=====================  ==================  ==================================================
+
+``cvf_dot9`` is a nine-tap INT8 dot product built from radix-4 Booth
+partial products (the weight is the recoded operand), a compressor tree, one
+register rank and a parallel-prefix final adder, all written out so that
+equivalence closes on it. The block holds 2L of them.
+
+2.3 Memories
+------------
+
+Each displacement bank holds one strip row as 162 words of 128 bits. Word
+2d + h holds half h of the slice of displacement d, in the layout of the
+stream (positions 0 to 15, or positions 16 to 23 in the low 64 bits), so the
+loader writes beat b of a strip row at address b.
+
+Each line SRAM holds the pass-1 results of one strip row as 243 words of 64
+bits. Line word 3d + g holds positions 8g to 8g+7 of displacement d, position
+8g+j in byte j.
+
+The memories are single-ported. The SRAM simulation models in
+``rtl/models`` return read data in the cycle after the edge that took the
+address, and leave ``rd_out`` unchanged on cycles without a read. The design
+uses read data only in the cycle after the read.
+
+3. Row periods and steps
+========================
+
+3.1 Period
+----------
+
+All work is organised in row periods. A period is 82 steps of T = 24 / L
+cycles (8 cycles at three lanes, 656 cycles a period). Pass 1 processes one
+strip row in a period, and pass 2 outputs the row whose centre row pass 1
+processed two periods earlier. A running period counter m (modulo 4) selects
+the line SRAM m that pass 1 writes. Pass 2 in period m reads the row above
+from SRAM m-3, the centre row from m-2 and the row below from m-1 (modulo 4),
+so the two passes use different SRAMs within a period. The counter runs on
+across strips and frames.
+
+The sequencer starts a row period only when the loader offers a complete
+strip row in a bank. If none is offered, it waits at the period boundary and
+issues empty tokens. The pipeline keeps advancing meanwhile, so work already
+issued drains to its SRAM write or to the output. Because the wait is decided
+at the boundary, before the period's first read, pass 1 never reads a bank
+that the loader is still writing.
+
+After the period of a frame's last strip row (s = S-1, r = H-1), the
+sequencer always runs two drain periods. They read no bank and write no line
+SRAM, need no input, and let pass 2 output rows H-2 and H-1 with
+``res_last``. A frame's first row period follows the drain periods of the
+previous frame. The two drain periods cost 2 of the 23,762 periods of a full
+frame.
+
+3.2 Steps of pass 1
+-------------------
+
+Pass 1 sweeps the 81 output displacements in serpentine order: dv = 0 with
+du = 0 to 8, dv = 1 with du = 8 to 0, dv = 2 with du = 0 to 8, and so on.
+Step 0 of a period is a preload step that computes nothing and loads the
+first column of the window. Steps 1 to 81 compute the 81 displacements.
+
+In cycle k (0 to T-1) of a step, lane i processes position Lk + i. A
+displacement therefore takes T cycles for all 24 positions.
+
+3.3 Steps of pass 2
+-------------------
+
+Pass 2 processes displacement d = 0 to 80 in raster order in steps 0 to 80
+of the period and rests in step 81. Its steps start two cycles after the
+steps of pass 1 (offset 2), which keeps its reads apart from the last writes
+of pass 1 (section 6.3). Lane i processes position Lk + i in cycle k of its
+step.
+
+4. Slice window
+===============
+
+4.1 Slots
+-----------
+
+The 3 x 3 neighbourhood of slices is held in nine slots of 24 bytes (one per
+position), 1,728 flops. A slot never moves its data. A ring offset (ra, rb)
+maps physical slot (a, b) to the logical neighbour (a - ra mod 3,
+b - rb mod 3), logical (i, j) meaning the slice (dv+i-1, du+j-1). Each step
+moves the window by one slice: +du and -du steps move rb, serpentine turns
+move ra. The three new slices of a step are written into the three physical
+slots that held the logical row or column that the step drops. A slice
+outside the 9 x 9 window is not read, and its slot keeps stale data.
+
+4.2 Weights per step
+--------------------
+
+Instead of moving data, the sequencer permutes the pass-1 weights: for each
+step it gives every lane the weight of physical slot (a, b) as
+w1[3i+j] for the logical (i, j) of that slot, or 0 where the logical slice
+lies outside the 9 x 9 window. Each lane has its own copy of these nine
+weights, loaded at the first cycle of the step. A zero weight gives a zero
+product even on stale or unknown data.
+
+4.3 Read schedule
+-----------------
+
+Each step needs the up to three new slices of its move, two bank words each.
+The reads of a step are issued at fixed offsets from the step's cycle 0, some
+in the step before. The table gives the offsets per lane count; n0, n1 and
+n2 are the new slices, h0 the word with positions 0 to 15 and h1 the word
+with positions 16 to 23.
+
+=====  ====  ==================  =================  ====================
+L      T     h0 of n0, n1, n2    h0 again           h1 of n0, n1, n2
+=====  ====  ==================  =================  ====================
+2      12    -2, -1, 0           2, 3, 4            6, 7, 8
+3      8     -2, -1, 0           none               3, 4, 5
+4      6     -2, -1, 0           none               1, 2, 3
+=====  ====  ==================  =================  ====================
+
+Read slots of slices outside the window stay idle. The preload step 0 reads
+h0 and h1 of the two valid slices of its column (dv = 0 and 1 at du = 0) at
+offsets 0 to 3, and step 1's reads at offsets -2 and -1 fall at its offsets
+T-2 and T-1 without conflict. At four lanes the six reads of a step fill its
+six cycles.
+
+A read at edge e returns data in cycle e, which the slot captures at edge
+e+1. In cycle e the lanes take that data straight from the SRAM output for
+the positions they process (the bypass), so the newest slice enters the
+first Booth and compression level without a register. The first rank of the
+pass (SRAM read data to the rank-A register) is therefore as long as the
+SRAM's clock-to-output, the bypass and operand select, Booth selection and
+the compressor tree together.
+
+A slot half is overwritten only after the previous step has used it: the h0
+half is last used in cycle floor(15 / L) and the h1 half in cycle T-1 of the
+previous step, and every write falls later.
+
+5. Pass 1 pipeline
+==================
+
+5.1 Ranks
+---------
+
+Pass 1 has two register ranks between the bank read data and the line SRAM
+write pins.
+
+======  ========================================================================  ==========
+Rank    Logic ending at the rank's registers                                      Estimate
+======  ========================================================================  ==========
+A       SRAM clock-to-output (218 ps, 10% derate), bank select, bypass and        780 ps
+        operand select, Booth selection, compressor tree to two rows
+B       prefix final adder, shift, round half to even, saturate, line-word        700 ps
+        byte merge, the crossbar's wire to the line SRAM write pins
+======  ========================================================================  ==========
+
+The crossbar has no register of its own in front of the line SRAMs. Rank B
+ends at the SRAM write pins, so the wire across the block belongs to that
+rank and helps it reach the stage floor. Results of earlier cycles that
+belong to the same line word wait in the crossbar's collect registers,
+loaded at rank B.
+
+5.2 The 9-cycle bound
+---------------------
+
+Line word g of a displacement is complete when its last position leaves the
+lanes, in cycle k_g = floor((8g + 7) / L) of the step, and is written at edge
+k_g + 2. The latest bank read that contributes to it is the last h0 read
+(words 0 and 1) or the last h1 read (word 2). The table derives the bound
+from the read schedule; the testbench asserts it in every run.
+
+=====  ===============  ================  =====================  ==========
+L      k_g              Write edges       Latest read per word   Worst
+=====  ===============  ================  =====================  ==========
+2      3, 7, 11         5, 9, 13          3, 4, 8                5
+3      2, 5, 7          4, 7, 9           0, 0, 5                7
+4      1, 3, 5          3, 5, 7           0, 0, 3                5
+=====  ===============  ================  =====================  ==========
+
+At two lanes the h0 words are read again before position 8 (offsets 2 to 4).
+Without those reads, word 1 would be written exactly 9 cycles after the last
+h0 read, at the bound, and any later change of the pipeline would break it.
+Loading a whole column one step ahead would break the bound at three lanes
+(word 1 written 15 cycles after its read).
+
+5.3 Line-word assembly
+----------------------
+
+This is the corner turn between the passes. Because the banks hold
+displacement-major slices and the lanes work position-parallel, pass-1
+results already leave in spatial-major order. The crossbar collects each
+word's eight bytes and writes the finished word to line SRAM m at address
+3d + g. At three lanes at most one word completes a cycle (cycles 2, 5 and 7
+of each step). A 16 x 16 byte block transpose would complete sixteen words
+within a few cycles; written at one word a cycle, the last of them would
+reach its SRAM at least 11 cycles after its bank read, beyond the bound.
+
+6. Line buffer and pass 2
+=========================
+
+6.1 Rotation
+------------
+
+Each strip row goes into the line SRAM of its period, m mod 4. Rows -1 and H
+are zeroed by row index: the sequencer sets the pass-2 weights of the row
+above to 0 when the centre row is 0, and of the row below when it is H-1,
+whatever the SRAM holds. Because the counter runs on across strips, a new
+strip's row 0 goes into the SRAM after the last strip's row H-1, and pass 2
+never mixes rows of two strips.
+
+6.2 Line window and reads
+-------------------------
+
+Pass 2 needs, for a displacement, the three words of each of its three rows.
+The three SRAMs are read in parallel, word g of displacement d at address
+3d + g, at the pass-2 step offset r_g where the first lane needs a byte of
+word g. The line window (three rows of 24 bytes) captures each word at the
+next edge, and the lanes take the word straight from the SRAMs in the cycle
+of the read, as in pass 1. Positions -1 and 24 read zero; they affect only
+the halo positions 0 and 23, which are not output.
+
+=====  ==========  =============================
+L      r_g         Read cycles in the period step
+=====  ==========  =============================
+2      0, 3, 7     2, 5, 9
+3      0, 2, 5     2, 4, 7
+4      0, 1, 3     2, 3, 5
+=====  ==========  =============================
+
+6.3 Port sharing
+----------------
+
+Pass 1 writes its last line word of a period (word 2 of step 81) at edge
+k_2 + 2 of that step, which is cycle 1 of the next period. In that period the
+SRAM is read by pass 2 as the row below. Pass 2's reads start at cycle 2 of
+a period (offset 2 plus r_0 = 0), so the two never meet. Within a period
+pass 1 writes only SRAM m and pass 2 reads only the other three. An assertion
+checks that no line SRAM is read and written in one cycle.
+
+6.4 Pass 2 pipeline
+-------------------
+
+Pass 2 has three ranks between the line SRAM read data and the output
+register.
+
+======  ========================================================================  ==========
+Rank    Logic ending at the rank's registers                                      Estimate
+======  ========================================================================  ==========
+A       SRAM clock-to-output, row select, bypass and operand select, Booth        780 ps
+        selection, compressor tree
+B       prefix final adder, SCALE2 Booth products and compressor tree             650 ps
+C       36-bit final adder, shift, round half to even, saturate, beat             650 ps
+        assembly, into the collect register, the skid FIFO or the output
+        register
+======  ========================================================================  ==========
+
+6.5 The 10-cycle bound
+----------------------
+
+An entry at position q depends on positions q-1 to q+1 and is computed in
+cycle floor(q / L) of its step. The latest line read that contributes to it
+is the read of the word that holds its last neighbour. The entry then waits
+for the rest of its beat, and the complete beat reaches the output register
+three edges after the cycle in which its last entry is computed, or one edge
+later where two beats of a group complete in the same cycle (position 23 at
+four lanes). The table gives the worst entry per lane count; the testbench
+asserts the bound in every run, counting only cycles in which the pipeline
+advances.
+
+=====  =============  ===================  ===============  ============
+L      Worst entry    Its latest read      Beat registered  Cycles
+=====  =============  ===================  ===============  ============
+2      13             word 1 at cycle 3    edge 11          8
+3      13             word 1 at cycle 2    edge 8           6
+4      13, 21         word 1 at 1, 2 at 3  edges 7, 9       6
+=====  =============  ===================  ===============  ============
+
+7. Advance enable and stalls
+============================
+
+7.1 Cause
+---------
+
+The only cause that stops the pipeline is a blocked result stream. The root
+of the advance enable is a register in the output packer:
+
+  root(t+1) = not (res_valid(t) and not res_ready(t)) and (FIFO count(t) <= 1)
+
+An empty output never stops the pipeline, so a sink that waits for
+``res_valid`` before raising ``res_ready`` cannot deadlock the block. A late
+strip row does not stop the pipeline either; the sequencer waits at the
+period boundary instead (section 3.1).
+
+7.2 Tree
+--------
+
+The root drives a tree of duplicated enable flops, each driving at most 24
+clock-gate enables or flop enables. With about 300 clock gates and control
+flops, two levels below the root suffice, so the enable acts on the third
+edge after the root changes (E = 3). Every pipeline flop (sequencer, window,
+lanes, requantizer, collect registers, tokens and per-lane weights) is either
+behind a clock gate driven by the tree or takes a tree copy as its enable.
+The loader, the register file, the skid FIFO and the output register are not
+pipeline flops.
+
+7.3 Skid FIFO
+-------------
+
+The skid FIFO takes the beats that the packer completes while the output is
+blocked and the enable has not yet acted. With E = 3, at most one beat a
+cycle in steady state and at most two in one cycle of a step, at most six
+beats arrive after the root falls, so the FIFO has 8 entries. ``res_ready``
+drives the output register and the FIFO's read side directly, as a
+valid/ready handshake needs (the 379 ps budget leaves about 400 ps for this
+logic). An assertion checks that the FIFO never overflows.
+
+8. Configuration
+================
+
+The register file commits a complete set to the core's live set through a
+four-phase request and acknowledge handshake (interface specification,
+section 4.3). The configuration then travels with the frame as a copy:
+
+======  ==============================  ==========================================
+Copy    Taken                           Used by
+======  ==============================  ==========================================
+A       when the loader takes the       loader (W, H for beat counting and column
+        frame's ``vol_start`` beat      zeroing)
+B       from A when the sequencer       sequencer and pass 1 (W, H, pass-1
+        starts the frame's first row    weights, SHIFT1)
+C       from B when pass 2 starts the   pass 2, requantizer, packer (W, H,
+        frame's first output row        pass-2 weights, SCALE2, SHIFT2)
+======  ==============================  ==========================================
+
+The loader takes no ``vol_start`` beat while copy A still waits for the
+sequencer. Copy B is always free when A moves into it, and copy C when B
+moves into it, because a frame has at least one row period and two drain
+periods, and pass 2 takes B two periods after pass 1 has taken it. Each lane
+keeps its own copy of its pass's weights, SCALE2 and SHIFT2, placed beside
+it, so no weight broadcast crosses the block in a timed path.
+
+9. Throughput
+=============
+
+A row period gives 81 x 22 = 1,782 valid entries in 82 x 24 / L cycles, that
+is L x (22 / 24) x (81 / 82) entries a cycle: 2.72 at three lanes (2,716 per
+1,000 cycles) and 1.81 at two lanes. A full 960 x 540 frame has 44 strips
+whose 968 interior columns hold the 960 real ones, and two drain periods in
+23,762, so a frame runs at 0.992 of that rate. At two lanes that is 1.80
+entries a cycle, or 2.13 G entries/s at 1.188 GHz, against the 2.1 G
+entries/s of the 4K50 camera after halo recompute. Three lanes give
+3.20 G entries/s. The testbench's workload run reports
+``FIGURE entries_per_kcycle`` on a volume whose width is a multiple of 22;
+the specification's goal is at least 1,768.
+
+10. Clocks, resets and test
+===========================
+
+Two clocks exist, ``clk`` and ``pclk``, asynchronous to each other. The
+crossings are the commit handshake (request into clk, acknowledge into pclk,
+data held stable by the request), the status synchronizers (busy, the four
+error flags and CORE_CONFIGURED as levels, the frame count in Gray code) and
+the two reset synchronizers. Each is bounded in the constraints by a maximum
+delay with its reason.
+
+Every flop is a scan flop except the reset synchronizers, the synchronizer
+stages and the three port flops that the reset synchronizer's output clears
+asynchronously (``vol_ready``, ``res_valid``, ``pready``). Datapath flops
+have no reset; control flops have a synchronous one. Clock gates take
+``scan_en`` on their test pin, and flops with a reset sit on clocks that no
+gate stops during reset. Eight chains are stitched by placement; the pclk
+flops form chain 7.
