@@ -103,9 +103,9 @@ listed, so that the next correctly framed volume is processed correctly.
 =====================================  ==============  =====================================================
 Case                                   Flag            Action
 =====================================  ==============  =====================================================
-``vol_start`` on beat n > 0            EARLY_START     the beat is held, not taken; the rest of the frame
-                                                       is filled with zero beats, then the held beat starts
-                                                       the next frame
+``vol_start`` on beat n > 0            EARLY_START     the beat is transferred and held inside; the rest of
+                                                       the frame is filled with zero beats, then the held
+                                                       beat starts the next frame
 ``vol_last`` on beat n < N-1           EARLY_LAST      the beat is taken; the rest of the frame is filled
                                                        with zero beats
 beat N-1 without ``vol_last``          MISSING_LAST    the beat is taken and ends the frame
@@ -117,6 +117,15 @@ A beat with both flags set on beat n > 0 counts as EARLY_START only; once it
 starts the next frame, its ``vol_last`` counts as EARLY_LAST of that frame. A
 frame completed with zero beats is processed and output like any other. Zero
 beats are written at one per cycle whenever a bank is free.
+
+Because ``vol_ready`` comes from a flop and the inputs are registered before
+any logic, the framing logic sees a beat only after it has been transferred.
+The port therefore never refuses a beat for its flags. The loader holds up to
+two transferred beats in its input stage, and "taken" in this section means
+taken by the framing logic. A frame's configuration copy is captured at the
+edge where the framing logic takes its ``vol_start`` beat, which for an early
+start is after the padding. Each error sets its flag one cycle after the beat
+is taken. NO_START is raised once for every discarded beat.
 
 3. Result stream
 ================
@@ -156,7 +165,7 @@ reordered.
 4.1 Map
 -------
 
-The APB slave (APB3, no wait state on reads) decodes ``paddr[11:0]`` as
+The APB slave (APB3) decodes ``paddr[11:0]`` as
 byte addresses of 32-bit registers. Addresses that are not listed answer
 with PSLVERR = 1 and read data 0. A write to a read-only register answers
 with PSLVERR = 1 and has no effect. Unused bits read 0.
@@ -181,7 +190,9 @@ Offset  Name        Access  Fields                                            Re
 0x038   WEIGHT2_2   RW      byte 0: pass-2 tap 8                              0x00000000
 ======  ==========  ======  ================================================  =============
 
-CTRL reads 0. The reset values give W = 960, H = 540 and two identity
+CTRL reads 0. A CTRL write without COMMIT has no effect. Addresses are
+decoded on all twelve bits, so an address that is not a multiple of four is
+unmapped. The reset values give W = 960, H = 540 and two identity
 filters (centre tap 1, SHIFT1 = 0, SCALE2 = 1, SHIFT2 = 0). Tap t = 3i + j
 weights the neighbour at offset (i-1, j-1): in pass 1 the offset is
 (dv, du), in pass 2 it is (row, column). Weights are signed INT8.
@@ -189,7 +200,8 @@ weights the neighbour at offset (i-1, j-1): in pass 1 the offset is
 4.2 Frame count and status
 --------------------------
 
-FRAMES counts result frames whose ``res_last`` beat has been transferred.
+FRAMES counts result frames whose ``res_last`` beat has been transferred; the
+count moves one ``clk`` cycle after the transfer.
 CORE_BUSY is 1 while a frame is being loaded, while the pipeline holds any
 part of a frame, and while the result stream holds an untaken beat. Status
 bits and FRAMES reach the APB side through synchronizers, so they lag the
@@ -200,7 +212,8 @@ a value that the counter did not hold.
 ----------
 
 The registers from VOL_SIZE to WEIGHT2_2 are held in the pclk domain and
-reach the core only by a commit. Writing CTRL with COMMIT = 1 starts one:
+reach the core only by a commit. COMMIT_PENDING covers the whole four-phase
+handshake, from the request until the core's acknowledge has fallen again. Writing CTRL with COMMIT = 1 starts one:
 COMMIT_PENDING rises, the register values are held, the core captures all of
 them at once into its live set, and COMMIT_PENDING falls after the core has
 acknowledged. With CLEAR_ERRORS = 1 in the same write, the core clears the

@@ -1,0 +1,51 @@
+// -----------------------------------------------------------------------------
+// cvf_pkg.sv    shared sizes of the cost-volume filter
+// -----------------------------------------------------------------------------
+
+package cvf_pkg;
+
+  // Lanes per pass
+  localparam int LANES = 3;
+
+  // Strip and window geometry
+  localparam int STRIP_POS    = 24;
+  localparam int STRIP_OUT    = 22;
+  localparam int WINDOW_SIDE  = 9;
+  localparam int DISPLACEMENTS = 81;
+  localparam int TAPS         = 9;
+
+  // Words per strip row
+  localparam int BANK_WORDS = 2 * DISPLACEMENTS;
+  localparam int LINE_WORDS = 3 * DISPLACEMENTS;
+
+  // Arithmetic widths
+  localparam int SUM_BITS     = 20;
+  localparam int SCALE_BITS   = 16;
+  localparam int PRODUCT_BITS = SUM_BITS + SCALE_BITS;
+  localparam int SHIFT1_BITS  = 5;
+  localparam int SHIFT2_BITS  = 6;
+
+  // Volume size fields (size minus one)
+  localparam int COLS_BITS = 10;
+  localparam int ROWS_BITS = 10;
+
+  // One complete configuration set
+  typedef struct packed {
+    logic [TAPS-1:0][7:0]       weight1;
+    logic [TAPS-1:0][7:0]       weight2;
+    logic [SHIFT1_BITS-1:0]     shift1;
+    logic [SCALE_BITS-1:0]      scale2;
+    logic [SHIFT2_BITS-1:0]     shift2;
+    logic [COLS_BITS-1:0]       cols_m1;
+    logic [ROWS_BITS-1:0]       rows_m1;
+  } cvf_cfg_t;
+
+  // Sticky framing errors
+  typedef struct packed {
+    logic no_start;
+    logic missing_last;
+    logic early_last;
+    logic early_start;
+  } cvf_errors_t;
+
+endpackage
