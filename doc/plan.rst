@@ -135,8 +135,9 @@ that the loader is still writing.
 
 After the period of a frame's last strip row (s = S-1, r = H-1), the
 sequencer always runs two drain periods. They read no bank and write no line
-SRAM, need no input, and let pass 2 output rows H-2 and H-1 with
-``res_last``. A frame's first row period follows the drain periods of the
+SRAM, need no input, and let pass 2 output the centre rows of the frame's
+last two row periods (rows H-2 and H-1 of the last strip, or for H = 1 row 0
+of the last two strips) with ``res_last``. A frame's first row period follows the drain periods of the
 previous frame. The two drain periods cost 2 of the 23,762 periods of a full
 frame.
 
@@ -202,7 +203,15 @@ L      T     h0 of n0, n1, n2    h0 again           h1 of n0, n1, n2
 4      6     -2, -1, 0           none               1, 2, 3
 =====  ====  ==================  =================  ====================
 
-Read slots of slices outside the window stay idle. The preload step 0 reads
+Where a new slice lies outside the window, its read slot re-reads instead
+the slice beside it towards the window's centre: the slice of the middle
+column for a +du or -du step, of the middle row for a serpentine turn, in
+the same row or column. The slot receives the data it already holds, so the
+read only renews the latest read that contributes to the step's words. Ten
+steps a period have no valid new slice (the last du of each row, and the turn
+into dv = 8), and without these reads their line words would be written up
+to 23 cycles after the last read that fed them. A read slot stays idle only
+where the slice beside it lies outside the window too. The preload step 0 reads
 h0 and h1 of the two valid slices of its column (dv = 0 and 1 at du = 0) at
 offsets 0 to 3, and step 1's reads at offsets -2 and -1 fall at its offsets
 T-2 and T-1 without conflict. At four lanes the six reads of a step fill its
@@ -238,7 +247,8 @@ B       prefix final adder, shift, round half to even, saturate, line-word      
         byte merge, the crossbar's wire to the line SRAM write pins
 ======  ========================================================================  ==========
 
-The crossbar has no register of its own in front of the line SRAMs. Rank B
+The estimates are from the plan, before synthesis; the stage report measures
+each rank after routing. The crossbar has no register of its own in front of the line SRAMs. Rank B
 ends at the SRAM write pins, so the wire across the block belongs to that
 rank and helps it reach the stage floor. Results of earlier cycles that
 belong to the same line word wait in the crossbar's collect registers,
@@ -249,8 +259,12 @@ loaded at rank B.
 
 Line word g of a displacement is complete when its last position leaves the
 lanes, in cycle k_g = floor((8g + 7) / L) of the step, and is written at edge
-k_g + 2. The latest bank read that contributes to it is the last h0 read
-(words 0 and 1) or the last h1 read (word 2). The table derives the bound
+k_g + 2. The bound counts from the latest bank read that contributes to the
+word, the read that completes its data. Slices kept in the window from
+earlier steps were read earlier; that is the purpose of the window, and the
+bound does not apply to them. Every step reads its new slices, or the
+slices beside them (section 4.3), so the latest read is the last h0 read
+(words 0 and 1) or the last h1 read (word 2) of the step itself. The table derives the bound
 from the read schedule; the testbench asserts it in every run.
 
 =====  ===============  ================  =====================  ==========

@@ -1,0 +1,77 @@
+// -----------------------------------------------------------------------------
+// cvf_disp_pass.sv    pass-1 lanes: dot product, shift, round, saturate
+// -----------------------------------------------------------------------------
+
+module cvf_disp_pass
+  import cvf_pkg::*;
+#(
+  parameter int SINKS = LANES << 1
+) (
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            scan_en,
+  input  logic [SINKS-1:0]                advance,
+
+  input  logic [LANES-1:0][TAPS-1:0][7:0] operand,
+  input  logic                            p1_step_start,
+  input  logic [TAPS-1:0][7:0]            p1_weight,
+  input  logic [SHIFT1_BITS-1:0]          p1_shift,
+
+  output logic [LANES-1:0][7:0]           result,
+
+  input  logic [LANES-1:0][31:0]          operand_stamp,
+  output logic [LANES-1:0][31:0]          result_stamp
+);
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    localparam int SINK_DOT    = lane << 1;
+    localparam int SINK_WEIGHT = (lane << 1) + 1;
+
+    // Own copy of the step's weights and SHIFT1, loaded in the step's first
+    // cycle. SHIFT1 only changes between frames, which drain periods separate.
+    logic                   weight_clk;
+    logic [TAPS-1:0][7:0]   weight_q;
+    logic [SHIFT1_BITS-1:0] shift_q;
+    logic [SUM_BITS-1:0]    sum;
+
+    cvf_clock_gate u_weight_gate (
+      .clk         (clk),
+      .enable      (advance[SINK_WEIGHT] & p1_step_start),
+      .test_enable (scan_en),
+      .gated_clk   (weight_clk)
+    );
+
+    always_ff @(posedge weight_clk) begin
+      weight_q <= p1_weight;
+      shift_q  <= p1_shift;
+    end
+
+    cvf_dot9 u_dot9 (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .advance (advance[SINK_DOT]),
+      .operand (operand[lane]),
+      .weight  (weight_q),
+      .sum     (sum)
+    );
+
+    cvf_shift_round #(
+      .WIDTH       (SUM_BITS),
+      .SHIFT_WIDTH (SHIFT1_BITS)
+    ) u_shift_round (
+      .value  (sum),
+      .shift  (shift_q),
+      .result (result[lane])
+    );
+
+    // Read stamp of the operands, one rank on
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        result_stamp[lane] <= 32'd0;
+      end else if (advance[SINK_DOT]) begin
+        result_stamp[lane] <= operand_stamp[lane];
+      end
+    end
+  end
+
+endmodule

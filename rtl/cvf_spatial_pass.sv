@@ -1,0 +1,382 @@
+// -----------------------------------------------------------------------------
+// cvf_spatial_pass.sv    line window, pass-2 lanes and requantizers
+// -----------------------------------------------------------------------------
+
+module cvf_spatial_pass
+  import cvf_pkg::*;
+#(
+  parameter int SINKS = 4 + (LANES << 1) + LANES
+) (
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic                               scan_en,
+  input  logic [SINKS-1:0]                   advance,
+
+  input  logic                               p2_valid,
+  input  logic [$clog2(STRIP_POS/LANES)-1:0] p2_cycle,
+  input  logic                               p2_load,
+  input  logic                               p2_read_valid,
+  input  logic [1:0]                         p2_read_word,
+  input  logic [2:0][3:0]                    p2_row_line,
+  input  logic                               p2_first,
+  input  logic                               p2_last,
+  input  logic [4:0]                         p2_count,
+  input  logic [TAPS-1:0][7:0]               p2_weight,
+  input  logic [SCALE_BITS-1:0]              p2_scale,
+  input  logic [SHIFT2_BITS-1:0]             p2_shift,
+
+  input  logic [3:0][63:0]                   line_read_data,
+
+  output logic [LANES-1:0][7:0]              result,
+  output logic                               token_valid,
+  output logic [4:0]                         token_pos,
+  output logic [4:0]                         token_count,
+  output logic                               token_first,
+  output logic                               token_last,
+
+  input  logic [31:0]                        stamp
+);
+
+  localparam int T          = STRIP_POS / LANES;
+  localparam int CYCLE_BITS = $clog2(T);
+  localparam int FANOUT     = 24;
+  localparam int ROW_COPIES = (64 + FANOUT - 1) / FANOUT;
+
+  // Select copies per lane: window and bypass path of each row
+  localparam int SELECT_COPIES = 6;
+
+  // Advance sinks
+  localparam int SINK_CONTROL = 0;
+  localparam int SINK_WINDOW  = 1;
+  localparam int SINK_LANE    = 4;
+
+  // Position of lane i in cycle k
+  function automatic int position(input int lane, input int cycle);
+    int value;
+    value = lane;
+    for (int k = 0; k < cycle; k++) begin
+      value += LANES;
+    end
+    return value;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Row select and lane selects, one cycle after the sequencer
+  // ---------------------------------------------------------------------------
+
+  logic                                       control_clk;
+  logic [2:0]                                 capture_q;
+  logic [2:0][3:0][ROW_COPIES-1:0]            row_select_q;
+  logic [LANES-1:0][SELECT_COPIES-1:0][T-1:0] select_q;
+  logic [LANES-1:0][2:0]                      bypass_q;
+
+  logic [T-1:0]          cycle_select;
+  logic [LANES-1:0][2:0] bypass_next;
+
+  // Column offset c of lane i reads position Lk + i + c - 1; it is taken from
+  // the SRAM where its word is being read in this cycle.
+  always_comb begin
+    for (int k = 0; k < T; k++) begin
+      cycle_select[k] = p2_cycle == CYCLE_BITS'(k);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int column = 0; column < 3; column++) begin
+        bypass_next[lane][column] = 1'b0;
+        for (int k = 0; k < T; k++) begin
+          int neighbour;
+          neighbour = position(lane, k) + column - 1;
+          if (neighbour >= 0 && neighbour < STRIP_POS
+              && p2_read_word == 2'(neighbour / 8)) begin
+            bypass_next[lane][column] = bypass_next[lane][column]
+                                      | (p2_read_valid & cycle_select[k]);
+          end
+        end
+      end
+    end
+  end
+
+  cvf_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (advance[SINK_CONTROL] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    if (!rst_n) begin
+      capture_q <= 3'b000;
+    end else begin
+      capture_q <= {3{p2_read_valid}} & (3'b001 << p2_read_word);
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    for (int row = 0; row < 3; row++) begin
+      for (int line = 0; line < 4; line++) begin
+        row_select_q[row][line] <= {ROW_COPIES{p2_row_line[row][line]}};
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      select_q[lane] <= {SELECT_COPIES{cycle_select}};
+    end
+    bypass_q <= bypass_next;
+  end
+
+  // Rows above, centre and below
+  logic [2:0][7:0][7:0] row_data;
+
+  always_comb begin
+    for (int row = 0; row < 3; row++) begin
+      for (int bit_index = 0; bit_index < 64; bit_index++) begin
+        logic value;
+        value = 1'b0;
+        for (int line = 0; line < 4; line++) begin
+          value = value | (row_select_q[row][line][bit_index / FANOUT] & line_read_data[line][bit_index]);
+        end
+        row_data[row][bit_index / 8][bit_index % 8] = value;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Line window
+  // ---------------------------------------------------------------------------
+
+  logic [2:0][STRIP_POS-1:0][7:0] window;
+
+  for (genvar word = 0; word < 3; word++) begin : g_word
+    logic                 word_clk;
+    logic [2:0][7:0][7:0] word_q;
+
+    cvf_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (advance[SINK_WINDOW + word] & capture_q[word]),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word_q <= row_data;
+    end
+
+    for (genvar row = 0; row < 3; row++) begin : g_row
+      assign window[row][(word << 3) +: 8] = word_q[row];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lane operands
+  // ---------------------------------------------------------------------------
+
+  // Tap 3i + j is row i, column offset j. Positions -1 and 24 read zero.
+  logic [LANES-1:0][TAPS-1:0][7:0] operand;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int tap = 0; tap < TAPS; tap++) begin
+        logic [7:0] window_byte;
+        logic [7:0] read_byte;
+        window_byte = 8'h00;
+        read_byte   = 8'h00;
+        for (int k = 0; k < T; k++) begin
+          int neighbour;
+          neighbour = position(lane, k) + tap % 3 - 1;
+          if (neighbour >= 0 && neighbour < STRIP_POS) begin
+            window_byte = window_byte
+                        | ({8{select_q[lane][(tap / 3) << 1][k]}} & window[tap / 3][neighbour]);
+            read_byte   = read_byte
+                        | ({8{select_q[lane][((tap / 3) << 1) + 1][k]}} & row_data[tap / 3][neighbour % 8]);
+          end
+        end
+        operand[lane][tap] = bypass_q[lane][tap % 3] ? read_byte : window_byte;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lanes
+  // ---------------------------------------------------------------------------
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    localparam int SINK_DOT     = SINK_LANE + lane;
+    localparam int SINK_COPY    = SINK_LANE + LANES + lane;
+    localparam int SINK_REQUANT = SINK_LANE + (LANES << 1) + lane;
+
+    // Own copy of the period's masked weights, SCALE2 and SHIFT2
+    logic                   copy_clk;
+    logic [TAPS-1:0][7:0]   weight_q;
+    logic [SCALE_BITS-1:0]  scale_q;
+    logic [SHIFT2_BITS-1:0] shift_q;
+    logic [SUM_BITS-1:0]    sum;
+
+    cvf_clock_gate u_copy_gate (
+      .clk         (clk),
+      .enable      (advance[SINK_COPY] & p2_load),
+      .test_enable (scan_en),
+      .gated_clk   (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      weight_q <= p2_weight;
+      scale_q  <= p2_scale;
+      shift_q  <= p2_shift;
+    end
+
+    cvf_dot9 u_dot9 (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .advance (advance[SINK_DOT]),
+      .operand (operand[lane]),
+      .weight  (weight_q),
+      .sum     (sum)
+    );
+
+    cvf_requant u_requant (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .advance (advance[SINK_REQUANT]),
+      .sum     (sum),
+      .scale   (scale_q),
+      .shift   (shift_q),
+      .result  (result[lane])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Token beside rank A and rank B
+  // ---------------------------------------------------------------------------
+
+  logic                  lane_valid_q;
+  logic [CYCLE_BITS-1:0] lane_cycle_q;
+  logic                  lane_first_q;
+  logic                  lane_last_q;
+  logic [4:0]            lane_count_q;
+  logic                  sum_valid_q;
+  logic [4:0]            sum_pos_q;
+  logic                  sum_first_q;
+  logic                  sum_last_q;
+  logic [4:0]            sum_count_q;
+  logic [4:0]            lane_pos;
+
+  always_comb begin
+    lane_pos = 5'd0;
+    for (int k = 0; k < T; k++) begin
+      if (lane_cycle_q == CYCLE_BITS'(k)) begin
+        lane_pos = 5'(position(0, k));
+      end
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    if (!rst_n) begin
+      lane_valid_q <= 1'b0;
+      sum_valid_q  <= 1'b0;
+      token_valid  <= 1'b0;
+    end else begin
+      lane_valid_q <= p2_valid;
+      sum_valid_q  <= lane_valid_q;
+      token_valid  <= sum_valid_q;
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    lane_cycle_q <= p2_cycle;
+    lane_first_q <= p2_first;
+    lane_last_q  <= p2_last;
+    lane_count_q <= p2_count;
+    sum_pos_q    <= lane_pos;
+    sum_first_q  <= lane_first_q;
+    sum_last_q   <= lane_last_q;
+    sum_count_q  <= lane_count_q;
+    token_pos    <= sum_pos_q;
+    token_first  <= sum_first_q;
+    token_last   <= sum_last_q;
+    token_count  <= sum_count_q;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  // Advancing cycle of the read of each window word, and per lane the read of
+  // the word that holds its right-hand neighbour, the latest it depends on
+  logic [2:0][31:0]             word_stamp_q;
+  logic [LANES-1:0][31:0]       lane_stamp;
+  logic [LANES-1:0][31:0]       sum_stamp_q;
+  logic [LANES-1:0][31:0]       token_stamp_q;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      int word;
+      word = 0;
+      for (int k = 0; k < T; k++) begin
+        if (select_q[lane][0][k]) begin
+          word = ((position(lane, k) + 1 < STRIP_POS) ? position(lane, k) + 1 : STRIP_POS - 1) / 8;
+        end
+      end
+      lane_stamp[lane] = capture_q[word] ? stamp : word_stamp_q[word];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_stamp_q  <= '0;
+      sum_stamp_q   <= '0;
+      token_stamp_q <= '0;
+    end else if (advance[SINK_CONTROL]) begin
+      for (int word = 0; word < 3; word++) begin
+        if (capture_q[word]) begin
+          word_stamp_q[word] <= stamp;
+        end
+      end
+      sum_stamp_q   <= lane_stamp;
+      token_stamp_q <= sum_stamp_q;
+    end
+  end
+
+  // The bound is checked at the packer's input. A completed beat enters the
+  // output register at the next advancing edge, or one edge later when it is
+  // the second beat completed in the same cycle. Each beat is measured from
+  // the read of its first entry, whose latest read is the oldest of the beat.
+  logic [31:0] beat_stamp_q;
+  logic [31:0] beat_stamp_next;
+  logic        bound_missed;
+  logic [31:0] beat_age;
+
+  always_comb begin
+    logic second;
+    beat_stamp_next = beat_stamp_q;
+    bound_missed    = 1'b0;
+    second          = 1'b0;
+    beat_age        = 32'd0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [5:0] entry;
+      entry = 6'(token_pos) + 6'(lane);
+      if (token_valid && entry != 6'd0 && entry <= 6'(token_count)) begin
+        if (entry[1:0] == 2'd1) begin
+          beat_stamp_next = token_stamp_q[lane];
+        end
+        if (entry[1:0] == 2'd0 || entry == 6'(token_count)) begin
+          beat_age = stamp + (second ? 32'd2 : 32'd1) - beat_stamp_next;
+          if (beat_age > 32'd10) begin
+            bound_missed = 1'b1;
+          end
+          second = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_stamp_q <= '0;
+    end else if (advance[SINK_CONTROL]) begin
+      beat_stamp_q <= beat_stamp_next;
+    end
+  end
+
+  a_ten_cycles: assert property (@(posedge clk) disable iff (!rst_n)
+    !(advance[SINK_CONTROL] && bound_missed))
+    else $error("result beat registered %0d advancing cycles after its line read", beat_age);
+
+endmodule
