@@ -1,0 +1,96 @@
+# -----------------------------------------------------------------------------
+# settings.tcl    layout settings of the cvf block by stage
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Platform
+# -----------------------------------------------------------------------------
+
+set platform_dir   $::env(PLATFORM_DIR)
+set build_dir      $::env(CVF_BUILD)
+set thread_count   $::env(CVF_THREADS)
+set vt_flavours    {R L SL}
+set site_name      asap7sc7p5t
+set tap_master     TAPCELL_ASAP7_75t_R
+set sdc_func       constraints/cvf_func.sdc
+
+# As in synthesis: FAx1 chains are slow, DFFHQx4 has no scan twin, and the
+# fractional sizes crowd pin access. Scan flops and clock gates come only
+# from the flow's scripts.
+set dont_use_cells {*FAx1_* *DFFHQx4_* *DFFLQx4_* *SDF* *ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+set row_height     0.270
+set site_width     0.054
+set core_rows      312                  ;# 84.24 um, one bank high
+set core_margin    2.16                 ;# eight rows, forty sites
+set die_aspect     4                    ;# die width over die height
+
+# Widths of the logic regions, west to east, in um. The macro columns take
+# 4 x 16.72 um, and the regions share what is left of the 349.92 um core.
+# Each pass places in about 85 um at the placement density, so the pass
+# regions are kept near that, with both memories of a pass close to its
+# lanes, and the west region takes the rest.
+set west_width     80.0
+set pass1_width    100.0
+
+# Macro columns, west to east: instances, master, orientation. Two names in
+# a column are stacked, the first at the top edge and the second at the bottom.
+set macro_columns {
+    {u_bank_a.u_macro}                  fakeram_256x128 MY
+    {u_bank_b.u_macro}                  fakeram_256x128 R0
+    {u_line0.u_macro u_line1.u_macro}   fakeram_256x64  MY
+    {u_line2.u_macro u_line3.u_macro}   fakeram_256x64  R0
+}
+
+# Bank B and line pair 0/1 stand back to back, pins facing away.
+set back_gap       0.0
+
+# Rows are cut this far from each macro, so no cell stands next to its pins.
+set macro_keepout  2.16
+set tap_distance   25
+
+# Port groups by edge. North and south pins are spread over the region that
+# reads or drives them.
+set pins_west      {clk rst_n pclk presetn paddr* psel penable pwrite pwdata* prdata* pready pslverr scan_en scan_in* scan_out*}
+set pins_north     {vol_*}
+set pins_south     {res_*}
+set pin_layer_hor  M4
+set pin_layer_ver  M5
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+# M1/M2 rails, M5/M6 straps as the platform's grid, M7 straps as block pins.
+set rail_width     0.018
+set m5_strap       {width 0.12  spacing 0.072 pitch 5.4  offset 0.300}
+set m6_strap       {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
+set m7_strap       {width 0.544 spacing 0.544 pitch 10.8 offset 2.7}
+set macro_pg_halo  2.0
+
+# V6 cuts at the default pitch stand 34 nm apart, under the 45 nm rule.
+set m6_m7_cut_pitch {0.34 0.08}
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+set place_density  0.60
+set signal_layers  M2-M7
+set clock_layers   M4-M7
+set layer_adjust   0.25
+set setup_margin   0
+set slvt_share     0.32                 ;# of 35% allowed, room for tree and hold
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+set scan_chains    8
+set scan_apb_chain 7
+set scan_apb_clock pclk
+set scan_excluded  {u_rst_sync* u_sync*}
