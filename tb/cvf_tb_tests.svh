@@ -1,0 +1,593 @@
+// -----------------------------------------------------------------------------
+// cvf_tb_tests.svh    test programs of the cvf testbench
+// -----------------------------------------------------------------------------
+
+// ---------------------------------------------------------------------------
+// Sustained workload
+// ---------------------------------------------------------------------------
+
+task automatic test_workload();
+  bit          done = 0;
+  logic [31:0] status, frames;
+  int          busy_seen = 0;
+  real         rate;
+  load_cases("workload");
+  watchdog_us = 400.0;
+  power_on(6, 5, 0);
+  fork
+    begin
+      run_lists(0, lists - 1);
+      done = 1;
+    end
+    begin
+      logic [31:0] previous = 0;
+      while (!done) begin
+        int outstanding;
+        repeat (3000) @(posedge clk);
+        if (done)
+          break;
+        outstanding = u_sb.pending();
+        reg_read(REG_STATUS, status);
+        reg_read(REG_FRAMES, frames);
+        if (outstanding > 0 && u_sb.pending() > 0) begin
+          if ((status & CORE_BUSY) == 0)
+            report($sformatf("CORE_BUSY is 0 with %0d frames in flight", outstanding));
+          else
+            busy_seen++;
+        end
+        if (frames < previous || frames > 32'(u_sb.frames_done))
+          report($sformatf("FRAMES reads %0d after %0d, with %0d frames done", frames, previous,
+                           u_sb.frames_done));
+        previous = frames;
+      end
+    end
+  join
+  idle_check("end of the workload");
+  if (busy_seen == 0)
+    report("CORE_BUSY was never read during traffic");
+  rate = 1000.0 * real'(u_sb.entries_total) / real'(u_sb.last_cycle - u_sb.first_cycle);
+  $display("BENCH NOTE %0d entries between cycles %0d and %0d", u_sb.entries_total,
+           u_sb.first_cycle, u_sb.last_cycle);
+  $display("FIGURE entries_per_kcycle %0.1f", rate);
+  $display("FIGURE result_first_ns %0.1f", u_sb.first_ns);
+  $display("FIGURE result_last_ns %0.1f", u_sb.last_ns);
+endtask
+
+// ---------------------------------------------------------------------------
+// Late strip rows, then random throttling and ready
+// ---------------------------------------------------------------------------
+
+task automatic test_stalls();
+  bit done = 0;
+  load_cases("basic");
+  watchdog_us = 600.0;
+  power_on(5, 4, 0);
+
+  u_src.configure(seed, 0, 1, 1);
+  run_lists(0, 2);
+  if (u_src.period == 0)
+    report("the row period was never measured, so no row was held");
+  for (int offset = u_src.late_low; offset <= u_src.late_high; offset++)
+    if (!u_src.late_seen.exists(offset))
+      report($sformatf("no strip row was completed at offset %0d from its turn", offset));
+  $display("BENCH NOTE %0d strip rows held, offsets %0d to %0d", u_src.late_done,
+           u_src.late_low, u_src.late_high);
+
+  u_src.configure(seed + 1, 30, 6, 0);
+  fork
+    begin
+      run_lists(2, 4);
+      done = 1;
+    end
+    while (!done) begin
+      case (rnd.range(0, 3))
+        0: u_sink.configure(rnd.next(), u_sink.RANDOM, 25);
+        1: u_sink.configure(rnd.next(), u_sink.RANDOM, 60);
+        2: u_sink.configure(rnd.next(), u_sink.RANDOM, 90);
+        3: u_sink.configure(rnd.next(), u_sink.BURSTS, 0);
+      endcase
+      repeat (rnd.range(500, 4000)) @(posedge clk);
+    end
+  join
+  u_sink.configure(seed, u_sink.ALWAYS, 100);
+  idle_check("end of the stalls");
+endtask
+
+// ---------------------------------------------------------------------------
+// Ready only after valid
+// ---------------------------------------------------------------------------
+
+task automatic test_waitvalid();
+  load_cases("basic");
+  watchdog_us = 300.0;
+  power_on(5, 4, 0);
+  u_sink.configure(seed, u_sink.AFTER_VALID, 0);
+  u_src.configure(seed, 10, 3, 0);
+  run_lists(4, 4);
+  idle_check("end of the lists");
+endtask
+
+// ---------------------------------------------------------------------------
+// One frame, then idle
+// ---------------------------------------------------------------------------
+
+task automatic test_idle();
+  load_cases("basic");
+  watchdog_us = 200.0;
+  power_on(5, 4, 0);
+  run_lists(0, 0);
+  repeat (4000) @(posedge clk);
+  idle_check("long idle after one frame");
+  if (u_sb.frames_done != 1)
+    report($sformatf("%0d frames left after one frame was sent", u_sb.frames_done));
+  run_lists(4, 4);
+  idle_check("second frame after idle");
+endtask
+
+// ---------------------------------------------------------------------------
+// Heights and widths
+// ---------------------------------------------------------------------------
+
+task automatic test_sizes();
+  load_cases("sizes");
+  watchdog_us = 300.0;
+  power_on(5, 4, 0);
+  u_sink.configure(seed, u_sink.RANDOM, 85);
+  u_src.configure(seed, 10, 4, 0);
+  run_lists(0, lists - 1);
+  idle_check("end of the sizes");
+endtask
+
+// ---------------------------------------------------------------------------
+// Every register changed between back-to-back frames
+// ---------------------------------------------------------------------------
+
+task automatic test_configs();
+  load_cases("configs");
+  watchdog_us = 200.0;
+  power_on(5, 4, 0);
+  probe_pending = 1;
+  run_lists(0, lists - 1);
+  probe_pending = 0;
+  idle_check("end of the configurations");
+endtask
+
+// ---------------------------------------------------------------------------
+// Rounding and saturation at the extremes
+// ---------------------------------------------------------------------------
+
+task automatic test_extremes();
+  load_cases("extremes");
+  watchdog_us = 300.0;
+  power_on(5, 4, 0);
+  run_lists(0, lists - 1);
+  idle_check("end of the extremes");
+endtask
+
+// ---------------------------------------------------------------------------
+// Framing errors and recovery
+// ---------------------------------------------------------------------------
+
+task automatic test_framing();
+  load_cases("framing");
+  watchdog_us = 300.0;
+  power_on(5, 4, 0);
+  u_sink.configure(seed, u_sink.RANDOM, 70);
+  u_src.configure(seed, 5, 3, 0);
+  run_lists(0, 2);
+  // CLEAR_ERRORS without COMMIT has no effect
+  reg_write(REG_CTRL, CTRL_CLEAR);
+  idle_check("CLEAR_ERRORS without COMMIT");
+  run_lists(3, lists - 1);
+  idle_check("end of the framing");
+endtask
+
+// ---------------------------------------------------------------------------
+// Register map
+// ---------------------------------------------------------------------------
+
+task automatic test_regs();
+  logic [11:0] unlisted [7] = '{12'h01C, 12'h02C, 12'h03C, 12'h040, 12'h0FC, 12'h800, 12'hFFC};
+  logic [11:0] readonly [3] = '{REG_ID, REG_STATUS, REG_FRAMES};
+  logic [31:0] data;
+  bit          error, aborted;
+  int          waits;
+  int          tiny, identity, probed;
+  load_cases("resets");
+  tiny     = 1;
+  identity = 3;
+  probed   = 4;
+  watchdog_us = 100.0;
+
+  // The first read is in the first pclk cycle after presetn.
+  power_on(5, 4, 1);
+  wait_configured("after power-on");
+  repeat (6) @(posedge pclk);
+  reg_expect(REG_STATUS, CORE_CONFIGURED, "STATUS after power-on");
+  reg_expect(REG_FRAMES, 0, "FRAMES after power-on");
+  reg_expect(REG_CTRL, 0, "CTRL");
+  for (int i = 0; i < 9; i++)
+    reg_expect(CONFIG_REGS[i], CONFIG_RESET[i], "reset value");
+
+  // Unlisted addresses and read-only registers
+  foreach (unlisted[i]) begin
+    apb(0, unlisted[i], 0, data, error, waits, aborted);
+    if (!error || data != 0)
+      report($sformatf("read of unlisted %h: PSLVERR %b, data %h", unlisted[i], error, data));
+    reg_write(unlisted[i], 32'hFFFF_FFFF, 1);
+  end
+  foreach (readonly[i])
+    reg_write(readonly[i], 32'hFFFF_FFFF, 1);
+  reg_expect(REG_ID, ID_VALUE, "ID after a write");
+  reg_expect(REG_FRAMES, 0, "FRAMES after a write");
+  reg_expect(REG_STATUS, CORE_CONFIGURED, "STATUS after a write");
+  for (int i = 0; i < 9; i++)
+    reg_expect(CONFIG_REGS[i], CONFIG_RESET[i], "value after writes elsewhere");
+
+  // Unused bits read 0
+  for (int i = 0; i < 9; i++) begin
+    reg_write(CONFIG_REGS[i], 32'hFFFF_FFFF);
+    reg_expect(CONFIG_REGS[i], CONFIG_MASKS[i], "all ones written");
+    reg_write(CONFIG_REGS[i], 32'h0000_0000);
+    reg_expect(CONFIG_REGS[i], 0, "zero written");
+  end
+  reg_write(REG_CTRL, 0);
+  reg_expect(REG_CTRL, 0, "CTRL after a write");
+  reg_expect(REG_STATUS, CORE_CONFIGURED, "STATUS after a write of CTRL without COMMIT");
+
+  // A write during a commit changes the register file only, and a frame
+  // uses the committed set
+  probe_pending = 1;
+  commit_set(field(tiny, 0), 0);
+  probe_pending = 0;
+  write_set(field(tiny, 0));
+  run_lists(tiny, tiny);
+  idle_check("first frame");
+
+  // A COMMIT during a commit is remembered and takes the register file as it
+  // is when it starts
+  write_set(field(tiny, 0));
+  reg_write(REG_CTRL, CTRL_COMMIT);
+  reg_write(REG_SCALE2, cfg_word(field(probed, 0), 2));
+  regfile[2] = cfg_word(field(probed, 0), 2);
+  apb(1, REG_CTRL, CTRL_COMMIT, data, error, waits, aborted);
+  if (error || aborted)
+    report($sformatf("COMMIT written during a commit: PSLVERR %b, abandoned %b", error, aborted));
+  wait_commit("commit written during a commit");
+  repeat (10) @(posedge pclk);
+  wait_commit("commit written during a commit");
+  live_cfg = field(probed, 0);
+  run_lists(probed, probed);
+  idle_check("frame after a remembered commit");
+
+  // presetn alone: registers return to reset, the core keeps its set
+  pulse_apb(0.3, 5, 0.6);
+  reg_expect(CONFIG_REGS[0], CONFIG_RESET[0], "value in the first cycle after presetn", 1);
+  for (int i = 0; i < 9; i++)
+    reg_expect(CONFIG_REGS[i], CONFIG_RESET[i], "value after presetn");
+  repeat (6) @(posedge pclk);
+  reg_expect(REG_STATUS, CORE_CONFIGURED, "STATUS after presetn");
+  reg_expect(REG_FRAMES, 32'(u_sb.frames_done), "FRAMES after presetn");
+  run_lists(probed, probed);
+  idle_check("frame after presetn");
+
+  // The identity filters of the reset values, with a small volume
+  reg_write(REG_VOL_SIZE, cfg_word(field(identity, 0), 0));
+  regfile[0] = cfg_word(field(identity, 0), 0);
+  commit(0, "commit of the reset values");
+  live_cfg = field(identity, 0);
+  run_lists(identity, identity);
+  idle_check("identity frame");
+endtask
+
+// ---------------------------------------------------------------------------
+// Resets in traffic
+// ---------------------------------------------------------------------------
+
+// The register file and the live set hold the set of list 0 on entry.
+task automatic core_reset_in_traffic(int kind, int edges, string what);
+  bit  aborted;
+  int  base_in  = u_src.taken_beats;
+  int  base_out = u_sb.beats_total;
+  real assert_at  = 0.05 + 0.9 * real'(rnd.range(0, 99)) / 100.0;
+  real release_at = 0.05 + 0.9 * real'(rnd.range(0, 99)) / 100.0;
+  $display("BENCH NOTE %s: rst_n over %0d edges at %0.2f, release at %0.2f", what, edges,
+           assert_at, release_at);
+  fork
+    send_list(0, aborted);
+    begin
+      case (kind)
+        0: begin
+          // input in progress, a beat offered
+          int beats = rnd.range(40, 2 * ROW_BEATS * 3);
+          while (u_src.taken_beats < base_in + beats || !vol_valid)
+            @(posedge clk);
+        end
+        1: begin
+          // output blocked long enough to fill the skid FIFO
+          int beats = rnd.range(5, 400);
+          while (u_sb.beats_total < base_out + beats)
+            @(posedge clk);
+          u_sink.configure(rnd.next(), u_sink.RANDOM, 0);
+          repeat (rnd.range(10, 60)) @(posedge clk);
+          while (!res_valid)
+            @(posedge clk);
+        end
+        default: begin
+          // drain periods of the frame
+          while (u_src.taken_beats < base_in + field(0, 2))
+            @(posedge clk);
+          repeat (rnd.range(10, 1600)) @(posedge clk);
+        end
+      endcase
+      @(posedge clk);
+      #(assert_at * period_ns);
+      rst_n = 0;
+    end
+  join
+  repeat (edges) @(posedge clk);
+  #(release_at * period_ns);
+  rst_n = 1;
+  live_cfg  = field(0, 0);
+  exp_flags = 0;
+  u_sink.configure(rnd.next(), u_sink.ALWAYS, 100);
+
+  // A beat and an APB access in the first cycle after the release
+  fork
+    send_list(0, aborted, 1);
+    begin
+      reg_write(REG_VOL_SIZE, regfile[0], 0, 1);
+      reg_expect(REG_ID, ID_VALUE, "ID after rst_n");
+    end
+  join
+  if (aborted)
+    report("frame after rst_n abandoned");
+  wait_results();
+  idle_check(what);
+endtask
+
+// presetn falls in the access phase of a write while frames flow.
+task automatic apb_reset_in_traffic(int edges, string what);
+  bit          aborted, error, write_aborted;
+  logic [31:0] data;
+  int          waits;
+  logic [31:0] scale = 32'h0000_1234 ^ 32'(rnd.range(0, 255));
+  $display("BENCH NOTE %s: presetn over %0d edges", what, edges);
+  fork
+    send_list(0, aborted);
+    begin
+      repeat (rnd.range(300, 2500)) @(posedge clk);
+      fork
+        apb(1, CONFIG_REGS[3], regfile[3], data, error, waits, write_aborted);
+        begin
+          @(posedge pclk);
+          #((0.2 + 0.6 * real'(rnd.range(0, 99)) / 100.0) * pclk_period_ns);
+          presetn = 0;
+        end
+      join
+      if (!write_aborted)
+        report("a write survived presetn");
+      repeat (edges) @(posedge pclk);
+      #(real'(rnd.range(5, 95)) / 100.0 * pclk_period_ns);
+      presetn = 1;
+      for (int i = 0; i < 9; i++)
+        regfile[i] = CONFIG_RESET[i];
+      // first cycle after the release
+      apb(1, REG_SCALE2, scale, data, error, waits, write_aborted, 1);
+      if (write_aborted || error)
+        report($sformatf("write in the first cycle after presetn: PSLVERR %b, abandoned %b",
+                         error, write_aborted));
+      regfile[2] = scale;
+      for (int i = 0; i < 9; i++)
+        reg_expect(CONFIG_REGS[i], regfile[i], "after presetn");
+      repeat (6) @(posedge pclk);
+      reg_read(REG_STATUS, data);
+      if ((data & (CORE_CONFIGURED | COMMIT_PENDING)) != CORE_CONFIGURED)
+        report($sformatf("STATUS %h after presetn, the core keeps its set", data));
+    end
+  join
+  if (aborted)
+    report("frame abandoned by presetn");
+  wait_results();
+  idle_check(what);
+  commit_set(field(0, 0), 1);
+  run_lists(0, 0);
+  idle_check({what, ", next frame"});
+endtask
+
+// Both resets while frames flow; order 0 releases rst_n first, 1 presetn
+// first, 2 both at once.
+task automatic both_resets_in_traffic(int order, int core_edges, int apb_edges, string what);
+  bit          aborted, error, write_aborted;
+  logic [31:0] data;
+  int          waits;
+  logic [31:0] size = cfg_word(field(0, 0), 0);
+  $display("BENCH NOTE %s: order %0d", what, order);
+  fork
+    send_list(0, aborted);
+    begin
+      repeat (rnd.range(300, 3000)) @(posedge clk);
+      @(posedge clk);
+      #(0.3 * period_ns);
+      rst_n   = 0;
+      presetn = 0;
+    end
+  join
+  live_cfg  = -1;
+  exp_flags = 0;
+  fork
+    begin
+      if (order == 1)
+        @(posedge presetn);
+      repeat (core_edges) @(posedge clk);
+      #(0.4 * period_ns);
+      if (order == 2)
+        wait (presetn);
+      rst_n = 1;
+      // a beat without start in the first cycle is dropped with NO_START
+      u_src.offer(128'h0123_4567_89AB_CDEF_0011_2233_4455_6677, 0, 0, aborted, 1);
+      exp_flags |= 32'h80;
+    end
+    begin
+      if (order == 0)
+        @(posedge rst_n);
+      repeat (apb_edges) @(posedge pclk);
+      #(0.5 * pclk_period_ns);
+      presetn = 1;
+      apb(1, REG_VOL_SIZE, size, data, error, waits, write_aborted, 1);
+      if (write_aborted || error)
+        report($sformatf("write in the first cycle after presetn: PSLVERR %b, abandoned %b",
+                         error, write_aborted));
+      for (int i = 0; i < 9; i++)
+        regfile[i] = CONFIG_RESET[i];
+      regfile[0] = size;
+      reg_expect(REG_VOL_SIZE, size, "VOL_SIZE after both resets");
+      reg_expect(REG_SCALE2, CONFIG_RESET[2], "SCALE2 after both resets");
+    end
+  join
+  // the dropped beat and the reset values are seen before a set is chosen
+  wait_configured(what);
+  commit_set(field(0, 0), 0);
+  run_lists(0, 0);
+  idle_check(what);
+  commit_set(field(0, 0), 1);
+endtask
+
+task automatic test_resets();
+  load_cases("resets");
+  watchdog_us = 600.0;
+  power_on(5, 4, 0);
+  commit_set(field(0, 0), 0);
+  for (int round = 0; round < 2; round++) begin
+    core_reset_in_traffic(0, rnd.range(4, 10), "rst_n during input");
+    core_reset_in_traffic(1, rnd.range(4, 10), "rst_n with the output blocked");
+    core_reset_in_traffic(2, rnd.range(4, 10), "rst_n during the drain periods");
+  end
+  apb_reset_in_traffic(rnd.range(4, 8), "presetn during traffic");
+  both_resets_in_traffic(0, 6, 5, "both resets, rst_n released first");
+  both_resets_in_traffic(1, 6, 5, "both resets, presetn released first");
+  both_resets_in_traffic(2, 6, 5, "both resets released together");
+endtask
+
+// ---------------------------------------------------------------------------
+// Minimum-length resets and the commit handshake
+// ---------------------------------------------------------------------------
+
+task automatic commit_handshake_sweep();
+  int          lists_ab [2] = '{1, 2};
+  logic [31:0] data;
+  bit          error, aborted;
+  int          waits;
+  int unsigned start;
+  int          span;
+
+  // length of one commit, in clk cycles, rounded up by the polling
+  write_set(field(lists_ab[0], 0));
+  start = u_src.cycle;
+  reg_write(REG_CTRL, CTRL_COMMIT);
+  wait_commit("measured commit");
+  live_cfg = field(lists_ab[0], 0);
+  span = int'(u_src.cycle - start) + 12;
+  $display("BENCH NOTE a commit takes at most %0d clk cycles", span);
+
+  // rst_n in each clk cycle of a commit
+  for (int offset = 0; offset <= span; offset++) begin
+    int k = lists_ab[offset % 2];
+    write_set(field(k, 0));
+    fork
+      reg_write(REG_CTRL, CTRL_COMMIT);
+      begin
+        do begin
+          @(posedge pclk);
+          #(0.05);
+        end while (!u_apb.done_at_edge);
+        repeat (offset) @(posedge clk);
+        #(0.1 * period_ns);
+        rst_n = 0;
+        repeat (4) @(posedge clk);
+        #(0.1 * period_ns);
+        rst_n = 1;
+      end
+    join
+    exp_flags = 0;
+    wait_configured($sformatf("rst_n at cycle %0d of a commit", offset));
+    live_cfg = field(k, 0);
+    // A frame shows the live set; one in three offsets, with the two sets in
+    // turn, keeps the run short.
+    if (offset % 3 == 0 || offset == span) begin
+      run_lists(k, k);
+      idle_check($sformatf("rst_n at cycle %0d of a commit", offset));
+    end
+  end
+
+  // presetn, and both, in each pclk cycle of a commit
+  for (int both = 0; both < 2; both++) begin
+    for (int offset = 0; offset <= span / 11 + 2; offset++) begin
+      int k = lists_ab[offset % 2];
+      write_set(field(lists_ab[1 - offset % 2], 0));
+      fork
+        reg_write(REG_CTRL, CTRL_COMMIT);
+        begin
+          do begin
+            @(posedge pclk);
+            #(0.05);
+          end while (!u_apb.done_at_edge);
+          repeat (offset) @(posedge pclk);
+          #((0.2 + 0.3 * real'(offset % 3)) * pclk_period_ns);
+          presetn = 0;
+          if (both)
+            rst_n = 0;
+          repeat (4) @(posedge pclk);
+          #(0.1 * pclk_period_ns);
+          presetn = 1;
+          rst_n = 1;
+        end
+      join
+      for (int i = 0; i < 9; i++)
+        regfile[i] = CONFIG_RESET[i];
+      reg_expect(REG_VOL_SIZE, CONFIG_RESET[0], "VOL_SIZE after presetn in a commit", 1);
+      if (both) begin
+        exp_flags = 0;
+        wait_configured($sformatf("both resets at pclk cycle %0d of a commit", offset));
+      end
+      commit_set(field(k, 0), 0);
+      if (offset % 2 == both) begin
+        run_lists(k, k);
+        idle_check($sformatf("%s at pclk cycle %0d of a commit", both ? "both resets" : "presetn",
+                             offset));
+      end
+    end
+  end
+endtask
+
+task automatic test_reset_min();
+  bit aborted;
+  load_cases("resets");
+  watchdog_us = 1500.0;
+
+  // From the random start: both resets at their minimum length, a beat
+  // without start in the first clk cycle and a read in the first pclk cycle
+  // after their releases.
+  fork
+    power_on(4, 4, 1);
+    begin
+      @(posedge rst_n);
+      u_src.offer(128'hFEDC_BA98_7654_3210_FEDC_BA98_7654_3210, 0, 1, aborted, 1);
+    end
+  join
+  exp_flags = 32'h80;
+  wait_configured("after power-on");
+  for (int i = 0; i < 9; i++)
+    reg_expect(CONFIG_REGS[i], CONFIG_RESET[i], "reset value");
+  repeat (6) @(posedge pclk);
+  idle_check("power-on");
+  commit_set(field(0, 0), 1);
+
+  // Each alone and both, at the minimum length, in traffic
+  core_reset_in_traffic(0, 4, "rst_n at the minimum length during input");
+  core_reset_in_traffic(1, 4, "rst_n at the minimum length with the output blocked");
+  apb_reset_in_traffic(4, "presetn at the minimum length during traffic");
+  both_resets_in_traffic(2, 4, 4, "both resets at the minimum length");
+
+  commit_handshake_sweep();
+endtask

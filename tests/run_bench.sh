@@ -1,0 +1,61 @@
+#!/bin/bash
+# -----------------------------------------------------------------------------
+# run_bench.sh    runs the testbench and judges each run
+# -----------------------------------------------------------------------------
+# Arguments: program, log folder, clk period in ns, parallel runs, cpu limit
+# in seconds (0 for none), runs file, and optionally the names to run.
+
+set -u
+program=$1 logs=$2 period=$3 jobs=$4 limit=$5 runs=$6
+shift 6
+mkdir -p "$logs"
+
+selected=$(grep -v '^#' "$runs" | awk 'NF')
+if [ $# -gt 0 ]; then
+    selected=$(echo "$selected" | awk -v names=" $* " 'index(names, " " $1 " ")')
+fi
+if [ -z "$selected" ]; then
+    echo "no run selected"
+    exit 1
+fi
+
+# Each run starts from the project's root, with the period last, as in sign-off.
+echo "$selected" | xargs -P "$jobs" -L 1 bash -c \
+    'name=$0; /usr/bin/time -f "%U %S" -o "'"$logs"'/run.$name.time" \
+         "'"$program"'" "$@" +period_ns='"$period"' > "'"$logs"'/run.$name.log" 2>&1;
+     echo $? > "'"$logs"'/run.$name.rc"'
+
+# A run passes when BENCH PASS is its last line before the simulator's own
+# closing lines, nothing failed on the way and the program exited with 0.
+verdict() {
+    local log=$1 rc=$2 last
+    last=$(sed -E '/^- (.*: Verilog \$finish|S i m u l a t i o n)/,$d' "$log" \
+           | grep -Ev '^(FIGURE |- |BENCH (NOTE|TRACE))|^\s*$' | tail -1)
+    if [ "$rc" != 0 ]; then echo "FAIL (exit $rc)"
+    elif grep -q 'BENCH FAIL' "$log"; then grep -m1 'BENCH FAIL' "$log"
+    elif grep -Eq '%(Error|Fatal)' "$log"; then grep -m1 -E '%(Error|Fatal)' "$log"
+    elif [ "$last" != "BENCH PASS" ]; then echo "FAIL (last line: $last)"
+    else echo "PASS"
+    fi
+}
+
+failed=0
+total=0
+printf '%-10s %8s %9s  %s\n' run "cpu s" cycles verdict
+while read -r name _; do
+    log=$logs/run.$name.log
+    result=$(verdict "$log" "$(cat "$logs/run.$name.rc")")
+    cpu=$(awk 'NF == 2 {print $1 + $2}' "$logs/run.$name.time")
+    cycles=$(sed -nE 's/^FIGURE cycles ([0-9]+).*/\1/p' "$log" | tail -1)
+    printf '%-10s %8s %9s  %s\n' "$name" "${cpu:--}" "${cycles:--}" "$result"
+    grep -h '^FIGURE entries_per_kcycle' "$log" | sed 's/^/           /'
+    [ "$result" = PASS ] || failed=$((failed + 1))
+    total=$(echo "$total + ${cpu:-0}" | bc)
+done <<< "$selected"
+
+echo "total cpu $total s"
+if [ "$limit" != 0 ] && [ "$(echo "$total > $limit" | bc)" = 1 ]; then
+    echo "the runs take more than $limit s together"
+    failed=$((failed + 1))
+fi
+[ $failed -eq 0 ] || { echo "$failed failed"; exit 1; }

@@ -1,0 +1,102 @@
+# -----------------------------------------------------------------------------
+# tests.mk    reference model, test cases and testbench runs
+# -----------------------------------------------------------------------------
+
+include tools/sim.mk
+
+tests_default_goal := $(.DEFAULT_GOAL)
+
+PYTHON       ?= python3
+CASES        := tests/cases
+BENCH_BUILD  := build/tb
+BENCH_TOP    := cvf_tb
+BENCH_FILES  := tb/cvf_tb_pkg.sv tb/cvf_tb_apb.sv tb/cvf_tb_source.sv tb/cvf_tb_sink.sv \
+                tb/cvf_tb_scoreboard.sv tb/cvf_tb.sv
+BENCH_DEPS   := $(BENCH_FILES) tb/cvf_tb_tests.svh
+BENCH_RUNS   := tests/bench_runs.txt
+BENCH_PERIOD := 0.84175
+BENCH_LIMIT  := 40
+BENCH_RTL    := $(shell sed -e 's://.*::' -e 's:#.*::' rtl/files.f rtl/models.f 2>/dev/null)
+MODEL        := model/cvf_model.py model/gen_cases.py
+
+.PHONY: model-check cases bench bench-verilator bench-lanes bench-run bench-xstate
+
+# -----------------------------------------------------------------------------
+# Model and cases
+# -----------------------------------------------------------------------------
+
+model-check:
+	$(PYTHON) model/cvf_model.py
+
+# The generator runs the model's self-check first and writes fixed seeds only,
+# so the committed files come back unchanged.
+cases: $(MODEL)
+	$(PYTHON) model/gen_cases.py --out $(CASES)
+
+# -----------------------------------------------------------------------------
+# Bench builds
+# -----------------------------------------------------------------------------
+
+# lanes3 is the RTL as it stands; lanes2 and lanes4 take a copy of the package
+# with another lane count.
+$(BENCH_BUILD)/lanes3/files.f: rtl/files.f
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(BENCH_BUILD)/lanes%/cvf_pkg.sv: rtl/cvf_pkg.sv
+	@mkdir -p $(@D)
+	sed -E 's/(localparam int LANES *= *)[0-9]+;/\1$*;/' $< > $@
+	grep -Eq 'localparam int LANES *= *$*;' $@
+
+$(BENCH_BUILD)/lanes2/files.f $(BENCH_BUILD)/lanes4/files.f: $(BENCH_BUILD)/%/files.f: \
+        rtl/files.f $(BENCH_BUILD)/%/cvf_pkg.sv
+	sed 's:^rtl/cvf_pkg.sv:$(BENCH_BUILD)/$*/cvf_pkg.sv:' $< > $@
+	grep -q '^$(BENCH_BUILD)/$*/cvf_pkg.sv' $@
+
+$(BENCH_BUILD)/%/obj/bench: $(BENCH_BUILD)/%/files.f $(BENCH_RTL) $(BENCH_DEPS)
+	$(BENCH_VERILATE) --Mdir $(@D) -Itb -f $< -f rtl/models.f $(BENCH_FILES) \
+	    --top-module $(BENCH_TOP) -o bench > $(BENCH_BUILD)/$*/build.log 2>&1 \
+	    || { grep -m5 %Error $(BENCH_BUILD)/$*/build.log; exit 1; }
+
+# Plain Verilator, the simulator of the sign-off
+$(BENCH_BUILD)/verilator/obj/bench: rtl/files.f $(BENCH_RTL) $(BENCH_DEPS)
+	@mkdir -p $(BENCH_BUILD)/verilator
+	$(BENCH_VERILATOR) --Mdir $(@D) -Itb -f rtl/files.f -f rtl/models.f $(BENCH_FILES) \
+	    --top-module $(BENCH_TOP) -o bench > $(BENCH_BUILD)/verilator/build.log 2>&1 \
+	    || { grep -m5 %Error $(BENCH_BUILD)/verilator/build.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Runs
+# -----------------------------------------------------------------------------
+
+bench: $(BENCH_BUILD)/lanes3/obj/bench
+	tests/run_bench.sh $< $(BENCH_BUILD)/lanes3 $(BENCH_PERIOD) $(SIM_THREADS) $(BENCH_LIMIT) \
+	    $(BENCH_RUNS)
+
+bench-verilator: $(BENCH_BUILD)/verilator/obj/bench
+	tests/run_bench.sh $< $(BENCH_BUILD)/verilator $(BENCH_PERIOD) $(SIM_THREADS) \
+	    $(BENCH_LIMIT) $(BENCH_RUNS)
+
+# The latency assertions of the RTL must hold at every supported lane count.
+bench-lanes: $(BENCH_BUILD)/lanes2/obj/bench $(BENCH_BUILD)/lanes4/obj/bench
+	status=0; \
+	for lanes in lanes2 lanes4; do \
+	    echo "$$lanes:"; \
+	    tests/run_bench.sh $(BENCH_BUILD)/$$lanes/obj/bench $(BENCH_BUILD)/$$lanes \
+	        $(BENCH_PERIOD) $(SIM_THREADS) 0 $(BENCH_RUNS) || status=1; \
+	done; \
+	exit $$status
+
+# One or more runs by name, e.g. make bench-run RUNS="stalls framing"
+bench-run: $(BENCH_BUILD)/lanes3/obj/bench
+	tests/run_bench.sh $< $(BENCH_BUILD)/lanes3 $(BENCH_PERIOD) $(SIM_THREADS) 0 \
+	    $(BENCH_RUNS) $(RUNS)
+
+# One test in four states, e.g. make bench-xstate TEST=regs
+bench-xstate:
+	@mkdir -p $(BENCH_BUILD)/xstate
+	$(BENCH_XSTATE) -Itb -f rtl/files.f -f rtl/models.f $(BENCH_FILES) --top $(BENCH_TOP) \
+	    +test=$(TEST) +period_ns=$(BENCH_PERIOD) 2>&1 | tee $(BENCH_BUILD)/xstate/run.$(TEST).log
+	grep -q '^BENCH PASS' $(BENCH_BUILD)/xstate/run.$(TEST).log
+
+.DEFAULT_GOAL := $(tests_default_goal)
