@@ -1,0 +1,226 @@
+// -----------------------------------------------------------------------------
+// cvf_requant.sv    pass-2 scaling, radix-4 Booth, and INT8 requantization
+// -----------------------------------------------------------------------------
+
+module cvf_requant (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        advance,
+  input  logic [19:0] sum,
+  input  logic [15:0] scale,
+  input  logic [5:0]  shift,
+  output logic [7:0]  result
+);
+
+  import cvf_pkg::*;
+
+  localparam int DIGITS       = SCALE_BITS / 2 + 1;
+  localparam int ROW_BITS     = SUM_BITS + 1;
+  localparam int ADDER_LEVELS = $clog2(PRODUCT_BITS);
+
+  // ---------------------------------------------------------------------------
+  // Booth digits of the scale
+  // ---------------------------------------------------------------------------
+
+  // The scale is unsigned, so two zero bits on top give it a ninth,
+  // never negative, digit.
+  logic [SCALE_BITS+2:0] scale_bits;
+  logic [DIGITS-1:0]     digit_one;
+  logic [DIGITS-1:0]     digit_two;
+  logic [DIGITS-1:0]     digit_negative;
+
+  assign scale_bits = {2'b00, scale, 1'b0};
+
+  for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
+    logic low;
+    logic middle;
+    logic high;
+
+    assign low    = scale_bits[2*digit];
+    assign middle = scale_bits[2*digit+1];
+    assign high   = scale_bits[2*digit+2];
+
+    assign digit_one[digit]      = middle ^ low;
+    assign digit_two[digit]      = (high & ~middle & ~low) | (~high & middle & low);
+    assign digit_negative[digit] = high & ~(middle & low);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Partial products
+  // ---------------------------------------------------------------------------
+
+  logic [ROW_BITS-1:0]     single;
+  logic [ROW_BITS-1:0]     double;
+  logic [DIGITS-1:0][PRODUCT_BITS-1:0] rows;
+
+  assign single = {sum[SUM_BITS-1], sum};
+  assign double = {sum, 1'b0};
+
+  for (genvar digit = 0; digit < DIGITS; digit++) begin : g_product
+    logic [ROW_BITS-1:0] magnitude;
+    logic [ROW_BITS-1:0] partial;
+    logic                sign;
+
+    assign magnitude = ({ROW_BITS{digit_one[digit]}} & single)
+                     | ({ROW_BITS{digit_two[digit]}} & double);
+    assign partial   = magnitude ^ {ROW_BITS{digit_negative[digit]}};
+    assign sign      = partial[ROW_BITS-1];
+
+    if (digit == 0) begin : g_first
+      // The constant -(2^20 + 2^22 + .. + 2^34) of the dropped sign extensions
+      // is folded into the first row: it leaves sign, sign, ~sign in columns
+      // 20 to 22 and ones in the odd columns 23 to 35.
+      assign rows[0] = {13'b1010101010101, ~sign, sign, sign, partial[SUM_BITS-1:0]};
+    end else begin : g_next
+      logic [PRODUCT_BITS-1:0] placed;
+
+      assign placed = {{(PRODUCT_BITS-ROW_BITS){1'b0}}, ~sign, partial[SUM_BITS-1:0]} << (2 * digit);
+
+      // Increment of the digit below, in the two free columns under this row
+      assign rows[digit] = placed
+                         | ({{(PRODUCT_BITS-1){1'b0}}, digit_negative[digit-1]} << (2*digit - 2));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Carry-save tree of 3:2 counters
+  // ---------------------------------------------------------------------------
+
+  function automatic int rows_after(input int level);
+    int count;
+    count = DIGITS;
+    for (int step = 0; step < level; step++) begin
+      count = 2 * (count / 3) + count % 3;
+    end
+    return count;
+  endfunction
+
+  function automatic int tree_depth();
+    int level;
+    level = 0;
+    while (rows_after(level) > 2) begin
+      level++;
+    end
+    return level;
+  endfunction
+
+  localparam int LEVELS = tree_depth();
+
+  for (genvar level = 0; level < LEVELS; level++) begin : g_level
+    localparam int INPUTS   = rows_after(level);
+    localparam int COUNTERS = INPUTS / 3;
+    localparam int OUTPUTS  = rows_after(level + 1);
+
+    logic [INPUTS-1:0][PRODUCT_BITS-1:0]  level_in;
+    logic [OUTPUTS-1:0][PRODUCT_BITS-1:0] level_out;
+
+    if (level == 0) begin : g_first
+      assign level_in = rows;
+    end else begin : g_next
+      assign level_in = g_level[level-1].level_out;
+    end
+
+    for (genvar counter = 0; counter < COUNTERS; counter++) begin : g_counter
+      logic [PRODUCT_BITS-1:0] a;
+      logic [PRODUCT_BITS-1:0] b;
+      logic [PRODUCT_BITS-1:0] c;
+      logic [PRODUCT_BITS-2:0] majority;
+
+      assign a        = level_in[3*counter];
+      assign b        = level_in[3*counter+1];
+      assign c        = level_in[3*counter+2];
+      assign majority = (a[PRODUCT_BITS-2:0] & b[PRODUCT_BITS-2:0]) | (a[PRODUCT_BITS-2:0] & c[PRODUCT_BITS-2:0]) | (b[PRODUCT_BITS-2:0] & c[PRODUCT_BITS-2:0]);
+
+      assign level_out[2*counter]   = a ^ b ^ c;
+      assign level_out[2*counter+1] = {majority, 1'b0};
+    end
+
+    for (genvar row = 3 * COUNTERS; row < INPUTS; row++) begin : g_pass
+      assign level_out[row-COUNTERS] = level_in[row];
+    end
+  end
+
+  logic [PRODUCT_BITS-1:0] save_d;
+  logic [PRODUCT_BITS-1:0] carry_d;
+
+  assign save_d  = g_level[LEVELS-1].level_out[0];
+  assign carry_d = g_level[LEVELS-1].level_out[1];
+
+  // ---------------------------------------------------------------------------
+  // Rank-B register
+  // ---------------------------------------------------------------------------
+
+  // The shift is taken here with the product it belongs to, so a new setting
+  // between frames never meets the last product of the old one.
+  logic                    gated_clk;
+  logic [PRODUCT_BITS-1:0] save_q;
+  logic [PRODUCT_BITS-1:0] carry_q;
+  logic [SHIFT2_BITS-1:0]  shift_q;
+
+  cvf_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    save_q  <= save_d;
+    carry_q <= carry_d;
+    shift_q <= shift;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Kogge-Stone final adder
+  // ---------------------------------------------------------------------------
+
+  logic [PRODUCT_BITS-1:0] half_sum;
+  logic [PRODUCT_BITS-1:0] product;
+  logic [PRODUCT_BITS-1:0] carry_generate;
+  logic [PRODUCT_BITS-1:0] carry_propagate;
+
+  assign half_sum        = save_q ^ carry_q;
+  assign carry_generate  = save_q & carry_q;
+  assign carry_propagate = half_sum;
+
+  for (genvar level = 0; level < ADDER_LEVELS; level++) begin : g_prefix
+    localparam int SPAN = 1 << level;
+
+    logic [PRODUCT_BITS-1:0] generate_in;
+    logic [PRODUCT_BITS-1:0] propagate_in;
+    logic [PRODUCT_BITS-1:0] generate_out;
+    logic [PRODUCT_BITS-1:0] propagate_out;
+
+    if (level == 0) begin : g_first
+      assign generate_in  = carry_generate;
+      assign propagate_in = carry_propagate;
+    end else begin : g_next
+      assign generate_in  = g_prefix[level-1].generate_out;
+      assign propagate_in = g_prefix[level-1].propagate_out;
+    end
+
+    assign generate_out[SPAN-1:0]  = generate_in[SPAN-1:0];
+    assign propagate_out[SPAN-1:0] = propagate_in[SPAN-1:0];
+
+    for (genvar bit_index = SPAN; bit_index < PRODUCT_BITS; bit_index++) begin : g_merge
+      assign generate_out[bit_index]  = generate_in[bit_index] | (propagate_in[bit_index] & generate_in[bit_index-SPAN]);
+      assign propagate_out[bit_index] = propagate_in[bit_index] & propagate_in[bit_index-SPAN];
+    end
+  end
+
+  assign product = half_sum ^ {g_prefix[ADDER_LEVELS-1].generate_out[PRODUCT_BITS-2:0], 1'b0};
+
+  // ---------------------------------------------------------------------------
+  // Shift, round and saturate
+  // ---------------------------------------------------------------------------
+
+  cvf_shift_round #(
+    .WIDTH       (PRODUCT_BITS),
+    .SHIFT_WIDTH (SHIFT2_BITS)
+  ) u_shift_round (
+    .value  (product),
+    .shift  (shift_q),
+    .result (result)
+  );
+
+endmodule

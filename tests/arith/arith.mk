@@ -1,0 +1,145 @@
+# -----------------------------------------------------------------------------
+# arith.mk    checks of the arithmetic modules
+# -----------------------------------------------------------------------------
+
+ARITH_BUILD   := build/arith
+ARITH_TESTS   := tests/arith
+ARITH_THREADS := 2
+ARITH_TIMEOUT := 900
+
+ARITH_RTL := rtl/cvf_pkg.sv rtl/models/ICGx1_ASAP7_75t_R.sv rtl/cvf_clock_gate.sv \
+             rtl/cvf_shift_round.sv rtl/cvf_dot9.sv rtl/cvf_requant.sv
+
+ARITH_VERILATOR := verilator --binary --timing -j $(ARITH_THREADS) -Wno-fatal -Wno-lint -Wno-style
+
+.PHONY: arith-check arith-sim arith-unknown arith-formal arith-formal-tree arith-broken arith-synth
+
+arith-check: arith-sim arith-unknown arith-formal arith-broken
+
+# -----------------------------------------------------------------------------
+# Simulation against the behavioural references
+# -----------------------------------------------------------------------------
+
+# arith_sim_run: testbench, source list, build folder
+define arith_sim_run
+	rm -rf $(3)
+	mkdir -p $(3)
+	$(ARITH_VERILATOR) --top-module $(1) -Mdir $(3) $(2) \
+	  $(ARITH_TESTS)/sim/arith_reference_pkg.sv $(ARITH_TESTS)/sim/$(1).sv > $(3)/build.log
+	$(3)/V$(1)
+endef
+
+arith-sim:
+	$(call arith_sim_run,tb_dot9,$(ARITH_RTL),$(ARITH_BUILD)/sim/dot9)
+	$(call arith_sim_run,tb_requant,$(ARITH_RTL),$(ARITH_BUILD)/sim/requant)
+	$(call arith_sim_run,tb_shift_round,$(ARITH_RTL),$(ARITH_BUILD)/sim/shift_round)
+
+# Four-state run: masked taps with unknown operands must give a known sum
+arith-unknown:
+	mkdir -p $(ARITH_BUILD)/sim/unknown
+	iverilog -g2012 -o $(ARITH_BUILD)/sim/unknown/tb.vvp $(ARITH_RTL) \
+	  $(ARITH_TESTS)/sim/arith_reference_pkg.sv $(ARITH_TESTS)/sim/tb_dot9_unknown.sv
+	vvp -n $(ARITH_BUILD)/sim/unknown/tb.vvp | tee $(ARITH_BUILD)/sim/unknown/run.log
+	grep -q "tb_dot9_unknown: 0 errors" $(ARITH_BUILD)/sim/unknown/run.log
+
+# -----------------------------------------------------------------------------
+# Proofs
+# -----------------------------------------------------------------------------
+
+# arith_prove: sby file, task, work folder; passes only on PASS
+define arith_prove
+	timeout $(ARITH_TIMEOUT) sby -f -d $(3) $(1) $(2) > $(3).log 2>&1; \
+	  status=$$?; tail -n 1 $(3).log; test $$status -eq 0
+endef
+
+arith-formal:
+	mkdir -p $(ARITH_BUILD)/formal
+	$(call arith_prove,$(ARITH_TESTS)/formal/shift_round.sby,pass1,$(ARITH_BUILD)/formal/shift_round_pass1)
+	$(call arith_prove,$(ARITH_TESTS)/formal/shift_round.sby,pass2,$(ARITH_BUILD)/formal/shift_round_pass2)
+	$(call arith_prove,$(ARITH_TESTS)/formal/dot9_parts.sby,booth,$(ARITH_BUILD)/formal/dot9_booth)
+	$(call arith_prove,$(ARITH_TESTS)/formal/requant_parts.sby,booth,$(ARITH_BUILD)/formal/requant_booth)
+
+# The counter trees, registers and final adders. These have not finished
+# within the time limit, so the target fails until they do.
+arith-formal-tree:
+	mkdir -p $(ARITH_BUILD)/formal
+	$(call arith_prove,$(ARITH_TESTS)/formal/dot9_parts.sby,tree,$(ARITH_BUILD)/formal/dot9_tree)
+	$(call arith_prove,$(ARITH_TESTS)/formal/requant_parts.sby,tree,$(ARITH_BUILD)/formal/requant_tree)
+
+# -----------------------------------------------------------------------------
+# Every check must fail on a broken copy
+# -----------------------------------------------------------------------------
+
+ARITH_BROKEN := $(ARITH_BUILD)/broken
+
+# arith_expect_failure: command that must fail
+define arith_expect_failure
+	if $(1) > /dev/null 2>&1; then echo "check passed a broken copy: $(1)"; exit 1; else echo "failed as expected: $(1)"; fi
+endef
+
+arith-broken:
+	rm -rf $(ARITH_BROKEN)
+	mkdir -p $(ARITH_BROKEN)/rtl/models $(ARITH_BROKEN)/tests $(ARITH_BROKEN)/unknown/tests
+	cp rtl/cvf_pkg.sv rtl/cvf_clock_gate.sv rtl/cvf_shift_round.sv rtl/cvf_dot9.sv rtl/cvf_requant.sv $(ARITH_BROKEN)/rtl/
+	cp rtl/models/ICGx1_ASAP7_75t_R.sv $(ARITH_BROKEN)/rtl/models/
+	cp -r $(ARITH_TESTS) $(ARITH_BROKEN)/tests/
+	# Flipped sign bit of the Booth rows, and rounding half down
+	sed -i 's/~partial\[8\], partial\[7:0\]/partial[8], partial[7:0]/' $(ARITH_BROKEN)/rtl/cvf_dot9.sv
+	sed -i 's/{{(PRODUCT_BITS-ROW_BITS){1.b0}}, ~sign,/{{(PRODUCT_BITS-ROW_BITS){1'"'"'b0}}, sign,/' $(ARITH_BROKEN)/rtl/cvf_requant.sv
+	sed -i 's/assign round_up = half & (sticky | quotient\[0\]);/assign round_up = half \& sticky;/' $(ARITH_BROKEN)/rtl/cvf_shift_round.sv
+	! cmp -s rtl/cvf_dot9.sv $(ARITH_BROKEN)/rtl/cvf_dot9.sv
+	! cmp -s rtl/cvf_requant.sv $(ARITH_BROKEN)/rtl/cvf_requant.sv
+	! cmp -s rtl/cvf_shift_round.sv $(ARITH_BROKEN)/rtl/cvf_shift_round.sv
+	cd $(ARITH_BROKEN) && $(call arith_expect_failure,$(MAKE) -f tests/arith/arith.mk ARITH_BUILD=out arith-sim-dot9)
+	cd $(ARITH_BROKEN) && $(call arith_expect_failure,$(MAKE) -f tests/arith/arith.mk ARITH_BUILD=out arith-sim-requant)
+	cd $(ARITH_BROKEN) && $(call arith_expect_failure,$(MAKE) -f tests/arith/arith.mk ARITH_BUILD=out arith-sim-shift-round)
+	mkdir -p $(ARITH_BROKEN)/unknown/rtl/models
+	cp rtl/cvf_pkg.sv rtl/cvf_clock_gate.sv rtl/cvf_shift_round.sv rtl/cvf_dot9.sv rtl/cvf_requant.sv $(ARITH_BROKEN)/unknown/rtl/
+	cp rtl/models/ICGx1_ASAP7_75t_R.sv $(ARITH_BROKEN)/unknown/rtl/models/
+	cp -r $(ARITH_TESTS) $(ARITH_BROKEN)/unknown/tests/
+	cd $(ARITH_BROKEN)/unknown && $(call arith_expect_failure,$(MAKE) -f tests/arith/arith.mk ARITH_BUILD=out arith-unknown-broken)
+	cd $(ARITH_BROKEN) && $(call arith_expect_failure,$(MAKE) -f tests/arith/arith.mk ARITH_BUILD=out arith-formal-shift-round)
+	cd $(ARITH_BROKEN) && $(call arith_expect_failure,$(MAKE) -f tests/arith/arith.mk ARITH_BUILD=out arith-formal-dot9)
+	cd $(ARITH_BROKEN) && $(call arith_expect_failure,$(MAKE) -f tests/arith/arith.mk ARITH_BUILD=out arith-formal-requant)
+
+# Single checks, as run on the broken copy
+.PHONY: arith-sim-dot9 arith-sim-requant arith-sim-shift-round arith-unknown-broken
+.PHONY: arith-formal-shift-round arith-formal-dot9 arith-formal-requant
+
+arith-sim-dot9:
+	$(call arith_sim_run,tb_dot9,$(ARITH_RTL),$(ARITH_BUILD)/sim/dot9)
+
+arith-sim-requant:
+	$(call arith_sim_run,tb_requant,$(ARITH_RTL),$(ARITH_BUILD)/sim/requant)
+
+arith-sim-shift-round:
+	$(call arith_sim_run,tb_shift_round,$(ARITH_RTL),$(ARITH_BUILD)/sim/shift_round)
+
+# The masked-tap check on a copy whose rows take in an unknown operand; the
+# added term is 0 in two states, so only a four-state run can see it.
+arith-unknown-broken:
+	sed -i 's/({9{one \& ~negative}} \& single)/({9{one \& ~negative}} \& single) | (single ^ single)/' rtl/cvf_dot9.sv
+	grep -q "single ^ single" rtl/cvf_dot9.sv
+	$(MAKE) -f $(ARITH_TESTS)/arith.mk ARITH_BUILD=$(ARITH_BUILD) arith-unknown
+
+arith-formal-shift-round:
+	mkdir -p $(ARITH_BUILD)/formal
+	$(call arith_prove,$(ARITH_TESTS)/formal/shift_round.sby,pass1,$(ARITH_BUILD)/formal/shift_round_pass1)
+
+arith-formal-dot9:
+	mkdir -p $(ARITH_BUILD)/formal
+	$(call arith_prove,$(ARITH_TESTS)/formal/dot9_parts.sby,booth,$(ARITH_BUILD)/formal/dot9_booth)
+
+arith-formal-requant:
+	mkdir -p $(ARITH_BUILD)/formal
+	$(call arith_prove,$(ARITH_TESTS)/formal/requant_parts.sby,booth,$(ARITH_BUILD)/formal/requant_booth)
+
+# -----------------------------------------------------------------------------
+# Stand-alone synthesis at the slow corner
+# -----------------------------------------------------------------------------
+
+arith-synth:
+	mkdir -p $(ARITH_BUILD)/synth
+	TMPDIR=/tmp tools/arith-synth.tcl cvf_dot9 $(ARITH_BUILD)/synth
+	TMPDIR=/tmp tools/arith-synth.tcl cvf_requant $(ARITH_BUILD)/synth
+	TMPDIR=/tmp tools/arith-synth.tcl cvf_shift_round $(ARITH_BUILD)/synth
