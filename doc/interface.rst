@@ -15,9 +15,11 @@ arithmetic, the internal pipeline and the floorplan are in the plan.
 1. Ports
 ========
 
-The block has the ports below. Every output is driven from a flop and every
-input is registered before any logic, except ``res_ready``, which drives the
-output register and skid FIFO of the result stream directly.
+The block has the ports below. Every output is driven from a flop. Every
+input of the two streams is registered before any logic, except
+``res_ready``, which drives the output register and skid FIFO of the result
+stream directly. The APB inputs feed the address decode of the APB slave
+directly, which their 5 ns budget allows and zero-wait transfers need.
 
 ===============================  =====  ==========  =====  ==========================
 Port                             Dir    Clock       Edge   Budget in mode func
@@ -86,12 +88,13 @@ until the beat is taken.
 ------------------------------
 
 ``vol_ready`` is 0 while ``rst_n`` or its synchronized copy is asserted,
-while the block holds no valid configuration (section 4.3), while both
-displacement banks are full, while a frame is being completed with zero
-beats (section 2.3), and while a beat with ``vol_start`` waits because the
-configuration copy of the previous frame has not yet been taken by the
-displacement pass. A frame's configuration is the one that was live at the
-edge that took its ``vol_start`` beat.
+while the block holds no valid configuration (section 4.3), and whenever the
+loader's two-beat input stage may not empty: while both displacement banks
+are full, while a frame is being completed with zero beats (section 2.3),
+and while a beat with ``vol_start`` waits inside because the configuration
+copy of the previous frame has not yet been taken by the displacement pass.
+It falls at most two edges after the cause, and the input stage holds the
+beats transferred meanwhile.
 
 2.3 Framing errors
 ------------------
@@ -211,20 +214,34 @@ a value that the counter did not hold.
 4.3 Commit
 ----------
 
-The registers from VOL_SIZE to WEIGHT2_2 are held in the pclk domain and
-reach the core only by a commit. COMMIT_PENDING covers the whole four-phase
-handshake, from the request until the core's acknowledge has fallen again. Writing CTRL with COMMIT = 1 starts one:
-COMMIT_PENDING rises, the register values are held, the core captures all of
-them at once into its live set, and COMMIT_PENDING falls after the core has
-acknowledged. With CLEAR_ERRORS = 1 in the same write, the core clears the
-four sticky error flags when it captures. A frame uses the live set of the
-edge that took its ``vol_start`` beat, and keeps it in every pass, so every
-register may change between back-to-back frames.
+The registers from VOL_SIZE to WEIGHT2_2 are a register file in the pclk
+domain, and reach the core only by a commit. Writing CTRL with COMMIT = 1
+starts one: the register file is copied into a commit copy, COMMIT_PENDING
+rises, the core captures the whole copy at once into its live set through a
+four-phase request and acknowledge handshake, and COMMIT_PENDING falls after
+the core's acknowledge has fallen again. With CLEAR_ERRORS = 1 in the same
+write, the core clears the four sticky error flags when it captures. The
+register file can be written at any time, also during a commit, without
+effect on the copy in flight. A frame keeps its configuration in every pass,
+so every register may change between back-to-back frames.
 
-After ``rst_n`` the core holds no live set (CORE_CONFIGURED = 0). The APB
-side then starts a commit by itself whenever it sees CORE_CONFIGURED = 0 and
-no commit is pending, so the core takes the register file's current values
-without software action. ``vol_ready`` stays 0 until then.
+A frame uses the live set of the edge where the loader takes its
+``vol_start`` beat (section 2.3). That edge comes one or two cycles after the
+beat's transfer normally, after the padding for an early start, or once the
+previous frame's copy has been taken by the displacement pass. A commit that
+completes before the ``vol_start`` beat is transferred applies to the frame.
+A commit that starts after the frame's ``res_start`` beat applies only to
+later frames. For a commit in between, either set may apply.
+
+After ``rst_n`` the core holds no live set (CORE_CONFIGURED = 0) and, once
+its reset has ended, asks for one. The APB side starts a commit by itself
+when it sees that request and no commit is pending, so the core takes the
+register file's current values without software action. ``vol_ready`` stays
+0 until then. The core does not ask while it is in reset, nor after an APB
+reset alone, so an APB reset never commits the reset values to a configured
+core. Software that programs the block after a reset should wait for
+CORE_CONFIGURED = 1 before its own commit, so that the automatic commit does
+not take a half-written set.
 
 5. Requests that meet
 =====================
@@ -235,14 +252,20 @@ or resource.
 ============================================  ====================================================
 Requests                                      Outcome
 ============================================  ====================================================
-APB write to VOL_SIZE..WEIGHT2_2 or CTRL      the write is extended with wait states (PREADY = 0)
-while COMMIT_PENDING = 1                      until the commit completes, then takes effect
-APB read while COMMIT_PENDING = 1             completes without wait states
+APB write to VOL_SIZE..WEIGHT2_2 while        completes without wait states and changes the
+COMMIT_PENDING = 1                            register file only, not the commit in flight
+COMMIT while COMMIT_PENDING = 1               remembered (one deep, CLEAR_ERRORS bits ORed); it
+                                              starts when the pending commit completes, with the
+                                              register file's values at that time
 Commit captured at the edge that takes a      the frame uses the set live before the capture;
 ``vol_start`` beat                            the commit applies from the next frame
 Frame start while a commit is pending         the frame may use the old or the new set; software
                                               that needs one of them waits for COMMIT_PENDING = 0
 Error event and CLEAR_ERRORS in one cycle     the flag is set: the event wins
+Zero beat N-1 written by padding              no MISSING_LAST; only the error that started the
+                                              padding is flagged
+CTRL write with CLEAR_ERRORS = 1 and          no effect
+COMMIT = 0
 Two error events in one frame                 both flags are set
 Loader writing a bank while the displacement  cannot occur: a bank is read only after its strip
 pass reads it                                 row is complete, and written again only after the
@@ -259,9 +282,10 @@ fills                                         sent twice
 6.1 Core reset ``rst_n``
 ------------------------
 
-``rst_n`` low asynchronously clears ``vol_ready``, ``res_valid`` and the
-core's reset synchronizer. Its release reaches the core after two rising
-edges of ``clk``. The core reset alone empties the loader, both banks'
+``rst_n`` low asynchronously clears the core's reset synchronizer, whose
+output asynchronously clears the port flops of ``vol_ready`` and
+``res_valid``. Its release reaches the core after two rising edges of
+``clk``. The core reset alone empties the loader, both banks'
 state, the pipeline, the skid FIFO and the output register, drops any frame
 in progress (the next frame must start with ``vol_start``), clears the live
 set (CORE_CONFIGURED = 0), the sticky errors and the frame counter. The APB
@@ -271,10 +295,12 @@ A commit in flight completes normally, since its handshake is level based.
 The minimum length of ``rst_n`` is 4 cycles of ``clk``, with ``clk``
 running. The block needs one edge of the synchronized reset to clear its
 flops, and the synchronizer holds that reset for at least two edges after
-``rst_n`` rises, so this length leaves margin. A beat is never taken at an
-edge that comes 400 ps or more after ``rst_n`` falls; at an edge closer than
-that, the clear may not yet have reached the port flop, and a beat taken
-there is discarded. After the release, ``vol_ready`` rises at the earliest
+``rst_n`` rises, so this length leaves margin. No beat is transferred on either stream at an edge that comes 400 ps or
+more after ``rst_n`` falls. At an edge closer than that, the clear may not
+yet have reached the port flop: a volume beat transferred there is
+discarded, and a result beat may be taken by the sink although the block
+counts it as lost. FRAMES may read any value for four pclk cycles after
+``rst_n`` falls, because all bits of its Gray code clear at once. After the release, ``vol_ready`` rises at the earliest
 three edges after the synchronized reset ends.
 
 6.2 APB reset ``presetn``
@@ -286,9 +312,14 @@ synchronizer, and its release reaches the APB side after two rising edges of
 abandons a commit in flight on the APB side (the core then drops its
 acknowledge). The core keeps processing with its live set, which no longer
 matches the register file until software commits again. Status
-synchronizers restart and read the core's state four pclk cycles later. An
-APB access that starts while the synchronized reset is still asserted is
-held with PREADY = 0 until the release, and then completes.
+synchronizers restart and read the core's state four pclk cycles later. The
+core's request for a configuration is 0 while the core is configured, so the
+APB reset starts no commit.
+
+An APB access that starts while the synchronized reset is still asserted is
+held with PREADY = 0 until the release, and then completes. An access whose
+access phase is under way when ``presetn`` falls is abandoned: PREADY falls
+at once, and a write may or may not have taken effect.
 
 The minimum length of ``presetn`` is 4 cycles of ``pclk``, with ``pclk``
 running.

@@ -61,13 +61,14 @@ module cvf_apb_regs
   // ---------------------------------------------------------------------------
 
   logic        request_q;
-  logic        clear_q;
-  cvf_cfg_t    held_q;
+  logic        copy_clear_q;
+  cvf_cfg_t    copy_q;
   logic        ack_q;
   logic        ack_sync;
   logic        request_sync;
-  logic [5:0]  status_core;
-  logic [5:0]  status_sync;
+  logic        need_q;
+  logic [6:0]  status_core;
+  logic [6:0]  status_sync;
   logic [15:0] frames_gray_q;
   logic [15:0] frames_gray_sync;
 
@@ -83,7 +84,7 @@ module cvf_apb_regs
     .sync_out (ack_sync)
   );
 
-  cvf_sync #(.WIDTH(6)) u_sync_status (
+  cvf_sync #(.WIDTH(7)) u_sync_status (
     .clk      (pclk),
     .async_in (status_core),
     .sync_out (status_sync)
@@ -99,21 +100,26 @@ module cvf_apb_regs
   // APB decode
   // ---------------------------------------------------------------------------
 
+  cvf_cfg_t    regs_q;
+  logic        queued_q;
   logic        core_busy_sync;
   logic        configured_sync;
   cvf_errors_t errors_sync;
+  logic        need_sync;
+  logic        handshake;
   logic        pending;
   logic        mapped;
   logic        read_only;
-  logic        held_write;
   logic [31:0] read_value;
   logic [15:0] frames_count;
 
   assign core_busy_sync  = status_sync[0];
   assign configured_sync = status_sync[1];
   assign errors_sync     = status_sync[5:2];
+  assign need_sync       = status_sync[6];
 
-  assign pending = request_q | ack_sync;
+  assign handshake = request_q | ack_sync;
+  assign pending   = handshake | queued_q;
 
   // Gray to binary
   always_comb begin
@@ -143,40 +149,37 @@ module cvf_apb_regs
         read_value = {16'd0, frames_count};
       end
       ADDR_VOL_SIZE: begin
-        read_value = {6'd0, held_q.rows_m1, 6'd0, held_q.cols_m1};
+        read_value = {6'd0, regs_q.rows_m1, 6'd0, regs_q.cols_m1};
       end
       ADDR_SHIFTS: begin
-        read_value = {18'd0, held_q.shift2, 3'd0, held_q.shift1};
+        read_value = {18'd0, regs_q.shift2, 3'd0, regs_q.shift1};
       end
       ADDR_SCALE2: begin
-        read_value = {16'd0, held_q.scale2};
+        read_value = {16'd0, regs_q.scale2};
       end
       ADDR_WEIGHT1_0: begin
-        read_value = {held_q.weight1[3], held_q.weight1[2], held_q.weight1[1], held_q.weight1[0]};
+        read_value = {regs_q.weight1[3], regs_q.weight1[2], regs_q.weight1[1], regs_q.weight1[0]};
       end
       ADDR_WEIGHT1_1: begin
-        read_value = {held_q.weight1[7], held_q.weight1[6], held_q.weight1[5], held_q.weight1[4]};
+        read_value = {regs_q.weight1[7], regs_q.weight1[6], regs_q.weight1[5], regs_q.weight1[4]};
       end
       ADDR_WEIGHT1_2: begin
-        read_value = {24'd0, held_q.weight1[8]};
+        read_value = {24'd0, regs_q.weight1[8]};
       end
       ADDR_WEIGHT2_0: begin
-        read_value = {held_q.weight2[3], held_q.weight2[2], held_q.weight2[1], held_q.weight2[0]};
+        read_value = {regs_q.weight2[3], regs_q.weight2[2], regs_q.weight2[1], regs_q.weight2[0]};
       end
       ADDR_WEIGHT2_1: begin
-        read_value = {held_q.weight2[7], held_q.weight2[6], held_q.weight2[5], held_q.weight2[4]};
+        read_value = {regs_q.weight2[7], regs_q.weight2[6], regs_q.weight2[5], regs_q.weight2[4]};
       end
       ADDR_WEIGHT2_2: begin
-        read_value = {24'd0, held_q.weight2[8]};
+        read_value = {24'd0, regs_q.weight2[8]};
       end
       default: begin
         mapped = 1'b0;
       end
     endcase
   end
-
-  // CTRL and the held set wait while a commit is pending
-  assign held_write = pwrite & mapped & ~read_only;
 
   // ---------------------------------------------------------------------------
   // APB transfer
@@ -185,29 +188,13 @@ module cvf_apb_regs
   logic access_done;
   logic write_done;
   logic commit_write;
-  logic auto_commit;
-  logic request_next;
   logic ready_next;
 
   assign access_done  = psel & penable & pready;
   assign write_done   = access_done & pwrite & mapped & ~read_only;
   assign commit_write = write_done & (paddr == ADDR_CTRL) & pwdata[0];
 
-  // After a core reset the live set is gone, and the register file restores it
-  // by itself.
-  assign auto_commit = ~pending & ~configured_sync;
-
-  always_comb begin
-    if (request_q) begin
-      request_next = ~ack_sync;
-    end else begin
-      request_next = ~ack_sync & (commit_write | auto_commit);
-    end
-  end
-
-  // A held write is granted only if no request will be up when it completes,
-  // so the held set never changes while the core may sample it.
-  assign ready_next = psel & ~access_done & ~(held_write & (request_next | ack_sync));
+  assign ready_next = psel & ~access_done;
 
   always_ff @(posedge pclk or negedge presetn_sync) begin
     if (!presetn_sync) begin
@@ -230,42 +217,42 @@ module cvf_apb_regs
   end
 
   // ---------------------------------------------------------------------------
-  // Held register set
+  // Register file
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge pclk) begin
     if (!presetn_sync) begin
-      held_q <= RESET_CFG;
+      regs_q <= RESET_CFG;
     end else if (write_done) begin
       case (paddr)
         ADDR_VOL_SIZE: begin
-          held_q.cols_m1 <= pwdata[9:0];
-          held_q.rows_m1 <= pwdata[25:16];
+          regs_q.cols_m1 <= pwdata[9:0];
+          regs_q.rows_m1 <= pwdata[25:16];
         end
         ADDR_SHIFTS: begin
-          held_q.shift1 <= pwdata[4:0];
-          held_q.shift2 <= pwdata[13:8];
+          regs_q.shift1 <= pwdata[4:0];
+          regs_q.shift2 <= pwdata[13:8];
         end
         ADDR_SCALE2: begin
-          held_q.scale2 <= pwdata[15:0];
+          regs_q.scale2 <= pwdata[15:0];
         end
         ADDR_WEIGHT1_0: begin
-          held_q.weight1[3:0] <= pwdata;
+          regs_q.weight1[3:0] <= pwdata;
         end
         ADDR_WEIGHT1_1: begin
-          held_q.weight1[7:4] <= pwdata;
+          regs_q.weight1[7:4] <= pwdata;
         end
         ADDR_WEIGHT1_2: begin
-          held_q.weight1[8] <= pwdata[7:0];
+          regs_q.weight1[8] <= pwdata[7:0];
         end
         ADDR_WEIGHT2_0: begin
-          held_q.weight2[3:0] <= pwdata;
+          regs_q.weight2[3:0] <= pwdata;
         end
         ADDR_WEIGHT2_1: begin
-          held_q.weight2[7:4] <= pwdata;
+          regs_q.weight2[7:4] <= pwdata;
         end
         ADDR_WEIGHT2_2: begin
-          held_q.weight2[8] <= pwdata[7:0];
+          regs_q.weight2[8] <= pwdata[7:0];
         end
         default: begin
         end
@@ -273,16 +260,51 @@ module cvf_apb_regs
     end
   end
 
-  // Commit request, held with CLEAR_ERRORS until the core acknowledges
+  // ---------------------------------------------------------------------------
+  // Commit request
+  // ---------------------------------------------------------------------------
+
+  logic queued_clear_q;
+  logic start;
+  logic start_queued;
+  logic remember;
+
+  // A commit waits for the previous handshake to end. The core asks for one
+  // by itself only while it holds no live set and is out of reset.
+  assign start        = ~handshake & (queued_q | commit_write | need_sync);
+  assign start_queued = ~handshake & queued_q;
+  assign remember     = commit_write & pending;
+
   always_ff @(posedge pclk) begin
     if (!presetn_sync) begin
       request_q <= 1'b0;
-      clear_q   <= 1'b0;
+    end else if (request_q) begin
+      request_q <= ~ack_sync;
     end else begin
-      request_q <= request_next;
-      if (!request_q) begin
-        clear_q <= commit_write & pwdata[1];
-      end
+      request_q <= start;
+    end
+  end
+
+  // One commit is remembered behind the running one
+  always_ff @(posedge pclk) begin
+    if (!presetn_sync) begin
+      queued_q       <= 1'b0;
+      queued_clear_q <= 1'b0;
+    end else if (start_queued) begin
+      queued_q       <= remember;
+      queued_clear_q <= remember & pwdata[1];
+    end else if (remember) begin
+      queued_q       <= 1'b1;
+      queued_clear_q <= queued_clear_q | pwdata[1];
+    end
+  end
+
+  // The copy keeps no reset, so an APB reset never changes it under a
+  // capture that the core may still make.
+  always_ff @(posedge pclk) begin
+    if (presetn_sync && start) begin
+      copy_q       <= regs_q;
+      copy_clear_q <= start_queued ? queued_clear_q : (commit_write & pwdata[1]);
     end
   end
 
@@ -303,16 +325,18 @@ module cvf_apb_regs
     if (!rst_n) begin
       ack_q     <= 1'b0;
       cfg_valid <= 1'b0;
+      need_q    <= 1'b0;
     end else begin
       ack_q     <= request_sync;
       cfg_valid <= cfg_valid | capture;
+      need_q    <= ~cfg_valid & ~capture;
     end
   end
 
-  // The held set has been stable since before the request rose
+  // The copy has been stable since before the request rose
   always_ff @(posedge clk) begin
     if (capture) begin
-      cfg_live <= held_q;
+      cfg_live <= copy_q;
     end
   end
 
@@ -320,7 +344,7 @@ module cvf_apb_regs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       errors_q <= '0;
-    end else if (capture && clear_q) begin
+    end else if (capture && copy_clear_q) begin
       errors_q <= error_events;
     end else begin
       errors_q <= errors_q | error_events;
@@ -335,7 +359,7 @@ module cvf_apb_regs
     end
   end
 
-  assign status_core = {errors_q, cfg_valid, busy_q};
+  assign status_core = {need_q, errors_q, cfg_valid, busy_q};
 
   // Frame counter, passed on in Gray code
   assign frames_next = frames_q + {15'd0, frame_done};

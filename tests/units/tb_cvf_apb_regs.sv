@@ -26,7 +26,13 @@ module tb_cvf_apb_regs;
   logic        frame_done = 1'b0;
 
   // Periods in ps: clk 842, pclk 10,000
-  always #421 clk = ~clk;
+  bit clk_run = 1;
+
+  always #421 begin
+    if (clk_run) begin
+      clk = ~clk;
+    end
+  end
   always #5000 pclk = ~pclk;
 
   cvf_reset_sync u_rst_sync_core (
@@ -109,6 +115,9 @@ module tb_cvf_apb_regs;
         break;
       end
       waits++;
+      if (waits > 200) begin
+        $fatal(1, "access to %h never completed", address);
+      end
     end
     read_data = prdata;
     error     = pslverr;
@@ -130,12 +139,14 @@ module tb_cvf_apb_regs;
     end
   endtask
 
-  task automatic write(logic [11:0] address, logic [31:0] data, logic want_error, output int waits);
+  task automatic write(logic [11:0] address, logic [31:0] data, logic want_error);
     logic [31:0] value;
+    int waits;
     logic error;
     apb_access(1'b1, address, data, value, waits, error);
-    if (error !== want_error) begin
-      $error("write %h: err %b, expected %b", address, error, want_error);
+    if (error !== want_error || waits != 0) begin
+      $error("write %h: err %b after %0d waits, expected err %b without waits",
+             address, error, waits, want_error);
       errors++;
     end
   endtask
@@ -200,12 +211,52 @@ module tb_cvf_apb_regs;
   endtask
 
   task automatic write_all_random();
-    int waits;
     for (int index = 0; index < 9; index++) begin
       logic [31:0] value;
       value = $urandom;
-      write(rw_address[index], value, 1'b0, waits);
+      write(rw_address[index], value, 1'b0);
       rw_model[index] = value & rw_mask[index];
+    end
+  endtask
+
+  // Commit starts and captures
+  int       commit_starts = 0;
+  cvf_cfg_t captures [$];
+
+  always @(posedge u_dut.request_q) begin
+    commit_starts++;
+  end
+
+  always @(posedge clk) begin
+    if (u_dut.capture) begin
+      #1;
+      captures.push_back(cfg_live);
+    end
+  end
+
+  task automatic check_quiet(int polls, string what);
+    logic [31:0] status;
+    for (int poll = 0; poll < polls; poll++) begin
+      read(STATUS, status);
+      if (status[0]) begin
+        $error("%s: COMMIT_PENDING = 1", what);
+        errors++;
+        break;
+      end
+    end
+  endtask
+
+  task automatic check_captures(cvf_cfg_t want [$], string what);
+    if (captures.size() != want.size()) begin
+      $error("%s: %0d captures, expected %0d", what, captures.size(), want.size());
+      errors++;
+    end else begin
+      for (int index = 0; index < want.size(); index++) begin
+        if (captures[index] !== want[index]) begin
+          $error("%s: capture %0d took %h, expected %h", what, index, captures[index], want[index]);
+          errors++;
+        end
+      end
     end
   endtask
 
@@ -259,20 +310,45 @@ module tb_cvf_apb_regs;
 
     model_reset();
 
-    // Power-up: APB reset released first, core reset later
-    $display("%0t ps: %s", $time, "Power-up: APB reset released first, core reset later");
+    // Power-up: APB side programmed while the core is held in reset
+    $display("%0t ps: %s", $time, "Power-up: APB side programmed while the core is held in reset");
     repeat (5) @(posedge pclk);
     presetn_pin = 1'b1;
     repeat (3) @(posedge pclk);
+    write_all_random();
+    check_quiet(10, "core held in reset");
+    read(STATUS, status);
+    if (status !== 32'h0000_0000 || commit_starts != 0) begin
+      $error("STATUS %h and %0d commits with the core in reset", status, commit_starts);
+      errors++;
+    end
     rst_pin_n = 1'b1;
-    repeat (10) @(posedge pclk);
+    begin
+      int polls;
+      polls = 0;
+      do begin
+        read(STATUS, status);
+        polls++;
+      end while (!status[0] && polls < 10);
+      if (!status[0]) begin
+        $error("no automatic commit after the core reset ended");
+        errors++;
+      end
+    end
     wait_not_pending(20, "power-up");
     check_live(model_cfg(), "auto-commit after power-up");
     read(STATUS, status);
-    if (status !== 32'h0000_0004) begin
-      $error("STATUS after power-up %h", status);
+    if (status !== 32'h0000_0004 || commit_starts != 1) begin
+      $error("STATUS after power-up %h, %0d commits", status, commit_starts);
       errors++;
     end
+    model_reset();
+    for (int index = 0; index < 9; index++) begin
+      write(rw_address[index], rw_reset[index], 1'b0);
+    end
+    write(CTRL, 32'h1, 1'b0);
+    wait_not_pending(20, "commit of the reset values");
+    check_live(model_cfg(), "commit of the reset values");
 
     // Map: reset values, ID, CTRL, unmapped addresses, read-only writes
     $display("%0t ps: %s", $time, "Map: reset values, ID, CTRL, unmapped addresses, read-only writes");
@@ -287,12 +363,12 @@ module tb_cvf_apb_regs;
                                     12'hFFC, 12'h800};
       for (int index = 0; index < 8; index++) begin
         check_read(unmapped[index], 32'h0, 1'b1, "unmapped");
-        write(unmapped[index], 32'hFFFF_FFFF, 1'b1, waits);
+        write(unmapped[index], 32'hFFFF_FFFF, 1'b1);
       end
     end
-    write(ID, 32'h0, 1'b1, waits);
-    write(STATUS, 32'hFFFF_FFFF, 1'b1, waits);
-    write(FRAMES, 32'h1234, 1'b1, waits);
+    write(ID, 32'h0, 1'b1);
+    write(STATUS, 32'hFFFF_FFFF, 1'b1);
+    write(FRAMES, 32'h1234, 1'b1);
     check_read(ID, 32'h4356_4631, 1'b0, "ID after write");
     check_read(FRAMES, 32'h0, 1'b0, "FRAMES after write");
 
@@ -303,7 +379,7 @@ module tb_cvf_apb_regs;
       check_read(rw_address[index], rw_model[index], 1'b0, "read back");
     end
     previous_live = cfg_live;
-    write(CTRL, 32'h1, 1'b0, waits);
+    write(CTRL, 32'h1, 1'b0);
     read(STATUS, status);
     if (!status[0]) begin
       $error("COMMIT_PENDING did not rise");
@@ -316,25 +392,80 @@ module tb_cvf_apb_regs;
       errors++;
     end
 
-    // Writes during a commit wait; reads do not
-    $display("%0t ps: %s", $time, "Writes during a commit wait; reads do not");
+    // A write during a commit changes the file, not the copy. The stopped clk
+    // keeps the commit pending while the bus works.
+    $display("%0t ps: %s", $time, "A write during a commit changes the file, not the copy");
     begin
-      cvf_cfg_t committed;
-      logic [31:0] new_size;
-      write(CTRL, 32'h1, 1'b0, waits);
-      committed = model_cfg();
-      check_read(ID, 32'h4356_4631, 1'b0, "read while pending");
-      new_size = 32'h0005_0007;
-      write(VOL_SIZE, new_size, 1'b0, waits);
-      rw_model[0] = new_size;
-      if (waits == 0) begin
-        $error("write during COMMIT_PENDING had no wait state");
+      cvf_cfg_t committed [$];
+      @(negedge clk);
+      clk_run = 0;
+      captures.delete();
+      write(CTRL, 32'h1, 1'b0);
+      committed.push_back(model_cfg());
+      write(VOL_SIZE, 32'h0005_0007, 1'b0);
+      rw_model[0] = 32'h0005_0007;
+      check_read(VOL_SIZE, 32'h0005_0007, 1'b0, "write while pending");
+      read(STATUS, status);
+      if (!status[0]) begin
+        $error("COMMIT_PENDING = 0 with the core clock stopped");
         errors++;
       end
-      check_live(committed, "commit with a waiting write");
-      write(CTRL, 32'h1, 1'b0, waits);
-      wait_not_pending(20, "second commit");
-      check_live(model_cfg(), "commit after the waiting write");
+      clk_run = 1;
+      wait_not_pending(20, "commit with a write behind it");
+      check_captures(committed, "commit with a write behind it");
+      write(CTRL, 32'h1, 1'b0);
+      wait_not_pending(20, "commit after the write");
+      check_live(model_cfg(), "commit after the write");
+    end
+
+    // COMMIT during a commit is remembered and takes the file at its start
+    $display("%0t ps: %s", $time, "COMMIT during a commit is remembered and takes the file at its start");
+    begin
+      cvf_cfg_t committed [$];
+      int       starts_before;
+      pulse_event(4'b0101);
+      repeat (4) @(posedge pclk);
+      read(STATUS, status);
+      if (status[7:4] !== 4'b0101) begin
+        $error("error flags %b, expected 0101", status[7:4]);
+        errors++;
+      end
+      starts_before = commit_starts;
+      @(negedge clk);
+      clk_run = 0;
+      captures.delete();
+      write_all_random();
+      write(CTRL, 32'h1, 1'b0);
+      committed.push_back(model_cfg());
+      write(VOL_SIZE, 32'h0009_000B, 1'b0);
+      rw_model[0] = 32'h0009_000B;
+      write(CTRL, 32'h3, 1'b0);
+      write(SHIFTS, 32'h0000_0203, 1'b0);
+      rw_model[1] = 32'h0000_0203;
+      write(CTRL, 32'h1, 1'b0);
+      write(SCALE2, 32'h0000_1234, 1'b0);
+      rw_model[2] = 32'h0000_1234;
+      committed.push_back(model_cfg());
+      repeat (6) @(posedge pclk);
+      if (commit_starts != starts_before + 1) begin
+        $error("%0d commits started with the core clock stopped, expected 1",
+               commit_starts - starts_before);
+        errors++;
+      end
+      clk_run = 1;
+      wait_not_pending(30, "remembered commit");
+      check_captures(committed, "remembered commit");
+      if (commit_starts != starts_before + 2) begin
+        $error("%0d commits started, expected 2", commit_starts - starts_before);
+        errors++;
+      end
+      repeat (4) @(posedge pclk);
+      read(STATUS, status);
+      if (status[7:4] !== 4'b0000) begin
+        $error("flags %b after a remembered CLEAR_ERRORS", status[7:4]);
+        errors++;
+      end
+      check_live(model_cfg(), "remembered commit");
     end
 
     // Sticky errors and CLEAR_ERRORS
@@ -347,14 +478,14 @@ module tb_cvf_apb_regs;
       $error("error flags %b, expected 1001", status[7:4]);
       errors++;
     end
-    write(CTRL, 32'h2, 1'b0, waits);
+    write(CTRL, 32'h2, 1'b0);
     repeat (4) @(posedge pclk);
     read(STATUS, status);
     if (status[7:4] !== 4'b1001) begin
       $error("CLEAR_ERRORS without COMMIT cleared flags");
       errors++;
     end
-    write(CTRL, 32'h3, 1'b0, waits);
+    write(CTRL, 32'h3, 1'b0);
     wait_not_pending(20, "clearing commit");
     repeat (4) @(posedge pclk);
     read(STATUS, status);
@@ -367,7 +498,7 @@ module tb_cvf_apb_regs;
     $display("%0t ps: %s", $time, "An event in the capture cycle wins over CLEAR_ERRORS");
     pulse_event(4'b0100);
     collide_armed = 1;
-    write(CTRL, 32'h3, 1'b0, waits);
+    write(CTRL, 32'h3, 1'b0);
     wait_not_pending(20, "colliding commit");
     collide_armed = 0;
     repeat (4) @(posedge pclk);
@@ -432,7 +563,7 @@ module tb_cvf_apb_regs;
     // Core reset alone while a commit is in flight
     $display("%0t ps: %s", $time, "Core reset alone while a commit is in flight");
     write_all_random();
-    write(CTRL, 32'h1, 1'b0, waits);
+    write(CTRL, 32'h1, 1'b0);
     core_reset(5);
     wait_not_pending(30, "commit over a core reset");
     check_live(model_cfg(), "commit over a core reset");
@@ -440,7 +571,7 @@ module tb_cvf_apb_regs;
     // APB reset alone while a commit is in flight: the core keeps its set
     $display("%0t ps: %s", $time, "APB reset alone while a commit is in flight: the core keeps its set");
     write_all_random();
-    write(CTRL, 32'h1, 1'b0, waits);
+    write(CTRL, 32'h1, 1'b0);
     @(posedge pclk);
     #1;
     presetn_pin = 1'b0;
@@ -469,6 +600,37 @@ module tb_cvf_apb_regs;
       read(STATUS, status);
       if (status[2:0] !== 3'b100) begin
         $error("STATUS after the APB reset %h", status);
+        errors++;
+      end
+    end
+
+    // APB reset alone while the core is configured: no commit follows
+    $display("%0t ps: %s", $time, "APB reset alone while the core is configured: no commit follows");
+    begin
+      cvf_cfg_t kept;
+      int       starts_before;
+      write_all_random();
+      write(CTRL, 32'h1, 1'b0);
+      wait_not_pending(20, "commit before the APB reset");
+      check_live(model_cfg(), "commit before the APB reset");
+      kept = cfg_live;
+      starts_before = commit_starts;
+      captures.delete();
+      @(posedge pclk);
+      #1;
+      presetn_pin = 1'b0;
+      repeat (5) @(posedge pclk);
+      #1;
+      presetn_pin = 1'b1;
+      model_reset();
+      repeat (3) @(posedge pclk);
+      check_quiet(15, "after the APB reset");
+      read(STATUS, status);
+      if (status[2:0] !== 3'b100 || commit_starts != starts_before || captures.size() != 0
+          || !cfg_valid || cfg_live !== kept) begin
+        $error("APB reset: STATUS %h, %0d commits, %0d captures, live set %s",
+               status, commit_starts - starts_before, captures.size(),
+               (cfg_valid && cfg_live === kept) ? "kept" : "changed");
         errors++;
       end
     end

@@ -1,0 +1,123 @@
+.. -----------------------------------------------------------------------------
+.. design_review.rst    review findings and their cover
+.. -----------------------------------------------------------------------------
+
+==========================
+Bremen-CVF design review
+==========================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and received only the requirements and the plan. Each finding below came with
+a failing case. The table keeps the case, its severity, the fix taken into
+the specification, and the test or run that covers it. Test names refer to
+the testbench's runs (``+test=NAME``).
+
+1. Findings on the first plan
+=============================
+
+The first round gave nine findings, all serious except where noted.
+
+===  ========================================  ========  ===========================================  ============================
+No.  Failing case                              Severity  Fix                                          Cover
+===  ========================================  ========  ===========================================  ============================
+1    H = 6: strip s+1 row 0 overwrites the     serious   line SRAM chosen by a period counter         run heights; assertion that
+     line SRAM that still holds row 4 of                 modulo 4 that runs across strips and         pass 1 writes only SRAM m
+     strip s, because the rotation restarted             frames; rows -1 and H zeroed by row index
+     at each strip                                       (plan 3.1, 6.1)
+2    one frame and then idle: the last two     serious   two drain periods after every frame's last   run drain
+     output rows and res_last never leave                strip row, needing no input (plan 3.1)
+3    SCALE2 changed between frames: frame n's  serious   the configuration travels with the frame as  run config
+     last rows take frame n+1's values                   copies A, B and C (plan 8)
+4    rst_n falls 300 ps after an edge while a  serious   vol_ready, res_valid and pready come from    runs reset_mid, reset_min
+     beat is offered: a synchronously reset              flops cleared asynchronously by the reset
+     ready flop takes one more beat                      synchronizer (interface 6)
+5    two lanes: line word 1 written 10 or      serious   read schedule fixed per lane count, with     bound assertions in every
+     more cycles after its last bank read                the h0 re-read at two lanes (plan 4.3, 5.2)  run at L = 2, 3, 4
+6    late strip row: pass 1 reads a bank the   serious   the period starts only when the row is       run stalls (late row at
+     loader is still writing                             offered, decided at the period boundary      every offset)
+                                                         before its first read (plan 3.1)
+7    the stage into the line SRAM write        serious   no crossbar register: rank B ends at the     stage report after routing
+     reaches only 31 to 50% of the period                write pins (plan 5.1)
+8    registered res_ready drops or repeats     serious   res_ready drives the output register and     runs stalls, wait_valid
+     beats                                               skid FIFO directly (plan 7.3)
+9    53% starting utilization cannot be        serious   smallest outline that holds an upright       floorplan check in CI;
+     reached with an upright bank                        bank; the miss is listed with its figure     figure at RTL freeze
+===  ========================================  ========  ===========================================  ============================
+
+2. Cases from the second review
+===============================
+
+A second reading of the plan gave four cases. Each held for the plan as it
+then stood, and the specification was changed before any RTL was written.
+
+===  ========================================  ========  ===========================================  ============================
+No.  Failing case                              Severity  Fix                                          Cover
+===  ========================================  ========  ===========================================  ============================
+1    a sink that raises res_ready only after   serious   the advance root stops the pipeline only     run wait_valid
+     res_valid: the enable, fed by res_ready             when a beat is blocked or the FIFO holds
+     alone, never lets the first beat out                two (plan 7.1)
+2    set B reaches the core between pass 1     serious   one complete copy taken at vol_start and     run config
+     and pass 2 of one frame: the frame mixes            passed from loader to pass 1 to pass 2;
+     two configurations                                  no vol_start taken while copy A waits
+                                                         (plan 8)
+3    next frame's row 1 is late: row H-1 and   serious   both drain periods always run after a        runs drain, stalls
+     res_last of the previous frame wait, or             frame; no bubble-free claim between frames
+     pass 2 reads a stale row                            (plan 3.1)
+4    no recovery after a framing error:        serious   recovery per error kind: pad with zero       run framing
+     later frames stay misaligned                        beats, hold an early vol_start, discard
+                                                         surplus beats (interface 2.3)
+===  ========================================  ========  ===========================================  ============================
+
+3. Review of the specification
+==============================
+
+The specification, which changed the plan (section 4), was reviewed in the
+same way before the RTL was complete. The reviewer worked the read schedule,
+both latency bounds, port sharing, rotation, the stall model, the
+configuration copies, framing recovery, resets and budgets through concrete
+cases, and confirmed the throughput figures and the port budgets.
+
+===  ========================================  ========  ===========================================  ============================
+No.  Failing case                              Severity  Fix                                          Cover
+===  ========================================  ========  ===========================================  ============================
+F1   steps whose new slices all lie outside    serious   idle read slots re-read the slice beside     assertion of the 9-cycle
+     the window read nothing: at step (8,0)              the missing one (plan 4.3); the bound        bound in every run at
+     line word 1 is written 23 cycles after              counts from the read that completes a word   L = 2, 3, 4
+     its latest read                                     (plan 5.2)
+F2   presetn released while rst_n is held:     serious   writes never wait; a commit transfers a      APB unit bench cases (a),
+     the automatic commit cannot complete and            copy of the register file; the automatic     (c), (d); runs regs,
+     every later write waits for ever                    commit starts only on the core's request     reset_min
+                                                         (interface 4.3)
+F3   APB reset alone: the restarted status     serious   the core asks for a configuration only       APB unit bench case (b);
+     synchronizers read CORE_CONFIGURED = 0              while it has none, so an APB reset commits   run reset_min
+     and commit the reset values                         nothing (interface 6.2)
+F4   a zero-wait APB read needs logic ahead    serious   APB inputs feed the decode directly          run regs
+     of the first register, against the                  (interface 1)
+     registered-input rule
+F5   "taken" cannot be seen at the port: an    serious   the interface states what the input stage    run framing, configs
+     early vol_start beat is transferred                 holds and which edge captures a frame's
+     before the block sees its flag                      set, and which commits apply (2.2, 4.3)
+F6   FRAMES after rst_n: Gray bits clear       minor     stated as a four-cycle exception             none (stated)
+     together and can read a value never held            (interface 6.1)
+F7   missing outcomes: MISSING_LAST on a       minor     each outcome stated (interface 5, 6)         runs framing, resets
+     padded last beat, CLEAR_ERRORS alone,
+     access cut by presetn, result beat at the
+     reset edge, drains with H = 1
+===  ========================================  ========  ===========================================  ============================
+
+4. Changes made with the specification
+======================================
+
+The specification changed the plan in the points below, which were reviewed
+again in the same way.
+
+- A late strip row no longer stops the pipeline. The sequencer waits at the
+  period boundary and issues empty tokens, and line writes and output beats
+  follow tokens that travel with the data, so work in flight always drains.
+- Pass 1 has two ranks (Booth and tree; then adder, requantization, merge and
+  the wire to the line SRAMs) instead of three, which shortens both latency
+  bounds.
+- A row period has 82 steps: a preload step that loads the first window
+  column, then the 81 displacements. Pass 2 uses steps 0 to 80 with an
+  offset of two cycles.
+- The slice window keeps its data in place and permutes the weights per step.
