@@ -1,0 +1,62 @@
+# -----------------------------------------------------------------------------
+# check_design.tcl    layout loading shared by the layout checks
+# -----------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/load.tcl
+
+proc check_fail {text} {
+    puts "FAIL   $text"
+    exit 1
+}
+
+# An input that is not named or not there fails the check.
+proc check_input {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        check_fail "no input given in $name"
+    }
+    if {![file exists $::env($name)]} {
+        check_fail "missing input $::env($name) ($name)"
+    }
+    return $::env($name)
+}
+
+proc check_number {value what} {
+    if {![string is double -strict $value]} { check_fail "no number for $what ('$value')" }
+    return $value
+}
+
+# Reads the layout in CHECK_DEF with the SS views and the func constraints.
+# CHECK_TREE = 1 propagates the clocks. CHECK_SPEF, where it names a file,
+# gives the parasitics; otherwise they are estimated from placement.
+proc open_checked_layout {} {
+    set def [check_input CHECK_DEF]
+    set_thread_count $::thread_count
+    read_layouts
+    read_views
+    read_def $def
+
+    set ::clock_tree_built [expr {[info exists ::env(CHECK_TREE)] && $::env(CHECK_TREE) eq "1"}]
+    set ::cvf_scan_en_free 0
+    read_sdc $::sdc_func
+    source $::platform_dir/setRC.tcl
+
+    if {[info exists ::env(CHECK_SPEF)] && [file exists $::env(CHECK_SPEF)]} {
+        read_spef $::env(CHECK_SPEF)
+        set ::check_parasitics "SPEF $::env(CHECK_SPEF)"
+    } else {
+        estimate_parasitics -placement
+        set ::check_parasitics "estimated from placement"
+    }
+    set ::check_clocks [expr {$::clock_tree_built ? "propagated" : "ideal"}]
+}
+
+proc ps {seconds} { expr {$seconds * 1e12} }
+
+# Reads the layout in CHECK_DEF alone, for checks that need no timing.
+proc open_checked_netlist {} {
+    set def [check_input CHECK_DEF]
+    read_layouts
+    read_def $def
+    return [ord::get_db_block]
+}

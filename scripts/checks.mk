@@ -1,0 +1,199 @@
+# -----------------------------------------------------------------------------
+# checks.mk    layout and simulation checks beyond the sign-off
+# -----------------------------------------------------------------------------
+
+ifndef VIEWER
+include tools/tools.mk
+endif
+include tools/checks.mk
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+BUILD         ?= build/cvf
+PYTHON        ?= python3
+STAGE         ?= final
+CHECK_THREADS ?= 1
+CHECKS        := build/checks/$(STAGE)
+
+# -----------------------------------------------------------------------------
+# Inputs by stage
+# -----------------------------------------------------------------------------
+
+# The routed stage has its own netlist and, where extracted, its parasitics.
+# Earlier stages are read from their DEF, and their netlist is written from it.
+ifeq ($(STAGE),final)
+CHECK_DEF     ?= $(BUILD)/final/cvf.def
+CHECK_NETLIST ?= $(BUILD)/final/cvf.v
+CHECK_SPEF    ?= $(BUILD)/final/cvf.SS.spef
+else
+CHECK_DEF     ?= $(BUILD)/$(STAGE).def
+CHECK_NETLIST ?= $(CHECKS)/cvf.v
+CHECK_SPEF    ?=
+endif
+CHECK_CHAINS  ?= $(BUILD)/scan_chains.txt
+
+# Stages before the clock tree are timed with ideal clocks.
+PRE_TREE_STAGES := floorplan pdn scan place stitch dplace
+CHECK_TREE      := $(if $(filter $(STAGE),$(PRE_TREE_STAGES)),0,1)
+
+CELL_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/, \
+                 asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                 asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                 asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+SRAM_MODELS := rtl/models/fakeram_256x128.sv rtl/models/fakeram_256x64.sv
+
+.PHONY: checks checks-fails check-stages check-fanout check-slvt check-clock check-clock-slew \
+        check-scan check-xprop check-stages-fails check-fanout-fails check-slvt-fails \
+        check-clock-fails check-clock-slew-fails check-scan-fails check-xprop-fails
+
+checks: check-stages check-fanout check-slvt check-clock check-clock-slew check-scan check-xprop
+
+checks-fails: check-stages-fails check-fanout-fails check-slvt-fails check-clock-fails \
+              check-clock-slew-fails check-scan-fails check-xprop-fails
+
+# -----------------------------------------------------------------------------
+# Layout checks
+# -----------------------------------------------------------------------------
+
+# $(1) script, $(2) log, $(3) layout, $(4) more environment
+check_layout = CVF_BUILD=$(BUILD) CVF_THREADS=$(CHECK_THREADS) CHECK_TREE=$(CHECK_TREE) \
+               CHECK_SPEF=$(CHECK_SPEF) CHECK_DEF=$(3) $(4) $(VIEWER) scripts/$(1) 2>&1 \
+               | grep -v '^\[INFO ODB' | tee $(2)
+
+# $(1) damage, $(2) damaged layout
+damage_layout = CVF_BUILD=$(BUILD) CVF_THREADS=$(CHECK_THREADS) CHECK_DEF=$(CHECK_DEF) \
+                CHECK_DAMAGE=$(1) CHECK_DAMAGED_DEF=$(2) $(VIEWER) scripts/damage_layout.tcl 2>&1 \
+                | grep -v '^\[INFO ODB' | tee $(2:.def=.log)
+
+check-stages check-fanout check-slvt check-clock check-clock-slew: check-%:
+	@mkdir -p $(CHECKS)
+	$(call check_layout,check_$(subst -,_,$*).tcl,$(CHECKS)/check_$(subst -,_,$*).log,$(CHECK_DEF))
+
+# Bank A moved to the far end of the die: rank A of pass 1 must run over.
+check-stages-fails:
+	@mkdir -p $(CHECKS)/fails
+	$(call damage_layout,stages,$(CHECKS)/fails/stages.def)
+	if $(call check_layout,check_stages.tcl,$(CHECKS)/fails/check_stages.log,$(CHECKS)/fails/stages.def,CHECK_SPEF=); then \
+	    echo "check_stages passed a damaged layout"; exit 1; fi
+	grep -E '^pass1 A .* over ' $(CHECKS)/fails/check_stages.log
+
+# A hundred and fifty flop inputs moved onto one advance-tree flop
+check-fanout-fails:
+	@mkdir -p $(CHECKS)/fails
+	$(call damage_layout,fanout,$(CHECKS)/fails/fanout.def)
+	if $(call check_layout,check_fanout.tcl,$(CHECKS)/fails/check_fanout.log,$(CHECKS)/fails/fanout.def); then \
+	    echo "check_fanout passed a damaged layout"; exit 1; fi
+	grep -F 'u_advance.leaf_q[0]' $(CHECKS)/fails/check_fanout.log
+
+# Cells swapped to SLVT up to 40%.
+check-slvt-fails:
+	@mkdir -p $(CHECKS)/fails
+	$(call damage_layout,slvt,$(CHECKS)/fails/slvt.def)
+	if $(call check_layout,check_slvt.tcl,$(CHECKS)/fails/check_slvt.log,$(CHECKS)/fails/slvt.def); then \
+	    echo "check_slvt passed a damaged layout"; exit 1; fi
+	grep '^FAIL   check_slvt: SLVT' $(CHECKS)/fails/check_slvt.log
+
+# The placed design has no clock tree.
+check-clock-fails:
+	@mkdir -p $(CHECKS)/fails
+	if $(call check_layout,check_clock.tcl,$(CHECKS)/fails/check_clock.log,$(BUILD)/dplace.def); then \
+	    echo "check_clock passed a layout without a clock tree"; exit 1; fi
+	grep 'no clock tree' $(CHECKS)/fails/check_clock.log
+
+# Constraints copied with a clock-path limit of 1 ps.
+check-clock-slew-fails:
+	@mkdir -p $(CHECKS)/fails/sdc
+	cp constraints/*.sdc $(CHECKS)/fails/sdc/
+	echo 'set_max_transition 1 -clock_path [all_clocks]' >> $(CHECKS)/fails/sdc/cvf_common.sdc
+	if $(call check_layout,check_clock_slew.tcl,$(CHECKS)/fails/check_clock_slew.log,$(CHECK_DEF),CHECK_SDC_DIR=$(CHECKS)/fails/sdc); then \
+	    echo "check_clock_slew passed a 1 ps limit"; exit 1; fi
+	grep '^FAIL   check_clock_slew: .* over the 1 ps limit' $(CHECKS)/fails/check_clock_slew.log
+
+# -----------------------------------------------------------------------------
+# Scan shift
+# -----------------------------------------------------------------------------
+
+# $(1) netlist, $(2) work folder. The cell models exist in RVT only, so the
+# simulated copy takes the RVT names; the function is the same in every Vt.
+define scan_prepare
+	@mkdir -p $(2)
+	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(1) > $(2)/cvf_sim.v
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(2)/cvf_sim.v tests/scan/tb_scan.sv > $(2)/files.f
+endef
+
+# $(1) netlist, $(2) work folder; the trace and the simulation must both pass.
+define scan_run
+	$(call scan_prepare,$(1),$(2))
+	status=0; \
+	$(PYTHON) tests/scan/scan_trace.py $(1) $(CHECK_CHAINS) $(2)/scan_chains.svh > $(2)/trace.log 2>&1 || status=1; \
+	cat $(2)/trace.log; \
+	$(call check_scan_sim,$(2)/files.f,$(2)) > $(2)/sim.log 2>&1 || status=1; \
+	grep -q '^SCAN PASS' $(2)/sim.log || status=1; \
+	grep -E '^chain|SCAN' $(2)/sim.log | tail -20; \
+	if [ $$status = 0 ]; then echo "PASS   check_scan: 8 chains traced and shifted"; \
+	else echo "FAIL   check_scan: see $(2)/trace.log and $(2)/sim.log"; fi; \
+	exit $$status
+endef
+
+# $(1) damage, $(2) chain, $(3) work folder; the trace and the simulation must both fail.
+define scan_fails
+	@mkdir -p $(3)
+	$(PYTHON) tests/scan/damage_chain.py $(1) $(2) $(CHECK_NETLIST) $(CHECK_CHAINS) $(3)/cvf.v
+	$(call scan_prepare,$(3)/cvf.v,$(3))
+	if $(PYTHON) tests/scan/scan_trace.py $(3)/cvf.v $(CHECK_CHAINS) $(3)/scan_chains.svh > $(3)/trace.log 2>&1; then \
+	    echo "scan trace passed a damaged chain"; exit 1; fi
+	grep MISS $(3)/trace.log
+	if $(call check_scan_sim,$(3)/files.f,$(3)) > $(3)/sim.log 2>&1; then \
+	    echo "scan simulation passed a damaged chain"; exit 1; fi
+	grep -m3 -E '^chain [0-9]+ shift' $(3)/sim.log
+	grep 'SCAN FAIL' $(3)/sim.log
+endef
+
+ifneq ($(STAGE),final)
+$(CHECKS)/cvf.v: FORCE
+	@mkdir -p $(CHECKS)
+	CVF_BUILD=$(BUILD) CVF_THREADS=$(CHECK_THREADS) CHECK_DEF=$(CHECK_DEF) CHECK_VERILOG=$@ \
+	    $(VIEWER) scripts/write_netlist.tcl 2>&1 | grep -v '^\[INFO ODB'
+endif
+
+FORCE:
+
+check-scan: $(CHECK_NETLIST)
+	$(call scan_run,$(CHECK_NETLIST),$(CHECKS)/scan)
+
+# Chain 3 cut before its last flop, chain 5 with its first two flops swapped
+check-scan-fails: $(CHECK_NETLIST)
+	$(call scan_fails,cut,3,$(CHECKS)/fails/scan_cut)
+	$(call scan_fails,swap,5,$(CHECKS)/fails/scan_swap)
+
+# -----------------------------------------------------------------------------
+# Four-state run of the RTL
+# -----------------------------------------------------------------------------
+
+# $(1) RTL file list, $(2) work folder
+define xprop_prepare
+	@mkdir -p $(2)
+	cat $(1) rtl/models.f > $(2)/files.f
+	echo tests/xprop/tb_xprop.sv >> $(2)/files.f
+endef
+
+check-xprop:
+	$(call xprop_prepare,rtl/files.f,build/checks/xprop)
+	$(call check_xprop_sim,build/checks/xprop/files.f) > build/checks/xprop/run.log 2>&1 \
+	    || { grep -v 'Time:' build/checks/xprop/run.log | tail -5; echo "FAIL   check_xprop"; exit 1; }
+	grep '^XPROP PASS' build/checks/xprop/run.log
+	@echo "PASS   check_xprop: control outputs known after both resets"
+
+# The reset of res_valid's flop removed in a copy of the packer
+check-xprop-fails:
+	@mkdir -p build/checks/xprop/fails
+	sed "s/res_valid <= 1'b0;/res_valid <= res_valid;/" rtl/cvf_out_pack.sv > build/checks/xprop/fails/cvf_out_pack.sv
+	! cmp -s rtl/cvf_out_pack.sv build/checks/xprop/fails/cvf_out_pack.sv
+	sed 's:^rtl/cvf_out_pack.sv:build/checks/xprop/fails/cvf_out_pack.sv:' rtl/files.f > build/checks/xprop/fails/rtl.f
+	grep -q '^build/checks/xprop/fails/cvf_out_pack.sv' build/checks/xprop/fails/rtl.f
+	$(call xprop_prepare,build/checks/xprop/fails/rtl.f,build/checks/xprop/fails)
+	if $(call check_xprop_sim,build/checks/xprop/fails/files.f) > build/checks/xprop/fails/run.log 2>&1; then \
+	    echo "check_xprop passed an RTL without the reset of res_valid"; exit 1; fi
+	grep -m3 'res_valid is' build/checks/xprop/fails/run.log
+	grep 'XPROP FAIL' build/checks/xprop/fails/run.log
