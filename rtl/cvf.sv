@@ -243,7 +243,7 @@ module cvf
   logic                         p1_read_valid;
   logic [8:0]                   p1_read_slot;
   logic                         p1_read_half;
-  logic                         p1_read_bank;
+  logic [1:0]                   p1_read_bank;
   logic                         p1_write_valid;
   logic [7:0]                   p1_write_addr;
   logic [3:0]                   p1_write_line;
@@ -494,11 +494,13 @@ module cvf
   // Checks
   // ---------------------------------------------------------------------------
 
-  a_line_port: assert property (@(posedge clk) disable iff (!core_rst_n)
+  // The port reset disables these at once; the synchronized copy follows only
+  // at the first edge.
+  a_line_port: assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
     (line_write_en & line_read_en) == 4'b0000)
     else $error("line SRAM read and written in one cycle");
 
-  a_line_target: assert property (@(posedge clk) disable iff (!core_rst_n)
+  a_line_target: assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
     (line_write_en & ~pass1_line) == 4'b0000)
     else $error("pass 1 wrote a line SRAM other than its period's");
 

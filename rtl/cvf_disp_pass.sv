@@ -23,16 +23,29 @@ module cvf_disp_pass
   output logic [LANES-1:0][31:0]          result_stamp
 );
 
+  localparam int WEIGHT_COPIES = 2;
+
+  // SHIFT1 decoded once, one flop a shift in each lane's copy
+  logic [SUM_BITS-1:0] shift_pick;
+
+  always_comb begin
+    for (int value = 0; value < SUM_BITS; value++) begin
+      shift_pick[value] = p1_shift == SHIFT1_BITS'(value);
+    end
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     localparam int SINK_DOT    = lane << 1;
     localparam int SINK_WEIGHT = (lane << 1) + 1;
 
     // Own copy of the step's weights and SHIFT1, loaded in the step's first
     // cycle. SHIFT1 only changes between frames, which drain periods separate.
-    logic                   weight_clk;
-    logic [TAPS-1:0][7:0]   weight_q;
-    logic [SHIFT1_BITS-1:0] shift_q;
-    logic [SUM_BITS-1:0]    sum;
+    // The weights are held twice, each register selecting half of the bits
+    // of the Booth rows.
+    logic                                    weight_clk;
+    logic [WEIGHT_COPIES-1:0][TAPS-1:0][7:0] weight_q;
+    logic [SUM_BITS-1:0]                     pick_q;
+    logic [SUM_BITS-1:0]                     sum;
 
     cvf_clock_gate u_weight_gate (
       .clk         (clk),
@@ -42,11 +55,13 @@ module cvf_disp_pass
     );
 
     always_ff @(posedge weight_clk) begin
-      weight_q <= p1_weight;
-      shift_q  <= p1_shift;
+      weight_q <= {WEIGHT_COPIES{p1_weight}};
+      pick_q   <= shift_pick;
     end
 
-    cvf_dot9 u_dot9 (
+    cvf_dot9 #(
+      .WEIGHT_COPIES (WEIGHT_COPIES)
+    ) u_dot9 (
       .clk     (clk),
       .scan_en (scan_en),
       .advance (advance[SINK_DOT]),
@@ -56,11 +71,10 @@ module cvf_disp_pass
     );
 
     cvf_shift_round #(
-      .WIDTH       (SUM_BITS),
-      .SHIFT_WIDTH (SHIFT1_BITS)
+      .WIDTH (SUM_BITS)
     ) u_shift_round (
       .value  (sum),
-      .shift  (shift_q),
+      .pick   (pick_q),
       .result (result[lane])
     );
 

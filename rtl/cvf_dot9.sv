@@ -2,13 +2,15 @@
 // cvf_dot9.sv    nine-tap INT8 dot product, radix-4 Booth
 // -----------------------------------------------------------------------------
 
-module cvf_dot9 (
-  input  logic            clk,
-  input  logic            scan_en,
-  input  logic            advance,
-  input  logic [8:0][7:0] operand,
-  input  logic [8:0][7:0] weight,
-  output logic [19:0]     sum
+module cvf_dot9 #(
+  parameter int WEIGHT_COPIES = 1
+) (
+  input  logic                               clk,
+  input  logic                               scan_en,
+  input  logic                               advance,
+  input  logic [8:0][7:0]                    operand,
+  input  logic [WEIGHT_COPIES-1:0][8:0][7:0] weight,
+  output logic [19:0]                        sum
 );
 
   import cvf_pkg::*;
@@ -18,6 +20,18 @@ module cvf_dot9 (
   localparam int ROWS        = PRODUCT_ROWS + 2;
   localparam int ADDER_LEVELS = $clog2(SUM_BITS);
 
+  // Bits of a row that a copy of the weights selects
+  function automatic logic [8:0] copy_bits(input int copy);
+    logic [8:0] bits;
+    int         share;
+    share = 0;
+    for (int bit_index = 0; bit_index < 9; bit_index++) begin
+      bits[bit_index] = share / 9 == copy;
+      share += WEIGHT_COPIES;
+    end
+    return bits;
+  endfunction
+
   // Sum of the dropped sign extensions, -(2^8 + 2^10 + 2^12 + 2^14) per tap
   localparam logic [SUM_BITS-1:0] SIGN_CONSTANT = 20'hd0300;
 
@@ -25,30 +39,41 @@ module cvf_dot9 (
   // Booth digits of the weights
   // ---------------------------------------------------------------------------
 
-  logic [TAPS-1:0][DIGITS-1:0] digit_one;
-  logic [TAPS-1:0][DIGITS-1:0] digit_two;
-  logic [TAPS-1:0][DIGITS-1:0] digit_negative;
+  // Each copy of the weights, from registers of its own, selects its share
+  // of the bits of every row. The first copy also gives the increments.
+  logic [WEIGHT_COPIES-1:0][TAPS-1:0][DIGITS-1:0] copy_one;
+  logic [WEIGHT_COPIES-1:0][TAPS-1:0][DIGITS-1:0] copy_two;
+  logic [WEIGHT_COPIES-1:0][TAPS-1:0][DIGITS-1:0] copy_negative;
+  logic [TAPS-1:0][DIGITS-1:0]                    digit_one;
+  logic [TAPS-1:0][DIGITS-1:0]                    digit_two;
+  logic [TAPS-1:0][DIGITS-1:0]                    digit_negative;
 
-  for (genvar tap = 0; tap < TAPS; tap++) begin : g_digit_tap
-    logic [8:0] weight_bits;
+  for (genvar copy = 0; copy < WEIGHT_COPIES; copy++) begin : g_digit_copy
+    for (genvar tap = 0; tap < TAPS; tap++) begin : g_digit_tap
+      logic [8:0] weight_bits;
 
-    assign weight_bits = {weight[tap], 1'b0};
+      assign weight_bits = {weight[copy][tap], 1'b0};
 
-    for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
-      logic low;
-      logic middle;
-      logic high;
+      for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
+        logic low;
+        logic middle;
+        logic high;
 
-      assign low    = weight_bits[2*digit];
-      assign middle = weight_bits[2*digit+1];
-      assign high   = weight_bits[2*digit+2];
+        assign low    = weight_bits[2*digit];
+        assign middle = weight_bits[2*digit+1];
+        assign high   = weight_bits[2*digit+2];
 
-      // A zero digit (000 or 111) is never negative, so its row is all zero.
-      assign digit_one[tap][digit]      = middle ^ low;
-      assign digit_two[tap][digit]      = (high & ~middle & ~low) | (~high & middle & low);
-      assign digit_negative[tap][digit] = high & ~(middle & low);
+        // A zero digit (000 or 111) is never negative, so its row is all zero.
+        assign copy_one[copy][tap][digit]      = middle ^ low;
+        assign copy_two[copy][tap][digit]      = (high & ~middle & ~low) | (~high & middle & low);
+        assign copy_negative[copy][tap][digit] = high & ~(middle & low);
+      end
     end
   end
+
+  assign digit_one      = copy_one[0];
+  assign digit_two      = copy_two[0];
+  assign digit_negative = copy_negative[0];
 
   // ---------------------------------------------------------------------------
   // Partial products
@@ -66,24 +91,36 @@ module cvf_dot9 (
     assign double = {operand[tap], 1'b0};
 
     for (genvar digit = 0; digit < DIGITS; digit++) begin : g_product
-      logic                one;
-      logic                two;
-      logic                negative;
-      logic [8:0]          partial;
-      logic [SUM_BITS-1:0] placed;
+      logic [WEIGHT_COPIES-1:0][8:0] selected;
+      logic [8:0]                    partial;
+      logic [SUM_BITS-1:0]           placed;
 
-      assign one      = digit_one[tap][digit];
-      assign two      = digit_two[tap][digit];
-      assign negative = digit_negative[tap][digit];
+      for (genvar copy = 0; copy < WEIGHT_COPIES; copy++) begin : g_copy
+        logic one;
+        logic two;
+        logic negative;
 
-      // The selects come from the weight alone, so the late operand passes
-      // one AND-OR level. All four are 0 under a zero digit, which keeps the
-      // row at 0 whatever the operand holds.
-      assign partial = ({9{one & ~negative}} & single)
-                     | ({9{one & negative}}  & ~single)
-                     | ({9{two & ~negative}} & double)
-                     | ({9{two & negative}}  & ~double);
-      assign placed  = {{(SUM_BITS-9){1'b0}}, ~partial[8], partial[7:0]} << (2 * digit);
+        assign one      = copy_one[copy][tap][digit];
+        assign two      = copy_two[copy][tap][digit];
+        assign negative = copy_negative[copy][tap][digit];
+
+        // The selects come from the weight alone, so the late operand passes
+        // one AND-OR level. All four are 0 under a zero digit, which keeps
+        // the row at 0 whatever the operand holds.
+        assign selected[copy] = ({9{one & ~negative}} & single)
+                              | ({9{one & negative}}  & ~single)
+                              | ({9{two & ~negative}} & double)
+                              | ({9{two & negative}}  & ~double);
+      end
+
+      always_comb begin
+        partial = 9'd0;
+        for (int copy = 0; copy < WEIGHT_COPIES; copy++) begin
+          partial = partial | (selected[copy] & copy_bits(copy));
+        end
+      end
+
+      assign placed = {{(SUM_BITS-9){1'b0}}, ~partial[8], partial[7:0]} << (2 * digit);
 
       if (digit == 0) begin : g_first
         assign rows[tap] = placed;

@@ -36,7 +36,9 @@ module cvf_loader
   output logic              busy
 );
 
-  localparam int LAST_BEAT = BANK_WORDS - 1;
+  localparam int LAST_BEAT   = BANK_WORDS - 1;
+  localparam int DATA_BITS   = 16;
+  localparam int DATA_COPIES = 128 / DATA_BITS;
 
   typedef struct packed {
     logic         start;
@@ -85,18 +87,29 @@ module cvf_loader
   logic       skid_pop;
   logic [1:0] skid_count_next;
 
-  logic       skid_filled_q;
-  logic       skid_select_q;
-  logic       head_valid;
-  beat_t      head;
-  logic       consume;
+  logic                   skid_filled_q;
+  logic [DATA_COPIES-1:0] skid_select_q;
+  logic [DATA_COPIES-1:0] skid_data_read_q;
+  logic                   head_valid;
+  beat_t                  head;
+  logic [127:0]           head_data;
+  logic                   consume;
 
   // The framing logic and the 128-bit data multiplexer each get their own
-  // copy of the buffer state, to keep the wide select off the control path.
+  // copy of the buffer state, to keep the wide select off the control path,
+  // and the multiplexer one copy for each DATA_BITS bits.
   assign head_valid = skid_filled_q | input_valid;
   assign head.start = skid_filled_q ? skid_beat[skid_read_q].start : pin_beat_q.start;
   assign head.last  = skid_filled_q ? skid_beat[skid_read_q].last : pin_beat_q.last;
-  assign head.data  = skid_select_q ? skid_beat[skid_read_q].data : pin_beat_q.data;
+  assign head.data  = head_data;
+
+  always_comb begin
+    for (int copy = 0; copy < DATA_COPIES; copy++) begin
+      head_data[copy*DATA_BITS +: DATA_BITS] = skid_select_q[copy]
+                                             ? skid_beat[skid_data_read_q[copy]].data[copy*DATA_BITS +: DATA_BITS]
+                                             : pin_beat_q.data[copy*DATA_BITS +: DATA_BITS];
+    end
+  end
 
   assign skid_pop        = consume & skid_filled_q;
   assign skid_push       = input_valid & ~(consume & ~skid_filled_q);
@@ -106,15 +119,17 @@ module cvf_loader
     if (!rst_n) begin
       skid_count_q  <= 2'd0;
       skid_filled_q <= 1'b0;
-      skid_select_q <= 1'b0;
-      skid_read_q   <= 1'b0;
-      skid_write_q  <= 1'b0;
+      skid_select_q    <= '0;
+      skid_read_q      <= 1'b0;
+      skid_data_read_q <= '0;
+      skid_write_q     <= 1'b0;
     end else begin
-      skid_count_q  <= skid_count_next;
-      skid_filled_q <= skid_count_next != 2'd0;
-      skid_select_q <= skid_count_next != 2'd0;
-      skid_read_q   <= skid_read_q ^ skid_pop;
-      skid_write_q  <= skid_write_q ^ skid_push;
+      skid_count_q     <= skid_count_next;
+      skid_filled_q    <= skid_count_next != 2'd0;
+      skid_select_q    <= {DATA_COPIES{skid_count_next != 2'd0}};
+      skid_read_q      <= skid_read_q ^ skid_pop;
+      skid_data_read_q <= skid_data_read_q ^ {DATA_COPIES{skid_pop}};
+      skid_write_q     <= skid_write_q ^ skid_push;
     end
   end
 
@@ -141,6 +156,7 @@ module cvf_loader
   // ---------------------------------------------------------------------------
 
   logic                 frame_active_q;
+  logic [1:0]           limit_active_q;
   logic                 padding_q;
   logic                 copy_waiting_q;
   logic [7:0]           beat_q;
@@ -165,6 +181,7 @@ module cvf_loader
   logic [1:0]           bank_queued_q;
   logic [1:0]           bank_busy_next;
   logic                 head_bank_q;
+  logic [1:0]           head_meta_q;
   logic                 bank_free;
 
   logic                 last_strip;
@@ -231,12 +248,15 @@ module cvf_loader
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_active_q <= 1'b0;
+      limit_active_q <= 2'b00;
       padding_q      <= 1'b0;
     end else if (frame_end) begin
       frame_active_q <= 1'b0;
+      limit_active_q <= 2'b00;
       padding_q      <= 1'b0;
     end else begin
       frame_active_q <= frame_active_q | frame_open;
+      limit_active_q <= {2{frame_active_q | frame_open}};
       padding_q      <= padding_next;
     end
   end
@@ -306,14 +326,16 @@ module cvf_loader
 
   // Position q of strip s is column 22s-1+q. It is kept where 1-22s <= q and
   // q <= W-22s. Before the frame opens, the limit comes from the live set that
-  // copy A is about to take.
+  // copy A is about to take. limit_active_q holds two copies of
+  // frame_active_q for this logic alone, each choosing part of the limit.
   logic [10:0]          limit;
   logic                 first_strip;
   logic [STRIP_POS-1:0] position_keep;
   logic [15:0]          byte_keep;
 
-  assign limit       = frame_active_q ? strip_limit_q : frame_width;
-  assign first_strip = ~frame_active_q | (strip_q == 6'd0);
+  assign limit[5:0]  = limit_active_q[0] ? strip_limit_q[5:0] : frame_width[5:0];
+  assign limit[10:6] = limit_active_q[1] ? strip_limit_q[10:6] : frame_width[10:6];
+  assign first_strip = ~limit_active_q[1] | (strip_q == 6'd0);
 
   always_comb begin
     for (int position = 0; position < STRIP_POS; position++) begin
@@ -349,7 +371,8 @@ module cvf_loader
   // ---------------------------------------------------------------------------
 
   // Rows alternate between the banks and the sequencer takes them in order,
-  // so the oldest queued row is always in head_bank_q.
+  // so the oldest queued row is always in head_bank_q. The row's strip and
+  // index are read through copies of it.
   logic       row_done;
   logic [1:0] row_done_bank;
   logic [1:0] take_bank;
@@ -368,6 +391,7 @@ module cvf_loader
     if (!rst_n) begin
       write_bank_q  <= 1'b0;
       head_bank_q   <= 1'b0;
+      head_meta_q   <= 2'b00;
       bank_busy_q   <= 2'b00;
       bank_queued_q <= 2'b00;
       meta_first    <= 2'b00;
@@ -375,6 +399,7 @@ module cvf_loader
     end else begin
       write_bank_q  <= write_bank_q ^ row_done;
       head_bank_q   <= head_bank_q ^ row_take;
+      head_meta_q   <= head_meta_q ^ {2{row_take}};
       bank_busy_q   <= bank_busy_next;
       bank_queued_q <= (bank_queued_q | row_done_bank) & ~take_bank;
       if (row_done) begin
@@ -393,10 +418,10 @@ module cvf_loader
 
   assign row_valid = bank_queued_q[head_bank_q];
   assign row_bank  = head_bank_q;
-  assign row_strip = meta_strip[head_bank_q];
-  assign row_index = meta_row[head_bank_q];
-  assign row_first = meta_first[head_bank_q];
-  assign row_last  = meta_last[head_bank_q];
+  assign row_strip = meta_strip[head_meta_q[0]];
+  assign row_index = meta_row[head_meta_q[1]];
+  assign row_first = meta_first[head_meta_q[0]];
+  assign row_last  = meta_last[head_meta_q[0]];
   assign row_cfg   = copy_a_q;
 
   // ---------------------------------------------------------------------------
@@ -437,17 +462,23 @@ module cvf_loader
   // Checks
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      a_skid_overflow: assert (!(skid_count_q == 2'd2 && skid_push && !skid_pop))
-        else $error("loader skid buffer overflow");
-      a_write_busy_bank: assert (!(write_fire && bank_busy_q[write_bank_q]))
-        else $error("loader wrote a bank that was not released");
-      a_take_empty: assert (!(row_take && !row_valid))
-        else $error("row taken while none was offered");
-      a_release_idle: assert ((bank_release & ~(bank_busy_q & ~bank_queued_q)) == 2'b00)
-        else $error("bank released that was not being read");
-    end
-  end
+  // Each check starts one edge before it looks, so the first edge, where a
+  // random start state meets a reset synchronizer not yet cleared, is never
+  // judged.
+  a_skid_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    ##1 ~((skid_count_q == 2'd2) & skid_push & ~skid_pop))
+    else $error("loader skid buffer overflow");
+
+  a_write_busy_bank: assert property (@(posedge clk) disable iff (!rst_n)
+    ##1 ~(write_fire & bank_busy_q[write_bank_q]))
+    else $error("loader wrote a bank that was not released");
+
+  a_take_empty: assert property (@(posedge clk) disable iff (!rst_n)
+    ##1 (row_valid | ~row_take))
+    else $error("row taken while none was offered");
+
+  a_release_idle: assert property (@(posedge clk) disable iff (!rst_n)
+    ##1 ((bank_release & ~(bank_busy_q & ~bank_queued_q)) == 2'b00))
+    else $error("bank released that was not being read");
 
 endmodule

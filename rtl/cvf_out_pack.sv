@@ -71,43 +71,62 @@ module cvf_out_pack
   // Beat assembly
   // ---------------------------------------------------------------------------
 
-  logic [3:0][7:0] collect_data_q;
-  logic [3:0]      collect_keep_q;
-  logic            collect_start_q;
+  // The selects come from the token and collect registers alone, so each
+  // result byte passes one AND-OR into the low or high beat and one more into
+  // the collect register, a FIFO entry or the output register. Slots that no
+  // entry fills stay 0.
+  logic [3:0][7:0]       collect_data_q;
+  logic [3:0]            collect_keep_q;
+  logic                  collect_start_q;
 
-  logic [3:0][7:0] low_data;
-  logic [3:0]      low_keep;
-  logic            low_ends;
-  logic            low_start;
-  logic            low_last;
-  logic [3:0][7:0] high_data;
-  logic [3:0]      high_keep;
-  logic            high_ends;
-  logic            high_last;
+  logic [3:0][LANES-1:0] low_take;
+  logic [3:0][LANES-1:0] high_take;
+  logic [3:0]            collect_hold;
+  logic [3:0][7:0]       low_data;
+  logic [3:0]            low_keep;
+  logic                  low_ends;
+  logic                  low_start;
+  logic                  low_last;
+  logic [3:0][7:0]       high_data;
+  logic [3:0]            high_keep;
+  logic                  high_ends;
+  logic                  high_last;
 
   always_comb begin
-    low_data  = collect_data_q;
-    low_keep  = collect_keep_q;
     low_ends  = 1'b0;
     low_start = collect_start_q;
     low_last  = 1'b0;
-    high_data = '0;
-    high_keep = '0;
     high_ends = 1'b0;
     high_last = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
+      for (int entry = 0; entry < 4; entry++) begin
+        low_take[entry][lane]  = in_range[lane] & ~upper[lane] & (slot[lane] == 2'(entry));
+        high_take[entry][lane] = in_range[lane] & upper[lane] & (slot[lane] == 2'(entry));
+      end
       if (in_range[lane] && !upper[lane]) begin
-        low_data[slot[lane]] = result[lane];
-        low_keep[slot[lane]] = 1'b1;
-        low_ends             = low_ends | ends_beat[lane];
-        low_start            = low_start | (token_first && position[lane] == 6'd1);
-        low_last             = low_last | (token_last && position[lane] == {1'b0, token_count});
+        low_ends  = low_ends | ends_beat[lane];
+        low_start = low_start | (token_first && position[lane] == 6'd1);
+        low_last  = low_last | (token_last && position[lane] == {1'b0, token_count});
       end
       if (in_range[lane] && upper[lane]) begin
-        high_data[slot[lane]] = result[lane];
-        high_keep[slot[lane]] = 1'b1;
-        high_ends             = high_ends | ends_beat[lane];
-        high_last             = high_last | (token_last && position[lane] == {1'b0, token_count});
+        high_ends = high_ends | ends_beat[lane];
+        high_last = high_last | (token_last && position[lane] == {1'b0, token_count});
+      end
+    end
+    for (int entry = 0; entry < 4; entry++) begin
+      collect_hold[entry] = collect_keep_q[entry] & ~(|low_take[entry]);
+      low_keep[entry]     = collect_keep_q[entry] | (|low_take[entry]);
+      high_keep[entry]    = |high_take[entry];
+    end
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < 4; entry++) begin
+      low_data[entry]  = {8{collect_hold[entry]}} & collect_data_q[entry];
+      high_data[entry] = 8'h00;
+      for (int lane = 0; lane < LANES; lane++) begin
+        low_data[entry]  = low_data[entry] | ({8{low_take[entry][lane]}} & result[lane]);
+        high_data[entry] = high_data[entry] | ({8{high_take[entry][lane]}} & result[lane]);
       end
     end
   end
@@ -160,8 +179,10 @@ module cvf_out_pack
 
   // Every completed beat is written at the write pointer, also the one that
   // goes straight on to the output register; the read pointer then steps over
-  // it. res_ready thus moves only the read side.
+  // it. res_ready thus moves only the read side. Each half of the FIFO has
+  // its own copy of the write pointer.
   logic [2:0] write_pointer_q;
+  logic [2:0] write_copy_q;
   logic [2:0] read_pointer_q;
   logic [3:0] fifo_count_q;
   beat_t      fifo_beat [FIFO_DEPTH];
@@ -174,13 +195,15 @@ module cvf_out_pack
   logic [3:0] count_popped;
 
   for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_fifo
-    logic  entry_first;
-    logic  entry_second;
-    logic  entry_clk;
-    beat_t entry_q;
+    logic       entry_first;
+    logic       entry_second;
+    logic       entry_clk;
+    logic [2:0] pointer;
+    beat_t      entry_q;
 
-    assign entry_first  = low_done && (write_pointer_q == 3'(entry));
-    assign entry_second = high_done && (3'(write_pointer_q + {2'b00, low_done}) == 3'(entry));
+    assign pointer      = (entry < FIFO_DEPTH / 2) ? write_pointer_q : write_copy_q;
+    assign entry_first  = low_done && (pointer == 3'(entry));
+    assign entry_second = high_done && (3'(pointer + {2'b00, low_done}) == 3'(entry));
 
     cvf_clock_gate u_gate (
       .clk         (clk),
@@ -210,10 +233,12 @@ module cvf_out_pack
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer_q <= 3'd0;
+      write_copy_q    <= 3'd0;
       read_pointer_q  <= 3'd0;
       fifo_count_q    <= 4'd0;
     end else begin
       write_pointer_q <= write_pointer_q + {1'b0, beats_done};
+      write_copy_q    <= write_pointer_q + {1'b0, beats_done};
       read_pointer_q  <= pop ? read_pointer_q + 3'd1 : read_pointer_q;
       fifo_count_q    <= pop ? count_popped : count_kept;
     end
@@ -270,15 +295,24 @@ module cvf_out_pack
   // Checks
   // ---------------------------------------------------------------------------
 
-  a_fifo_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks look only from the second edge after reset, so the first
+  // edge, where a random start state meets a reset synchronizer not yet
+  // cleared, is never judged.
+  logic checks_armed_q;
+
+  always_ff @(posedge clk) begin
+    checks_armed_q <= rst_n;
+  end
+
+  a_fifo_overflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed_q)
     fifo_total <= 5'(FIFO_DEPTH))
     else $error("result skid FIFO overflow");
 
-  a_frame_done: assert property (@(posedge clk) disable iff (!rst_n)
+  a_frame_done: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed_q)
     frame_done == $past(res_valid && res_ready && res_last))
     else $error("frame_done does not follow the res_last transfer");
 
-  a_result_held: assert property (@(posedge clk) disable iff (!rst_n)
+  a_result_held: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed_q)
     !$past(res_valid && !res_ready)
     || (res_valid && res_data == $past(res_data) && res_keep == $past(res_keep)
         && res_start == $past(res_start) && res_last == $past(res_last)))

@@ -18,6 +18,17 @@ package cvf_pkg;
   localparam int BANK_WORDS = 2 * DISPLACEMENTS;
   localparam int LINE_WORDS = 3 * DISPLACEMENTS;
 
+  // Read schedules. A pass-1 step reads its h1 words from cycle
+  // H1_READ_FIRST on, and at two lanes its h0 words again from cycle
+  // H0_AGAIN_FIRST on. Pass 2 reads line word g at line_read_cycle(g) of its
+  // step.
+  localparam int H1_READ_FIRST  = (LANES == 2) ? 6 : (LANES == 3) ? 3 : 1;
+  localparam int H0_AGAIN_FIRST = (LANES == 2) ? 2 : STRIP_POS / LANES;
+
+  function automatic int line_read_cycle(input int word);
+    return (word == 0) ? 0 : ((word << 3) - 1) / LANES;
+  endfunction
+
   // Arithmetic widths
   localparam int SUM_BITS     = 20;
   localparam int SCALE_BITS   = 16;

@@ -2,14 +2,16 @@
 // cvf_requant.sv    pass-2 scaling, radix-4 Booth, and INT8 requantization
 // -----------------------------------------------------------------------------
 
-module cvf_requant (
-  input  logic        clk,
-  input  logic        scan_en,
-  input  logic        advance,
-  input  logic [19:0] sum,
-  input  logic [15:0] scale,
-  input  logic [5:0]  shift,
-  output logic [7:0]  result
+module cvf_requant #(
+  parameter int SCALE_COPIES = 1
+) (
+  input  logic                          clk,
+  input  logic                          scan_en,
+  input  logic                          advance,
+  input  logic [19:0]                   sum,
+  input  logic [SCALE_COPIES-1:0][15:0] scale,
+  input  logic [5:0]                    shift,
+  output logic [7:0]                    result
 );
 
   import cvf_pkg::*;
@@ -18,32 +20,55 @@ module cvf_requant (
   localparam int ROW_BITS     = SUM_BITS + 1;
   localparam int ADDER_LEVELS = $clog2(PRODUCT_BITS);
 
+  // Bits of a row that a copy of the scale selects
+  function automatic logic [ROW_BITS-1:0] copy_bits(input int copy);
+    logic [ROW_BITS-1:0] bits;
+    int                  share;
+    share = 0;
+    for (int bit_index = 0; bit_index < ROW_BITS; bit_index++) begin
+      bits[bit_index] = share / ROW_BITS == copy;
+      share += SCALE_COPIES;
+    end
+    return bits;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Booth digits of the scale
   // ---------------------------------------------------------------------------
 
   // The scale is unsigned, so two zero bits on top give it a ninth,
-  // never negative, digit.
-  logic [SCALE_BITS+2:0] scale_bits;
-  logic [DIGITS-1:0]     digit_one;
-  logic [DIGITS-1:0]     digit_two;
-  logic [DIGITS-1:0]     digit_negative;
+  // never negative, digit. Each copy of the scale, from a register of its
+  // own, selects its share of the bits of every row.
+  logic [SCALE_COPIES-1:0][DIGITS-1:0] copy_one;
+  logic [SCALE_COPIES-1:0][DIGITS-1:0] copy_two;
+  logic [SCALE_COPIES-1:0][DIGITS-1:0] copy_negative;
+  logic [DIGITS-1:0]                   digit_one;
+  logic [DIGITS-1:0]                   digit_two;
+  logic [DIGITS-1:0]                   digit_negative;
 
-  assign scale_bits = {2'b00, scale, 1'b0};
+  for (genvar copy = 0; copy < SCALE_COPIES; copy++) begin : g_copy
+    logic [SCALE_BITS+2:0] scale_bits;
 
-  for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
-    logic low;
-    logic middle;
-    logic high;
+    assign scale_bits = {2'b00, scale[copy], 1'b0};
 
-    assign low    = scale_bits[2*digit];
-    assign middle = scale_bits[2*digit+1];
-    assign high   = scale_bits[2*digit+2];
+    for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
+      logic low;
+      logic middle;
+      logic high;
 
-    assign digit_one[digit]      = middle ^ low;
-    assign digit_two[digit]      = (high & ~middle & ~low) | (~high & middle & low);
-    assign digit_negative[digit] = high & ~(middle & low);
+      assign low    = scale_bits[2*digit];
+      assign middle = scale_bits[2*digit+1];
+      assign high   = scale_bits[2*digit+2];
+
+      assign copy_one[copy][digit]      = middle ^ low;
+      assign copy_two[copy][digit]      = (high & ~middle & ~low) | (~high & middle & low);
+      assign copy_negative[copy][digit] = high & ~(middle & low);
+    end
   end
+
+  assign digit_one      = copy_one[0];
+  assign digit_two      = copy_two[0];
+  assign digit_negative = copy_negative[0];
 
   // ---------------------------------------------------------------------------
   // Partial products
@@ -57,14 +82,26 @@ module cvf_requant (
   assign double = {sum, 1'b0};
 
   for (genvar digit = 0; digit < DIGITS; digit++) begin : g_product
-    logic [ROW_BITS-1:0] magnitude;
-    logic [ROW_BITS-1:0] partial;
-    logic                sign;
+    logic [SCALE_COPIES-1:0][ROW_BITS-1:0] selected;
+    logic [ROW_BITS-1:0]                   partial;
+    logic                                  sign;
 
-    assign magnitude = ({ROW_BITS{digit_one[digit]}} & single)
-                     | ({ROW_BITS{digit_two[digit]}} & double);
-    assign partial   = magnitude ^ {ROW_BITS{digit_negative[digit]}};
-    assign sign      = partial[ROW_BITS-1];
+    for (genvar copy = 0; copy < SCALE_COPIES; copy++) begin : g_copy
+      logic [ROW_BITS-1:0] magnitude;
+
+      assign magnitude      = ({ROW_BITS{copy_one[copy][digit]}} & single)
+                            | ({ROW_BITS{copy_two[copy][digit]}} & double);
+      assign selected[copy] = magnitude ^ {ROW_BITS{copy_negative[copy][digit]}};
+    end
+
+    always_comb begin
+      partial = '0;
+      for (int copy = 0; copy < SCALE_COPIES; copy++) begin
+        partial = partial | (selected[copy] & copy_bits(copy));
+      end
+    end
+
+    assign sign = partial[ROW_BITS-1];
 
     if (digit == 0) begin : g_first
       // The constant -(2^20 + 2^22 + .. + 2^34) of the dropped sign extensions
@@ -151,11 +188,20 @@ module cvf_requant (
   // ---------------------------------------------------------------------------
 
   // The shift is taken here with the product it belongs to, so a new setting
-  // between frames never meets the last product of the old one.
+  // between frames never meets the last product of the old one. It is held
+  // decoded, one flop a shift, which keeps the rounding shallow and the load
+  // on each flop small.
   logic                    gated_clk;
   logic [PRODUCT_BITS-1:0] save_q;
   logic [PRODUCT_BITS-1:0] carry_q;
-  logic [SHIFT2_BITS-1:0]  shift_q;
+  logic [PRODUCT_BITS-1:0] pick_d;
+  logic [PRODUCT_BITS-1:0] pick_q;
+
+  always_comb begin
+    for (int value = 0; value < PRODUCT_BITS; value++) begin
+      pick_d[value] = shift == SHIFT2_BITS'(value);
+    end
+  end
 
   cvf_clock_gate u_clock_gate (
     .clk         (clk),
@@ -167,7 +213,7 @@ module cvf_requant (
   always_ff @(posedge gated_clk) begin
     save_q  <= save_d;
     carry_q <= carry_d;
-    shift_q <= shift;
+    pick_q  <= pick_d;
   end
 
   // ---------------------------------------------------------------------------
@@ -215,11 +261,10 @@ module cvf_requant (
   // ---------------------------------------------------------------------------
 
   cvf_shift_round #(
-    .WIDTH       (PRODUCT_BITS),
-    .SHIFT_WIDTH (SHIFT2_BITS)
+    .WIDTH (PRODUCT_BITS)
   ) u_shift_round (
     .value  (product),
-    .shift  (shift_q),
+    .pick   (pick_q),
     .result (result)
   );
 

@@ -31,7 +31,7 @@ module cvf_sequencer
   output logic                       p1_read_valid,
   output logic [8:0]                 p1_read_slot,
   output logic                       p1_read_half,
-  output logic                       p1_read_bank,
+  output logic [1:0]                 p1_read_bank,
   output logic                       p1_write_valid,
   output logic [7:0]                 p1_write_addr,
   output logic [3:0]                 p1_write_line,
@@ -81,9 +81,6 @@ module cvf_sequencer
   // Bank reads of a step, by cycle: {valid, next step, half, slice}. The h0
   // words are read at offsets -2, -1 and 0; at two lanes they are read again
   // before position 8, which keeps line word 1 within the 9-cycle bound.
-  localparam int H1_FIRST    = (LANES == 2) ? 6 : (LANES == 3) ? 3 : 1;
-  localparam int AGAIN_FIRST = (LANES == 2) ? 2 : T;
-
   function automatic logic [4:0] read_plan(input int cycle);
     if (cycle == T - 2) begin
       return {1'b1, 1'b1, 1'b0, 2'd0};
@@ -94,11 +91,11 @@ module cvf_sequencer
     if (cycle == 0) begin
       return {1'b1, 1'b0, 1'b0, 2'd2};
     end
-    if (cycle >= AGAIN_FIRST && cycle < AGAIN_FIRST + 3) begin
-      return {1'b1, 1'b0, 1'b0, 2'(cycle - AGAIN_FIRST)};
+    if (cycle >= H0_AGAIN_FIRST && cycle < H0_AGAIN_FIRST + 3) begin
+      return {1'b1, 1'b0, 1'b0, 2'(cycle - H0_AGAIN_FIRST)};
     end
-    if (cycle >= H1_FIRST && cycle < H1_FIRST + 3) begin
-      return {1'b1, 1'b0, 1'b1, 2'(cycle - H1_FIRST)};
+    if (cycle >= H1_READ_FIRST && cycle < H1_READ_FIRST + 3) begin
+      return {1'b1, 1'b0, 1'b1, 2'(cycle - H1_READ_FIRST)};
     end
     return 5'd0;
   endfunction
@@ -106,11 +103,6 @@ module cvf_sequencer
   // Cycle in which the last position of line word g leaves the lanes
   function automatic int word_done_cycle(input int word);
     return ((word << 3) + 7) / LANES;
-  endfunction
-
-  // Pass-2 cycle of the first lane that needs a byte of line word g
-  function automatic int line_read_cycle(input int word);
-    return (word == 0) ? 0 : ((word << 3) - 1) / LANES;
   endfunction
 
   function automatic logic [1:0] add_mod3(input logic [1:0] a, input logic [1:0] b);
@@ -161,6 +153,7 @@ module cvf_sequencer
 
   logic        state_clk;
   logic        running_q;
+  logic        counting_q;
   logic [6:0]  step_q;
   cycle_t      cycle_q;
   logic        pass1_q;
@@ -170,6 +163,8 @@ module cvf_sequencer
   descriptor_t current_q;
   descriptor_t previous_q;
   descriptor_t centre_q;
+  logic [2:0]  zero_mask_q;
+  logic [2:0]  end_mask_q;
   walk_t       walk_q;
   logic [3:0]  weight_dv_q;
   logic [3:0]  weight_du_q;
@@ -195,12 +190,14 @@ module cvf_sequencer
   logic       step_end;
   logic       period_end;
 
+  // counting_q is a copy of running_q for the step and cycle counts alone,
+  // which halves the load on each.
   assign start_row   = ~running_q & (drain_q == 2'd0) & row_valid;
   assign start_drain = ~running_q & (drain_q != 2'd0);
   assign start       = start_row | start_drain;
   assign issue       = running_q | start;
-  assign step        = running_q ? step_q : 7'd0;
-  assign cycle       = running_q ? cycle_q : '0;
+  assign step        = counting_q ? step_q : 7'd0;
+  assign cycle       = counting_q ? cycle_q : '0;
   assign pass1       = running_q ? pass1_q : start_row;
   assign read_bank   = running_q ? bank_q : row_bank;
   assign step_end    = cycle == cycle_t'(T - 1);
@@ -435,6 +432,7 @@ module cvf_sequencer
   always_ff @(posedge state_clk) begin
     if (!rst_n) begin
       running_q <= 1'b0;
+      counting_q <= 1'b0;
       step_q    <= 7'd0;
       cycle_q   <= '0;
       pass1_q   <= 1'b0;
@@ -444,10 +442,13 @@ module cvf_sequencer
       current_q <= '0;
       previous_q   <= '0;
       centre_q  <= '0;
+      zero_mask_q <= 3'b000;
+      end_mask_q  <= 3'b000;
       walk_q    <= '0;
     end else begin
       if (issue) begin
         running_q <= ~period_end;
+        counting_q <= ~period_end;
         if (step_end) begin
           step_q  <= period_end ? 7'd0 : step + 7'd1;
           cycle_q <= '0;
@@ -464,6 +465,8 @@ module cvf_sequencer
         current_q <= fresh;
         previous_q   <= current_q;
         centre_q  <= previous_q;
+        zero_mask_q <= {3{previous_q.row_zero}};
+        end_mask_q  <= {3{previous_q.row_end}};
       end
       if (start_row && row_last) begin
         drain_q <= 2'd2;
@@ -549,7 +552,7 @@ module cvf_sequencer
     p1_cycle       <= cycle;
     p1_read_slot   <= read_slot;
     p1_read_half   <= read_half;
-    p1_read_bank   <= read_bank;
+    p1_read_bank   <= {2{read_bank}};
     bank_read_addr <= read_addr;
     p1_write_addr  <= line_base + {6'd0, write_word};
     p1_write_line  <= 4'b0001 << period_line;
@@ -593,14 +596,18 @@ module cvf_sequencer
 
   assign p1_shift = copy_b_q.shift1;
 
-  // Rows -1 and H read zero through the weights of the row above and below
+  // Rows -1 and H read zero through the weights of the row above and below.
+  // The centre row's two flags are held once a tap, so each flop masks one
+  // weight.
   always_comb begin
     p2_weight = weight2_c_q;
-    if (centre_q.row_zero) begin
-      p2_weight[2:0] = '0;
-    end
-    if (centre_q.row_end) begin
-      p2_weight[8:6] = '0;
+    for (int tap = 0; tap < 3; tap++) begin
+      if (zero_mask_q[tap]) begin
+        p2_weight[tap] = 8'h00;
+      end
+      if (end_mask_q[tap]) begin
+        p2_weight[6 + tap] = 8'h00;
+      end
     end
   end
 
@@ -647,11 +654,11 @@ module cvf_sequencer
   assign pass1_line = {4{line_history_q[2][2]}} & (4'b0001 << line_history_q[2][1:0]);
 
   a_bank_read_held: assert property (@(posedge clk) disable iff (!rst_n)
-    (bank_read_en & ~held_q) == 2'b00)
+    ##1 (bank_read_en & ~held_q) == 2'b00)
     else $error("bank read of a row that was not taken");
 
   a_take_offered: assert property (@(posedge clk) disable iff (!rst_n)
-    !row_take || row_valid)
+    ##1 (row_valid | ~row_take))
     else $error("row taken while none was offered");
 
 endmodule

@@ -3,58 +3,79 @@
 // -----------------------------------------------------------------------------
 
 module cvf_shift_round #(
-  parameter int WIDTH       = 20,
-  parameter int SHIFT_WIDTH = 5
+  parameter int WIDTH = 20
 ) (
-  input  logic [WIDTH-1:0]       value,
-  input  logic [SHIFT_WIDTH-1:0] shift,
-  output logic [7:0]             result
+  input  logic [WIDTH-1:0] value,
+  input  logic [WIDTH-1:0] pick,
+  output logic [7:0]       result
 );
 
-  // The value is sign-extended far enough that every shift, up to the largest,
-  // still reads defined bits.
-  localparam int EXTENDED = WIDTH + (1 << SHIFT_WIDTH);
-
-  logic                sign;
-  logic [EXTENDED-1:0] extended;
-  logic [EXTENDED:0]   lowered;
-  logic [7:0]          quotient;
+  // The shift arrives decoded: pick[s] is set for a shift s below WIDTH, and
+  // no bit for a larger one, which rounds every value to 0. Each pick bit
+  // then drives a few gates, and the value passes one AND-OR per bit instead
+  // of a shifter.
+  logic             sign;
+  logic [WIDTH+6:0] extended;
+  logic [7:0]       quotient;
 
   assign sign     = value[WIDTH-1];
-  assign extended = {{(EXTENDED-WIDTH){sign}}, value};
-  assign lowered  = {extended, 1'b0};
+  assign extended = {{7{sign}}, value};
 
-  // Low quotient bits
-  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_quotient
-    assign quotient[bit_index] = extended[shift + bit_index];
+  // Low quotient bits, sign-extended past the top of the value
+  always_comb begin
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      quotient[bit_index] = |(pick & extended[bit_index +: WIDTH]);
+    end
   end
 
-  // Masks from the shift
+  // Masks from the decoded shift: the shifts at or above each bit, and at or
+  // below it, each gathered in steps that double
+  logic [WIDTH-1:0] shift_above;
+  logic [WIDTH-1:0] shift_below;
   logic [WIDTH-1:0] below_half_mask;
   logic [WIDTH-1:0] above_int8_mask;
+  logic             half;
 
-  for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_mask
-    assign below_half_mask[bit_index] = (bit_index + 1 < shift);
-    assign above_int8_mask[bit_index] = (bit_index >= shift + 7);
+  always_comb begin
+    shift_above = pick;
+    shift_below = pick;
+    for (int span = 1; span < WIDTH; span = span << 1) begin
+      shift_above = shift_above | (shift_above >> span);
+      shift_below = shift_below | (shift_below << span);
+    end
   end
 
-  // Rounding
-  logic half;
-  logic sticky;
-  logic round_up;
+  // Bit b lies below the half where b + 1 < shift, and outside INT8 where
+  // b >= shift + 7.
+  assign below_half_mask = shift_above >> 2;
+  assign above_int8_mask = shift_below << 7;
+  assign half            = |(pick[WIDTH-1:1] & value[WIDTH-2:0]);
 
-  assign half     = lowered[shift + 0];
+  // Rounding
+  logic       sticky;
+  logic       round_up;
+  logic [7:0] incremented;
+  logic [7:0] rounded;
+
   assign sticky   = |(value & below_half_mask);
   assign round_up = half & (sticky | quotient[0]);
 
-  // Saturation
+  assign incremented = quotient + 8'd1;
+  assign rounded     = round_up ? incremented : quotient;
+
+  // Saturation. Both senses of the range test are formed before the sign,
+  // the last bit of the value, picks one.
+  logic outside_high;
+  logic outside_low;
   logic outside;
   logic clamp_high;
   logic clamp_low;
 
-  assign outside    = |((value ^ {WIDTH{sign}}) & above_int8_mask);
-  assign clamp_high = ~sign & (outside | (&quotient[6:0] & round_up));
-  assign clamp_low  = sign & outside;
+  assign outside_high = |(value & above_int8_mask);
+  assign outside_low  = |(~value & above_int8_mask);
+  assign outside      = sign ? outside_low : outside_high;
+  assign clamp_high   = ~sign & (outside | (&quotient[6:0] & round_up));
+  assign clamp_low    = sign & outside;
 
   always_comb begin
     if (clamp_high) begin
@@ -62,7 +83,7 @@ module cvf_shift_round #(
     end else if (clamp_low) begin
       result = 8'h80;
     end else begin
-      result = quotient + {7'd0, round_up};
+      result = rounded;
     end
   end
 

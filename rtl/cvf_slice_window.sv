@@ -16,7 +16,7 @@ module cvf_slice_window
   input  logic                                p1_read_valid,
   input  logic [8:0]                          p1_read_slot,
   input  logic                                p1_read_half,
-  input  logic                                p1_read_bank,
+  input  logic [1:0]                          p1_read_bank,
 
   input  logic [127:0]                        bank_a_data,
   input  logic [127:0]                        bank_b_data,
@@ -29,11 +29,12 @@ module cvf_slice_window
 
   localparam int T           = STRIP_POS / LANES;
   localparam int CYCLE_BITS  = $clog2(T);
-  localparam int FANOUT      = 24;
-  localparam int BANK_COPIES = (128 + FANOUT - 1) / FANOUT;
+  localparam int BANK_BITS   = 6;
+  localparam int BANK_COPIES = (128 + BANK_BITS - 1) / BANK_BITS;
 
-  // Select copies per lane: three for the slot groups, one for the read data
-  localparam int SELECT_COPIES = 4;
+  // Slots that share one copy of a lane's cycle select
+  localparam int GROUP_SLOTS = 2;
+  localparam int GROUPS      = (TAPS + GROUP_SLOTS - 1) / GROUP_SLOTS;
 
   // Advance sinks
   localparam int SINK_CONTROL = 0;
@@ -49,16 +50,65 @@ module cvf_slice_window
     return value;
   endfunction
 
+  // The same as a table, for the logic that runs every cycle
+  function automatic logic [LANES-1:0][T-1:0][4:0] positions();
+    logic [LANES-1:0][T-1:0][4:0] table_value;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < T; k++) begin
+        table_value[lane][k] = 5'(position(lane, k));
+      end
+    end
+    return table_value;
+  endfunction
+
+  localparam logic [LANES-1:0][T-1:0][4:0] POSITION = positions();
+
+  // Cycles of a computing step in which the schedule reads the half that
+  // holds the lane's position, so that the lane takes it from the bank, and
+  // the bytes of the bank word that the lane can take in them
+  function automatic logic [LANES-1:0][T-1:0] bypass_cycles();
+    logic [LANES-1:0][T-1:0] cycles;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < T; k++) begin
+        if (position(lane, k) < 16) begin
+          cycles[lane][k] = k == T - 2 || k == T - 1 || k == 0
+                         || (k >= H0_AGAIN_FIRST && k < H0_AGAIN_FIRST + 3);
+        end else begin
+          cycles[lane][k] = k >= H1_READ_FIRST && k < H1_READ_FIRST + 3;
+        end
+      end
+    end
+    return cycles;
+  endfunction
+
+  localparam logic [LANES-1:0][T-1:0] BYPASS_CYCLES = bypass_cycles();
+
+  function automatic logic [LANES-1:0][15:0] bypass_bytes();
+    logic [LANES-1:0][15:0] bytes;
+    bytes = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < T; k++) begin
+        if (BYPASS_CYCLES[lane][k]) begin
+          bytes[lane][position(lane, k) % 16] = 1'b1;
+        end
+      end
+    end
+    return bytes;
+  endfunction
+
+  localparam logic [LANES-1:0][15:0] BYPASS_BYTES = bypass_bytes();
+
   // ---------------------------------------------------------------------------
-  // Read data select and lane selects, one cycle after the sequencer
+  // Slot writes and lane selects, one cycle after the sequencer
   // ---------------------------------------------------------------------------
 
-  logic                                    control_clk;
-  logic [8:0]                              write_low_q;
-  logic [8:0]                              write_high_q;
-  logic [BANK_COPIES-1:0]                  bank_q;
-  logic [LANES-1:0][SELECT_COPIES-1:0][T-1:0] select_q;
-  logic [LANES-1:0][8:0]                   bypass_q;
+  logic                                control_clk;
+  logic [8:0]                          write_low_q;
+  logic [8:0]                          write_high_q;
+  logic [BANK_COPIES-1:0]              bank_q;
+  logic [LANES-1:0][GROUPS-1:0][T-1:0] select_q;
+  logic [LANES-1:0][TAPS-1:0][1:0]     bypass_q;
+  logic [LANES-1:0][TAPS-1:0]          keep_q;
 
   cvf_clock_gate u_control_gate (
     .clk         (clk),
@@ -77,43 +127,93 @@ module cvf_slice_window
     end
   end
 
-  logic [T-1:0]          cycle_select;
-  logic [LANES-1:0][8:0] bypass_next;
+  // A lane bypasses a slot where the read of this cycle fills the slot's half
+  // that holds the lane's position. The preload step computes nothing, so its
+  // reads outside the schedule's cycles are not bypassed.
+  logic [T-1:0]               cycle_select;
+  logic [LANES-1:0]           bypass_next;
+  logic [LANES-1:0][15:0]     byte_next;
 
   always_comb begin
     for (int k = 0; k < T; k++) begin
       cycle_select[k] = p1_cycle == CYCLE_BITS'(k);
     end
     for (int lane = 0; lane < LANES; lane++) begin
-      logic upper;
-      upper = 1'b0;
+      bypass_next[lane] = 1'b0;
+      byte_next[lane]   = '0;
       for (int k = 0; k < T; k++) begin
-        if (position(lane, k) >= 16) begin
-          upper = upper | cycle_select[k];
+        if (BYPASS_CYCLES[lane][k]) begin
+          logic now;
+          now = cycle_select[k] & p1_read_valid & (p1_read_half == POSITION[lane][k][4]);
+          bypass_next[lane]                       = bypass_next[lane] | now;
+          byte_next[lane][POSITION[lane][k][3:0]] = byte_next[lane][POSITION[lane][k][3:0]] | now;
         end
       end
-      bypass_next[lane] = {9{p1_read_valid & (p1_read_half == upper)}} & p1_read_slot;
     end
   end
 
   always_ff @(posedge control_clk) begin
-    bank_q   <= {BANK_COPIES{p1_read_bank}};
-    for (int lane = 0; lane < LANES; lane++) begin
-      select_q[lane] <= {SELECT_COPIES{cycle_select}};
+    // The bank flag comes twice, each copy loading half of these.
+    for (int copy = 0; copy < BANK_COPIES; copy++) begin
+      bank_q[copy] <= p1_read_bank[copy % 2];
     end
-    bypass_q <= bypass_next;
+    for (int lane = 0; lane < LANES; lane++) begin
+      select_q[lane] <= {GROUPS{cycle_select}};
+      for (int slot = 0; slot < TAPS; slot++) begin
+        bypass_q[lane][slot] <= {2{bypass_next[lane] & p1_read_slot[slot]}};
+      end
+      keep_q[lane]   <= ~({TAPS{bypass_next[lane]}} & p1_read_slot);
+    end
   end
 
-  logic [127:0]     read_data;
-  logic [15:0][7:0] read_bytes;
+  // One-hot pick of the bank byte that each lane takes, with a flop only for
+  // the banks and bytes that the schedule can give it, and a copy for each
+  // group of slots
+  logic [LANES-1:0][GROUPS-1:0][1:0][15:0] pick_q;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_pick_lane
+    for (genvar group = 0; group < GROUPS; group++) begin : g_pick_group
+      for (genvar bank = 0; bank < 2; bank++) begin : g_pick_bank
+        for (genvar byte_index = 0; byte_index < 16; byte_index++) begin : g_pick_byte
+          if (BYPASS_BYTES[lane][byte_index]) begin : g_flop
+            always_ff @(posedge control_clk) begin
+              pick_q[lane][group][bank][byte_index] <= byte_next[lane][byte_index]
+                                                     & (p1_read_bank[1] == 1'(bank));
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Bank data for the slots, and the byte of each lane straight from the banks
+  logic [127:0]                      read_data;
+  logic [1:0][15:0][7:0]             bank_bytes;
+  logic [LANES-1:0][GROUPS-1:0][7:0] lane_byte;
 
   always_comb begin
     for (int bit_index = 0; bit_index < 128; bit_index++) begin
-      read_data[bit_index] = bank_q[bit_index / FANOUT] ? bank_b_data[bit_index] : bank_a_data[bit_index];
+      read_data[bit_index] = bank_q[bit_index / BANK_BITS] ? bank_b_data[bit_index] : bank_a_data[bit_index];
     end
   end
 
-  assign read_bytes = read_data;
+  assign bank_bytes = {bank_b_data, bank_a_data};
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_byte
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      always_comb begin
+        lane_byte[lane][group] = 8'h00;
+        for (int bank = 0; bank < 2; bank++) begin
+          for (int byte_index = 0; byte_index < 16; byte_index++) begin
+            if (BYPASS_BYTES[lane][byte_index]) begin
+              lane_byte[lane][group] = lane_byte[lane][group]
+                                     | ({8{pick_q[lane][group][bank][byte_index]}} & bank_bytes[bank][byte_index]);
+            end
+          end
+        end
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Slots
@@ -157,25 +257,25 @@ module cvf_slice_window
   // Lane operands
   // ---------------------------------------------------------------------------
 
-  // Lane i in cycle k takes position Lk + i of every slot, or the read data
-  // where that slot half is being read in this cycle.
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [7:0] read_byte;
-      read_byte = 8'h00;
-      for (int k = 0; k < T; k++) begin
-        read_byte = read_byte
-                  | ({8{select_q[lane][3][k]}} & read_bytes[position(lane, k) % 16]);
-      end
-      for (int slot = 0; slot < TAPS; slot++) begin
-        logic [7:0] slot_byte;
+  // Lane i in cycle k takes position Lk + i of every slot, or its bank byte
+  // where that slot half is being read in this cycle. The bank data passes
+  // the pick and this choice on its way to the Booth rows. The bypass flag is
+  // held twice, once for each half of the byte, to keep its load small.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_operand_lane
+    for (genvar slot = 0; slot < TAPS; slot++) begin : g_operand_slot
+      logic [7:0] slot_byte;
+
+      always_comb begin
         slot_byte = 8'h00;
         for (int k = 0; k < T; k++) begin
           slot_byte = slot_byte
-                    | ({8{select_q[lane][slot / 3][k]}} & slot_data[slot][position(lane, k)]);
+                    | ({8{select_q[lane][slot / GROUP_SLOTS][k]}} & slot_data[slot][POSITION[lane][k]]);
         end
-        operand[lane][slot] = bypass_q[lane][slot] ? read_byte : slot_byte;
       end
+
+      assign operand[lane][slot] = ({{4{bypass_q[lane][slot][1]}}, {4{bypass_q[lane][slot][0]}}}
+                                    & lane_byte[lane][slot / GROUP_SLOTS])
+                                 | ({8{keep_q[lane][slot]}} & slot_byte);
     end
   end
 
@@ -206,7 +306,7 @@ module cvf_slice_window
       logic upper;
       upper = 1'b0;
       for (int k = 0; k < T; k++) begin
-        if (select_q[lane][0][k] && position(lane, k) >= 16) begin
+        if (select_q[lane][0][k] && POSITION[lane][k][4]) begin
           upper = 1'b1;
         end
       end

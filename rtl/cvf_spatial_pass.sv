@@ -39,11 +39,12 @@ module cvf_spatial_pass
 
   localparam int T          = STRIP_POS / LANES;
   localparam int CYCLE_BITS = $clog2(T);
-  localparam int FANOUT     = 24;
-  localparam int ROW_COPIES = (64 + FANOUT - 1) / FANOUT;
+  localparam int ROW_BITS   = 8;
+  localparam int ROW_COPIES = 64 / ROW_BITS;
 
-  // Select copies per lane: window and bypass path of each row
-  localparam int SELECT_COPIES = 6;
+  // Registers of the weights and SCALE2 in each lane
+  localparam int WEIGHT_COPIES = 2;
+  localparam int SCALE_COPIES  = 3;
 
   // Advance sinks
   localparam int SINK_CONTROL = 0;
@@ -60,21 +61,86 @@ module cvf_spatial_pass
     return value;
   endfunction
 
+  // The same as a table, for the logic that runs every cycle
+  function automatic logic [LANES-1:0][T-1:0][4:0] positions();
+    logic [LANES-1:0][T-1:0][4:0] table_value;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < T; k++) begin
+        table_value[lane][k] = 5'(position(lane, k));
+      end
+    end
+    return table_value;
+  endfunction
+
+  localparam logic [LANES-1:0][T-1:0][4:0] POSITION = positions();
+
+  // Column offset c of lane i reads position Lk + i + c - 1. It is taken from
+  // the SRAM where the schedule reads its word in cycle k; these cycles and
+  // the bytes of the word that they give are fixed by the lane count.
+  function automatic logic [LANES-1:0][2:0][T-1:0] bypass_cycles();
+    logic [LANES-1:0][2:0][T-1:0] cycles;
+    cycles = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int column = 0; column < 3; column++) begin
+        for (int k = 0; k < T; k++) begin
+          int neighbour;
+          neighbour = position(lane, k) + column - 1;
+          if (neighbour >= 0 && neighbour < STRIP_POS && k == line_read_cycle(neighbour / 8)) begin
+            cycles[lane][column][k] = 1'b1;
+          end
+        end
+      end
+    end
+    return cycles;
+  endfunction
+
+  localparam logic [LANES-1:0][2:0][T-1:0] BYPASS_CYCLES = bypass_cycles();
+
+  function automatic logic [LANES-1:0][2:0][7:0] bypass_bytes();
+    logic [LANES-1:0][2:0][7:0] bytes;
+    bytes = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int column = 0; column < 3; column++) begin
+        for (int k = 0; k < T; k++) begin
+          if (BYPASS_CYCLES[lane][column][k]) begin
+            bytes[lane][column][(position(lane, k) + column - 1) % 8] = 1'b1;
+          end
+        end
+      end
+    end
+    return bytes;
+  endfunction
+
+  localparam logic [LANES-1:0][2:0][7:0] BYPASS_BYTES = bypass_bytes();
+
+  function automatic logic [7:0] bypass_row_bytes();
+    logic [7:0] bytes;
+    bytes = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int column = 0; column < 3; column++) begin
+        bytes = bytes | BYPASS_BYTES[lane][column];
+      end
+    end
+    return bytes;
+  endfunction
+
+  localparam logic [7:0] BYPASS_ROW_BYTES = bypass_row_bytes();
+
   // ---------------------------------------------------------------------------
   // Row select and lane selects, one cycle after the sequencer
   // ---------------------------------------------------------------------------
 
-  logic                                       control_clk;
-  logic [2:0]                                 capture_q;
-  logic [2:0][3:0][ROW_COPIES-1:0]            row_select_q;
-  logic [LANES-1:0][SELECT_COPIES-1:0][T-1:0] select_q;
-  logic [LANES-1:0][2:0]                      bypass_q;
+  logic                                control_clk;
+  logic [2:0]                          capture_q;
+  logic [2:0][3:0][ROW_COPIES-1:0]     row_select_q;
+  logic [2:0][3:0][7:0]                bypass_select_q;
+  logic [LANES-1:0][TAPS-1:0][T-1:0]  select_q;
+  logic [LANES-1:0][TAPS-1:0][7:0]     pick_q;
 
-  logic [T-1:0]          cycle_select;
-  logic [LANES-1:0][2:0] bypass_next;
+  logic [T-1:0]               cycle_select;
+  logic [LANES-1:0][2:0]      bypass_next;
+  logic [LANES-1:0][2:0][7:0] byte_next;
 
-  // Column offset c of lane i reads position Lk + i + c - 1; it is taken from
-  // the SRAM where its word is being read in this cycle.
   always_comb begin
     for (int k = 0; k < T; k++) begin
       cycle_select[k] = p2_cycle == CYCLE_BITS'(k);
@@ -82,13 +148,15 @@ module cvf_spatial_pass
     for (int lane = 0; lane < LANES; lane++) begin
       for (int column = 0; column < 3; column++) begin
         bypass_next[lane][column] = 1'b0;
+        byte_next[lane][column]   = '0;
         for (int k = 0; k < T; k++) begin
-          int neighbour;
-          neighbour = position(lane, k) + column - 1;
-          if (neighbour >= 0 && neighbour < STRIP_POS
-              && p2_read_word == 2'(neighbour / 8)) begin
-            bypass_next[lane][column] = bypass_next[lane][column]
-                                      | (p2_read_valid & cycle_select[k]);
+          if (BYPASS_CYCLES[lane][column][k]) begin
+            int  neighbour;
+            logic now;
+            neighbour = int'(POSITION[lane][k]) + column - 1;
+            now       = cycle_select[k] & p2_read_valid & (p2_read_word == 2'(neighbour / 8));
+            bypass_next[lane][column]              = bypass_next[lane][column] | now;
+            byte_next[lane][column][neighbour % 8] = byte_next[lane][column][neighbour % 8] | now;
           end
         end
       end
@@ -110,20 +178,53 @@ module cvf_spatial_pass
     end
   end
 
+  // Each tap has its own cycle select for the window, off in the cycles in
+  // which it takes the SRAM byte, and pick flops only for the bytes that the
+  // schedule can give it.
   always_ff @(posedge control_clk) begin
     for (int row = 0; row < 3; row++) begin
       for (int line = 0; line < 4; line++) begin
-        row_select_q[row][line] <= {ROW_COPIES{p2_row_line[row][line]}};
+        row_select_q[row][line]    <= {ROW_COPIES{p2_row_line[row][line]}};
+        bypass_select_q[row][line] <= {8{p2_row_line[row][line]}} & BYPASS_ROW_BYTES;
       end
     end
     for (int lane = 0; lane < LANES; lane++) begin
-      select_q[lane] <= {SELECT_COPIES{cycle_select}};
+      for (int tap = 0; tap < TAPS; tap++) begin
+        select_q[lane][tap] <= cycle_select & ~{T{bypass_next[lane][tap % 3]}};
+      end
     end
-    bypass_q <= bypass_next;
   end
 
-  // Rows above, centre and below
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_pick_lane
+    for (genvar tap = 0; tap < TAPS; tap++) begin : g_pick_tap
+      for (genvar byte_index = 0; byte_index < 8; byte_index++) begin : g_pick_byte
+        if (BYPASS_BYTES[lane][tap % 3][byte_index]) begin : g_flop
+          always_ff @(posedge control_clk) begin
+            pick_q[lane][tap][byte_index] <= byte_next[lane][tap % 3][byte_index];
+          end
+        end
+      end
+    end
+  end
+
+  // Rows above, centre and below: one selection for the window, and one for
+  // the bytes that the lanes take straight from the SRAMs, which keeps the
+  // window's flops off the late path.
   logic [2:0][7:0][7:0] row_data;
+  logic [2:0][7:0][7:0] bypass_data;
+
+  always_comb begin
+    for (int row = 0; row < 3; row++) begin
+      for (int byte_index = 0; byte_index < 8; byte_index++) begin
+        bypass_data[row][byte_index] = 8'h00;
+        for (int line = 0; line < 4; line++) begin
+          bypass_data[row][byte_index] = bypass_data[row][byte_index]
+                                       | ({8{bypass_select_q[row][line][byte_index]}}
+                                          & line_read_data[line][8*byte_index +: 8]);
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int row = 0; row < 3; row++) begin
@@ -131,7 +232,7 @@ module cvf_spatial_pass
         logic value;
         value = 1'b0;
         for (int line = 0; line < 4; line++) begin
-          value = value | (row_select_q[row][line][bit_index / FANOUT] & line_read_data[line][bit_index]);
+          value = value | (row_select_q[row][line][bit_index / ROW_BITS] & line_read_data[line][bit_index]);
         end
         row_data[row][bit_index / 8][bit_index % 8] = value;
       end
@@ -168,27 +269,28 @@ module cvf_spatial_pass
   // Lane operands
   // ---------------------------------------------------------------------------
 
-  // Tap 3i + j is row i, column offset j. Positions -1 and 24 read zero.
+  // Tap 3i + j is row i, column offset j. Positions -1 and 24 read zero. The
+  // SRAM data passes the row select and the pick on its way to the Booth rows.
   logic [LANES-1:0][TAPS-1:0][7:0] operand;
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int tap = 0; tap < TAPS; tap++) begin
-        logic [7:0] window_byte;
-        logic [7:0] read_byte;
-        window_byte = 8'h00;
-        read_byte   = 8'h00;
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_operand_lane
+    for (genvar tap = 0; tap < TAPS; tap++) begin : g_operand_tap
+      always_comb begin
+        operand[lane][tap] = 8'h00;
         for (int k = 0; k < T; k++) begin
           int neighbour;
-          neighbour = position(lane, k) + tap % 3 - 1;
+          neighbour = int'(POSITION[lane][k]) + tap % 3 - 1;
           if (neighbour >= 0 && neighbour < STRIP_POS) begin
-            window_byte = window_byte
-                        | ({8{select_q[lane][(tap / 3) << 1][k]}} & window[tap / 3][neighbour]);
-            read_byte   = read_byte
-                        | ({8{select_q[lane][((tap / 3) << 1) + 1][k]}} & row_data[tap / 3][neighbour % 8]);
+            operand[lane][tap] = operand[lane][tap]
+                               | ({8{select_q[lane][tap][k]}} & window[tap / 3][neighbour]);
           end
         end
-        operand[lane][tap] = bypass_q[lane][tap % 3] ? read_byte : window_byte;
+        for (int byte_index = 0; byte_index < 8; byte_index++) begin
+          if (BYPASS_BYTES[lane][tap % 3][byte_index]) begin
+            operand[lane][tap] = operand[lane][tap]
+                               | ({8{pick_q[lane][tap][byte_index]}} & bypass_data[tap / 3][byte_index]);
+          end
+        end
       end
     end
   end
@@ -202,12 +304,14 @@ module cvf_spatial_pass
     localparam int SINK_COPY    = SINK_LANE + LANES + lane;
     localparam int SINK_REQUANT = SINK_LANE + (LANES << 1) + lane;
 
-    // Own copy of the period's masked weights, SCALE2 and SHIFT2
-    logic                   copy_clk;
-    logic [TAPS-1:0][7:0]   weight_q;
-    logic [SCALE_BITS-1:0]  scale_q;
-    logic [SHIFT2_BITS-1:0] shift_q;
-    logic [SUM_BITS-1:0]    sum;
+    // Own copy of the period's masked weights, SCALE2 and SHIFT2. The weights
+    // are held twice and SCALE2 three times, each register selecting its
+    // share of the bits of the Booth rows.
+    logic                                    copy_clk;
+    logic [WEIGHT_COPIES-1:0][TAPS-1:0][7:0] weight_q;
+    logic [SCALE_COPIES-1:0][SCALE_BITS-1:0] scale_q;
+    logic [SHIFT2_BITS-1:0]                  shift_q;
+    logic [SUM_BITS-1:0]                     sum;
 
     cvf_clock_gate u_copy_gate (
       .clk         (clk),
@@ -217,12 +321,14 @@ module cvf_spatial_pass
     );
 
     always_ff @(posedge copy_clk) begin
-      weight_q <= p2_weight;
-      scale_q  <= p2_scale;
+      weight_q <= {WEIGHT_COPIES{p2_weight}};
+      scale_q  <= {SCALE_COPIES{p2_scale}};
       shift_q  <= p2_shift;
     end
 
-    cvf_dot9 u_dot9 (
+    cvf_dot9 #(
+      .WEIGHT_COPIES (WEIGHT_COPIES)
+    ) u_dot9 (
       .clk     (clk),
       .scan_en (scan_en),
       .advance (advance[SINK_DOT]),
@@ -231,7 +337,9 @@ module cvf_spatial_pass
       .sum     (sum)
     );
 
-    cvf_requant u_requant (
+    cvf_requant #(
+      .SCALE_COPIES (SCALE_COPIES)
+    ) u_requant (
       .clk     (clk),
       .scan_en (scan_en),
       .advance (advance[SINK_REQUANT]),
@@ -262,7 +370,7 @@ module cvf_spatial_pass
     lane_pos = 5'd0;
     for (int k = 0; k < T; k++) begin
       if (lane_cycle_q == CYCLE_BITS'(k)) begin
-        lane_pos = 5'(position(0, k));
+        lane_pos = POSITION[0][k];
       end
     end
   end
@@ -310,8 +418,8 @@ module cvf_spatial_pass
       int word;
       word = 0;
       for (int k = 0; k < T; k++) begin
-        if (select_q[lane][0][k]) begin
-          word = ((position(lane, k) + 1 < STRIP_POS) ? position(lane, k) + 1 : STRIP_POS - 1) / 8;
+        if (lane_cycle_q == CYCLE_BITS'(k)) begin
+          word = ((int'(POSITION[lane][k]) + 1 < STRIP_POS) ? int'(POSITION[lane][k]) + 1 : STRIP_POS - 1) / 8;
         end
       end
       lane_stamp[lane] = capture_q[word] ? stamp : word_stamp_q[word];
@@ -376,7 +484,7 @@ module cvf_spatial_pass
   end
 
   a_ten_cycles: assert property (@(posedge clk) disable iff (!rst_n)
-    !(advance[SINK_CONTROL] && bound_missed))
+    ##1 ~(advance[SINK_CONTROL] & bound_missed))
     else $error("result beat registered %0d advancing cycles after its line read", beat_age);
 
 endmodule

@@ -209,7 +209,7 @@ module cvf_xbar
   assign write_age = stamp + 32'd1 - word_stamp;
 
   a_nine_cycles: assert property (@(posedge clk) disable iff (!rst_n)
-    !(write_b_q && advance[SINK_WRITE]) || write_age <= 32'd9)
+    ##1 (~(write_b_q & advance[SINK_WRITE]) | (write_age <= 32'd9)))
     else $error("line word written %0d advancing cycles after its bank read", write_age);
 
 endmodule

@@ -10,14 +10,17 @@ module formal_shift_round #(
   input logic [SHIFT_WIDTH-1:0] shift
 );
 
-  logic [7:0] result;
+  logic [WIDTH-1:0] pick;
+  logic [7:0]       result;
+
+  // Shift decoded as the callers' registers hold it
+  assign pick = (int'(shift) < WIDTH) ? WIDTH'(1) << shift : '0;
 
   cvf_shift_round #(
-    .WIDTH       (WIDTH),
-    .SHIFT_WIDTH (SHIFT_WIDTH)
+    .WIDTH (WIDTH)
   ) dut (
     .value  (value),
-    .shift  (shift),
+    .pick   (pick),
     .result (result)
   );
 

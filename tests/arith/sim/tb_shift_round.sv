@@ -8,26 +8,30 @@ module tb_shift_round;
 
   logic [19:0] narrow_value;
   logic [4:0]  narrow_shift;
+  logic [19:0] narrow_pick;
   logic [7:0]  narrow_result;
   logic [35:0] wide_value;
   logic [5:0]  wide_shift;
+  logic [35:0] wide_pick;
   logic [7:0]  wide_result;
 
+  // Shifts decoded as the callers' registers hold them
+  assign narrow_pick = (narrow_shift < 5'd20) ? 20'd1 << narrow_shift : 20'd0;
+  assign wide_pick   = (wide_shift < 6'd36) ? 36'd1 << wide_shift : 36'd0;
+
   cvf_shift_round #(
-    .WIDTH       (20),
-    .SHIFT_WIDTH (5)
+    .WIDTH (20)
   ) dut_narrow (
     .value  (narrow_value),
-    .shift  (narrow_shift),
+    .pick   (narrow_pick),
     .result (narrow_result)
   );
 
   cvf_shift_round #(
-    .WIDTH       (36),
-    .SHIFT_WIDTH (6)
+    .WIDTH (36)
   ) dut_wide (
     .value  (wide_value),
-    .shift  (wide_shift),
+    .pick   (wide_pick),
     .result (wide_result)
   );
 
