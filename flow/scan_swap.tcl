@@ -81,4 +81,7 @@ foreach inst [$block getInsts] {
 }
 puts "scan swap: $gates clock gates joined to scan_en"
 
+# Swapped flops are new instances, so their supply pins join the grid here.
+global_connect
+
 save_stage scan

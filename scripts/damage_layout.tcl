@@ -64,6 +64,33 @@ switch $mode {
         }
         puts "damage: SLVT raised to $slvt of $cells cells"
     }
+    placed {
+        # Bank A leaves the core, line 0 turns, line 1 lands on line 0 unfixed,
+        # line 2 and one standard cell lose a supply pin.
+        set die   [$block getDieArea]
+        set bank  [find_inst u_bank_a.u_macro]
+        $bank setPlacementStatus PLACED
+        $bank setLocation [$die xMin] [[$bank getBBox] yMin]
+        $bank setPlacementStatus FIRM
+        set line0 [find_inst u_line0.u_macro]
+        $line0 setPlacementStatus PLACED
+        $line0 setOrient R0
+        $line0 setPlacementStatus FIRM
+        set line1 [find_inst u_line1.u_macro]
+        $line1 setPlacementStatus PLACED
+        $line1 setLocation [[$line0 getBBox] xMin] [expr {[[$line0 getBBox] yMin] - 1000}]
+        [[find_inst u_line2.u_macro] findITerm VSS] disconnect
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} continue
+            set pin [$inst findITerm VDD]
+            if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+                $pin disconnect
+                puts "damage: [$inst getName]/VDD disconnected"
+                break
+            }
+        }
+        puts "damage: u_bank_a.u_macro outside the core, u_line0.u_macro in R0, u_line1.u_macro on it, u_line2.u_macro/VSS open"
+    }
     default {
         check_fail "damage_layout: unknown damage $mode"
     }
