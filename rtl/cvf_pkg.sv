@@ -5,7 +5,7 @@
 package cvf_pkg;
 
   // Lanes per pass
-  localparam int LANES = 3;
+  localparam int LANES = 4;
 
   // Strip and window geometry
   localparam int STRIP_POS    = 24;
