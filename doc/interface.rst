@@ -142,7 +142,10 @@ n of the strip, with n = min(22, W - 22s); position q holds column 22s-1+q.
 These n entries go out in ceil(n / 4) beats of up to four entries, lowest
 column first: entry i of a beat is ``res_data[8i+7:8i]`` and is valid where
 ``res_keep[i]`` is 1. Only the last beat of a group may be partial, and its
-valid entries are the low ones. Results are signed INT8.
+valid entries are the low ones; the bytes whose ``res_keep`` bit is 0 are 0.
+Results are signed INT8. Each strip is computed from its own beats, so where
+the stream carries different costs for a column that two strips share, each
+strip's results follow its own.
 
 ``res_start`` is 1 on the first beat of a frame (s = 0, r = 0, d = 0) and
 ``res_last`` on its last (s = S-1, r = H-1, d = 80). A beat is transferred at
