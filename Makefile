@@ -18,7 +18,8 @@ export CVF_THREADS = $(THREADS)
 
 LOGS := $(BUILD)/logs
 
-.PHONY: synth equiv floorplan pdn scan place stitch dplace reports images \
+.PHONY: synth equiv floorplan pdn scan place stitch dplace cts route eco final gds handoff \
+        signoff signoff-slack reports images \
         check-floorplan check-floorplan-fails ci-flow clean
 
 # -----------------------------------------------------------------------------
@@ -47,6 +48,9 @@ scan:      $(BUILD)/scan.odb
 place:     $(BUILD)/place.odb
 stitch:    $(BUILD)/stitch.odb
 dplace:    $(BUILD)/dplace.odb
+cts:       $(BUILD)/cts.odb
+route:     $(BUILD)/route.odb
+eco:       $(BUILD)/eco.odb
 
 $(BUILD)/floorplan.odb: $(BUILD)/synth/cvf.v flow/floorplan.tcl $(FLOW_COMMON) $(SDC)
 $(BUILD)/pdn.odb:       $(BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
@@ -54,6 +58,9 @@ $(BUILD)/scan.odb:      $(BUILD)/pdn.odb flow/scan_swap.tcl $(FLOW_COMMON)
 $(BUILD)/place.odb:     $(BUILD)/scan.odb flow/place.tcl $(FLOW_COMMON) $(SDC)
 $(BUILD)/stitch.odb:    $(BUILD)/place.odb flow/stitch.tcl $(FLOW_COMMON)
 $(BUILD)/dplace.odb:    $(BUILD)/stitch.odb flow/dplace.tcl $(FLOW_COMMON) $(SDC)
+$(BUILD)/cts.odb:       $(BUILD)/dplace.odb flow/cts.tcl $(FLOW_COMMON) $(SDC)
+$(BUILD)/route.odb:     $(BUILD)/cts.odb flow/route.tcl $(FLOW_COMMON) $(SDC)
+$(BUILD)/eco.odb:       $(BUILD)/route.odb flow/eco.tcl $(FLOW_COMMON) $(SDC)
 
 $(BUILD)/scan.odb:
 	@mkdir -p $(LOGS)
@@ -62,6 +69,97 @@ $(BUILD)/scan.odb:
 $(BUILD)/%.odb:
 	@mkdir -p $(LOGS)
 	$(PNR) flow/$*.tcl 2>&1 | tee $(LOGS)/$*.log
+
+# -----------------------------------------------------------------------------
+# Sign-off database and stream
+# -----------------------------------------------------------------------------
+
+FINAL := $(BUILD)/final
+
+final: $(FINAL)/cvf.def
+gds:   $(FINAL)/cvf.gds
+
+$(FINAL)/cvf.def: $(BUILD)/eco.odb flow/final.tcl $(FLOW_COMMON) $(SDC)
+	@mkdir -p $(LOGS)
+	$(PNR) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
+
+# The DEF is streamed with the platform's KLayout set-up, whose technology
+# file is made at run time in the build folder. Its LEF paths count from the
+# DEF's folder. The fakerams have no layout and stay empty.
+PYTHON_EXE   ?= python3
+KLAYOUT      ?= klayout
+STREAM_DIR   := $(BUILD)/stream
+STREAM_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+STREAM_GDS   := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FINAL)/cvf.gds: $(FINAL)/cvf.def flow/gds_pins.py
+	@mkdir -p $(STREAM_DIR) $(LOGS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(STREAM_DIR)/klayout.lyt \
+	    --lef-files $(STREAM_LEFS) --reference-dir $(FINAL)
+	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=cvf \
+	    -rd in_def=$(FINAL)/cvf.def -rd in_files="$(STREAM_GDS)" -rd seal_file= \
+	    -rd out_file=$(STREAM_DIR)/cvf.merged.gds -rd tech_file=$(STREAM_DIR)/klayout.lyt \
+	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
+	$(PYTHON_EXE) flow/gds_pins.py $(STREAM_DIR)/cvf.merged.gds $@ cvf 2>&1 | tee -a $(LOGS)/gds.log
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+HANDOFF := $(BUILD)/handoff
+CORNERS := SS FF
+
+handoff: $(HANDOFF)/cvf.lef $(foreach corner,$(CORNERS),$(HANDOFF)/cvf_$(corner).lib $(HANDOFF)/cvf.$(corner).spef) \
+         $(HANDOFF)/cvf.v $(HANDOFF)/cvf.sdc $(HANDOFF)/cvf.gds
+
+$(HANDOFF)/cvf.lef: $(FINAL)/cvf.def flow/views.tcl
+	@mkdir -p $(HANDOFF) $(LOGS)
+	CVF_VIEW=lef $(PNR) flow/views.tcl 2>&1 | tee $(LOGS)/views_lef.log
+
+# Each corner's timing view is written in a session of its own.
+$(HANDOFF)/cvf_%.lib: $(FINAL)/cvf.def flow/views.tcl
+	@mkdir -p $(HANDOFF) $(LOGS)
+	CVF_VIEW=$* $(PNR) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
+
+$(HANDOFF)/cvf.%.spef: $(FINAL)/cvf.def
+	@mkdir -p $(HANDOFF)
+	cp $(FINAL)/cvf.$*.spef $@
+
+$(HANDOFF)/cvf.v $(HANDOFF)/cvf.sdc: $(HANDOFF)/%: $(FINAL)/cvf.def
+	@mkdir -p $(HANDOFF)
+	cp $(FINAL)/$* $@
+
+$(HANDOFF)/cvf.gds: $(FINAL)/cvf.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+SIGNOFF     := signoff/cvf.toml
+SIGNOFF_DIR := build/signoff
+
+# The whole run, from synthesis to the stream, then the project's checks,
+# which run even when sign-off fails; either failing fails the target.
+CHECKS_MAKE := $(wildcard scripts/checks.mk)
+CHECKS_RUN  := $(MAKE) -k -f Makefile $(if $(CHECKS_MAKE),-f $(CHECKS_MAKE)) checks
+
+signoff: gds
+	@mkdir -p $(SIGNOFF_DIR)
+	status=0; \
+	signoff run $(SIGNOFF) --out $(SIGNOFF_DIR)/cvf 2>&1 | tee $(SIGNOFF_DIR)/cvf.log || status=1; \
+	$(CHECKS_RUN) || status=1; \
+	exit $$status
+
+# Slack and electrical rules alone, between layouts.
+signoff-slack: gds
+	@mkdir -p $(SIGNOFF_DIR)
+	signoff run $(SIGNOFF) --only slack,electrical --out $(SIGNOFF_DIR)/slack \
+	    2>&1 | tee $(SIGNOFF_DIR)/slack.log
 
 # -----------------------------------------------------------------------------
 # Reports and pictures
@@ -103,4 +201,7 @@ ci-flow: dplace reports check-floorplan check-floorplan-fails
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/equiv $(BUILD)/logs $(BUILD)/reports $(BUILD)/images $(BUILD)/check \
-	    $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/scan_chains.txt
+	    $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/scan_chains.txt \
+	    $(BUILD)/final $(BUILD)/stream $(BUILD)/handoff
+
+include ci.mk

@@ -84,6 +84,7 @@ set signal_layers  M2-M7
 set clock_layers   M4-M7
 set layer_adjust   0.25
 set setup_margin   0
+set port_buffer    BUFx3_ASAP7_75t_L
 set slvt_share     0.32                 ;# of 35% allowed, room for tree and hold
 
 # -----------------------------------------------------------------------------
@@ -94,3 +95,59 @@ set scan_chains    8
 set scan_apb_chain 7
 set scan_apb_clock pclk
 set scan_excluded  {u_rst_sync* u_sync*}
+
+# -----------------------------------------------------------------------------
+# Timing corners
+# -----------------------------------------------------------------------------
+
+# SS with max RC for setup, FF with min RC for hold. ASAP7 has one RC set, so
+# both corners take the platform's values.
+set corners        {SS FF}
+set hold_margin    5
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+set clock_estimate_layer M5
+set cts_buffer          BUFx12_ASAP7_75t_SL
+set cts_max_skew        30
+set scan_en_fanout      24              ;# loads per net of the scan_en tree
+
+# Memory clocks: lead over the registers' mean arrival, the estimate of each
+# buffer of a memory's own chain and of the wire to it (ps, ps per um), the
+# reach beyond the nearest net of the tree (um) and the longest chain.
+set memory_clock_lead   10
+set memory_buffer_delay 30
+set memory_wire_delay   0.45
+set memory_reach        20
+set memory_chain_max    4
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# Signal wires run on M2 to M7 and reach the cells' M1 pins by vias. M1 wires
+# over a decap met its V0 and broke V0.M1.AUX.3 in the deck.
+set route_threads  8
+set route_bottom   M2
+set route_top      M7
+set rcx_rules      $platform_dir/rcx_patterns.rules
+
+set fill_cells     {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Decaps take the wide gaps: fillers alone made 561,000 instances.
+set decap_cells    {}
+foreach vt {R L SL} {
+    foreach size {10 6 4 2 1} { lappend decap_cells DECAPx${size}_ASAP7_75t_$vt }
+}
+
+# -----------------------------------------------------------------------------
+# ECO
+# -----------------------------------------------------------------------------
+
+# The ECO aims at no margin: a margin of 5 ps resized cells in one dense spot
+# until the router left a violation there.
+set eco_passes     4
+set eco_margin     0

@@ -5,6 +5,7 @@
 include = "signoff/cvf.limits.toml"
 design  = "design.json"
 
+# Files written by the flow (make gds)
 [files]
 synth = "build/cvf/synth/cvf.v"
 def   = "build/cvf/final/cvf.def"
@@ -43,3 +44,106 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched into chains after placement"
+
+# -----------------------------------------------------------------------------
+# Port limits left open by the specification
+# -----------------------------------------------------------------------------
+
+# The scan ports in both modes, the stream and APB budgets in shift mode, and
+# the driver of every port.
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.337]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.379]
+load_ff   = 5
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+load_ff   = 5
+
+[[timing.port]]
+name      = ["vol_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.337]
+output_ns = [0.0, 0.337]
+load_ff   = 5
+
+[[timing.port]]
+name      = ["res_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.379]
+output_ns = [0.0, 0.379]
+load_ff   = 5
+
+[[timing.port]]
+name      = ["paddr*", "psel", "penable", "pwrite", "pwdata*", "prdata*", "pready", "pslverr"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+load_ff   = 10
+
+[[timing.port]]
+name      = ["*"]
+driver    = "BUFx2_ASAP7_75t_R"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "outside resets, asserted asynchronously and released through cvf_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "outside resets in shift mode; the reset synchronizers are not on a chain"
+
+# Levels into the two-stage synchronizers of the register file (cvf_sync):
+# the commit request (pclk to clk), and the acknowledge, status and Gray
+# frame count (clk to pclk).
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.request_q", "u_regs.ack_q", "u_regs.busy_q", "u_regs.cfg_valid", "u_regs.need_q",
+          "u_regs.errors_q*", "u_regs.frames_gray_q*"]
+reason = "commit request and acknowledge, status levels and the Gray frame count pass through cvf_sync"
+
+# The configuration copy and its clear flag are written on pclk before the
+# request and are read on clk only at the synchronized request.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.copy_q*", "u_regs.copy_clear_q"]
+reason = "configuration words held stable by the commit request until the acknowledge"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+# The block is fed where the top's M8 straps cross its M7 straps. The M7
+# straps stand every 10.8 um (VSS from x = 4.860 um, VDD from 5.948 um). The
+# top is assumed to run horizontal M8 straps at a pitch of 21.6 um,
+# alternating VDD (y = 12.96 and 56.16 um) and VSS (y = 34.56 and 77.76 um),
+# with a via stack at every crossing of straps of one net: 66 points a net.
+
+[power]
+mode = "func"
+sources.VDD = [
+    ["M7", 5.948, 12.96], ["M7", 16.748, 12.96], ["M7", 27.548, 12.96], ["M7", 38.348, 12.96], ["M7", 49.148, 12.96], ["M7", 59.948, 12.96], ["M7", 70.748, 12.96], ["M7", 81.548, 12.96], ["M7", 92.348, 12.96], ["M7", 103.148, 12.96], ["M7", 113.948, 12.96], ["M7", 124.748, 12.96], ["M7", 135.548, 12.96], ["M7", 146.348, 12.96], ["M7", 157.148, 12.96], ["M7", 167.948, 12.96], ["M7", 178.748, 12.96], ["M7", 189.548, 12.96], ["M7", 200.348, 12.96], ["M7", 211.148, 12.96], ["M7", 221.948, 12.96], ["M7", 232.748, 12.96], ["M7", 243.548, 12.96], ["M7", 254.348, 12.96], ["M7", 265.148, 12.96], ["M7", 275.948, 12.96], ["M7", 286.748, 12.96], ["M7", 297.548, 12.96], ["M7", 308.348, 12.96], ["M7", 319.148, 12.96], ["M7", 329.948, 12.96], ["M7", 340.748, 12.96], ["M7", 351.548, 12.96],
+    ["M7", 5.948, 56.16], ["M7", 16.748, 56.16], ["M7", 27.548, 56.16], ["M7", 38.348, 56.16], ["M7", 49.148, 56.16], ["M7", 59.948, 56.16], ["M7", 70.748, 56.16], ["M7", 81.548, 56.16], ["M7", 92.348, 56.16], ["M7", 103.148, 56.16], ["M7", 113.948, 56.16], ["M7", 124.748, 56.16], ["M7", 135.548, 56.16], ["M7", 146.348, 56.16], ["M7", 157.148, 56.16], ["M7", 167.948, 56.16], ["M7", 178.748, 56.16], ["M7", 189.548, 56.16], ["M7", 200.348, 56.16], ["M7", 211.148, 56.16], ["M7", 221.948, 56.16], ["M7", 232.748, 56.16], ["M7", 243.548, 56.16], ["M7", 254.348, 56.16], ["M7", 265.148, 56.16], ["M7", 275.948, 56.16], ["M7", 286.748, 56.16], ["M7", 297.548, 56.16], ["M7", 308.348, 56.16], ["M7", 319.148, 56.16], ["M7", 329.948, 56.16], ["M7", 340.748, 56.16], ["M7", 351.548, 56.16],
+]
+sources.VSS = [
+    ["M7", 4.860, 34.56], ["M7", 15.660, 34.56], ["M7", 26.460, 34.56], ["M7", 37.260, 34.56], ["M7", 48.060, 34.56], ["M7", 58.860, 34.56], ["M7", 69.660, 34.56], ["M7", 80.460, 34.56], ["M7", 91.260, 34.56], ["M7", 102.060, 34.56], ["M7", 112.860, 34.56], ["M7", 123.660, 34.56], ["M7", 134.460, 34.56], ["M7", 145.260, 34.56], ["M7", 156.060, 34.56], ["M7", 166.860, 34.56], ["M7", 177.660, 34.56], ["M7", 188.460, 34.56], ["M7", 199.260, 34.56], ["M7", 210.060, 34.56], ["M7", 220.860, 34.56], ["M7", 231.660, 34.56], ["M7", 242.460, 34.56], ["M7", 253.260, 34.56], ["M7", 264.060, 34.56], ["M7", 274.860, 34.56], ["M7", 285.660, 34.56], ["M7", 296.460, 34.56], ["M7", 307.260, 34.56], ["M7", 318.060, 34.56], ["M7", 328.860, 34.56], ["M7", 339.660, 34.56], ["M7", 350.460, 34.56],
+    ["M7", 4.860, 77.76], ["M7", 15.660, 77.76], ["M7", 26.460, 77.76], ["M7", 37.260, 77.76], ["M7", 48.060, 77.76], ["M7", 58.860, 77.76], ["M7", 69.660, 77.76], ["M7", 80.460, 77.76], ["M7", 91.260, 77.76], ["M7", 102.060, 77.76], ["M7", 112.860, 77.76], ["M7", 123.660, 77.76], ["M7", 134.460, 77.76], ["M7", 145.260, 77.76], ["M7", 156.060, 77.76], ["M7", 166.860, 77.76], ["M7", 177.660, 77.76], ["M7", 188.460, 77.76], ["M7", 199.260, 77.76], ["M7", 210.060, 77.76], ["M7", 220.860, 77.76], ["M7", 231.660, 77.76], ["M7", 242.460, 77.76], ["M7", 253.260, 77.76], ["M7", 264.060, 77.76], ["M7", 274.860, 77.76], ["M7", 285.660, 77.76], ["M7", 296.460, 77.76], ["M7", 307.260, 77.76], ["M7", 318.060, 77.76], ["M7", 328.860, 77.76], ["M7", 339.660, 77.76], ["M7", 350.460, 77.76],
+]

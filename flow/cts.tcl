@@ -1,0 +1,298 @@
+# -----------------------------------------------------------------------------
+# cts.tcl    clock trees, then setup and hold repair at SS and FF
+# -----------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/load.tcl
+
+open_stage dplace $corners
+set_clock_wires
+
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Memory clock pins off the tree
+# -----------------------------------------------------------------------------
+
+# The tree builder would put the six fakerams on a macro tree of their own
+# and clock them well before the registers. Their clock pins are taken off
+# clk here and hung on the register tree once it stands.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    if {$net eq "NULL"} { error "[$inst getName] has no clock" }
+    lappend memory_clocks [list $inst [$net getName]]
+    $pin disconnect
+}
+puts "cts: [llength $memory_clocks] memory clock pins taken off the clock nets"
+
+# -----------------------------------------------------------------------------
+# Trees
+# -----------------------------------------------------------------------------
+
+# clk and pclk each get a tree of their own from their port.
+clock_tree_synthesis -buf_list $cts_buffer -root_buf $cts_buffer -max_skew $cts_max_skew
+
+# -----------------------------------------------------------------------------
+# Memory clock pins onto the register tree
+# -----------------------------------------------------------------------------
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
+# Nets of the tree below a root, through buffers and an even count of
+# inverters. Clock gates end the walk, so no gated branch is taken.
+proc tree_nets {net {inverted 0} {depth 0}} {
+    set nets [expr {$inverted ? {} : [list $net]}]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {$depth > 40 || ![regexp {^(BUF|INV|CKINV)} $master]} continue
+        set flip  [expr {[string match *INV* $master] ? !$inverted : $inverted}]
+        set below [output_net $inst]
+        if {$below ne "NULL"} { lappend nets {*}[tree_nets $below $flip [expr {$depth + 1}]] }
+    }
+    return $nets
+}
+
+proc distance_to_net {net x y} {
+    set best 1e30
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found px py
+        if {$found} { set best [expr {min($best, abs($px - $x) + abs($py - $y))}] }
+    }
+    return $best
+}
+
+proc net_arrival {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [get_property [get_pins [$iterm getName]] arrival_max_rise]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        return [get_property [get_ports [$bterm getName]] arrival_max_rise]
+    }
+    return ""
+}
+
+# Mean clock arrival at the registers of each memory's clock
+proc register_latency {root} {
+    set sum 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [all_registers -clock $root] -filter "is_register_clock == 1"] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne ""} {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    expr {$count ? $sum / $count : 0.0}
+}
+
+# A buffer of a memory's chain beside its clock pin, driven from input; the
+# pin moves onto the buffer's output net, which is returned.
+proc add_chain_buffer {inst name stage input x y} {
+    set block  [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::cts_buffer] ${name}_buffer$stage]
+    set output [odb::dbNet_create $block ${name}_net$stage]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set pin [$inst findITerm clk]
+    if {[$pin getNet] ne "NULL"} { $pin disconnect }
+    $pin connect $output
+    return $output
+}
+
+# Takes the buffer that drives net out of a chain, with the net.
+proc remove_chain_buffer {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+    }
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+}
+
+# Arrivals on the built tree
+set_clock_wires
+estimate_parasitics -placement
+
+# Each memory gets a short chain of buffers beside its clock pin, fed from a
+# net of the register tree near it, so that it is clocked at the registers'
+# mean arrival less memory_clock_lead. Near the east edge only the inputs of
+# clock gates come close, and those run well ahead of the registers, so the
+# chain makes up the difference. Nets farther than memory_reach beyond the
+# nearest one are not taken, to keep the wire to the chain short.
+set memory_chains {}
+foreach entry $memory_clocks {
+    lassign $entry inst root_name
+    set pin    [$inst findITerm clk]
+    set root   [$block findNet $root_name]
+    set target [expr {[register_latency $root_name] - $memory_clock_lead}]
+
+    set box [$inst getBBox]
+    lassign [$pin getAvgXY] found x y
+    if {!$found} {
+        set x [$box xMin]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+
+    set candidates {}
+    set nearest 1e30
+    foreach net [tree_nets $root] {
+        set arrival [net_arrival $net]
+        if {$arrival eq ""} continue
+        set distance [ord::dbu_to_microns [distance_to_net $net $x $y]]
+        set nearest [expr {min($nearest, $distance)}]
+        lappend candidates [list $net $arrival $distance]
+    }
+
+    set best ""
+    set best_cost 1e30
+    foreach candidate $candidates {
+        lassign $candidate net arrival distance
+        if {$distance > $nearest + $memory_reach} continue
+        set wire  [expr {$memory_wire_delay * $distance}]
+        set count [expr {round(($target - $arrival - $wire) / $memory_buffer_delay)}]
+        set count [expr {min(max($count, 1), $memory_chain_max)}]
+        set estimate [expr {$arrival + $wire + $count * $memory_buffer_delay}]
+        set cost [expr {abs($estimate - $target) + $memory_wire_delay * $distance}]
+        if {$cost < $best_cost} {
+            lassign [list $net $cost $estimate $distance $count] best best_cost best_estimate best_distance best_count
+        }
+    }
+    if {$best eq ""} { error "no net of the register tree for [$inst getName]" }
+    set name  [string map {. _} [$inst getName]]_clock
+    set input $best
+    set chain {}
+    for {set stage 0} {$stage < $best_count} {incr stage} {
+        set input [add_chain_buffer $inst $name $stage $input $x $y]
+        lappend chain $input
+    }
+    lappend memory_chains [list $inst $name $target $x $y $best $chain]
+    puts [format "cts: %s clock from %s, %.1f um away, %d buffers, %.1f ps by estimate, registers at %.1f ps" \
+        [$inst getName] [$best getName] $best_distance $best_count $best_estimate [expr {$target + $memory_clock_lead}]]
+}
+global_connect
+detailed_placement
+
+# The estimate can miss by a buffer or more, so each chain is measured and
+# made one buffer longer or shorter while that brings it nearer its target.
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set changed 0
+    set chains {}
+    foreach entry $memory_chains {
+        lassign $entry inst name target x y feed chain
+        set pin     [$inst findITerm clk]
+        set arrival [get_property [get_pins [$pin getName]] arrival_max_rise]
+        set half    [expr {$memory_buffer_delay / 2.0}]
+        if {$arrival < $target - $half && [llength $chain] < $memory_chain_max} {
+            lappend chain [add_chain_buffer $inst $name [llength $chain] [lindex $chain end] $x $y]
+            set changed 1
+        } elseif {$arrival > $target + $half && [llength $chain] > 1} {
+            set last [lindex $chain end]
+            set chain [lrange $chain 0 end-1]
+            $pin disconnect
+            $pin connect [lindex $chain end]
+            remove_chain_buffer $last
+            set changed 1
+        }
+        puts [format "cts: %s clock at %.1f ps, target %.1f ps, %d buffers" [$inst getName] $arrival $target [llength $chain]]
+        lappend chains [list $inst $name $target $x $y $feed $chain]
+    }
+    set memory_chains $chains
+    if {!$changed} break
+    global_connect
+    detailed_placement
+}
+
+# -----------------------------------------------------------------------------
+# Constraints with the tree
+# -----------------------------------------------------------------------------
+
+# Port budgets count from the mean arrival at the registers, which is known
+# only now, so the SDC is read again with the tree in place.
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_clock_wires
+estimate_parasitics -placement
+
+report_clock_skew
+report_corners $corners
+report_checks -path_delay max -format full_clock_expanded -digits 1
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+buffer_bare_ports
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+limit_slvt_share
+repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
+
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement
+
+# -----------------------------------------------------------------------------
+# Scan enable tree
+# -----------------------------------------------------------------------------
+
+# scan_en fans out to every scan flop and clock gate through the buffer tree
+# that repair built at placement. The walk counts its buffers, levels and the
+# widest net, and stops the stage if the port drives its loads bare.
+proc buffer_tree {net {depth 0}} {
+    set loads   0
+    set buffers 0
+    set widest  0
+    set deepest $depth
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { incr loads; continue }
+        incr buffers
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            lassign [buffer_tree [$output getNet] [expr {$depth + 1}]] l b w d
+            incr loads $l
+            incr buffers $b
+            set widest  [expr {max($widest, $w)}]
+            set deepest [expr {max($deepest, $d)}]
+        }
+    }
+    set widest [expr {max($widest, [llength [$net getITerms]])}]
+    list $loads $buffers $widest $deepest
+}
+lassign [buffer_tree [[$block findBTerm scan_en] getNet]] loads buffers widest deepest
+puts "scan_en tree: $loads loads, $buffers buffers, $deepest levels, at most $widest pins a net"
+if {$buffers < $loads / $scan_en_fanout} {
+    error "scan_en has $buffers buffers for $loads loads"
+}
+
+# -----------------------------------------------------------------------------
+# Result
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_corners $corners
+report_tns -digits 1
+report_clock_skew
+
+save_stage cts
