@@ -33,11 +33,12 @@ Run  Change                        Stage   Setup     TNS       Hold FF  Overflow
 14   RTL 15:33                     final   +9.6      0         +3.9     .         0     42.3   r09_clock_check
 15   ICGx2 SLVT clock gates        final   +7.5      0         +8.6     82        0     42.6   r09_clock_check
 16   short memory chains           final   +1.1      0         +6.7     45        0     42.6   r09_clock_check
+17   RTL 16:22, ICGx1, chains      final   +13.8     0         +5.6     1         0     46.5   r10_signoff_last
 ===  ============================  ======  ========  ========  =======  ========  ====  =====  =====================
 
 Runs 1 to 6 used the RTL of 14:15 and runs 7 to 10 that of 14:44. Run 7 was
 signed off in full (r05), and run 12 in the second whole run (r08), whose
-DRC marker led to run 13. Run 14 was signed off in full (r09), and run 15 is
-the layout of the last whole run (r10). Sign-off read setup 1 to 2.3 ps better than the
-flow (+17.2 against +16.1 on run 12, +22.8 against +20.5 on run 13) and hold
-within 2.1 ps of it (+6.4 against +8.5, +6.2 against +5.1).
+DRC marker led to run 13. Runs 14, 15 and 17 were signed off in full (r09,
+r10), and run 17 passed. Sign-off read setup 1.1 to 2.3 ps better than the
+flow on runs 12, 13, 14 and 17, and 4.3 ps worse on run 15 (+3.2 against
++7.5); hold stayed within 2.1 ps of the flow's.
