@@ -66,7 +66,8 @@ and so on. Each strip row is processed in one row period.
 ---------
 
 The units are listed below in the order that data passes through them. L is
-the lane count, set by ``LANES`` in ``cvf_pkg`` (3 in this build; 2, 3 and 4
+the lane count, set by ``LANES`` in ``cvf_pkg`` (4 in this build, chosen by
+trial synthesis as described in the run record of the lane count; 2, 3 and 4
 are supported).
 
 =====================  ==================  ==================================================
@@ -109,7 +110,9 @@ bits. Line word 3d + g holds positions 8g to 8g+7 of displacement d, position
 The memories are single-ported. The SRAM simulation models in
 ``rtl/models`` return read data in the cycle after the edge that took the
 address, and leave ``rd_out`` unchanged on cycles without a read. The design
-uses read data only in the cycle after the read.
+uses read data in the cycle after the read, except that a stalled pipeline
+takes the same data again in later cycles. It therefore relies on the macro
+holding ``rd_out`` while ``ce_in`` is low (integration notes, section 5).
 
 3. Row periods and steps
 ========================
@@ -118,7 +121,7 @@ uses read data only in the cycle after the read.
 ----------
 
 All work is organised in row periods. A period is 82 steps of T = 24 / L
-cycles (8 cycles at three lanes, 656 cycles a period). Pass 1 processes one
+cycles (6 cycles at four lanes, 492 cycles a period). Pass 1 processes one
 strip row in a period, and pass 2 outputs the row whose centre row pass 1
 processed two periods earlier. A running period counter m (modulo 4) selects
 the line SRAM m that pass 1 writes. Pass 2 in period m reads the row above
@@ -238,17 +241,21 @@ previous step, and every write falls later.
 Pass 1 has two register ranks between the bank read data and the line SRAM
 write pins.
 
-======  ========================================================================  ==========
-Rank    Logic ending at the rank's registers                                      Estimate
-======  ========================================================================  ==========
-A       SRAM clock-to-output (218 ps, 10% derate), bank select, bypass and        780 ps
-        operand select, Booth selection, compressor tree to two rows
-B       prefix final adder, shift, round half to even, saturate, line-word        700 ps
-        byte merge, the crossbar's wire to the line SRAM write pins
-======  ========================================================================  ==========
+======  ========================================================================  ============
+Rank    Logic ending at the rank's registers                                      Routed
+======  ========================================================================  ============
+A       SRAM clock-to-output (218 ps, 10% derate), one-hot byte pick of the       785 ps (93%)
+        bank word, bypass mux, Booth selection, compressor tree to three rows
+B       last counter level, prefix final adder, shift, round half to even,        749 ps (89%)
+        saturate, line-word byte merge, the crossbar's wire to the line SRAM
+        write pins
+======  ========================================================================  ============
 
-The estimates are from the plan, before synthesis; the stage report measures
-each rank after routing. The crossbar has no register of its own in front of the line SRAMs. Rank B
+The routed figures are the worst path of each rank at SS with OCV on the
+signed-off layout at four lanes (run record r10), measured by the project's
+stage report; the requirement is 75% to 100% of the period. All selects of
+rank A are registered one cycle ahead, so the bank data meets only the byte
+pick and the bypass mux before the Booth rows. The crossbar has no register of its own in front of the line SRAMs. Rank B
 ends at the SRAM write pins, so the wire across the block belongs to that
 rank and helps it reach the stage floor. Results of earlier cycles that
 belong to the same line word wait in the crossbar's collect registers,
@@ -270,10 +277,16 @@ from the read schedule; the testbench asserts it in every run.
 =====  ===============  ================  =====================  ==========
 L      k_g              Write edges       Latest read per word   Worst
 =====  ===============  ================  =====================  ==========
-2      3, 7, 11         5, 9, 13          3, 4, 8                5
-3      2, 5, 7          4, 7, 9           0, 0, 5                7
-4      1, 3, 5          3, 5, 7           0, 0, 3                5
+2      3, 7, 11         5, 9, 13          3, 4, 8                6
+3      2, 5, 7          4, 7, 9           0, 0, 5                8
+4      1, 3, 5          3, 5, 7           0, 0, 3                6
 =====  ===============  ================  =====================  ==========
+
+The latest reads in the table are those of a step whose three new slices are
+all inside the window. In a step whose last new slice n2 lies outside the
+window and whose re-read slot for it is idle too (the last row dv = 8, and
+turns at du = 8), the latest h0 read is n1's at offset -1, one cycle earlier,
+which gives the worst column. The RTL's assertion saw 6, 8 and 6.
 
 At two lanes the h0 words are read again before position 8 (offsets 2 to 4).
 Without those reads, word 1 would be written exactly 9 cycles after the last
@@ -341,16 +354,19 @@ checks that no line SRAM is read and written in one cycle.
 Pass 2 has three ranks between the line SRAM read data and the output
 register.
 
-======  ========================================================================  ==========
-Rank    Logic ending at the rank's registers                                      Estimate
-======  ========================================================================  ==========
-A       SRAM clock-to-output, row select, bypass and operand select, Booth        780 ps
-        selection, compressor tree
-B       prefix final adder, SCALE2 Booth products and compressor tree             650 ps
-C       36-bit final adder, shift, round half to even, saturate, beat             650 ps
-        assembly, into the collect register, the skid FIFO or the output
-        register
-======  ========================================================================  ==========
+======  ========================================================================  ============
+Rank    Logic ending at the rank's registers                                      Routed
+======  ========================================================================  ============
+A       SRAM clock-to-output, registered row select, one-hot byte pick, bypass,   827 ps (98%)
+        Booth selection, compressor tree to three rows
+B       last counter level, prefix final adder, SCALE2 Booth products and         760 ps (90%)
+        compressor tree
+C       36-bit final adder, shift by a one-hot amount, round half to even,        782 ps (93%)
+        saturate, one AND-OR of beat assembly, into the collect register, the
+        skid FIFO or the output register
+======  ========================================================================  ============
+
+The figures are measured as for pass 1.
 
 6.5 The 10-cycle bound
 ----------------------
@@ -360,8 +376,8 @@ cycle floor(q / L) of its step. The latest line read that contributes to it
 is the read of the word that holds its last neighbour. The entry then waits
 for the rest of its beat, and the complete beat reaches the output register
 three edges after the cycle in which its last entry is computed, or one edge
-later where two beats of a group complete in the same cycle (position 23 at
-four lanes). The table gives the worst entry per lane count; the testbench
+later where two beats of a group complete in the same cycle (the beats of positions 17 to 20 and 21 to 22
+at four lanes, and some beats of narrow strips at any lane count). The table gives the worst entry per lane count; the testbench
 asserts the bound in every run, counting only cycles in which the pipeline
 advances.
 
@@ -393,9 +409,10 @@ period boundary instead (section 3.1).
 --------
 
 The root drives a tree of duplicated enable flops, each driving at most 24
-clock-gate enables or flop enables. With about 300 clock gates and control
-flops, two levels below the root suffice, so the enable acts on the third
-edge after the root changes (E = 3). Every pipeline flop (sequencer, window,
+clock-gate enables or gating terms. At four lanes the units take 58 such
+sinks (sequencer 11, window 19, displacement pass 8, crossbar 3, spatial
+pass 16, packer 1), served by one branch flop and one leaf copy per unit, so
+the enable acts on the third edge after the root changes (E = 3). Every pipeline flop (sequencer, window,
 lanes, requantizer, collect registers, tokens and per-lane weights) is either
 behind a clock gate driven by the tree or takes a tree copy as its enable.
 The loader, the register file, the skid FIFO and the output register are not
@@ -442,12 +459,14 @@ it, so no weight broadcast crosses the block in a timed path.
 
 A row period gives 81 x 22 = 1,782 valid entries in 82 x 24 / L cycles, that
 is L x (22 / 24) x (81 / 82) entries a cycle: 2.72 at three lanes (2,716 per
-1,000 cycles) and 1.81 at two lanes. A full 960 x 540 frame has 44 strips
+1,000 cycles), 3.62 at four lanes (3,622) and 1.81 at two lanes. A full 960 x 540 frame has 44 strips
 whose 968 interior columns hold the 960 real ones, and two drain periods in
 23,762, so a frame runs at 0.992 of that rate. At two lanes that is 1.80
 entries a cycle, or 2.13 G entries/s at 1.188 GHz, against the 2.1 G
-entries/s of the 4K50 camera after halo recompute. Three lanes give
-3.20 G entries/s. The testbench's workload run reports
+entries/s of the 4K50 camera after halo recompute. Four lanes give
+4.27 G entries/s. The workload run of the testbench measured 3,409 entries
+per 1,000 cycles at four lanes on frames of 66 x 8 positions, in which the
+two drain periods take 2 of every 26 periods. The testbench's workload run reports
 ``FIGURE entries_per_kcycle`` on a volume whose width is a multiple of 22;
 the specification's goal is at least 1,768.
 
@@ -460,6 +479,11 @@ data held stable by the request), the status synchronizers (busy, the four
 error flags and CORE_CONFIGURED as levels, the frame count in Gray code) and
 the two reset synchronizers. Each is bounded in the constraints by a maximum
 delay with its reason.
+
+The rule of at most 24 sinks a flop covers every flop of both passes: the
+sequencer, the window, the lanes, the crossbar, the requantizer, the packer
+and the advance tree. The outputs of the two reset synchronizers are reset
+nets, which the layout buffers.
 
 Every flop is a scan flop except the reset synchronizers, the synchronizer
 stages and the three port flops that the reset synchronizer's output clears
