@@ -19,7 +19,7 @@ export CVF_THREADS = $(THREADS)
 LOGS := $(BUILD)/logs
 
 .PHONY: synth equiv floorplan pdn scan place stitch dplace cts route eco final gds handoff \
-        signoff signoff-slack reports images \
+        signoff signoff-slack reports images picture \
         check-floorplan check-floorplan-fails ci-flow clean
 
 # -----------------------------------------------------------------------------
@@ -173,6 +173,12 @@ $(BUILD)/reports/%.timing.txt: $(BUILD)/%.odb flow/report.tcl $(FLOW_COMMON)
 	@head -3 $@; cat $(BUILD)/reports/$*.area.txt
 
 images: $(BUILD)/images/floorplan.png $(BUILD)/images/pdn.png $(BUILD)/images/dplace.png
+
+# The README's picture of the routed layout, committed under runs/.
+picture: $(BUILD)/eco.odb flow/image.tcl
+	@mkdir -p $(LOGS)
+	QT_QPA_PLATFORM=offscreen CVF_STAGE=eco CVF_IMAGE_WIDTH=1200 CVF_IMAGE_OUT=runs/cvf_layout.png \
+	    $(VIEWER) flow/image.tcl 2>&1 | tee $(LOGS)/image_picture.log
 
 $(BUILD)/images/%.png: $(BUILD)/%.odb flow/image.tcl
 	@mkdir -p $(BUILD)/images $(LOGS)

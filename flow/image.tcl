@@ -14,4 +14,8 @@ set options {}
 if {$stage ne "pdn"} {
     set options {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
 }
-save_image -width 3000 {*}$options $build_dir/images/$stage.png
+set width 3000
+if {[info exists ::env(CVF_IMAGE_WIDTH)]} { set width $::env(CVF_IMAGE_WIDTH) }
+set picture $build_dir/images/$stage.png
+if {[info exists ::env(CVF_IMAGE_OUT)]} { set picture $::env(CVF_IMAGE_OUT) }
+save_image -width $width {*}$options $picture
