@@ -182,6 +182,8 @@ def basic():
     cases.add(tall, model.frame_stream(first))
     cases.frame(tall, control=IDLE_AFTER)
     cases.frame(spread_config(cases.rng, 23, 3), control=IDLE_AFTER)
+    # one strip row, so only the drain periods follow its input
+    cases.frame(spread_config(cases.rng, 14, 1))
     return cases
 
 

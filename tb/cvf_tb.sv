@@ -14,8 +14,8 @@ module cvf_tb;
   real  pclk_phase_ns  = 0.0;
   logic clk     = 0;
   logic pclk    = 0;
-  logic rst_n   = 0;
-  logic presetn = 0;
+  logic rst_n   = 1;
+  logic presetn = 1;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -385,6 +385,8 @@ module cvf_tb;
 
   // Both resets from time zero, each held over the given number of edges of
   // its own clock.
+  // The resets start high and fall at time zero, as at power-on, so their
+  // falling edges clear the reset synchronizers from any start state.
   task automatic power_on(int core_edges, int apb_edges, bit apb_access);
     rst_n   = 0;
     presetn = 0;

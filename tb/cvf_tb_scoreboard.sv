@@ -39,6 +39,7 @@ module cvf_tb_scoreboard
   int unsigned last_cycle    = 0;
   real         first_ns      = 0.0;
   real         last_ns       = 0.0;
+  real         frame_end_ns  = 0.0;
   int          dropped       = 0;
 
   int unsigned cycle  = 0;
@@ -107,6 +108,9 @@ module cvf_tb_scoreboard
         last_ns       <= $realtime;
         beats_total   <= beats_total + 1;
         entries_total <= entries_total + ones(res_keep);
+        mask = {{8{res_keep[3]}}, {8{res_keep[2]}}, {8{res_keep[1]}}, {8{res_keep[0]}}};
+        if ((res_data & ~mask) != 0)
+          report($sformatf("unkept bytes are not 0: %s", show(seen)));
         if (frame_list.size() == 0) begin
           report($sformatf("beat with no frame outstanding: %s", show(seen)));
         end else begin
@@ -119,8 +123,9 @@ module cvf_tb_scoreboard
             frame_list.pop_front();
             frame_first.pop_front();
             frame_count.pop_front();
-            frames_done <= frames_done + 1;
-            position    <= 0;
+            frames_done  <= frames_done + 1;
+            frame_end_ns <= $realtime;
+            position     <= 0;
           end else begin
             position <= pos + 1;
           end

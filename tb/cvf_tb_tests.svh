@@ -111,6 +111,58 @@ endtask
 // One frame, then idle
 // ---------------------------------------------------------------------------
 
+// STATUS read back to back from the last input beat of a one-row frame until
+// after res_last, so the drain periods alone keep the core busy. A read shows
+// the core at some instant of the synchronizer lag before it completes, so
+// only reads whose lag lies wholly inside the frame or wholly after it are
+// judged.
+task automatic busy_through_drain(int k);
+  real         lag_ns    = 5.0 * pclk_period_ns + 2.0;
+  real         settle_ns = 8.0 * period_ns;
+  real         input_end_ns;
+  real         read_ns [$];
+  logic [31:0] read_status [$];
+  logic [31:0] status;
+  int          busy_reads = 0;
+  int          idle_reads = 0;
+  real         first_idle_ns = -1.0;
+  bit          aborted;
+
+  wait_results();
+  if (field(k, 0) != live_cfg)
+    commit_set(field(k, 0), 0);
+  send_list(k, aborted);
+  input_end_ns = $realtime;
+  do begin
+    reg_read(REG_STATUS, status);
+    read_ns.push_back($realtime);
+    read_status.push_back(status);
+  end while (u_sb.pending() != 0
+             || $realtime < u_sb.frame_end_ns + settle_ns + lag_ns + 8.0 * pclk_period_ns);
+
+  foreach (read_ns[i]) begin
+    if (read_ns[i] - lag_ns >= input_end_ns && read_ns[i] <= u_sb.frame_end_ns) begin
+      busy_reads++;
+      if ((read_status[i] & CORE_BUSY) == 0)
+        report($sformatf("CORE_BUSY reads 0 at %0.1f ns, %0.1f ns after the last input beat and %0.1f ns before res_last",
+                         read_ns[i], read_ns[i] - input_end_ns, u_sb.frame_end_ns - read_ns[i]));
+    end else if (read_ns[i] - lag_ns >= u_sb.frame_end_ns + settle_ns) begin
+      idle_reads++;
+      if ((read_status[i] & CORE_BUSY) != 0)
+        report($sformatf("CORE_BUSY reads 1 at %0.1f ns, %0.1f ns after res_last", read_ns[i],
+                         read_ns[i] - u_sb.frame_end_ns));
+    end
+    if (first_idle_ns < 0.0 && read_ns[i] > u_sb.frame_end_ns && (read_status[i] & CORE_BUSY) == 0)
+      first_idle_ns = read_ns[i];
+  end
+
+  // The two drain periods alone take 984 cycles at four lanes, some forty reads.
+  if (busy_reads < 30 || idle_reads < 4)
+    report($sformatf("only %0d reads inside the frame and %0d after it", busy_reads, idle_reads));
+  $display("BENCH NOTE CORE_BUSY 1 on %0d reads over the drain, 0 from %0.1f ns after res_last",
+           busy_reads, first_idle_ns - u_sb.frame_end_ns);
+endtask
+
 task automatic test_idle();
   load_cases("basic");
   watchdog_us = 200.0;
@@ -122,6 +174,8 @@ task automatic test_idle();
     report($sformatf("%0d frames left after one frame was sent", u_sb.frames_done));
   run_lists(4, 4);
   idle_check("second frame after idle");
+  busy_through_drain(5);
+  idle_check("one-row frame");
 endtask
 
 // ---------------------------------------------------------------------------

@@ -37,9 +37,11 @@ cases: $(MODEL)
 # Bench builds
 # -----------------------------------------------------------------------------
 
-# lanes3 is the RTL as it stands; lanes2 and lanes4 take a copy of the package
-# with another lane count.
-$(BENCH_BUILD)/lanes3/files.f: rtl/files.f
+# rtl is the RTL as it stands. lanes2, lanes3 and lanes4 take a copy of the
+# package with the lane count set, whatever the RTL holds.
+LANE_BUILDS := lanes2 lanes3 lanes4
+
+$(BENCH_BUILD)/rtl/files.f: rtl/files.f
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -48,7 +50,7 @@ $(BENCH_BUILD)/lanes%/cvf_pkg.sv: rtl/cvf_pkg.sv
 	sed -E 's/(localparam int LANES *= *)[0-9]+;/\1$*;/' $< > $@
 	grep -Eq 'localparam int LANES *= *$*;' $@
 
-$(BENCH_BUILD)/lanes2/files.f $(BENCH_BUILD)/lanes4/files.f: $(BENCH_BUILD)/%/files.f: \
+$(LANE_BUILDS:%=$(BENCH_BUILD)/%/files.f): $(BENCH_BUILD)/%/files.f: \
         rtl/files.f $(BENCH_BUILD)/%/cvf_pkg.sv
 	sed 's:^rtl/cvf_pkg.sv:$(BENCH_BUILD)/$*/cvf_pkg.sv:' $< > $@
 	grep -q '^$(BENCH_BUILD)/$*/cvf_pkg.sv' $@
@@ -69,8 +71,8 @@ $(BENCH_BUILD)/verilator/obj/bench: rtl/files.f $(BENCH_RTL) $(BENCH_DEPS)
 # Runs
 # -----------------------------------------------------------------------------
 
-bench: $(BENCH_BUILD)/lanes3/obj/bench
-	tests/run_bench.sh $< $(BENCH_BUILD)/lanes3 $(BENCH_PERIOD) $(SIM_THREADS) $(BENCH_LIMIT) \
+bench: $(BENCH_BUILD)/rtl/obj/bench
+	tests/run_bench.sh $< $(BENCH_BUILD)/rtl $(BENCH_PERIOD) $(SIM_THREADS) $(BENCH_LIMIT) \
 	    $(BENCH_RUNS)
 
 bench-verilator: $(BENCH_BUILD)/verilator/obj/bench
@@ -78,9 +80,9 @@ bench-verilator: $(BENCH_BUILD)/verilator/obj/bench
 	    $(BENCH_LIMIT) $(BENCH_RUNS)
 
 # The latency assertions of the RTL must hold at every supported lane count.
-bench-lanes: $(BENCH_BUILD)/lanes2/obj/bench $(BENCH_BUILD)/lanes4/obj/bench
+bench-lanes: $(LANE_BUILDS:%=$(BENCH_BUILD)/%/obj/bench)
 	status=0; \
-	for lanes in lanes2 lanes4; do \
+	for lanes in $(LANE_BUILDS); do \
 	    echo "$$lanes:"; \
 	    tests/run_bench.sh $(BENCH_BUILD)/$$lanes/obj/bench $(BENCH_BUILD)/$$lanes \
 	        $(BENCH_PERIOD) $(SIM_THREADS) 0 $(BENCH_RUNS) || status=1; \
@@ -88,8 +90,8 @@ bench-lanes: $(BENCH_BUILD)/lanes2/obj/bench $(BENCH_BUILD)/lanes4/obj/bench
 	exit $$status
 
 # One or more runs by name, e.g. make bench-run RUNS="stalls framing"
-bench-run: $(BENCH_BUILD)/lanes3/obj/bench
-	tests/run_bench.sh $< $(BENCH_BUILD)/lanes3 $(BENCH_PERIOD) $(SIM_THREADS) 0 \
+bench-run: $(BENCH_BUILD)/rtl/obj/bench
+	tests/run_bench.sh $< $(BENCH_BUILD)/rtl $(BENCH_PERIOD) $(SIM_THREADS) 0 \
 	    $(BENCH_RUNS) $(RUNS)
 
 # One test in four states, e.g. make bench-xstate TEST=regs
