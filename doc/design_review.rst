@@ -20,15 +20,15 @@ The first round gave nine findings, all serious except where noted.
 ===  ========================================  ========  ===========================================  ============================
 No.  Failing case                              Severity  Fix                                          Cover
 ===  ========================================  ========  ===========================================  ============================
-1    H = 6: strip s+1 row 0 overwrites the     serious   line SRAM chosen by a period counter         run heights; assertion that
+1    H = 6: strip s+1 row 0 overwrites the     serious   line SRAM chosen by a period counter         run sizes; assertion that
      line SRAM that still holds row 4 of                 modulo 4 that runs across strips and         pass 1 writes only SRAM m
      strip s, because the rotation restarted             frames; rows -1 and H zeroed by row index
      at each strip                                       (plan 3.1, 6.1)
-2    one frame and then idle: the last two     serious   two drain periods after every frame's last   run drain
+2    one frame and then idle: the last two     serious   two drain periods after every frame's last   run idle
      output rows and res_last never leave                strip row, needing no input (plan 3.1)
-3    SCALE2 changed between frames: frame n's  serious   the configuration travels with the frame as  run config
+3    SCALE2 changed between frames: frame n's  serious   the configuration travels with the frame as  run configs
      last rows take frame n+1's values                   copies A, B and C (plan 8)
-4    rst_n falls 300 ps after an edge while a  serious   vol_ready, res_valid and pready come from    runs reset_mid, reset_min
+4    rst_n falls 300 ps after an edge while a  serious   vol_ready, res_valid and pready come from    runs resets, reset_min
      beat is offered: a synchronously reset              flops cleared asynchronously by the reset
      ready flop takes one more beat                      synchronizer (interface 6)
 5    two lanes: line word 1 written 10 or      serious   read schedule fixed per lane count, with     bound assertions in every
@@ -38,7 +38,7 @@ No.  Failing case                              Severity  Fix                    
                                                          before its first read (plan 3.1)
 7    the stage into the line SRAM write        serious   no crossbar register: rank B ends at the     stage report after routing
      reaches only 31 to 50% of the period                write pins (plan 5.1)
-8    registered res_ready drops or repeats     serious   res_ready drives the output register and     runs stalls, wait_valid
+8    registered res_ready drops or repeats     serious   res_ready drives the output register and     runs stalls, waitvalid
      beats                                               skid FIFO directly (plan 7.3)
 9    53% starting utilization cannot be        serious   smallest outline that holds an upright       floorplan check in CI;
      reached with an upright bank                        bank; the miss is listed with its figure     figure at RTL freeze
@@ -53,14 +53,14 @@ then stood, and the specification was changed before any RTL was written.
 ===  ========================================  ========  ===========================================  ============================
 No.  Failing case                              Severity  Fix                                          Cover
 ===  ========================================  ========  ===========================================  ============================
-1    a sink that raises res_ready only after   serious   the advance root stops the pipeline only     run wait_valid
+1    a sink that raises res_ready only after   serious   the advance root stops the pipeline only     run waitvalid
      res_valid: the enable, fed by res_ready             when a beat is blocked or the FIFO holds
      alone, never lets the first beat out                two (plan 7.1)
-2    set B reaches the core between pass 1     serious   one complete copy taken at vol_start and     run config
+2    set B reaches the core between pass 1     serious   one complete copy taken at vol_start and     run configs
      and pass 2 of one frame: the frame mixes            passed from loader to pass 1 to pass 2;
      two configurations                                  no vol_start taken while copy A waits
                                                          (plan 8)
-3    next frame's row 1 is late: row H-1 and   serious   both drain periods always run after a        runs drain, stalls
+3    next frame's row 1 is late: row H-1 and   serious   both drain periods always run after a        runs idle, stalls
      res_last of the previous frame wait, or             frame; no bubble-free claim between frames
      pass 2 reads a stale row                            (plan 3.1)
 4    no recovery after a framing error:        serious   recovery per error kind: pad with zero       run framing
@@ -98,11 +98,11 @@ F5   "taken" cannot be seen at the port: an    serious   the interface states wh
      early vol_start beat is transferred                 holds and which edge captures a frame's
      before the block sees its flag                      set, and which commits apply (2.2, 4.3)
 F6   FRAMES after rst_n: Gray bits clear       minor     stated as a four-cycle exception             none (stated)
-     together and can read a value never held            (interface 6.1)
+     together and read a value never held                (interface 6.1)
 F7   missing outcomes: MISSING_LAST on a       minor     each outcome stated (interface 5, 6)         runs framing, resets
      padded last beat, CLEAR_ERRORS alone,
-     access cut by presetn, result beat at the
-     reset edge, drains with H = 1
+     an access cut by presetn, a result beat
+     at the reset edge, drains with H = 1
 ===  ========================================  ========  ===========================================  ============================
 
 4. Changes made with the specification

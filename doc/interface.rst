@@ -2,9 +2,9 @@
 .. interface.rst    ports, streams, registers and resets of cvf
 .. -----------------------------------------------------------------------------
 
-=================================
+==================================
 Bremen-CVF interface specification
-=================================
+==================================
 
 Bremen-CVF (module ``cvf``) filters a stream of matching-cost slices with a
 3 x 3 convolution over the displacement axes followed by a 3 x 3 convolution

@@ -2,9 +2,9 @@
 .. r01_memory_clocks.rst    memory clock pins hung on the register tree
 .. -----------------------------------------------------------------------------
 
-=============================
+==============================
 r01: Memory clocks on the tree
-=============================
+==============================
 
 1. Cause
 ========

@@ -2,9 +2,9 @@
 .. r09_clock_check.rst    clock gates and the project's clock check
 .. -----------------------------------------------------------------------------
 
-=============================
+===================================
 r09: Clock tree against check_clock
-=============================
+===================================
 
 1. Cause
 ========

@@ -14,27 +14,27 @@ Overflow counts gcell edges over the capacity left by the 25% layer
 adjustment (none was over the real track count). DRC is the router's count at
 the end. Utilization is cells and macros over the core.
 
-===  ============================  ======  ========  ========  =======  ========  ====  =====  =====================
-Run  Change                        Stage   Setup     TNS       Hold FF  Overflow  DRC   Util.  Record
-===  ============================  ======  ========  ========  =======  ========  ====  =====  =====================
-1    memory clocks on nearest leaf cts     -181.7    -71,551   +2.0     .         .     41.8   r01_memory_clocks
-2    memory buffer by estimate     cts     -89.8     -32,728   +2.9     .         .     41.4   r01_memory_clocks
-3    SLVT tree buffers             cts     -53.7     -20,930   +5.1     .         .     .      r02_slvt_tree
-4    first route, late fillers     route   -44.8     -16,480   +7.9     2         0     42.0   r03_route_fill
-5    decaps and fillers before DR  route   -44.8     -16,480   +7.9     2         0     42.0   r03_route_fill
-6    ECO on extracted wires        final   -22.3     -3,429    +13.2    2         0     41.8   r04_eco_ports
-7    RTL 14:44, chain, port bufs   final   -19.3     -1,630    +10.0    .         0     .      r05_signoff_first
-8    memory lead 10 ps             final   -0.02     0         +13.4    5         0     .      r06_memory_lead
-9    lead 10, ECO margin 5         eco     +0.9      0         +13.4    5         1     41.4   r06_memory_lead
-10   memory lead 15 ps             final   -13.6     -507      +9.6     .         0     41.5   r06_memory_lead
-11   RTL 15:08                     final   +17.2     0         +5.7     11        0     42.3   r07_rtl_update
-12   RTL 15:14                     final   +16.1     0         +8.5     8         0     42.3   r07_rtl_update
-13   RTL 15:32, routing from M2    final   +20.5     0         +5.1     8         0     42.2   r08_signoff_second
-14   RTL 15:33                     final   +9.6      0         +3.9     .         0     42.3   r09_clock_check
-15   ICGx2 SLVT clock gates        final   +7.5      0         +8.6     82        0     42.6   r09_clock_check
-16   short memory chains           final   +1.1      0         +6.7     45        0     42.6   r09_clock_check
-17   RTL 16:22, ICGx1, chains      final   +13.8     0         +5.6     1         0     46.5   r10_signoff_last
-===  ============================  ======  ========  ========  =======  ========  ====  =====  =====================
+===  ==============================  ======  ========  ========  =======  ========  ====  =====  =====================
+Run  Change                          Stage   Setup     TNS       Hold FF  Overflow  DRC   Util.  Record
+===  ==============================  ======  ========  ========  =======  ========  ====  =====  =====================
+1    memory clocks on nearest leaf   cts     -181.7    -71,551   +2.0     .         .     41.8   r01_memory_clocks
+2    memory buffer by estimate       cts     -89.8     -32,728   +2.9     .         .     41.4   r01_memory_clocks
+3    SLVT tree buffers               cts     -53.7     -20,930   +5.1     .         .     .      r02_slvt_tree
+4    first route, late fillers       route   -44.8     -16,480   +7.9     2         0     42.0   r03_route_fill
+5    decaps and fillers before DR    route   -44.8     -16,480   +7.9     2         0     42.0   r03_route_fill
+6    ECO on extracted wires          final   -22.3     -3,429    +13.2    2         0     41.8   r04_eco_ports
+7    RTL 14:44, chain, port bufs     final   -19.3     -1,630    +10.0    .         0     .      r05_signoff_first
+8    memory lead 10 ps               final   -0.02     0         +13.4    5         0     .      r06_memory_lead
+9    lead 10, ECO margin 5           eco     +0.9      0         +13.4    5         1     41.4   r06_memory_lead
+10   memory lead 15 ps               final   -13.6     -507      +9.6     .         0     41.5   r06_memory_lead
+11   RTL 15:08                       final   +17.2     0         +5.7     11        0     42.3   r07_rtl_update
+12   RTL 15:14                       final   +16.1     0         +8.5     8         0     42.3   r07_rtl_update
+13   RTL 15:32, routing from M2      final   +20.5     0         +5.1     8         0     42.2   r08_signoff_second
+14   RTL 15:33                       final   +9.6      0         +3.9     .         0     42.3   r09_clock_check
+15   ICGx2 SLVT clock gates          final   +7.5      0         +8.6     82        0     42.6   r09_clock_check
+16   short memory chains             final   +1.1      0         +6.7     45        0     42.6   r09_clock_check
+17   RTL 16:22, ICGx1, chains        final   +13.8     0         +5.6     1         0     46.5   r10_signoff_last
+===  ==============================  ======  ========  ========  =======  ========  ====  =====  =====================
 
 Runs 1 to 6 used the RTL of 14:15 and runs 7 to 10 that of 14:44. Run 7 was
 signed off in full (r05), and run 12 in the second whole run (r08), whose
