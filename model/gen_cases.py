@@ -183,7 +183,11 @@ def basic():
     cases.frame(tall, control=IDLE_AFTER)
     cases.frame(spread_config(cases.rng, 23, 3), control=IDLE_AFTER)
     # one strip row, so only the drain periods follow its input
-    cases.frame(spread_config(cases.rng, 14, 1))
+    row = spread_config(cases.rng, 14, 1)
+    cases.frame(row)
+    # more volumes of that size and set, sent in turn at a swept spacing
+    for _ in range(4):
+        cases.frame(row)
     return cases
 
 

@@ -111,12 +111,18 @@ endtask
 // One frame, then idle
 // ---------------------------------------------------------------------------
 
+int drain_busy_reads = 0;
+
+function automatic int pclk_edge_index();
+  return int'(($realtime - pclk_phase_ns) / pclk_period_ns);
+endfunction
+
 // STATUS read back to back from the last input beat of a one-row frame until
 // after res_last, so the drain periods alone keep the core busy. A read shows
 // the core at some instant of the synchronizer lag before it completes, so
 // only reads whose lag lies wholly inside the frame or wholly after it are
-// judged.
-task automatic busy_through_drain(int k);
+// judged. With send_at set, the frame is sent at that clk cycle.
+task automatic busy_through_drain(int k, int unsigned send_at = 0);
   real         lag_ns    = 5.0 * pclk_period_ns + 2.0;
   real         settle_ns = 8.0 * period_ns;
   real         input_end_ns;
@@ -131,8 +137,20 @@ task automatic busy_through_drain(int k);
   wait_results();
   if (field(k, 0) != live_cfg)
     commit_set(field(k, 0), 0);
+  if (send_at != 0) begin
+    if (u_src.cycle >= send_at)
+      report($sformatf("list %0d is due at cycle %0d, too late", k, send_at));
+    while (u_src.cycle < send_at)
+      @(posedge clk);
+  end
   send_list(k, aborted);
   input_end_ns = $realtime;
+
+  // A read takes two pclk cycles and sees the synchronizer at every other
+  // edge. The reads start on even edges to keep that grid from frame to frame.
+  @(posedge pclk);
+  if (pclk_edge_index() % 2 != 0)
+    @(posedge pclk);
   do begin
     reg_read(REG_STATUS, status);
     read_ns.push_back($realtime);
@@ -159,13 +177,55 @@ task automatic busy_through_drain(int k);
   // The two drain periods alone take 984 cycles at four lanes, some forty reads.
   if (busy_reads < 30 || idle_reads < 4)
     report($sformatf("only %0d reads inside the frame and %0d after it", busy_reads, idle_reads));
-  $display("BENCH NOTE CORE_BUSY 1 on %0d reads over the drain, 0 from %0.1f ns after res_last",
-           busy_reads, first_idle_ns - u_sb.frame_end_ns);
+  drain_busy_reads += busy_reads;
+  if (send_at == 0)
+    $display("BENCH NOTE CORE_BUSY 1 on %0d reads over the drain, 0 from %0.1f ns after res_last",
+             busy_reads, first_idle_ns - u_sb.frame_end_ns);
+endtask
+
+// Between two row periods the sequencer rests for one clk cycle, in which only
+// the pending drain keeps a one-row frame busy. A read sees such a cycle only
+// when its pclk edge falls inside it, so the frames are sent at a fixed
+// spacing of clk cycles that moves both cycles by less than one clk period
+// on the 20 ns grid of the reads. Enough frames for one turn of that grid
+// bring every such cycle under some read.
+task automatic drain_sweep(int first, int last, int unsigned spacing);
+  real         turn_ns = 2.0 * pclk_period_ns;
+  real         clk_ns, step_ns, start_ns;
+  int          frames;
+  int unsigned base;
+
+  @(posedge clk);
+  start_ns = $realtime;
+  @(posedge clk);
+  clk_ns = $realtime - start_ns;
+
+  // spacing whose step is 0.7 to 0.95 clk periods either way
+  for (int tries = 0; tries < 200; tries++) begin
+    step_ns = real'(spacing) * clk_ns;
+    step_ns = step_ns - turn_ns * $floor(step_ns / turn_ns);
+    if (step_ns > turn_ns / 2.0)
+      step_ns = turn_ns - step_ns;
+    if (step_ns >= 0.7 * clk_ns && step_ns <= 0.95 * clk_ns)
+      break;
+    spacing++;
+  end
+  if (step_ns < 0.7 * clk_ns || step_ns > 0.95 * clk_ns)
+    fail("no frame spacing sweeps the drain phase");
+  frames = int'($ceil(turn_ns / step_ns)) + 1;
+
+  drain_busy_reads = 0;
+  base = u_src.cycle + 100;
+  for (int j = 0; j < frames; j++)
+    busy_through_drain(first + j % (last - first + 1), base + spacing * j);
+  $display("BENCH NOTE %0d one-row frames %0d cycles apart, step %0.3f ns, %0d drain rests, CORE_BUSY read 1 %0d times",
+           frames, spacing, step_ns, 2 * frames, drain_busy_reads);
 endtask
 
 task automatic test_idle();
+  int unsigned sent;
   load_cases("basic");
-  watchdog_us = 200.0;
+  watchdog_us = 300.0;
   power_on(5, 4, 0);
   run_lists(0, 0);
   repeat (4000) @(posedge clk);
@@ -174,8 +234,12 @@ task automatic test_idle();
     report($sformatf("%0d frames left after one frame was sent", u_sb.frames_done));
   run_lists(4, 4);
   idle_check("second frame after idle");
+  commit_set(field(5, 0), 0);
+  sent = u_src.cycle;
   busy_through_drain(5);
   idle_check("one-row frame");
+  drain_sweep(5, lists - 1, u_src.cycle - sent + 100);
+  idle_check("one-row frames");
 endtask
 
 // ---------------------------------------------------------------------------
