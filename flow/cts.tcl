@@ -33,7 +33,7 @@ puts "cts: [llength $memory_clocks] memory clock pins taken off the clock nets"
 # -----------------------------------------------------------------------------
 
 # clk and pclk each get a tree of their own from their port.
-clock_tree_synthesis -buf_list $cts_buffer -root_buf $cts_buffer -max_skew $cts_max_skew
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
 
 # -----------------------------------------------------------------------------
 # Memory clock pins onto the register tree
@@ -191,34 +191,40 @@ detailed_placement
 
 # The estimate can miss by a buffer or more, so each chain is measured and
 # made one buffer longer or shorter while that brings it nearer its target.
-for {set round 0} {$round < 3} {incr round} {
-    estimate_parasitics -placement
-    set changed 0
-    set chains {}
-    foreach entry $memory_chains {
-        lassign $entry inst name target x y feed chain
-        set pin     [$inst findITerm clk]
-        set arrival [get_property [get_pins [$pin getName]] arrival_max_rise]
-        set half    [expr {$memory_buffer_delay / 2.0}]
-        if {$arrival < $target - $half && [llength $chain] < $memory_chain_max} {
-            lappend chain [add_chain_buffer $inst $name [llength $chain] [lindex $chain end] $x $y]
-            set changed 1
-        } elseif {$arrival > $target + $half && [llength $chain] > 1} {
-            set last [lindex $chain end]
-            set chain [lrange $chain 0 end-1]
-            $pin disconnect
-            $pin connect [lindex $chain end]
-            remove_chain_buffer $last
-            set changed 1
+# The targets follow the registers when lead is given.
+proc measure_memory_chains {{lead ""}} {
+    global memory_chains memory_buffer_delay memory_chain_max
+    for {set round 0} {$round < 3} {incr round} {
+        estimate_parasitics -placement
+        set changed 0
+        set chains {}
+        foreach entry $memory_chains {
+            lassign $entry inst name target x y feed chain
+            set pin [$inst findITerm clk]
+            if {$lead ne ""} { set target [expr {[register_latency clk] - $lead}] }
+            set arrival [get_property [get_pins [$pin getName]] arrival_max_rise]
+            set half    [expr {$memory_buffer_delay / 2.0}]
+            if {$arrival < $target - $half && [llength $chain] < $memory_chain_max} {
+                lappend chain [add_chain_buffer $inst $name [llength $chain] [lindex $chain end] $x $y]
+                set changed 1
+            } elseif {$arrival > $target + $half && [llength $chain] > 1} {
+                set last [lindex $chain end]
+                set chain [lrange $chain 0 end-1]
+                $pin disconnect
+                $pin connect [lindex $chain end]
+                remove_chain_buffer $last
+                set changed 1
+            }
+            puts [format "cts: %s clock at %.1f ps, target %.1f ps, %d buffers" [$inst getName] $arrival $target [llength $chain]]
+            lappend chains [list $inst $name $target $x $y $feed $chain]
         }
-        puts [format "cts: %s clock at %.1f ps, target %.1f ps, %d buffers" [$inst getName] $arrival $target [llength $chain]]
-        lappend chains [list $inst $name $target $x $y $feed $chain]
+        set memory_chains $chains
+        if {!$changed} break
+        global_connect
+        detailed_placement
     }
-    set memory_chains $chains
-    if {!$changed} break
-    global_connect
-    detailed_placement
 }
+measure_memory_chains
 
 # -----------------------------------------------------------------------------
 # Constraints with the tree
@@ -248,6 +254,136 @@ repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
 
 repair_timing -hold -hold_margin $hold_margin
 
+detailed_placement
+check_placement
+
+# -----------------------------------------------------------------------------
+# Gated branches
+# -----------------------------------------------------------------------------
+
+# Register clock pins below a net, through the buffers of the tree
+proc branch_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+            lappend sinks $iterm
+            continue
+        }
+        set below [output_net $inst]
+        if {$below ne "NULL"} { lappend sinks {*}[branch_sinks $below] }
+    }
+    return $sinks
+}
+
+proc mean_arrival {iterms} {
+    set sum 0.0
+    set count 0
+    foreach iterm $iterms {
+        set arrival [get_property [get_pins [$iterm getName]] arrival_max_rise]
+        if {$arrival eq ""} continue
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    expr {$count ? $sum / $count : ""}
+}
+
+# The tree builder balances the branches behind the RTL's clock gates only
+# coarsely, and once repaired their registers spread over 45 ps by the timer.
+# A branch whose registers miss the mean of all registers by more than
+# gate_tolerance has its gate's clock input moved to a net of the ungated
+# tree within gate_reach. The wire and the gate's new input slew are hard to
+# foretell, so each move is timed and taken back unless it brings the branch
+# nearer the mean and leaves the earliest and latest flop where they were;
+# the nets are tried in the order of their estimate.
+proc branch_miss {inst target} {
+    set mean [mean_arrival [branch_sinks [output_net $inst]]]
+    expr {$mean eq "" ? 0.0 : $mean - $target}
+}
+
+# Earliest and latest arrival at the flops of clk
+proc flop_extremes {pins} {
+    set earliest 1e30
+    set latest  -1e30
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq ""} continue
+        set earliest [expr {min($earliest, $arrival)}]
+        set latest   [expr {max($latest, $arrival)}]
+    }
+    list $earliest $latest
+}
+
+set clk_root [[$block findBTerm clk] getNet]
+set flop_pins {}
+foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "is_register_clock == 1"] {
+    if {![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend flop_pins $pin }
+}
+for {set round 0} {$round < $gate_rounds} {incr round} {
+    estimate_parasitics -placement
+    set target [register_latency clk]
+    lassign [flop_extremes $flop_pins] earliest latest
+    set feeds {}
+    foreach net [tree_nets $clk_root] {
+        set arrival [net_arrival $net]
+        if {$arrival ne ""} { lappend feeds [list $net $arrival] }
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set clock [$inst findITerm CLK]
+        if {[$clock getNet] eq "NULL" || [output_net $inst] eq "NULL"} continue
+        set miss [branch_miss $inst $target]
+        if {abs($miss) <= $gate_tolerance} continue
+
+        set arrival [get_property [get_pins [$clock getName]] arrival_max_rise]
+        set wanted  [expr {$arrival - $miss}]
+        lassign [$clock getAvgXY] found x y
+        set candidates {}
+        foreach feed $feeds {
+            lassign $feed net net_arrival
+            if {$net eq [$clock getNet]} continue
+            set distance [ord::dbu_to_microns [distance_to_net $net $x $y]]
+            if {$distance > $gate_reach} continue
+            lappend candidates [list $net [expr {abs($net_arrival + $memory_wire_delay * $distance - $wanted)}]]
+        }
+
+        set home [$clock getNet]
+        set best $home
+        set best_miss $miss
+        foreach candidate [lrange [lsort -real -index 1 $candidates] 0 [expr {$gate_tries - 1}]] {
+            set net [lindex $candidate 0]
+            $clock disconnect
+            $clock connect $net
+            estimate_parasitics -placement
+            set trial [branch_miss $inst $target]
+            lassign [flop_extremes $flop_pins] first last
+            if {abs($trial) < abs($best_miss) - 2 && $first >= $earliest - 1 && $last <= $latest + 1} {
+                lassign [list $net $trial $first $last] best best_miss best_first best_last
+            }
+        }
+        $clock disconnect
+        $clock connect $best
+        estimate_parasitics -placement
+        if {$best eq $home} {
+            puts [format "cts: %s registers %+.1f ps off %.1f ps, kept" [$inst getName] $miss $target]
+            continue
+        }
+        puts [format "cts: %s registers %+.1f ps off %.1f ps, %+.1f ps on %s" \
+            [$inst getName] $miss $target $best_miss [$best getName]]
+        lassign [list $best_first $best_last] earliest latest
+        incr moved
+    }
+    puts [format "cts: %d clock gates moved in round %d, flops %.1f to %.1f ps" $moved $round $earliest $latest]
+    if {!$moved} break
+}
+
+# The memories follow the registers' new mean.
+measure_memory_chains $memory_clock_lead
+
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 

@@ -111,8 +111,18 @@ set hold_margin    5
 
 set clock_estimate_layer M5
 set cts_buffer          BUFx12_ASAP7_75t_SL
+set cts_buffers         {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set cts_root_buffer     BUFx16f_ASAP7_75t_SL
 set cts_max_skew        30
 set scan_en_fanout      24              ;# loads per net of the scan_en tree
+
+# Gated branches are moved on the tree when their registers miss the mean of
+# all registers by more than gate_tolerance (ps), to nets within gate_reach
+# (um), the best gate_tries of them timed, for at most gate_rounds rounds.
+set gate_tolerance      5
+set gate_reach          60
+set gate_tries          3
+set gate_rounds         3
 
 # Memory clocks: lead over the registers' mean arrival, the estimate of each
 # buffer of a memory's own chain and of the wire to it (ps, ps per um), the
@@ -121,7 +131,7 @@ set memory_clock_lead   10
 set memory_buffer_delay 30
 set memory_wire_delay   0.45
 set memory_reach        20
-set memory_chain_max    4
+set memory_chain_max    6
 
 # -----------------------------------------------------------------------------
 # Routing

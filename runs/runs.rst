@@ -34,6 +34,10 @@ Run  Change                          Stage   Setup     TNS       Hold FF  Overfl
 15   ICGx2 SLVT clock gates          final   +7.5      0         +8.6     82        0     42.6   r09_clock_check
 16   short memory chains             final   +1.1      0         +6.7     45        0     42.6   r09_clock_check
 17   RTL 16:22, ICGx1, chains        final   +13.8     0         +5.6     1         0     46.5   r10_signoff_last
+18   ICGx4 clock gates               cts     +2.4      0         +7.3     .         .     .      r11_clock_budget
+19   BUFx16f tree, gates moved       final   +7.2      0         +4.3     .         0     .      r11_clock_budget
+20   gate moves timed                final   +6.2      0         +4.5     .         0     .      r11_clock_budget
+21   gate moves hold the flops       final   +13.5     0         +4.4     .         0     46.5   r11_clock_budget
 ===  ==============================  ======  ========  ========  =======  ========  ====  =====  =====================
 
 Runs 1 to 6 used the RTL of 14:15 and runs 7 to 10 that of 14:44. Run 7 was
@@ -42,3 +46,8 @@ DRC marker led to run 13. Runs 14, 15 and 17 were signed off in full (r09,
 r10), and run 17 passed. Sign-off read setup 1.1 to 2.3 ps better than the
 flow on runs 12, 13, 14 and 17, and 4.3 ps worse on run 15 (+3.2 against
 +7.5); hold stayed within 2.1 ps of the flow's.
+
+Runs 18 to 21 started from the placement of run 17 and were judged by
+check_clock (r11). Run 19 passed the slack, electrical and clocks parts of
+sign-off with setup at +8.0 ps and hold at +3.6 ps, and run 21, which is
+kept, with +7.5 and +4.1 ps.
