@@ -244,15 +244,15 @@ write pins.
 ======  ========================================================================  ============
 Rank    Logic ending at the rank's registers                                      Routed
 ======  ========================================================================  ============
-A       SRAM clock-to-output (218 ps, 10% derate), one-hot byte pick of the       785 ps (93%)
+A       SRAM clock-to-output (218 ps, 10% derate), one-hot byte pick of the       796 ps (95%)
         bank word, bypass mux, Booth selection, compressor tree to three rows
-B       last counter level, prefix final adder, shift, round half to even,        749 ps (89%)
+B       last counter level, prefix final adder, shift, round half to even,        753 ps (89%)
         saturate, line-word byte merge, the crossbar's wire to the line SRAM
         write pins
 ======  ========================================================================  ============
 
 The routed figures are the worst path of each rank at SS with OCV on the
-signed-off layout at four lanes (run record r10), measured by the project's
+signed-off layout at four lanes (run 21, run record r12), measured by the project's
 stage report; the requirement is 75% to 100% of the period. All selects of
 rank A are registered one cycle ahead, so the bank data meets only the byte
 pick and the bypass mux before the Booth rows. The crossbar has no register of its own in front of the line SRAMs. Rank B
@@ -357,11 +357,11 @@ register.
 ======  ========================================================================  ============
 Rank    Logic ending at the rank's registers                                      Routed
 ======  ========================================================================  ============
-A       SRAM clock-to-output, registered row select, one-hot byte pick, bypass,   827 ps (98%)
+A       SRAM clock-to-output, registered row select, one-hot byte pick, bypass,   791 ps (94%)
         Booth selection, compressor tree to three rows
 B       last counter level, prefix final adder, SCALE2 Booth products and         760 ps (90%)
         compressor tree
-C       36-bit final adder, shift by a one-hot amount, round half to even,        782 ps (93%)
+C       36-bit final adder, shift by a one-hot amount, round half to even,        766 ps (91%)
         saturate, one AND-OR of beat assembly, into the collect register, the
         skid FIFO or the output register
 ======  ========================================================================  ============

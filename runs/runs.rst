@@ -51,3 +51,8 @@ Runs 18 to 21 started from the placement of run 17 and were judged by
 check_clock (r11). Run 19 passed the slack, electrical and clocks parts of
 sign-off with setup at +8.0 ps and hold at +3.6 ps, and run 21, which is
 kept, with +7.5 and +4.1 ps.
+
+Run 21 was then rebuilt in ``build/cvf`` and signed off in full (r12), with
+SIGNOFF PASS, setup +7.5 ps and hold +4.1 ps. Before that, ``make signoff``
+in a fresh clone rebuilt run 17 from synthesis and passed every check,
+record included.

@@ -12,55 +12,59 @@ holds the notes for the NPU top.
 
 ![Routed layout of cvf, 354 x 89 um](runs/cvf_layout.png)
 
-The picture shows the routed block (run 17 of `runs/runs.rst`): from west to
+The picture shows the routed block (run 21 of `runs/runs.rst`): from west to
 east the register file and sequencer, bank A, the displacement lanes, bank B,
 line SRAMs 0 and 1, the spatial lanes and packer, and line SRAMs 2 and 3.
 
 ## Status
 
 The block passes the whole sign-off: `signoff run signoff/cvf.toml` gave
-**SIGNOFF PASS** (28 checks passed, none open) on the layout of run 17, built
-from the RTL and scripts of commit `ecd938c` and recorded in commit
-`74df389` (`runs/r10_signoff_last.rst`). Two of the project's own targets
-are still missed and stand in `signoff/pending`: the plan's clock skew and
-insertion budgets, and the 53% starting utilization, which the height of an
-upright displacement bank rules out. The RTL is frozen at commit `ecd938c`.
+**SIGNOFF PASS** (28 checks passed, none open) on the layout of run 21,
+built from the RTL of commit `ecd938c` and the flow of commit `f0ab96c`
+(`runs/r12_signoff_final.rst`). `make signoff` in a fresh clone also
+rebuilt the previous layout from synthesis and passed every check, the
+record check included. Two of the project's own targets are missed and
+stand in `signoff/pending`: the plan's clock skew and insertion budgets, and
+the 53% starting utilization, which the height of an upright displacement
+bank rules out. The RTL is frozen at commit `ecd938c`.
 
-The table gives each target against the measured figure. Figures that
-depend on the fakeram views, which are typical-only, are estimates: timing
-through the SRAMs, power and IR drop.
+The table gives each target against the measured figure; the figures are
+those of run 21 unless the last column says otherwise. Figures that depend
+on the fakeram views, which are typical-only, are estimates: timing through
+the SRAMs, power and IR drop.
 
 | Target | Required | Measured | From |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 841.75 ps | setup slack +15.5 ps | sign-off, run 17 |
-| Hold at FF (and SS) | met | +4.6 ps (FF), +20.3 ps (SS) | sign-off, run 17 |
-| Mode shift, 100 MHz | met | setup +932 ps, hold +4.6 ps | sign-off, run 17 |
-| Port budgets (337, 379 ps, APB 5 ns) | met | met, port skew 19.7 ps | sign-off, run 17 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 841.75 ps | setup slack +7.5 ps | sign-off |
+| Hold at FF (and SS) | met | +4.1 ps (FF), +18.1 ps (SS) | sign-off |
+| Mode shift, 100 MHz | met | setup +927 ps, hold +4.1 ps | sign-off |
+| Port budgets (337, 379 ps, APB 5 ns) | met | met, port skew 14.5 ps | sign-off |
 | Result rate | at least 1,768 per 1,000 cycles | 3,409 | testbench workload |
-| Placed cells | about 50,000 | 53,035 | sign-off, run 17 |
+| Placed cells | about 50,000 | 53,057 | sign-off |
 | Outline | 4:1, north/south/west pins | 354.24 x 88.56 um die, pins by side | floorplan check |
-| Starting utilization | 53% | 43.5% (missed) | synthesis, commit `ecd938c` |
+| Starting utilization | 53% | 43.5% (missed) | synthesis of `ecd938c` |
 | Signal layers | M1 to M7 | M2 to M7 used, none above M7 | sign-off routing |
-| Static IR drop | 3% per rail | 2.31% (estimate) | sign-off, run 17 |
-| SLVT share | at most 35% | 31.2% | `check_slvt` |
-| Worst path of each rank | 75% to 100% of the period | 89% to 98% | `check_stages` |
+| Static IR drop | 3% per rail | 2.38% (estimate) | sign-off |
+| SLVT share | at most 35% | 31.6% | `check_slvt` |
+| Worst path of each rank | 75% to 100% of the period | 89% to 95% | `check_stages` |
 | Sinks per flop of either pass | at most 24 | at most 23 | `check_fanout` |
 | Bank read to line write | at most 9 cycles | 6 at four lanes | RTL assertion, every run |
 | Line read to output register | at most 10 cycles | 6 at four lanes | RTL assertion, every run |
-| Clock skew / insertion (plan) | 30 ps / 300 ps | 63.4 ps / 323.8 ps (missed) | `check_clock` |
-| DRC, LVS, antenna | clean | clean (16 stock rule classes only) | sign-off, run 17 |
-| Coverage, mutants | 90%; 85% and 70% | 99.8% lines, 99.4% branches; 93% and 100% | sign-off, run 17 |
-| Power | none set | 61.9 mW on the workload (estimate) | sign-off, run 17 |
+| Clock skew / insertion (plan) | 30 ps / 300 ps | 41.6 ps / 300.1 ps (missed) | `check_clock` |
+| DRC, LVS | clean | clean (stock rule classes only) | sign-off |
+| Coverage, mutants | 90%; 85% and 70% | 99.8% lines, 99.4% branches; 96.7% and 100% | sign-off |
+| Power | none set | 61.7 mW on the workload (estimate) | sign-off |
 
 The block is flat, so there is no flat timing across a hierarchy to run.
-The constraints set no clock-path slew limit, so the project's clock-slew
-measurement has nothing to measure and says so. Open points that are not
-misses of a target: the counter trees and final adders of the Booth units
-have no finished proof against the arithmetic (the netlist is proved equal
-to the RTL, and simulation covers the arithmetic); two mutants survive,
-bit 12 of the frame counter's synchronizer (no run completes 4,096 frames)
-and the drain term of the busy flag (`runs/`); and the hold margin at FF is
-thin (+4.6 ps).
+ASAP7 has no antenna rules, so the antenna check has nothing to judge. The
+constraints set no clock-path slew limit, so the project's clock-slew
+measurement has nothing to measure and says so. Other open points: the
+counter trees and final adders of the Booth units have no finished proof
+against the arithmetic (the netlist is proved equal to the RTL, and
+simulation covers the arithmetic); one mutant survives, bit 12 of the frame
+counter's synchronizer, which no run of the 40 s budget reaches; hold at FF
+has only 4.1 ps of margin; and the design relies on the fakeram holding its
+read data while not enabled (`doc/integration.rst`).
 
 ## Building and testing
 
