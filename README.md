@@ -66,6 +66,17 @@ counter's synchronizer, which no run of the 40 s budget reaches; hold at FF
 has only 4.1 ps of margin; and the design relies on the fakeram holding its
 read data while not enabled (`doc/integration.rst`).
 
+## RTL freeze
+
+The RTL is frozen at commit `ecd938c`. Its synthesis gives 45,003 cells and
+7,839 registers, with 6,523 um2 of standard cells and 5,618 um2 of macros.
+53% starting utilization would need a core of 22,908 um2, which at 4:1 is
+302.7 x 75.7 um and cannot hold the 84.0 um bank standing upright. The
+smallest 4:1 outline that holds it, the one built, is a die of 354.24 x
+88.56 um around a core of 331.02 x 84.24 um (312 rows, 27,885 um2), which
+gives 43.5% starting utilization. A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
+
 ## Building and testing
 
 The test command is `make ci`. It runs the sign-off's function checks
