@@ -74,3 +74,10 @@ load_ff   = 10
 [[goal]]
 figure = "bench_entries_per_kcycle"
 min    = 1768
+
+# Outline at 53% starting utilization of the frozen RTL: 12,141 um2 of cells
+# and macros in a 22,908 um2 core, inside a 4:1 die with 2.16 um core margins
+# (313.6 x 78.4 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 24600
