@@ -18,7 +18,6 @@ module cvf_dot9 #(
   localparam int DIGITS      = 4;
   localparam int PRODUCT_ROWS = TAPS * DIGITS;
   localparam int ROWS        = PRODUCT_ROWS + 2;
-  localparam int ADDER_LEVELS = $clog2(SUM_BITS);
 
   // Bits of a row that a copy of the weights selects
   function automatic logic [8:0] copy_bits(input int copy);
@@ -265,42 +264,15 @@ module cvf_dot9 #(
   end
 
   // ---------------------------------------------------------------------------
-  // Kogge-Stone final adder
+  // Final adder
   // ---------------------------------------------------------------------------
 
-  logic [SUM_BITS-1:0] half_sum;
-  logic [SUM_BITS-1:0] carry_generate;
-  logic [SUM_BITS-1:0] carry_propagate;
-
-  assign half_sum        = save_q ^ carry_q;
-  assign carry_generate  = save_q & carry_q;
-  assign carry_propagate = half_sum;
-
-  for (genvar level = 0; level < ADDER_LEVELS; level++) begin : g_prefix
-    localparam int SPAN = 1 << level;
-
-    logic [SUM_BITS-1:0] generate_in;
-    logic [SUM_BITS-1:0] propagate_in;
-    logic [SUM_BITS-1:0] generate_out;
-    logic [SUM_BITS-1:0] propagate_out;
-
-    if (level == 0) begin : g_first
-      assign generate_in  = carry_generate;
-      assign propagate_in = carry_propagate;
-    end else begin : g_next
-      assign generate_in  = g_prefix[level-1].generate_out;
-      assign propagate_in = g_prefix[level-1].propagate_out;
-    end
-
-    assign generate_out[SPAN-1:0]  = generate_in[SPAN-1:0];
-    assign propagate_out[SPAN-1:0] = propagate_in[SPAN-1:0];
-
-    for (genvar bit_index = SPAN; bit_index < SUM_BITS; bit_index++) begin : g_merge
-      assign generate_out[bit_index]  = generate_in[bit_index] | (propagate_in[bit_index] & generate_in[bit_index-SPAN]);
-      assign propagate_out[bit_index] = propagate_in[bit_index] & propagate_in[bit_index-SPAN];
-    end
-  end
-
-  assign sum = half_sum ^ {g_prefix[ADDER_LEVELS-1].generate_out[SUM_BITS-2:0], 1'b0};
+  cvf_prefix_adder #(
+    .WIDTH (SUM_BITS)
+  ) u_adder (
+    .save  (save_q),
+    .carry (carry_q),
+    .sum   (sum)
+  );
 
 endmodule

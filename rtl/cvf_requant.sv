@@ -18,7 +18,6 @@ module cvf_requant #(
 
   localparam int DIGITS       = SCALE_BITS / 2 + 1;
   localparam int ROW_BITS     = SUM_BITS + 1;
-  localparam int ADDER_LEVELS = $clog2(PRODUCT_BITS);
 
   // Bits of a row that a copy of the scale selects
   function automatic logic [ROW_BITS-1:0] copy_bits(input int copy);
@@ -217,44 +216,18 @@ module cvf_requant #(
   end
 
   // ---------------------------------------------------------------------------
-  // Kogge-Stone final adder
+  // Final adder
   // ---------------------------------------------------------------------------
 
-  logic [PRODUCT_BITS-1:0] half_sum;
   logic [PRODUCT_BITS-1:0] product;
-  logic [PRODUCT_BITS-1:0] carry_generate;
-  logic [PRODUCT_BITS-1:0] carry_propagate;
 
-  assign half_sum        = save_q ^ carry_q;
-  assign carry_generate  = save_q & carry_q;
-  assign carry_propagate = half_sum;
-
-  for (genvar level = 0; level < ADDER_LEVELS; level++) begin : g_prefix
-    localparam int SPAN = 1 << level;
-
-    logic [PRODUCT_BITS-1:0] generate_in;
-    logic [PRODUCT_BITS-1:0] propagate_in;
-    logic [PRODUCT_BITS-1:0] generate_out;
-    logic [PRODUCT_BITS-1:0] propagate_out;
-
-    if (level == 0) begin : g_first
-      assign generate_in  = carry_generate;
-      assign propagate_in = carry_propagate;
-    end else begin : g_next
-      assign generate_in  = g_prefix[level-1].generate_out;
-      assign propagate_in = g_prefix[level-1].propagate_out;
-    end
-
-    assign generate_out[SPAN-1:0]  = generate_in[SPAN-1:0];
-    assign propagate_out[SPAN-1:0] = propagate_in[SPAN-1:0];
-
-    for (genvar bit_index = SPAN; bit_index < PRODUCT_BITS; bit_index++) begin : g_merge
-      assign generate_out[bit_index]  = generate_in[bit_index] | (propagate_in[bit_index] & generate_in[bit_index-SPAN]);
-      assign propagate_out[bit_index] = propagate_in[bit_index] & propagate_in[bit_index-SPAN];
-    end
-  end
-
-  assign product = half_sum ^ {g_prefix[ADDER_LEVELS-1].generate_out[PRODUCT_BITS-2:0], 1'b0};
+  cvf_prefix_adder #(
+    .WIDTH (PRODUCT_BITS)
+  ) u_adder (
+    .save  (save_q),
+    .carry (carry_q),
+    .sum   (product)
+  );
 
   // ---------------------------------------------------------------------------
   // Shift, round and saturate

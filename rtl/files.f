@@ -5,6 +5,7 @@ rtl/cvf_pkg.sv
 rtl/cvf_clock_gate.sv
 rtl/cvf_sync.sv
 rtl/cvf_reset_sync.sv
+rtl/cvf_prefix_adder.sv
 rtl/cvf_dot9.sv
 rtl/cvf_shift_round.sv
 rtl/cvf_requant.sv

@@ -8,7 +8,7 @@ ARITH_THREADS := 2
 ARITH_TIMEOUT := 900
 
 ARITH_RTL := rtl/cvf_pkg.sv rtl/models/ICGx1_ASAP7_75t_R.sv rtl/cvf_clock_gate.sv \
-             rtl/cvf_shift_round.sv rtl/cvf_dot9.sv rtl/cvf_requant.sv
+             rtl/cvf_shift_round.sv rtl/cvf_prefix_adder.sv rtl/cvf_dot9.sv rtl/cvf_requant.sv
 
 ARITH_VERILATOR := verilator --binary --timing -j $(ARITH_THREADS) -Wno-fatal -Wno-lint -Wno-style
 
@@ -80,7 +80,7 @@ endef
 arith-broken:
 	rm -rf $(ARITH_BROKEN)
 	mkdir -p $(ARITH_BROKEN)/rtl/models $(ARITH_BROKEN)/tests $(ARITH_BROKEN)/unknown/tests
-	cp rtl/cvf_pkg.sv rtl/cvf_clock_gate.sv rtl/cvf_shift_round.sv rtl/cvf_dot9.sv rtl/cvf_requant.sv $(ARITH_BROKEN)/rtl/
+	cp rtl/cvf_pkg.sv rtl/cvf_clock_gate.sv rtl/cvf_shift_round.sv rtl/cvf_prefix_adder.sv rtl/cvf_dot9.sv rtl/cvf_requant.sv $(ARITH_BROKEN)/rtl/
 	cp rtl/models/ICGx1_ASAP7_75t_R.sv $(ARITH_BROKEN)/rtl/models/
 	cp -r $(ARITH_TESTS) $(ARITH_BROKEN)/tests/
 	# Flipped sign bit of the Booth rows, and rounding half down
@@ -94,7 +94,7 @@ arith-broken:
 	cd $(ARITH_BROKEN) && $(call arith_expect_failure,$(MAKE) -f tests/arith/arith.mk ARITH_BUILD=out arith-sim-requant)
 	cd $(ARITH_BROKEN) && $(call arith_expect_failure,$(MAKE) -f tests/arith/arith.mk ARITH_BUILD=out arith-sim-shift-round)
 	mkdir -p $(ARITH_BROKEN)/unknown/rtl/models
-	cp rtl/cvf_pkg.sv rtl/cvf_clock_gate.sv rtl/cvf_shift_round.sv rtl/cvf_dot9.sv rtl/cvf_requant.sv $(ARITH_BROKEN)/unknown/rtl/
+	cp rtl/cvf_pkg.sv rtl/cvf_clock_gate.sv rtl/cvf_shift_round.sv rtl/cvf_prefix_adder.sv rtl/cvf_dot9.sv rtl/cvf_requant.sv $(ARITH_BROKEN)/unknown/rtl/
 	cp rtl/models/ICGx1_ASAP7_75t_R.sv $(ARITH_BROKEN)/unknown/rtl/models/
 	cp -r $(ARITH_TESTS) $(ARITH_BROKEN)/unknown/tests/
 	cd $(ARITH_BROKEN)/unknown && $(call arith_expect_failure,$(MAKE) -f tests/arith/arith.mk ARITH_BUILD=out arith-unknown-broken)
