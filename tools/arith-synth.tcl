@@ -28,7 +28,7 @@ set_thread_count 2
 set_design_rules -same_polarity
 
 # Sources
-read_rtl -top $top {rtl/cvf_pkg.sv rtl/cvf_clock_gate.sv rtl/cvf_shift_round.sv rtl/cvf_dot9.sv rtl/cvf_requant.sv}
+read_rtl -top $top {rtl/cvf_pkg.sv rtl/cvf_clock_gate.sv rtl/cvf_shift_round.sv rtl/cvf_prefix_adder.sv rtl/cvf_dot9.sv rtl/cvf_requant.sv}
 read_sdc tests/arith/synth/$top.sdc
 
 synthesize -effort high
