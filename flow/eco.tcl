@@ -19,10 +19,100 @@ extract_parasitics -ext_model_file $rcx_rules -for_timing
 report_corners $corners
 report_tns -digits 1
 
+# -----------------------------------------------------------------------------
+# Clock balance on extracted wires
+# -----------------------------------------------------------------------------
+
+# The tree was balanced on estimated wires. On extracted ones, a group of clk
+# sinks that arrives more than clock_window ahead of the latest sink is made
+# later by a slower threshold flavour of its driving buffer, or of the
+# single-load buffers above it (the memories' chains). Flavours of one cell
+# share footprint and pins, so the routed wires stay as they are.
+proc slower_flavour {master} {
+    foreach {from to} {_SL _L _L _R} {
+        if {[string match *$from $master]} { return [string range $master 0 end-[string length $from]]$to }
+    }
+    return ""
+}
+
+proc arrival_range {pins} {
+    set first 1e30
+    set last -1e30
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        set first [expr {min($first, $arrival)}]
+        set last  [expr {max($last, $arrival)}]
+    }
+    list $first $last
+}
+
+# Sink pins of clk by the cell that drives them
+proc sink_groups {} {
+    set groups [dict create]
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {![llength $driver]} continue
+        dict lappend groups [get_full_name [get_cells -of_objects $driver]] $pin
+    }
+    return $groups
+}
+
+# A driving buffer and the buffers above it whose output drives it alone
+proc buffer_chain {name} {
+    set chain {}
+    while {[regexp {^BUF} [get_property [get_cells $name] ref_name]]} {
+        lappend chain $name
+        set input [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+        set net   [get_nets -of_objects $input]
+        if {[llength [get_pins -of_objects $net -filter "direction == input"]] != 1} break
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {![llength $driver]} break
+        set name [get_full_name [get_cells -of_objects $driver]]
+    }
+    return $chain
+}
+
+set groups [sink_groups]
+set swaps 0
+for {set round 0} {$round < $clock_rounds} {incr round} {
+    lassign [arrival_range [concat {*}[dict values $groups]]] earliest latest
+    set floor [expr {$latest - $clock_window}]
+    puts [format "eco: clk sinks %.1f to %.1f ps in round %d" $earliest $latest $round]
+    set changed 0
+    dict for {name pins} $groups {
+        lassign [arrival_range $pins] first last
+        if {$first >= $floor} continue
+        foreach member [buffer_chain $name] {
+            set cell   [get_cells $member]
+            set master [get_property $cell ref_name]
+            set slower [slower_flavour $master]
+            if {$slower eq ""} continue
+            replace_cell $cell [lindex [get_lib_cells */$slower] 0]
+            lassign [arrival_range $pins] new_first new_last
+            if {$new_last <= $latest && $new_first > $first} {
+                puts [format "eco: %s to %s, its sinks %.1f to %.1f ps" $member $slower $new_first $new_last]
+                incr swaps
+                set changed 1
+                break
+            }
+            replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        }
+    }
+    if {!$changed} break
+}
+lassign [arrival_range [concat {*}[dict values $groups]]] earliest latest
+puts [format "eco: %d buffers swapped, clk sinks %.1f to %.1f ps, skew %.1f ps" \
+    $swaps $earliest $latest [expr {$latest - $earliest}]]
+report_corners $corners
+
+# -----------------------------------------------------------------------------
+# Setup and hold
+# -----------------------------------------------------------------------------
+
 set setup_miss [expr {[sta::worst_slack -max] < 0}]
 set hold_miss  [expr {[sta::worst_slack -min] < 0}]
 if {!$setup_miss && !$hold_miss} {
-    puts "eco: setup and hold are met, the routed database is kept"
+    puts "eco: setup and hold are met, the routed wires are kept"
     save_stage eco
     exit
 }
@@ -31,12 +121,15 @@ if {!$setup_miss && !$hold_miss} {
 # Repair
 # -----------------------------------------------------------------------------
 
-# Every cell and its master before the repair, so that the nets of new,
-# resized or moved cells can be routed again.
+# Every cell's footprint and place before the repair, so that the nets of
+# new, resized or moved cells can be routed again. A change of threshold
+# flavour keeps footprint and pins, and its wires.
 proc cell_states {} {
     set states {}
     foreach inst [[ord::get_db_block] getInsts] {
-        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        set master [$inst getMaster]
+        set footprint [regsub {_(R|L|SL)$} [$master getName] {}]
+        dict set states [$inst getName] [list $footprint {*}[$inst getLocation] [$inst getOrient]]
     }
     return $states
 }

@@ -60,9 +60,21 @@ proc set_clock_wires {} {
     set_wire_rc -clock -layer $::clock_estimate_layer
 }
 
+# A cell that drives a net of a clock tree
+proc clock_cell {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+    }
+    return 0
+}
+
 # Repair leans on SLVT, and at most 35% of the cells may be. The SLVT cells
 # with the most slack go back to LVT down to slvt_share of the cells; the
-# caller then repairs setup again without threshold swaps.
+# caller then repairs setup again without threshold swaps. Clock tree cells
+# count but are never swapped: they carry no data slack, so they would go
+# first, and a tree of mixed flavours loses the balance it was built with.
 proc limit_slvt_share {} {
     set total 0
     set slvt  {}
@@ -71,6 +83,7 @@ proc limit_slvt_share {} {
         if {[string match TAPCELL* $ref] || [string match fakeram* $ref] || [string match FILLER* $ref]} continue
         incr total
         if {![string match *_SL $ref]} continue
+        if {[clock_cell [sta::sta_to_db_inst $cell]]} continue
         set worst 1e30
         foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
             set slack [get_property $pin slack_max]

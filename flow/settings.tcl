@@ -85,7 +85,7 @@ set clock_layers   M4-M7
 set layer_adjust   0.25
 set setup_margin   0
 set port_buffer    BUFx3_ASAP7_75t_L
-set slvt_share     0.32                 ;# of 35% allowed, room for tree and hold
+set slvt_share     0.33                 ;# of 35% allowed, room for hold buffers
 
 # -----------------------------------------------------------------------------
 # Scan
@@ -161,3 +161,9 @@ foreach vt {R L SL} {
 # until the router left a violation there.
 set eco_passes     4
 set eco_margin     0
+
+# Clock sinks more than clock_window (ps) ahead of the latest are made later
+# on extracted wires, in at most clock_rounds rounds. The plan allows 30 ps
+# of skew; the rest is margin for the repairs that follow.
+set clock_window   26
+set clock_rounds   8
