@@ -5,11 +5,15 @@
 include = "signoff/cvf.limits.toml"
 design  = "design.json"
 
+# Build folder of the flow; another layout is judged with -D build=FOLDER
+[vars]
+build = "build/cvf"
+
 # Files written by the flow (make gds)
 [files]
-synth = "build/cvf/synth/cvf.v"
-def   = "build/cvf/final/cvf.def"
-gds   = "build/cvf/final/cvf.gds"
+synth = "$build/synth/cvf.v"
+def   = "$build/final/cvf.def"
+gds   = "$build/final/cvf.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
