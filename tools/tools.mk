@@ -2,7 +2,7 @@
 # tools.mk    tools and command lines of the cvf flow
 # -----------------------------------------------------------------------------
 
-THREADS      ?= 6
+THREADS      ?= 8
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
