@@ -492,6 +492,7 @@ module cvf_tb;
       "extremes":  test_extremes();
       "framing":   test_framing();
       "regs":      test_regs();
+      "frames":    test_frames();
       "resets":    test_resets();
       "reset_min": test_reset_min();
       default:     fail($sformatf("no test named %s", test));

@@ -31,6 +31,7 @@ module cvf_tb_source
   int   late_high   = 8;
   bit   armed       = 0;
   bit   trace       = 0;
+  bit   ready_wait  = 0;
 
   cvf_tb_random rnd = new(1, 1);
 
@@ -174,6 +175,10 @@ module cvf_tb_source
       vol_last  = word[129];
       vol_valid = 1;
       do begin
+        // With ready_wait set, a long vol_ready = 0 costs no wake-up per edge.
+        // The beat is still taken at the first edge with vol_ready = 1.
+        if (ready_wait && rst_n && !vol_ready)
+          wait (vol_ready || !rst_n);
         wait_edge();
         if (!rst_n) begin
           vol_valid = 0;

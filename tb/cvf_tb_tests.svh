@@ -399,6 +399,101 @@ task automatic test_regs();
 endtask
 
 // ---------------------------------------------------------------------------
+// Frame count through its synchronizer
+// ---------------------------------------------------------------------------
+
+// FRAMES is read after every frame, once the count has had eight pclk cycles
+// to cross, so each read must equal the frames completed. Bit 12 of the Gray
+// code first changes at 4,096 frames, so the run goes past that. Around that
+// count FRAMES is also read back to back, and a read that starts within the
+// synchronizer lag of a frame end may show the count before it.
+task automatic test_frames();
+  int          tiny      = 1;
+  int          total     = 4097;
+  int          window;
+  real         lag_ns    = 5.0 * pclk_period_ns + 2.0;
+  int          reads     = 0;
+  int          close     = 0;
+  int          straddled = 0;
+  int          seen      = 0;
+  int unsigned first_end = 0;
+  int unsigned last_end  = 0;
+  int unsigned gap_low   = '1;
+  int unsigned gap_high  = 0;
+  logic [31:0] frames;
+  load_cases("resets");
+  void'($value$plusargs("frames=%d", total));
+  window = ((total < 4097) ? total : 4097) - 4;
+  if (field(tiny, 7) != ROW_BEATS)
+    fail($sformatf("list %0d is not a one-position frame", tiny));
+
+  // one-position frames back to back take three row periods each
+  watchdog_us = 100.0 + real'(total) * 1600.0 * period_ns / 1000.0;
+  power_on(5, 4, 0);
+  commit_set(field(tiny, 0), 0);
+  u_src.ready_wait = 1;
+
+  fork
+    for (int j = 0; j < total; j++) begin
+      bit aborted;
+      send_list(tiny, aborted);
+    end
+    while (seen < total) begin
+      logic [31:0] low, high;
+      wait (u_sb.frames_done != seen);
+      seen = u_sb.frames_done;
+      if (seen == 1) begin
+        first_end = u_sb.cycle;
+      end else begin
+        gap_low  = (u_sb.cycle - last_end < gap_low) ? u_sb.cycle - last_end : gap_low;
+        gap_high = (u_sb.cycle - last_end > gap_high) ? u_sb.cycle - last_end : gap_high;
+      end
+      last_end = u_sb.cycle;
+
+      // The next frame ends three row periods later, long after the read.
+      #(8.0 * pclk_period_ns);
+      low = 32'(seen);
+      reg_read(REG_FRAMES, frames);
+      high = 32'(u_sb.frames_done);
+      reads++;
+      if (frames < (low & 32'hFFFF) || frames > (high & 32'hFFFF))
+        report($sformatf("FRAMES reads %0d after frame %0d", frames, seen));
+    end
+    begin
+      logic [31:0] value, low, high;
+      logic [31:0] previous = 0;
+      wait (u_sb.frames_done >= window);
+      while (u_sb.frames_done < window + 4) begin
+        low = 32'(u_sb.frames_done);
+        if (low > 0 && $realtime - u_sb.frame_end_ns < lag_ns)
+          low--;
+        reg_read(REG_FRAMES, value);
+        high = 32'(u_sb.frames_done);
+        close++;
+        if (high != low)
+          straddled++;
+        if (value < (low & 32'hFFFF) || value > (high & 32'hFFFF) || value < previous)
+          report($sformatf("FRAMES reads %0d after %0d, between frames %0d and %0d", value,
+                           previous, low, high));
+        previous = value;
+
+        // a pause lets the read after each frame take the bus
+        @(posedge pclk);
+        #(2.0);
+      end
+    end
+  join
+
+  idle_check("end of the frame count");
+  if (seen < 4096)
+    $display("BENCH NOTE %0d frames do not reach bit 12 of the Gray count", seen);
+  $display("BENCH NOTE FRAMES read %0d times after frames, and %0d times back to back from frame %0d, %0d of them across a frame end",
+           reads, close, window, straddled);
+  $display("BENCH NOTE %0d frames, %0d to %0d cycles apart, %0d on average", seen, gap_low,
+           gap_high, (seen > 1) ? (last_end - first_end) / (seen - 1) : 0);
+endtask
+
+// ---------------------------------------------------------------------------
 // Resets in traffic
 // ---------------------------------------------------------------------------
 

@@ -19,7 +19,7 @@ BENCH_LIMIT  := 40
 BENCH_RTL    := $(shell sed -e 's://.*::' -e 's:#.*::' rtl/files.f rtl/models.f 2>/dev/null)
 MODEL        := model/cvf_model.py model/gen_cases.py
 
-.PHONY: model-check cases bench bench-verilator bench-lanes bench-run bench-xstate
+.PHONY: model-check cases bench bench-verilator bench-lanes bench-run bench-long bench-xstate
 
 # -----------------------------------------------------------------------------
 # Model and cases
@@ -93,6 +93,11 @@ bench-lanes: $(LANE_BUILDS:%=$(BENCH_BUILD)/%/obj/bench)
 bench-run: $(BENCH_BUILD)/rtl/obj/bench
 	tests/run_bench.sh $< $(BENCH_BUILD)/rtl $(BENCH_PERIOD) $(SIM_THREADS) 0 \
 	    $(BENCH_RUNS) $(RUNS)
+
+# Runs too long for the sign-off's bench budget, in Verilator
+bench-long: $(BENCH_BUILD)/verilator/obj/bench
+	tests/run_bench.sh $< $(BENCH_BUILD)/verilator $(BENCH_PERIOD) $(SIM_THREADS) 0 \
+	    tests/bench_long_runs.txt
 
 # One test in four states, e.g. make bench-xstate TEST=regs
 bench-xstate:
