@@ -41,6 +41,11 @@ proc open_checked_layout {} {
     read_sdc $::sdc_func
     source $::platform_dir/setRC.tcl
 
+    # A named SPEF that is missing stops the check; an empty name asks for
+    # estimates.
+    if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne "" && ![file exists $::env(CHECK_SPEF)]} {
+        check_fail "no parasitics $::env(CHECK_SPEF)"
+    }
     if {[info exists ::env(CHECK_SPEF)] && [file exists $::env(CHECK_SPEF)]} {
         read_spef $::env(CHECK_SPEF)
         set ::check_parasitics "SPEF $::env(CHECK_SPEF)"

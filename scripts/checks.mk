@@ -66,9 +66,15 @@ damage_layout = CVF_BUILD=$(BUILD) CVF_THREADS=$(CHECK_THREADS) CHECK_DEF=$(CHEC
                 CHECK_DAMAGE=$(1) CHECK_DAMAGED_DEF=$(2) $(VIEWER) scripts/damage_layout.tcl 2>&1 \
                 | grep -v '^\[INFO ODB' | tee $(2:.def=.log)
 
-check-stages check-fanout check-slvt check-clock check-clock-slew: check-%:
+check-stages check-fanout check-slvt check-clock: check-%:
 	@mkdir -p $(CHECKS)
 	$(call check_layout,check_$(subst -,_,$*).tcl,$(CHECKS)/check_$(subst -,_,$*).log,$(CHECK_DEF))
+
+# A damaged layout alone, for the planted faults: $(DAMAGED_DEF) from $(CHECK_DEF)
+DAMAGED_DEF ?= $(CHECKS)/fails/damaged.def
+damage-%:
+	@mkdir -p $(dir $(DAMAGED_DEF))
+	$(call damage_layout,$*,$(DAMAGED_DEF))
 
 # Bank A moved to the far end of the die: rank A of pass 1 must run over.
 check-stages-fails:
@@ -101,14 +107,51 @@ check-clock-fails:
 	    echo "check_clock passed a layout without a clock tree"; exit 1; fi
 	grep 'no clock tree' $(CHECKS)/fails/check_clock.log
 
-# Constraints copied with a clock-path limit of 1 ps.
+# -----------------------------------------------------------------------------
+# Clock-path slew
+# -----------------------------------------------------------------------------
+
+# Each mode at each corner, one session apiece. The routed stage is read with
+# the parasitics extracted at that corner, earlier stages with estimates.
+CHECK_SDC_DIR ?= constraints
+SLEW_SESSIONS ?= func:SS func:FF shift:SS shift:FF
+ifeq ($(STAGE),final)
+SLEW_SPEF      = $(BUILD)/final/cvf.$$corner.spef
+endif
+
+# $(1) layout, $(2) constraints folder, $(3) log folder. Every session runs,
+# its result lines are printed, and any that fails fails the whole.
+clock_slew_run = ( mkdir -p $(3); status=0; \
+    for session in $(SLEW_SESSIONS); do \
+        mode=$${session%:*}; corner=$${session\#*:}; log=$(3)/$$mode.$$corner.log; \
+        $(call check_layout,check_clock_slew.tcl,$$log,$(1),CHECK_SDC=$(2)/cvf_$$mode.sdc CHECK_MODE=$$mode \
+            CHECK_CORNER=$$corner CHECK_SPEF=$(SLEW_SPEF)) > /dev/null || status=1; \
+        grep -E '^(clock|over|PASS|FAIL) ' $$log || { tail -5 $$log; status=1; }; \
+        grep -q '^PASS ' $$log || status=1; \
+    done; \
+    exit $$status )
+
+check-clock-slew:
+	$(call clock_slew_run,$(CHECK_DEF),$(CHECK_SDC_DIR),$(CHECKS)/clock_slew)
+
+# The limit cut to 20 ps in a copy of the constraints must fail every session.
+# A copy of the layout with the clk buffer of most loads downsized must fail
+# on the net of that buffer.
 check-clock-slew-fails:
-	@mkdir -p $(CHECKS)/fails/sdc
-	cp constraints/*.sdc $(CHECKS)/fails/sdc/
-	echo 'set_max_transition 1 -clock_path [all_clocks]' >> $(CHECKS)/fails/sdc/cvf_common.sdc
-	if $(call check_layout,check_clock_slew.tcl,$(CHECKS)/fails/check_clock_slew.log,$(CHECK_DEF),CHECK_SDC_DIR=$(CHECKS)/fails/sdc); then \
-	    echo "check_clock_slew passed a 1 ps limit"; exit 1; fi
-	grep '^FAIL   check_clock_slew: .* over the 1 ps limit' $(CHECKS)/fails/check_clock_slew.log
+	@mkdir -p $(CHECKS)/fails/slew_sdc
+	cp $(CHECK_SDC_DIR)/*.sdc $(CHECKS)/fails/slew_sdc/
+	for mode in func shift; do \
+	    echo 'set_max_transition 20 -clock_path [all_clocks]' >> $(CHECKS)/fails/slew_sdc/cvf_$$mode.sdc; done
+	if $(call clock_slew_run,$(CHECK_DEF),$(CHECKS)/fails/slew_sdc,$(CHECKS)/fails/slew_limit); then \
+	    echo "check_clock_slew passed a 20 ps limit"; exit 1; fi
+	test $$(grep -l '^FAIL   check_clock_slew: .* over the 20 ps limit' $(CHECKS)/fails/slew_limit/*.log | wc -l) \
+	    -eq $(words $(SLEW_SESSIONS))
+	$(call damage_layout,clock_slew,$(CHECKS)/fails/clock_slew.def)
+	if $(call clock_slew_run,$(CHECKS)/fails/clock_slew.def,$(CHECK_SDC_DIR),$(CHECKS)/fails/slew_layout); then \
+	    echo "check_clock_slew passed a downsized clock buffer"; exit 1; fi
+	net=$$(sed -n 's/^damage: .* on net \([^ ]*\) .*/\1/p' $(CHECKS)/fails/clock_slew.log); \
+	test -n "$$net" && awk -v net="$$net" '$$1 == "over" && $$NF == net {print; found = 1} END {exit !found}' \
+	    $(CHECKS)/fails/slew_layout/*.log
 
 # -----------------------------------------------------------------------------
 # Scan shift
@@ -171,6 +214,8 @@ check-scan-fails: $(CHECK_NETLIST)
 # Four-state run of the RTL
 # -----------------------------------------------------------------------------
 
+XPROP := build/checks/xprop
+
 # $(1) RTL file list, $(2) work folder
 define xprop_prepare
 	@mkdir -p $(2)
@@ -179,21 +224,21 @@ define xprop_prepare
 endef
 
 check-xprop:
-	$(call xprop_prepare,rtl/files.f,build/checks/xprop)
-	$(call check_xprop_sim,build/checks/xprop/files.f) > build/checks/xprop/run.log 2>&1 \
-	    || { grep -v 'Time:' build/checks/xprop/run.log | tail -5; echo "FAIL   check_xprop"; exit 1; }
-	grep '^XPROP PASS' build/checks/xprop/run.log
+	$(call xprop_prepare,rtl/files.f,$(XPROP))
+	$(call check_xprop_sim,$(XPROP)/files.f) > $(XPROP)/run.log 2>&1 \
+	    || { grep -v 'Time:' $(XPROP)/run.log | tail -5; echo "FAIL   check_xprop"; exit 1; }
+	grep '^XPROP PASS' $(XPROP)/run.log
 	@echo "PASS   check_xprop: control outputs known after both resets"
 
 # The reset of res_valid's flop removed in a copy of the packer
 check-xprop-fails:
-	@mkdir -p build/checks/xprop/fails
-	sed "s/res_valid <= 1'b0;/res_valid <= res_valid;/" rtl/cvf_out_pack.sv > build/checks/xprop/fails/cvf_out_pack.sv
-	! cmp -s rtl/cvf_out_pack.sv build/checks/xprop/fails/cvf_out_pack.sv
-	sed 's:^rtl/cvf_out_pack.sv:build/checks/xprop/fails/cvf_out_pack.sv:' rtl/files.f > build/checks/xprop/fails/rtl.f
-	grep -q '^build/checks/xprop/fails/cvf_out_pack.sv' build/checks/xprop/fails/rtl.f
-	$(call xprop_prepare,build/checks/xprop/fails/rtl.f,build/checks/xprop/fails)
-	if $(call check_xprop_sim,build/checks/xprop/fails/files.f) > build/checks/xprop/fails/run.log 2>&1; then \
+	@mkdir -p $(XPROP)/fails
+	sed "s/res_valid <= 1'b0;/res_valid <= res_valid;/" rtl/cvf_out_pack.sv > $(XPROP)/fails/cvf_out_pack.sv
+	! cmp -s rtl/cvf_out_pack.sv $(XPROP)/fails/cvf_out_pack.sv
+	sed 's:^rtl/cvf_out_pack.sv:$(XPROP)/fails/cvf_out_pack.sv:' rtl/files.f > $(XPROP)/fails/rtl.f
+	grep -q '^$(XPROP)/fails/cvf_out_pack.sv' $(XPROP)/fails/rtl.f
+	$(call xprop_prepare,$(XPROP)/fails/rtl.f,$(XPROP)/fails)
+	if $(call check_xprop_sim,$(XPROP)/fails/files.f) > $(XPROP)/fails/run.log 2>&1; then \
 	    echo "check_xprop passed an RTL without the reset of res_valid"; exit 1; fi
-	grep -m3 'res_valid is' build/checks/xprop/fails/run.log
-	grep 'XPROP FAIL' build/checks/xprop/fails/run.log
+	grep -m3 'res_valid is' $(XPROP)/fails/run.log
+	grep 'XPROP FAIL' $(XPROP)/fails/run.log

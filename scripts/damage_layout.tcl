@@ -43,26 +43,75 @@ switch $mode {
         puts "damage: $moved flop inputs moved onto the output of [$flop getName]"
     }
     slvt {
-        # Cells swap to their SLVT twins until two in five are SLVT.
-        set cells 0
+        # Logic cells swap to their SLVT twins until two in five are SLVT.
+        # Taps, fillers and decaps are passed over, as the check passes them
+        # over: a routed layout holds more of them than logic cells.
+        set logic {}
         set slvt  0
         foreach inst [$block getInsts] {
-            set name [[$inst getMaster] getName]
-            if {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> vt]} {
-                incr cells
-                if {$vt eq "SL"} { incr slvt }
-            }
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+            if {![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} continue
+            lappend logic $inst
+            if {$vt eq "SL"} { incr slvt }
         }
-        foreach inst [$block getInsts] {
-            if {$slvt >= 0.4 * $cells} break
-            set name [[$inst getMaster] getName]
-            if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem vt] || [string match TAPCELL* $name]} continue
+        foreach inst $logic {
+            if {$slvt >= 0.4 * [llength $logic]} break
+            if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem vt]} continue
             set twin [$db findMaster ${stem}SL]
             if {$twin eq "NULL"} continue
             $inst swapMaster $twin
             incr slvt
         }
-        puts "damage: SLVT raised to $slvt of $cells cells"
+        puts "damage: SLVT raised to $slvt of [llength $logic] logic cells"
+    }
+    rvt {
+        # Every logic cell drops to its RVT twin. Footprints and pins stay, so
+        # the extracted parasitics still fit the layout.
+        set swapped 0
+        foreach inst [$block getInsts] {
+            set name [[$inst getMaster] getName]
+            if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $name -> stem vt] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+            set twin [$db findMaster ${stem}R]
+            if {$twin eq "NULL"} continue
+            $inst swapMaster $twin
+            incr swapped
+        }
+        puts "damage: $swapped cells swapped to RVT"
+    }
+    clock_slew {
+        # The clk buffer with the most loads becomes the smallest RVT buffer.
+        set pending [list [[$block findBTerm clk] getNet]]
+        set seen    [dict create]
+        set widest  ""
+        set widest_loads 0
+        while {[llength $pending]} {
+            set net [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            if {[dict exists $seen [$net getId]]} continue
+            dict set seen [$net getId] 1
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set through [regexp {^(BUF|INV)} $master]
+                if {!$through && !([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} continue
+                foreach out [$inst getITerms] {
+                    if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+                    lappend pending [$out getNet]
+                    set loads [llength [[$out getNet] getITerms]]
+                    if {$through && [string match BUF* $master] && $loads > $widest_loads} {
+                        set widest $inst
+                        set widest_loads $loads
+                    }
+                }
+            }
+        }
+        if {$widest eq ""} { check_fail "damage_layout: no buffer on the clk tree" }
+        set old [[$widest getMaster] getName]
+        set net [[$widest findITerm Y] getNet]
+        $widest swapMaster [$db findMaster BUFx2_ASAP7_75t_R]
+        puts "damage: [$widest getName] on net [$net getName] ($widest_loads pins) downsized from $old to BUFx2_ASAP7_75t_R"
     }
     placed {
         # Bank A leaves the core, line 0 turns, line 1 lands on line 0 unfixed,
