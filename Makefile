@@ -109,32 +109,125 @@ $(FINAL)/cvf.gds: $(FINAL)/cvf.def flow/gds_pins.py
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-HANDOFF := $(BUILD)/handoff
-CORNERS := SS FF
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_LOGS    := $(HANDOFF)/logs
+CORNERS         := SS FF
+MODES           := func shift
+HANDOFF_VIEWS   := $(HANDOFF)/cvf.lef $(foreach corner,$(CORNERS),$(HANDOFF)/cvf_$(corner).lib)
+HANDOFF_SDC     := $(foreach mode,$(MODES),$(HANDOFF)/cvf_$(mode).sdc)
+HANDOFF_CHECKS  := $(HANDOFF)/checks/check_stages.log $(HANDOFF)/checks/check_fanout.log
 
-handoff: $(HANDOFF)/cvf.lef $(foreach corner,$(CORNERS),$(HANDOFF)/cvf_$(corner).lib $(HANDOFF)/cvf.$(corner).spef) \
-         $(HANDOFF)/cvf.v $(HANDOFF)/cvf.sdc $(HANDOFF)/cvf.gds
+.PHONY: views read-views read-views-fails
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_SDC) $(foreach corner,$(CORNERS),$(HANDOFF)/cvf.$(corner).spef) \
+         $(HANDOFF)/cvf.v $(HANDOFF)/scan_chains.txt $(HANDOFF)/cvf.gds $(HANDOFF_CHECKS)
 
 $(HANDOFF)/cvf.lef: $(FINAL)/cvf.def flow/views.tcl
-	@mkdir -p $(HANDOFF) $(LOGS)
-	CVF_VIEW=lef $(PNR) flow/views.tcl 2>&1 | tee $(LOGS)/views_lef.log
+	@mkdir -p $(HANDOFF_LOGS)
+	CVF_VIEW=lef $(PNR) flow/views.tcl 2>&1 | tee $(HANDOFF_LOGS)/views_lef.log
+
+# Port budgets resolved against the layout at both corners
+$(HANDOFF_SDC): $(HANDOFF)/cvf_%.sdc: $(FINAL)/cvf.def flow/views.tcl $(SDC)
+	@mkdir -p $(HANDOFF_LOGS)
+	CVF_VIEW=$* $(PNR) flow/views.tcl 2>&1 | tee $(HANDOFF_LOGS)/views_$*.log
 
 # Each corner's timing view is written in a session of its own.
-$(HANDOFF)/cvf_%.lib: $(FINAL)/cvf.def flow/views.tcl
-	@mkdir -p $(HANDOFF) $(LOGS)
-	CVF_VIEW=$* $(PNR) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
+$(HANDOFF)/cvf_%.lib: $(FINAL)/cvf.def $(HANDOFF)/cvf_func.sdc flow/views.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	CVF_VIEW=$* $(PNR) flow/views.tcl 2>&1 | tee $(HANDOFF_LOGS)/views_$*.log
 
 $(HANDOFF)/cvf.%.spef: $(FINAL)/cvf.def
 	@mkdir -p $(HANDOFF)
 	cp $(FINAL)/cvf.$*.spef $@
 
-$(HANDOFF)/cvf.v $(HANDOFF)/cvf.sdc: $(HANDOFF)/%: $(FINAL)/cvf.def
+$(HANDOFF)/cvf.v: $(FINAL)/cvf.def
 	@mkdir -p $(HANDOFF)
-	cp $(FINAL)/$* $@
+	cp $(FINAL)/cvf.v $@
+
+$(HANDOFF)/scan_chains.txt: $(FINAL)/cvf.def
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/scan_chains.txt $@
 
 $(HANDOFF)/cvf.gds: $(FINAL)/cvf.gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
+
+# The project's stage and fanout checks of the same layout, logged beside the
+# views. A failing check keeps its log as check_*.failed.log.
+$(HANDOFF)/checks/check_%.log: $(FINAL)/cvf.def scripts/check_%.tcl scripts/check_design.tcl
+	$(MAKE) -f scripts/checks.mk check-$* BUILD=$(BUILD) CHECKS=$(HANDOFF)/checks \
+	    || { mv -f $@ $(@:.log=.failed.log); exit 1; }
+
+# Committed copies of the abstract and the timing views, which sign-off
+# compares with those just built
+VIEWS := views/cvf.lef $(foreach corner,$(CORNERS),views/cvf_$(corner).lib)
+
+views: $(VIEWS)
+
+views/%: $(HANDOFF)/%
+	@mkdir -p views
+	cp $< $@
+
+# -----------------------------------------------------------------------------
+# Hand-off views read back
+# -----------------------------------------------------------------------------
+
+# The abstract, each mode's constraints alone on the layout, and each corner's
+# timing view in a top of its own against the layout at that corner. VIEWS_FROM
+# names the folder of the abstract and timing views (views/ for the committed
+# copies). Every step runs, and any miss fails the target.
+VIEWS_FROM  ?= $(HANDOFF)
+READ_BACK   := $(HANDOFF)/read_back
+VIEWS_FAILS := build/views_work/fails
+READ_SPEF   := $(foreach corner,$(CORNERS),VIEWS_SPEF_$(corner)=$(FINAL)/cvf.$(corner).spef)
+
+# $(1) step, $(2) more environment, $(3) log, $(4) work folder
+read_views = VIEWS_STEP=$(1) VIEWS_DEF=$(FINAL)/cvf.def VIEWS_WORK=$(4) $(2) \
+             $(VIEWER) scripts/read_views.tcl 2>&1 | grep -v '^\[INFO ODB' | tee $(3)
+
+read_top = $(call read_views,top,VIEWS_CORNER=$(1) VIEWS_LEF=$(2) VIEWS_LIB=$(3) VIEWS_SDC=$(HANDOFF)/cvf_func.sdc \
+           VIEWS_FIGURES=$(READ_BACK)/layout_$(1).txt,$(4),$(5))
+
+read-views: $(HANDOFF_VIEWS) $(HANDOFF_SDC) $(foreach corner,$(CORNERS),$(READ_BACK)/layout_$(corner).txt)
+	status=0; \
+	$(call read_views,abstract,VIEWS_LEF=$(VIEWS_FROM)/cvf.lef,$(READ_BACK)/abstract.log,$(READ_BACK)) || status=1; \
+	for mode in $(MODES); do \
+	    $(call read_views,sdc,VIEWS_MODE=$$mode VIEWS_SDC=$(HANDOFF)/cvf_$$mode.sdc $(READ_SPEF),$(READ_BACK)/sdc_$$mode.log,$(READ_BACK)) \
+	        | grep -E '^(ok|MISS|PASS|FAIL) ' || status=1; \
+	done; \
+	for corner in $(CORNERS); do \
+	    $(call read_top,$$corner,$(VIEWS_FROM)/cvf.lef,$(VIEWS_FROM)/cvf_$$corner.lib,$(READ_BACK)/top_$$corner.log,$(READ_BACK)) \
+	        | grep -vE '^\[(INFO|WARNING)' || status=1; \
+	done; \
+	exit $$status
+
+# The routed block's port slacks at one corner
+$(READ_BACK)/layout_%.txt: $(FINAL)/cvf.def $(HANDOFF)/cvf_func.sdc scripts/read_views.tcl
+	@mkdir -p $(READ_BACK)
+	$(call read_views,layout,VIEWS_CORNER=$* VIEWS_SPEF=$(FINAL)/cvf.$*.spef VIEWS_SDC=$(HANDOFF)/cvf_func.sdc,$(READ_BACK)/layout_$*.log,$(READ_BACK)) \
+	    | grep -E '^(MISS|PASS|FAIL) '
+
+# Damaged copies must fail: vol_data[0] moved to the west edge and an M8
+# obstruction in the abstract, res_valid's clock-to-output 30 ps short in the
+# SS view, and a missing pin and a sourced file in the func constraints.
+read-views-fails: $(HANDOFF_VIEWS) $(HANDOFF)/cvf_func.sdc $(READ_BACK)/layout_SS.txt
+	@mkdir -p $(VIEWS_FAILS)
+	tclsh scripts/damage_views.tcl side $(HANDOFF)/cvf.lef $(VIEWS_FAILS)/side.lef
+	if $(call read_views,abstract,VIEWS_LEF=$(VIEWS_FAILS)/side.lef,$(VIEWS_FAILS)/side.log,$(VIEWS_FAILS)) > /dev/null; then \
+	    echo "read_views passed a pin on the wrong side"; exit 1; fi
+	grep 'MISS.*vol_data\[0\] .* wrong side' $(VIEWS_FAILS)/side.log
+	tclsh scripts/damage_views.tcl m8 $(HANDOFF)/cvf.lef $(VIEWS_FAILS)/m8.lef
+	if $(call read_views,abstract,VIEWS_LEF=$(VIEWS_FAILS)/m8.lef,$(VIEWS_FAILS)/m8.log,$(VIEWS_FAILS)) > /dev/null; then \
+	    echo "read_views passed an M8 obstruction"; exit 1; fi
+	grep 'MISS.*obstructions on M8' $(VIEWS_FAILS)/m8.log
+	tclsh scripts/damage_views.tcl arc $(HANDOFF)/cvf_SS.lib $(VIEWS_FAILS)/cvf_SS.lib
+	if $(call read_top,SS,$(HANDOFF)/cvf.lef,$(VIEWS_FAILS)/cvf_SS.lib,$(VIEWS_FAILS)/arc.log,$(VIEWS_FAILS)) > /dev/null; then \
+	    echo "read_views passed a clock-to-output 30 ps short"; exit 1; fi
+	grep 'MISS.*res_valid max' $(VIEWS_FAILS)/arc.log
+	tclsh scripts/damage_views.tcl sdc $(HANDOFF)/cvf_func.sdc $(VIEWS_FAILS)/cvf_func.sdc
+	if $(call read_views,sdc,VIEWS_MODE=func VIEWS_SDC=$(VIEWS_FAILS)/cvf_func.sdc $(READ_SPEF),$(VIEWS_FAILS)/sdc.log,$(VIEWS_FAILS)) > /dev/null; then \
+	    echo "read_views passed constraints with a missing pin"; exit 1; fi
+	grep -E 'MISS.*(u_gone.q_reg/CLK. not found|source)' $(VIEWS_FAILS)/sdc.log
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -143,12 +236,13 @@ $(HANDOFF)/cvf.gds: $(FINAL)/cvf.gds
 SIGNOFF     := signoff/cvf.toml
 SIGNOFF_DIR := build/signoff
 
-# The whole run, from synthesis to the stream, then the project's checks,
+# The whole run, from synthesis to the stream and the hand-off views, which
+# sign-off compares with the committed ones, then the project's checks,
 # which run even when sign-off fails; either failing fails the target.
 CHECKS_MAKE := $(wildcard scripts/checks.mk)
 CHECKS_RUN  := $(MAKE) -k -f Makefile $(if $(CHECKS_MAKE),-f $(CHECKS_MAKE)) checks
 
-signoff: gds
+signoff: gds $(HANDOFF_VIEWS)
 	@mkdir -p $(SIGNOFF_DIR)
 	status=0; \
 	signoff run $(SIGNOFF) --out $(SIGNOFF_DIR)/cvf 2>&1 | tee $(SIGNOFF_DIR)/cvf.log || status=1; \
@@ -174,11 +268,14 @@ $(BUILD)/reports/%.timing.txt: $(BUILD)/%.odb flow/report.tcl $(FLOW_COMMON)
 
 images: $(BUILD)/images/floorplan.png $(BUILD)/images/pdn.png $(BUILD)/images/dplace.png
 
-# The README's picture of the routed layout, committed under runs/.
-picture: $(BUILD)/eco.odb flow/image.tcl
+# The README's pictures of the signed-off layout, committed under runs/: the
+# cells by unit, drawn by the GUI for its highlight groups, and the routing.
+picture: $(FINAL)/cvf.def flow/picture.tcl flow/image.tcl $(FLOW_COMMON)
 	@mkdir -p $(LOGS)
-	QT_QPA_PLATFORM=offscreen CVF_STAGE=eco CVF_IMAGE_WIDTH=1200 CVF_IMAGE_OUT=runs/cvf_layout.png \
-	    $(VIEWER) flow/image.tcl 2>&1 | tee $(LOGS)/image_picture.log
+	QT_QPA_PLATFORM=offscreen CVF_IMAGE_DEF=$(FINAL)/cvf.def CVF_IMAGE_WIDTH=1200 CVF_IMAGE_OUT=runs/cvf_layout.png \
+	    $(VIEWER) -gui -no_settings flow/picture.tcl 2>&1 | tee $(LOGS)/image_layout.log
+	QT_QPA_PLATFORM=offscreen CVF_STAGE=final CVF_IMAGE_DEF=$(FINAL)/cvf.def CVF_IMAGE_WIDTH=1200 \
+	    CVF_IMAGE_OUT=runs/cvf_routed.png $(VIEWER) flow/image.tcl 2>&1 | tee $(LOGS)/image_routed.log
 
 $(BUILD)/images/%.png: $(BUILD)/%.odb flow/image.tcl
 	@mkdir -p $(BUILD)/images $(LOGS)
