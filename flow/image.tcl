@@ -6,8 +6,10 @@ source flow/settings.tcl
 source flow/load.tcl
 
 set stage $::env(CVF_STAGE)
+set def   $build_dir/$stage.def
+if {[info exists ::env(CVF_IMAGE_DEF)]} { set def $::env(CVF_IMAGE_DEF) }
 read_layouts
-read_def $build_dir/$stage.def
+read_def $def
 
 # The supply straps hide the cells, so they are left out but for the grid.
 set options {}
@@ -18,4 +20,7 @@ set width 3000
 if {[info exists ::env(CVF_IMAGE_WIDTH)]} { set width $::env(CVF_IMAGE_WIDTH) }
 set picture $build_dir/images/$stage.png
 if {[info exists ::env(CVF_IMAGE_OUT)]} { set picture $::env(CVF_IMAGE_OUT) }
+set picture [file normalize $picture]
+file delete $picture
 save_image -width $width {*}$options $picture
+if {![file exists $picture]} { error "image: $picture was not written" }
