@@ -492,3 +492,115 @@ have no reset; control flops have a synchronous one. Clock gates take
 ``scan_en`` on their test pin, and flops with a reset sit on clocks that no
 gate stops during reset. Eight chains are stitched by placement; the pclk
 flops form chain 7.
+
+11. Floorplan
+=============
+
+11.1 Outline
+------------
+
+The die is four times as long as tall. The displacement banks
+(fakeram_256x128, 16.72 x 84.0 um) stand upright, so the core must be at
+least 84.0 um tall, which takes 312 rows of 0.27 um (84.24 um). With core
+margins of 2.16 um (eight rows), the die is 354.24 x 88.56 um (31,371.5 um2)
+and the core 349.92 x 84.24 um (29,477 um2).
+
+Starting utilization is the cell area of the synthesized netlist plus the
+macro area, over the core area. The frozen RTL gives 6,523 um2 of cells and
+5,618 um2 of macros, 12,141 um2 in all, which fills 41.2% of this core.
+Sign-off reports the extent of the rows as the core instead, 331.02 x
+84.24 um (27,885 um2), since no row runs east of the last macro column; on
+that measure the figure is 43.5%.
+53% would need a core of 22,908 um2. With the same margins and aspect, that
+is a die of about 313.6 x 78.4 um (24,600 um2, the specification's die-area
+goal), whose core is only 74.1 um tall.
+
+Every 4:1 die that holds the bank upright has a core at least 84.24 um
+tall, and therefore at least 29,477 um2 with these margins (28,386 um2 with
+none at all). The starting utilization of the frozen RTL is thus bounded at
+41.2% (42.8% without margins, 43.5% on sign-off's measure), and the
+die-area goal cannot be met. It is listed as missed with these figures.
+
+The banks are not turned by 90 degrees. A FinFET process fixes the gate
+direction for every device on the die, so a macro can only be mirrored or
+rotated by 180 degrees, and a turned bank would put the abstract's M4 pins
+on an edge where they face M4's non-preferred direction. The design is not
+padded with logic to fill the outline.
+
+11.2 Regions and pins
+---------------------
+
+The macros stand in columns flush with the core's top and bottom edges,
+and face the logic that uses them. The regions below are listed from west
+to east. They set the macro columns only; the placer spreads each unit's
+cells from there, and no unit is fenced.
+
+======================  =====================================================
+Region                  Content
+======================  =====================================================
+West, 80 um             register file, synchronizers, sequencer, advance tree
+Bank A                  fakeram_256x128, mirrored (MY), pins facing east
+Pass 1, 100 um          loader under the input pins, slice window, lanes
+Bank B                  fakeram_256x128 (R0), pins facing west
+Line SRAMs 0 and 1      two fakeram_256x64 stacked, mirrored, back to back
+                        with bank B
+Pass 2                  line window, spatial lanes, requantizers, output
+                        packer over the result pins
+Line SRAMs 2 and 3      two fakeram_256x64 stacked (R0) at the east edge
+======================  =====================================================
+
+The crossbar runs from the pass-1 region over bank B, whose blockages
+cover M1 to M4 only, to the pins of the line SRAMs. Rows are cut 2.16 um
+from every macro. The volume stream's pins lie on the
+north edge (M5), the result stream's on the south edge (M5), and APB,
+clocks, resets and scan on the west edge (M4).
+
+11.3 Power grid
+---------------
+
+M1 and M2 rails feed the rows. M5 and M6 straps stand every 5.4 um, and the
+M7 straps every 10.8 um are the block's supply pins, onto which the top's M8
+straps drop. Macro grids join the fakerams' M4 supply pins with M5.
+
+12. Clock tree
+==============
+
+12.1 Budgets
+------------
+
+``clk`` enters on the west edge and drives one tree of BUFx12 and BUFx16f
+buffers in SLVT, with the 61 clock gates inside it. The six SRAM clock pins
+hang on the register tree through short buffer chains beside each macro,
+so that no separate macro tree runs ahead of the registers. The budgets
+below hold at SS with late derate on extracted wires, at every register and
+SRAM clock pin.
+
+=========================  ==========
+Figure                     Budget
+=========================  ==========
+Skew                       30 ps
+Insertion delay            300 ps
+Transition at every pin    84 ps
+=========================  ==========
+
+12.2 Transition limit
+---------------------
+
+The transition limit is 10% of the core period, rounded down to 84 ps. It
+is set on both clocks in both modes (``set_max_transition -clock_path``) and
+holds at both corners, since the tree is one network in every mode. At SS a
+flop's clock-to-output grows by about 11 ps between 40 and 80 ps of clock
+transition (SDFHx1, 2.9 fF), and the slew differences between sinks add to
+the skew in the same measure. A BUFx12 in SLVT reaches 84 ps at SS with
+about 85 fF of load, well above a leaf cluster of the tree, so the limit
+binds only long wires in the upper levels.
+
+12.3 Balance on extracted wires
+-------------------------------
+
+The tree is built and its gated branches balanced on estimated wires. On
+the routed layout, the ECO stage reads the arrivals on extracted wires and
+makes every group of sinks that arrives more than 26 ps ahead of the latest
+sink later, by a slower threshold flavour of the buffer that drives it or
+of the chain above it. Flavours share footprint and pins, so the routed
+wires stay as they are. Clock cells are never swapped by the SLVT cap.
