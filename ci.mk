@@ -81,11 +81,11 @@ ci-early:
 ci-equiv-placed:
 	$(CI_MAKE) -k equiv-placed equiv-placed-fails
 
-# The proofs of the requantizer's Booth rows (five minutes) and of the trees
-# (unfinished) are left out.
+# The proof of the requantizer's Booth rows (three minutes) is left out.
 ci-arith:
 	$(CI_MAKE) -k -f tests/arith/arith.mk ARITH_BUILD=$(BUILD)/arith \
-	    arith-sim arith-unknown arith-formal-shift-round arith-formal-dot9 arith-broken
+	    arith-sim arith-unknown arith-formal-shift-round arith-formal-dot9 arith-broken \
+	    arith-formal-tree arith-broken-tree
 
 ci-units:
 	status=0; \

@@ -50,6 +50,33 @@ if m = 2^(k-1). Shifts beyond the operand's width follow the same rule.
 sat8 clips to -128 .. 127. The reference model in ``model/`` implements
 exactly these formulas and is the judge of every result.
 
+1.4 Proof of the arithmetic
+---------------------------
+
+The arithmetic of ``cvf_dot9`` and ``cvf_requant`` is proved in parts that
+join by equal sums modulo 2^W, with W = 20 for the dot product and 36 for
+the requantizer. The method follows Automated and Scalable Verification of
+Integer Multipliers (section 1.4), in which the final adder is proved alone
+and then stands for a plain sum.
+
+* Each Booth row holds its digit times the operand at its place, and the
+  digits rebuild the weight or scale. The rows with two weight copies and
+  three scale copies equal the rows of one copy.
+* Each level of 3:2 counters, with its input rows left free, keeps the sum
+  of its rows modulo 2^W, rows that pass unchanged included.
+* Each level reads the rows of the level before it, the register passes its
+  rows unchanged after one enabled cycle, and the final adder takes the last
+  two rows. The adder gives their sum modulo 2^W.
+
+Each part is an equality modulo 2^W for all of its inputs, so the parts
+chain by transitivity, and both results fit in W bits as two's complement
+numbers. The rounding proof carries the requantizer's product to its INT8
+output. One step is not a solver's: that the proved rows add up to the
+product (the recoding's increments and the sign constant) is shown by
+algebra in the proof's testbench, since a machine proof of it did not end
+within 600 s. The clock gate is taken as a register enable, and the netlist
+is proved equal to the RTL by equivalence, not by these proofs.
+
 2. Data flow
 ============
 
@@ -92,8 +119,9 @@ Wrappers               cvf_clock_gate,     ICG, level synchronizer, reset synchr
 
 ``cvf_dot9`` is a nine-tap INT8 dot product built from radix-4 Booth
 partial products (the weight is the recoded operand), a compressor tree, one
-register rank and a parallel-prefix final adder, all written out so that
-equivalence closes on it. The block holds 2L of them.
+register rank and a parallel-prefix final adder (``cvf_prefix_adder``, which
+``cvf_requant`` shares), all written out so that equivalence closes on it.
+The block holds 2L of them.
 
 2.3 Memories
 ------------

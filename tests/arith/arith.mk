@@ -12,7 +12,8 @@ ARITH_RTL := rtl/cvf_pkg.sv rtl/models/ICGx1_ASAP7_75t_R.sv rtl/cvf_clock_gate.s
 
 ARITH_VERILATOR := verilator --binary --timing -j $(ARITH_THREADS) -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: arith-check arith-sim arith-unknown arith-formal arith-formal-tree arith-broken arith-synth
+.PHONY: arith-check arith-sim arith-unknown arith-formal arith-formal-tree
+.PHONY: arith-broken arith-broken-tree arith-synth
 
 arith-check: arith-sim arith-unknown arith-formal arith-broken
 
@@ -59,12 +60,24 @@ arith-formal:
 	$(call arith_prove,$(ARITH_TESTS)/formal/dot9_parts.sby,booth,$(ARITH_BUILD)/formal/dot9_booth)
 	$(call arith_prove,$(ARITH_TESTS)/formal/requant_parts.sby,booth,$(ARITH_BUILD)/formal/requant_booth)
 
-# The counter trees, registers and final adders. These have not finished
-# within the time limit, so the target fails until they do.
+# Rows with copied weights and scale against one copy, the final adders, every
+# counter level on its own with its input rows cut free, and the level chains
+# with their registers and ports
+ARITH_DOT9_TREE    := level0 level1 level2 level3 level4 level5 level6 level7 rank
+ARITH_REQUANT_TREE := level0 level1 level2 level3 rank
+
 arith-formal-tree:
 	mkdir -p $(ARITH_BUILD)/formal
-	$(call arith_prove,$(ARITH_TESTS)/formal/dot9_parts.sby,tree,$(ARITH_BUILD)/formal/dot9_tree)
-	$(call arith_prove,$(ARITH_TESTS)/formal/requant_parts.sby,tree,$(ARITH_BUILD)/formal/requant_tree)
+	$(call arith_prove,$(ARITH_TESTS)/formal/dot9_parts.sby,copies,$(ARITH_BUILD)/formal/dot9_copies)
+	$(call arith_prove,$(ARITH_TESTS)/formal/requant_parts.sby,copies,$(ARITH_BUILD)/formal/requant_copies)
+	$(call arith_prove,$(ARITH_TESTS)/formal/prefix_adder.sby,width20,$(ARITH_BUILD)/formal/prefix_adder_width20)
+	$(call arith_prove,$(ARITH_TESTS)/formal/prefix_adder.sby,width36,$(ARITH_BUILD)/formal/prefix_adder_width36)
+	for task in $(ARITH_DOT9_TREE); do \
+	  $(call arith_prove,$(ARITH_TESTS)/formal/dot9_tree.sby,$$task,$(ARITH_BUILD)/formal/dot9_tree_$$task) || exit 1; \
+	done
+	for task in $(ARITH_REQUANT_TREE); do \
+	  $(call arith_prove,$(ARITH_TESTS)/formal/requant_tree.sby,$$task,$(ARITH_BUILD)/formal/requant_tree_$$task) || exit 1; \
+	done
 
 # -----------------------------------------------------------------------------
 # Every check must fail on a broken copy
@@ -133,6 +146,54 @@ arith-formal-dot9:
 arith-formal-requant:
 	mkdir -p $(ARITH_BUILD)/formal
 	$(call arith_prove,$(ARITH_TESTS)/formal/requant_parts.sby,booth,$(ARITH_BUILD)/formal/requant_booth)
+
+# -----------------------------------------------------------------------------
+# Every tree proof must fail on a broken copy
+# -----------------------------------------------------------------------------
+
+ARITH_BROKEN_TREE := $(ARITH_BUILD)/broken_tree
+
+# arith_refute: sby file, task, work folder; passes only on FAIL
+define arith_refute
+	timeout $(ARITH_TIMEOUT) sby -f -d $(3) $(1) $(2) > $(3).log 2>&1; \
+	  if grep -q "DONE (FAIL" $(3).log; then echo "failed as expected: $(3)"; \
+	  else tail -n 1 $(3).log; echo "proof did not fail on the broken copy: $(3)"; exit 1; fi
+endef
+
+# Only the first copy gives its share of the rows, the last counter of every
+# level loses a term of its carry, the prefix adder takes a wrong span at its
+# third level, the dot product bypasses its register and the requantizer
+# decodes the shift one place off. Each proof sees only the fault in its own
+# part.
+arith-broken-tree:
+	rm -rf $(ARITH_BROKEN_TREE)
+	mkdir -p $(ARITH_BROKEN_TREE)/rtl/models $(ARITH_BROKEN_TREE)/tests $(ARITH_BROKEN_TREE)/out
+	cp rtl/cvf_pkg.sv rtl/cvf_clock_gate.sv rtl/cvf_shift_round.sv rtl/cvf_prefix_adder.sv rtl/cvf_dot9.sv rtl/cvf_requant.sv $(ARITH_BROKEN_TREE)/rtl/
+	cp rtl/models/ICGx1_ASAP7_75t_R.sv $(ARITH_BROKEN_TREE)/rtl/models/
+	cp -r $(ARITH_TESTS) $(ARITH_BROKEN_TREE)/tests/
+	sed -i 's/(selected\[copy\] & copy_bits(copy))/(selected[copy] \& copy_bits(0))/' $(ARITH_BROKEN_TREE)/rtl/cvf_dot9.sv $(ARITH_BROKEN_TREE)/rtl/cvf_requant.sv
+	sed -i 's/| (a\[SUM_BITS-2:0\] & c\[SUM_BITS-2:0\]) |/| ((counter == COUNTERS - 1) ? 1'"'"'b0 : a[SUM_BITS-2:0] \& c[SUM_BITS-2:0]) |/' $(ARITH_BROKEN_TREE)/rtl/cvf_dot9.sv
+	sed -i 's/| (a\[PRODUCT_BITS-2:0\] & c\[PRODUCT_BITS-2:0\]) |/| ((counter == COUNTERS - 1) ? 1'"'"'b0 : a[PRODUCT_BITS-2:0] \& c[PRODUCT_BITS-2:0]) |/' $(ARITH_BROKEN_TREE)/rtl/cvf_requant.sv
+	sed -i 's/localparam int SPAN = 1 << level;/localparam int SPAN = (level == 2) ? 3 : 1 << level;/' $(ARITH_BROKEN_TREE)/rtl/cvf_prefix_adder.sv
+	sed -i 's/assign level_in = held_q;/assign level_in = g_level[level-1].level_out;/' $(ARITH_BROKEN_TREE)/rtl/cvf_dot9.sv
+	sed -i 's/pick_d\[value\] = shift == SHIFT2_BITS'"'"'(value);/pick_d[value] = shift == SHIFT2_BITS'"'"'(value + 1);/' $(ARITH_BROKEN_TREE)/rtl/cvf_requant.sv
+	grep -q "copy_bits(0)" $(ARITH_BROKEN_TREE)/rtl/cvf_dot9.sv
+	grep -q "copy_bits(0)" $(ARITH_BROKEN_TREE)/rtl/cvf_requant.sv
+	grep -q "counter == COUNTERS - 1" $(ARITH_BROKEN_TREE)/rtl/cvf_dot9.sv
+	grep -q "counter == COUNTERS - 1" $(ARITH_BROKEN_TREE)/rtl/cvf_requant.sv
+	grep -q "(level == 2) ? 3" $(ARITH_BROKEN_TREE)/rtl/cvf_prefix_adder.sv
+	! grep -q "assign level_in = held_q;" $(ARITH_BROKEN_TREE)/rtl/cvf_dot9.sv
+	grep -q "(value + 1)" $(ARITH_BROKEN_TREE)/rtl/cvf_requant.sv
+	cd $(ARITH_BROKEN_TREE) && $(call arith_refute,tests/arith/formal/dot9_parts.sby,copies,out/dot9_copies)
+	cd $(ARITH_BROKEN_TREE) && $(call arith_refute,tests/arith/formal/requant_parts.sby,copies,out/requant_copies)
+	cd $(ARITH_BROKEN_TREE) && $(call arith_refute,tests/arith/formal/prefix_adder.sby,width20,out/prefix_adder_width20)
+	cd $(ARITH_BROKEN_TREE) && $(call arith_refute,tests/arith/formal/prefix_adder.sby,width36,out/prefix_adder_width36)
+	cd $(ARITH_BROKEN_TREE) && for task in $(ARITH_DOT9_TREE); do \
+	  $(call arith_refute,tests/arith/formal/dot9_tree.sby,$$task,out/dot9_tree_$$task); \
+	done
+	cd $(ARITH_BROKEN_TREE) && for task in $(ARITH_REQUANT_TREE); do \
+	  $(call arith_refute,tests/arith/formal/requant_tree.sby,$$task,out/requant_tree_$$task); \
+	done
 
 # -----------------------------------------------------------------------------
 # Stand-alone synthesis at the slow corner

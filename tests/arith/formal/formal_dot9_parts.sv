@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// formal_dot9_parts.sv    dot product proved as Booth rows plus tree
+// formal_dot9_parts.sv    dot product Booth rows against the arithmetic
 // -----------------------------------------------------------------------------
 
 // Booth: each row holds digit * operand, shifted to its place, less the
@@ -9,10 +9,6 @@
 // operand * weight - 64 * top increment + 21760. The count row adds the top
 // increments back and the constant row takes 9 * 21760 away, so all rows
 // together add up to the dot product.
-//
-// Tree: every level keeps the sum of the rows, the register passes them on
-// after one enabled cycle, and the final adder adds the last two. Both
-// together give the dot product after one enabled cycle.
 
 module formal_dot9_parts (
   input logic            clk,
@@ -34,8 +30,6 @@ module formal_dot9_parts (
     .weight  (weight),
     .sum     (sum)
   );
-
-`ifdef BOOTH_PROOF
 
   logic [3:0] increments;
 
@@ -89,97 +83,5 @@ module formal_dot9_parts (
     assert (dut.rows[36] == 20'(increments) << 6);
     assert (dut.rows[37] == 20'(9 * TAP_CONSTANT));
   end
-
-`else
-
-  // Level bookkeeping, as in the design
-  function automatic int rows_after(input int level);
-    int count;
-    count = 38;
-    for (int step = 0; step < level; step++) begin
-      count = 2 * (count / 3) + count % 3;
-    end
-    return count;
-  endfunction
-
-  function automatic int tree_depth();
-    int level;
-    level = 0;
-    while (rows_after(level) > 2) begin
-      level++;
-    end
-    return level;
-  endfunction
-
-  // The register stands in front of the last level
-  localparam int LEVELS         = tree_depth();
-  localparam int REGISTER_LEVEL = LEVELS - 1;
-
-  // Every counter keeps the sum of its three rows, every other row passes
-  // unchanged, and every level reads the one before it, so each level keeps
-  // the sum of all rows.
-  for (genvar level = 0; level < LEVELS; level++) begin : g_level
-    localparam int INPUTS   = rows_after(level);
-    localparam int COUNTERS = INPUTS / 3;
-
-    for (genvar counter = 0; counter < COUNTERS; counter++) begin : g_counter
-      always_comb begin
-        assert (dut.g_level[level].g_counter[counter].a == dut.g_level[level].level_in[3*counter]);
-        assert (dut.g_level[level].g_counter[counter].b == dut.g_level[level].level_in[3*counter+1]);
-        assert (dut.g_level[level].g_counter[counter].c == dut.g_level[level].level_in[3*counter+2]);
-        assert (dut.g_level[level].g_counter[counter].a + dut.g_level[level].g_counter[counter].b
-                + dut.g_level[level].g_counter[counter].c
-                == dut.g_level[level].level_out[2*counter] + dut.g_level[level].level_out[2*counter+1]);
-      end
-    end
-
-    for (genvar row = 3 * COUNTERS; row < INPUTS; row++) begin : g_pass
-      always_comb begin
-        assert (dut.g_level[level].level_out[row-COUNTERS] == dut.g_level[level].level_in[row]);
-      end
-    end
-
-    if (level == 0) begin : g_first
-      always_comb begin
-        assert (dut.g_level[level].level_in == dut.rows);
-      end
-    end else if (level == REGISTER_LEVEL) begin : g_held
-      always_comb begin
-        assert (dut.g_level[level].level_in == dut.held_q);
-      end
-    end else begin : g_next
-      always_comb begin
-        assert (dut.g_level[level].level_in == dut.g_level[level-1].level_out);
-      end
-    end
-  end
-
-  // The register takes the level in front of it in every enabled cycle
-  logic [rows_after(REGISTER_LEVEL)-1:0][20-1:0] expected_held;
-  logic                                              valid;
-
-  initial valid = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (advance | scan_en) begin
-      expected_held <= dut.g_level[REGISTER_LEVEL-1].level_out;
-      valid         <= 1'b1;
-    end
-  end
-
-  always_comb begin
-    if (valid) begin
-      assert (dut.held_q == expected_held);
-    end
-  end
-
-  // The final adder adds the last two rows
-  always_comb begin
-    assert (dut.save_q == dut.g_level[LEVELS-1].level_out[0]);
-    assert (dut.carry_q == dut.g_level[LEVELS-1].level_out[1]);
-    assert (sum == dut.save_q + dut.carry_q);
-  end
-
-`endif
 
 endmodule

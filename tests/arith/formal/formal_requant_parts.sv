@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// formal_requant_parts.sv    requantizer proved as Booth rows plus tree
+// formal_requant_parts.sv    requantizer Booth rows against the arithmetic
 // -----------------------------------------------------------------------------
 
 // Booth: each row holds digit * sum, shifted to its place, less the digit's
@@ -8,10 +8,6 @@
 // extensions. Summed over the nine digits the increments cancel (the top
 // digit is never negative), the 2^20 terms cancel the constant, and the
 // digits rebuild the scale, so the rows add up to sum * scale.
-//
-// Tree: with the rows cut free, the product after one enabled cycle is the
-// plain sum of the rows, and the result is that product rounded by the shift
-// taken in the same cycle. Both together give the requantized product.
 
 module formal_requant_parts (
   input logic        clk,
@@ -35,8 +31,6 @@ module formal_requant_parts (
     .shift   (shift),
     .result  (result)
   );
-
-`ifdef BOOTH_PROOF
 
   logic [18:0]       scale_bits;
   logic signed [3:0] digit [9];
@@ -77,69 +71,5 @@ module formal_requant_parts (
     assert (recoded == {20'd0, scale});
     assert (!dut.digit_negative[8]);
   end
-
-`else
-
-  // Definition of the rounding
-  function automatic logic [7:0] rounded(input logic [35:0] value, input int s);
-    logic signed [127:0] x;
-    logic signed [127:0] quotient;
-    logic signed [127:0] remainder;
-    logic signed [127:0] half;
-    logic signed [127:0] y;
-    x = $signed(value);
-    if (s == 0) begin
-      y = x;
-    end else begin
-      quotient  = x >>> s;
-      remainder = x - (quotient <<< s);
-      half      = 128'sd1 <<< (s - 1);
-      if (remainder > half) begin
-        y = quotient + 1;
-      end else if (remainder < half) begin
-        y = quotient;
-      end else begin
-        y = quotient + quotient[0];
-      end
-    end
-    if (y > 127) begin
-      return 8'h7f;
-    end else if (y < -128) begin
-      return 8'h80;
-    end
-    return y[7:0];
-  endfunction
-
-  logic [35:0] rows_total;
-
-  always_comb begin
-    rows_total = '0;
-    for (int row = 0; row < 9; row++) begin
-      rows_total = rows_total + dut.rows[row];
-    end
-  end
-
-  logic [35:0] expected_product;
-  logic [5:0]  expected_shift;
-  logic        valid;
-
-  initial valid = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (advance | scan_en) begin
-      expected_product <= rows_total;
-      expected_shift   <= shift;
-      valid            <= 1'b1;
-    end
-  end
-
-  always_comb begin
-    if (valid) begin
-      assert (dut.product == expected_product);
-      assert (result == rounded(dut.product, int'(expected_shift)));
-    end
-  end
-
-`endif
 
 endmodule
