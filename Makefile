@@ -120,7 +120,8 @@ HANDOFF_CHECKS  := $(HANDOFF)/checks/check_stages.log $(HANDOFF)/checks/check_fa
 .PHONY: views read-views read-views-fails
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_SDC) $(foreach corner,$(CORNERS),$(HANDOFF)/cvf.$(corner).spef) \
-         $(HANDOFF)/cvf.v $(HANDOFF)/scan_chains.txt $(HANDOFF)/cvf.gds $(HANDOFF_CHECKS)
+         $(HANDOFF)/cvf.v $(HANDOFF)/scan_chains.txt $(HANDOFF)/cvf.gds $(HANDOFF_CHECKS) \
+         $(HANDOFF)/clock_latency.txt
 
 $(HANDOFF)/cvf.lef: $(FINAL)/cvf.def flow/views.tcl
 	@mkdir -p $(HANDOFF_LOGS)
@@ -157,6 +158,19 @@ $(HANDOFF)/cvf.gds: $(FINAL)/cvf.gds
 $(HANDOFF)/checks/check_%.log: $(FINAL)/cvf.def scripts/check_%.tcl scripts/check_design.tcl
 	$(MAKE) -f scripts/checks.mk check-$* BUILD=$(BUILD) CHECKS=$(HANDOFF)/checks \
 	    || { mv -f $@ $(@:.log=.failed.log); exit 1; }
+
+# Clock arrival at the registers for the top's tree, from the constraints
+# that the timing views are written from
+$(HANDOFF)/clock_latency.txt: $(FINAL)/cvf.def $(HANDOFF)/cvf_func.sdc scripts/report_latency.tcl
+	rm -f $@.work
+	for corner in $(CORNERS); do \
+	    CVF_BUILD=$(BUILD) CVF_THREADS=1 LATENCY_CORNER=$$corner LATENCY_SDC=$(HANDOFF)/work/cvf_func_$$corner.sdc \
+	    LATENCY_SPEF=$(FINAL)/cvf.$$corner.spef CHECK_DEF=$(FINAL)/cvf.def $(VIEWER) scripts/report_latency.tcl \
+	        > $(HANDOFF_LOGS)/latency_$$corner.log 2>&1 || { tail -3 $(HANDOFF_LOGS)/latency_$$corner.log; exit 1; }; \
+	    grep -E '^(corner|SS|FF) ' $(HANDOFF_LOGS)/latency_$$corner.log >> $@.work; \
+	done
+	mv $@.work $@
+	cat $@
 
 # Committed copies of the abstract and the timing views, which sign-off
 # compares with those just built
@@ -239,13 +253,14 @@ SIGNOFF_DIR := build/signoff
 # The whole run, from synthesis to the stream and the hand-off views, which
 # sign-off compares with the committed ones, then the project's checks,
 # which run even when sign-off fails; either failing fails the target.
+# SIGNOFF_FLAGS passes options such as --record or --release to the run.
 CHECKS_MAKE := $(wildcard scripts/checks.mk)
-CHECKS_RUN  := $(MAKE) -k -f Makefile $(if $(CHECKS_MAKE),-f $(CHECKS_MAKE)) checks
+CHECKS_RUN  := $(MAKE) -k -f Makefile $(if $(CHECKS_MAKE),-f $(CHECKS_MAKE)) checks check-floorplan
 
 signoff: gds $(HANDOFF_VIEWS)
 	@mkdir -p $(SIGNOFF_DIR)
 	status=0; \
-	signoff run $(SIGNOFF) --out $(SIGNOFF_DIR)/cvf 2>&1 | tee $(SIGNOFF_DIR)/cvf.log || status=1; \
+	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/cvf 2>&1 | tee $(SIGNOFF_DIR)/cvf.log || status=1; \
 	$(CHECKS_RUN) || status=1; \
 	exit $$status
 

@@ -15,6 +15,16 @@ synth = "$build/synth/cvf.v"
 def   = "$build/final/cvf.def"
 gds   = "$build/final/cvf.gds"
 
+# Hand-off views committed under views/ (make views), against those that
+# make handoff has just written from the layout
+[[rebuilt]]
+committed = "views/cvf.lef"
+built     = "$build/handoff/cvf.lef"
+
+[[rebuilt]]
+committed = "views/cvf_*.lib"
+built     = "$build/handoff/cvf_*.lib"
+
 # -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
@@ -151,3 +161,69 @@ sources.VSS = [
     ["M7", 4.860, 34.56], ["M7", 15.660, 34.56], ["M7", 26.460, 34.56], ["M7", 37.260, 34.56], ["M7", 48.060, 34.56], ["M7", 58.860, 34.56], ["M7", 69.660, 34.56], ["M7", 80.460, 34.56], ["M7", 91.260, 34.56], ["M7", 102.060, 34.56], ["M7", 112.860, 34.56], ["M7", 123.660, 34.56], ["M7", 134.460, 34.56], ["M7", 145.260, 34.56], ["M7", 156.060, 34.56], ["M7", 166.860, 34.56], ["M7", 177.660, 34.56], ["M7", 188.460, 34.56], ["M7", 199.260, 34.56], ["M7", 210.060, 34.56], ["M7", 220.860, 34.56], ["M7", 231.660, 34.56], ["M7", 242.460, 34.56], ["M7", 253.260, 34.56], ["M7", 264.060, 34.56], ["M7", 274.860, 34.56], ["M7", 285.660, 34.56], ["M7", 296.460, 34.56], ["M7", 307.260, 34.56], ["M7", 318.060, 34.56], ["M7", 328.860, 34.56], ["M7", 339.660, 34.56], ["M7", 350.460, 34.56],
     ["M7", 4.860, 77.76], ["M7", 15.660, 77.76], ["M7", 26.460, 77.76], ["M7", 37.260, 77.76], ["M7", 48.060, 77.76], ["M7", 58.860, 77.76], ["M7", 69.660, 77.76], ["M7", 80.460, 77.76], ["M7", 91.260, 77.76], ["M7", 102.060, 77.76], ["M7", 112.860, 77.76], ["M7", 123.660, 77.76], ["M7", 134.460, 77.76], ["M7", 145.260, 77.76], ["M7", 156.060, 77.76], ["M7", 166.860, 77.76], ["M7", 177.660, 77.76], ["M7", 188.460, 77.76], ["M7", 199.260, 77.76], ["M7", 210.060, 77.76], ["M7", 220.860, 77.76], ["M7", 231.660, 77.76], ["M7", 242.460, 77.76], ["M7", 253.260, 77.76], ["M7", 264.060, 77.76], ["M7", 274.860, 77.76], ["M7", 285.660, 77.76], ["M7", 296.460, 77.76], ["M7", 307.260, 77.76], ["M7", 318.060, 77.76], ["M7", 328.860, 77.76], ["M7", 339.660, 77.76], ["M7", 350.460, 77.76],
 ]
+
+# -----------------------------------------------------------------------------
+# Faults planted for the project's own checks
+# -----------------------------------------------------------------------------
+
+# Each fault damages a built file of the copy, and one check must catch it.
+# The damage writes through $build, so it must stay a relative path: an
+# absolute one would reach the real build folder from the copy. The final DEF
+# is read with the parasitics extracted before the damage, so the layout
+# damages keep every footprint and net.
+
+[[fault]]
+name    = "stages_rvt"
+build   = "make -f scripts/checks.mk BUILD=$build damage-rvt DAMAGED_DEF=$build/final/cvf.def"
+command = "make -f scripts/checks.mk BUILD=$build check-stages"
+says    = "ranks outside"
+needs   = ["$build/final/cvf.def", "$build/final/cvf.SS.spef"]
+
+[[fault]]
+name    = "fanout_advance"
+build   = "make -f scripts/checks.mk BUILD=$build damage-fanout DAMAGED_DEF=$build/final/cvf.def"
+command = "make -f scripts/checks.mk BUILD=$build check-fanout"
+says    = "flops drive more than"
+needs   = ["$build/final/cvf.def"]
+
+[[fault]]
+name    = "slvt_share"
+build   = "make -f scripts/checks.mk BUILD=$build damage-slvt DAMAGED_DEF=$build/final/cvf.def"
+command = "make -f scripts/checks.mk BUILD=$build check-slvt"
+says    = "FAIL   check_slvt: SLVT"
+needs   = ["$build/final/cvf.def"]
+
+# The placed layout, which has no clock tree, stands in for the final one.
+[[fault]]
+name    = "clock_tree_missing"
+build   = "cp $build/dplace.def $build/final/cvf.def"
+command = "make -f scripts/checks.mk BUILD=$build check-clock"
+says    = "has no clock tree"
+needs   = ["$build/dplace.def", "$build/final/cvf.def", "$build/final/cvf.SS.spef"]
+
+[[fault]]
+name    = "clock_slew_buffer"
+build   = "make -f scripts/checks.mk BUILD=$build damage-clock_slew DAMAGED_DEF=$build/final/cvf.def"
+command = "make -f scripts/checks.mk BUILD=$build check-clock-slew"
+says    = "pin edges over"
+needs   = ["$build/final/cvf.def", "$build/final/cvf.SS.spef", "$build/final/cvf.FF.spef"]
+
+[[fault]]
+name    = "scan_chain_cut"
+build   = "python3 tests/scan/damage_chain.py cut 3 $build/final/cvf.v $build/scan_chains.txt $build/final/cvf.v"
+command = "make -f scripts/checks.mk BUILD=$build check-scan"
+says    = "differ from the chain list"
+needs   = ["$build/final/cvf.v", "$build/scan_chains.txt"]
+
+[[fault]]
+patch   = "tests/faults/xprop_res_valid.patch"
+command = "make -f scripts/checks.mk check-xprop"
+says    = "XPROP FAIL"
+
+# The damage of check-floorplan-fails, planted as the placed layout
+[[fault]]
+name    = "floorplan_pin_side"
+build   = "make BUILD=$build -o $build/dplace.odb check-floorplan-fails && cp $build/check/damaged.def $build/dplace.def"
+command = "make BUILD=$build -o $build/dplace.odb check-floorplan"
+says    = "wrong side"
+needs   = ["$build/dplace.def"]
