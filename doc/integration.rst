@@ -14,31 +14,41 @@ south.
 1. Views
 ========
 
-``make handoff`` writes the views into ``build/cvf/handoff/``.
+``make handoff`` writes the views into ``build/cvf/handoff/`` from the
+signed-off layout. The abstract and the two timing views are also committed
+under ``views/`` (``make views``), and the sign-off compares them with the
+ones just built.
 
-=====================  ===================================================
-File                   Content
-=====================  ===================================================
-``cvf.gds``            layout, merged with the standard cells
-``cvf.lef``            abstract: outline, pins, obstructions on M1 to M7
-``cvf_SS.lib``         timing view at SS, 0.63 V, 100 C (ps, fF)
-``cvf_FF.lib``         timing view at FF
-``cvf.v``              routed netlist with scan chains
-``cvf.SS.spef``        parasitics at SS (maximum RC)
-``cvf.FF.spef``        parasitics at FF (minimum RC)
-``cvf.sdc``            constraints of mode func as the block was signed off
-=====================  ===================================================
+=============================  ===================================================
+File                           Content
+=============================  ===================================================
+``cvf.gds``                    layout, merged with the standard cells
+``cvf.lef``                    abstract: outline, pins, obstructions on M1 to M7
+``cvf_SS.lib``                 timing view at SS, 0.63 V, 100 C (ps, fF)
+``cvf_FF.lib``                 timing view at FF
+``cvf.v``                      routed netlist with scan chains
+``scan_chains.txt``            chain order, scan input to scan output
+``cvf.SS.spef``                parasitics at SS (maximum RC)
+``cvf.FF.spef``                parasitics at FF (minimum RC)
+``cvf_func.sdc``               constraints of mode func, budgets resolved
+``cvf_shift.sdc``              constraints of mode shift, budgets resolved
+``checks/check_stages.log``    worst path of every register rank
+``checks/check_fanout.log``    sinks per flop of both passes
+=============================  ===================================================
 
 Each timing view is written in a session with only its own corner loaded and
 from constraints without a driving cell, so that the fast view carries the
-fast clock-to-output and no port driver is counted twice.
+fast clock-to-output and no port driver is counted twice. The views model
+mode func only: ``scan_en`` has no arc, and mode shift has constraints but
+no timing view. ``make read-views`` reads the views back as a top would
+(runs/r13_views.rst).
 
 2. Outline and pins
 ===================
 
 The die is four times as long as tall, with the core 312 rows (84.24 um)
 high, which an upright displacement bank sets. Pins sit on the edges as
-follows, on M4 (north and south) and M5 (west).
+follows, on M5 (north and south) and M4 (west).
 
 =======  ====================================================================
 Edge     Pins
@@ -51,39 +61,126 @@ west     ``clk``, ``rst_n``, ``pclk``, ``presetn``, APB, ``scan_en``,
          ``scan_in[7:0]``, ``scan_out[7:0]``
 =======  ====================================================================
 
-The volume and result streams are timed at the block's pins with the
-budgets of the interface specification (337 ps and 379 ps at 841.75 ps),
-counted from the mean clock arrival at the block's registers. The neighbours
-abut the block, so the top adds no wire between them beyond what the
-budgets leave.
+The neighbours abut the block, so the top adds no wire between them beyond
+what the port budgets leave.
 
-3. Power
+3. Clock insertion delay
+========================
+
+The top's clock tree must allow for the block's own insertion delay. The
+table gives the arrival of each clock at the block's register and SRAM
+clock pins, counted from the block's clock pin without a driving cell, on
+extracted wires with the 5% derate (late and early), as ``make handoff``
+writes it into ``clock_latency.txt``. The figures are those of run 23, in ps.
+
+======  ======  =====  ========  ========  =======  =======
+Corner  Clock   Edge   Earliest  Latest    Mean     Sinks
+======  ======  =====  ========  ========  =======  =======
+SS      clk     late   251.2     277.1     262.4    7,375
+SS      clk     early  213.6     238.0     223.1    7,375
+SS      pclk    late   79.4      82.3      81.1     470
+FF      clk     late   163.9     190.4     173.3    7,375
+FF      clk     early  140.9     165.5     148.8    7,375
+FF      pclk    late   53.5      56.8      55.4     470
+======  ======  =====  ========  ========  =======  =======
+
+The block's skew is 25.9 ps and its insertion delay 293.0 ps at SS when the
+clock port is driven by a BUFx2, as in sign-off (check_clock, run 23).
+
+4. Port timing
+==============
+
+The stream budgets of the interface specification (337 ps on the volume
+stream, 379 ps on the result stream, 5 ns on APB) are counted from the mean
+arrival of the port's clock at the block's registers, which is 262.4 ps
+after the clk pin at SS. The block's constraints and the hand-off
+constraints of both modes tie each budget to a register whose arrival is
+that mean. A top whose tree clocks the neighbours' registers at the same
+time as the block's meets the budgets when the neighbours keep their own
+share of the period.
+
+The timing views give the same ports against the block's clock pins, with
+the insertion delay inside each arc. The views were read back against the
+layout at each corner (``make read-views``, runs/r13_views.rst). A top that
+uses them must note three points:
+
+* The clock-to-output arcs carry no derate, while the setup and hold arcs
+  carry the block's 5%. Without a 5% late derate on the instance's cell
+  delays, outputs read 14 to 25 ps optimistic at SS.
+* The arcs of ``rst_n`` and ``presetn`` include the capture clock's
+  latency. The block bounds its reset paths by a maximum delay that ignores
+  clock latency, so the top must time reset release against the clock
+  itself.
+* The views model mode func only. ``scan_en`` has no arc, and mode shift is
+  given by its constraints alone.
+
+Hold inside the block is met with 8.0 ps to spare at FF (sign-off, run 23).
+Flat timing at a top can read hold inside a block a few ps worse than the
+block alone, so the top should keep that margin in mind.
+
+5. Power
 ========
 
-The block's supply pins are its M7 straps (VDD and VSS). M8 and M9 belong to
-the top, whose M8 straps are expected to cross the block's M7 straps and
-drop vias onto them. Sign-off of the block's static IR drop assumed feed
-points where such M8 straps cross the M7 straps, at the pitch given in
-``signoff/cvf.toml`` under [power], and the macro powers of the
-specification (2.0 mW per fakeram_256x64, 3.5 mW per fakeram_256x128). The
-requirement of 3% per rail is shared with the top, since the drops add. The
-top must not route signals on M1 to M7 over the block.
+The block's supply pins are its M7 straps (VDD and VSS), every 10.8 um. M8
+and M9 belong to the top. Sign-off of the block's static IR drop assumed
+horizontal M8 straps of the top at a pitch of 21.6 um, alternating VDD
+(y = 12.96 and 56.16 um) and VSS (y = 34.56 and 77.76 um), with a via stack
+at every crossing of straps of one net: 66 feed points a net, listed in
+``signoff/cvf.toml`` under [power]. The macro powers are those of the
+specification (2.0 mW per fakeram_256x64, 3.5 mW per fakeram_256x128).
 
-4. Clocks, resets and modes
-===========================
+The limit of 3% per rail is shared with the top, since the drops add. The
+block takes the share below from ideal supplies at the feed points, and the
+rest is left to the top's mesh and bumps between its pads and those points.
+The figures are those of run 23 on the workload (61.5 mW), and are
+estimates, since the fakeram views are typical only.
+
+======  ================  ======  ===========
+Rail    Block drop        Limit   Left to top
+======  ================  ======  ===========
+VDD     2.30% (16.1 mV)   3%      0.70%
+VSS     1.61% (11.3 mV)   3%      1.39%
+======  ================  ======  ===========
+
+The top must not route signals on M1 to M7 over the block.
+
+6. Resets and modes
+===================
 
 ``clk`` (1.188 GHz) and ``pclk`` (100 MHz) are asynchronous. The block
-synchronizes both resets itself; ``rst_n`` and ``presetn`` may be asserted
-at any time and must last at least four cycles of their clock. Mode shift
-runs both clocks at 10 ns with ``scan_en`` = 1; eight chains, the pclk chain
-on ``scan_in[7]`` to ``scan_out[7]``.
+synchronizes both resets itself. ``rst_n`` and ``presetn`` may be asserted
+at any time, and must last at least four cycles of their own clock with
+that clock running (interface specification, section 6). Mode shift runs
+both clocks at 10 ns with ``scan_en`` = 1. Eight chains run from
+``scan_in[c]`` to ``scan_out[c]``, the pclk chain on ``scan_in[7]`` to
+``scan_out[7]``, in the order of ``scan_chains.txt``.
 
-5. Assumptions about the SRAM macros
+7. Assumptions about the SRAM macros
 ====================================
 
-The fakeram views are typical only; their timing carries a 10% derate in
+The fakeram views are typical only. Their timing carries a 10% derate in
 the constraints, and figures that rest on them are estimates. The design
 lets a stalled pipeline read the SRAM output again in later cycles, so it
 relies on the macro holding ``rd_out`` while ``ce_in`` is low, as the
 project's simulation models do. A replacement macro must do the same, or
 the stall path must be changed.
+
+8. Open items
+=============
+
+The items below are open at hand-off, with their figures from run 23.
+
+=============================  ==================================================
+Item                           State
+=============================  ==================================================
+Die area                       31,371.5 um2 against the goal of 24,600 um2; the
+                               upright bank bounds the outline (specification,
+                               section 11.1)
+Arithmetic proof               the sum of the Booth rows to the product is shown
+                               by algebra, not by a solver (specification,
+                               section 1.4)
+Mutant of the frame count      bit 12 of its synchronizer survives the sign-off's
+                               bench; the run that catches it takes 89 s
+Hold margin                    8.0 ps at FF
+SRAM views                     typical only; timing, power and IR are estimates
+=============================  ==================================================

@@ -38,6 +38,8 @@ Run  Change                          Stage   Setup     TNS       Hold FF  Overfl
 19   BUFx16f tree, gates moved       final   +7.2      0         +4.3     .         0     .      r11_clock_budget
 20   gate moves timed                final   +6.2      0         +4.5     .         0     .      r11_clock_budget
 21   gate moves hold the flops       final   +13.5     0         +4.4     .         0     46.5   r11_clock_budget
+22   tree kept SLVT, clock balance   eco     +0.5      0         +5.9     5         0     .      r14_clock_balance
+23   SLVT share 33%, clock slew      final   +4.3      0         +9.7     7         0     46.4   r14_clock_balance
 ===  ==============================  ======  ========  ========  =======  ========  ====  =====  =====================
 
 Runs 1 to 6 used the RTL of 14:15 and runs 7 to 10 that of 14:44. Run 7 was
@@ -56,3 +58,14 @@ Run 21 was then rebuilt in ``build/cvf`` and signed off in full (r12), with
 SIGNOFF PASS, setup +7.5 ps and hold +4.1 ps. Before that, ``make signoff``
 in a fresh clone rebuilt run 17 from synthesis and passed every check,
 record included.
+
+Runs 22 and 23 start from the RTL with the shared prefix adder, whose
+netlist equals that of commit ecd938c but for instance names; run 21 rebuilt
+from it gave the same clock arrivals. They keep the clock tree in SLVT and
+balance it on extracted wires in the ECO stage (r14). Run 23 met the plan's
+clock budgets (skew 25.9 ps, insertion 293.0 ps). A whole sign-off of run
+23 from a clone of commit f7431dc, before the faults and the committed views
+were listed, passed 28 checks and failed only the die-area goal, with setup
+at +6.7 ps and hold at +8.0 ps. The faults (8 of 8) and the committed views
+(3 of 3) then passed in a run of their own, and the hand-off views were
+read back (r13).
