@@ -41,7 +41,7 @@ from constraints without a driving cell, so that the fast view carries the
 fast clock-to-output and no port driver is counted twice. The views model
 mode func only: ``scan_en`` has no arc, and mode shift has constraints but
 no timing view. ``make read-views`` reads the views back as a top would
-(runs/r13_views.rst).
+(run record r13).
 
 2. Outline and pins
 ===================
@@ -101,12 +101,12 @@ share of the period.
 
 The timing views give the same ports against the block's clock pins, with
 the insertion delay inside each arc. The views were read back against the
-layout at each corner (``make read-views``, runs/r13_views.rst). A top that
+layout at each corner (``make read-views``, run record r13). A top that
 uses them must note three points:
 
 * The clock-to-output arcs carry no derate, while the setup and hold arcs
   carry the block's 5%. Without a 5% late derate on the instance's cell
-  delays, outputs read 14 to 25 ps optimistic at SS.
+  delays, outputs read 14 to 24 ps optimistic at SS.
 * The arcs of ``rst_n`` and ``presetn`` include the capture clock's
   latency. The block bounds its reset paths by a maximum delay that ignores
   clock latency, so the top must time reset release against the clock

@@ -574,8 +574,8 @@ set_port_delays
 
 # A view that agrees with the layout gives each port the slack that the
 # routed block gives it. The view may come out a few ps pessimistic, where
-# the timer that wrote it and this one part on a path (3 ps on one APB hold
-# path at SS), but never optimistic beyond rounding.
+# the timer that wrote it and this one part on a path, but never optimistic
+# beyond rounding.
 set optimistic_ps  0.5
 set pessimistic_ps 5.0
 set layout {}
