@@ -40,6 +40,7 @@ Run  Change                          Stage   Setup     TNS       Hold FF  Overfl
 21   gate moves hold the flops       final   +13.5     0         +4.4     .         0     46.5   r11_clock_budget
 22   tree kept SLVT, clock balance   eco     +0.5      0         +5.9     5         0     .      r14_clock_balance
 23   SLVT share 33%, clock slew      final   +4.3      0         +9.7     7         0     46.4   r14_clock_balance
+24   clean checkout of 9a5fcdc       final   +4.3      0         +9.7     7         0     46.4   r15_release
 ===  ==============================  ======  ========  ========  =======  ========  ====  =====  =====================
 
 Runs 1 to 6 used the RTL of 14:15 and runs 7 to 10 that of 14:44. Run 7 was
@@ -69,3 +70,7 @@ were listed, passed 28 checks and failed only the die-area goal, with setup
 at +6.7 ps and hold at +8.0 ps. The faults (8 of 8) and the committed views
 (3 of 3) then passed in a run of their own, and the hand-off views were
 read back (r13).
+
+Run 24 is ``make signoff`` in a fresh clone of commit 9a5fcdc with an empty
+build folder. It rebuilt run 23's final DEF byte for byte and ended SIGNOFF
+OPEN with only the die-area goal open (r15). It is release 1.0.

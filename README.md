@@ -10,72 +10,119 @@ retire four entries a cycle. The specification is `doc/plan.rst`, the ports,
 registers and resets are in `doc/interface.rst`, and `doc/integration.rst`
 holds the notes for the NPU top.
 
-![Routed layout of cvf, 354 x 89 um](runs/cvf_layout.png)
+![cvf by unit, 354 x 89 um](runs/cvf_layout.png)
 
-The picture shows the routed block (run 21 of `runs/runs.rst`): from west to
-east the register file and sequencer, bank A, the displacement lanes, bank B,
-line SRAMs 0 and 1, the spatial lanes and packer, and line SRAMs 2 and 3.
+The picture shows the final layout of run 23, which run 24 rebuilt exactly,
+with the routing hidden (`make picture`). Cells are coloured by unit,
+clock-tree and repair buffers are grey, and the two displacement banks and
+four line SRAMs are outlined. West of bank A lie the register file, the
+sequencer and part of the displacement lanes and slice window. Between the
+banks lie the rest of pass 1, the loader, part of the spatial lanes and the
+packer, and east of line SRAMs 0 and 1 the spatial lanes and the crossbar.
+The routed view is `runs/cvf_routed.png`.
 
 ## Status
 
-The block passes the whole sign-off: `signoff run signoff/cvf.toml` gave
-**SIGNOFF PASS** (28 checks passed, none open) on the layout of run 21,
-built from the RTL of commit `ecd938c` and the flow of commit `f0ab96c`
-(`runs/r12_signoff_final.rst`). `make signoff` in a fresh clone also
-rebuilt the previous layout from synthesis and passed every check, the
-record check included. Two of the project's own targets are missed and
-stand in `signoff/pending`: the plan's clock skew and insertion budgets, and
-the 53% starting utilization, which the height of an upright displacement
-bank rules out. The RTL is frozen at commit `ecd938c`.
-
-The table gives each target against the measured figure; the figures are
-those of run 21 unless the last column says otherwise. Figures that depend
-on the fakeram views, which are typical-only, are estimates: timing through
-the SRAMs, power and IR drop.
+The block is not signed off. The whole sign-off of release 1.0 ends
+**SIGNOFF OPEN**: 29 checks passed, and the one open item is the
+specification's die-area goal, which no outline that holds the upright
+displacement bank can meet. That cause also rules out the 53% starting
+utilization. Every other target is met, and the project's own checks all
+pass. The figures below are those of run 24 unless the last
+column says otherwise: `make signoff` in a fresh clone of commit `9a5fcdc`
+with an empty build folder, which rebuilt the layout of run 23 exactly
+(`runs/r15_release.rst`). Figures that depend on the fakeram views, which
+are typical only, are estimates: timing through the SRAMs, power and IR
+drop.
 
 | Target | Required | Measured | From |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 841.75 ps | setup slack +7.5 ps | sign-off |
-| Hold at FF (and SS) | met | +4.1 ps (FF), +18.1 ps (SS) | sign-off |
-| Mode shift, 100 MHz | met | setup +927 ps, hold +4.1 ps | sign-off |
-| Port budgets (337, 379 ps, APB 5 ns) | met | met, port skew 14.5 ps | sign-off |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 841.75 ps | setup slack +6.7 ps | sign-off |
+| Hold at FF (and SS) | met | +8.0 ps (FF), +29.1 ps (SS) | sign-off |
+| Mode shift, 100 MHz | met | setup +3,881 ps, hold +8.0 ps | sign-off |
+| Port budgets (337, 379 ps, APB 5 ns) | met | met, port skew 7.2 ps at SS | sign-off |
 | Result rate | at least 1,768 per 1,000 cycles | 3,409 | testbench workload |
-| Placed cells | about 50,000 | 53,057 | sign-off |
-| Outline | 4:1, north/south/west pins | 354.24 x 88.56 um die, pins by side | floorplan check |
-| Starting utilization | 53% | 43.5% (missed) | synthesis of `ecd938c` |
-| Signal layers | M1 to M7 | M2 to M7 used, none above M7 | sign-off routing |
-| Static IR drop | 3% per rail | 2.38% (estimate) | sign-off |
-| SLVT share | at most 35% | 31.6% | `check_slvt` |
-| Worst path of each rank | 75% to 100% of the period | 89% to 95% | `check_stages` |
+| Placed cells | about 50,000 | 53,104 | sign-off |
+| Outline | 4:1, north/south/west pins | 354.24 x 88.56 um, pins by side | floorplan check |
+| Die area (goal at 53% starting utilization) | at most 24,600 um2 | 31,371.5 um2 (open) | sign-off |
+| Starting utilization | 53% | 41.2% of the core, 43.5% of sign-off's core (missed) | synthesis |
+| Signal layers | M1 to M7 | none above M7 | sign-off routing |
+| Static IR drop | 3% per rail | 2.30% VDD, 1.61% VSS (estimate) | sign-off |
+| SLVT share | at most 35% | 33.2% | `check_slvt` |
+| Worst path of each rank | 75% to 100% of the period | 89.8% to 92.9% | `check_stages` |
 | Sinks per flop of either pass | at most 24 | at most 23 | `check_fanout` |
 | Bank read to line write | at most 9 cycles | 6 at four lanes | RTL assertion, every run |
 | Line read to output register | at most 10 cycles | 6 at four lanes | RTL assertion, every run |
-| Clock skew / insertion (plan) | 30 ps / 300 ps | 41.6 ps / 300.1 ps (missed) | `check_clock` |
+| Clock skew / insertion (plan) | 30 ps / 300 ps | 25.9 ps / 293.0 ps | `check_clock` |
+| Clock-path transition | 84 ps | 71.9 ps clk, 33.1 ps pclk (SS) | `check_clock_slew` |
 | DRC, LVS | clean | clean (stock rule classes only) | sign-off |
 | Coverage, mutants | 90%; 85% and 70% | 99.8% lines, 99.4% branches; 96.7% and 100% | sign-off |
-| Power | none set | 61.7 mW on the workload (estimate) | sign-off |
+| Power | none set | 61.5 mW on the workload (estimate) | sign-off |
+
+The die-area goal stands in `signoff/pending` with its figure and cause.
+The bank (16.72 x 84.0 um) stands upright, so every 4:1 die that holds it
+has a core at least 84.24 um tall, and the frozen RTL's 12,141 um2 of cells
+and macros then start at 41.2% at best. Turning the bank is ruled out by
+the fixed gate direction of the FinFET process and by its M4 pins, and the
+design is not padded (specification, section 11.1).
 
 The block is flat, so there is no flat timing across a hierarchy to run.
-ASAP7 has no antenna rules, so the antenna check has nothing to judge. The
-constraints set no clock-path slew limit, so the project's clock-slew
-measurement has nothing to measure and says so. Other open points: the
-counter trees and final adders of the Booth units have no finished proof
-against the arithmetic (the netlist is proved equal to the RTL, and
-simulation covers the arithmetic); one mutant survives, bit 12 of the frame
-counter's synchronizer, which no run of the 40 s budget reaches; hold at FF
-has only 4.1 ps of margin; and the design relies on the fakeram holding its
-read data while not enabled (`doc/integration.rst`).
+ASAP7 has no antenna rules, so the antenna check has nothing to judge.
+Other open points:
+
+* The proof of the arithmetic (specification, section 1.4) leaves one step
+  to algebra: that the proved Booth rows add up to the product. The counter
+  levels, registers and final adders are proved, and the netlist is proved
+  equal to the RTL.
+* One mutant survives the sign-off's bench: bit 12 of the frame count's
+  synchronizer. Run `frames` of the testbench catches it, but takes 89 s
+  against the bench's budget of 40 s for all runs, so it runs only with
+  `make -f tests/tests.mk bench-long`.
+* Hold at FF has 8.0 ps of margin, and the design relies on the fakeram
+  holding its read data while not enabled (`doc/integration.rst`).
+* The timing views carry no derate on clock-to-output arcs and count the
+  clock latency into the reset arcs (integration notes, section 4).
+* Global routing ends with 7 gcell edges over the capacity left by the 25%
+  layer adjustment, none short of real tracks.
+
+## Release 1.0
+
+Release 1.0 is commit `9a5fcdc`. The commits after it change only run
+records, documents, one comment and the recorded sign-off figures. From a
+fresh clone of that commit with an empty build folder:
+
+* `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF OPEN (29 passed, the
+  die-area goal open) and renewed `runs/signoff.csv`, and every project
+  check passed.
+* `make handoff` wrote every view below.
+* `signoff run signoff/cvf.toml --release` gave SIGNOFF FAIL: 30 checks
+  passed, the record among them, and the die-area goal failed, since
+  nothing may stay open at a release.
+
+Closed in this release: the plan's clock budgets, the clock-path
+transition limit, the shared prefix adder, the tree and adder proofs, a
+planted fault for each of the project's own checks, and the committed
+abstract and timing views. Open: the die-area goal (31,371.5 um2 against
+24,600 um2, set by the bank height), the algebra step of the arithmetic
+proof, and the surviving frame-count mutant.
+
+`make handoff` rebuilds the views for the NPU top from the layout in
+`build/cvf`: GDS, LEF abstract, Liberty at SS and FF, the routed netlist
+with its chain list, SPEF at both corners, the constraints of both modes,
+the stage and fanout reports and the clock arrival at the registers.
+`make views` copies the abstract and the timing views into `views/`, where
+they are committed and compared by the sign-off, and `make read-views`
+reads them back as the top would.
 
 ## RTL freeze
 
-The RTL is frozen at commit `ecd938c`. Its synthesis gives 45,003 cells and
+The RTL was frozen at commit `ecd938c`. Its synthesis gives 45,003 cells and
 7,839 registers, with 6,523 um2 of standard cells and 5,618 um2 of macros.
-53% starting utilization would need a core of 22,908 um2, which at 4:1 is
-302.7 x 75.7 um and cannot hold the 84.0 um bank standing upright. The
-smallest 4:1 outline that holds it, the one built, is a die of 354.24 x
-88.56 um around a core of 331.02 x 84.24 um (312 rows, 27,885 um2), which
-gives 43.5% starting utilization. A later RTL change needs a reason from a
-report, a review or a failing test, named in its commit.
+One change came after the freeze, from a review finding: the prefix adder
+that `cvf_dot9` and `cvf_requant` each wrote out is one module
+(`cvf_prefix_adder`), which gives the same netlist but for instance names.
+A later RTL change needs a reason from a report, a review or a failing
+test, named in its commit.
 
 ## Building and testing
 
@@ -85,12 +132,13 @@ placement with its gate and floorplan checks, the early sign-off run on the
 placed layout, the equivalence proof of the placed netlist, and the
 arithmetic and unit checks. `.ci/run` installs what it needs and calls it.
 
-`make signoff` rebuilds everything from a clean checkout to GDS, runs
-`signoff run signoff/cvf.toml` and then the project's own checks
-(`scripts/checks.mk`). `make handoff` writes the views for the NPU top
-(GDS, LEF, Liberty per corner, netlist, SPEF, SDC) into
-`build/cvf/handoff/`. Build results go to `build/`, which may be a link to a
-cache folder.
+`make signoff` rebuilds everything from a clean checkout to GDS and the
+hand-off views, runs `signoff run signoff/cvf.toml` and then the project's
+own checks (`scripts/checks.mk` and the floorplan check). Build results go
+to `build/`, which may be a link to a cache folder. The layout runs at
+eight threads (`THREADS`), the count at which its runs repeat exactly.
+`make -f tests/arith/arith.mk arith-formal-tree` runs the proofs of the
+counter trees and adders.
 
 The project needs the `signoff` command, which is its sign-off: only
 SIGNOFF PASS is signed off. It also needs the synthesis, layout, simulation
@@ -110,6 +158,7 @@ from `$FLOW_HOME`.
 | `flow/` | layout scripts, one per stage |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
+| `views/` | committed LEF abstract and SS and FF timing views (generated) |
 | `tools/` | everything that names the tools, with versions |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records, layout picture, recorded sign-off figures |
