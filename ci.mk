@@ -85,7 +85,7 @@ ci-equiv-placed:
 ci-arith:
 	$(CI_MAKE) -k -f tests/arith/arith.mk ARITH_BUILD=$(BUILD)/arith \
 	    arith-sim arith-unknown arith-formal-shift-round arith-formal-dot9 arith-broken \
-	    arith-formal-tree arith-broken-tree
+	    arith-formal-tree arith-broken-tree arith-rows arith-rows-broken
 
 ci-units:
 	status=0; \

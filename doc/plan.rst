@@ -71,11 +71,22 @@ and then stands for a plain sum.
 Each part is an equality modulo 2^W for all of its inputs, so the parts
 chain by transitivity, and both results fit in W bits as two's complement
 numbers. The rounding proof carries the requantizer's product to its INT8
-output. One step is not a solver's: that the proved rows add up to the
-product (the recoding's increments and the sign constant) is shown by
-algebra in the proof's testbench, since a machine proof of it did not end
-within 600 s. The clock gate is taken as a register enable, and the netlist
-is proved equal to the RTL by equivalence, not by these proofs.
+output.
+
+The sum of the Booth rows is shown without a multiplier in any solver. The
+four rows of each dot-product tap, with its top increment, are enumerated
+over all 65,536 weight and operand pairs and add up to the product plus
+21,760 modulo 2^20. A proof shows that these rows depend on their own tap
+alone, that the count row holds 64 times the top increments and that the
+constant row is fixed, and the nine offsets cancel against the constant
+row. Each requantizer row is proved to exceed the row of a zero value by its
+selected multiple of the value (0, x, -x, 2x or -2x) at its place, and the
+rows of a zero value are enumerated over all 65,536 scales and add up to 0
+modulo 2^36. Only ring algebra is left: the sum of these equalities and, for
+the requantizer, the distributive law that turns the selected multiples
+into the value times the scale that the digits rebuild. The clock gate is
+taken as a register enable, and the netlist is proved equal to the RTL by
+equivalence, not by these proofs.
 
 2. Data flow
 ============

@@ -15,7 +15,7 @@ ARITH_VERILATOR := verilator --binary --timing -j $(ARITH_THREADS) -Wno-fatal -W
 .PHONY: arith-check arith-sim arith-unknown arith-formal arith-formal-tree
 .PHONY: arith-broken arith-broken-tree arith-synth
 
-arith-check: arith-sim arith-unknown arith-formal arith-broken
+arith-check: arith-sim arith-unknown arith-formal arith-broken arith-rows arith-rows-broken
 
 # -----------------------------------------------------------------------------
 # Simulation against the behavioural references
@@ -204,3 +204,99 @@ arith-synth:
 	TMPDIR=/tmp tools/arith-synth.tcl cvf_dot9 $(ARITH_BUILD)/synth
 	TMPDIR=/tmp tools/arith-synth.tcl cvf_requant $(ARITH_BUILD)/synth
 	TMPDIR=/tmp tools/arith-synth.tcl cvf_shift_round $(ARITH_BUILD)/synth
+
+# -----------------------------------------------------------------------------
+# Booth rows against their sum
+# -----------------------------------------------------------------------------
+
+# The dot product rows of each tap are enumerated over all 65,536 weight and
+# operand pairs, and the requantizer rows with a zero value over all 65,536
+# scales. The proofs cover what the enumerations leave open.
+
+ARITH_ROWS_BUILD   := $(ARITH_BUILD)/rows
+ARITH_ROWS_TIMEOUT := 300
+
+.PHONY: arith-rows arith-rows-dot9-sim arith-rows-dot9-formal
+.PHONY: arith-rows-requant-sim arith-rows-requant-formal arith-rows-broken
+
+arith-rows: arith-rows-dot9-sim arith-rows-dot9-formal arith-rows-requant-sim arith-rows-requant-formal
+
+# arith_rows_prove: sby file, task, work folder; passes only on PASS
+define arith_rows_prove
+	mkdir -p $(dir $(3))
+	timeout $(ARITH_ROWS_TIMEOUT) sby -f -d $(3) $(1) $(2) > $(3).log 2>&1; \
+	  status=$$?; tail -n 1 $(3).log; test $$status -eq 0 && grep -q "DONE (PASS" $(3).log
+endef
+
+arith-rows-dot9-sim:
+	$(call arith_sim_run,tb_dot9_rows,$(ARITH_RTL),$(ARITH_ROWS_BUILD)/sim/dot9_rows)
+
+arith-rows-dot9-formal:
+	$(call arith_rows_prove,$(ARITH_TESTS)/formal/dot9_rows.sby,,$(ARITH_ROWS_BUILD)/formal/dot9_rows)
+
+arith-rows-requant-sim:
+	$(call arith_sim_run,tb_requant_rows,$(ARITH_RTL),$(ARITH_ROWS_BUILD)/sim/requant_rows)
+
+arith-rows-requant-formal:
+	$(call arith_rows_prove,$(ARITH_TESTS)/formal/requant_rows.sby,,$(ARITH_ROWS_BUILD)/formal/requant_rows)
+
+# -----------------------------------------------------------------------------
+# Every row check must fail on a broken copy
+# -----------------------------------------------------------------------------
+
+ARITH_ROWS_BROKEN := $(ARITH_ROWS_BUILD)/broken
+
+# arith_rows_copy: folder; fresh copy of the sources and checks
+define arith_rows_copy
+	rm -rf $(1)
+	mkdir -p $(1)/tests
+	cp --parents $(ARITH_RTL) $(1)/
+	cp -r $(ARITH_TESTS) $(1)/tests/
+endef
+
+# arith_rows_expect_errors: copy, target, testbench; the testbench must run
+# and count errors, so a copy that no longer compiles is not taken as a pass
+define arith_rows_expect_errors
+	if (cd $(1) && $(MAKE) -f tests/arith/arith.mk ARITH_ROWS_BUILD=out $(2)) > $(1).log 2>&1; then \
+	  echo "check passed a broken copy: $(1)"; exit 1; fi
+	grep -E "$(3): [0-9]+ checks, [1-9][0-9]* errors" $(1).log
+	echo "failed as expected: $(1)"
+endef
+
+# The increment of the digit below one column too high, one bit of the sign
+# constant flipped, the count row without the carry into its twos, a row
+# taking the increment of the next tap, and a row with the sign bit where its
+# inverse belongs
+arith-rows-broken:
+	rm -rf $(ARITH_ROWS_BROKEN)
+	$(call arith_rows_copy,$(ARITH_ROWS_BROKEN)/dot9_increment)
+	sed -i 's/digit_negative\[tap\]\[digit-1\]} << (2\*digit - 2)/digit_negative[tap][digit-1]} << (2*digit - 1)/' $(ARITH_ROWS_BROKEN)/dot9_increment/rtl/cvf_dot9.sv
+	grep -q "(2\*digit - 1)" $(ARITH_ROWS_BROKEN)/dot9_increment/rtl/cvf_dot9.sv
+	$(call arith_rows_expect_errors,$(ARITH_ROWS_BROKEN)/dot9_increment,arith-rows-dot9-sim,tb_dot9_rows)
+	$(call arith_rows_copy,$(ARITH_ROWS_BROKEN)/dot9_constant)
+	sed -i "s/SIGN_CONSTANT = 20'hd0300;/SIGN_CONSTANT = 20'hd0380;/" $(ARITH_ROWS_BROKEN)/dot9_constant/rtl/cvf_dot9.sv
+	grep -q "20'hd0380" $(ARITH_ROWS_BROKEN)/dot9_constant/rtl/cvf_dot9.sv
+	$(call arith_rows_expect_errors,$(ARITH_ROWS_BROKEN)/dot9_constant,arith-rows-dot9-sim,tb_dot9_rows)
+	$(call arith_rows_copy,$(ARITH_ROWS_BROKEN)/dot9_count)
+	sed -i 's/assign twos_bit    = count_carry\[0\] ^ count_carry\[1\] ^ count_carry\[2\] ^ twos_carry;/assign twos_bit    = count_carry[0] ^ count_carry[1] ^ count_carry[2];/' $(ARITH_ROWS_BROKEN)/dot9_count/rtl/cvf_dot9.sv
+	! grep -q "count_carry\[2\] ^ twos_carry" $(ARITH_ROWS_BROKEN)/dot9_count/rtl/cvf_dot9.sv
+	mkdir -p $(ARITH_ROWS_BROKEN)/dot9_count/out
+	cd $(ARITH_ROWS_BROKEN)/dot9_count && $(call arith_refute,tests/arith/formal/dot9_rows.sby,,out/dot9_rows)
+	$(call arith_rows_copy,$(ARITH_ROWS_BROKEN)/dot9_isolation)
+	sed -i 's/digit_negative\[tap\]\[digit-1\]} << (2\*digit - 2)/digit_negative[(tap+1)%TAPS][digit-1]} << (2*digit - 2)/' $(ARITH_ROWS_BROKEN)/dot9_isolation/rtl/cvf_dot9.sv
+	grep -q "(tap+1)%TAPS" $(ARITH_ROWS_BROKEN)/dot9_isolation/rtl/cvf_dot9.sv
+	mkdir -p $(ARITH_ROWS_BROKEN)/dot9_isolation/out
+	cd $(ARITH_ROWS_BROKEN)/dot9_isolation && $(call arith_refute,tests/arith/formal/dot9_rows.sby,,out/dot9_rows)
+	$(call arith_rows_copy,$(ARITH_ROWS_BROKEN)/requant_increment)
+	sed -i 's/digit_negative\[digit-1\]} << (2\*digit - 2)/digit_negative[digit-1]} << (2*digit - 1)/' $(ARITH_ROWS_BROKEN)/requant_increment/rtl/cvf_requant.sv
+	grep -q "(2\*digit - 1)" $(ARITH_ROWS_BROKEN)/requant_increment/rtl/cvf_requant.sv
+	$(call arith_rows_expect_errors,$(ARITH_ROWS_BROKEN)/requant_increment,arith-rows-requant-sim,tb_requant_rows)
+	$(call arith_rows_copy,$(ARITH_ROWS_BROKEN)/requant_constant)
+	sed -i "s/{13'b1010101010101, ~sign/{13'b1010101010111, ~sign/" $(ARITH_ROWS_BROKEN)/requant_constant/rtl/cvf_requant.sv
+	grep -q "13'b1010101010111" $(ARITH_ROWS_BROKEN)/requant_constant/rtl/cvf_requant.sv
+	$(call arith_rows_expect_errors,$(ARITH_ROWS_BROKEN)/requant_constant,arith-rows-requant-sim,tb_requant_rows)
+	$(call arith_rows_copy,$(ARITH_ROWS_BROKEN)/requant_sign)
+	sed -i 's/{{(PRODUCT_BITS-ROW_BITS){1.b0}}, ~sign,/{{(PRODUCT_BITS-ROW_BITS){1'"'"'b0}}, sign,/' $(ARITH_ROWS_BROKEN)/requant_sign/rtl/cvf_requant.sv
+	! cmp -s rtl/cvf_requant.sv $(ARITH_ROWS_BROKEN)/requant_sign/rtl/cvf_requant.sv
+	mkdir -p $(ARITH_ROWS_BROKEN)/requant_sign/out
+	cd $(ARITH_ROWS_BROKEN)/requant_sign && $(call arith_refute,tests/arith/formal/requant_rows.sby,,out/requant_rows)
