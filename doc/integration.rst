@@ -176,9 +176,8 @@ Item                           State
 Die area                       31,371.5 um2 against the goal of 24,600 um2; the
                                upright bank bounds the outline (specification,
                                section 11.1)
-Arithmetic proof               the sum of the Booth rows to the product is shown
-                               by algebra, not by a solver (specification,
-                               section 1.4)
+Arithmetic proof               ring algebra joins the proved and enumerated
+                               parts (specification, section 1.4)
 Mutant of the frame count      bit 12 of its synchronizer survives the sign-off's
                                bench; the run that catches it takes 89 s
 Hold margin                    8.0 ps at FF
