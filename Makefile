@@ -165,7 +165,7 @@ $(HANDOFF)/clock_latency.txt: $(FINAL)/cvf.def $(HANDOFF)/cvf_func.sdc scripts/r
 	rm -f $@.work
 	for corner in $(CORNERS); do \
 	    CVF_BUILD=$(BUILD) CVF_THREADS=1 LATENCY_CORNER=$$corner LATENCY_SDC=$(HANDOFF)/work/cvf_func_$$corner.sdc \
-	    LATENCY_SPEF=$(FINAL)/cvf.$$corner.spef CHECK_DEF=$(FINAL)/cvf.def $(VIEWER) scripts/report_latency.tcl \
+	    CHECK_SPEF=$(FINAL)/cvf.$$corner.spef CHECK_DEF=$(FINAL)/cvf.def $(VIEWER) scripts/report_latency.tcl \
 	        > $(HANDOFF_LOGS)/latency_$$corner.log 2>&1 || { tail -3 $(HANDOFF_LOGS)/latency_$$corner.log; exit 1; }; \
 	    grep -E '^(corner|SS|FF) ' $(HANDOFF_LOGS)/latency_$$corner.log >> $@.work; \
 	done

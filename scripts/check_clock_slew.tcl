@@ -12,7 +12,6 @@ set shown 5
 
 # One mode at one corner: with two corners in a session the clock latencies
 # and slews of both are mixed.
-set def    [check_input CHECK_DEF]
 set sdc    [check_input CHECK_SDC]
 set mode   [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : ""}]
 set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : ""}]
@@ -20,26 +19,9 @@ if {$mode eq ""} { check_fail "check_clock_slew: no mode given in CHECK_MODE" }
 if {$corner ni $corners} { check_fail "check_clock_slew: corner '$corner' is none of $corners" }
 set session "$mode $corner"
 
-set_thread_count $thread_count
-read_layouts
-read_views [list $corner]
-read_def $def
-
-set ::clock_tree_built 1
-set ::cvf_scan_en_free 0
-read_sdc $sdc
-source $platform_dir/setRC.tcl
-
-# Before the routed stage the parasitics are estimated; a SPEF that is named
-# must be there.
-if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-    read_spef [check_input CHECK_SPEF]
-    set parasitics "SPEF $::env(CHECK_SPEF)"
-} else {
-    estimate_parasitics -placement
-    set parasitics "estimated from placement"
-}
-puts "session: mode $mode ($sdc), corner $corner, parasitics $parasitics"
+set ::env(CHECK_TREE) 1
+open_checked_layout $corner $sdc
+puts "session: mode $mode ($sdc), corner $corner, parasitics $::check_parasitics"
 
 if {abs([sta::time_ui_sta 1.0] - 1e-12) > 1e-15} {
     check_fail "check_clock_slew: the session's time unit is not 1 ps"

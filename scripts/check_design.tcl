@@ -26,28 +26,26 @@ proc check_number {value what} {
     return $value
 }
 
-# Reads the layout in CHECK_DEF with the SS views and the func constraints.
+# Reads the layout in CHECK_DEF with the views of one corner (SS unless
+# given) and one set of constraints (the func constraints unless given).
 # CHECK_TREE = 1 propagates the clocks. CHECK_SPEF, where it names a file,
-# gives the parasitics; otherwise they are estimated from placement.
-proc open_checked_layout {} {
+# gives the parasitics, and a named file that is missing stops the check;
+# otherwise they are estimated from placement.
+proc open_checked_layout {{corner {}} {sdc {}}} {
     set def [check_input CHECK_DEF]
+    if {$sdc eq ""} { set sdc $::sdc_func }
     set_thread_count $::thread_count
     read_layouts
-    read_views
+    read_views [expr {$corner eq "" ? {} : [list $corner]}]
     read_def $def
 
     set ::clock_tree_built [expr {[info exists ::env(CHECK_TREE)] && $::env(CHECK_TREE) eq "1"}]
     set ::cvf_scan_en_free 0
-    read_sdc $::sdc_func
+    read_sdc $sdc
     source $::platform_dir/setRC.tcl
 
-    # A named SPEF that is missing stops the check; an empty name asks for
-    # estimates.
-    if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne "" && ![file exists $::env(CHECK_SPEF)]} {
-        check_fail "no parasitics $::env(CHECK_SPEF)"
-    }
-    if {[info exists ::env(CHECK_SPEF)] && [file exists $::env(CHECK_SPEF)]} {
-        read_spef $::env(CHECK_SPEF)
+    if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+        read_spef [check_input CHECK_SPEF]
         set ::check_parasitics "SPEF $::env(CHECK_SPEF)"
     } else {
         estimate_parasitics -placement

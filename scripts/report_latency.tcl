@@ -10,16 +10,10 @@ if {![info exists ::env(LATENCY_CORNER)] || $::env(LATENCY_CORNER) ni {SS FF}} {
     check_fail "report_latency: LATENCY_CORNER must be SS or FF"
 }
 set corner $::env(LATENCY_CORNER)
-set sdc    [check_input LATENCY_SDC]
-set spef   [check_input LATENCY_SPEF]
-set def    [check_input CHECK_DEF]
 
-set_thread_count $thread_count
-read_layouts
-read_views [list $corner]
-read_def $def
-read_sdc $sdc
-read_spef $spef
+set ::env(CHECK_TREE) 1
+open_checked_layout $corner [check_input LATENCY_SDC]
+if {![string match SPEF* $::check_parasitics]} { check_fail "report_latency: no parasitics in CHECK_SPEF" }
 
 # -----------------------------------------------------------------------------
 # Arrivals
