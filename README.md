@@ -89,8 +89,10 @@ Other open points:
 ## Release 1.0
 
 Release 1.0 is commit `9a5fcdc`. The commits after it change only run
-records, documents, one comment, the recorded sign-off figures, and the
-arithmetic checks, which gained the sum of the Booth rows and run in CI. From a
+records, documents, one comment, the recorded sign-off figures, the
+arithmetic checks, which gained the sum of the Booth rows and run in CI,
+and the way the project's checks open a layout, which gives the same
+figures. From a
 fresh clone of that commit with an empty build folder:
 
 * `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF OPEN (29 passed, the
