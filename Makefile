@@ -113,7 +113,10 @@ HANDOFF         := $(BUILD)/handoff
 HANDOFF_LOGS    := $(HANDOFF)/logs
 CORNERS         := SS FF
 MODES           := func shift
-HANDOFF_VIEWS   := $(HANDOFF)/cvf.lef $(foreach corner,$(CORNERS),$(HANDOFF)/cvf_$(corner).lib)
+# The timing views of mode func are cvf_SS.lib and cvf_FF.lib, those of
+# mode shift cvf_shift_SS.lib and cvf_shift_FF.lib.
+VIEW_LIBS       := $(foreach corner,$(CORNERS),cvf_$(corner).lib cvf_shift_$(corner).lib)
+HANDOFF_VIEWS   := $(HANDOFF)/cvf.lef $(addprefix $(HANDOFF)/,$(VIEW_LIBS))
 HANDOFF_SDC     := $(foreach mode,$(MODES),$(HANDOFF)/cvf_$(mode).sdc)
 HANDOFF_CHECKS  := $(HANDOFF)/checks/check_stages.log $(HANDOFF)/checks/check_fanout.log
 
@@ -132,8 +135,8 @@ $(HANDOFF_SDC): $(HANDOFF)/cvf_%.sdc: $(FINAL)/cvf.def flow/views.tcl $(SDC)
 	@mkdir -p $(HANDOFF_LOGS)
 	CVF_VIEW=$* $(PNR) flow/views.tcl 2>&1 | tee $(HANDOFF_LOGS)/views_$*.log
 
-# Each corner's timing view is written in a session of its own.
-$(HANDOFF)/cvf_%.lib: $(FINAL)/cvf.def $(HANDOFF)/cvf_func.sdc flow/views.tcl
+# Each timing view is written in a session of its own.
+$(HANDOFF)/cvf_%.lib: $(FINAL)/cvf.def $(HANDOFF_SDC) flow/views.tcl
 	@mkdir -p $(HANDOFF_LOGS)
 	CVF_VIEW=$* $(PNR) flow/views.tcl 2>&1 | tee $(HANDOFF_LOGS)/views_$*.log
 
@@ -161,7 +164,8 @@ $(HANDOFF)/checks/check_%.log: $(FINAL)/cvf.def scripts/check_%.tcl scripts/chec
 
 # Clock arrival at the registers for the top's tree, from the constraints
 # that the timing views are written from
-$(HANDOFF)/clock_latency.txt: $(FINAL)/cvf.def $(HANDOFF)/cvf_func.sdc scripts/report_latency.tcl
+$(HANDOFF)/clock_latency.txt: $(FINAL)/cvf.def $(foreach corner,$(CORNERS),$(HANDOFF)/cvf_$(corner).lib) \
+                              scripts/report_latency.tcl
 	rm -f $@.work
 	for corner in $(CORNERS); do \
 	    CVF_BUILD=$(BUILD) CVF_THREADS=1 LATENCY_CORNER=$$corner LATENCY_SDC=$(HANDOFF)/work/cvf_func_$$corner.sdc \
@@ -174,7 +178,7 @@ $(HANDOFF)/clock_latency.txt: $(FINAL)/cvf.def $(HANDOFF)/cvf_func.sdc scripts/r
 
 # Committed copies of the abstract and the timing views, which sign-off
 # compares with those just built
-VIEWS := views/cvf.lef $(foreach corner,$(CORNERS),views/cvf_$(corner).lib)
+VIEWS := views/cvf.lef $(addprefix views/,$(VIEW_LIBS))
 
 views: $(VIEWS)
 
@@ -199,32 +203,40 @@ READ_SPEF   := $(foreach corner,$(CORNERS),VIEWS_SPEF_$(corner)=$(FINAL)/cvf.$(c
 read_views = VIEWS_STEP=$(1) VIEWS_DEF=$(FINAL)/cvf.def VIEWS_WORK=$(4) $(2) \
              $(VIEWER) scripts/read_views.tcl 2>&1 | grep -v '^\[INFO ODB' | tee $(3)
 
-read_top = $(call read_views,top,VIEWS_CORNER=$(1) VIEWS_LEF=$(2) VIEWS_LIB=$(3) VIEWS_SDC=$(HANDOFF)/cvf_func.sdc \
-           VIEWS_FIGURES=$(READ_BACK)/layout_$(1).txt,$(4),$(5))
+# $(1) mode, $(2) corner
+view_lib = $(if $(filter func,$(1)),cvf_$(2).lib,cvf_$(1)_$(2).lib)
 
-read-views: $(HANDOFF_VIEWS) $(HANDOFF_SDC) $(foreach corner,$(CORNERS),$(READ_BACK)/layout_$(corner).txt)
+# $(1) mode, $(2) corner, $(3) abstract, $(4) timing view, $(5) log, $(6) work folder
+read_top = $(call read_views,top,VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_LEF=$(3) VIEWS_LIB=$(4) \
+           VIEWS_SDC=$(HANDOFF)/cvf_$(1).sdc VIEWS_FIGURES=$(READ_BACK)/layout_$(1)_$(2).txt,$(5),$(6))
+
+READ_LAYOUT := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(READ_BACK)/layout_$(mode)_$(corner).txt))
+
+read-views: $(HANDOFF_VIEWS) $(HANDOFF_SDC) $(READ_LAYOUT)
 	status=0; \
 	$(call read_views,abstract,VIEWS_LEF=$(VIEWS_FROM)/cvf.lef,$(READ_BACK)/abstract.log,$(READ_BACK)) || status=1; \
 	for mode in $(MODES); do \
 	    $(call read_views,sdc,VIEWS_MODE=$$mode VIEWS_SDC=$(HANDOFF)/cvf_$$mode.sdc $(READ_SPEF),$(READ_BACK)/sdc_$$mode.log,$(READ_BACK)) \
 	        | grep -E '^(ok|MISS|PASS|FAIL) ' || status=1; \
 	done; \
-	for corner in $(CORNERS); do \
-	    $(call read_top,$$corner,$(VIEWS_FROM)/cvf.lef,$(VIEWS_FROM)/cvf_$$corner.lib,$(READ_BACK)/top_$$corner.log,$(READ_BACK)) \
-	        | grep -vE '^\[(INFO|WARNING)' || status=1; \
-	done; \
+	$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
+	$(call read_top,$(mode),$(corner),$(VIEWS_FROM)/cvf.lef,$(VIEWS_FROM)/$(call view_lib,$(mode),$(corner)),$(READ_BACK)/top_$(mode)_$(corner).log,$(READ_BACK)) \
+	    | grep -vE '^\[(INFO|WARNING)' || status=1; )) \
 	exit $$status
 
-# The routed block's port slacks at one corner
-$(READ_BACK)/layout_%.txt: $(FINAL)/cvf.def $(HANDOFF)/cvf_func.sdc scripts/read_views.tcl
+# The routed block's port slacks in one mode at one corner
+$(READ_BACK)/layout_%.txt: $(FINAL)/cvf.def $(HANDOFF_SDC) scripts/read_views.tcl
 	@mkdir -p $(READ_BACK)
-	$(call read_views,layout,VIEWS_CORNER=$* VIEWS_SPEF=$(FINAL)/cvf.$*.spef VIEWS_SDC=$(HANDOFF)/cvf_func.sdc,$(READ_BACK)/layout_$*.log,$(READ_BACK)) \
+	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	$(call read_views,layout,VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_SPEF=$(FINAL)/cvf.$$corner.spef \
+	    VIEWS_SDC=$(HANDOFF)/cvf_$$mode.sdc,$(READ_BACK)/layout_$*.log,$(READ_BACK)) \
 	    | grep -E '^(MISS|PASS|FAIL) '
 
 # Damaged copies must fail: vol_data[0] moved to the west edge and an M8
-# obstruction in the abstract, res_valid's clock-to-output 30 ps short in the
-# SS view, and a missing pin and a sourced file in the func constraints.
-read-views-fails: $(HANDOFF_VIEWS) $(HANDOFF)/cvf_func.sdc $(READ_BACK)/layout_SS.txt
+# obstruction in the abstract, res_valid's clock-to-output 30 ps short and
+# the clock-to-output arcs without their derate in the SS view, and a
+# missing pin and a sourced file in the func constraints.
+read-views-fails: $(HANDOFF_VIEWS) $(HANDOFF)/cvf_func.sdc $(READ_BACK)/layout_func_SS.txt
 	@mkdir -p $(VIEWS_FAILS)
 	tclsh scripts/damage_views.tcl side $(HANDOFF)/cvf.lef $(VIEWS_FAILS)/side.lef
 	if $(call read_views,abstract,VIEWS_LEF=$(VIEWS_FAILS)/side.lef,$(VIEWS_FAILS)/side.log,$(VIEWS_FAILS)) > /dev/null; then \
@@ -235,9 +247,13 @@ read-views-fails: $(HANDOFF_VIEWS) $(HANDOFF)/cvf_func.sdc $(READ_BACK)/layout_S
 	    echo "read_views passed an M8 obstruction"; exit 1; fi
 	grep 'MISS.*obstructions on M8' $(VIEWS_FAILS)/m8.log
 	tclsh scripts/damage_views.tcl arc $(HANDOFF)/cvf_SS.lib $(VIEWS_FAILS)/cvf_SS.lib
-	if $(call read_top,SS,$(HANDOFF)/cvf.lef,$(VIEWS_FAILS)/cvf_SS.lib,$(VIEWS_FAILS)/arc.log,$(VIEWS_FAILS)) > /dev/null; then \
+	if $(call read_top,func,SS,$(HANDOFF)/cvf.lef,$(VIEWS_FAILS)/cvf_SS.lib,$(VIEWS_FAILS)/arc.log,$(VIEWS_FAILS)) > /dev/null; then \
 	    echo "read_views passed a clock-to-output 30 ps short"; exit 1; fi
 	grep 'MISS.*res_valid max' $(VIEWS_FAILS)/arc.log
+	tclsh scripts/damage_views.tcl underate $(HANDOFF)/cvf_SS.lib $(VIEWS_FAILS)/cvf_SS_underated.lib
+	if $(call read_top,func,SS,$(HANDOFF)/cvf.lef,$(VIEWS_FAILS)/cvf_SS_underated.lib,$(VIEWS_FAILS)/underate.log,$(VIEWS_FAILS)) > /dev/null; then \
+	    echo "read_views passed clock-to-output arcs without their derate"; exit 1; fi
+	grep 'MISS.*res_valid max' $(VIEWS_FAILS)/underate.log
 	tclsh scripts/damage_views.tcl sdc $(HANDOFF)/cvf_func.sdc $(VIEWS_FAILS)/cvf_func.sdc
 	if $(call read_views,sdc,VIEWS_MODE=func VIEWS_SDC=$(VIEWS_FAILS)/cvf_func.sdc $(READ_SPEF),$(VIEWS_FAILS)/sdc.log,$(VIEWS_FAILS)) > /dev/null; then \
 	    echo "read_views passed constraints with a missing pin"; exit 1; fi

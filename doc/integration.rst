@@ -15,7 +15,7 @@ south.
 ========
 
 ``make handoff`` writes the views into ``build/cvf/handoff/`` from the
-signed-off layout. The abstract and the two timing views are also committed
+signed-off layout. The abstract and the four timing views are also committed
 under ``views/`` (``make views``), and the sign-off compares them with the
 ones just built.
 
@@ -24,8 +24,10 @@ File                           Content
 =============================  ===================================================
 ``cvf.gds``                    layout, merged with the standard cells
 ``cvf.lef``                    abstract: outline, pins, obstructions on M1 to M7
-``cvf_SS.lib``                 timing view at SS, 0.63 V, 100 C (ps, fF)
-``cvf_FF.lib``                 timing view at FF
+``cvf_SS.lib``                 timing view of mode func at SS, 0.63 V, 100 C (ps, fF)
+``cvf_FF.lib``                 timing view of mode func at FF
+``cvf_shift_SS.lib``           timing view of mode shift at SS
+``cvf_shift_FF.lib``           timing view of mode shift at FF
 ``cvf.v``                      routed netlist with scan chains
 ``scan_chains.txt``            chain order, scan input to scan output
 ``cvf.SS.spef``                parasitics at SS (maximum RC)
@@ -34,14 +36,32 @@ File                           Content
 ``cvf_shift.sdc``              constraints of mode shift, budgets resolved
 ``checks/check_stages.log``    worst path of every register rank
 ``checks/check_fanout.log``    sinks per flop of both passes
+``clock_latency.txt``          clock arrival at the registers, both clocks and corners
 =============================  ===================================================
 
 Each timing view is written in a session with only its own corner loaded and
 from constraints without a driving cell, so that the fast view carries the
-fast clock-to-output and no port driver is counted twice. The views model
-mode func only: ``scan_en`` has no arc, and mode shift has constraints but
-no timing view. ``make read-views`` reads the views back as a top would
-(run record r13).
+fast clock-to-output and no port driver is counted twice. ``scan_en`` is
+held in each mode and has no arc.
+
+Every arc of the four views holds the block's own on-chip variation: the
+5% cell and net derate of the block's constraints (late 1.05, early 0.95)
+and the 10% on the SRAM macros. The top must therefore apply no derate to
+the ``cvf`` instance. Where its constraints set a global cell derate,
+they reset it to 1.0 on the instance, for example with
+``set_timing_derate -cell_delay -early 1.0 [get_cells u_cvf]`` and the same
+with ``-late``. Transitions, capacitances and limits carry no derate. In
+each view the timing groups with an ``sdf_cond`` hold the early times and
+the plain groups the late times.
+
+The writer derates the setup, hold, recovery, removal, pulse width and
+period checks itself. It gives the clock-to-output and clock tree arcs
+without derate, so ``make handoff`` scales each of them by the ratio of
+the derated to the underated arrival, measured on the layout at that port
+or clock in the same session. The ratio came out 1.0500 late and 0.9500
+early for all 82 outputs and both clocks, at both corners and in both
+modes, since no output path crosses an SRAM macro. ``make read-views``
+reads the views back as a top with no derate at all (run record r17).
 
 2. Outline and pins
 ===================
@@ -100,19 +120,22 @@ time as the block's meets the budgets when the neighbours keep their own
 share of the period.
 
 The timing views give the same ports against the block's clock pins, with
-the insertion delay inside each arc. The views were read back against the
-layout at each corner (``make read-views``, run record r13). A top that
-uses them must note three points:
+the insertion delay inside each arc. ``make read-views`` reads every view
+back as a top with no derate and compares each port's setup and hold slack,
+and the resets' recovery and removal slack, with the layout's at the same
+corner and in the same mode (run record r17). A top that uses the views
+must note two points:
 
-* The clock-to-output arcs carry no derate, while the setup and hold arcs
-  carry the block's 5%. Without a 5% late derate on the instance's cell
-  delays, outputs read 14 to 24 ps optimistic at SS.
-* The arcs of ``rst_n`` and ``presetn`` include the capture clock's
-  latency. The block bounds its reset paths by a maximum delay that ignores
-  clock latency, so the top must time reset release against the clock
-  itself.
-* The views model mode func only. ``scan_en`` has no arc, and mode shift is
-  given by its constraints alone.
+* ``rst_n`` and ``presetn`` have recovery and removal arcs against ``clk``
+  and ``pclk``, with the block's clock latency inside. The top times reset
+  release against its clock from these arcs and needs no bound of its own
+  on the reset paths inside the block. The block's own constraints bound
+  the reset paths by a maximum delay that ignores clock latency instead,
+  which the views do not model.
+* The shift views hold the same arcs as the func views, within 0.001 ps.
+  The scan flops' functional inputs stay timed with ``scan_en`` at 1, and a
+  view carries no clock period. The periods of mode shift (10 ns on both
+  clocks) come from ``cvf_shift.sdc``.
 
 Hold inside the block is met with 8.0 ps to spare at FF (sign-off, run 23).
 Flat timing at a top can read hold inside a block a few ps worse than the

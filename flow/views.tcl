@@ -107,25 +107,196 @@ if {$view in {func shift}} {
 }
 
 # -----------------------------------------------------------------------------
-# Timing view of one corner
+# Timing view of one mode and corner
 # -----------------------------------------------------------------------------
 
-# One corner a session: with several loaded, the fast view takes the slow
-# clock-to-output. The constraints are those of mode func without their
+# CVF_VIEW is the corner (SS, FF) for mode func and shift_SS or shift_FF for
+# mode shift.
+if {![regexp {^(?:(shift)_)?(SS|FF)$} $view -> mode corner]} {
+    puts "views: unknown view '$view'"
+    exit 1
+}
+if {$mode eq ""} { set mode func }
+set library [expr {$mode eq "func" ? "cvf_$corner" : "cvf_${mode}_$corner"}]
+
+# The writer's constraints are the mode's hand-off file without its
 # set_driving_cell lines, which would add the driver's delay on the clock
-# port into every arc of the view.
-read_views [list $view]
+# port into every arc. The resets also lose their maximum delay and hold
+# exception, so that the writer sees the recovery and removal checks at the
+# reset synchronizers with the clock latency inside, as the top times them.
+set text [join [read_lines $handoff_dir/cvf_$mode.sdc] "\n"]
+regsub -all {\\\n\s*} $text { } text
+set lines   {}
+set derates {}
+foreach line [split $text "\n"] {
+    if {[string match set_driving_cell* $line]} continue
+    if {[regexp {^(set_max_delay|set_false_path) } $line] && [regexp {get_ports \{(rst_n|presetn)\}} $line]} continue
+    if {[string match set_timing_derate* $line]} { lappend derates $line }
+    lappend lines $line
+}
+if {![llength $derates]} {
+    puts "views: no set_timing_derate in cvf_$mode.sdc"
+    exit 1
+}
+set writer_sdc $handoff_dir/work/cvf_${mode}_$corner.sdc
+write_lines $writer_sdc $lines
+
+# One corner a session: with several loaded, the fast view takes the slow
+# clock-to-output.
+read_views [list $corner]
 read_db $final_dir/cvf.odb
+read_sdc $writer_sdc
+read_spef $final_dir/cvf.$corner.spef
+write_timing_model -library_name $library -cell_name cvf $handoff_dir/work/$library.lib
+
+# -----------------------------------------------------------------------------
+# Derate of the delay arcs
+# -----------------------------------------------------------------------------
+
+# The writer derates the setup, hold, pulse width and period checks, but
+# gives clock-to-output and clock tree arcs without derate. Each such arc is
+# scaled by the ratio of the derated to the underated arrival, measured here
+# on its own port or clock: late times for the plain groups and the maximum
+# tree, early ones for the groups with an sdf_cond and the minimum tree.
+proc output_arrivals {} {
+    set arrivals {}
+    foreach port [get_ports -filter "direction == output"] {
+        foreach delay {max min} {
+            set ends [find_timing_paths -to $port -path_delay $delay -group_path_count 1]
+            if {![llength $ends] || [[lindex $ends 0] is_unconstrained]} continue
+            dict set arrivals [get_full_name $port] $delay [[lindex $ends 0] data_arrival_time]
+        }
+    }
+    return $arrivals
+}
+
+proc clock_arrivals {} {
+    set arrivals {}
+    foreach clock {clk pclk} {
+        set pins [all_registers -clock $clock -edge_triggered -clock_pins]
+        foreach delay {max min} {
+            set values {}
+            foreach pin $pins { lappend values [get_property $pin arrival_${delay}_rise] }
+            set values [lsort -real $values]
+            dict set arrivals $clock $delay [expr {$delay eq "max" ? [lindex $values end] : [lindex $values 0]}]
+        }
+    }
+    return $arrivals
+}
+
+set derated_ports  [output_arrivals]
+set derated_clocks [clock_arrivals]
+foreach line $derates {
+    regsub -all {(-early|-late)\s+[0-9.]+} $line {\1 1.0} line
+    eval $line
+}
+set plain_ports  [output_arrivals]
+set plain_clocks [clock_arrivals]
+
+proc ratios {derated plain} {
+    set result {}
+    dict for {name entry} $derated {
+        dict for {delay value} $entry {
+            dict set result $name $delay [expr {$value / [dict get $plain $name $delay]}]
+        }
+    }
+    return $result
+}
+set port_ratio  [ratios $derated_ports $plain_ports]
+set clock_ratio [ratios $derated_clocks $plain_clocks]
+dict for {name entry} $clock_ratio {
+    puts [format "views: clock %-5s tree scaled late %.4f early %.4f" $name [dict get $entry max] [dict get $entry min]]
+}
+set spread {}
+dict for {name entry} $port_ratio {
+    dict for {delay value} $entry { dict lappend spread $delay $value }
+}
+dict for {delay values} $spread {
+    set values [lsort -real $values]
+    puts [format "views: %d outputs, %s ratio %.4f to %.4f" [llength $values] $delay [lindex $values 0] [lindex $values end]]
+}
+
+# -----------------------------------------------------------------------------
+# View rewritten
+# -----------------------------------------------------------------------------
+
+proc format_value {value} {
+    set text [format %.2f $value]
+    set text [string trimright [string trimright $text 0] .]
+    if {$text eq "-0"} { set text 0 }
+    return $text
+}
+
+proc scale_numbers {line factor} {
+    set result ""
+    set start  0
+    foreach range [regexp -all -inline -indices -- {-?[0-9]+(?:\.[0-9]+)?(?:[eE][-+]?[0-9]+)?} $line] {
+        lassign $range first last
+        append result [string range $line $start [expr {$first - 1}]]
+        append result [format_value [expr {[string range $line $first $last] * $factor}]]
+        set start [expr {$last + 1}]
+    }
+    append result [string range $line $start end]
+    return $result
+}
+
+proc rewrite_group {pin group} {
+    global port_ratio clock_ratio
+    set type  ""
+    set early 0
+    foreach line $group {
+        regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type
+        if {[regexp {^\s*sdf_cond\s*:} $line]} { set early 1 }
+    }
+    set delay [expr {$early ? "min" : "max"}]
+    switch $type {
+        rising_edge - falling_edge {
+            if {![dict exists $port_ratio $pin $delay]} { error "no $delay arrival measured at $pin" }
+            set factor [dict get $port_ratio $pin $delay]
+        }
+        max_clock_tree_path { set factor [dict get $clock_ratio $pin max] }
+        min_clock_tree_path { set factor [dict get $clock_ratio $pin min] }
+        setup_rising - hold_rising - min_pulse_width - minimum_period { set factor "" }
+        default { error "arc $type of $pin has no rule" }
+    }
+
+    set result {}
+    set in_delay 0
+    foreach line $group {
+        if {$pin in {rst_n presetn}} {
+            regsub {timing_type : setup_rising;} $line {timing_type : recovery_rising;} line
+            regsub {timing_type : hold_rising;}  $line {timing_type : removal_rising;}  line
+        }
+        if {[regexp {^\s*cell_(rise|fall)\(} $line]} { set in_delay 1 }
+        if {$in_delay && $factor ne "" && [regexp {^\s*(values\(|")} $line]} {
+            set line [scale_numbers $line $factor]
+        }
+        if {[regexp {^\s*\}\s*$} $line]} { set in_delay 0 }
+        lappend result $line
+    }
+    return $result
+}
 
 set lines {}
-foreach line [read_lines $handoff_dir/cvf_func.sdc] {
-    if {![string match set_driving_cell* $line]} { lappend lines $line }
+set pin   ""
+set depth 0
+foreach line [drop_stamp [read_lines $handoff_dir/work/$library.lib] {^/\*.*\*/$}] {
+    if {$depth} {
+        lappend group $line
+        incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+        if {!$depth} { lappend lines {*}[rewrite_group $pin $group] }
+        continue
+    }
+    regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin
+    if {[regexp {^\s*timing\(\)\s*\{} $line]} {
+        set group [list $line]
+        set depth 1
+        continue
+    }
+    lappend lines $line
 }
-write_lines $handoff_dir/work/cvf_func_$view.sdc $lines
 
-read_sdc $handoff_dir/work/cvf_func_$view.sdc
-read_spef $final_dir/cvf.$view.spef
-write_timing_model -library_name cvf_$view -cell_name cvf $handoff_dir/work/cvf_$view.lib
-
-set lines [drop_stamp [read_lines $handoff_dir/work/cvf_$view.lib] {^/\*.*\*/$}]
-write_lines $handoff_dir/cvf_$view.lib [concat [list "/* $origin, corner $view, mode func; copied into views/ by make views */"] $lines]
+set header [list \
+    "/* $origin, corner $corner, mode $mode; copied into views/ by make views */" \
+    "/* Every delay and check holds the block's own derates, so the top sets no derate on the cvf instance. */"]
+write_lines $handoff_dir/$library.lib [concat $header $lines]

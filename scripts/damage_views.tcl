@@ -62,6 +62,37 @@ switch $damage {
         }
     }
 
+    underate {
+        # Clock-to-output arcs without the block's derate, as the writer gives
+        # them: late groups divided by 1.05, early ones (with an sdf_cond) by 0.95
+        set type  ""
+        set early 0
+        set in_table 0
+        foreach line $lines {
+            if {[regexp {^\s*timing\s*\(\s*\)} $line]} {
+                set type  ""
+                set early 0
+            }
+            regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type
+            if {[regexp {^\s*sdf_cond\s*:} $line]} { set early 1 }
+            if {$type eq "rising_edge" && [regexp {^\s*cell_(rise|fall)\s*\(} $line]} { set in_table 1 }
+            if {$in_table && [regexp {^\s*(values\s*\()?"} $line]} {
+                set divisor [expr {$early ? 0.95 : 1.05}]
+                set fixed ""
+                while {[regexp -indices {\-?[0-9]+(\.[0-9]+)?} $line span]} {
+                    lassign $span first last
+                    append fixed [string range $line 0 [expr {$first - 1}]]
+                    append fixed [format %.2f [expr {[string range $line $first $last] / $divisor}]]
+                    set line [string range $line [expr {$last + 1}] end]
+                }
+                set line "$fixed$line"
+                incr changed
+            }
+            if {$in_table && [regexp {^\s*\}} $line]} { set in_table 0 }
+            lappend out $line
+        }
+    }
+
     sdc {
         # A name that the layout lacks, and sign-off's SDC procedures sourced again
         set out $lines

@@ -42,8 +42,8 @@ proc read_lines {path} {
 # Port plan of the interface specification
 # -----------------------------------------------------------------------------
 
-# Port, direction, clock, kind, edge. Resets are bounded by a maximum delay
-# and have no hold check. scan_en is held at 0 in mode func, so the views
+# Port, direction, clock, kind, edge. Resets are timed by recovery and
+# removal against their clock. scan_en is held in both modes, so the views
 # give it no arc.
 set port_plan {
     clk             input  clk   clock  west
@@ -340,14 +340,18 @@ if {$step eq "sdc"} {
 # Timing comparison set-up
 # -----------------------------------------------------------------------------
 
-# Both sides read the hand-off constraints of mode func without their port
+# Both sides read the hand-off constraints of the mode without their port
 # delays and drivers, and time every port from a zero delay at its clock's
 # port: inputs by their slack from the port, outputs by their slack at it.
-# The resets lose their maximum delay, which ignores clock latency, and are
-# timed against their clock like the other inputs, because the view's reset
-# arcs count the capture latency. The top keeps the block's global derates,
-# which its own constraints would set too, and drops those on the block's
-# cells.
+# The resets lose their maximum delay and hold exception and are timed by
+# recovery and removal, as the top times them. The top sets no derate at
+# all, because the views hold the block's own.
+#
+# OpenSTA passes no clock edge through a clock gate whose SE pin is held at
+# 1, and would leave the gated registers of mode shift untimed. The layout
+# side therefore holds scan_en's value on the scan flops' SE pins and leaves
+# the clock gates' SE pins free, so that the gates pass the clock in both
+# modes.
 proc read_constraints {sdc side work} {
     set channel [open $sdc]
     set text [read $channel]
@@ -357,14 +361,28 @@ proc read_constraints {sdc side work} {
     foreach line [split $text "\n"] {
         if {[regexp {^(set_input_delay|set_output_delay|set_driving_cell|current_design)} $line]} continue
         if {[regexp {^(set_max_delay|set_false_path) .*get_ports \{(rst_n|presetn)\}} $line]} continue
-        if {$side eq "top" && [regexp {get_(lib_cells|cells|pins)} $line]} continue
+        if {$side eq "top" && [regexp {get_(lib_cells|cells|pins)|^set_timing_derate} $line]} continue
+        if {$side eq "layout" && [regexp {^set_case_analysis (\S+) \[get_ports \{scan_en\}\]} $line -> held]} continue
         lappend lines $line
     }
-    set path $work/constraints_$side.sdc
+    set path $work/constraints_${side}_${::mode}_$::corner.sdc
     set channel [open $path w]
     puts $channel [join $lines "\n"]
     close $channel
     read_sdc $path
+
+    if {$side eq "layout"} {
+        if {![info exists held]} {
+            puts "FAIL   read_views: no case value of scan_en in [file tail $sdc]"
+            exit 1
+        }
+        set pins {}
+        foreach pin [get_pins -hierarchical */SE] {
+            if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend pins $pin }
+        }
+        set_case_analysis $held $pins
+        puts "scan_en held at $held on [llength $pins] scan flop SE pins"
+    }
 }
 
 proc set_port_delays {} {
@@ -379,9 +397,9 @@ proc set_port_delays {} {
     }
 }
 
-# Worst setup (max) and hold (min) slack of the paths from each input and to
-# each output, as {port max min}; "none" where no path is timed. The view has
-# no removal arc, since the block's constraints check none.
+# Worst setup or recovery (max) and hold or removal (min) slack of the paths
+# from each input and to each output, as {port max min}; "none" where no path
+# is timed.
 proc port_slacks {} {
     set figures {}
     dict for {name entry} $::ports {
@@ -392,9 +410,6 @@ proc port_slacks {} {
             set side [expr {$direction eq "input" ? "-from" : "-to"}]
             set ends [find_timing_paths $side [get_ports $name] -path_delay $delay -group_path_count 1]
             set slack none
-            if {$kind eq "reset" && $delay eq "min"} {
-                set ends {}
-            }
             if {[llength $ends] && ![[lindex $ends 0] is_unconstrained]} {
                 set slack [ps [[lindex $ends 0] slack]]
             }
@@ -408,6 +423,11 @@ proc port_slacks {} {
 set corner [expr {[info exists ::env(VIEWS_CORNER)] ? $::env(VIEWS_CORNER) : ""}]
 if {$corner ni $corners} {
     puts "FAIL   read_views: no corner of $corners in VIEWS_CORNER"
+    exit 1
+}
+set mode [expr {[info exists ::env(VIEWS_MODE)] ? $::env(VIEWS_MODE) : ""}]
+if {![dict exists $mode_values $mode]} {
+    puts "FAIL   read_views: no mode of [dict keys $mode_values] in VIEWS_MODE"
     exit 1
 }
 set work $::env(VIEWS_WORK)
@@ -429,11 +449,25 @@ if {$step eq "layout"} {
     set_port_delays
     read_spef $spef
 
-    set channel [open $work/layout_$corner.txt w]
-    puts $channel "# $def, $spef, $corner"
-    foreach row [port_slacks] { puts $channel $row }
+    # Latest late and earliest early clock arrival at the registers, against
+    # which the view's clock tree arcs are read
+    set clock_rows {}
+    foreach clock {clk pclk} {
+        set latest  {}
+        set earliest {}
+        foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+            lappend latest   [get_property $pin arrival_max_rise]
+            lappend earliest [get_property $pin arrival_min_rise]
+        }
+        lappend clock_rows [list tree:$clock [lindex [lsort -real $latest] end] [lindex [lsort -real $earliest] 0]]
+    }
+
+    set figures $work/layout_${mode}_$corner.txt
+    set channel [open $figures w]
+    puts $channel "# $def, $spef, $sdc, $corner"
+    foreach row [concat [port_slacks] $clock_rows] { puts $channel $row }
     close $channel
-    puts "PASS   read_views layout: port slacks of $def at $corner written to $work/layout_$corner.txt"
+    puts "PASS   read_views layout: port slacks of $def in mode $mode at $corner written to $figures"
     exit
 }
 
@@ -456,6 +490,7 @@ check_origin $lib $def
 # Pins, directions, clocks and arcs as written
 set pins {}
 set attributes {}
+set tree_arcs {}
 set in_cell 0
 foreach line [read_lines $lib] {
     if {[regexp {^\s*(nom_voltage|nom_temperature|time_unit)\s*:\s*"?([^";]+)} $line -> key value]} {
@@ -475,6 +510,13 @@ foreach line [read_lines $lib] {
     if {[regexp {^\s*related_pin\s*:\s*"?([^";]+)} $line -> value]} { set related $value }
     if {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
         dict set pins $pin arcs [concat [dict get $pins $pin arcs] [list "$related $type"]]
+    }
+    if {[info exists type] && $type in {max_clock_tree_path min_clock_tree_path}} {
+        if {[regexp {^\s*cell_rise\s*\(} $line]} { set tree_rise 1 }
+        if {[info exists tree_rise] && [regexp {values\s*\(\s*"\s*(-?[0-9.]+)} $line -> value]} {
+            dict set tree_arcs $pin $type $value
+            unset tree_rise
+        }
     }
 }
 
@@ -517,7 +559,7 @@ dict for {name entry} $ports {
     set arcs [dict get $pin_entry arcs]
     switch $kind {
         clock  { set wanted [list "$name minimum_period" "$name min_pulse_width"] }
-        reset  { set wanted [list "$clock setup_rising"] }
+        reset  { set wanted [list "$clock recovery_rising" "$clock removal_rising"] }
         static { set wanted {} }
         data   {
             set wanted [expr {$direction eq "input" ? [list "$clock setup_rising" "$clock hold_rising"] : [list "$clock rising_edge"]}]
@@ -526,7 +568,12 @@ dict for {name entry} $ports {
     foreach arc $wanted {
         if {$arc ni $arcs} { miss "$name has no arc '$arc'" }
     }
-    if {$kind eq "static" && [llength $arcs]} { miss "$name, held in mode func, has arcs $arcs" }
+    if {$kind eq "static" && [llength $arcs]} { miss "$name, held in mode $mode, has arcs $arcs" }
+    if {$kind eq "reset"} {
+        foreach arc $arcs {
+            if {[lindex $arc 1] in {setup_rising hold_rising}} { miss "$name has the data arc '$arc'" }
+        }
+    }
     incr arcs_seen [llength $arcs]
 }
 foreach name [dict keys $pins] {
@@ -556,13 +603,13 @@ dict for {name entry} $buses {
     lappend declarations [format "  %s %s%s;" $direction [expr {$high >= 0 ? "\[$high:0\] " : ""}] $name]
     lappend connections ".$name\($name\)"
 }
-set channel [open $work/top_$corner.v w]
+set channel [open $work/top_${mode}_$corner.v w]
 puts $channel "module cvf_top ([join [dict keys $buses] {, }]);"
 puts $channel [join $declarations "\n"]
 puts $channel "  cvf u_cvf ([join $connections {, }]);"
 puts $channel "endmodule"
 close $channel
-read_verilog $work/top_$corner.v
+read_verilog $work/top_${mode}_$corner.v
 link_design cvf_top
 
 read_constraints $sdc top $work
@@ -610,7 +657,48 @@ foreach row [port_slacks] {
     }
 }
 
-set channel [open $work/compare_$corner.txt w]
+# The clock tree arcs at an input transition of 0 against the latest late
+# and earliest early arrival at the registers
+foreach clock {clk pclk} {
+    if {![dict exists $layout tree:$clock]} {
+        miss "no layout clock arrival of $clock"
+        continue
+    }
+    lassign [dict get $layout tree:$clock] latest earliest
+    foreach type {max_clock_tree_path min_clock_tree_path} own [list $latest $earliest] {
+        if {![dict exists $tree_arcs $clock $type]} {
+            miss "$clock has no $type arc"
+            continue
+        }
+        set view [dict get $tree_arcs $clock $type]
+        if {abs($view - $own) > $optimistic_ps} {
+            miss [format "%s %s: %.2f ps in the view, %.2f ps at the registers" $clock $type $view $own]
+        } else {
+            pass [format "%s %s: %.2f ps in the view, %.2f ps at the registers" $clock $type $view $own]
+        }
+    }
+}
+
+# A top that derates its own cells globally and resets the derate to 1.0 on
+# the cvf instance, as the integration notes ask, must read the same slacks.
+set plain [port_slacks]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+set_timing_derate -early 1.0 -cell_delay [get_cells u_cvf]
+set_timing_derate -late  1.0 -cell_delay [get_cells u_cvf]
+set moved 0
+foreach row $plain other [port_slacks] {
+    if {$row ne $other} {
+        incr moved
+        if {$moved <= 5} { miss "with a global derate and none on the instance, [lindex $row 0] reads $other, not $row" }
+    }
+}
+if {$moved > 5} { miss "with a global derate and none on the instance, [expr {$moved - 5}] more ports moved" }
+if {!$moved} { pass "a global derate reset on the cvf instance leaves every port slack as it is" }
+
+set channel [open $work/compare_${mode}_$corner.txt w]
 puts $channel [format "%-16s %-5s %10s %10s %8s" port check layout_ps view_ps gap_ps]
 foreach row $rows { puts $channel [format "%-16s %-5s %10.2f %10.2f %8.2f" {*}$row] }
 close $channel
@@ -639,4 +727,4 @@ foreach check {max min} {
 puts ""
 pass [format "%d port slacks compared at %s, largest gap %.2f ps" $compared $corner $worst]
 
-finish "top $corner" "[dict size $pins] pins, $compared port slacks from $pessimistic_ps ps under to $optimistic_ps ps over the layout's"
+finish "top $mode $corner" "[dict size $pins] pins, $compared port slacks from $pessimistic_ps ps under to $optimistic_ps ps over the layout's"
