@@ -7,11 +7,6 @@ source scripts/check_design.tcl
 set skew_limit      30.0
 set insertion_limit 300.0
 
-# A net of the clock network that drives more loads than this has no tree
-# below it. The tree builder's leaf clusters stay well under it, and the
-# unbuffered clock of a placed design is far over it.
-set leaf_limit      64
-
 set ::env(CHECK_TREE) 1
 open_checked_layout
 set block [ord::get_db_block]
@@ -20,24 +15,35 @@ set block [ord::get_db_block]
 # Clock network
 # -----------------------------------------------------------------------------
 
-# Walks from the clk port through repeaters and clock gates. Every other cell
-# input on the way is a sink.
+# Walks from the clk port through repeaters and clock gates, counting the
+# tree levels passed. A repeater is a tree level when its input net feeds
+# another repeater too, so that a lone port buffer or an unbranched chain
+# counts for nothing. Every other cell input on the way is a sink, and a sink
+# reached with no tree level behind it has no tree.
 set port [$block findBTerm clk]
 if {$port eq "NULL" || [$port getNet] eq "NULL"} { check_fail "no clk port or net" }
 
-set pending   [list [$port getNet]]
+set pending   [list [list [$port getNet] 0]]
 set seen      [dict create]
 set repeaters 0
 set gates     0
 set widest    0
 set widest_net ""
 set sink_count 0
+set bare_sinks 0
+set bare_example ""
 while {[llength $pending]} {
-    set net [lindex $pending 0]
+    lassign [lindex $pending 0] net depth
     set pending [lrange $pending 1 end]
     if {[dict exists $seen [$net getId]]} continue
     dict set seen [$net getId] 1
     set loads 0
+    set branches 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "INPUT" && [regexp {^(BUF|INV|HB[0-9]|CKINV|CKBUF)} [[[$iterm getInst] getMaster] getName]]} {
+            incr branches
+        }
+    }
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
         incr loads
@@ -47,14 +53,20 @@ while {[llength $pending]} {
         if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
             set through 1
             incr gates
+            set below $depth
         } elseif {$through} {
             incr repeaters
+            set below [expr {$depth + ($branches > 1)}]
         } else {
             incr sink_count
+            if {!$depth} {
+                incr bare_sinks
+                if {$bare_example eq ""} { set bare_example "[$inst getName]/[[$iterm getMTerm] getName]" }
+            }
         }
         if {!$through} continue
         foreach out [$inst getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pending [$out getNet] }
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pending [list [$out getNet] $below] }
         }
     }
     if {$loads > $widest} {
@@ -63,9 +75,10 @@ while {[llength $pending]} {
     }
 }
 puts "clock network: $repeaters repeaters, $gates clock gates, $sink_count sinks, widest net $widest_net ($widest loads)"
+puts "sinks with no tree level between them and the clk port: $bare_sinks"
 
-if {!$repeaters || $widest > $leaf_limit} {
-    check_fail "check_clock: clk has no clock tree (widest net $widest loads, $repeaters repeaters)"
+if {!$repeaters || $bare_sinks} {
+    check_fail "check_clock: clk has no clock tree ($bare_sinks of $sink_count sinks behind no tree level, such as $bare_example; $repeaters repeaters)"
 }
 
 # -----------------------------------------------------------------------------

@@ -100,12 +100,17 @@ check-slvt-fails:
 	    echo "check_slvt passed a damaged layout"; exit 1; fi
 	grep '^FAIL   check_slvt: SLVT' $(CHECKS)/fails/check_slvt.log
 
-# The placed design has no clock tree.
+# The placed design has no clock tree, and in the damaged copy one register
+# hangs on the clk port's net ahead of the tree.
 check-clock-fails:
 	@mkdir -p $(CHECKS)/fails
 	if $(call check_layout,check_clock.tcl,$(CHECKS)/fails/check_clock.log,$(BUILD)/dplace.def); then \
 	    echo "check_clock passed a layout without a clock tree"; exit 1; fi
 	grep 'no clock tree' $(CHECKS)/fails/check_clock.log
+	$(call damage_layout,clock_bare,$(CHECKS)/fails/clock_bare.def)
+	if $(call check_layout,check_clock.tcl,$(CHECKS)/fails/check_clock_bare.log,$(CHECKS)/fails/clock_bare.def); then \
+	    echo "check_clock passed a register ahead of the tree"; exit 1; fi
+	grep 'no clock tree (1 of ' $(CHECKS)/fails/check_clock_bare.log
 
 # -----------------------------------------------------------------------------
 # Clock-path slew

@@ -113,6 +113,23 @@ switch $mode {
         $widest swapMaster [$db findMaster BUFx2_ASAP7_75t_R]
         puts "damage: [$widest getName] on net [$net getName] ($widest_loads pins) downsized from $old to BUFx2_ASAP7_75t_R"
     }
+    clock_bare {
+        # One register's clock pin moves from its leaf net onto the clk port's
+        # own net, ahead of every tree buffer.
+        set root [[$block findBTerm clk] getNet]
+        set moved ""
+        foreach inst [$block getInsts] {
+            if {![string match SDF* [[$inst getMaster] getName]]} continue
+            set pin [$inst findITerm CLK]
+            if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [$pin getNet] eq $root} continue
+            $pin disconnect
+            $pin connect $root
+            set moved [$inst getName]
+            break
+        }
+        if {$moved eq ""} { check_fail "damage_layout: no scan flop to move" }
+        puts "damage: $moved/CLK moved onto net [$root getName]"
+    }
     placed {
         # Bank A leaves the core, line 0 turns, line 1 lands on line 0 unfixed,
         # line 2 and one standard cell lose a supply pin.
