@@ -6,6 +6,9 @@
 Layout runs
 =============================
 
+1. Runs
+=======
+
 Each run that decided a setting is listed below, with a record of its own
 where one exists. Setup is the worst slack at SS and hold the worst at FF, in
 ps, on placement estimates at the tree stage, on global routes at the route
@@ -23,17 +26,17 @@ Run  Change                          Stage   Setup     TNS       Hold FF  Overfl
 4    first route, late fillers       route   -44.8     -16,480   +7.9     2         0     42.0   r03_route_fill
 5    decaps and fillers before DR    route   -44.8     -16,480   +7.9     2         0     42.0   r03_route_fill
 6    ECO on extracted wires          final   -22.3     -3,429    +13.2    2         0     41.8   r04_eco_ports
-7    RTL 14:44, chain, port bufs     final   -19.3     -1,630    +10.0    .         0     .      r05_signoff_first
+7    RTL update, chain, port bufs    final   -19.3     -1,630    +10.0    .         0     .      r05_signoff_first
 8    memory lead 10 ps               final   -0.02     0         +13.4    5         0     .      r06_memory_lead
 9    lead 10, ECO margin 5           eco     +0.9      0         +13.4    5         1     41.4   r06_memory_lead
 10   memory lead 15 ps               final   -13.6     -507      +9.6     .         0     41.5   r06_memory_lead
-11   RTL 15:08                       final   +17.2     0         +5.7     11        0     42.3   r07_rtl_update
-12   RTL 15:14                       final   +16.1     0         +8.5     8         0     42.3   r07_rtl_update
-13   RTL 15:32, routing from M2      final   +20.5     0         +5.1     8         0     42.2   r08_signoff_second
-14   RTL 15:33                       final   +9.6      0         +3.9     .         0     42.3   r09_clock_check
+11   pipelined RTL, zero-wait APB    final   +17.2     0         +5.7     11        0     42.3   r07_rtl_update
+12   RTL update                      final   +16.1     0         +8.5     8         0     42.3   r07_rtl_update
+13   RTL update, routing from M2     final   +20.5     0         +5.1     8         0     42.2   r08_signoff_second
+14   RTL update                      final   +9.6      0         +3.9     .         0     42.3   r09_clock_check
 15   ICGx2 SLVT clock gates          final   +7.5      0         +8.6     82        0     42.6   r09_clock_check
 16   short memory chains             final   +1.1      0         +6.7     45        0     42.6   r09_clock_check
-17   RTL 16:22, ICGx1, chains        final   +13.8     0         +5.6     1         0     46.5   r10_signoff_last
+17   four lanes, ICGx1, chains       final   +13.8     0         +5.6     1         0     46.5   r10_signoff_last
 18   ICGx4 clock gates               cts     +2.4      0         +7.3     .         .     .      r11_clock_budget
 19   BUFx16f tree, gates moved       final   +7.2      0         +4.3     .         0     .      r11_clock_budget
 20   gate moves timed                final   +6.2      0         +4.5     .         0     .      r11_clock_budget
@@ -43,12 +46,14 @@ Run  Change                          Stage   Setup     TNS       Hold FF  Overfl
 24   clean checkout of 9a5fcdc       final   +4.3      0         +9.7     7         0     46.4   r15_release
 ===  ==============================  ======  ========  ========  =======  ========  ====  =====  =====================
 
-Runs 1 to 6 used the RTL of 14:15 and runs 7 to 10 that of 14:44. Run 7 was
-signed off in full (r05), and run 12 in the second whole run (r08), whose
-DRC marker led to run 13. Runs 14, 15 and 17 were signed off in full (r09,
-r10), and run 17 passed. Sign-off read setup 1.1 to 2.3 ps better than the
-flow on runs 12, 13, 14 and 17, and 4.3 ps worse on run 15 (+3.2 against
-+7.5); hold stayed within 2.1 ps of the flow's.
+Runs 1 to 6 used the RTL of commit 24e10f3 with arithmetic units that were
+not yet committed, and runs 7 to 10 the RTL of commit e702fce with later
+edits (section 2). Run 7 was signed off in full (r05), and run 12 in the
+second whole run (r08), whose DRC marker led to run 13. Runs 14, 15 and 17
+were signed off in full (r09, r10), and run 17 passed. Sign-off read setup
+1.1 to 2.3 ps better than the flow on runs 12, 13, 14 and 17, and 4.3 ps
+worse on run 15 (+3.2 against +7.5); hold stayed within 2.1 ps of the
+flow's.
 
 Runs 18 to 21 started from the placement of run 17 and were judged by
 check_clock (r11). Run 19 passed the slack, electrical and clocks parts of
@@ -74,3 +79,93 @@ read back (r13).
 Run 24 is ``make signoff`` in a fresh clone of commit 9a5fcdc with an empty
 build folder. It rebuilt run 23's final DEF byte for byte and ended SIGNOFF
 OPEN with only the die-area goal open (r15). It is release 1.0.
+
+2. Commits
+==========
+
+Every run is listed below with the commit of its RTL, which is the last
+commit that changed ``rtl/`` before the run, and the commit of the flow that
+built it. Where a run was built from work that was never committed, the
+nearest commit is given instead. The RTL state then carries the time of day
+by which the records name it, on the clock of the commit dates (UTC), and the
+last column names the settings in which the run differed from the flow
+commit.
+
+===  =======  ==============  =======  ==========================================================
+Run  RTL      RTL state       Flow     Flow as built, against the flow commit
+===  =======  ==============  =======  ==========================================================
+1    24e10f3  14:15           a076e4c  cts_buffer BUFx12_ASAP7_75t_L, memory pins on nearest leaf
+2    24e10f3  14:15           a076e4c  cts_buffer BUFx12_ASAP7_75t_L, own memory buffer, no chain
+3    24e10f3  14:15           a076e4c  own memory buffer, no chain
+4    24e10f3  14:15           a076e4c  as run 3, route_bottom M1, fillers after detailed routing
+5    24e10f3  14:15           a076e4c  as run 3, route_bottom M1
+6    24e10f3  14:15           a076e4c  as run 3, route_bottom M1
+7    e702fce  14:44           a076e4c  memory_clock_lead 0, route_bottom M1
+8    e702fce  14:44           a076e4c  route_bottom M1
+9    e702fce  14:44           a076e4c  eco_margin 5, route_bottom M1
+10   e702fce  14:44           a076e4c  memory_clock_lead 15, route_bottom M1
+11   36c7958  15:08           a076e4c  route_bottom M1
+12   36c7958  15:14           a076e4c  route_bottom M1
+13   36c7958  15:32           a076e4c  memory chains not measured after placement
+14   36c7958  15:33           a076e4c  memory chains not measured after placement
+15   36c7958  15:33           a076e4c  clock gates set to ICGx2_ASAP7_75t_SL before the tree
+16   36c7958  15:33           a076e4c  ICGx2_ASAP7_75t_SL clock gates, short memory chains preferred
+17   ecd938c  as committed    a076e4c  as committed
+18   ecd938c  as committed    a076e4c  clock gates set to ICGx4_ASAP7_75t_R before the tree
+19   ecd938c  as committed    f0ab96c  gate moves chosen by wire estimate, not timed
+20   ecd938c  as committed    f0ab96c  gate moves timed against their own branch alone
+21   ecd938c  as committed    f0ab96c  as committed
+22   bf0d78c  as committed    cf12a41  slvt_share 0.32, no clock-path transition limit
+23   bf0d78c  as committed    f7431dc  as committed (the flow of 1df1298 at eight threads)
+24   bf0d78c  as committed    9a5fcdc  as committed
+===  =======  ==============  =======  ==========================================================
+
+Runs 17, 21, 23 and 24 are rebuilt by checking out the flow commit and
+running ``make gds``. The checkout holds exactly the RTL of the RTL commit,
+because no change to ``rtl/`` lies between the two. Every run was made at
+eight threads, and the layout repeats exactly only at a fixed thread count,
+so a flow commit older than f7431dc needs ``make gds THREADS=8``. Runs 18 to
+20 and 22 differ from their flow commit as the table gives, in code or
+settings that no commit holds, and runs 1 to 16 cannot be rebuilt from the
+repository.
+
+The clock tree, routing and ECO stages were first committed in a076e4c,
+which is the flow of run 17. It is the nearest flow commit for runs 1 to 16,
+but its checkout carries the four-lane RTL of ecd938c, not the RTL of those
+runs. Runs 1 to 6 had no port buffers (r04), and runs 1 to 14 did not
+measure the memory chains after placement (r09), which changed no chain on
+the RTL of 15:33.
+
+Commit 24e10f3 (14:13) is the last RTL commit before 14:15, but it lacks
+``cvf_dot9``, ``cvf_requant`` and ``cvf_shift_round``, which were first
+committed in e702fce (14:33). It does not synthesize alone, and whether the
+units of e702fce equal those that runs 1 to 6 used is not recorded. The RTL
+change of 14:44 (r01) came after e702fce and was never committed as built.
+The next RTL commit, 36c7958 (14:48), changes only the APB register file,
+which r07 counts among the changes of the RTL of 15:08. The RTL of 36c7958
+synthesizes to 6,168 registers at three lanes (run record on the lane
+count), against the 6,419 flops that run 7 placed.
+
+The RTL states of 15:08 to 15:33 lie between 36c7958 and fdf97a7 (16:22),
+and none of them was committed. Commit fdf97a7 holds the pipelining of r07
+in its final form, together with the packer fix of 16:22. The record of run
+17 names the RTL of 16:22, which is fdf97a7, but run 17 was built at four
+lanes (53,035 cells), which commit ecd938c (16:24) sets on top of fdf97a7
+and nothing more. The whole sign-off of r12 rebuilt run 17 from a clone of
+f9a8a56, whose layout flow equals that of a076e4c.
+
+Runs 18 to 21 use the RTL of ecd938c and start from the placement of run 17,
+which the flow of f0ab96c repeats. Runs 19 and 20 are attempts 2 and 3a of
+r11, which already had the BUFx16f tree and chains of up to six. Commit
+f0ab96c holds attempt 3b, which is run 21, and r12 rebuilt run 21 from it
+before its whole sign-off.
+
+Runs 22 to 24 come from release commit 9a5fcdc or its ancestors. Commit
+cf12a41 raises slvt_share to 0.33 in the same change as the clock-cell rule
+of the SLVT cap and the balance in the ECO stage, so run 22, built with 0.32
+and without the clock-path transition limit of 1df1298, matches no commit.
+Run 23 has the flow of cf12a41 and the constraints of 1df1298. Commit
+f7431dc only makes eight threads the default, and run 23 was signed off from
+a clone of it. Between f7431dc and 9a5fcdc only the hand-off views, the
+pictures and the project's checks changed, and run 24 rebuilt the final DEF
+of run 23 byte for byte.
