@@ -202,7 +202,7 @@ Die area                       31,371.5 um2 against the goal of 24,600 um2; the
 Arithmetic proof               ring algebra joins the proved and enumerated
                                parts (specification, section 1.4)
 Mutant of the frame count      bit 12 of its synchronizer survives the sign-off's
-                               bench; the run that catches it takes 89 s
+                               bench; the run that catches it takes 72 s (r16)
 Hold margin                    8.0 ps at FF
 SRAM views                     typical only; timing, power and IR are estimates
 =============================  ==================================================

@@ -158,7 +158,7 @@ a rising edge of ``clk`` where ``res_valid`` and ``res_ready`` are both 1.
 --------------------
 
 With both streams unthrottled, the displacement pass retires LANES entries a
-cycle (three in this build) and a strip row takes 82 steps of 24 / LANES
+cycle (four in this build) and a strip row takes 82 steps of 24 / LANES
 cycles. The last two output rows of a frame are produced by two drain periods
 that follow the frame's last strip row whatever comes next, so ``res_last``
 leaves without a following frame. Result rows lag their input rows by two

@@ -76,9 +76,11 @@ Other open points:
   and final adders are proved or enumerated, and the netlist is proved
   equal to the RTL.
 * One mutant survives the sign-off's bench: bit 12 of the frame count's
-  synchronizer. Run `frames` of the testbench catches it, but takes 89 s
+  synchronizer. Run `frames` of the testbench catches it, but takes 72 s
   against the bench's budget of 40 s for all runs, so it runs only with
-  `make -f tests/tests.mk bench-long`.
+  `make -f tests/tests.mk bench-long`. It must pass 4,096 frames of the
+  smallest legal size, 1,476 cycles each, and the twelve sign-off runs
+  already take 9 to 11 s (`runs/r16_frame_count.rst`).
 * Hold at FF has 8.0 ps of margin, and the design relies on the fakeram
   holding its read data while not enabled (`doc/integration.rst`).
 * The timing views carry no derate on clock-to-output arcs and count the
