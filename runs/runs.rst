@@ -44,6 +44,7 @@ Run  Change                          Stage   Setup     TNS       Hold FF  Overfl
 22   tree kept SLVT, clock balance   eco     +0.5      0         +5.9     5         0     .      r14_clock_balance
 23   SLVT share 33%, clock slew      final   +4.3      0         +9.7     7         0     46.4   r14_clock_balance
 24   clean checkout of 9a5fcdc       final   +4.3      0         +9.7     7         0     46.4   r15_release
+25   clean checkout of cf11f4f       final   +4.3      0         +9.7     7         0     46.4   r17_release_1_1
 ===  ==============================  ======  ========  ========  =======  ========  ====  =====  =====================
 
 Runs 1 to 6 used the RTL of commit 24e10f3 with arithmetic units that were
@@ -79,6 +80,11 @@ read back (r13).
 Run 24 is ``make signoff`` in a fresh clone of commit 9a5fcdc with an empty
 build folder. It rebuilt run 23's final DEF byte for byte and ended SIGNOFF
 OPEN with only the die-area goal open (r15). It is release 1.0.
+
+Run 25 is the same in a fresh clone of commit cf11f4f, which changes the
+hand-off views and the project's checks but no stage of the layout. It
+rebuilt the same final DEF byte for byte and gave the sign-off figures of
+run 24 (r17). It is release 1.1.
 
 2. Commits
 ==========
@@ -118,9 +124,10 @@ Run  RTL      RTL state       Flow     Flow as built, against the flow commit
 22   bf0d78c  as committed    cf12a41  slvt_share 0.32, no clock-path transition limit
 23   bf0d78c  as committed    f7431dc  as committed (the flow of 1df1298 at eight threads)
 24   bf0d78c  as committed    9a5fcdc  as committed
+25   bf0d78c  as committed    cf11f4f  as committed
 ===  =======  ==============  =======  ==========================================================
 
-Runs 17, 21, 23 and 24 are rebuilt by checking out the flow commit and
+Runs 17, 21, 23, 24 and 25 are rebuilt by checking out the flow commit and
 running ``make gds``. The checkout holds exactly the RTL of the RTL commit,
 because no change to ``rtl/`` lies between the two. Every run was made at
 eight threads, and the layout repeats exactly only at a fixed thread count,

@@ -12,7 +12,7 @@ holds the notes for the NPU top.
 
 ![cvf by unit, 354 x 89 um](runs/cvf_layout.png)
 
-The picture shows the final layout of run 23, which run 24 rebuilt exactly,
+The picture shows the final layout of run 23, which runs 24 and 25 rebuilt exactly,
 with the routing hidden (`make picture`). Cells are coloured by unit,
 clock-tree and repair buffers are grey, and the two displacement banks and
 four line SRAMs are outlined. West of bank A lie the register file, the
@@ -23,15 +23,16 @@ The routed view is `runs/cvf_routed.png`.
 
 ## Status
 
-The block is not signed off. The whole sign-off of release 1.0 ends
-**SIGNOFF OPEN**: 29 checks passed, and the one open item is the
+The block is not signed off. The whole sign-off of release 1.1 ends
+**SIGNOFF OPEN**: 28 checks passed, and the one open item is the
 specification's die-area goal, which no outline that holds the upright
 displacement bank can meet. That cause also rules out the 53% starting
 utilization. Every other target is met, and the project's own checks all
-pass. The figures below are those of run 24 unless the last
-column says otherwise: `make signoff` in a fresh clone of commit `9a5fcdc`
-with an empty build folder, which rebuilt the layout of run 23 exactly
-(`runs/r15_release.rst`). Figures that depend on the fakeram views, which
+pass. The figures below are those of run 25 unless the last column says
+otherwise: `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit
+`cf11f4f` with an empty build folder, which rebuilt the layout of runs 23
+and 24 byte for byte and gave the same sign-off figures
+(`runs/r17_release_1_1.rst`). Figures that depend on the fakeram views, which
 are typical only, are estimates: timing through the SRAMs, power and IR
 drop.
 
@@ -83,10 +84,46 @@ Other open points:
   already take 9 to 11 s (`runs/r16_frame_count.rst`).
 * Hold at FF has 8.0 ps of margin, and the design relies on the fakeram
   holding its read data while not enabled (`doc/integration.rst`).
-* The timing views carry no derate on clock-to-output arcs and count the
-  clock latency into the reset arcs (integration notes, section 4).
 * Global routing ends with 7 gcell edges over the capacity left by the 25%
   layer adjustment, none short of real tracks.
+
+## Release 1.1
+
+Release 1.1 is commit `cf11f4f`. It keeps the layout of release 1.0 and
+changes its timing views and records. From a fresh clone of that commit
+with an empty build folder (run 25, `runs/r17_release_1_1.rst`):
+
+* `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF OPEN (28 passed, the
+  die-area goal open, the record not compared) with the figures of run 24,
+  and every project check passed. The final DEF equals that of run 24 byte
+  for byte.
+* `make handoff` wrote every view, and `make read-views` and `make
+  read-views-fails` passed.
+* `signoff run signoff/cvf.toml --release` gave SIGNOFF FAIL: 29 checks
+  passed, the record among them, and the die-area goal failed, since
+  nothing may stay open at a release.
+
+Changed since release 1.0:
+
+* Every arc of the timing views holds the block's own derate, and the top
+  sets none on the instance (integration notes, section 1). The
+  clock-to-output and clock tree arcs, which the writer gives without
+  derate, are scaled by the derated over underated arrival measured on the
+  layout (1.05 late, 0.95 early).
+* The resets have recovery and removal arcs with the clock latency inside.
+* Mode shift has timing views of its own (`cvf_shift_SS.lib`,
+  `cvf_shift_FF.lib`), committed and compared by the sign-off.
+* `make read-views` times the top with no derate, in both modes at both
+  corners, resets included. Every port lies within -1.18 and +0.13 ps of the
+  layout's slack, where the views of release 1.0 read up to 24.02 ps
+  optimistic and fail with 176 misses a corner.
+* `check_clock` decides a missing tree by structure instead of a load count.
+* The run table names the RTL and flow commits of every run.
+* The frame-count mutant had a second attempt (`runs/r16_frame_count.rst`).
+
+Open: the die-area goal (31,371.5 um2 against 24,600 um2, set by the bank
+height), and the frame-count mutant, whose catching run takes 72 s against
+the bench's 40 s.
 
 ## Release 1.0
 
@@ -164,7 +201,7 @@ from `$FLOW_HOME`.
 | `flow/` | layout scripts, one per stage |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `views/` | committed LEF abstract and SS and FF timing views (generated) |
+| `views/` | committed LEF abstract and SS and FF timing views of both modes (generated) |
 | `tools/` | everything that names the tools, with versions |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records, layout picture, recorded sign-off figures |
