@@ -212,7 +212,13 @@ read_top = $(call read_views,top,VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_LEF=$(3
 
 READ_LAYOUT := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(READ_BACK)/layout_$(mode)_$(corner).txt))
 
-read-views: $(HANDOFF_VIEWS) $(HANDOFF_SDC) $(READ_LAYOUT)
+# A second operating point of mode func, away from the specification's loads
+# and ideal inputs: 20 fF on every output and 40 ps at every input
+READ_HEAVY   := $(HANDOFF)/read_heavy
+HEAVY        := VIEWS_LOAD=20 VIEWS_TRANSITION=40
+HEAVY_LAYOUT := $(foreach corner,$(CORNERS),$(READ_HEAVY)/layout_func_$(corner).txt)
+
+read-views: $(HANDOFF_VIEWS) $(HANDOFF_SDC) $(READ_LAYOUT) $(HEAVY_LAYOUT)
 	status=0; \
 	$(call read_views,abstract,VIEWS_LEF=$(VIEWS_FROM)/cvf.lef,$(READ_BACK)/abstract.log,$(READ_BACK)) || status=1; \
 	for mode in $(MODES); do \
@@ -222,6 +228,11 @@ read-views: $(HANDOFF_VIEWS) $(HANDOFF_SDC) $(READ_LAYOUT)
 	$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
 	$(call read_top,$(mode),$(corner),$(VIEWS_FROM)/cvf.lef,$(VIEWS_FROM)/$(call view_lib,$(mode),$(corner)),$(READ_BACK)/top_$(mode)_$(corner).log,$(READ_BACK)) \
 	    | grep -vE '^\[(INFO|WARNING)' || status=1; )) \
+	$(foreach corner,$(CORNERS),\
+	$(HEAVY) $(call read_views,top,VIEWS_MODE=func VIEWS_CORNER=$(corner) VIEWS_LEF=$(VIEWS_FROM)/cvf.lef \
+	    VIEWS_LIB=$(VIEWS_FROM)/cvf_$(corner).lib VIEWS_SDC=$(HANDOFF)/cvf_func.sdc \
+	    VIEWS_FIGURES=$(READ_HEAVY)/layout_func_$(corner).txt,$(READ_HEAVY)/top_$(corner).log,$(READ_HEAVY)) \
+	    | grep -E '^(ok .*largest|MISS|PASS|FAIL|note) ' || status=1; ) \
 	exit $$status
 
 # The routed block's port slacks in one mode at one corner
@@ -232,10 +243,17 @@ $(READ_BACK)/layout_%.txt: $(FINAL)/cvf.def $(HANDOFF_SDC) scripts/read_views.tc
 	    VIEWS_SDC=$(HANDOFF)/cvf_$$mode.sdc,$(READ_BACK)/layout_$*.log,$(READ_BACK)) \
 	    | grep -E '^(MISS|PASS|FAIL) '
 
+$(READ_HEAVY)/layout_func_%.txt: $(FINAL)/cvf.def $(HANDOFF)/cvf_func.sdc scripts/read_views.tcl
+	@mkdir -p $(READ_HEAVY)
+	$(call read_views,layout,$(HEAVY) VIEWS_MODE=func VIEWS_CORNER=$* VIEWS_SPEF=$(FINAL)/cvf.$*.spef \
+	    VIEWS_SDC=$(HANDOFF)/cvf_func.sdc,$(READ_HEAVY)/layout_$*.log,$(READ_HEAVY)) \
+	    | grep -E '^(MISS|PASS|FAIL) '
+
 # Damaged copies must fail: vol_data[0] moved to the west edge and an M8
 # obstruction in the abstract, res_valid's clock-to-output 30 ps short and
-# the clock-to-output arcs without their derate in the SS view, and a
-# missing pin and a sourced file in the func constraints.
+# the clock-to-output arcs without their derate in the SS view, a top whose
+# global derate reaches the cvf instance, and a missing pin and a sourced
+# file in the func constraints.
 read-views-fails: $(HANDOFF_VIEWS) $(HANDOFF)/cvf_func.sdc $(READ_BACK)/layout_func_SS.txt
 	@mkdir -p $(VIEWS_FAILS)
 	tclsh scripts/damage_views.tcl side $(HANDOFF)/cvf.lef $(VIEWS_FAILS)/side.lef
@@ -254,6 +272,9 @@ read-views-fails: $(HANDOFF_VIEWS) $(HANDOFF)/cvf_func.sdc $(READ_BACK)/layout_f
 	if $(call read_top,func,SS,$(HANDOFF)/cvf.lef,$(VIEWS_FAILS)/cvf_SS_underated.lib,$(VIEWS_FAILS)/underate.log,$(VIEWS_FAILS)) > /dev/null; then \
 	    echo "read_views passed clock-to-output arcs without their derate"; exit 1; fi
 	grep 'MISS.*res_valid max' $(VIEWS_FAILS)/underate.log
+	if VIEWS_INSTANCE_DERATE=keep $(call read_top,func,SS,$(HANDOFF)/cvf.lef,$(HANDOFF)/cvf_SS.lib,$(VIEWS_FAILS)/instance.log,$(VIEWS_FAILS)) > /dev/null; then \
+	    echo "read_views passed a global derate on the cvf instance"; exit 1; fi
+	grep 'MISS.*with a global derate and none on the instance' $(VIEWS_FAILS)/instance.log
 	tclsh scripts/damage_views.tcl sdc $(HANDOFF)/cvf_func.sdc $(VIEWS_FAILS)/cvf_func.sdc
 	if $(call read_views,sdc,VIEWS_MODE=func VIEWS_SDC=$(VIEWS_FAILS)/cvf_func.sdc $(READ_SPEF),$(VIEWS_FAILS)/sdc.log,$(VIEWS_FAILS)) > /dev/null; then \
 	    echo "read_views passed constraints with a missing pin"; exit 1; fi

@@ -123,8 +123,10 @@ The timing views give the same ports against the block's clock pins, with
 the insertion delay inside each arc. ``make read-views`` reads every view
 back as a top with no derate and compares each port's setup and hold slack,
 and the resets' recovery and removal slack, with the layout's at the same
-corner and in the same mode (run record r17). A top that uses the views
-must note two points:
+corner and in the same mode (run record r17). It does so at the
+specification's loads with ideal inputs, and again in mode func with 20 fF
+on every output and 40 ps at every input. A top that uses the views must
+note two points:
 
 * ``rst_n`` and ``presetn`` have recovery and removal arcs against ``clk``
   and ``pclk``, with the block's clock latency inside. The top times reset

@@ -385,6 +385,11 @@ proc read_constraints {sdc side work} {
     }
 }
 
+# VIEWS_LOAD (fF on every output) and VIEWS_TRANSITION (ps at every input,
+# the clocks among them) move both sides away from the constraints' own
+# loads and ideal inputs. They are set before the parasitics are read: a
+# load changed in a session that had already timed the extracted layout
+# left res_valid's setup slack 3.8 ps off a fresh session's at 20 fF.
 proc set_port_delays {} {
     dict for {name entry} $::ports {
         lassign $entry direction clock kind edge
@@ -394,6 +399,14 @@ proc set_port_delays {} {
         } else {
             set_output_delay 0 -clock $clock [get_ports $name]
         }
+    }
+    if {[info exists ::env(VIEWS_LOAD)] && $::env(VIEWS_LOAD) ne ""} {
+        set_load $::env(VIEWS_LOAD) [all_outputs]
+        puts "outputs loaded with $::env(VIEWS_LOAD) fF"
+    }
+    if {[info exists ::env(VIEWS_TRANSITION)] && $::env(VIEWS_TRANSITION) ne ""} {
+        set_input_transition $::env(VIEWS_TRANSITION) [all_inputs]
+        puts "inputs driven with $::env(VIEWS_TRANSITION) ps transitions"
     }
 }
 
@@ -660,6 +673,10 @@ foreach row [port_slacks] {
 # The clock tree arcs at an input transition of 0 against the latest late
 # and earliest early arrival at the registers
 foreach clock {clk pclk} {
+    if {[info exists ::env(VIEWS_TRANSITION)] && $::env(VIEWS_TRANSITION) ne ""} {
+        puts "note   $clock tree arcs not compared, since the clocks have a transition of $::env(VIEWS_TRANSITION) ps"
+        continue
+    }
     if {![dict exists $layout tree:$clock]} {
         miss "no layout clock arrival of $clock"
         continue
@@ -681,13 +698,16 @@ foreach clock {clk pclk} {
 
 # A top that derates its own cells globally and resets the derate to 1.0 on
 # the cvf instance, as the integration notes ask, must read the same slacks.
+# VIEWS_INSTANCE_DERATE=keep leaves the reset out, which must fail.
 set plain [port_slacks]
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
-set_timing_derate -early 1.0 -cell_delay [get_cells u_cvf]
-set_timing_derate -late  1.0 -cell_delay [get_cells u_cvf]
+if {![info exists ::env(VIEWS_INSTANCE_DERATE)] || $::env(VIEWS_INSTANCE_DERATE) ne "keep"} {
+    set_timing_derate -early 1.0 -cell_delay [get_cells u_cvf]
+    set_timing_derate -late  1.0 -cell_delay [get_cells u_cvf]
+}
 set moved 0
 foreach row $plain other [port_slacks] {
     if {$row ne $other} {
