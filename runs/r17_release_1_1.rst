@@ -79,6 +79,14 @@ derate. The shift views hold the same arcs as the func views within
 * A second timing of the top with a 5% global derate, reset to 1.0 on
   ``u_cvf``, must give every port the same slack. This is the step that the
   integration notes ask of a top that derates its own cells.
+* Mode func is compared a second time at both corners with 20 fF on every
+  output and 40 ps at every input, the clocks among them. Both sides set
+  these before reading the parasitics. A first probe that changed the loads
+  in a session that had already timed the extracted layout read the outputs
+  1 to 24 ps off the views (res_valid's setup slack 268.19 ps at 20 fF,
+  against 264.40 ps in a fresh session and 264.48 ps from the view writer's
+  timer). The views were not at fault, and a trial that re-timed the output
+  tables in the writer's session at each table point was dropped.
 * OpenSTA passes no clock edge through a clock gate whose SE pin is held at
   1, which left the gated registers of mode shift untimed on the layout
   side (46 ports without a path at SS, among them ``scan_in[0]`` to
@@ -126,6 +134,10 @@ shift  FF      recovery  presetn       10005.88   no view    10005.85   .       
 shift  FF      removal   rst_n         -163.38    no view    -163.34    .                 +0.04 to +0.06
 =====  ======  ========  ============  =========  =========  =========  ================  ===============
 
+At the second operating point (mode func, 20 fF, 40 ps) the gaps of the
+views of release 1.1 were -1.18 to +0.12 ps at SS and -0.43 to +0.11 ps at
+FF over all four check types. The views of release 1.0 were not read there.
+
 In release 1.0 the worst setup port at SS read 24.02 ps better in the view
 than in the layout, which is the missing 5% on a 480 ps clock-to-output
 arc. In release 1.1 no view figure lies more than 0.13 ps above the
@@ -148,9 +160,10 @@ Each check below was seen to fail on the input named, with the line shown.
 * The SS view with the clock-to-output derate taken out, in ``make
   read-views-fails``: ``res_valid max: 340.07 ps in the view, 316.16 ps in
   the layout``, which is release 1.0's figure.
-* A top with a global derate and no reset on the instance, from a scratch
-  copy of the read-back without its two instance lines: ``prdata[0] reads
-  {prdata[0]} 9651.87 231.22, not {prdata[0]} 9667.26 243.81``.
+* A top with a global derate and no reset on the instance
+  (``VIEWS_INSTANCE_DERATE=keep``, in ``make read-views-fails``):
+  ``prdata[0] reads {prdata[0]} 9651.87 231.22, not {prdata[0]} 9667.26
+  243.81``.
 * The placed layout, which has no tree, in ``check-clock-fails``:
   ``7375 of 7375 sinks behind no tree level``.
 * Run 23 with one register moved onto the clk port's net, in
@@ -160,37 +173,41 @@ Each check below was seen to fail on the input named, with the line shown.
 5. Release runs
 ===============
 
-Run 25 is release 1.1: a fresh clone of commit ``cf11f4f`` with its build
-folder linked to an empty folder, on eight threads. The commands ran one
-after another in the order of the table.
+Each release run is a fresh clone with its build folder linked to an empty
+folder, on eight threads, with the commands run one after another in the
+order of the table. Run 25 cloned commit ``cf11f4f``. The read-back then
+gained the second operating point and the instance failing input
+(``f8abb58``), and run 26 repeated every command from a clone of
+``f8abb58``, which is release 1.1.
 
-=============================================  ============  ================================================
-Command                                        Time          Result
-=============================================  ============  ================================================
-``make signoff SIGNOFF_FLAGS=--record``        19 min 21 s   SIGNOFF OPEN, 28 passed, goals open; every
-                                                             project check passed
-``make handoff``                               139 s         every view written, both checks passed
-``make read-views``                            281 s         7 steps passed
-``make read-views-fails``                      50 s          every damaged copy failed
-``signoff run signoff/cvf.toml --release``     752 s         SIGNOFF FAIL, 29 passed, goals failed
-=============================================  ============  ================================================
+=============================================  =============  =================  =================
+Command                                        Result         Run 25             Run 26
+=============================================  =============  =================  =================
+``make signoff SIGNOFF_FLAGS=--record``        SIGNOFF OPEN   28 passed,         29 passed,
+                                                              19 min 21 s        22 min 3 s
+``make handoff``                               passed         139 s              203 s
+``make read-views``                            passed         281 s, 7 steps     500 s, 9 steps
+``make read-views-fails``                      passed         50 s               61 s
+``signoff run signoff/cvf.toml --release``     SIGNOFF FAIL   29 passed, 752 s   30 passed, 943 s
+=============================================  =============  =================  =================
 
-The final DEF has the sha256 ``3df5a2bca214...`` of runs 23 and 24, and
-every figure that ``--record`` writes equals run 24's, so
-``runs/signoff.csv`` did not change. The four timing views equal the
-committed ones byte for byte, and the read-back gave the comparison files of
-section 3 byte for byte. The last lines of the sign-off:
+In both runs every project check passed, the final DEF has the sha256
+``3df5a2bca214...`` of runs 23 and 24, and every figure that ``--record``
+writes equals run 24's, so ``runs/signoff.csv`` did not change. The four
+timing views equal the committed ones byte for byte. Run 25's clone stood
+outside the working folder, where the lock check found no locked reference
+and was not applicable. Run 26's clone stood beside the working checkout
+and passed it, as release 1.0's did. The record is written rather than
+compared under ``--record``. The last lines of run 26's sign-off:
 
 ::
 
-   PASS  faults       8 of 8 items passed, 255 s
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 269 s
    N/A   record       17 figures were written to runs/signoff.csv, not compared
-   SIGNOFF OPEN cvf (not signed off): 28 passed; open: goals; not applicable: lock, frozen, antenna, levels, record
+   SIGNOFF OPEN cvf (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record
 
-The lock check found no locked reference beside this clone's folder and was
-not applicable, where release 1.0's clone passed it (29 passed).
-``signoff lock`` in the working checkout gave LOCK PASS with no locked file
-changed. The record is written rather than compared under ``--record``. The project's checks of the same run:
+The project's checks of run 26:
 
 ::
 
@@ -199,31 +216,34 @@ changed. The record is written rather than compared under ``--record``. The proj
    PASS   check_slvt: SLVT 33.2% of 53104 cells, limit 35%
    PASS   check_clock: skew 25.9 ps, insertion 293.0 ps
    PASS   check_clock_slew: func SS, clk 71.9 of 84 ps, pclk 33.1 of 84 ps
+   PASS   check_clock_slew: func FF, clk 59.8 of 84 ps, pclk 23.2 of 84 ps
    PASS   check_scan: 8 chains traced and shifted
    PASS   check_xprop: control outputs known after both resets
    check_floorplan: PASS
 
 At the release, nothing may stay open, so the pending die-area goal fails
-the run. The record was compared there and passed (19 of 19):
+the run, as it did for release 1.0. The record was compared there and
+passed. The last lines of run 26's release run:
 
 ::
 
+   PASS  lock         2 of 2 items passed, 0 s
    FAIL  goals        1 of 2 items passed, 0 s
-   PASS  faults       8 of 8 items passed, 238 s
+   PASS  faults       8 of 8 items passed, 318 s
    PASS  record       19 of 19 items passed, 0 s
-   SIGNOFF FAIL cvf (not signed off): 29 passed; failed: goals; not applicable: lock, frozen, antenna, levels
+   SIGNOFF FAIL cvf (not signed off): 30 passed; failed: goals; not applicable: frozen, antenna, levels
 
+The comparison files of the read-back in run 26 equal those of section 3
+byte for byte, at both operating points.
 6. Not checked
 ==============
 
 * The scaling rests on the writer giving nominal clock-to-output and clock
-  tree arcs. The read-back checks the result at a clock transition of 0 and
-  the specification's loads only; the other table points rest on the same
-  ratio.
+  tree arcs. The read-back checks the result at two operating points; the
+  other table points rest on the same ratio. The clock tree arcs are
+  compared at a clock transition of 0 only.
 * The reset arcs and the removal check were compared with the layout as
   OpenSTA times them. The block's own constraints still bound the reset
   paths by a maximum delay and check no removal.
-* The derate check with the instance reset was seen to fail only with a
-  scratch copy of the read-back, which is not part of the project.
 * Pin capacitances, transitions, limits, leakage and area of the views were
   not compared with the layout.

@@ -45,6 +45,7 @@ Run  Change                          Stage   Setup     TNS       Hold FF  Overfl
 23   SLVT share 33%, clock slew      final   +4.3      0         +9.7     7         0     46.4   r14_clock_balance
 24   clean checkout of 9a5fcdc       final   +4.3      0         +9.7     7         0     46.4   r15_release
 25   clean checkout of cf11f4f       final   +4.3      0         +9.7     7         0     46.4   r17_release_1_1
+26   clean checkout of f8abb58       final   +4.3      0         +9.7     7         0     46.4   r17_release_1_1
 ===  ==============================  ======  ========  ========  =======  ========  ====  =====  =====================
 
 Runs 1 to 6 used the RTL of commit 24e10f3 with arithmetic units that were
@@ -81,10 +82,10 @@ Run 24 is ``make signoff`` in a fresh clone of commit 9a5fcdc with an empty
 build folder. It rebuilt run 23's final DEF byte for byte and ended SIGNOFF
 OPEN with only the die-area goal open (r15). It is release 1.0.
 
-Run 25 is the same in a fresh clone of commit cf11f4f, which changes the
-hand-off views and the project's checks but no stage of the layout. It
-rebuilt the same final DEF byte for byte and gave the sign-off figures of
-run 24 (r17). It is release 1.1.
+Runs 25 and 26 are the same in fresh clones of commits cf11f4f and
+f8abb58, which change the hand-off views and the project's checks but no
+stage of the layout. Both rebuilt the same final DEF byte for byte and gave
+the sign-off figures of run 24 (r17). Run 26 is release 1.1.
 
 2. Commits
 ==========
@@ -125,9 +126,10 @@ Run  RTL      RTL state       Flow     Flow as built, against the flow commit
 23   bf0d78c  as committed    f7431dc  as committed (the flow of 1df1298 at eight threads)
 24   bf0d78c  as committed    9a5fcdc  as committed
 25   bf0d78c  as committed    cf11f4f  as committed
+26   bf0d78c  as committed    f8abb58  as committed
 ===  =======  ==============  =======  ==========================================================
 
-Runs 17, 21, 23, 24 and 25 are rebuilt by checking out the flow commit and
+Runs 17, 21 and 23 to 26 are rebuilt by checking out the flow commit and
 running ``make gds``. The checkout holds exactly the RTL of the RTL commit,
 because no change to ``rtl/`` lies between the two. Every run was made at
 eight threads, and the layout repeats exactly only at a fixed thread count,

@@ -12,7 +12,7 @@ holds the notes for the NPU top.
 
 ![cvf by unit, 354 x 89 um](runs/cvf_layout.png)
 
-The picture shows the final layout of run 23, which runs 24 and 25 rebuilt exactly,
+The picture shows the final layout of run 23, which runs 24 to 26 rebuilt exactly,
 with the routing hidden (`make picture`). Cells are coloured by unit,
 clock-tree and repair buffers are grey, and the two displacement banks and
 four line SRAMs are outlined. West of bank A lie the register file, the
@@ -24,13 +24,13 @@ The routed view is `runs/cvf_routed.png`.
 ## Status
 
 The block is not signed off. The whole sign-off of release 1.1 ends
-**SIGNOFF OPEN**: 28 checks passed, and the one open item is the
+**SIGNOFF OPEN**: 29 checks passed, and the one open item is the
 specification's die-area goal, which no outline that holds the upright
 displacement bank can meet. That cause also rules out the 53% starting
 utilization. Every other target is met, and the project's own checks all
-pass. The figures below are those of run 25 unless the last column says
+pass. The figures below are those of run 26 unless the last column says
 otherwise: `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit
-`cf11f4f` with an empty build folder, which rebuilt the layout of runs 23
+`f8abb58` with an empty build folder, which rebuilt the layout of runs 23
 and 24 byte for byte and gave the same sign-off figures
 (`runs/r17_release_1_1.rst`). Figures that depend on the fakeram views, which
 are typical only, are estimates: timing through the SRAMs, power and IR
@@ -89,19 +89,20 @@ Other open points:
 
 ## Release 1.1
 
-Release 1.1 is commit `cf11f4f`. It keeps the layout of release 1.0 and
-changes its timing views and records. From a fresh clone of that commit
-with an empty build folder (run 25, `runs/r17_release_1_1.rst`):
+Release 1.1 is commit `f8abb58`. It keeps the layout of release 1.0 and
+changes its timing views and records, and the commits after it change only
+the README and the run records. From a fresh clone of that commit
+with an empty build folder (run 26, `runs/r17_release_1_1.rst`):
 
-* `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF OPEN (28 passed, the
+* `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF OPEN (29 passed, the
   die-area goal open, the record not compared) with the figures of run 24,
   and every project check passed. The final DEF equals that of run 24 byte
   for byte.
 * `make handoff` wrote every view, and `make read-views` and `make
   read-views-fails` passed.
-* `signoff run signoff/cvf.toml --release` gave SIGNOFF FAIL: 29 checks
-  passed, the record among them, and the die-area goal failed, since
-  nothing may stay open at a release.
+* `signoff run signoff/cvf.toml --release` gave SIGNOFF FAIL: 30 checks
+  passed, the lock and the record among them, and the die-area goal
+  failed, since nothing may stay open at a release.
 
 Changed since release 1.0:
 
@@ -114,9 +115,10 @@ Changed since release 1.0:
 * Mode shift has timing views of its own (`cvf_shift_SS.lib`,
   `cvf_shift_FF.lib`), committed and compared by the sign-off.
 * `make read-views` times the top with no derate, in both modes at both
-  corners, resets included. Every port lies within -1.18 and +0.13 ps of the
-  layout's slack, where the views of release 1.0 read up to 24.02 ps
-  optimistic and fail with 176 misses a corner.
+  corners, resets included, and again in mode func with 20 fF on every
+  output and 40 ps at every input. Every port lies within -1.18 and
+  +0.13 ps of the layout's slack, where the views of release 1.0 read up to
+  24.02 ps optimistic and fail with 176 misses a corner.
 * `check_clock` decides a missing tree by structure instead of a load count.
 * The run table names the RTL and flow commits of every run.
 * The frame-count mutant had a second attempt (`runs/r16_frame_count.rst`).
