@@ -22,6 +22,7 @@ set block [ord::get_db_block]
 # reached with no tree level behind it has no tree.
 set port [$block findBTerm clk]
 if {$port eq "NULL" || [$port getNet] eq "NULL"} { check_fail "no clk port or net" }
+set repeater_masters {^(BUF|INV|HB[0-9]|CKINV|CKBUF)}
 
 set pending   [list [list [$port getNet] 0]]
 set seen      [dict create]
@@ -40,7 +41,7 @@ while {[llength $pending]} {
     set loads 0
     set branches 0
     foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getIoType] eq "INPUT" && [regexp {^(BUF|INV|HB[0-9]|CKINV|CKBUF)} [[[$iterm getInst] getMaster] getName]]} {
+        if {[[$iterm getMTerm] getIoType] eq "INPUT" && [regexp $repeater_masters [[[$iterm getInst] getMaster] getName]]} {
             incr branches
         }
     }
@@ -49,7 +50,7 @@ while {[llength $pending]} {
         incr loads
         set inst   [$iterm getInst]
         set master [[$inst getMaster] getName]
-        set through [regexp {^(BUF|INV|HB[0-9]|CKINV|CKBUF)} $master]
+        set through [regexp $repeater_masters $master]
         if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
             set through 1
             incr gates

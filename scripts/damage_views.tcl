@@ -11,6 +11,19 @@ close $channel
 set out     {}
 set changed 0
 
+# Every number of a table line through an expression of $value
+proc map_numbers {line expression} {
+    set fixed ""
+    while {[regexp -indices {\-?[0-9]+(\.[0-9]+)?} $line span]} {
+        lassign $span first last
+        set value [string range $line $first $last]
+        append fixed [string range $line 0 [expr {$first - 1}]]
+        append fixed [format %.2f [expr $expression]]
+        set line [string range $line [expr {$last + 1}] end]
+    }
+    return "$fixed$line"
+}
+
 switch $damage {
 
     side {
@@ -47,14 +60,7 @@ switch $damage {
             if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} { set in_pin [expr {$pin eq "res_valid"}] }
             if {$in_pin && [regexp {^\s*cell_(rise|fall)\s*\(} $line]} { set in_table 1 }
             if {$in_table && [regexp {^\s*(values\s*\()?"} $line]} {
-                set fixed ""
-                while {[regexp -indices {\-?[0-9]+(\.[0-9]+)?} $line span]} {
-                    lassign $span first last
-                    append fixed [string range $line 0 [expr {$first - 1}]]
-                    append fixed [format %.2f [expr {[string range $line $first $last] - 30}]]
-                    set line [string range $line [expr {$last + 1}] end]
-                }
-                set line "$fixed$line"
+                set line [map_numbers $line {$value - 30}]
                 incr changed
             }
             if {$in_table && [regexp {^\s*\}} $line]} { set in_table 0 }
@@ -77,15 +83,7 @@ switch $damage {
             if {[regexp {^\s*sdf_cond\s*:} $line]} { set early 1 }
             if {$type eq "rising_edge" && [regexp {^\s*cell_(rise|fall)\s*\(} $line]} { set in_table 1 }
             if {$in_table && [regexp {^\s*(values\s*\()?"} $line]} {
-                set divisor [expr {$early ? 0.95 : 1.05}]
-                set fixed ""
-                while {[regexp -indices {\-?[0-9]+(\.[0-9]+)?} $line span]} {
-                    lassign $span first last
-                    append fixed [string range $line 0 [expr {$first - 1}]]
-                    append fixed [format %.2f [expr {[string range $line $first $last] / $divisor}]]
-                    set line [string range $line [expr {$last + 1}] end]
-                }
-                set line "$fixed$line"
+                set line [map_numbers $line "\$value / [expr {$early ? 0.95 : 1.05}]"]
                 incr changed
             }
             if {$in_table && [regexp {^\s*\}} $line]} { set in_table 0 }

@@ -647,7 +647,8 @@ foreach line [read_lines $figures] {
 set rows {}
 set worst 0.0
 set compared 0
-foreach row [port_slacks] {
+set top_slacks [port_slacks]
+foreach row $top_slacks {
     lassign $row name top_max top_min
     if {![dict exists $layout $name]} {
         miss "$name has no layout figure"
@@ -699,7 +700,6 @@ foreach clock {clk pclk} {
 # A top that derates its own cells globally and resets the derate to 1.0 on
 # the cvf instance, as the integration notes ask, must read the same slacks.
 # VIEWS_INSTANCE_DERATE=keep leaves the reset out, which must fail.
-set plain [port_slacks]
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
@@ -709,7 +709,7 @@ if {![info exists ::env(VIEWS_INSTANCE_DERATE)] || $::env(VIEWS_INSTANCE_DERATE)
     set_timing_derate -late  1.0 -cell_delay [get_cells u_cvf]
 }
 set moved 0
-foreach row $plain other [port_slacks] {
+foreach row $top_slacks other [port_slacks] {
     if {$row ne $other} {
         incr moved
         if {$moved <= 5} { miss "with a global derate and none on the instance, [lindex $row 0] reads $other, not $row" }
