@@ -90,8 +90,10 @@ Other open points:
 ## Release 1.1
 
 Release 1.1 is commit `f8abb58`. It keeps the layout of release 1.0 and
-changes its timing views and records, and the commits after it change only
-the README and the run records. From a fresh clone of that commit
+changes its timing views and records. The commits after it change the
+README and the run records, and share repeated code of the read-back, its
+damaged views and `check_clock`, which give the same results. From a fresh
+clone of that commit
 with an empty build folder (run 26, `runs/r17_release_1_1.rst`):
 
 * `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF OPEN (29 passed, the
