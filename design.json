@@ -8,7 +8,10 @@
     "rtl/cvf_prefix_adder.sv",
     "rtl/cvf_dot9.sv",
     "rtl/cvf_shift_round.sv",
+    "rtl/cvf_saturation.sv",
     "rtl/cvf_requant.sv",
+    "rtl/cvf_sat_acc.sv",
+    "rtl/cvf_sat_count.sv",
     "rtl/cvf_apb_regs.sv",
     "rtl/cvf_loader.sv",
     "rtl/cvf_bank_sram.sv",

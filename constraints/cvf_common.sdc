@@ -130,7 +130,8 @@ set_output_delay {*}$apb  -min 0                $scan_apb_out
 
 # clk and pclk are asynchronous. The crossings are the commit request and
 # acknowledge, the configuration words that the request holds stable, the
-# status levels and the Gray frame count. Each ends on a two-stage
+# status levels, the Gray frame count and the saturation counts, which the
+# synchronized frame count holds stable. Each ends on a two-stage
 # synchronizer or is held stable behind one, so its wire delay is bounded by
 # one period of clk and hold is not checked across.
 set_max_delay -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk] $cvf_clk_period

@@ -99,7 +99,10 @@ module cvf
   logic        frame_done;
   logic        loader_busy;
   logic        sequencer_busy;
+  logic        draining_first;
   logic        pack_busy;
+  logic [26:0] sat1_core;
+  logic [26:0] sat2_core;
 
   assign core_busy = loader_busy | sequencer_busy | pack_busy;
 
@@ -120,7 +123,9 @@ module cvf
     .cfg_valid    (cfg_valid),
     .error_events (error_events),
     .core_busy    (core_busy),
-    .frame_done   (frame_done)
+    .frame_done   (frame_done),
+    .sat1_core    (sat1_core),
+    .sat2_core    (sat2_core)
   );
 
   // ---------------------------------------------------------------------------
@@ -311,6 +316,7 @@ module cvf
     .line_read_en   (line_read_en),
     .line_read_addr (line_read_addr),
     .busy           (sequencer_busy),
+    .draining_first (draining_first),
     .stamp          (stamp),
     .pass1_line     (pass1_line)
   );
@@ -323,6 +329,8 @@ module cvf
   logic [LANES-1:0][31:0]          disp_operand_stamp;
   logic [LANES-1:0][7:0]           disp_result;
   logic [LANES-1:0][31:0]          disp_result_stamp;
+  logic [LANES-1:0]                disp_saturated;
+  logic                            disp_entry_valid;
   logic [3:0]                      line_write_en;
   logic [7:0]                      line_write_addr;
   logic [63:0]                     line_write_data;
@@ -358,6 +366,7 @@ module cvf
     .p1_weight     (p1_weight),
     .p1_shift      (p1_shift),
     .result        (disp_result),
+    .saturated     (disp_saturated),
     .operand_stamp (disp_operand_stamp),
     .result_stamp  (disp_result_stamp)
   );
@@ -378,6 +387,7 @@ module cvf
     .line_write_en   (line_write_en),
     .line_write_addr (line_write_addr),
     .line_write_data (line_write_data),
+    .entry_valid     (disp_entry_valid),
     .stamp           (stamp),
     .result_stamp    (disp_result_stamp)
   );
@@ -433,6 +443,11 @@ module cvf
   // ---------------------------------------------------------------------------
 
   logic [LANES-1:0][7:0] spatial_result;
+  logic [LANES-1:0]      spatial_saturated;
+  logic [LANES-1:0]      spatial_carried;
+  logic                  spatial_last_token;
+  logic [LANES-1:0]      token_carried;
+  logic [LANES-1:0]      sat_carried;
   logic                  token_valid;
   logic [4:0]            token_pos;
   logic [4:0]            token_count;
@@ -460,11 +475,13 @@ module cvf
     .p2_shift       (p2_shift),
     .line_read_data (line_read_data),
     .result         (spatial_result),
+    .saturated      (spatial_saturated),
     .token_valid    (token_valid),
     .token_pos      (token_pos),
     .token_count    (token_count),
     .token_first    (token_first),
     .token_last     (token_last),
+    .token_carried  (token_carried),
     .stamp          (stamp)
   );
 
@@ -485,9 +502,31 @@ module cvf
     .res_start    (res_start),
     .res_last     (res_last),
     .res_ready    (res_ready),
+    .entry_carried (spatial_carried),
+    .last_token   (spatial_last_token),
     .advance_root (advance_root),
     .frame_done   (frame_done),
     .busy         (pack_busy)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Saturation counts (release 1.2)
+  // ---------------------------------------------------------------------------
+
+  assign sat_carried = token_carried & {LANES{advance[PACK_BASE]}};
+
+  cvf_sat_count u_sat (
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .p1_entry_valid    (disp_entry_valid),
+    .p1_saturated      (disp_saturated),
+    .p1_draining_first (draining_first),
+    .p2_saturated      (spatial_saturated),
+    .p2_carried        (sat_carried),
+    .p2_last_token     (spatial_last_token),
+    .frame_done        (frame_done),
+    .sat1              (sat1_core),
+    .sat2              (sat2_core)
   );
 
   // ---------------------------------------------------------------------------
@@ -503,5 +542,9 @@ module cvf
   a_line_target: assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
     (line_write_en & ~pass1_line) == 4'b0000)
     else $error("pass 1 wrote a line SRAM other than its period's");
+
+  a_sat_carried: assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
+    sat_carried == spatial_carried)
+    else $error("saturation count and result packer disagree on the carried lanes");
 
 endmodule

@@ -22,7 +22,9 @@ module cvf_apb_regs
   output logic        cfg_valid,
   input  cvf_errors_t error_events,
   input  logic        core_busy,
-  input  logic        frame_done
+  input  logic        frame_done,
+  input  logic [26:0] sat1_core,
+  input  logic [26:0] sat2_core
 );
 
   // ---------------------------------------------------------------------------
@@ -42,6 +44,8 @@ module cvf_apb_regs
   localparam logic [11:0] ADDR_WEIGHT2_0 = 12'h030;
   localparam logic [11:0] ADDR_WEIGHT2_1 = 12'h034;
   localparam logic [11:0] ADDR_WEIGHT2_2 = 12'h038;
+  localparam logic [11:0] ADDR_SAT1      = 12'h040;
+  localparam logic [11:0] ADDR_SAT2      = 12'h044;
 
   localparam logic [31:0] ID_VALUE = 32'h4356_4631;
 
@@ -112,6 +116,8 @@ module cvf_apb_regs
   logic        read_only;
   logic [31:0] read_value;
   logic [15:0] frames_count;
+  logic [26:0] sat1_q;
+  logic [26:0] sat2_q;
 
   assign core_busy_sync  = status_sync[0];
   assign configured_sync = status_sync[1];
@@ -175,6 +181,14 @@ module cvf_apb_regs
       ADDR_WEIGHT2_2: begin
         read_value = {24'd0, regs_q.weight2[8]};
       end
+      ADDR_SAT1: begin
+        read_only  = 1'b1;
+        read_value = {5'd0, sat1_q};
+      end
+      ADDR_SAT2: begin
+        read_only  = 1'b1;
+        read_value = {5'd0, sat2_q};
+      end
       default: begin
         mapped = 1'b0;
       end
@@ -214,6 +228,35 @@ module cvf_apb_regs
 
   always_ff @(posedge pclk) begin
     prdata <= (psel && !pwrite && mapped) ? read_value : '0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Saturation counts (release 1.2)
+  // ---------------------------------------------------------------------------
+
+  // The core publishes both counts at the edge where the frame counter moves,
+  // and holds them for the whole next frame. Each step of the Gray count
+  // flips its parity, so the synchronized count has moved where its parity
+  // differs from that of the cycle before; the counts are then stable and
+  // are taken. While the core holds no live set no frame runs, and they are
+  // taken in every cycle. That brings the zero of a core reset across where
+  // the parity does not change, which is why rst_n must last two pclk
+  // cycles. The copies keep no reset, so an APB reset leaves them following
+  // the frame count as FRAMES does.
+  logic frames_parity_q;
+  logic sat_take;
+
+  assign sat_take = (^frames_gray_sync != frames_parity_q) | ~configured_sync;
+
+  always_ff @(posedge pclk) begin
+    frames_parity_q <= ^frames_gray_sync;
+  end
+
+  always_ff @(posedge pclk) begin
+    if (sat_take) begin
+      sat1_q <= sat1_core;
+      sat2_q <= sat2_core;
+    end
   end
 
   // ---------------------------------------------------------------------------

@@ -18,6 +18,7 @@ module cvf_disp_pass
   input  logic [SHIFT1_BITS-1:0]          p1_shift,
 
   output logic [LANES-1:0][7:0]           result,
+  output logic [LANES-1:0]                saturated,
 
   input  logic [LANES-1:0][31:0]          operand_stamp,
   output logic [LANES-1:0][31:0]          result_stamp
@@ -76,6 +77,22 @@ module cvf_disp_pass
       .value  (sum),
       .pick   (pick_q),
       .result (result[lane])
+    );
+
+    // The saturation test takes its own copy of SHIFT1, so that the pick
+    // flops keep their load.
+    logic [SUM_BITS-1:0] saturation_pick_q;
+
+    always_ff @(posedge weight_clk) begin
+      saturation_pick_q <= shift_pick;
+    end
+
+    cvf_saturation #(
+      .WIDTH (SUM_BITS)
+    ) u_saturation (
+      .value     (sum),
+      .pick      (saturation_pick_q),
+      .saturated (saturated[lane])
     );
 
     // Read stamp of the operands, one rank on

@@ -24,6 +24,11 @@ module cvf_out_pack
   output logic                  res_last,
   input  logic                  res_ready,
 
+  // Lanes whose results the stream carries, and the frame's last token, in
+  // the cycle that takes them
+  output logic [LANES-1:0]      entry_carried,
+  output logic                  last_token,
+
   output logic                  advance_root,
   output logic                  frame_done,
   output logic                  busy
@@ -66,6 +71,8 @@ module cvf_out_pack
       ends_beat[lane] = (offset[1:0] == 2'd3) || (position[lane] == {1'b0, token_count});
     end
   end
+
+  assign entry_carried = in_range & {LANES{advance}};
 
   // ---------------------------------------------------------------------------
   // Beat assembly
@@ -119,6 +126,9 @@ module cvf_out_pack
       high_keep[entry]    = |high_take[entry];
     end
   end
+
+  // The token that holds the frame's last entry
+  assign last_token = advance & (low_last | high_last);
 
   always_comb begin
     for (int entry = 0; entry < 4; entry++) begin

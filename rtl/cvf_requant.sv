@@ -11,7 +11,8 @@ module cvf_requant #(
   input  logic [19:0]                   sum,
   input  logic [SCALE_COPIES-1:0][15:0] scale,
   input  logic [5:0]                    shift,
-  output logic [7:0]                    result
+  output logic [7:0]                    result,
+  output logic                          saturated
 );
 
   import cvf_pkg::*;
@@ -195,6 +196,7 @@ module cvf_requant #(
   logic [PRODUCT_BITS-1:0] carry_q;
   logic [PRODUCT_BITS-1:0] pick_d;
   logic [PRODUCT_BITS-1:0] pick_q;
+  logic [PRODUCT_BITS-1:0] saturation_pick_q;
 
   always_comb begin
     for (int value = 0; value < PRODUCT_BITS; value++) begin
@@ -213,6 +215,12 @@ module cvf_requant #(
     save_q  <= save_d;
     carry_q <= carry_d;
     pick_q  <= pick_d;
+  end
+
+  // The saturation test takes its own copy of the decoded shift, so that the
+  // pick flops keep their load.
+  always_ff @(posedge gated_clk) begin
+    saturation_pick_q <= pick_d;
   end
 
   // ---------------------------------------------------------------------------
@@ -239,6 +247,18 @@ module cvf_requant #(
     .value  (product),
     .pick   (pick_q),
     .result (result)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Saturation test
+  // ---------------------------------------------------------------------------
+
+  cvf_saturation #(
+    .WIDTH (PRODUCT_BITS)
+  ) u_saturation (
+    .value     (product),
+    .pick      (saturation_pick_q),
+    .saturated (saturated)
   );
 
 endmodule

@@ -55,6 +55,7 @@ module cvf_sequencer
   output logic [7:0]                 line_read_addr,
 
   output logic                       busy,
+  output logic                       draining_first,
   output logic [31:0]                stamp,
   output logic [3:0]                 pass1_line
 );
@@ -615,6 +616,10 @@ module cvf_sequencer
   assign p2_shift = shift2_c_q;
 
   assign busy = running_q | (drain_q != 2'd0);
+
+  // The first of a frame's two drain periods, in which no pass-1 token of
+  // any frame is issued
+  assign draining_first = drain_q == 2'd1;
 
   // ---------------------------------------------------------------------------
   // Checks

@@ -28,11 +28,13 @@ module cvf_spatial_pass
   input  logic [3:0][63:0]                   line_read_data,
 
   output logic [LANES-1:0][7:0]              result,
+  output logic [LANES-1:0]                   saturated,
   output logic                               token_valid,
   output logic [4:0]                         token_pos,
   output logic [4:0]                         token_count,
   output logic                               token_first,
   output logic                               token_last,
+  output logic [LANES-1:0]                   token_carried,
 
   input  logic [31:0]                        stamp
 );
@@ -345,8 +347,9 @@ module cvf_spatial_pass
       .advance (advance[SINK_REQUANT]),
       .sum     (sum),
       .scale   (scale_q),
-      .shift   (shift_q),
-      .result  (result[lane])
+      .shift     (shift_q),
+      .result    (result[lane]),
+      .saturated (saturated[lane])
     );
   end
 
@@ -384,6 +387,27 @@ module cvf_spatial_pass
       lane_valid_q <= p2_valid;
       sum_valid_q  <= lane_valid_q;
       token_valid  <= sum_valid_q;
+    end
+  end
+
+  // Lanes whose entries the result stream carries, for the saturation count.
+  // They are decided a rank early and held beside the token, so that the
+  // token flops keep their load.
+  logic [LANES-1:0] carried_next;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [5:0] entry;
+      entry              = 6'(sum_pos_q) + 6'(lane);
+      carried_next[lane] = sum_valid_q && entry != 6'd0 && entry <= 6'(sum_count_q);
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    if (!rst_n) begin
+      token_carried <= '0;
+    end else begin
+      token_carried <= carried_next;
     end
   end
 

@@ -24,6 +24,9 @@ module cvf_xbar
   output logic [7:0]                         line_write_addr,
   output logic [63:0]                        line_write_data,
 
+  // The lane results of a valid token leave rank A in this cycle
+  output logic                               entry_valid,
+
   input  logic [31:0]                        stamp,
   input  logic [LANES-1:0][31:0]             result_stamp
 );
@@ -127,6 +130,8 @@ module cvf_xbar
       write_keep_q[byte_index] <= write_take_next[byte_index] == '0;
     end
   end
+
+  assign entry_valid = valid_b_q & advance[SINK_TOKEN];
 
   // ---------------------------------------------------------------------------
   // Byte merge and collect registers
