@@ -174,13 +174,39 @@ The top must not route signals on M1 to M7 over the block.
 
 ``clk`` (1.188 GHz) and ``pclk`` (100 MHz) are asynchronous. The block
 synchronizes both resets itself. ``rst_n`` and ``presetn`` may be asserted
-at any time, and must last at least four cycles of their own clock with
-that clock running (interface specification, section 6). Mode shift runs
-both clocks at 10 ns with ``scan_en`` = 1. Eight chains run from
-``scan_in[c]`` to ``scan_out[c]``, the pclk chain on ``scan_in[7]`` to
-``scan_out[7]``, in the order of ``scan_chains.txt``.
+at any time. ``presetn`` must last at least four cycles of ``pclk`` with
+``pclk`` running. ``rst_n`` must last at least four cycles of ``clk`` and
+two of ``pclk`` (20 ns), with both clocks running, because the APB side
+must see the core reset to clear SAT1 and SAT2 (interface specification,
+section 6.1). Mode shift runs both clocks at 10 ns with ``scan_en`` = 1.
+Eight chains run from ``scan_in[c]`` to ``scan_out[c]``, the pclk chain on
+``scan_in[7]`` to ``scan_out[7]``, in the order of ``scan_chains.txt``.
 
-7. Assumptions about the SRAM macros
+7. Software
+===========
+
+Release 1.2 adds two read-only registers, SAT1 (0x040) and SAT2 (0x044).
+They hold the number of entries of the last completed frame that saturated
+in pass 1 and in pass 2 (interface specification, section 4.4). In earlier
+releases both addresses are unmapped and answer PSLVERR = 1 with data 0.
+
+Software sets SHIFT1, SHIFT2 and SCALE2 for each layer of the network and
+commits them with the layer's weights. After the layer's frames it reads
+SAT1 and SAT2 to see whether a setting clips too often, and can then choose
+a larger shift or a smaller scale. SAT2 is measured against the 81 W H
+entries of a frame. SAT1 counts the two columns that neighbouring strips
+share in both strips, so it is measured against the 81 (W + 2(S-1)) H pass-1
+entries inside the volume, where S = ceil(W / 22).
+
+For one pclk cycle after FRAMES changes, SAT1 and SAT2 still show the frame
+before. To read counts that belong to one frame, software reads FRAMES,
+SAT1, SAT2 and FRAMES again in that order, and accepts the counts when both
+FRAMES reads agree. Otherwise it repeats the four reads. The rule does not
+hold in the window after ``rst_n`` falls (interface specification, section
+4.4), in which FRAMES may read any value and SAT1 and SAT2 the counts from
+before the reset.
+
+8. Assumptions about the SRAM macros
 ====================================
 
 The fakeram views are typical only. Their timing carries a 10% derate in
@@ -190,7 +216,7 @@ relies on the macro holding ``rd_out`` while ``ce_in`` is low, as the
 project's simulation models do. A replacement macro must do the same, or
 the stall path must be changed.
 
-8. Open items
+9. Open items
 =============
 
 The items below are open at hand-off, with their figures from run 23.

@@ -176,9 +176,15 @@ byte addresses of 32-bit registers. Addresses that are not listed answer
 with PSLVERR = 1 and read data 0. A write to a read-only register answers
 with PSLVERR = 1 and has no effect. Unused bits read 0.
 
-======  ==========  ======  ================================================  =============
+Transfers have no wait states, so PREADY rises at the pclk edge that ends
+the setup phase. An access that the APB reset holds gets PREADY only after
+the release (section 6.2). The read data is registered at the edge at which
+PREADY rises, so a read returns the value that the register held just before
+that edge.
+
+======  ==========  ======  ================================================  ================================
 Offset  Name        Access  Fields                                            Reset value
-======  ==========  ======  ================================================  =============
+======  ==========  ======  ================================================  ================================
 0x000   ID          RO      [31:0] 0x43564631                                 0x43564631
 0x004   CTRL        W       [0] COMMIT, [1] CLEAR_ERRORS                      0x00000000
 0x008   STATUS      RO      [0] COMMIT_PENDING, [1] CORE_BUSY,                0x00000000
@@ -194,7 +200,9 @@ Offset  Name        Access  Fields                                            Re
 0x030   WEIGHT2_0   RW      bytes 0 to 3: pass-2 taps 0 to 3                  0x00000000
 0x034   WEIGHT2_1   RW      bytes 0 to 3: pass-2 taps 4 to 7                  0x00000001
 0x038   WEIGHT2_2   RW      byte 0: pass-2 tap 8                              0x00000000
-======  ==========  ======  ================================================  =============
+0x040   SAT1        RO      [26:0] saturated pass-1 entries                   0 after ``rst_n`` (section 4.4)
+0x044   SAT2        RO      [26:0] saturated pass-2 entries                   0 after ``rst_n`` (section 4.4)
+======  ==========  ======  ================================================  ================================
 
 CTRL reads 0. A CTRL write without COMMIT has no effect. Addresses are
 decoded on all twelve bits, so an address that is not a multiple of four is
@@ -246,6 +254,80 @@ core. Software that programs the block after a reset should wait for
 CORE_CONFIGURED = 1 before its own commit, so that the automatic commit does
 not take a half-written set.
 
+4.4 Saturation counts
+---------------------
+
+SAT1 and SAT2 give the number of entries of a frame that saturated in pass 1
+and in pass 2. An entry saturates when its value after rounding (half to
+even, as in the datapath) and before the clamp to INT8 lies outside -128 to
+127. An entry that rounds to exactly -128 or 127 does not count. The table
+gives the cases at the edges of the range. The value before rounding is the
+sum divided by 2^SHIFT1 in pass 1, and the scaled sum divided by 2^SHIFT2 in
+pass 2.
+
+================  =======  ======
+Before rounding   Rounded  Counts
+================  =======  ======
+-128.75           -129     yes
+-128.5            -128     no
+126.5             126      no
+127.5             128      yes
+================  =======  ======
+
+SAT1 counts every entry that pass 1 computes for the frame. For each strip
+s, row r = 0 to H-1 and displacement d = 0 to 80, pass 1 computes all 24
+positions of the strip. A column that two neighbouring strips share is
+therefore counted once in each of them, and positions whose column lies
+outside 0 to W-1 are counted as well. The costs of those positions are
+replaced by zero inside the block (section 2.1), so their entries are 0 and
+never saturate. The zero beats of a framing error (section 2.3) are
+processed like transferred beats. An entry computed from zero costs alone
+is 0 and never counts, but an entry that combines transferred costs with
+padding counts by its value like any other. The drain periods (section 3.2)
+compute no pass-1 entries.
+
+SAT2 counts exactly the entries that the result stream carries for the
+frame, which are positions 1 to n of every strip, row and displacement
+(section 3.1), results that leave during the drain periods included. Halo
+positions and columns beyond W-1 never count in SAT2.
+
+Both counts are 27 bits wide and never wrap within a frame. In the largest
+volume (W = H = 1,024, S = 47), pass 1 computes 47 x 24 x 81 x 1,024 =
+93,560,832 entries, of which 92,565,504 lie inside the volume, since the
+strips of a row hold W + 2(S-1) = 1,116 positions inside it. The stream
+carries 1,024 x 1,024 x 81 = 84,934,656 entries. All three figures are below
+2^27 = 134,217,728.
+
+SAT1 and SAT2 hold the counts of the last completed frame, which is the
+frame whose completion FRAMES counted last (section 4.2). The core updates
+both at the ``clk`` edge where the frame counter moves, and holds them until
+the next frame completes. The counts of a frame that ``rst_n`` cuts short
+are dropped, and after ``rst_n`` both read 0 until the first frame completes,
+apart from the window below.
+
+On the APB side the counts follow FRAMES by one pclk cycle. The table gives
+the pclk cycles in which SAT1 and SAT2 may show another frame than FRAMES.
+At all other times they read the counts of the frame that FRAMES shows. A
+read falls in a window when the edge that registers its read data does
+(section 4.1). Cycles after ``rst_n`` falls are counted as rising edges of
+pclk, the first being the first edge after the fall.
+
+=======================  ========================  ===========================================
+Case                     Window                    SAT1 and SAT2 read
+=======================  ========================  ===========================================
+Normal operation         the first pclk cycle in   the counts of the frame before
+                         which FRAMES reads a new
+                         value
+``rst_n`` alone          five pclk cycles after    the previous counts or 0, while FRAMES may
+                         ``rst_n`` falls           read any value in the first four (section
+                                                   6.1), and from then on all three read 0
+                                                   until a frame completes
+``presetn`` alone, also  as in normal operation    the current counts, which ``presetn`` does
+held low across a                                  not clear, also for an access that the
+frame end                                          reset holds until its release
+Both resets              as ``rst_n`` alone        as ``rst_n`` alone
+=======================  ========================  ===========================================
+
 5. Requests that meet
 =====================
 
@@ -277,6 +359,22 @@ Displacement-pass write and spatial-pass      cannot occur: the schedule of the 
 read on one line SRAM in one cycle            distinct cycles (an assertion checks it)
 ``res_ready`` falling while the skid FIFO     beats wait in the FIFO in order; none is lost or
 fills                                         sent twice
+Read of SAT1 or SAT2 in the first pclk cycle  the counts of the frame before (section 4.4)
+in which FRAMES reads a new value
+Frame end while ``presetn`` is low            FRAMES, SAT1 and SAT2 move as in normal operation,
+                                              and an access held by the reset reads the values
+                                              current when its read data is registered, with
+                                              the window of section 4.4
+``rst_n`` during a frame                      the frame's counts are dropped, and after the
+                                              window of section 4.4 SAT1 and SAT2 read 0 until
+                                              a frame completes
+APB write to SAT1 or SAT2                     PSLVERR = 1, and the counts are not changed
+Read of SAT1 or SAT2 right after ``rst_n``    0, but the previous counts or 0 within the
+ends                                          window of section 4.4, which can outlast ``rst_n``
+Read of SAT1 or SAT2 right after ``presetn``  the counts held before the reset, or those of a
+ends                                          frame that completed during it
+Read of SAT1 or SAT2 right after both resets  as after ``rst_n`` alone
+end
 ============================================  ====================================================
 
 6. Resets
@@ -291,33 +389,42 @@ output asynchronously clears the port flops of ``vol_ready`` and
 ``clk``. The core reset alone empties the loader, both banks'
 state, the pipeline, the skid FIFO and the output register, drops any frame
 in progress (the next frame must start with ``vol_start``), clears the live
-set (CORE_CONFIGURED = 0), the sticky errors and the frame counter. The APB
-register file keeps its values and re-commits them by itself (section 4.3).
-A commit in flight completes normally, since its handshake is level based.
+set (CORE_CONFIGURED = 0), the sticky errors, the frame counter and the
+saturation counts. The APB register file keeps its values and re-commits
+them by itself (section 4.3). A commit in flight completes normally, since
+its handshake is level based.
 
-The minimum length of ``rst_n`` is 4 cycles of ``clk``, with ``clk``
-running. The block needs one edge of the synchronized reset to clear its
-flops, and the synchronizer holds that reset for at least two edges after
-``rst_n`` rises, so this length leaves margin. No beat is transferred on either stream at an edge that comes 400 ps or
+The minimum length of ``rst_n`` is 4 cycles of ``clk`` and 2 cycles of
+``pclk`` (20 ns at 100 MHz), with both clocks running. The block needs one
+edge of the synchronized reset to clear its flops, and the synchronizer
+holds that reset for at least two edges after ``rst_n`` rises, so the
+``clk`` length leaves margin. The ``pclk`` length is needed because the APB
+side must see CORE_CONFIGURED = 0 to take the cleared saturation counts.
+
+No beat is transferred on either stream at an edge that comes 400 ps or
 more after ``rst_n`` falls. At an edge closer than that, the clear may not
 yet have reached the port flop: a volume beat transferred there is
 discarded, and a result beat may be taken by the sink although the block
 counts it as lost. FRAMES may read any value for four pclk cycles after
-``rst_n`` falls, because all bits of its Gray code clear at once. After the release, ``vol_ready`` rises at the earliest
-three edges after the synchronized reset ends.
+``rst_n`` falls (counted as in section 4.4), because all bits of its Gray
+code clear at once. The window of SAT1 and SAT2 is one cycle longer
+(section 4.4). After the release, ``vol_ready`` rises at the earliest three
+edges after the synchronized reset ends.
 
 6.2 APB reset ``presetn``
 -------------------------
 
 ``presetn`` low asynchronously clears ``pready`` and the APB reset
 synchronizer, and its release reaches the APB side after two rising edges of
-``pclk``. The APB reset alone returns every register to its reset value and
-abandons a commit in flight on the APB side (the core then drops its
-acknowledge). The core keeps processing with its live set, which no longer
-matches the register file until software commits again. Status
-synchronizers restart and read the core's state four pclk cycles later. The
-core's request for a configuration is 0 while the core is configured, so the
-APB reset starts no commit.
+``pclk``. The APB reset alone returns the register file (VOL_SIZE to
+WEIGHT2_2) to its reset values and abandons a commit in flight on the APB
+side (the core then drops its acknowledge). The core keeps processing with
+its live set, which no longer matches the register file until software
+commits again. The core's bits of STATUS, FRAMES, SAT1 and SAT2 are not
+cleared. Their synchronizers and pclk copies have no reset and keep
+following the core while ``presetn`` is low, also when a frame completes
+during the reset. The core's request for a configuration is 0 while the
+core is configured, so the APB reset starts no commit.
 
 An APB access that starts while the synchronized reset is still asserted is
 held with PREADY = 0 until the release, and then completes. An access whose
@@ -331,8 +438,8 @@ running.
 ---------------
 
 Both resets together give the reset state of sections 6.1 and 6.2, in
-either order of release. After both, the first commit is started by the APB
-side as in section 4.3.
+either order of release. SAT1 and SAT2 behave as after ``rst_n`` alone.
+After both, the first commit is started by the APB side as in section 4.3.
 
 7. Test
 =======

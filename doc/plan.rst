@@ -47,8 +47,10 @@ rne(x, k) is x divided by 2^k and rounded to the nearest integer, ties to
 even. For k = 0 it is x. For k > 0, with q = floor(x / 2^k) and
 m = x - q 2^k, it is q + 1 if m > 2^(k-1), q if m < 2^(k-1), and q + (q mod 2)
 if m = 2^(k-1). Shifts beyond the operand's width follow the same rule.
-sat8 clips to -128 .. 127. The reference model in ``model/`` implements
-exactly these formulas and is the judge of every result.
+sat8 clips to -128 .. 127. An entry saturates where sat8 changes its
+rounded value, and the saturation counts of the interface specification
+(section 4.4) count these entries. The reference model in ``model/``
+implements exactly these formulas and is the judge of every result.
 
 1.4 Proof of the arithmetic
 ---------------------------
@@ -120,9 +122,12 @@ Line buffer            4 x cvf_line_sram   fakeram_256x64, one strip row each, r
 Spatial pass           cvf_spatial_pass    line window, L lanes of cvf_dot9
 Requantizer            cvf_requant         L lanes of scale multiply, shift, round, saturate
 Output packer          cvf_out_pack        beats of four entries, skid FIFO, output register
+Saturation counts      cvf_sat_count,      saturated entries of both passes, per frame
+                       cvf_sat_acc
 Sequencer              cvf_sequencer       periods, steps, read schedule, rotation, tokens
 Advance enable         cvf_advance_tree    duplicated enable flops for every pipeline flop
-Register file          cvf_apb_regs        APB slave, commit handshake, status synchronizers
+Register file          cvf_apb_regs        APB slave, commit handshake, status synchronizers,
+                                           pclk copies of the saturation counts
 Wrappers               cvf_clock_gate,     ICG, level synchronizer, reset synchronizer
                        cvf_sync,
                        cvf_reset_sync
@@ -133,6 +138,29 @@ partial products (the weight is the recoded operand), a compressor tree, one
 register rank and a parallel-prefix final adder (``cvf_prefix_adder``, which
 ``cvf_requant`` shares), all written out so that equivalence closes on it.
 The block holds 2L of them.
+
+The saturation counts came with release 1.2, which was made as a functional
+ECO on the routed layout of release 1.1 with the placement of the existing
+cells kept. Each shift-and-round stage (``cvf_shift_round``) of both passes
+also flags an entry whose rounded value lies outside -128 to 127 before the
+clamp. ``cvf_sat_count`` (instance ``u_sat``) registers the flags of the
+pass-1 entries of valid tokens as they leave rank A and of the pass-2
+entries that the stream carries. For each pass a ``cvf_sat_acc`` adds the
+flags of a cycle (0 to L) into a 27-bit count. The pass-1 count of a frame
+closes when the frame's second drain period starts, and waits. By then the
+frame's last token has left rank A, and the next frame's first token comes
+only after that period. The pass-2 count closes when the frame's last result
+beat has been transferred. Both counts are published (``u_sat.sat1``,
+``u_sat.sat2``) one cycle after that transfer, at the edge where the frame
+counter moves.
+
+Assertions in ``cvf_sat_count`` check the frame attribution in every run:
+
+* no pass-2 entry of the next frame is taken between a frame's last token
+  and the publication of its counts,
+* no pass-1 token passes rank A at the close of a pass-1 count,
+* a pass-1 count is never closed twice before a publication,
+* every publication takes one closed pass-1 count.
 
 2.3 Memories
 ------------
@@ -151,7 +179,7 @@ The memories are single-ported. The SRAM simulation models in
 address, and leave ``rd_out`` unchanged on cycles without a read. The design
 uses read data in the cycle after the read, except that a stalled pipeline
 takes the same data again in later cycles. It therefore relies on the macro
-holding ``rd_out`` while ``ce_in`` is low (integration notes, section 5).
+holding ``rd_out`` while ``ce_in`` is low (integration notes, section 8).
 
 3. Row periods and steps
 ========================
@@ -454,8 +482,9 @@ pass 16, packer 1), served by one branch flop and one leaf copy per unit, so
 the enable acts on the third edge after the root changes (E = 3). Every pipeline flop (sequencer, window,
 lanes, requantizer, collect registers, tokens and per-lane weights) is either
 behind a clock gate driven by the tree or takes a tree copy as its enable.
-The loader, the register file, the skid FIFO and the output register are not
-pipeline flops.
+The loader, the register file, the skid FIFO, the output register and the
+saturation counters are not pipeline flops. The counters take a flag only
+in a cycle where the pipeline advances.
 
 7.3 Skid FIFO
 -------------
@@ -515,9 +544,42 @@ the specification's goal is at least 1,768.
 Two clocks exist, ``clk`` and ``pclk``, asynchronous to each other. The
 crossings are the commit handshake (request into clk, acknowledge into pclk,
 data held stable by the request), the status synchronizers (busy, the four
-error flags and CORE_CONFIGURED as levels, the frame count in Gray code) and
-the two reset synchronizers. Each is bounded in the constraints by a maximum
-delay with its reason.
+error flags and CORE_CONFIGURED as levels, the frame count in Gray code), the
+saturation counts and the two reset synchronizers. Each is bounded in
+the constraints by a maximum delay with its reason.
+
+The saturation counts cross without a synchronizer of their own. The pclk
+copies (``u_regs.sat1_q``, ``u_regs.sat2_q``) take the published counts
+(``u_sat.sat1``, ``u_sat.sat2``) in every pclk cycle where the parity of the
+synchronized Gray frame count differs from its parity one cycle before, and
+in every cycle where the synchronized CORE_CONFIGURED is 0. A Gray count
+flips one bit at each step of one, so its parity toggles at every step,
+which is how the count moves in operation. A core reset clears the count at
+once, and where it clears an even count to 0 the parity does not change.
+The copies catch a core reset through the synchronized CORE_CONFIGURED = 0
+instead. No frame runs while CORE_CONFIGURED is 0, and taking the counts in
+every such cycle brings the reset's zero across. A commit in flight can
+configure the core again a few clk cycles after the reset ends, so
+CORE_CONFIGURED = 0 may last little longer than the reset. The minimum
+length of ``rst_n`` (interface specification, section 6.1) therefore counts
+pclk cycles as well.
+
+The published counts change only at the edge where the frame counter moves,
+or when a core reset clears them. They are published at most once per
+minimum frame, which is 1,476 clk cycles at four lanes, or a few fewer when
+the skid FIFO lets the pipeline run on while the previous ``res_last``
+waits. The synchronized count moves two to three pclk edges after a
+publication, so the copies take the counts within four pclk edges of it.
+The counts are therefore stable whenever they are taken as long as the pclk
+period stays below about 360 clk periods (about 300 ns, or a pclk of at
+least about 3.4 MHz at 1.188 GHz). The specified pclk of 100 MHz is far
+inside this.
+
+The flops that decide when the copies are taken have no reset: the
+synchronizers of the Gray count and of the status, the flop that holds the
+previous parity, and the copies themselves. An APB reset must neither stop
+nor force the taking of counts, so it leaves them following the core as it
+leaves FRAMES.
 
 The rule of at most 24 sinks a flop covers every flop of both passes: the
 sequencer, the window, the lanes, the crossbar, the requantizer, the packer
