@@ -329,7 +329,7 @@ module cvf
   logic [LANES-1:0][31:0]          disp_operand_stamp;
   logic [LANES-1:0][7:0]           disp_result;
   logic [LANES-1:0][31:0]          disp_result_stamp;
-  logic [LANES-1:0]                disp_saturated;
+  cvf_range_t [LANES-1:0]          disp_range;
   logic                            disp_entry_valid;
   logic [3:0]                      line_write_en;
   logic [7:0]                      line_write_addr;
@@ -366,7 +366,7 @@ module cvf
     .p1_weight     (p1_weight),
     .p1_shift      (p1_shift),
     .result        (disp_result),
-    .saturated     (disp_saturated),
+    .range         (disp_range),
     .operand_stamp (disp_operand_stamp),
     .result_stamp  (disp_result_stamp)
   );
@@ -443,7 +443,7 @@ module cvf
   // ---------------------------------------------------------------------------
 
   logic [LANES-1:0][7:0] spatial_result;
-  logic [LANES-1:0]      spatial_saturated;
+  cvf_range_t [LANES-1:0] spatial_range;
   logic [LANES-1:0]      spatial_carried;
   logic                  spatial_last_token;
   logic [LANES-1:0]      token_carried;
@@ -475,7 +475,7 @@ module cvf
     .p2_shift       (p2_shift),
     .line_read_data (line_read_data),
     .result         (spatial_result),
-    .saturated      (spatial_saturated),
+    .range          (spatial_range),
     .token_valid    (token_valid),
     .token_pos      (token_pos),
     .token_count    (token_count),
@@ -519,9 +519,9 @@ module cvf
     .clk               (clk),
     .rst_n             (core_rst_n),
     .p1_entry_valid    (disp_entry_valid),
-    .p1_saturated      (disp_saturated),
+    .p1_range          (disp_range),
     .p1_draining_first (draining_first),
-    .p2_saturated      (spatial_saturated),
+    .p2_range          (spatial_range),
     .p2_carried        (sat_carried),
     .p2_last_token     (spatial_last_token),
     .frame_done        (frame_done),

@@ -18,7 +18,7 @@ module cvf_disp_pass
   input  logic [SHIFT1_BITS-1:0]          p1_shift,
 
   output logic [LANES-1:0][7:0]           result,
-  output logic [LANES-1:0]                saturated,
+  output cvf_range_t [LANES-1:0]          range,
 
   input  logic [LANES-1:0][31:0]          operand_stamp,
   output logic [LANES-1:0][31:0]          result_stamp
@@ -79,20 +79,21 @@ module cvf_disp_pass
       .result (result[lane])
     );
 
-    // The saturation test takes its own copy of SHIFT1, so that the pick
-    // flops keep their load.
-    logic [SUM_BITS-1:0] saturation_pick_q;
+    // The saturation test takes its own copy of SHIFT1, in binary, so that
+    // the pick flops keep their load.
+    logic [SHIFT1_BITS-1:0] saturation_shift_q;
 
     always_ff @(posedge weight_clk) begin
-      saturation_pick_q <= shift_pick;
+      saturation_shift_q <= p1_shift;
     end
 
     cvf_saturation #(
-      .WIDTH (SUM_BITS)
+      .WIDTH      (SUM_BITS),
+      .SHIFT_BITS (SHIFT1_BITS)
     ) u_saturation (
-      .value     (sum),
-      .pick      (saturation_pick_q),
-      .saturated (saturated[lane])
+      .value (sum),
+      .shift (saturation_shift_q),
+      .range (range[lane])
     );
 
     // Read stamp of the operands, one rank on

@@ -59,4 +59,29 @@ package cvf_pkg;
     logic early_start;
   } cvf_errors_t;
 
+  // Range terms of a rounded value, registered ahead of the saturation test
+  typedef struct packed {
+    logic       sign;
+    logic       outside_high;
+    logic       outside_low;
+    logic       half;
+    logic       sticky;
+    logic [6:0] quotient;
+    logic       above_ones;
+  } cvf_range_t;
+
+  // The rounded value lies outside -128..127. A negative value outside the
+  // range by its truncated quotient still rounds up to -128 where that
+  // quotient is -129: its low seven bits and every bit above bit 7 are set.
+  function automatic logic saturates(input cvf_range_t range);
+    logic round_up;
+    logic low_ones;
+    round_up = range.half & (range.sticky | range.quotient[0]);
+    low_ones = &range.quotient;
+    if (range.sign) begin
+      return range.outside_low & ~(round_up & low_ones & range.above_ones);
+    end
+    return range.outside_high | (round_up & low_ones);
+  endfunction
+
 endpackage

@@ -12,7 +12,7 @@ module cvf_requant #(
   input  logic [SCALE_COPIES-1:0][15:0] scale,
   input  logic [5:0]                    shift,
   output logic [7:0]                    result,
-  output logic                          saturated
+  output cvf_pkg::cvf_range_t           range
 );
 
   import cvf_pkg::*;
@@ -196,7 +196,7 @@ module cvf_requant #(
   logic [PRODUCT_BITS-1:0] carry_q;
   logic [PRODUCT_BITS-1:0] pick_d;
   logic [PRODUCT_BITS-1:0] pick_q;
-  logic [PRODUCT_BITS-1:0] saturation_pick_q;
+  logic [SHIFT2_BITS-1:0]  saturation_shift_q;
 
   always_comb begin
     for (int value = 0; value < PRODUCT_BITS; value++) begin
@@ -217,10 +217,10 @@ module cvf_requant #(
     pick_q  <= pick_d;
   end
 
-  // The saturation test takes its own copy of the decoded shift, so that the
-  // pick flops keep their load.
+  // The saturation test takes its own copy of the shift, in binary, so that
+  // the pick flops keep their load.
   always_ff @(posedge gated_clk) begin
-    saturation_pick_q <= pick_d;
+    saturation_shift_q <= shift;
   end
 
   // ---------------------------------------------------------------------------
@@ -254,11 +254,12 @@ module cvf_requant #(
   // ---------------------------------------------------------------------------
 
   cvf_saturation #(
-    .WIDTH (PRODUCT_BITS)
+    .WIDTH      (PRODUCT_BITS),
+    .SHIFT_BITS (SHIFT2_BITS)
   ) u_saturation (
-    .value     (product),
-    .pick      (saturation_pick_q),
-    .saturated (saturated)
+    .value (product),
+    .shift (saturation_shift_q),
+    .range (range)
   );
 
 endmodule

@@ -4,50 +4,66 @@
 
 // Counts the entries whose rounded value lay outside -128..127 before the
 // clamp: in pass 1 every entry of a valid token, in pass 2 the entries that
-// the result stream carries. The flags are registered first, so the counts
-// run one cycle behind the lanes. sat1 and sat2 hold the counts of the last
-// frame whose res_last beat was transferred and change at the same edge as
-// the frame counter.
+// the result stream carries. The lanes' range terms are registered first and
+// tested a cycle later, so the counts run one cycle behind the lanes. sat1
+// and sat2 hold the counts of the last frame whose res_last beat was
+// transferred, and change at the same edge as the frame counter.
 module cvf_sat_count
   import cvf_pkg::*;
 #(
   parameter int WIDTH = 27
 ) (
-  input  logic             clk,
-  input  logic             rst_n,
+  input  logic                   clk,
+  input  logic                   rst_n,
 
-  // Pass 1: the lanes' flags, valid where a valid token leaves rank A, and
-  // the first drain period of the sequencer
-  input  logic             p1_entry_valid,
-  input  logic [LANES-1:0] p1_saturated,
-  input  logic             p1_draining_first,
+  // Pass 1: the lanes' range terms, valid where a valid token leaves rank A,
+  // and the first drain period of the sequencer
+  input  logic                   p1_entry_valid,
+  input  cvf_range_t [LANES-1:0] p1_range,
+  input  logic                   p1_draining_first,
 
-  // Pass 2: the lanes' flags, the lanes that the stream carries, and the
-  // frame's last token
-  input  logic [LANES-1:0] p2_saturated,
-  input  logic [LANES-1:0] p2_carried,
-  input  logic             p2_last_token,
+  // Pass 2: the lanes' range terms, the lanes that the stream carries, and
+  // the frame's last token
+  input  cvf_range_t [LANES-1:0] p2_range,
+  input  logic [LANES-1:0]       p2_carried,
+  input  logic                   p2_last_token,
 
-  input  logic             frame_done,
+  input  logic                   frame_done,
 
-  output logic [WIDTH-1:0] sat1,
-  output logic [WIDTH-1:0] sat2
+  output logic [WIDTH-1:0]       sat1,
+  output logic [WIDTH-1:0]       sat2
 );
 
   // ---------------------------------------------------------------------------
   // Flags
   // ---------------------------------------------------------------------------
 
-  logic [LANES-1:0] p1_flags_q;
-  logic [LANES-1:0] p2_flags_q;
+  // An entry that does not count leaves its terms at zero, which never
+  // saturates.
+  cvf_range_t [LANES-1:0] p1_range_q;
+  cvf_range_t [LANES-1:0] p2_range_q;
+  logic [LANES-1:0]       p1_flags;
+  logic [LANES-1:0]       p2_flags;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      p1_flags_q <= '0;
-      p2_flags_q <= '0;
-    end else begin
-      p1_flags_q <= p1_saturated & {LANES{p1_entry_valid}};
-      p2_flags_q <= p2_saturated & p2_carried;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!rst_n || !p1_entry_valid) begin
+        p1_range_q[lane] <= '0;
+      end else begin
+        p1_range_q[lane] <= p1_range[lane];
+      end
+      if (!rst_n || !p2_carried[lane]) begin
+        p2_range_q[lane] <= '0;
+      end else begin
+        p2_range_q[lane] <= p2_range[lane];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      p1_flags[lane] = saturates(p1_range_q[lane]);
+      p2_flags[lane] = saturates(p2_range_q[lane]);
     end
   end
 
@@ -80,7 +96,7 @@ module cvf_sat_count
   ) u_p1_acc (
     .clk   (clk),
     .rst_n (rst_n),
-    .flags (p1_flags_q),
+    .flags (p1_flags),
     .close (p1_close),
     .total (p1_total)
   );
@@ -112,7 +128,7 @@ module cvf_sat_count
   ) u_p2_acc (
     .clk   (clk),
     .rst_n (rst_n),
-    .flags (p2_flags_q),
+    .flags (p2_flags),
     .close (frame_done),
     .total (p2_total)
   );

@@ -1,76 +1,60 @@
 // -----------------------------------------------------------------------------
-// cvf_saturation.sv    rounded value outside INT8, for the saturation counts
+// cvf_saturation.sv    range terms of a rounded value, for saturation counts
 // -----------------------------------------------------------------------------
 
-module cvf_saturation #(
-  parameter int WIDTH = 20
+module cvf_saturation
+  import cvf_pkg::*;
+#(
+  parameter int WIDTH      = 20,
+  parameter int SHIFT_BITS = 5
 ) (
-  input  logic [WIDTH-1:0] value,
-  input  logic [WIDTH-1:0] pick,
-  output logic             saturated
+  input  logic [WIDTH-1:0]      value,
+  input  logic [SHIFT_BITS-1:0] shift,
+  output cvf_range_t            range
 );
 
-  // The shift arrives decoded as in cvf_shift_round, and the value saturates
-  // exactly where cvf_shift_round clamps it, except for a quotient of -129
-  // that rounds up to -128. That quotient has every bit from shift + 8 up
-  // set, bit shift + 7 clear and its low seven bits set.
+  // The terms are those of the rounding and range test of cvf_shift_round,
+  // which saturates() in cvf_pkg combines a cycle later. The shift arrives
+  // in binary here, and each mask bit is a comparison with a constant, so
+  // the masks settle well ahead of the sum. A shift of WIDTH or more rounds
+  // every value to 0.
   logic             sign;
+  logic             in_range;
   logic [WIDTH+6:0] extended;
+  logic [WIDTH-1:0] pick;
+  logic [WIDTH-1:0] below_half_mask;
+  logic [WIDTH-1:0] above_int8_mask;
+  logic [WIDTH-1:0] above_ones_mask;
   logic [6:0]       quotient;
 
   assign sign     = value[WIDTH-1];
+  assign in_range = int'(shift) < WIDTH;
   assign extended = {{7{sign}}, value};
 
+  // Masks
+  always_comb begin
+    for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
+      pick[bit_index]            = int'(shift) == bit_index;
+      below_half_mask[bit_index] = in_range && int'(shift) >= bit_index + 2;
+      above_int8_mask[bit_index] = in_range && int'(shift) + 7 <= bit_index;
+      above_ones_mask[bit_index] = in_range && int'(shift) + 8 <= bit_index;
+    end
+  end
+
+  // Low quotient bits, sign-extended past the top of the value
   always_comb begin
     for (int bit_index = 0; bit_index < 7; bit_index++) begin
       quotient[bit_index] = |(pick & extended[bit_index +: WIDTH]);
     end
   end
 
-  // Masks from the decoded shift
-  logic [WIDTH-1:0] shift_above;
-  logic [WIDTH-1:0] shift_below;
-  logic [WIDTH-1:0] below_half_mask;
-  logic [WIDTH-1:0] above_int8_mask;
-
-  always_comb begin
-    shift_above = pick;
-    shift_below = pick;
-    for (int span = 1; span < WIDTH; span = span << 1) begin
-      shift_above = shift_above | (shift_above >> span);
-      shift_below = shift_below | (shift_below << span);
-    end
-  end
-
-  assign below_half_mask = shift_above >> 2;
-  assign above_int8_mask = shift_below << 7;
-
-  // Rounding
-  logic half;
-  logic sticky;
-  logic round_up;
-
-  assign half     = |(pick[WIDTH-1:1] & value[WIDTH-2:0]);
-  assign sticky   = |(value & below_half_mask);
-  assign round_up = half & (sticky | quotient[0]);
-
-  // Range
-  logic outside_high;
-  logic outside_low;
-  logic above_int8_ones;
-  logic rounds_to_low;
-
-  assign outside_high    = |(value & above_int8_mask);
-  assign outside_low     = |(~value & above_int8_mask);
-  assign above_int8_ones = ~|(~value & (above_int8_mask << 1));
-  assign rounds_to_low   = round_up & (&quotient) & above_int8_ones;
-
-  always_comb begin
-    if (sign) begin
-      saturated = outside_low & ~rounds_to_low;
-    end else begin
-      saturated = outside_high | (round_up & (&quotient));
-    end
-  end
+  // Terms
+  assign range.sign         = sign;
+  assign range.outside_high = |(value & above_int8_mask);
+  assign range.outside_low  = |(~value & above_int8_mask);
+  assign range.half         = |(pick[WIDTH-1:1] & value[WIDTH-2:0]);
+  assign range.sticky       = |(value & below_half_mask);
+  assign range.quotient     = quotient;
+  assign range.above_ones   = ~|(~value & above_ones_mask);
 
 endmodule

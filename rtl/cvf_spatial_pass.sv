@@ -28,7 +28,7 @@ module cvf_spatial_pass
   input  logic [3:0][63:0]                   line_read_data,
 
   output logic [LANES-1:0][7:0]              result,
-  output logic [LANES-1:0]                   saturated,
+  output cvf_range_t [LANES-1:0]             range,
   output logic                               token_valid,
   output logic [4:0]                         token_pos,
   output logic [4:0]                         token_count,
@@ -349,7 +349,7 @@ module cvf_spatial_pass
       .scale   (scale_q),
       .shift     (shift_q),
       .result    (result[lane]),
-      .saturated (saturated[lane])
+      .range     (range[lane])
     );
   end
 
