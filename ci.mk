@@ -85,7 +85,8 @@ ci-equiv-placed:
 ci-arith:
 	$(CI_MAKE) -k -f tests/arith/arith.mk ARITH_BUILD=$(BUILD)/arith \
 	    arith-sim arith-unknown arith-formal-shift-round arith-formal-dot9 arith-broken \
-	    arith-formal-tree arith-broken-tree arith-rows arith-rows-broken
+	    arith-formal-tree arith-broken-tree arith-rows arith-rows-broken \
+	    arith-formal-sat arith-broken-sat
 
 ci-units:
 	status=0; \

@@ -16,6 +16,7 @@ ARITH_VERILATOR := verilator --binary --timing -j $(ARITH_THREADS) -Wno-fatal -W
 .PHONY: arith-broken arith-broken-tree arith-synth
 
 arith-check: arith-sim arith-unknown arith-formal arith-broken arith-rows arith-rows-broken
+arith-check: arith-formal-sat arith-broken-sat
 
 # -----------------------------------------------------------------------------
 # Simulation against the behavioural references
@@ -53,10 +54,8 @@ define arith_prove
 	  status=$$?; tail -n 1 $(3).log; test $$status -eq 0
 endef
 
-arith-formal:
+arith-formal: arith-formal-shift-round
 	mkdir -p $(ARITH_BUILD)/formal
-	$(call arith_prove,$(ARITH_TESTS)/formal/shift_round.sby,pass1,$(ARITH_BUILD)/formal/shift_round_pass1)
-	$(call arith_prove,$(ARITH_TESTS)/formal/shift_round.sby,pass2,$(ARITH_BUILD)/formal/shift_round_pass2)
 	$(call arith_prove,$(ARITH_TESTS)/formal/dot9_parts.sby,booth,$(ARITH_BUILD)/formal/dot9_booth)
 	$(call arith_prove,$(ARITH_TESTS)/formal/requant_parts.sby,booth,$(ARITH_BUILD)/formal/requant_booth)
 
@@ -135,9 +134,14 @@ arith-unknown-broken:
 	grep -q "single ^ single" rtl/cvf_dot9.sv
 	$(MAKE) -f $(ARITH_TESTS)/arith.mk ARITH_BUILD=$(ARITH_BUILD) arith-unknown
 
+# Result and saturation flag of both widths, then the covers of the range ends
+ARITH_SHIFT_ROUND := pass1 pass2 pass1_cover pass2_cover
+
 arith-formal-shift-round:
 	mkdir -p $(ARITH_BUILD)/formal
-	$(call arith_prove,$(ARITH_TESTS)/formal/shift_round.sby,pass1,$(ARITH_BUILD)/formal/shift_round_pass1)
+	for task in $(ARITH_SHIFT_ROUND); do \
+	  $(call arith_prove,$(ARITH_TESTS)/formal/shift_round.sby,$$task,$(ARITH_BUILD)/formal/shift_round_$$task) || exit 1; \
+	done
 
 arith-formal-dot9:
 	mkdir -p $(ARITH_BUILD)/formal
@@ -300,3 +304,74 @@ arith-rows-broken:
 	! cmp -s rtl/cvf_requant.sv $(ARITH_ROWS_BROKEN)/requant_sign/rtl/cvf_requant.sv
 	mkdir -p $(ARITH_ROWS_BROKEN)/requant_sign/out
 	cd $(ARITH_ROWS_BROKEN)/requant_sign && $(call arith_refute,tests/arith/formal/requant_rows.sby,,out/requant_rows)
+
+# -----------------------------------------------------------------------------
+# Saturation count
+# -----------------------------------------------------------------------------
+
+# The count against a wide sum from reset by k-induction and by PDR, from any
+# count near the wrap by k-induction, and the covers of both starts. The
+# saturation flag is proved with the rounding shift above.
+ARITH_SAT := reset wrap pdr reset_cover wrap_cover
+
+.PHONY: arith-formal-sat arith-broken-sat
+
+arith-formal-sat:
+	mkdir -p $(ARITH_BUILD)/formal
+	for task in $(ARITH_SAT); do \
+	  $(call arith_prove,$(ARITH_TESTS)/formal/sat_acc.sby,$$task,$(ARITH_BUILD)/formal/sat_acc_$$task) || exit 1; \
+	done
+
+# -----------------------------------------------------------------------------
+# Every saturation proof must fail on a broken copy
+# -----------------------------------------------------------------------------
+
+ARITH_BROKEN_SAT := $(ARITH_BUILD)/broken_sat
+
+# arith_sat_copy: folder; fresh copy of the count, the shift and the checks
+define arith_sat_copy
+	rm -rf $(1)
+	mkdir -p $(1)/rtl $(1)/tests $(1)/out
+	cp rtl/cvf_sat_acc.sv rtl/cvf_pkg.sv rtl/cvf_shift_round.sv rtl/cvf_saturation.sv $(1)/rtl/
+	cp -r $(ARITH_TESTS) $(1)/tests/
+endef
+
+# arith_not_proved: sby file, task, work folder; passes only on FAIL or
+# UNKNOWN, so that a run that never finished is not taken as a refutation
+define arith_not_proved
+	timeout $(ARITH_TIMEOUT) sby -f -d $(3) $(1) $(2) > $(3).log 2>&1; \
+	  if grep -E "DONE \((FAIL|UNKNOWN)" $(3).log; then echo "not proved, as expected: $(3)"; \
+	  else tail -n 1 $(3).log; echo "proof did not fail on the broken copy: $(3)"; exit 1; fi
+endef
+
+# The count one bit narrower, the carry into its top bit lost, the flags
+# ORed instead of added, a close that keeps the count, and the flag set for
+# a quotient of -129 that rounds to -128. A run from reset cannot reach the
+# top bit of the count, so the first two fail the proof from near the wrap,
+# and from reset only their induction fails.
+arith-broken-sat:
+	rm -rf $(ARITH_BROKEN_SAT)
+	$(call arith_sat_copy,$(ARITH_BROKEN_SAT)/narrow)
+	sed -i 's/logic \[WIDTH-1:0\] count_q;/logic [WIDTH-2:0] count_q;/' $(ARITH_BROKEN_SAT)/narrow/rtl/cvf_sat_acc.sv
+	grep -q "logic \[WIDTH-2:0\] count_q;" $(ARITH_BROKEN_SAT)/narrow/rtl/cvf_sat_acc.sv
+	cd $(ARITH_BROKEN_SAT)/narrow && $(call arith_refute,tests/arith/formal/sat_acc.sby,wrap,out/sat_acc_wrap)
+	cd $(ARITH_BROKEN_SAT)/narrow && $(call arith_not_proved,tests/arith/formal/sat_acc.sby,reset,out/sat_acc_reset)
+	$(call arith_sat_copy,$(ARITH_BROKEN_SAT)/top_carry)
+	sed -i 's/assign total = count_q + increment;/assign total = {count_q[WIDTH-1], count_q[WIDTH-2:0] + increment[WIDTH-2:0]};/' $(ARITH_BROKEN_SAT)/top_carry/rtl/cvf_sat_acc.sv
+	grep -q "count_q\[WIDTH-1\], count_q\[WIDTH-2:0\]" $(ARITH_BROKEN_SAT)/top_carry/rtl/cvf_sat_acc.sv
+	cd $(ARITH_BROKEN_SAT)/top_carry && $(call arith_refute,tests/arith/formal/sat_acc.sby,wrap,out/sat_acc_wrap)
+	$(call arith_sat_copy,$(ARITH_BROKEN_SAT)/increment)
+	sed -i 's/increment = increment + WIDTH.(flags\[flag\]);/increment = increment | WIDTH'"'"'(flags[flag]);/' $(ARITH_BROKEN_SAT)/increment/rtl/cvf_sat_acc.sv
+	grep -q "increment = increment | " $(ARITH_BROKEN_SAT)/increment/rtl/cvf_sat_acc.sv
+	cd $(ARITH_BROKEN_SAT)/increment && $(call arith_refute,tests/arith/formal/sat_acc.sby,reset,out/sat_acc_reset)
+	cd $(ARITH_BROKEN_SAT)/increment && $(call arith_refute,tests/arith/formal/sat_acc.sby,pdr,out/sat_acc_pdr)
+	$(call arith_sat_copy,$(ARITH_BROKEN_SAT)/close)
+	sed -i 's/if (!rst_n || close) begin/if (!rst_n) begin/' $(ARITH_BROKEN_SAT)/close/rtl/cvf_sat_acc.sv
+	! grep -q "rst_n || close" $(ARITH_BROKEN_SAT)/close/rtl/cvf_sat_acc.sv
+	cd $(ARITH_BROKEN_SAT)/close && $(call arith_refute,tests/arith/formal/sat_acc.sby,reset,out/sat_acc_reset)
+	$(call arith_sat_copy,$(ARITH_BROKEN_SAT)/low_end)
+	sed -i 's/return range.outside_low & ~(round_up & low_ones & range.above_ones);/return range.outside_low;/' $(ARITH_BROKEN_SAT)/low_end/rtl/cvf_pkg.sv
+	grep -q "return range.outside_low;" $(ARITH_BROKEN_SAT)/low_end/rtl/cvf_pkg.sv
+	cd $(ARITH_BROKEN_SAT)/low_end && for task in $(ARITH_SHIFT_ROUND); do \
+	  $(call arith_refute,tests/arith/formal/shift_round.sby,$$task,out/shift_round_$$task); \
+	done
