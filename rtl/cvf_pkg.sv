@@ -62,8 +62,7 @@ package cvf_pkg;
   // Range terms of a rounded value, registered ahead of the saturation test
   typedef struct packed {
     logic       sign;
-    logic       outside_high;
-    logic       outside_low;
+    logic       outside;
     logic       half;
     logic       sticky;
     logic [6:0] quotient;
@@ -79,9 +78,9 @@ package cvf_pkg;
     round_up = range.half & (range.sticky | range.quotient[0]);
     low_ones = &range.quotient;
     if (range.sign) begin
-      return range.outside_low & ~(round_up & low_ones & range.above_ones);
+      return range.outside & ~(round_up & low_ones & range.above_ones);
     end
-    return range.outside_high | (round_up & low_ones);
+    return range.outside | (round_up & low_ones);
   endfunction
 
 endpackage

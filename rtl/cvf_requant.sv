@@ -196,7 +196,7 @@ module cvf_requant #(
   logic [PRODUCT_BITS-1:0] carry_q;
   logic [PRODUCT_BITS-1:0] pick_d;
   logic [PRODUCT_BITS-1:0] pick_q;
-  logic [SHIFT2_BITS-1:0]  saturation_shift_q;
+  logic [1:0][SHIFT2_BITS-1:0] saturation_shift_q;
 
   always_comb begin
     for (int value = 0; value < PRODUCT_BITS; value++) begin
@@ -217,10 +217,10 @@ module cvf_requant #(
     pick_q  <= pick_d;
   end
 
-  // The saturation test takes its own copy of the shift, in binary, so that
-  // the pick flops keep their load.
+  // The saturation test takes two copies of its own of the shift, in binary,
+  // so that neither they nor the pick flops drive more than 24 sinks.
   always_ff @(posedge gated_clk) begin
-    saturation_shift_q <= shift;
+    saturation_shift_q <= {2{shift}};
   end
 
   // ---------------------------------------------------------------------------
@@ -255,7 +255,8 @@ module cvf_requant #(
 
   cvf_saturation #(
     .WIDTH      (PRODUCT_BITS),
-    .SHIFT_BITS (SHIFT2_BITS)
+    .SHIFT_BITS (SHIFT2_BITS),
+    .COPIES     (2)
   ) u_saturation (
     .value (product),
     .shift (saturation_shift_q),

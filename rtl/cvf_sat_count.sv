@@ -5,9 +5,11 @@
 // Counts the entries whose rounded value lay outside -128..127 before the
 // clamp: in pass 1 every entry of a valid token, in pass 2 the entries that
 // the result stream carries. The lanes' range terms are registered first and
-// tested a cycle later, so the counts run one cycle behind the lanes. sat1
-// and sat2 hold the counts of the last frame whose res_last beat was
-// transferred, and change at the same edge as the frame counter.
+// tested a cycle later, so the counts run one cycle behind the lanes. sat2
+// holds the pass-2 count of the last frame whose res_last beat was
+// transferred and changes at the same edge as the frame counter. sat1 holds
+// the last closed pass-1 count, which is that frame's once the frame counter
+// has moved.
 module cvf_sat_count
   import cvf_pkg::*;
 #(
@@ -101,7 +103,9 @@ module cvf_sat_count
     .total (p1_total)
   );
 
-  // The closed count waits for the frame's last result beat
+  // The closed count is published as it stands. The APB side takes it only
+  // once the frame counter has moved, and it holds until the next frame's
+  // close, at least two row periods after this frame's last result beat.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       p1_closed_q <= '0;
@@ -137,12 +141,12 @@ module cvf_sat_count
   // Published counts
   // ---------------------------------------------------------------------------
 
+  assign sat1 = p1_closed_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sat1 <= '0;
       sat2 <= '0;
     end else if (frame_done) begin
-      sat1 <= p1_closed_q;
       sat2 <= p2_total;
     end
   end

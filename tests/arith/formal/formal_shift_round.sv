@@ -6,7 +6,8 @@ module formal_shift_round
   import cvf_pkg::*;
 #(
   parameter int WIDTH       = 20,
-  parameter int SHIFT_WIDTH = 5
+  parameter int SHIFT_WIDTH = 5,
+  parameter int COPIES      = 1
 ) (
   input logic [WIDTH-1:0]       value,
   input logic [SHIFT_WIDTH-1:0] shift
@@ -30,10 +31,11 @@ module formal_shift_round
 
   cvf_saturation #(
     .WIDTH      (WIDTH),
-    .SHIFT_BITS (SHIFT_WIDTH)
+    .SHIFT_BITS (SHIFT_WIDTH),
+    .COPIES     (COPIES)
   ) terms (
     .value (value),
-    .shift (shift),
+    .shift ({COPIES{shift}}),
     .range (range)
   );
 
