@@ -18,6 +18,8 @@ export CVF_THREADS = $(THREADS)
 
 LOGS := $(BUILD)/logs
 
+PYTHON_EXE ?= python3
+
 .PHONY: synth equiv floorplan pdn scan place stitch dplace cts route eco final gds handoff \
         signoff signoff-slack reports images picture \
         check-floorplan check-floorplan-fails ci-flow clean
@@ -52,11 +54,18 @@ cts:       $(BUILD)/cts.odb
 route:     $(BUILD)/route.odb
 eco:       $(BUILD)/eco.odb
 
+# LAYOUT=scratch lays the RTL out by the stages below. Release 1.2 is the
+# default, LAYOUT=eco: the routed layout of release 1.1 with the functional
+# ECO of the saturation counts, which the next section builds.
+LAYOUT ?= eco
+
+ifeq ($(LAYOUT),scratch)
+
 $(BUILD)/floorplan.odb: $(BUILD)/synth/cvf.v flow/floorplan.tcl $(FLOW_COMMON) $(SDC)
 $(BUILD)/pdn.odb:       $(BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
 $(BUILD)/scan.odb:      $(BUILD)/pdn.odb flow/scan_swap.tcl $(FLOW_COMMON)
 $(BUILD)/place.odb:     $(BUILD)/scan.odb flow/place.tcl $(FLOW_COMMON) $(SDC)
-$(BUILD)/stitch.odb:    $(BUILD)/place.odb flow/stitch.tcl $(FLOW_COMMON)
+$(BUILD)/stitch.odb:    $(BUILD)/place.odb flow/stitch.tcl flow/chains.tcl $(FLOW_COMMON)
 $(BUILD)/dplace.odb:    $(BUILD)/stitch.odb flow/dplace.tcl $(FLOW_COMMON) $(SDC)
 $(BUILD)/cts.odb:       $(BUILD)/dplace.odb flow/cts.tcl $(FLOW_COMMON) $(SDC)
 $(BUILD)/route.odb:     $(BUILD)/cts.odb flow/route.tcl $(FLOW_COMMON) $(SDC)
@@ -69,6 +78,72 @@ $(BUILD)/scan.odb:
 $(BUILD)/%.odb:
 	@mkdir -p $(LOGS)
 	$(PNR) flow/$*.tcl 2>&1 | tee $(LOGS)/$*.log
+
+else
+
+# -----------------------------------------------------------------------------
+# Release 1.1 layout and the functional ECO
+# -----------------------------------------------------------------------------
+
+# The layout of release 1.1 is rebuilt from its commit, whose RTL and scripts
+# stay as they were, at the thread count it was built with, and must come
+# back byte for byte. The git history of the checkout is needed.
+BASE_COMMIT  := f8abb58a95af7aa77d1d028f085602953f2333df
+BASE_DEF_SUM := 3df5a2bca2146670207fb5d504783a8272932029e6bac790e4c8c17fb5dd334e
+BASE         := build/base
+BASE_FINAL   := $(BASE)/cvf/final
+
+$(BASE_FINAL)/cvf.def:
+	rm -rf $(BASE)/src
+	mkdir -p $(BASE)/src
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE)/src
+	MAKEFLAGS= $(MAKE) -C $(BASE)/src final BUILD=$(abspath $(BASE))/cvf THREADS=8 \
+	    > $(BASE)/make.log 2>&1 || { tail -20 $(BASE)/make.log; exit 1; }
+	echo "$(BASE_DEF_SUM)  $@" | sha256sum -c
+
+# The stages up to routing are those of release 1.1, for the checks that
+# read them.
+BASE_STAGES := floorplan pdn scan place stitch dplace cts route
+
+$(BASE_STAGES:%=$(BUILD)/%.odb): $(BUILD)/%.odb: $(BASE_FINAL)/cvf.def
+	@mkdir -p $(BUILD)
+	cp $(BASE)/cvf/$*.odb $(BASE)/cvf/$*.def $(BUILD)/
+
+$(BUILD)/base.odb: $(BASE_FINAL)/cvf.def
+	@mkdir -p $(BUILD)
+	cp $(BASE_FINAL)/cvf.odb $(BUILD)/base.odb
+	cp $(BASE_FINAL)/cvf.def $(BUILD)/base.def
+
+# The patch: every new register and the logic between it and what the layout
+# already holds, taken from the resynthesized netlist. The read data and error
+# flops of the APB slave change their next state and are patched by eco/patch.tcl.
+ECO_DIR  := $(BUILD)/eco
+ECO_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+ECO_TCL  := eco/common.tcl flow/chains.tcl $(FLOW_COMMON) $(SDC)
+
+$(ECO_DIR)/patch.txt: $(BUILD)/synth/cvf.v $(BASE_FINAL)/cvf.def eco/derive.py
+	@mkdir -p $(ECO_DIR) $(LOGS)
+	$(PYTHON_EXE) eco/derive.py $(BUILD)/synth/cvf.v $(BASE_FINAL)/cvf.v $(ECO_LEFS) \
+	    --changed 'u_regs.prdata*' 'u_regs.pslverr*' --out $@ 2>&1 | tee $(LOGS)/derive.log
+
+$(BUILD)/patch.odb: $(BUILD)/base.odb $(ECO_DIR)/patch.txt eco/patch.tcl $(ECO_TCL)
+	@mkdir -p $(LOGS)
+	CVF_PATCH=$(ECO_DIR)/patch.txt $(PNR) eco/patch.tcl 2>&1 | tee $(LOGS)/patch.log
+
+$(BUILD)/repair.odb: $(BUILD)/patch.odb eco/repair.tcl $(ECO_TCL)
+	@mkdir -p $(LOGS)
+	$(PNR) eco/repair.tcl 2>&1 | tee $(LOGS)/repair.log
+
+$(BUILD)/routed.odb: $(BUILD)/repair.odb eco/route.tcl $(ECO_TCL)
+	@mkdir -p $(LOGS)
+	$(PNR) eco/route.tcl 2>&1 | tee $(LOGS)/routed.log
+
+$(BUILD)/eco.odb: $(BUILD)/routed.odb eco/fix.tcl $(ECO_TCL)
+	@mkdir -p $(LOGS)
+	$(PNR) eco/fix.tcl 2>&1 | tee $(LOGS)/eco.log
+
+endif
 
 # -----------------------------------------------------------------------------
 # Sign-off database and stream
@@ -86,7 +161,6 @@ $(FINAL)/cvf.def: $(BUILD)/eco.odb flow/final.tcl $(FLOW_COMMON) $(SDC)
 # The DEF is streamed with the platform's KLayout set-up, whose technology
 # file is made at run time in the build folder. Its LEF paths count from the
 # DEF's folder. The fakerams have no layout and stay empty.
-PYTHON_EXE   ?= python3
 KLAYOUT      ?= klayout
 STREAM_DIR   := $(BUILD)/stream
 STREAM_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

@@ -6,7 +6,10 @@ CI_THREADS    ?= 6
 CI_LOGS       := $(BUILD)/ci
 CI_SIGNOFF    ?= build/signoff
 CI_KEEP_GOING ?= 0
-CI_MAKE       := $(MAKE) --no-print-directory THREADS=$(CI_THREADS)
+
+# CI lays the RTL out from scratch through placement; the functional ECO on
+# the routed layout of release 1.1 runs in make signoff.
+CI_MAKE       := $(MAKE) --no-print-directory THREADS=$(CI_THREADS) LAYOUT=scratch
 
 CI_STEPS := function place check-placed check-floorplan early equiv-placed arith units
 

@@ -9,11 +9,20 @@ design  = "design.json"
 [vars]
 build = "build/cvf"
 
-# Files written by the flow (make gds)
+# Files written by the flow (make gds). Release 1.2 is a functional ECO on
+# the routed layout of release 1.1, and synth is the resynthesized RTL.
 [files]
 synth = "$build/synth/cvf.v"
 def   = "$build/final/cvf.def"
 gds   = "$build/final/cvf.gds"
+
+# The ECO keeps the ports, the place of every cell of release 1.1, the pins,
+# their order and the outline. Its start is the final layout of release 1.1,
+# which make rebuilds from that release's commit.
+[frozen]
+start  = "build/base/cvf/final/cvf.def"
+keep   = ["ports", "placement", "pins", "pin_order", "outline"]
+reason = "release 1.2 adds the saturation counts as a functional ECO on the routed layout of release 1.1"
 
 # Hand-off views committed under views/ (make views), against those that
 # make handoff has just written from the layout
@@ -140,6 +149,14 @@ reason = "commit request and acknowledge, status levels and the Gray frame count
 scheme = "qualified"
 from   = ["u_regs.copy_q*", "u_regs.copy_clear_q"]
 reason = "configuration words held stable by the commit request until the acknowledge"
+
+# The published saturation counts change only at the edge where the frame
+# counter moves, at most once a minimum frame, and are taken on pclk when the
+# synchronized Gray frame count moves or the synchronized CORE_CONFIGURED is 0.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sat.p1_closed_q*", "u_sat.sat2*"]
+reason = "saturation counts held stable for a frame and taken behind the synchronized frame count"
 
 # -----------------------------------------------------------------------------
 # Power
