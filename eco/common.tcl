@@ -415,13 +415,21 @@ proc insert_flop {order name} {
     return [linsert $order $best $name]
 }
 
-# Starts cells of the start layout as do-not-touch, and every net that the
-# patch left alone, for repair on the patch alone
+# Marks the cells of the start layout do-not-touch and locks their places,
+# and marks every net that the patch left alone, for repair on the patch
+# alone. Repair legalizes the buffers it adds, and would otherwise move
+# neighbours by a site.
 proc keep_start {start_cells touched} {
     set block [ord::get_db_block]
+    set ::kept_placed {}
     foreach name $start_cells {
         set inst [$block findInst $name]
-        if {$inst ne "NULL"} { $inst setDoNotTouch 1 }
+        if {$inst eq "NULL"} continue
+        $inst setDoNotTouch 1
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend ::kept_placed $inst
+        }
     }
     foreach net [$block getNets] {
         if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
@@ -433,21 +441,14 @@ proc release_start {} {
     set block [ord::get_db_block]
     foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
     foreach net [$block getNets] { $net setDoNotTouch 0 }
+    foreach inst $::kept_placed { $inst setPlacementStatus PLACED }
+    set ::kept_placed {}
 }
 
-# New cells go to the free sites nearest them, the start cells locked.
-proc legalize_new {start_cells} {
-    set block [ord::get_db_block]
-    set locked {}
-    foreach name $start_cells {
-        set inst [$block findInst $name]
-        if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
+# New cells go to the free sites nearest them, between keep_start and
+# release_start, which lock the start cells.
+proc legalize_new {} {
     detailed_placement -max_displacement $::eco_displacement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement
 }
 

@@ -104,7 +104,7 @@ if {[sta::worst_slack -min] < 0} {
     remove_fillers
     keep_start $start_cells $touched
     repair_timing -hold -hold_margin $eco_hold_margin
-    legalize_new $start_cells
+    legalize_new
     release_start
     puts "fix: [route_changes $eco_dir/routed_nets.txt fix] nets routed again"
     extract_parasitics -ext_model_file $rcx_rules -for_timing

@@ -43,7 +43,7 @@ repair_timing -hold -hold_margin $eco_hold_margin
 buffer_bare_ports
 
 # New buffers are legalized beside the new cells.
-legalize_new $start_cells
+legalize_new
 
 estimate_parasitics -placement
 report_corners $corners
