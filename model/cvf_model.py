@@ -38,11 +38,15 @@ REG_SHIFTS    = 0x014
 REG_SCALE2    = 0x018
 REG_WEIGHT1   = (0x020, 0x024, 0x028)
 REG_WEIGHT2   = (0x030, 0x034, 0x038)
+REG_SAT1      = 0x040
+REG_SAT2      = 0x044
 CONFIG_REGS   = (REG_VOL_SIZE, REG_SHIFTS, REG_SCALE2) + REG_WEIGHT1 + REG_WEIGHT2
 ID_VALUE      = 0x43564631
 
 CTRL_COMMIT       = 1 << 0
 CTRL_CLEAR_ERRORS = 1 << 1
+
+SAT_BITS          = 27
 
 
 def signed8(value):
@@ -89,6 +93,11 @@ def rne_array(x, k):
 
 def sat8_array(x):
     return np.clip(x, -128, 127).astype(np.int64)
+
+
+def clamps(x):
+    """Rounded values that sat8 changes."""
+    return int(np.count_nonzero((x < -128) | (x > 127)))
 
 
 # -----------------------------------------------------------------------------
@@ -192,20 +201,24 @@ def strip_row_costs(cfg, strip, beats):
 # Passes
 # -----------------------------------------------------------------------------
 
-def pass1(cfg, costs):
-    """Pass-1 results of one strip row, [d, position]."""
+def pass1_rounded(cfg, costs):
+    """Pass-1 values of one strip row after rounding, before sat8, [d, position]."""
     padded = np.zeros((SIDE + 2, SIDE + 2, STRIP_POS), dtype=np.int64)
     padded[1:-1, 1:-1, :] = costs
     s1 = np.zeros((SIDE, SIDE, STRIP_POS), dtype=np.int64)
     for i in range(3):
         for j in range(3):
             s1 += cfg.weight1[3 * i + j] * padded[i:i + SIDE, j:j + SIDE, :]
-    y = sat8_array(rne_array(s1, cfg.shift1))
-    return y.reshape(DISPLACEMENTS, STRIP_POS)
+    return rne_array(s1, cfg.shift1).reshape(DISPLACEMENTS, STRIP_POS)
 
 
-def pass2(cfg, strip, above, centre, below):
-    """Results of the interior positions 1 to n of one strip row, [d, entry]."""
+def pass1(cfg, costs):
+    """Pass-1 results of one strip row, [d, position]."""
+    return sat8_array(pass1_rounded(cfg, costs))
+
+
+def pass2_rounded(cfg, strip, above, centre, below):
+    """Pass-2 values of the interior positions 1 to n after rounding, before sat8."""
     n = min(STRIP_OUT, cfg.cols - STRIP_OUT * strip)
     s2 = np.zeros((DISPLACEMENTS, n), dtype=np.int64)
     for i, row in enumerate((above, centre, below)):
@@ -217,7 +230,7 @@ def pass2(cfg, strip, above, centre, below):
             # position q reads q + j - 1, padded index q + j
             s2 += cfg.weight2[3 * i + j] * padded[:, 1 + j:1 + j + n]
     product = s2 * cfg.scale2
-    return sat8_array(rne_array(product, cfg.shift2))
+    return rne_array(product, cfg.shift2)
 
 
 def pack_entries(entries, first, last):
@@ -236,24 +249,34 @@ def pack_entries(entries, first, last):
     return beats
 
 
-def filter_frame(cfg, beats):
-    """Output beats of one complete frame of cfg.frame_beats input words."""
+def filter_frame_counts(cfg, beats):
+    """Output beats of one complete frame, with its SAT1 and SAT2 counts."""
     assert len(beats) == cfg.frame_beats
     out = []
+    sat1 = sat2 = 0
     for s in range(cfg.strips):
         y = []
         for r in range(cfg.rows):
             base = ROW_BEATS * (s * cfg.rows + r)
-            y.append(pass1(cfg, strip_row_costs(cfg, s, beats[base:base + ROW_BEATS])))
+            rounded = pass1_rounded(cfg, strip_row_costs(cfg, s, beats[base:base + ROW_BEATS]))
+            sat1 += clamps(rounded)
+            y.append(sat8_array(rounded))
         for r in range(cfg.rows):
             above = y[r - 1] if r > 0 else None
             below = y[r + 1] if r < cfg.rows - 1 else None
-            result = pass2(cfg, s, above, y[r], below)
+            rounded = pass2_rounded(cfg, s, above, y[r], below)
+            sat2 += clamps(rounded)
+            result = sat8_array(rounded)
             for d in range(DISPLACEMENTS):
                 first = s == 0 and r == 0 and d == 0
                 last = s == cfg.strips - 1 and r == cfg.rows - 1 and d == DISPLACEMENTS - 1
                 out += pack_entries(result[d], first, last)
-    return out
+    return out, sat1, sat2
+
+
+def filter_frame(cfg, beats):
+    """Output beats of one complete frame of cfg.frame_beats input words."""
+    return filter_frame_counts(cfg, beats)[0]
 
 
 # -----------------------------------------------------------------------------
@@ -395,6 +418,52 @@ def direct_entries(cfg, volume):
     return entries
 
 
+def direct_counts(cfg, volume):
+    """SAT1 and SAT2 of a frame straight from the formulas over the whole volume.
+
+    A column is computed in pass 1 by every strip whose 24 positions hold it,
+    and sent by exactly one strip, so SAT2 needs no strip geometry.
+    """
+    w1, w2 = cfg.weight1, cfg.weight2
+
+    def cost(r, x, dv, du):
+        if 0 <= dv < SIDE and 0 <= du < SIDE:
+            return int(volume[r, x, SIDE * dv + du])
+        return 0
+
+    def holders(x):
+        return sum(1 for s in range(cfg.strips) if 0 <= x - (STRIP_OUT * s - 1) < STRIP_POS)
+
+    y = {}
+    sat1 = 0
+    for r in range(cfg.rows):
+        for x in range(cfg.cols):
+            for dv in range(SIDE):
+                for du in range(SIDE):
+                    s1 = sum(w1[3 * i + j] * cost(r, x, dv + i - 1, du + j - 1)
+                             for i in range(3) for j in range(3))
+                    value = rne(s1, cfg.shift1)
+                    if sat8(value) != value:
+                        sat1 += holders(x)
+                    y[r, x, SIDE * dv + du] = sat8(value)
+
+    def ypad(r, x, d):
+        if 0 <= r < cfg.rows and 0 <= x < cfg.cols:
+            return y[r, x, d]
+        return 0
+
+    sat2 = 0
+    for r in range(cfg.rows):
+        for x in range(cfg.cols):
+            for d in range(DISPLACEMENTS):
+                s2 = sum(w2[3 * i + j] * ypad(r + i - 1, x + j - 1, d)
+                         for i in range(3) for j in range(3))
+                value = rne(s2 * cfg.scale2, cfg.shift2)
+                if sat8(value) != value:
+                    sat2 += 1
+    return sat1, sat2
+
+
 def beats_to_entries(beats):
     """Entries of output beats, checking keep shapes."""
     entries = []
@@ -468,11 +537,38 @@ def selftest():
     expect("hand flags", [(b.start, b.last) for b in (beats[0], beats[1], beats[80])],
            [(True, False), (False, False), (False, True)])
 
+    # Saturation at the rounding boundaries, W = H = 1. Pass 1 sums 2 c(du) +
+    # c(du+1) with c = edge at even du and c = step at odd du, so the 36
+    # entries at even du < 8 hold 2 edge + step and nothing else clamps.
+    pair = (0, 0, 0, 0, 2, 1, 0, 0, 0)
+    for edge, step, wanted in ((-128, -1, 0), (-128, -2, 36), (-128, -3, 36), (-128, 1, 0),
+                               (127, -1, 0), (127, 0, 0), (127, 1, 36), (127, 2, 36)):
+        cfg = Config(cols=1, rows=1, weight1=pair, shift1=1)
+        costs = [edge if (d % SIDE) % 2 == 0 else step for d in range(DISPLACEMENTS)]
+        volume = np.array(costs, dtype=np.int64).reshape(1, 1, DISPLACEMENTS)
+        _, sat1, sat2 = filter_frame_counts(cfg, volume_beats(cfg, volume, rng))
+        expect(f"SAT1 of 2 x {edge} + {step} at SHIFT1 = 1", (sat1, sat2), (wanted, 0))
+    # Pass 2 through SCALE2 = 257 and SHIFT2 = 1: -1 gives -128.5, 1 gives 128.5
+    cfg = Config(cols=1, rows=1, scale2=257, shift2=1)
+    costs = [(-1, 0, 1, 2, -2)[d % 5] for d in range(DISPLACEMENTS)]
+    volume = np.array(costs, dtype=np.int64).reshape(1, 1, DISPLACEMENTS)
+    _, sat1, sat2 = filter_frame_counts(cfg, volume_beats(cfg, volume, rng))
+    expect("SAT2 at SCALE2 = 257", (sat1, sat2), (0, 16 + 16 + 16))
+    # Everything clamps: SAT1 counts the halo twice, SAT2 the volume once
+    cfg = Config(cols=30, rows=2, weight1=(-128,) * 9, weight2=(127,) * 9, scale2=65535)
+    volume = np.full((2, 30, DISPLACEMENTS), -128, dtype=np.int64)
+    _, sat1, sat2 = filter_frame_counts(cfg, volume_beats(cfg, volume, rng))
+    expect("SAT1 and SAT2 of a full clamp", (sat1, sat2),
+           ((30 + 2) * 2 * DISPLACEMENTS, 30 * 2 * DISPLACEMENTS))
+
     # Strips against the direct formulas
     for trial, (cols, rows) in enumerate(((1, 1), (5, 2), (23, 3), (30, 1), (45, 2), (44, 1))):
         cfg = random_config(rng, cols, rows)
         volume = rng.integers(-128, 128, (rows, cols, DISPLACEMENTS))
-        beats = filter_frame(cfg, volume_beats(cfg, volume, rng))
+        beats, sat1, sat2 = filter_frame_counts(cfg, volume_beats(cfg, volume, rng))
+        expect(f"counts vs direct, {cols} x {rows}", (sat1, sat2), direct_counts(cfg, volume))
+        if trial == 4 and min(sat1, sat2) == 0:
+            failures.append(f"counts vs direct, {cols} x {rows}: a count is 0, nothing compared")
         seen = beats_to_entries(beats)
         wanted = direct_entries(cfg, volume)
         if seen != wanted:

@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 import argparse
+import dataclasses
 import math
 import os
 import sys
@@ -21,7 +22,7 @@ COMMIT       = 1 << 1        # commit before the list even if its set is live
 CLEAR_ERRORS = 1 << 2        # that commit clears the error flags
 IDLE_AFTER   = 1 << 3        # wait for every result, then check STATUS and FRAMES
 
-LIST_WORDS = 8
+LIST_WORDS = 11
 
 
 # -----------------------------------------------------------------------------
@@ -36,6 +37,7 @@ class CaseSet:
         self.rng = np.random.default_rng(seed)
         self.configs = []
         self.lists = []          # (cfg index, beats, control)
+        self.repeat = None       # (cfg, words of one strip row)
 
     def config(self, cfg):
         if cfg not in self.configs:
@@ -59,6 +61,12 @@ class CaseSet:
         if words is None:
             words = self.words(cfg, volume)
         return self.add(cfg, model.frame_stream(words), control)
+
+    def repeated(self, cfg, row_words):
+        """One frame whose every strip row carries the same 162 words."""
+        assert not self.lists, "a repeated frame stands alone in its set"
+        assert len(row_words) == model.ROW_BEATS
+        self.repeat = (cfg, list(row_words))
 
     # -------------------------------------------------------------------------
     # Model run and files
@@ -97,20 +105,67 @@ class CaseSet:
                 vol_words += [(b.last << 129) | (b.start << 128) | b.data for b in list_beats]
             frame_key = (frame.cfg, tuple(frame.words))
             if frame_key not in res_seen:
-                results = model.filter_frame(frame.cfg, frame.words)
-                res_seen[frame_key] = (len(res_words), len(results))
-                res_words += [(b.last << 37) | (b.start << 36) | (b.keep << 32) | b.data
-                              for b in results]
+                results, sat1, sat2 = model.filter_frame_counts(frame.cfg, frame.words)
+                res_seen[frame_key] = (len(res_words), len(results), sat1, sat2)
+                res_words += [result_word(b) for b in results]
             vol_first, vol_count = vol_seen[beats_key], len(list_beats)
-            res_first, res_count = res_seen[frame_key]
+            res_first, res_count, sat1, sat2 = res_seen[frame_key]
+            assert max(sat1, sat2) < 1 << model.SAT_BITS
             entries.append([cfg_index, vol_first, vol_count, res_first, res_count,
-                            raised, control, frame.cfg.frame_beats])
+                            raised, control, frame.cfg.frame_beats, sat1, sat2, 1])
             first_beat = last_beat + 1
-        header = [len(self.lists), len(self.configs), len(vol_words), len(res_words)]
-        return header, entries, vol_words, res_words
+        header = [len(self.lists), len(self.configs), len(vol_words), len(res_words), 0]
+        return header, entries, vol_words, res_words, []
+
+    # A frame of identical strip rows is not expanded: its results are the
+    # distinct segments of one strip row's output, and runs that say how often
+    # each segment follows in turn.
+    def build_repeated(self):
+        cfg, row_words = self.repeat
+        self.config(cfg)
+        segments, runs, res_words = {}, [], []
+        sat1 = sat2 = 0
+        for s in range(cfg.strips):
+            rounded = model.pass1_rounded(cfg, model.strip_row_costs(cfg, s, row_words))
+            sat1 += model.clamps(rounded) * cfg.rows
+            y = model.sat8_array(rounded)
+            kinds = [(0, 1)] if cfg.rows == 1 else [(0, 1), (1, cfg.rows - 2), (cfg.rows - 1, 1)]
+            for r, times in kinds:
+                if times == 0:
+                    continue
+                above = y if r > 0 else None
+                below = y if r < cfg.rows - 1 else None
+                result = model.pass2_rounded(cfg, s, above, y, below)
+                sat2 += model.clamps(result) * times
+                result = model.sat8_array(result)
+                beats = []
+                for d in range(DISPLACEMENTS):
+                    first = s == 0 and r == 0 and d == 0
+                    last = (s == cfg.strips - 1 and r == cfg.rows - 1
+                            and d == DISPLACEMENTS - 1)
+                    beats += model.pack_entries(result[d], first, last)
+                key = tuple(beats)
+                if key not in segments:
+                    segments[key] = len(res_words)
+                    res_words += [result_word(b) for b in beats]
+                if runs and runs[-1][0] == segments[key]:
+                    runs[-1][2] += times
+                else:
+                    runs.append([segments[key], len(beats), times])
+        total = sum(length * times for _, length, times in runs)
+        assert max(sat1, sat2) < 1 << model.SAT_BITS
+        vol_words = [(int(i == model.ROW_BEATS - 1) << 129) | (int(i == 0) << 128) | w
+                     for i, w in enumerate(row_words)]
+        entries = [[0, 0, model.ROW_BEATS, 0, total, 0, 0, cfg.frame_beats, sat1, sat2,
+                    cfg.strips * cfg.rows]]
+        header = [1, 1, len(vol_words), len(res_words), len(runs)]
+        return header, entries, vol_words, res_words, [v for run in runs for v in run]
 
     def write(self, root):
-        header, entries, vol_words, res_words = self.build()
+        if self.repeat is None:
+            header, entries, vol_words, res_words, runs = self.build()
+        else:
+            header, entries, vol_words, res_words, runs = self.build_repeated()
         folder = os.path.join(root, self.name)
         os.makedirs(folder, exist_ok=True)
 
@@ -125,7 +180,13 @@ class CaseSet:
              + [v for entry in entries for v in entry], 8)
         dump("vol.hex", vol_words, 33)
         dump("res.hex", res_words, 10)
+        if runs:
+            dump("runs.hex", runs, 8)
         return header
+
+
+def result_word(beat):
+    return (beat.last << 37) | (beat.start << 36) | (beat.keep << 32) | beat.data
 
 
 # -----------------------------------------------------------------------------
@@ -251,7 +312,126 @@ def extremes():
     ]
     for cfg, words in frames:
         cases.frame(cfg, words=words)
+
+    # Rounding boundaries of the saturation counts, at -128 in row 0 and at
+    # 127 in row 1. An edge cost sits at every even du (pass 1) or even
+    # column (pass 2), and a pair of taps adds the odd neighbour, a small
+    # step, to it. With rows alike every dv carries the same costs, for taps
+    # that span two rows.
+    def boundary(cfg, edges, steps, columns, rows_alike=False):
+        volume = np.zeros((cfg.rows, cfg.cols, DISPLACEMENTS), dtype=np.int64)
+        order = {}
+        for r in range(cfg.rows):
+            for x in range(cfg.cols):
+                for d in range(DISPLACEMENTS):
+                    if (x if columns else d % model.SIDE) % 2 == 0:
+                        volume[r, x, d] = edges[r]
+                    else:
+                        key = (r, x, d % model.SIDE if rows_alike else d)
+                        index = order.setdefault(key, len(order))
+                        volume[r, x, d] = steps[r][index % len(steps[r])]
+        return volume
+
+    def pair(centre, side=1):
+        return (0, 0, 0, 0, centre, side, 0, 0, 0)
+
+    double = (0, -128, -64, 0, -128, -64, 0, 0, 0)
+    quarters = ((-1, -2, -3, -4, 1, 2), (-1, -2, 1, 2, 3, 4))
+    halves = ((-1, -2, -3, 1, 0), (-1, 0, 1, 2))
+    flipped = ((0, 1, 2, 3, 4, 5), (0, 1, 2, 3))
+    # configuration, edges, steps, pass 2, rows alike, and the sums before
+    # the shift as factor * (multiple * edge + step)
+    half = [
+        # SHIFT1 = 1: -257 and -255 round to -128, -258 and -259 clamp;
+        # 253 and 254 stay inside, 255 and 256 clamp
+        (Config(23, 2, pair(2), 1), (-128, 127), halves, False, False, 1, 2),
+        # SHIFT1 = 2: quarters on both sides of -128 and 127
+        (Config(7, 2, pair(4), 2), (-128, 127), quarters, False, False, 1, 4),
+        # SHIFT1 = 8: -128 (2 edge + step) from two rows of taps
+        (Config(7, 2, double, 8), (127, -128), flipped, False, True, -128, 2),
+        # the same sums in pass 2, through SCALE2 and SHIFT2
+        (Config(7, 2, weight2=pair(2), scale2=16, shift2=5), (-128, 127), halves, True, False,
+         16, 2),
+        (Config(7, 2, weight2=pair(4), scale2=8, shift2=5), (-128, 127), quarters, True, False,
+         8, 4),
+        (Config(7, 2, weight2=pair(-128, -64), scale2=32768, shift2=22), (127, -128), flipped,
+         True, False, -(1 << 21), 2),
+    ]
+    for cfg, edges, steps, columns, rows_alike, factor, multiple in half:
+        volume = boundary(cfg, edges, steps, columns, rows_alike)
+        words = cases.words(cfg, volume)
+        wanted = {factor * (multiple * edge + step)
+                  for edge, row_steps in zip(edges, steps) for step in row_steps}
+        seen = frame_sums(cfg, words, 2 if columns else 1)
+        assert wanted <= seen, f"boundary sums missing: {sorted(wanted - seen)}"
+        cases.frame(cfg, words=words, control=IDLE_AFTER)
+
+    # SCALE2 = 257 and SHIFT2 = 1 put -1 at -128.5 and 1 at 128.5
+    cfg = Config(7, 1, scale2=257, shift2=1)
+    cases.frame(cfg, words=cases.words(cfg, boundary(cfg, (0,), ((-1, 1, 2, -2),), True)),
+                control=IDLE_AFTER)
+
+    # Every entry clamps in both passes, so four lanes clamp in every cycle,
+    # and both counts pass 2^15. The halo and the position after W would
+    # clamp as well if counted.
+    cfg = Config(30, 14, ones, 0, full, 65535, 0)
+    words = cases.words(cfg, np.full((14, 30, DISPLACEMENTS), -128, dtype=np.int64))
+    assert hidden_clamps(cfg, words) > 0
+    cases.frame(cfg, words=words, control=IDLE_AFTER)
+    # no clamp at all
+    cases.frame(Config(3, 1), control=IDLE_AFTER)
+
+    # W = 1: the interior column has a small tap, its neighbours large ones
+    cfg = Config(1, 2, taps(cases.rng), 8, (0, 0, 0, 100, 2, 100, 0, 0, 0), 1, 0)
+    words = cases.words(cfg)
+    assert hidden_clamps(cfg, words) > 0
+    cases.frame(cfg, words=words, control=IDLE_AFTER)
     return cases
+
+
+def frame_sums(cfg, words, which):
+    """Values of one pass before its shift, over a frame."""
+    seen = set()
+    for s in range(cfg.strips):
+        y = []
+        for r in range(cfg.rows):
+            base = model.ROW_BEATS * (s * cfg.rows + r)
+            costs = model.strip_row_costs(cfg, s, words[base:base + model.ROW_BEATS])
+            if which == 1:
+                seen |= set(model.pass1_rounded(dataclasses.replace(cfg, shift1=0),
+                                                costs).ravel().tolist())
+            y.append(model.pass1(cfg, costs))
+        if which == 2:
+            for r in range(cfg.rows):
+                above = y[r - 1] if r > 0 else None
+                below = y[r + 1] if r < cfg.rows - 1 else None
+                seen |= set(model.pass2_rounded(dataclasses.replace(cfg, shift2=0), s,
+                                                above, y[r], below).ravel().tolist())
+    return seen
+
+
+def hidden_clamps(cfg, words):
+    """Pass-2 entries that would clamp at positions the stream does not carry."""
+    count = 0
+    for s in range(cfg.strips):
+        n = min(model.STRIP_OUT, cfg.cols - model.STRIP_OUT * s)
+        y = [model.pass1(cfg, model.strip_row_costs(
+                 cfg, s, words[model.ROW_BEATS * (s * cfg.rows + r):][:model.ROW_BEATS]))
+             for r in range(cfg.rows)]
+        for r in range(cfg.rows):
+            s2 = np.zeros((DISPLACEMENTS, model.STRIP_POS), dtype=np.int64)
+            for i, row in enumerate((y[r - 1] if r > 0 else None, y[r],
+                                     y[r + 1] if r < cfg.rows - 1 else None)):
+                if row is None:
+                    continue
+                padded = np.zeros((DISPLACEMENTS, model.STRIP_POS + 2), dtype=np.int64)
+                padded[:, 1:-1] = row
+                for j in range(3):
+                    s2 += cfg.weight2[3 * i + j] * padded[:, j:j + model.STRIP_POS]
+            rounded = model.rne_array(s2 * cfg.scale2, cfg.shift2)
+            hidden = [0] + list(range(n + 1, model.STRIP_POS))
+            count += model.clamps(rounded[:, hidden])
+    return count
 
 
 def framing():
@@ -303,7 +483,10 @@ def framing():
 
 def resets():
     cases = CaseSet("resets", 707)
+    # smaller shifts than the spread, so that both passes clamp often
     long_frame = spread_config(cases.rng, 30, 3)
+    long_frame = dataclasses.replace(long_frame, shift1=long_frame.shift1 - 2,
+                                     shift2=long_frame.shift2 - 1)
     tiny_a = spread_config(cases.rng, 1, 1)
     # four registers differ, which keeps the commit sweep short
     centre = list(tiny_a.weight1)
@@ -319,17 +502,60 @@ def resets():
     # tiny_a with the SCALE2 that the testbench writes during a commit
     cases.frame(Config(1, 1, tiny_a.weight1, tiny_a.shift1, tiny_a.weight2,
                        tiny_a.scale2 ^ 0x5A5A, tiny_a.shift2))
+    # counts that differ from those of the long frame
+    short = spread_config(cases.rng, 7, 2)
+    cases.frame(dataclasses.replace(short, shift1=short.shift1 - 2, shift2=short.shift2 - 2))
     return cases
 
 
-SETS = (workload, basic, sizes, configs, extremes, framing, resets)
+# One 1024 x 1024 frame in which most entries of both passes clamp, so that
+# the counts pass 2^26. Every strip row carries the same words.
+def fullsize():
+    cases = CaseSet("fullsize", 808)
+    weight1, weight2 = taps(cases.rng), taps(cases.rng)
+    costs = cases.rng.integers(64, 128, (DISPLACEMENTS, 32)) \
+        * cases.rng.choice((-1, 1), (DISPLACEMENTS, 32))
+    row = []
+    for d in range(DISPLACEMENTS):
+        row += [sum((int(c) & 0xFF) << (8 * q) for q, c in enumerate(costs[d, :16])),
+                sum((int(c) & 0xFF) << (8 * q) for q, c in enumerate(costs[d, 16:]))]
+
+    # SCALE2 that brings the tenth percentile of the pass-2 sums to 128
+    cfg = Config(1024, 1024, weight1, 3, weight2, 1, 16)
+    y = model.pass1(cfg, model.strip_row_costs(cfg, 1, row))
+    sums = np.abs(model.pass2_rounded(dataclasses.replace(cfg, shift2=0), 1, y, y, y))
+    scale2 = int(min(65535, max(1, round(128 * 65536 / np.percentile(sums, 10)))))
+    cases.repeated(dataclasses.replace(cfg, scale2=scale2), row)
+    return cases
+
+
+def check_repeated():
+    """The segments and runs of a repeated frame against the model's full frame."""
+    cases = CaseSet("check", 909)
+    cfg = spread_config(cases.rng, 50, 4)
+    cfg = dataclasses.replace(cfg, shift1=cfg.shift1 - 3, shift2=cfg.shift2 - 2)
+    row = [random_word(cases.rng) for _ in range(model.ROW_BEATS)]
+    cases.repeated(cfg, row)
+    _, entries, _, res_words, runs = cases.build_repeated()
+    expanded = []
+    for i in range(0, len(runs), 3):
+        expanded += res_words[runs[i]:runs[i] + runs[i + 1]] * runs[i + 2]
+    results, sat1, sat2 = model.filter_frame_counts(cfg, row * cfg.strips * cfg.rows)
+    if expanded != [result_word(b) for b in results] or entries[0][8:10] != [sat1, sat2] \
+            or entries[0][4] != len(results) or min(sat1, sat2) == 0:
+        print("repeated frame differs from the model's full frame")
+        return False
+    return True
+
+
+SETS = (workload, basic, sizes, configs, extremes, framing, resets, fullsize)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tests/cases")
     args = parser.parse_args()
-    if not model.selftest():
+    if not model.selftest() or not check_repeated():
         return 1
     total = 0
     for make in SETS:

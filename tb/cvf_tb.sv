@@ -114,10 +114,12 @@ module cvf_tb;
     $readmemh({folder, "cfg.hex"}, cfg_words);
     lists = int'(list_words[0]);
     if (lists < 1 || lists > 63 || list_words[1] > 64 || list_words[2] > BEAT_DEPTH
-        || list_words[3] > BEAT_DEPTH)
+        || list_words[3] > BEAT_DEPTH || list_words[4] > RUN_DEPTH)
       fail($sformatf("case set %s does not fit the bench", set));
     u_src.load({folder, "vol.hex"}, int'(list_words[2]));
     u_sb.load({folder, "res.hex"}, int'(list_words[3]));
+    if (list_words[4] != 0)
+      u_sb.load_runs({folder, "runs.hex"}, int'(list_words[4]));
     $display("BENCH NOTE case set %s: %0d lists, %0d input beats, %0d result beats",
              set, lists, list_words[2], list_words[3]);
   endtask
@@ -308,6 +310,211 @@ module cvf_tb;
     reg_read(REG_FRAMES, frames);
     if (frames !== (32'(u_sb.frames_done) & 32'hFFFF))
       report($sformatf("%s: FRAMES reads %0d, %0d frames left", what, frames, u_sb.frames_done));
+    sat_group(what);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Saturation counts
+  // ---------------------------------------------------------------------------
+
+  real         core_fall_ns   = -1.0e9;
+  int          core_falls     = 0;
+  logic [31:0] counts_before [2] = '{0, 0};
+  int          sat_groups     = 0;
+  int          sat_judged     = 0;
+  int          sat_straddled  = 0;
+  bit          sat_seen [int];
+  cvf_tb_random sat_rnd       = new(1, 5);
+
+  // Counts of frame number frame since the last core reset, 0 before the first
+  function automatic logic [31:0] frame_counts(int frame, int which);
+    if (frame <= 0 || frame > u_sb.done_list.size())
+      return 0;
+    return 32'(field(u_sb.done_list[frame - 1], FIELD_SAT1 + which));
+  endfunction
+
+  always @(negedge rst_n) begin
+    core_fall_ns = $realtime;
+    core_falls++;
+    counts_before[0] = frame_counts(u_sb.done_list.size(), 0);
+    counts_before[1] = frame_counts(u_sb.done_list.size(), 1);
+  end
+
+  function automatic bit in_core_window(real at);
+    return at - core_fall_ns <= 5.0 * pclk_period_ns;
+  endfunction
+
+  // Frames completed since the last core reset by a time
+  function automatic int frames_by(real at);
+    int count = 0;
+    foreach (u_sb.done_ns[i])
+      if (u_sb.done_ns[i] <= at)
+        count = i + 1;
+    return count;
+  endfunction
+
+  // One read of SAT1 (which 0) or SAT2 (which 1), judged against every frame
+  // that may show while it runs. Within four pclk cycles of a fall of rst_n
+  // it may show the counts from before the reset or 0.
+  task automatic sat_read(int which, string what, input bit now = 0);
+    logic [31:0] value;
+    real         start = $realtime;
+    int          falls = core_falls;
+    bit          legal = 0;
+    int          low, high;
+    reg_read(which ? REG_SAT2 : REG_SAT1, value, 0, now);
+    if (falls != core_falls || in_core_window($realtime))
+      legal = value === counts_before[which] || value === 0;
+    // SAT1 and SAT2 follow FRAMES one pclk cycle late, some five pclk
+    // cycles after the res_last transfer.
+    low  = frames_by(start - 6.0 * pclk_period_ns);
+    high = u_sb.done_list.size();
+    for (int frame = low; frame <= high; frame++)
+      legal |= value === frame_counts(frame, which);
+    if (!legal)
+      report($sformatf("%s: SAT%0d reads %0d, expected the counts of frame %0d to %0d (%0d to %0d)",
+                       what, which + 1, value, low, high, frame_counts(low, which),
+                       frame_counts(high, which)));
+  endtask
+
+  // FRAMES, SAT1, SAT2 and FRAMES again. Where both FRAMES reads agree, the
+  // counts are those of that frame; across one frame end each count may be
+  // that of either frame. Groups that meet the window of a core reset, or
+  // the restart of the synchronizers after presetn, are not judged.
+  task automatic sat_judge(string what, real start, int falls, logic [31:0] frames_a,
+                           logic [31:0] sat1, logic [31:0] sat2, logic [31:0] frames_b);
+    int frame = int'(frames_a);
+    sat_groups++;
+    if (falls != core_falls || in_core_window(start)
+        || start - presetn_rise_ns < 6.0 * pclk_period_ns || !presetn)
+      return;
+    if (frames_a == frames_b) begin
+      if (frame > u_sb.done_list.size()) begin
+        report($sformatf("%s: FRAMES reads %0d with %0d frames done", what, frame,
+                         u_sb.done_list.size()));
+      end else begin
+        sat_judged++;
+        sat_seen[frame] = 1;
+        if (sat1 !== frame_counts(frame, 0) || sat2 !== frame_counts(frame, 1))
+          report($sformatf("%s: frame %0d shows SAT1 %0d and SAT2 %0d, expected %0d and %0d",
+                           what, frame, sat1, sat2, frame_counts(frame, 0),
+                           frame_counts(frame, 1)));
+      end
+    end else if (frames_b == frames_a + 1 && frames_b <= u_sb.done_list.size()) begin
+      sat_straddled++;
+      if ((sat1 !== frame_counts(frame, 0) && sat1 !== frame_counts(frame + 1, 0))
+          || (sat2 !== frame_counts(frame, 1) && sat2 !== frame_counts(frame + 1, 1)))
+        report($sformatf("%s: between frames %0d and %0d SAT1 reads %0d and SAT2 %0d",
+                         what, frame, frame + 1, sat1, sat2));
+    end else begin
+      report($sformatf("%s: FRAMES reads %0d and then %0d with %0d frames done", what,
+                       frames_a, frames_b, u_sb.done_list.size()));
+    end
+  endtask
+
+  task automatic sat_group(string what);
+    logic [31:0] frames_a, frames_b, sat1, sat2;
+    real         start = $realtime;
+    int          falls = core_falls;
+    reg_read(REG_FRAMES, frames_a);
+    reg_read(REG_SAT1, sat1);
+    reg_read(REG_SAT2, sat2);
+    reg_read(REG_FRAMES, frames_b);
+    sat_judge(what, start, falls, frames_a, sat1, sat2, frames_b);
+  endtask
+
+  // FRAMES read back to back from a frame end until it moves, then at once
+  // SAT1, SAT2 and FRAMES. The first count read falls one or two pclk cycles
+  // after FRAMES moved, where the counts must have followed. With pairs set,
+  // SAT1 is read before each FRAMES read, and while FRAMES has not moved it
+  // must still show the counts of the frame before. The bus stays with this
+  // task throughout, so that the reads follow each other.
+  task automatic sat_chase(string what, logic [31:0] previous, bit pairs);
+    logic [31:0] frames_a, frames_b, sat1, sat2, early;
+    bit          error, aborted;
+    bit          failed = 0;
+    int          waits;
+    int          polls = 0;
+    int          leads = 0;
+    real         start;
+    int          falls = core_falls;
+    while (apb_lock)
+      @(posedge pclk);
+    apb_lock = 1;
+    start = $realtime;
+    frames_a = previous;
+    while (frames_a == previous && polls < 12) begin
+      if (pairs) begin
+        u_apb.access(0, REG_SAT1, 0, early, error, waits, aborted);
+        failed |= error | aborted;
+      end
+      u_apb.access(0, REG_FRAMES, 0, frames_a, error, waits, aborted);
+      failed |= error | aborted;
+      if (pairs && frames_a == previous && early !== frame_counts(int'(previous), 0))
+        leads++;
+      polls++;
+    end
+    u_apb.access(0, REG_SAT1, 0, sat1, error, waits, aborted);
+    failed |= error | aborted;
+    u_apb.access(0, REG_SAT2, 0, sat2, error, waits, aborted);
+    failed |= error | aborted;
+    u_apb.access(0, REG_FRAMES, 0, frames_b, error, waits, aborted);
+    failed |= error | aborted;
+    apb_lock = 0;
+    if (falls != core_falls)
+      return;
+    if (failed)
+      report($sformatf("%s: a read after a frame end answers PSLVERR or is abandoned", what));
+    else if (frames_a == previous)
+      report($sformatf("%s: FRAMES stays %0d for %0d reads after a frame end", what, previous,
+                       polls));
+    else
+      sat_judge(what, start, falls, frames_a, sat1, sat2, frames_b);
+    if (leads > 0)
+      report($sformatf("%s: SAT1 moved ahead of FRAMES %0d in %0d of %0d reads", what, previous,
+                       leads, polls));
+  endtask
+
+  // Groups while frames flow: one at a random phase, then one chasing the
+  // next frame end, in turn. Every frame completed meanwhile must be judged.
+  bit sat_watching = 0;
+  int sat_watch_first = 0;
+
+  task automatic sat_watch(string what);
+    int seen = u_sb.done_list.size();
+    sat_watch_first = seen + 1;
+    sat_rnd.reseed(seed, 5);
+    while (sat_watching) begin
+      sat_group(what);
+      @(posedge pclk);
+      #(2.0);
+      repeat (sat_rnd.range(0, 6)) @(posedge pclk);
+      seen = u_sb.done_list.size();
+      wait (u_sb.done_list.size() != seen || !sat_watching);
+      // The frame end is a clk edge, and the count takes about two pclk
+      // edges from there to FRAMES. Starting one edge later lets the first
+      // FRAMES read that shows the new count fall on the earliest edge that
+      // can, and so the count reads on the second edge after it.
+      if (sat_watching) begin
+        if (seen % 4 != 0)
+          @(posedge pclk);
+        sat_chase(what, 32'(seen) & 32'hFFFF, seen % 4 == 2);
+      end
+      @(posedge pclk);
+      #(2.0);
+    end
+  endtask
+
+  task automatic sat_watch_end(string what);
+    int missed = 0;
+    for (int frame = sat_watch_first; frame <= u_sb.done_list.size(); frame++)
+      if (!sat_seen.exists(frame))
+        missed++;
+    if (missed > 0)
+      report($sformatf("%s: counts of %0d of frames %0d to %0d never judged", what, missed,
+                       sat_watch_first, u_sb.done_list.size()));
+    $display("BENCH NOTE %s: %0d count groups so far, %0d judged, %0d across a frame end",
+             what, sat_groups, sat_judged, sat_straddled);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -332,7 +539,8 @@ module cvf_tb;
           bit aborted;
           while (cfg_ready < k)
             @(posedge clk);
-          u_src.send(k, field(k, 1), field(k, 2), field(k, 3), field(k, 4), aborted);
+          u_src.send(k, field(k, 1), field(k, 2), field(k, 3), field(k, 4), aborted, 0,
+                     field(k, FIELD_ROUNDS));
           exp_flags |= 32'(field(k, 5));
           sent_upto = k;
         end
@@ -365,8 +573,22 @@ module cvf_tb;
     wait_results();
   endtask
 
+  // Lists back to back while the counts are watched
+  task automatic run_watched(int first, int last, string what);
+    sat_watching = 1;
+    fork
+      sat_watch(what);
+      begin
+        run_lists(first, last);
+        sat_watching = 0;
+      end
+    join
+    sat_watch_end(what);
+  endtask
+
   task automatic send_list(int k, output bit aborted, input bit now = 0);
-    u_src.send(k, field(k, 1), field(k, 2), field(k, 3), field(k, 4), aborted, now);
+    u_src.send(k, field(k, 1), field(k, 2), field(k, 3), field(k, 4), aborted, now,
+               field(k, FIELD_ROUNDS));
     if (!aborted)
       exp_flags |= 32'(field(k, 5));
   endtask
@@ -495,6 +717,7 @@ module cvf_tb;
       "frames":    test_frames();
       "resets":    test_resets();
       "reset_min": test_reset_min();
+      "fullsize":  test_fullsize();
       default:     fail($sformatf("no test named %s", test));
     endcase
     finish();

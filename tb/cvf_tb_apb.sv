@@ -2,7 +2,9 @@
 // cvf_tb_apb.sv    APB master of the testbench
 // -----------------------------------------------------------------------------
 
-module cvf_tb_apb (
+module cvf_tb_apb
+  import cvf_tb_pkg::*;
+(
   input  logic        pclk,
   input  logic        presetn,
   output logic [11:0] paddr,
@@ -19,6 +21,8 @@ module cvf_tb_apb (
   bit  busy    = 0;
   int  accesses = 0;
   real last_end = -1.0;
+
+  cvf_tb_random rnd = new(1, 4);
 
   initial begin
     paddr   = '0;
@@ -85,6 +89,13 @@ module cvf_tb_apb (
     end
     psel    = 0;
     penable = 0;
+
+    // Address, direction and data are left random while psel is 0, so that
+    // the slave must ignore them there. Half of the addresses are those of
+    // writable registers.
+    paddr   = rnd.chance(50) ? CONFIG_REGS[rnd.range(0, 8)] : 12'(rnd.next());
+    pwrite  = rnd.chance(50);
+    pwdata  = rnd.next();
     accesses++;
     busy     = 0;
     last_end = $realtime;

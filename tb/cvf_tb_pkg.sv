@@ -12,6 +12,8 @@ package cvf_tb_pkg;
   localparam logic [11:0] REG_VOL_SIZE = 12'h010;
   localparam logic [11:0] REG_SHIFTS   = 12'h014;
   localparam logic [11:0] REG_SCALE2   = 12'h018;
+  localparam logic [11:0] REG_SAT1     = 12'h040;
+  localparam logic [11:0] REG_SAT2     = 12'h044;
 
   localparam logic [11:0] CONFIG_REGS [9] = '{12'h010, 12'h014, 12'h018,
                                                12'h020, 12'h024, 12'h028,
@@ -33,13 +35,19 @@ package cvf_tb_pkg;
   localparam logic [31:0] CTRL_CLEAR      = 32'h02;
 
   // Case files
-  localparam int LIST_WORDS   = 8;
+  localparam int LIST_WORDS   = 11;
   localparam int LIST_OPEN    = 1;
   localparam int LIST_COMMIT  = 2;
   localparam int LIST_CLEAR   = 4;
   localparam int LIST_IDLE    = 8;
   localparam int BEAT_DEPTH   = 32768;
   localparam int ROW_BEATS    = 162;
+  localparam int RUN_DEPTH    = 512;
+
+  // List fields
+  localparam int FIELD_SAT1   = 8;
+  localparam int FIELD_SAT2   = 9;
+  localparam int FIELD_ROUNDS = 10;
 
   // ---------------------------------------------------------------------------
   // Random source

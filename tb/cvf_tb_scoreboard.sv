@@ -22,6 +22,13 @@ module cvf_tb_scoreboard
 
   logic [37:0] expected [BEAT_DEPTH];
 
+  // Runs of a frame of repeated segments: first beat, length, repeats
+  logic [31:0] runs [3 * RUN_DEPTH];
+  int          run_count  = 0;
+  int          run_index  = 0;
+  int          run_offset = 0;
+  int          run_repeat = 0;
+
   bit armed = 0;
 
   // Frames in flight, oldest first
@@ -41,6 +48,10 @@ module cvf_tb_scoreboard
   real         last_ns       = 0.0;
   real         frame_end_ns  = 0.0;
   int          dropped       = 0;
+
+  // Lists and end times of the frames completed since the last core reset
+  int          done_list [$];
+  real         done_ns   [$];
 
   int unsigned cycle  = 0;
   int          errors = 0;
@@ -87,6 +98,11 @@ module cvf_tb_scoreboard
       frame_list.delete();
       frame_first.delete();
       frame_count.delete();
+      done_list.delete();
+      done_ns.delete();
+      run_index   = 0;
+      run_offset  = 0;
+      run_repeat  = 0;
       position    <= 0;
       seen_seq    <= push_seq;
       frames_done <= 0;
@@ -114,12 +130,27 @@ module cvf_tb_scoreboard
         if (frame_list.size() == 0) begin
           report($sformatf("beat with no frame outstanding: %s", show(seen)));
         end else begin
-          want = expected[frame_first[0] + pos];
+          if (run_count > 0) begin
+            want = expected[int'(runs[3 * run_index]) + run_offset];
+            run_offset++;
+            if (run_offset == int'(runs[3 * run_index + 1])) begin
+              run_offset = 0;
+              run_repeat++;
+              if (run_repeat == int'(runs[3 * run_index + 2])) begin
+                run_repeat = 0;
+                run_index  = (run_index + 1) % run_count;
+              end
+            end
+          end else begin
+            want = expected[frame_first[0] + pos];
+          end
           mask = {{8{want[35]}}, {8{want[34]}}, {8{want[33]}}, {8{want[32]}}};
           if (seen[37:32] != want[37:32] || (seen[31:0] & mask) != (want[31:0] & mask))
             report($sformatf("list %0d beat %0d of %0d: expected %s, seen %s",
                              frame_list[0], pos, frame_count[0], show(want), show(seen)));
           if (pos + 1 == frame_count[0]) begin
+            done_list.push_back(frame_list[0]);
+            done_ns.push_back($realtime);
             frame_list.pop_front();
             frame_first.pop_front();
             frame_count.pop_front();
@@ -136,6 +167,12 @@ module cvf_tb_scoreboard
 
   task automatic load(input string path, input int count);
     $readmemh(path, expected, 0, count - 1);
+    run_count = 0;
+  endtask
+
+  task automatic load_runs(input string path, input int count);
+    $readmemh(path, runs, 0, 3 * count - 1);
+    run_count = count;
   endtask
 
 endmodule

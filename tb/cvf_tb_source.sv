@@ -110,9 +110,11 @@ module cvf_tb_source
   // is seen asserted. With now set, the first beat is offered at once, which
   // the caller uses away from clk edges (a reset release); otherwise it
   // follows the next edge, since a change right at an edge races the design.
+  // With rounds above 1 the list is sent that many times as one frame, its
+  // start flag kept in the first round and its last flag in the last.
   task automatic send(input int list, input int first, input int count,
                       input int res_first, input int res_count, output bit aborted,
-                      input bit now = 0);
+                      input bit now = 0, input int rounds = 1);
     int          frame_beat = -1;
     int unsigned row_base   = 0;
     int unsigned prev_base  = 0;
@@ -125,10 +127,14 @@ module cvf_tb_source
     aborted = 0;
     if (!now)
       wait_edge();
-    for (int i = 0; i < count; i++) begin
+    for (int i = 0; i < count * rounds; i++) begin
       logic [129:0] word;
       int gap;
-      word = beats[first + i];
+      word = beats[first + i % count];
+      if (i >= count)
+        word[128] = 0;
+      if (i < count * (rounds - 1))
+        word[129] = 0;
       gap  = (gap_percent > 0 && rnd.chance(gap_percent)) ? rnd.range(1, gap_max) : 0;
 
       if (word[128])
@@ -187,7 +193,7 @@ module cvf_tb_source
         end
       end while (!took);
 
-      if (trace && (i < 3 || i == count - 1))
+      if (trace && (i < 3 || i == count * rounds - 1))
         $display("BENCH TRACE cycle %0d beat %0d of list %0d taken (start %b last %b)", cycle, i,
                  list, word[128], word[129]);
       if (word[128]) begin

@@ -39,6 +39,7 @@ task automatic test_workload();
           report($sformatf("FRAMES reads %0d after %0d, with %0d frames done", frames, previous,
                            u_sb.frames_done));
         previous = frames;
+        sat_group("counts during the workload");
       end
     end
   join
@@ -64,7 +65,7 @@ task automatic test_stalls();
   power_on(5, 4, 0);
 
   u_src.configure(seed, 0, 1, 1);
-  run_lists(0, 2);
+  run_watched(0, 2, "late rows");
   if (u_src.period == 0)
     report("the row period was never measured, so no row was held");
   for (int offset = u_src.late_low; offset <= u_src.late_high; offset++)
@@ -76,7 +77,7 @@ task automatic test_stalls();
   u_src.configure(seed + 1, 30, 6, 0);
   fork
     begin
-      run_lists(2, 4);
+      run_watched(2, 4, "random ready");
       done = 1;
     end
     while (!done) begin
@@ -252,7 +253,7 @@ task automatic test_sizes();
   power_on(5, 4, 0);
   u_sink.configure(seed, u_sink.RANDOM, 85);
   u_src.configure(seed, 10, 4, 0);
-  run_lists(0, lists - 1);
+  run_watched(0, lists - 1, "sizes");
   idle_check("end of the sizes");
 endtask
 
@@ -278,7 +279,7 @@ task automatic test_extremes();
   load_cases("extremes");
   watchdog_us = 300.0;
   power_on(5, 4, 0);
-  run_lists(0, lists - 1);
+  run_watched(0, lists - 1, "extremes");
   idle_check("end of the extremes");
 endtask
 
@@ -292,11 +293,11 @@ task automatic test_framing();
   power_on(5, 4, 0);
   u_sink.configure(seed, u_sink.RANDOM, 70);
   u_src.configure(seed, 5, 3, 0);
-  run_lists(0, 2);
+  run_watched(0, 2, "framing");
   // CLEAR_ERRORS without COMMIT has no effect
   reg_write(REG_CTRL, CTRL_CLEAR);
   idle_check("CLEAR_ERRORS without COMMIT");
-  run_lists(3, lists - 1);
+  run_watched(3, lists - 1, "framing");
   idle_check("end of the framing");
 endtask
 
@@ -305,16 +306,19 @@ endtask
 // ---------------------------------------------------------------------------
 
 task automatic test_regs();
-  logic [11:0] unlisted [7] = '{12'h01C, 12'h02C, 12'h03C, 12'h040, 12'h0FC, 12'h800, 12'hFFC};
-  logic [11:0] readonly [3] = '{REG_ID, REG_STATUS, REG_FRAMES};
+  logic [11:0] unlisted [10] = '{12'h01C, 12'h02C, 12'h03C, 12'h042, 12'h046, 12'h048, 12'h0FC,
+                                 12'h440, 12'h800, 12'hFFC};
+  logic [11:0] readonly [5] = '{REG_ID, REG_STATUS, REG_FRAMES, REG_SAT1, REG_SAT2};
+  logic [31:0] written [3] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'h0400_0001};
   logic [31:0] data;
   bit          error, aborted;
   int          waits;
-  int          tiny, identity, probed;
+  int          tiny, identity, probed, counted;
   load_cases("resets");
   tiny     = 1;
   identity = 3;
   probed   = 4;
+  counted  = 5;
   watchdog_us = 100.0;
 
   // The first read is in the first pclk cycle after presetn.
@@ -323,6 +327,8 @@ task automatic test_regs();
   repeat (6) @(posedge pclk);
   reg_expect(REG_STATUS, CORE_CONFIGURED, "STATUS after power-on");
   reg_expect(REG_FRAMES, 0, "FRAMES after power-on");
+  reg_expect(REG_SAT1, 0, "SAT1 after power-on");
+  reg_expect(REG_SAT2, 0, "SAT2 after power-on");
   reg_expect(REG_CTRL, 0, "CTRL");
   for (int i = 0; i < 9; i++)
     reg_expect(CONFIG_REGS[i], CONFIG_RESET[i], "reset value");
@@ -338,6 +344,8 @@ task automatic test_regs();
     reg_write(readonly[i], 32'hFFFF_FFFF, 1);
   reg_expect(REG_ID, ID_VALUE, "ID after a write");
   reg_expect(REG_FRAMES, 0, "FRAMES after a write");
+  reg_expect(REG_SAT1, 0, "SAT1 after a write");
+  reg_expect(REG_SAT2, 0, "SAT2 after a write");
   reg_expect(REG_STATUS, CORE_CONFIGURED, "STATUS after a write");
   for (int i = 0; i < 9; i++)
     reg_expect(CONFIG_REGS[i], CONFIG_RESET[i], "value after writes elsewhere");
@@ -396,6 +404,66 @@ task automatic test_regs();
   live_cfg = field(identity, 0);
   run_lists(identity, identity);
   idle_check("identity frame");
+
+  // Writes to the counts answer PSLVERR and change neither
+  run_lists(counted, counted);
+  idle_check("frame with both counts");
+  foreach (written[i]) begin
+    reg_write(REG_SAT1, written[i], 1);
+    reg_write(REG_SAT2, written[i], 1);
+  end
+  reg_expect(REG_SAT1, field(counted, FIELD_SAT1), "SAT1 after writes");
+  reg_expect(REG_SAT2, field(counted, FIELD_SAT2), "SAT2 after writes");
+
+  // presetn keeps the counts, also for a read in the first cycle after it
+  for (int round = 0; round < 2; round++) begin
+    pulse_apb(0.3 + 0.4 * real'(round), 4 + round, 0.6 - 0.4 * real'(round));
+    sat_read(round, "count in the first cycle after presetn", 1);
+    sat_read(1 - round, "count after presetn");
+    repeat (6) @(posedge pclk);
+    sat_group("counts after presetn");
+  end
+
+  // rst_n clears them. Past four pclk cycles from its fall they read 0, before
+  // that they may still show the last frame's counts. The second reset comes
+  // after two frames, so that FRAMES falls from an even count.
+  for (int round = 0; round < 2; round++) begin
+    pulse_core(0.4, round ? 4 : 60, 0.3);
+    sat_read(round, "count in the first cycle after rst_n", 1);
+    sat_read(1 - round, "count after rst_n");
+    sat_group("counts after rst_n");
+    wait_configured("after rst_n");
+    if (round == 0)
+      run_lists(tiny, tiny);
+    run_lists(counted, counted);
+    idle_check("frame after rst_n");
+  end
+
+  // Both resets together
+  for (int round = 0; round < 2; round++) begin
+    @(posedge pclk);
+    #((0.2 + 0.5 * real'(round)) * pclk_period_ns);
+    rst_n   = 0;
+    presetn = 0;
+    live_cfg  = -1;
+    exp_flags = 0;
+    repeat (4 + round) @(posedge pclk);
+    #(0.5 * pclk_period_ns);
+    rst_n   = 1;
+    presetn = 1;
+    for (int i = 0; i < 9; i++)
+      regfile[i] = CONFIG_RESET[i];
+    sat_read(round, "count in the first cycle after both resets", 1);
+    sat_read(1 - round, "count after both resets");
+    repeat (6) @(posedge pclk);
+    sat_group("counts after both resets");
+    wait_configured("after both resets");
+    if (round == 0) begin
+      run_lists(tiny, tiny);
+      run_lists(counted, counted);
+      idle_check("frames after both resets");
+    end
+  end
 endtask
 
 // ---------------------------------------------------------------------------
@@ -494,11 +562,35 @@ task automatic test_frames();
 endtask
 
 // ---------------------------------------------------------------------------
+// Saturation counts of a full-size frame
+// ---------------------------------------------------------------------------
+
+// Most entries of both passes clamp, so both counts pass 2^26.
+task automatic test_fullsize();
+  logic [31:0] sat1, sat2;
+  load_cases("fullsize");
+  watchdog_us = 100.0 + real'(field(0, 7)) * 6.0 * period_ns / 1000.0;
+  power_on(5, 4, 0);
+  u_src.ready_wait = 1;
+  run_lists(0, 0);
+  idle_check("full-size frame");
+  reg_read(REG_SAT1, sat1);
+  reg_read(REG_SAT2, sat2);
+  $display("BENCH NOTE %0d x %0d frame: SAT1 %0d, SAT2 %0d, expected %0d and %0d",
+           (cfg_word(field(0, 0), 0) & 32'h3FF) + 1,
+           ((cfg_word(field(0, 0), 0) >> 16) & 32'h3FF) + 1,
+           sat1, sat2, field(0, FIELD_SAT1), field(0, FIELD_SAT2));
+endtask
+
+// ---------------------------------------------------------------------------
 // Resets in traffic
 // ---------------------------------------------------------------------------
 
-// The register file and the live set hold the set of list 0 on entry.
-task automatic core_reset_in_traffic(int kind, int edges, string what);
+// The register file and the live set hold the set of list 0 on entry. The
+// first APB access after the release writes VOL_SIZE (first 0) or reads SAT1
+// (first 1) or SAT2 (first 2).
+task automatic core_reset_in_traffic(int kind, int edges, string what, int first = 0);
+  int  judged;
   bit  aborted;
   int  base_in  = u_src.taken_beats;
   int  base_out = u_sb.beats_total;
@@ -545,17 +637,68 @@ task automatic core_reset_in_traffic(int kind, int edges, string what);
   exp_flags = 0;
   u_sink.configure(rnd.next(), u_sink.ALWAYS, 100);
 
-  // A beat and an APB access in the first cycle after the release
+  // A beat and an APB access in the first cycle after the release. The
+  // counts read 0 until the frame after the reset completes.
   fork
     send_list(0, aborted, 1);
     begin
-      reg_write(REG_VOL_SIZE, regfile[0], 0, 1);
+      if (first == 0) begin
+        reg_write(REG_VOL_SIZE, regfile[0], 0, 1);
+        sat_read(0, {what, ", SAT1 after the release"});
+        sat_read(1, {what, ", SAT2 after the release"});
+      end else begin
+        sat_read(first - 1, {what, ", count in the first cycle after the release"}, 1);
+        sat_read(2 - first, {what, ", count after the release"});
+        reg_write(REG_VOL_SIZE, regfile[0]);
+      end
       reg_expect(REG_ID, ID_VALUE, "ID after rst_n");
+      judged = sat_judged;
+      while (u_sb.done_list.size() == 0)
+        sat_group({what, ", before the next frame completes"});
+      if (sat_judged == judged)
+        report($sformatf("%s: the counts were never judged before the next frame", what));
     end
   join
   if (aborted)
     report("frame after rst_n abandoned");
   wait_results();
+  idle_check(what);
+endtask
+
+// presetn alone falls a few beats before the res_last of list k and rises
+// well after it, so FRAMES and the counts move while the APB side is in reset.
+task automatic apb_reset_across_end(int k, int first, string what);
+  bit aborted;
+  int done = u_sb.done_list.size();
+  if (field(k, 0) != live_cfg)
+    commit_set(field(k, 0), 0);
+  fork
+    send_list(k, aborted);
+    begin
+      while (u_sb.pending() == 0 || u_sb.position < field(k, 4) - 12)
+        @(posedge clk);
+      @(posedge pclk);
+      #(0.3 * pclk_period_ns);
+      presetn = 0;
+      if (u_sb.done_list.size() > done)
+        report($sformatf("%s: the frame ended before presetn fell", what));
+      wait (u_sb.done_list.size() > done);
+      repeat (8) @(posedge pclk);
+      #(0.6 * pclk_period_ns);
+      presetn = 1;
+      for (int i = 0; i < 9; i++)
+        regfile[i] = CONFIG_RESET[i];
+      sat_read(first, {what, ", count in the first cycle after presetn"}, 1);
+      sat_read(1 - first, {what, ", count after presetn"});
+      repeat (6) @(posedge pclk);
+      sat_group(what);
+    end
+  join
+  if (aborted)
+    report($sformatf("%s: frame abandoned", what));
+  if (u_sb.done_list.size() != done + 1)
+    report($sformatf("%s: %0d frames completed, expected one", what,
+                     u_sb.done_list.size() - done));
   idle_check(what);
 endtask
 
@@ -591,6 +734,8 @@ task automatic apb_reset_in_traffic(int edges, string what);
         report($sformatf("write in the first cycle after presetn: PSLVERR %b, abandoned %b",
                          error, write_aborted));
       regfile[2] = scale;
+      sat_read(0, {what, ", SAT1 after presetn"});
+      sat_read(1, {what, ", SAT2 after presetn"});
       for (int i = 0; i < 9; i++)
         reg_expect(CONFIG_REGS[i], regfile[i], "after presetn");
       repeat (6) @(posedge pclk);
@@ -654,6 +799,8 @@ task automatic both_resets_in_traffic(int order, int core_edges, int apb_edges, 
       for (int i = 0; i < 9; i++)
         regfile[i] = CONFIG_RESET[i];
       regfile[0] = size;
+      sat_read(0, {what, ", SAT1 after presetn"});
+      sat_read(1, {what, ", SAT2 after presetn"});
       reg_expect(REG_VOL_SIZE, size, "VOL_SIZE after both resets");
       reg_expect(REG_SCALE2, CONFIG_RESET[2], "SCALE2 after both resets");
     end
@@ -671,12 +818,18 @@ task automatic test_resets();
   watchdog_us = 600.0;
   power_on(5, 4, 0);
   commit_set(field(0, 0), 0);
+  // In the second round FRAMES falls once from 2 instead of 1
   for (int round = 0; round < 2; round++) begin
-    core_reset_in_traffic(0, rnd.range(4, 10), "rst_n during input");
-    core_reset_in_traffic(1, rnd.range(4, 10), "rst_n with the output blocked");
-    core_reset_in_traffic(2, rnd.range(4, 10), "rst_n during the drain periods");
+    if (round == 1)
+      run_lists(0, 0);
+    core_reset_in_traffic(0, rnd.range(4, 10), "rst_n during input", round ? 0 : 1);
+    core_reset_in_traffic(1, rnd.range(4, 10), "rst_n with the output blocked", round ? 1 : 2);
+    core_reset_in_traffic(2, rnd.range(4, 10), "rst_n during the drain periods", round ? 2 : 0);
   end
   apb_reset_in_traffic(rnd.range(4, 8), "presetn during traffic");
+  apb_reset_across_end(5, 0, "presetn across a frame end");
+  apb_reset_across_end(0, 1, "presetn across the next frame end");
+  commit_set(field(0, 0), 0);
   both_resets_in_traffic(0, 6, 5, "both resets, rst_n released first");
   both_resets_in_traffic(1, 6, 5, "both resets, presetn released first");
   both_resets_in_traffic(2, 6, 5, "both resets released together");
@@ -797,8 +950,8 @@ task automatic test_reset_min();
   commit_set(field(0, 0), 1);
 
   // Each alone and both, at the minimum length, in traffic
-  core_reset_in_traffic(0, 4, "rst_n at the minimum length during input");
-  core_reset_in_traffic(1, 4, "rst_n at the minimum length with the output blocked");
+  core_reset_in_traffic(0, 4, "rst_n at the minimum length during input", 1);
+  core_reset_in_traffic(1, 4, "rst_n at the minimum length with the output blocked", 2);
   apb_reset_in_traffic(4, "presetn at the minimum length during traffic");
   both_resets_in_traffic(2, 4, 4, "both resets at the minimum length");
 
