@@ -121,3 +121,56 @@ again in the same way.
   column, then the 81 displacements. Pass 2 uses steps 0 to 80 with an
   offset of two cycles.
 - The slice window keeps its data in place and permutes the weights per step.
+
+5. Release 1.2: saturation counts
+=================================
+
+SAT1 and SAT2 were reviewed in the same way before their RTL was written,
+by a reviewer who received only the requirements and the changed
+specification. The first five rows are cases that the change had to answer
+from the start, the rest are the reviewer's findings.
+
+===  ========================================  ========  ===========================================  ============================
+No.  Failing case                              Severity  Fix                                          Cover
+===  ========================================  ========  ===========================================  ============================
+S1   a pass-1 quotient of -129 with a          serious   the count tests the rounded value itself;    proof of the saturation
+     remainder of one half rounds to -128,               cvf_shift_round's clamp flag is not used     terms against the arithmetic
+     yet the existing clamp flag is set                  (interface 4.4)                              at both widths, with covers
+                                                                                                      of the range ends (CI step
+                                                                                                      arith); run extremes
+S2   positions beyond W, halo positions and    serious   SAT2 counts the lanes that the result        runs sizes and extremes;
+     tokens that carry no entry counted in               stream carries, decided beside the token     assertion that the count
+     SAT2                                                as the packer decides them (interface 4.4)   and the packer agree on the
+                                                                                                      carried lanes, every run
+S3   the scan chains have no room for the      serious   new flops join the chain of their clock      chain check and shift
+     new flops                                           by location, and the clk chains are evened   simulation on the ECO
+                                                         out to 1,091 flops (plan 10)                 netlist (make signoff)
+S4   presetn held low across a frame end       serious   the APB copies of the counts and the flops   run resets (presetn across
+     leaves SAT1 and SAT2 a frame behind                 that decide when they are taken keep no      a frame end, reads in the
+     FRAMES                                              reset (interface 6.2, plan 10)               first cycle after it)
+S5   the counters' upper bits are never        serious   the 27-bit count is proved against a wide    proof from reset and from
+     reached by the bench, so a lost carry               sum, from reset and from any count near      any count near the wrap
+     would pass                                          the wrap                                     (CI step arith); run
+                                                                                                      fullsize outside the budget
+R1   FRAMES even, a commit in flight and       serious   rst_n lasts at least four clk and two pclk   runs resets, reset_min
+     rst_n of 4 clk cycles: the parity of                cycles, so the APB side sees the core
+     the Gray count does not change and                  unconfigured and takes the cleared counts
+     CORE_CONFIGURED never reads 0 on pclk,              (interface 6.1)
+     so SAT1 and SAT2 keep the old counts
+R2   if the flop that holds the previous       serious   stated: it, the synchronizers and the        run resets
+     parity took presetn, the copies would               copies keep no reset (plan 10)
+     be loaded while the published counts
+     change and then never again
+R3   the copies take the cleared counts at     serious   the rst_n window of SAT1 and SAT2 is five    runs resets, reset_min
+     the fifth pclk edge after rst_n falls,              pclk cycles, and a read returns the value
+     one later than the FRAMES window                    held before the edge that raises PREADY
+                                                         (interface 4.1, 4.4)
+R4   an access held by presetn across a        serious   the row of section 5 says it reads the       run resets
+     frame end was said to read the new                  values current when its data is registered
+     counts
+R5   the reset value column did not say        minor     "0 after rst_n"                              none (stated)
+     which reset clears SAT1 and SAT2
+R6   a slow pclk could take the counts while   minor     the crossing assumes a pclk period below     none (stated; the
+     the next frame's are published                      about 360 clk periods (plan 10)              specification's 100 MHz is
+                                                                                                      far inside)
+===  ========================================  ========  ===========================================  ============================
