@@ -8,7 +8,7 @@ ARITH_THREADS := 2
 ARITH_TIMEOUT := 900
 
 ARITH_RTL := rtl/cvf_pkg.sv rtl/models/ICGx1_ASAP7_75t_R.sv rtl/cvf_clock_gate.sv \
-             rtl/cvf_shift_round.sv rtl/cvf_prefix_adder.sv rtl/cvf_dot9.sv rtl/cvf_requant.sv
+             rtl/cvf_shift_round.sv rtl/cvf_saturation.sv rtl/cvf_prefix_adder.sv rtl/cvf_dot9.sv rtl/cvf_requant.sv
 
 ARITH_VERILATOR := verilator --binary --timing -j $(ARITH_THREADS) -Wno-fatal -Wno-lint -Wno-style
 
@@ -92,7 +92,7 @@ endef
 arith-broken:
 	rm -rf $(ARITH_BROKEN)
 	mkdir -p $(ARITH_BROKEN)/rtl/models $(ARITH_BROKEN)/tests $(ARITH_BROKEN)/unknown/tests
-	cp rtl/cvf_pkg.sv rtl/cvf_clock_gate.sv rtl/cvf_shift_round.sv rtl/cvf_prefix_adder.sv rtl/cvf_dot9.sv rtl/cvf_requant.sv $(ARITH_BROKEN)/rtl/
+	cp rtl/cvf_pkg.sv rtl/cvf_clock_gate.sv rtl/cvf_shift_round.sv rtl/cvf_saturation.sv rtl/cvf_prefix_adder.sv rtl/cvf_dot9.sv rtl/cvf_requant.sv $(ARITH_BROKEN)/rtl/
 	cp rtl/models/ICGx1_ASAP7_75t_R.sv $(ARITH_BROKEN)/rtl/models/
 	cp -r $(ARITH_TESTS) $(ARITH_BROKEN)/tests/
 	# Flipped sign bit of the Booth rows, and rounding half down
@@ -106,7 +106,7 @@ arith-broken:
 	cd $(ARITH_BROKEN) && $(call arith_expect_failure,$(MAKE) -f tests/arith/arith.mk ARITH_BUILD=out arith-sim-requant)
 	cd $(ARITH_BROKEN) && $(call arith_expect_failure,$(MAKE) -f tests/arith/arith.mk ARITH_BUILD=out arith-sim-shift-round)
 	mkdir -p $(ARITH_BROKEN)/unknown/rtl/models
-	cp rtl/cvf_pkg.sv rtl/cvf_clock_gate.sv rtl/cvf_shift_round.sv rtl/cvf_prefix_adder.sv rtl/cvf_dot9.sv rtl/cvf_requant.sv $(ARITH_BROKEN)/unknown/rtl/
+	cp rtl/cvf_pkg.sv rtl/cvf_clock_gate.sv rtl/cvf_shift_round.sv rtl/cvf_saturation.sv rtl/cvf_prefix_adder.sv rtl/cvf_dot9.sv rtl/cvf_requant.sv $(ARITH_BROKEN)/unknown/rtl/
 	cp rtl/models/ICGx1_ASAP7_75t_R.sv $(ARITH_BROKEN)/unknown/rtl/models/
 	cp -r $(ARITH_TESTS) $(ARITH_BROKEN)/unknown/tests/
 	cd $(ARITH_BROKEN)/unknown && $(call arith_expect_failure,$(MAKE) -f tests/arith/arith.mk ARITH_BUILD=out arith-unknown-broken)
@@ -172,7 +172,7 @@ endef
 arith-broken-tree:
 	rm -rf $(ARITH_BROKEN_TREE)
 	mkdir -p $(ARITH_BROKEN_TREE)/rtl/models $(ARITH_BROKEN_TREE)/tests $(ARITH_BROKEN_TREE)/out
-	cp rtl/cvf_pkg.sv rtl/cvf_clock_gate.sv rtl/cvf_shift_round.sv rtl/cvf_prefix_adder.sv rtl/cvf_dot9.sv rtl/cvf_requant.sv $(ARITH_BROKEN_TREE)/rtl/
+	cp rtl/cvf_pkg.sv rtl/cvf_clock_gate.sv rtl/cvf_shift_round.sv rtl/cvf_saturation.sv rtl/cvf_prefix_adder.sv rtl/cvf_dot9.sv rtl/cvf_requant.sv $(ARITH_BROKEN_TREE)/rtl/
 	cp rtl/models/ICGx1_ASAP7_75t_R.sv $(ARITH_BROKEN_TREE)/rtl/models/
 	cp -r $(ARITH_TESTS) $(ARITH_BROKEN_TREE)/tests/
 	sed -i 's/(selected\[copy\] & copy_bits(copy))/(selected[copy] \& copy_bits(0))/' $(ARITH_BROKEN_TREE)/rtl/cvf_dot9.sv $(ARITH_BROKEN_TREE)/rtl/cvf_requant.sv
@@ -370,8 +370,8 @@ arith-broken-sat:
 	! grep -q "rst_n || close" $(ARITH_BROKEN_SAT)/close/rtl/cvf_sat_acc.sv
 	cd $(ARITH_BROKEN_SAT)/close && $(call arith_refute,tests/arith/formal/sat_acc.sby,reset,out/sat_acc_reset)
 	$(call arith_sat_copy,$(ARITH_BROKEN_SAT)/low_end)
-	sed -i 's/return range.outside_low & ~(round_up & low_ones & range.above_ones);/return range.outside_low;/' $(ARITH_BROKEN_SAT)/low_end/rtl/cvf_pkg.sv
-	grep -q "return range.outside_low;" $(ARITH_BROKEN_SAT)/low_end/rtl/cvf_pkg.sv
+	sed -i 's/return range.outside & ~(round_up & low_ones & range.above_ones);/return range.outside;/' $(ARITH_BROKEN_SAT)/low_end/rtl/cvf_pkg.sv
+	grep -q "return range.outside;" $(ARITH_BROKEN_SAT)/low_end/rtl/cvf_pkg.sv
 	cd $(ARITH_BROKEN_SAT)/low_end && for task in $(ARITH_SHIFT_ROUND); do \
 	  $(call arith_refute,tests/arith/formal/shift_round.sby,$$task,out/shift_round_$$task); \
 	done

@@ -47,6 +47,10 @@ module tb_cvf_apb_regs;
     .sync_rst_n  (presetn_sync)
   );
 
+  // Saturation counts held by the core, which this bench never changes
+  localparam logic [26:0] SAT1_VALUE = 27'h5A5_A5A5;
+  localparam logic [26:0] SAT2_VALUE = 27'h2C3_1D2E;
+
   cvf_apb_regs u_dut (
     .pclk         (pclk),
     .presetn_sync (presetn_sync),
@@ -64,7 +68,9 @@ module tb_cvf_apb_regs;
     .cfg_valid    (cfg_valid),
     .error_events (error_events),
     .core_busy    (core_busy),
-    .frame_done   (frame_done)
+    .frame_done   (frame_done),
+    .sat1_core    (SAT1_VALUE),
+    .sat2_core    (SAT2_VALUE)
   );
 
   int errors = 0;
@@ -359,13 +365,17 @@ module tb_cvf_apb_regs;
       check_read(rw_address[index], rw_reset[index], 1'b0, "reset value");
     end
     begin
-      logic [11:0] unmapped [8] = '{12'h01C, 12'h02C, 12'h03C, 12'h040, 12'h001, 12'h012,
-                                    12'hFFC, 12'h800};
+      logic [11:0] unmapped [8] = '{12'h01C, 12'h02C, 12'h03C, 12'h048, 12'h001, 12'h042,
+                                    12'hFFC, 12'h840};
       for (int index = 0; index < 8; index++) begin
         check_read(unmapped[index], 32'h0, 1'b1, "unmapped");
         write(unmapped[index], 32'hFFFF_FFFF, 1'b1);
       end
     end
+    check_read(12'h040, {5'd0, SAT1_VALUE}, 1'b0, "SAT1");
+    check_read(12'h044, {5'd0, SAT2_VALUE}, 1'b0, "SAT2");
+    write(12'h040, 32'h0, 1'b1);
+    write(12'h044, 32'h0, 1'b1);
     write(ID, 32'h0, 1'b1);
     write(STATUS, 32'hFFFF_FFFF, 1'b1);
     write(FRAMES, 32'h1234, 1'b1);
