@@ -363,12 +363,14 @@ SIGNOFF_DIR := build/signoff
 
 # The whole run, from synthesis to the stream and the hand-off views, which
 # sign-off compares with the committed ones, then the project's checks,
-# which run even when sign-off fails; either failing fails the target.
+# which run even when sign-off fails; either failing fails the target. The
+# placed layout is there for the faults and the floorplan check that read
+# it, which under the ECO is that of release 1.1.
 # SIGNOFF_FLAGS passes options such as --record or --release to the run.
 CHECKS_MAKE := $(wildcard scripts/checks.mk)
 CHECKS_RUN  := $(MAKE) -k -f Makefile $(if $(CHECKS_MAKE),-f $(CHECKS_MAKE)) checks check-floorplan
 
-signoff: gds $(HANDOFF_VIEWS)
+signoff: gds $(HANDOFF_VIEWS) $(BUILD)/dplace.odb
 	@mkdir -p $(SIGNOFF_DIR)
 	status=0; \
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/cvf 2>&1 | tee $(SIGNOFF_DIR)/cvf.log || status=1; \
