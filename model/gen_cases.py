@@ -386,6 +386,15 @@ def extremes():
     words = cases.words(cfg)
     assert hidden_clamps(cfg, words) > 0
     cases.frame(cfg, words=words, control=IDLE_AFTER)
+
+    # Values one bit past INT8 at every shift that can reach them. Sums reach
+    # 9 x 128 x 128 in pass 1, and 65535 times that in pass 2, so a rounded
+    # value of 129 is possible up to SHIFT1 = 10 and SHIFT2 = 26.
+    for shift2 in range(27):
+        cfg, words = band_frame(cases.rng, shift2 % 11, shift2)
+        assert every_lane(band_counts(frame_raw(cfg, words), cfg)), \
+            f"no value past INT8 in some lane at SHIFT1 {cfg.shift1}, SHIFT2 {shift2}"
+        cases.frame(cfg, words=words)
     return cases
 
 
@@ -432,6 +441,102 @@ def hidden_clamps(cfg, words):
             hidden = [0] + list(range(n + 1, model.STRIP_POS))
             count += model.clamps(rounded[:, hidden])
     return count
+
+
+# -----------------------------------------------------------------------------
+# Values one bit past INT8
+# -----------------------------------------------------------------------------
+
+LANE_COUNTS = (2, 3, 4)
+
+
+def frame_raw(cfg, words):
+    """Pass-1 sums and pass-2 sums before SCALE2, each with its first strip position."""
+    raw = []
+    plain = dataclasses.replace(cfg, scale2=1, shift2=0)
+    for s in range(cfg.strips):
+        y = []
+        for r in range(cfg.rows):
+            base = model.ROW_BEATS * (s * cfg.rows + r)
+            costs = model.strip_row_costs(cfg, s, words[base:base + model.ROW_BEATS])
+            raw.append((0, 0, model.pass1_rounded(dataclasses.replace(cfg, shift1=0), costs)))
+            y.append(model.pass1(cfg, costs))
+        for r in range(cfg.rows):
+            above = y[r - 1] if r > 0 else None
+            below = y[r + 1] if r < cfg.rows - 1 else None
+            raw.append((1, 1, model.pass2_rounded(plain, s, above, y[r], below)))
+    return raw
+
+
+def past_int8(values, shift):
+    """Entries that round to 129..254 (row 0) or to -255..-130 (row 1), ties left out."""
+    values = np.asarray(values, dtype=np.int64)
+    quotient = values >> np.int64(shift)
+    rounded = model.rne_array(values, shift)
+    if shift == 0:
+        tie = np.zeros(values.shape, dtype=bool)
+    else:
+        tie = values - (quotient << np.int64(shift)) == np.int64(1) << np.int64(shift - 1)
+    return np.stack([(quotient >= 129) & (rounded <= 254) & ~tie,
+                     (quotient >= -255) & (rounded <= -130) & ~tie])
+
+
+def band_counts(raw, cfg):
+    """Entries past INT8 by one bit as [pass, sign, strip position]."""
+    counts = np.zeros((2, 2, model.STRIP_POS), dtype=np.int64)
+    for which, first, values in raw:
+        if which == 0:
+            hits = past_int8(values, cfg.shift1)
+        else:
+            hits = past_int8(values * cfg.scale2, cfg.shift2)
+        counts[which, :, first:first + values.shape[1]] += hits.sum(axis=1)
+    return counts
+
+
+def fewest_in_a_lane(counts):
+    return min(int(counts[:, :, lane::lanes].sum(axis=2).min())
+               for lanes in LANE_COUNTS for lane in range(lanes))
+
+
+def every_lane(counts):
+    """Both passes and both signs in every lane, at every supported lane count."""
+    return fewest_in_a_lane(counts) > 0
+
+
+def band_frame(rng, shift1, shift2):
+    """A frame whose values lie one bit past INT8 in every lane of both passes."""
+    # Costs are negative for dv = 0 to 3 and positive beyond, alike in every
+    # row and column, so that pass 2 sees long runs of clamped results of one
+    # sign. Their size puts the pass-1 sums of interior displacements near
+    # 250 << SHIFT1, and the edge displacements, with fewer taps, lower.
+    # Pass 2 needs the rows above and below for the top two shifts.
+    rows = 1 if shift2 <= 24 else shift2 - 23
+    cols = 8
+    sign = np.where(np.arange(DISPLACEMENTS) // model.SIDE < 4, -1, 1)
+    size1 = math.sqrt(250 * 2 ** shift1 / 9)
+    size2 = 190 * 2 ** shift2 / 300
+    scales = np.unique(np.geomspace(1, 65535, 400).round().astype(np.int64))
+    for _ in range(50):
+        if size1 > 110:
+            costs = rng.integers(100, 129, (rows, cols, DISPLACEMENTS))
+            weight1 = (-128,) * 9
+        else:
+            low, high = max(1, int(size1 / 2)), math.ceil(1.5 * size1)
+            costs = rng.integers(low, high + 1, (rows, cols, DISPLACEMENTS))
+            weight1 = tuple(-int(w) for w in rng.integers(low, high + 1, 9))
+        if 1.5 * size2 >= 128:
+            weight2 = (-128,) * 9
+        else:
+            low, high = max(1, int(size2 / 2)), max(1, math.ceil(1.5 * size2))
+            weight2 = tuple(-int(w) for w in rng.integers(low, high + 1, 9))
+        cfg = Config(cols, rows, weight1, shift1, weight2, 1, shift2)
+        words = model.volume_beats(cfg, np.clip(sign * costs, -128, 127), rng)
+        raw = frame_raw(cfg, words)
+        fewest, scale2 = max((fewest_in_a_lane(band_counts(raw, dataclasses.replace(
+            cfg, scale2=int(scale)))), int(scale)) for scale in scales)
+        if fewest > 0:
+            return dataclasses.replace(cfg, scale2=scale2), words
+    raise AssertionError(f"no frame past INT8 in every lane at SHIFT1 {shift1}, SHIFT2 {shift2}")
 
 
 def framing():
