@@ -46,6 +46,10 @@ Run  Change                          Stage   Setup     TNS       Hold FF  Overfl
 24   clean checkout of 9a5fcdc       final   +4.3      0         +9.7     7         0     46.4   r15_release
 25   clean checkout of cf11f4f       final   +4.3      0         +9.7     7         0     46.4   r17_release_1_1
 26   clean checkout of f8abb58       final   +4.3      0         +9.7     7         0     46.4   r17_release_1_1
+27   release 1.2 RTL from scratch    route   -5.4      -33       +11.3    45        0     47.6   r18_release_1_2
+28   release 1.2 as ECO on run 26    final   +1.6      0         +9.8     .         0     48.6   r18_release_1_2
+29   clean checkout of b825798       final   +1.6      0         +9.8     .         0     48.6   r18_release_1_2
+30   clean checkout of fb56ca4       final   +1.6      0         +9.8     .         0     48.6   r18_release_1_2
 ===  ==============================  ======  ========  ========  =======  ========  ====  =====  =====================
 
 Runs 1 to 6 used the RTL of commit 24e10f3 with arithmetic units that were
@@ -127,10 +131,18 @@ Run  RTL      RTL state       Flow     Flow as built, against the flow commit
 24   bf0d78c  as committed    9a5fcdc  as committed
 25   bf0d78c  as committed    cf11f4f  as committed
 26   bf0d78c  as committed    f8abb58  as committed
+27   c0a576b  as committed    fb199b2  LAYOUT=scratch, six threads, to detailed routing
+28   c0a576b  as committed    8b7338a  as committed
+29   c0a576b  as committed    b825798  as committed
+30   c0a576b  as committed    fb56ca4  as committed
 ===  =======  ==============  =======  ==========================================================
 
 Runs 17, 21 and 23 to 26 are rebuilt by checking out the flow commit and
-running ``make gds``. The checkout holds exactly the RTL of the RTL commit,
+running ``make gds``. Runs 28 to 30 start from the final layout of run 26,
+which ``make`` rebuilds from f8abb58, and lay the functional ECO of release
+1.2 on it (r18). Run 27 lays the RTL of release 1.2 out from scratch with
+``LAYOUT=scratch``; its figures are those of the route stage, before the
+flow's own repair on extracted wires. The checkout holds exactly the RTL of the RTL commit,
 because no change to ``rtl/`` lies between the two. Every run was made at
 eight threads, and the layout repeats exactly only at a fixed thread count,
 so a flow commit older than f7431dc needs ``make gds THREADS=8``. Runs 18 to
