@@ -91,21 +91,22 @@ The top's clock tree must allow for the block's own insertion delay. The
 table gives the arrival of each clock at the block's register and SRAM
 clock pins, counted from the block's clock pin without a driving cell, on
 extracted wires with the 5% derate (late and early), as ``make handoff``
-writes it into ``clock_latency.txt``. The figures are those of run 23, in ps.
+writes it into ``clock_latency.txt``. The figures are those of release 1.2
+(run 30), in ps.
 
 ======  ======  =====  ========  ========  =======  =======
 Corner  Clock   Edge   Earliest  Latest    Mean     Sinks
 ======  ======  =====  ========  ========  =======  =======
-SS      clk     late   251.2     277.1     262.4    7,375
-SS      clk     early  213.6     238.0     223.1    7,375
-SS      pclk    late   79.4      82.3      81.1     470
-FF      clk     late   163.9     190.4     173.3    7,375
-FF      clk     early  140.9     165.5     148.8    7,375
-FF      pclk    late   53.5      56.8      55.4     470
+SS      clk     late   252.1     277.5     263.5    7,644
+SS      clk     early  214.0     239.0     224.1    7,644
+SS      pclk    late   79.6      85.6      83.0     525
+FF      clk     late   164.3     191.1     174.2    7,644
+FF      clk     early  141.2     166.2     149.6    7,644
+FF      pclk    late   53.6      59.3      56.7     525
 ======  ======  =====  ========  ========  =======  =======
 
-The block's skew is 25.9 ps and its insertion delay 293.0 ps at SS when the
-clock port is driven by a BUFx2, as in sign-off (check_clock, run 23).
+The block's skew is 25.3 ps and its insertion delay 293.4 ps at SS when the
+clock port is driven by a BUFx2, as in sign-off (check_clock, run 30).
 
 4. Port timing
 ==============
@@ -139,7 +140,7 @@ note two points:
   view carries no clock period. The periods of mode shift (10 ns on both
   clocks) come from ``cvf_shift.sdc``.
 
-Hold inside the block is met with 8.0 ps to spare at FF (sign-off, run 23).
+Hold inside the block is met with 8.3 ps to spare at FF (sign-off, run 30).
 Flat timing at a top can read hold inside a block a few ps worse than the
 block alone, so the top should keep that margin in mind.
 
@@ -157,14 +158,14 @@ specification (2.0 mW per fakeram_256x64, 3.5 mW per fakeram_256x128).
 The limit of 3% per rail is shared with the top, since the drops add. The
 block takes the share below from ideal supplies at the feed points, and the
 rest is left to the top's mesh and bumps between its pads and those points.
-The figures are those of run 23 on the workload (61.5 mW), and are
-estimates, since the fakeram views are typical only.
+The figures are those of release 1.2 (run 30) on the workload (62.9 mW),
+and are estimates, since the fakeram views are typical only.
 
 ======  ================  ======  ===========
 Rail    Block drop        Limit   Left to top
 ======  ================  ======  ===========
-VDD     2.30% (16.1 mV)   3%      0.70%
-VSS     1.61% (11.3 mV)   3%      1.39%
+VDD     2.50% (17.5 mV)   3%      0.50%
+VSS     1.62% (11.4 mV)   3%      1.38%
 ======  ================  ======  ===========
 
 The top must not route signals on M1 to M7 over the block.
@@ -219,7 +220,8 @@ the stall path must be changed.
 9. Open items
 =============
 
-The items below are open at hand-off, with their figures from run 23.
+The items below are open at hand-off, with their figures from release 1.2
+(run 30).
 
 =============================  ==================================================
 Item                           State
@@ -231,6 +233,8 @@ Arithmetic proof               ring algebra joins the proved and enumerated
                                parts (specification, section 1.4)
 Mutant of the frame count      bit 12 of its synchronizer survives the sign-off's
                                bench; the run that catches it takes 72 s (r16)
-Hold margin                    8.0 ps at FF
+Upper bits of SAT1 and SAT2    bits 16 to 26 are reached only by the long run
+                               and the formal proof, not by the bench (r18)
+Hold margin                    8.3 ps at FF
 SRAM views                     typical only; timing, power and IR are estimates
 =============================  ==================================================

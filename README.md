@@ -12,53 +12,53 @@ holds the notes for the NPU top.
 
 ![cvf by unit, 354 x 89 um](runs/cvf_layout.png)
 
-The picture shows the final layout of run 23, which runs 24 to 26 rebuilt exactly,
-with the routing hidden (`make picture`). Cells are coloured by unit,
-clock-tree and repair buffers are grey, and the two displacement banks and
-four line SRAMs are outlined. West of bank A lie the register file, the
-sequencer and part of the displacement lanes and slice window. Between the
-banks lie the rest of pass 1, the loader, part of the spatial lanes and the
-packer, and east of line SRAMs 0 and 1 the spatial lanes and the crossbar.
-The routed view is `runs/cvf_routed.png`.
+The picture shows the final layout of release 1.2 (runs 28 to 30), with the routing
+hidden (`make picture`). Cells are coloured by unit, the saturation counts
+of release 1.2 in dark purple, clock-tree and repair buffers are grey, and the two
+displacement banks and four line SRAMs are outlined. West of bank A lie the
+register file, the sequencer and part of the displacement lanes and slice
+window. Between the banks lie the rest of pass 1, the loader, part of the
+spatial lanes and the packer, and east of line SRAMs 0 and 1 the spatial
+lanes and the crossbar. The routed view is `runs/cvf_routed.png`.
 
 ## Status
 
-The block is not signed off. The whole sign-off of release 1.1 ends
-**SIGNOFF OPEN**: 29 checks passed, and the one open item is the
-specification's die-area goal, which no outline that holds the upright
-displacement bank can meet. That cause also rules out the 53% starting
-utilization. Every other target is met, and the project's own checks all
-pass. The figures below are those of run 26 unless the last column says
-otherwise: `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit
-`f8abb58` with an empty build folder, which rebuilt the layout of runs 23
-and 24 byte for byte and gave the same sign-off figures
-(`runs/r17_release_1_1.rst`). Figures that depend on the fakeram views, which
-are typical only, are estimates: timing through the SRAMs, power and IR
-drop.
+Release 1.2 adds the per-frame saturation counts SAT1 and SAT2
+(`doc/interface.rst`, section 4.4) as a functional ECO on the routed layout
+of release 1.1, whose every cell keeps its place. The block is not signed
+off. The whole sign-off of release 1.2 ends **SIGNOFF OPEN**: every check
+passed but the specification's die-area goal, which no outline that holds
+the upright displacement bank can meet. That cause also rules out the 53%
+starting utilization. The project's own checks all pass. The figures below
+are those of run 30 unless the last column says otherwise: `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of commit `fb56ca4` with an empty
+build folder (`runs/r18_release_1_2.rst`). Figures that depend on the
+fakeram views, which are typical only, are estimates: timing through the
+SRAMs, power and IR drop.
 
 | Target | Required | Measured | From |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 841.75 ps | setup slack +6.7 ps | sign-off |
-| Hold at FF (and SS) | met | +8.0 ps (FF), +29.1 ps (SS) | sign-off |
-| Mode shift, 100 MHz | met | setup +3,881 ps, hold +8.0 ps | sign-off |
-| Port budgets (337, 379 ps, APB 5 ns) | met | met, port skew 7.2 ps at SS | sign-off |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 841.75 ps | setup slack +7.3 ps | sign-off |
+| Hold at FF (and SS) | met | +8.3 ps (FF), +29.1 ps (SS) | sign-off |
+| Mode shift, 100 MHz | met | setup +904 ps, hold +8.3 ps | sign-off |
+| Port budgets (337, 379 ps, APB 5 ns) | met | met, port skew 13.9 ps at SS | sign-off |
 | Result rate | at least 1,768 per 1,000 cycles | 3,409 | testbench workload |
-| Placed cells | about 50,000 | 53,104 | sign-off |
-| Outline | 4:1, north/south/west pins | 354.24 x 88.56 um, pins by side | floorplan check |
+| Placed cells | about 50,000 | 58,500 | flow (release 1.1: 53,104) |
+| Outline | 4:1, north/south/west pins | 354.24 x 88.56 um, pins by side, kept by the ECO | sign-off frozen check |
 | Die area (goal at 53% starting utilization) | at most 24,600 um2 | 31,371.5 um2 (open) | sign-off |
-| Starting utilization | 53% | 41.2% of the core, 43.5% of sign-off's core (missed) | synthesis |
+| Starting utilization | 53% | 41.2% of the core, 43.5% of sign-off's core (missed) | synthesis of release 1.0 |
 | Signal layers | M1 to M7 | none above M7 | sign-off routing |
-| Static IR drop | 3% per rail | 2.30% VDD, 1.61% VSS (estimate) | sign-off |
-| SLVT share | at most 35% | 33.2% | `check_slvt` |
-| Worst path of each rank | 75% to 100% of the period | 89.8% to 92.9% | `check_stages` |
+| Static IR drop | 3% per rail | 2.50% VDD, 1.62% VSS (estimate) | sign-off |
+| SLVT share | at most 35% | 30.6% | `check_slvt` |
+| Worst path of each rank | 75% to 100% of the period | 91.3% to 93.8% | `check_stages` |
 | Sinks per flop of either pass | at most 24 | at most 23 | `check_fanout` |
 | Bank read to line write | at most 9 cycles | 6 at four lanes | RTL assertion, every run |
 | Line read to output register | at most 10 cycles | 6 at four lanes | RTL assertion, every run |
-| Clock skew / insertion (plan) | 30 ps / 300 ps | 25.9 ps / 293.0 ps | `check_clock` |
-| Clock-path transition | 84 ps | 71.9 ps clk, 33.1 ps pclk (SS) | `check_clock_slew` |
+| Clock skew / insertion (plan) | 30 ps / 300 ps | 25.3 ps / 293.4 ps | `check_clock` |
+| Clock-path transition | 84 ps | 73.1 ps clk, 40.3 ps pclk (SS) | `check_clock_slew` |
 | DRC, LVS | clean | clean (stock rule classes only) | sign-off |
-| Coverage, mutants | 90%; 85% and 70% | 99.8% lines, 99.4% branches; 96.7% and 100% | sign-off |
-| Power | none set | 61.5 mW on the workload (estimate) | sign-off |
+| Coverage, mutants | 90%; 85% and 70% | 99.8% lines, 99.4% branches; 90.0% and 100% | sign-off |
+| Power | none set | 62.9 mW on the workload (estimate) | sign-off |
 
 The die-area goal stands in `signoff/pending` with its figure and cause.
 The bank (16.72 x 84.0 um) stands upright, so every 4:1 die that holds it
@@ -75,26 +75,75 @@ Other open points:
   ring algebra: the sum of the proved row equalities and, for the
   requantizer, the distributive law. The rows, counter levels, registers
   and final adders are proved or enumerated, and the netlist is proved
-  equal to the RTL.
-* One mutant survives the sign-off's bench: bit 12 of the frame count's
-  synchronizer. Run `frames` of the testbench catches it, but takes 72 s
-  against the bench's budget of 40 s for all runs, so it runs only with
-  `make -f tests/tests.mk bench-long`. It must pass 4,096 frames of the
-  smallest legal size, 1,476 cycles each, and the twelve sign-off runs
-  already take 9 to 11 s (`runs/r16_frame_count.rst`).
-* Hold at FF has 8.0 ps of margin, and the design relies on the fakeram
+  equal to the RTL. The saturation counter and the saturation test are
+  proved against the arithmetic in CI.
+* Mutants that survive the sign-off's bench: bit 12 of the frame count's
+  synchronizer, whose catching run `frames` takes 72 s against the bench's
+  budget of 40 s for all runs (`runs/r16_frame_count.rst`), and the upper
+  bits of the saturation counts, which the bench's frames cannot reach in
+  that budget. The formal proof covers the counts' width and carry, and run
+  `fullsize` (`make -f tests/tests.mk bench-long`) takes both counts past
+  2^26. At the sign-off's default mutant seed the bench passes the bars;
+  at seed 3 it catches 25 of 30, one under the bar
+  (`runs/r18_release_1_2.rst`, section 6).
+* Hold at FF has 8.3 ps of margin, and the design relies on the fakeram
   holding its read data while not enabled (`doc/integration.rst`).
-* Global routing ends with 7 gcell edges over the capacity left by the 25%
-  layer adjustment, none short of real tracks.
+* The crossing of the saturation counts assumes a pclk period below about
+  360 clk periods, and `rst_n` now lasts two pclk cycles at least
+  (`doc/interface.rst`, section 6.1).
+
+## Release 1.2
+
+Release 1.2 is the functional ECO of `runs/r18_release_1_2.rst`. Its
+inputs are kept as follows: `make` rebuilds the layout of release 1.1 from
+that release's commit `f8abb58`, read from git (`git archive`), whose RTL
+and scripts stay as they were, and checks that its final DEF comes back
+byte for byte. The RTL of this checkout is synthesized, `eco/derive.py`
+takes the patch from that netlist, and the stages of `eco/` place, clock,
+chain, repair and route it on the rebuilt layout. `LAYOUT=scratch` lays the
+same RTL out from scratch instead, as CI does through placement.
+
+* SAT1 and SAT2 count, per frame, the pass-1 and pass-2 entries whose
+  rounded value lies outside -128..127 before the clamp. They are checked
+  against the model in the testbench's twelve runs, and their counter and
+  test are proved formally in CI.
+* The patch adds 5,396 cells and 324 flops, routes 6,733 nets again,
+  swaps the threshold flavour of 90 start cells and moves none.
+* The sign-off's `[frozen]` check keeps ports, placement, pins, pin order
+  and outline, and its equivalence check proves the patched netlist equal
+  to the resynthesized RTL.
+* Every target that release 1.1 meets is met again, and the hand-off views
+  were rewritten and read back.
+* A review of the changed specification gave six findings, among them the
+  longer `rst_n`, in `doc/design_review.rst`.
+
+From a fresh clone of `fb56ca4` with an empty build folder (run 30):
+
+* `make signoff SIGNOFF_FLAGS=--record` rebuilt the layout of release 1.1
+  with its final DEF unchanged, laid the patch on it with the final DEF of
+  runs 28 and 29, gave SIGNOFF OPEN (30 passed, the die-area goal open) and
+  renewed `runs/signoff.csv`, and every project check passed.
+* `make handoff` wrote every view, equal to the committed ones, `make
+  read-views` passed every step (largest gap to the layout 1.02 ps at SS
+  and 0.48 ps at FF), and `make read-views-fails` failed on each damaged
+  input.
+* `signoff run signoff/cvf.toml --release` gave SIGNOFF FAIL: 31 checks
+  passed, the lock and the record among them, and the die-area goal
+  failed, since nothing may stay open at a release.
+
+Commit `cd8099d`, after run 30, adds test frames that catch one of the
+mutants that survived run 30; the later commits change documents and run
+records.
 
 ## Release 1.1
 
-Release 1.1 is commit `f8abb58`. It keeps the layout of release 1.0 and
-changes its timing views and records. The commits after it change the
-README and the run records, and share repeated code of the read-back, its
-damaged views and `check_clock`, which give the same results. From a fresh
-clone of that commit
-with an empty build folder (run 26, `runs/r17_release_1_1.rst`):
+Release 1.1 is commit `f8abb58`, and it stays buildable from that commit,
+from which release 1.2 rebuilds it as the start of its ECO. It keeps the
+layout of release 1.0 and changes its timing views and records. The commits
+after it up to `2b500e4` change the README and the run records, and share
+repeated code of the read-back, its damaged views and `check_clock`, which
+give the same results. From a fresh clone of that commit with an empty
+build folder (run 26, `runs/r17_release_1_1.rst`):
 
 * `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF OPEN (29 passed, the
   die-area goal open, the record not compared) with the figures of run 24,
@@ -170,17 +219,26 @@ that `cvf_dot9` and `cvf_requant` each wrote out is one module
 A later RTL change needs a reason from a report, a review or a failing
 test, named in its commit.
 
+Release 1.2 changed the RTL for the saturation counts it adds (commits
+`f4b8ea8`, `0964f03` and `c0a576b`): the new modules `cvf_sat_count`,
+`cvf_sat_acc` and `cvf_saturation`, the saturation test's own copies of the
+shift in both passes, the carried lanes beside the spatial pass's token,
+and SAT1 and SAT2 in the register file. Its synthesis gives 47,744 cells
+and 8,163 registers.
+
 ## Building and testing
 
 The test command is `make ci`. It runs the sign-off's function checks
-(lock, design, bench, coverage, mutants), the flow through detailed
-placement with its gate and floorplan checks, the early sign-off run on the
+(lock, design, bench, coverage, mutants), the flow from scratch through
+detailed placement with its gate and floorplan checks, the early sign-off run on the
 placed layout, the equivalence proof of the placed netlist, and the
 arithmetic and unit checks. `.ci/run` installs what it needs and calls it.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the
-hand-off views, runs `signoff run signoff/cvf.toml` and then the project's
-own checks (`scripts/checks.mk` and the floorplan check). Build results go
+hand-off views, the layout of release 1.1 from its commit and the ECO on
+it included, runs `signoff run signoff/cvf.toml` and then the project's
+own checks (`scripts/checks.mk` and the floorplan check). It needs the git
+history of the checkout. Build results go
 to `build/`, which may be a link to a cache folder. The layout runs at
 eight threads (`THREADS`), the count at which its runs repeat exactly.
 `make -f tests/arith/arith.mk arith-check arith-formal-tree` runs every
@@ -203,6 +261,7 @@ from `$FLOW_HOME`.
 | `model/` | bit-exact reference model and case generator |
 | `constraints/` | constraints by mode (func, shift) |
 | `flow/` | layout scripts, one per stage |
+| `eco/` | the functional ECO of release 1.2: patch derivation and its stages |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `views/` | committed LEF abstract and SS and FF timing views of both modes (generated) |
