@@ -91,25 +91,6 @@ proc clock_sink {iterm} {
     expr {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [$master getName]]}
 }
 
-# The port or clock gate above a clock net, through buffers and inverters
-proc clock_root {net} {
-    for {set depth 0} {$depth < 40} {incr depth} {
-        foreach bterm [$net getBTerms] { return [$bterm getName] }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm }
-        }
-        if {$driver eq ""} { return "" }
-        set inst   [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} { return [plain_name $inst] }
-        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} { return "" }
-        set net [[$inst findITerm A] getNet]
-        if {$net eq "NULL"} { return "" }
-    }
-    return ""
-}
-
 # Nets that drive register clock pins alone, with root, clock port, sink
 # count, the sinks' places, their latest clock arrival and slew and the least
 # hold slack into them, from the timing of the start layout. A net that also
@@ -145,7 +126,7 @@ proc clock_leaves {} {
             }
         }
         set count [llength $sinks]
-        dict set leaves [$net getName] [dict create net $net root [clock_root $net] port [clock_port $net] \
+        dict set leaves [$net getName] [dict create net $net root [clock_port $net 1] port [clock_port $net] \
             count $count start $count points [lmap inst $sinks { centre $inst }] arrival $arrival \
             slew $slew hold $hold]
         dict set leaves [$net getName] start_points [dict get $leaves [$net getName] points]
@@ -247,8 +228,7 @@ proc nearest_enable {nets inst} {
         set full [expr {[dict get $entry count] >= $::scan_en_fanout}]
         set distance [expr {abs([dict get $entry x] - $x) + abs([dict get $entry y] - $y)}]
         set key [list $full $distance]
-        if {$best eq "" || [lindex $key 0] < [lindex $best_key 0]
-                || ([lindex $key 0] == [lindex $best_key 0] && $distance < [lindex $best_key 1])} {
+        if {$best eq "" || [key_less $key $best_key]} {
             set best [dict get $entry net]
             set best_key $key
         }

@@ -375,10 +375,7 @@ set added 0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $patch_cells] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
     set name [$inst getName]
-    set clock [clock_root [[$inst findITerm CLK] getNet]]
-    while {$clock ne "" && $clock ni [list clk $scan_apb_clock]} {
-        set clock [clock_root [[[[ord::get_db_block] findInst [odb_name $clock]] findITerm CLK] getNet]]
-    }
+    set clock [clock_port [[$inst findITerm CLK] getNet]]
     if {$clock eq $scan_apb_clock} {
         set chain $scan_apb_chain
     } else {

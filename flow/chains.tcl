@@ -2,9 +2,9 @@
 # chains.tcl    scan chain order by placement location
 # -----------------------------------------------------------------------------
 
-# Follows the clock pin back through buffers, inverters and clock gates to a
-# port.
-proc clock_port {net} {
+# Follows a clock net back through buffers, inverters and clock gates to a
+# port. With stop_at_gate it returns the first clock gate on the way instead.
+proc clock_port {net {stop_at_gate 0}} {
     for {set depth 0} {$depth < 32} {incr depth} {
         foreach bterm [$net getBTerms] { return [$bterm getName] }
         set driver ""
@@ -14,7 +14,9 @@ proc clock_port {net} {
         if {$driver eq ""} { return "" }
         set inst   [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
+        if {[string match ICG* $master] && $stop_at_gate} {
+            return [string map {\\ {}} [$inst getName]]
+        } elseif {[string match ICG* $master]} {
             set input [$inst findITerm CLK]
         } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
             set input [$inst findITerm A]
