@@ -382,23 +382,30 @@ def expected_stream(beats, configs):
 # Direct formulation, for the self-check
 # -----------------------------------------------------------------------------
 
-def direct_entries(cfg, volume):
-    """Results in output order, straight from the formulas over the whole volume."""
-    w1, w2 = cfg.weight1, cfg.weight2
+def direct_pass1(cfg, volume):
+    """Pass-1 values, rounded but not clamped, straight from the formulas."""
+    w1 = cfg.weight1
 
     def cost(r, x, dv, du):
         if 0 <= dv < SIDE and 0 <= du < SIDE:
             return int(volume[r, x, SIDE * dv + du])
         return 0
 
-    y = {}
+    values = {}
     for r in range(cfg.rows):
         for x in range(cfg.cols):
             for dv in range(SIDE):
                 for du in range(SIDE):
                     s1 = sum(w1[3 * i + j] * cost(r, x, dv + i - 1, du + j - 1)
                              for i in range(3) for j in range(3))
-                    y[r, x, SIDE * dv + du] = sat8(rne(s1, cfg.shift1))
+                    values[r, x, SIDE * dv + du] = rne(s1, cfg.shift1)
+    return values
+
+
+def direct_entries(cfg, volume):
+    """Results in output order, straight from the formulas over the whole volume."""
+    w2 = cfg.weight2
+    y = {key: sat8(value) for key, value in direct_pass1(cfg, volume).items()}
 
     def ypad(r, x, d):
         if 0 <= r < cfg.rows and 0 <= x < cfg.cols:
@@ -424,28 +431,17 @@ def direct_counts(cfg, volume):
     A column is computed in pass 1 by every strip whose 24 positions hold it,
     and sent by exactly one strip, so SAT2 needs no strip geometry.
     """
-    w1, w2 = cfg.weight1, cfg.weight2
-
-    def cost(r, x, dv, du):
-        if 0 <= dv < SIDE and 0 <= du < SIDE:
-            return int(volume[r, x, SIDE * dv + du])
-        return 0
+    w2 = cfg.weight2
 
     def holders(x):
         return sum(1 for s in range(cfg.strips) if 0 <= x - (STRIP_OUT * s - 1) < STRIP_POS)
 
     y = {}
     sat1 = 0
-    for r in range(cfg.rows):
-        for x in range(cfg.cols):
-            for dv in range(SIDE):
-                for du in range(SIDE):
-                    s1 = sum(w1[3 * i + j] * cost(r, x, dv + i - 1, du + j - 1)
-                             for i in range(3) for j in range(3))
-                    value = rne(s1, cfg.shift1)
-                    if sat8(value) != value:
-                        sat1 += holders(x)
-                    y[r, x, SIDE * dv + du] = sat8(value)
+    for (r, x, d), value in direct_pass1(cfg, volume).items():
+        if sat8(value) != value:
+            sat1 += holders(x)
+        y[r, x, d] = sat8(value)
 
     def ypad(r, x, d):
         if 0 <= r < cfg.rows and 0 <= x < cfg.cols:
