@@ -174,3 +174,49 @@ R6   a slow pclk could take the counts while   minor     the crossing assumes a 
      the next frame's are published                      about 360 clk periods (plan 10)              specification's 100 MHz is
                                                                                                       far inside)
 ===  ========================================  ========  ===========================================  ============================
+
+6. Release 1.3: derivative cvf_split
+====================================
+
+The derivative of section 13 of the plan was reviewed before its RTL and
+layout, by a reviewer who received only the requirements and the changed
+specification. The first three rows are cases that the derivative had to
+answer from the start, the rest are the reviewer's findings.
+
+===  ========================================  ========  ===========================================  ============================
+No.  Failing case                              Severity  Fix                                          Cover
+===  ========================================  ========  ===========================================  ============================
+D1   the VSS strap of the top assumed at       serious   the derivative assumes its own M8 straps,    sign-off IR check at both
+     y = 77.76 um for ``cvf`` lies outside a             VDD at 8.10 and 51.30 um and VSS at 29.70    rails, with the sources at
+     core about 74 um tall, so VSS would be              and 72.90 um, two of each net inside the     those straps
+     fed from one side over about 41 um                  core (plan 13.5, integration notes 10.4)
+     (about 3.5% by a strap model calibrated
+     on ``cvf``'s 11.4 mV)
+D2   a macro flush with the top of a 274-row   serious   every macro origin lies on the 0.048 um      floorplan check (every
+     core stands at y = 34.14 um, off the M4             grid, and the core is a multiple of eight    macro's y, rows a multiple
+     track grid, so its 139 signal pins sit              rows (plan 13.2, 13.4)                       of eight); routing check
+     12 nm off track
+D3   halves of a bank side by side and         serious   no macro stands within 8.64 um in front of   floorplan check (pin
+     facing the same way leave one pin                   another's pin edge; the halves are           clearance); stage report
+     column facing the other across a                    staggered with 10.8 um between them          after routing
+     channel with no rows, with no site for              (plan 13.3, 13.4)
+     the hold buffers within 21 um
+R1   the outline reaches 55.4%, not 53%;       medium    none: the margins of 2.16 um stay on every   floorplan check (at least
+     with a 0.54 um top margin and 0.756 um              side, as in ``cvf``, and 53% is taken as     53%, die area at most
+     side margins a 280-row core gives                   the floor of the starting utilization        24,600 um2)
+     53.00% in a 313.20 x 78.30 um die                   that the derivative must reach
+R2   the derivative signs off against the      medium    none: the locked limits hold no outline,     sign-off of ``cvf_split``
+     base level's limits file                            only the die-area goal and the 3% IR limit
+                                                         per rail, which bind the derivative too
+R3   eight fakeram_256x64 and a second         medium    plan 13.1 states the departure from the      none (stated)
+     design depart from the requirements'                six macros and why both levels are kept
+     six macros and one design
+R4   the pin pitch of 0.288 um holds for       minor     pins stated at y + 0.060 + 0.048j (plan      floorplan check (macro y on
+     ``rd_out`` only; ``wd_in[0]`` lies at               13.1); the conclusion on the macro y grid    the 0.048 um grid)
+     y + 19.116 um                                       stands
+===  ========================================  ========  ===========================================  ============================
+
+The reviewer also worked through the fakeram_256x64 and fakeram_256x128
+timing views (equal clock-to-output, setup and hold), the pin counts of
+every edge, the pass-1 and pass-2 wire spans, the hold-buffer room at the
+macro inputs, the strap distances and the scan bands, and found them sound.

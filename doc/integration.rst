@@ -238,3 +238,95 @@ Upper bits of SAT1 and SAT2    bits 16 to 26 are reached only by the long run
 Hold margin                    8.3 ps at FF
 SRAM views                     typical only; timing, power and IR are estimates
 =============================  ==================================================
+
+10. Derivative cvf_split
+========================
+
+10.1 Views
+----------
+
+The derivative ``cvf_split`` builds each displacement bank from two
+fakeram_256x64 (specification, section 13) and is handed over with the same
+set of views as ``cvf``. Its layout and views name the cell ``cvf``, as the
+base level does, so a top instantiates one of the two levels and takes all
+its views from that level. ``make handoff`` writes the derivative's views
+into ``build/cvf_split/handoff/`` from its signed-off layout, with the file
+names of section 1 (``make handoff LEVEL=cvf_split`` builds this level
+alone). The
+abstract and the four timing views are also committed under
+``views/cvf_split/``, and the derivative's sign-off compares them with the
+ones just built.
+
+=============================================  =========================================
+File                                           Content
+=============================================  =========================================
+``cvf.gds``                                    layout, merged with the standard cells
+``cvf.lef``                                    abstract: outline, pins, obstructions
+``cvf_SS.lib``, ``cvf_FF.lib``                 timing views of mode func at SS and FF
+``cvf_shift_SS.lib``, ``cvf_shift_FF.lib``     timing views of mode shift at SS and FF
+``cvf.v``, ``scan_chains.txt``                 routed netlist with scan chains, and the
+                                               chain order
+``cvf.SS.spef``, ``cvf.FF.spef``               parasitics at SS and FF
+``cvf_func.sdc``, ``cvf_shift.sdc``            constraints of both modes, budgets resolved
+``checks/check_stages.log``,                   worst path of every register rank, and
+``checks/check_fanout.log``                    sinks per flop of both passes
+``clock_latency.txt``                          clock arrival at the registers and SRAM
+                                               clock pins, both clocks and corners
+=============================================  =========================================
+
+The timing views are written and derated as in section 1, so the top applies
+no derate to the instance of either level.
+
+10.2 Outline and pins
+---------------------
+
+The die is 311.04 x 77.76 um (24,186.5 um2), four times as long as tall,
+with a core of 272 rows (73.44 um), and meets the die-area goal of
+24,600 um2. The pins lie on the same edges and layers as those of ``cvf``
+(section 2), but at other positions along them. The volume stream spans the
+north edge over the bank columns, the result stream lies on the south edge
+over the pass-2 region, and each clk chain's scan pins sit on the west edge
+at the height of its band. The abstract gives the exact positions. A top
+that changes from one level to the other must allow for the new outline and
+pin positions.
+
+10.3 Clock and port timing
+--------------------------
+
+The clock tree keeps the budgets of ``cvf`` (specification, section 12.1).
+The arrival of each clock at the block's register and SRAM clock pins, per
+corner and edge, is in ``clock_latency.txt``, which ``make handoff`` writes
+for the derivative. The port budgets count from the mean arrival given
+there, and the notes of section 4 on reading the views apply as they stand.
+
+10.4 Power
+----------
+
+The block's supply pins are its M7 straps (VDD and VSS), every 10.8 um, 29
+of each net. The derivative's IR figures hold only for horizontal M8
+straps of the top at a pitch of 21.6 um, placed as below, with a via stack
+at every crossing of straps of one net (58 feed points a net). The cvf
+offsets of section 5 do not apply, since its VSS strap at 77.76 um would lie
+on the die edge of the derivative.
+
+=======  ===============
+Net      M8 strap y (um)
+=======  ===============
+VDD      8.10, 51.30
+VSS      29.70, 72.90
+=======  ===============
+
+The analysis assumes 2.0 mW for each of the eight fakeram_256x64, 16.0 mW of
+macros against 15.0 mW in ``cvf``. The limit of 3% per rail is shared with
+the top as in section 5, and the block's share is reported by the
+derivative's sign-off. The top must not route signals on M1 to M7 over the
+block.
+
+10.5 Resets, modes and software
+-------------------------------
+
+Sections 6 to 8 apply to the derivative unchanged. The scan ports and
+chains are the same eight, the pclk chain on ``scan_in[7]`` to
+``scan_out[7]``. Both macros of a bank must hold ``rd_out`` while ``ce_in``
+is low, as section 8 requires of every macro. The die-area item of section 9
+does not apply to the derivative.

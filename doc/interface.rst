@@ -9,8 +9,10 @@ Bremen-CVF interface specification
 Bremen-CVF (module ``cvf``) filters a stream of matching-cost slices with a
 3 x 3 convolution over the displacement axes followed by a 3 x 3 convolution
 over the spatial axes, and returns INT8 results on a second stream. This
-document gives everything that is seen at the ports and registers. The
-arithmetic, the internal pipeline and the floorplan are in the plan.
+document gives everything that is seen at the ports and registers. It
+covers both levels of the block, ``cvf`` and its derivative ``cvf_split``,
+which differ only in the bank macros and the layout. The arithmetic, the
+internal pipeline and the floorplan are in the plan.
 
 1. Ports
 ========

@@ -12,7 +12,9 @@ matching costs, applies a 3 x 3 convolution over the two displacement axes
 (pass 1) and then a 3 x 3 convolution over the two spatial axes (pass 2), and
 requantizes the result to INT8. It is one flat ASAP7 block, level ``cvf``,
 clocked at 1.188 GHz, with six SRAM macros. Ports, registers, stream formats
-and resets are in the interface specification.
+and resets are in the interface specification. The derivative level
+``cvf_split``, which builds each displacement bank from two smaller macros,
+is specified in section 13.
 
 1. Arithmetic
 =============
@@ -705,3 +707,182 @@ makes every group of sinks that arrives more than 26 ps ahead of the latest
 sink later, by a slower threshold flavour of the buffer that drives it or
 of the chain above it. Flavours share footprint and pins, so the routed
 wires stay as they are. Clock cells are never swapped by the SLVT cap.
+
+13. Derivative cvf_split
+========================
+
+13.1 Memories
+-------------
+
+The derivative ``cvf_split`` is the design of ``cvf`` with each displacement
+bank built from two fakeram_256x64 instead of one fakeram_256x128. It departs
+from the six macros of the requirements on purpose. The upright 256 x 128
+bank keeps ``cvf`` from the die-area goal (section 11.1), and the derivative
+gives integration a 4:1 block at that area with shorter macros. Both levels
+are kept, and a top uses one of them. Only the
+bank wrapper differs (``rtl/split/cvf_bank_sram.sv``, module
+``cvf_bank_sram`` with the same ports). In each bank, ``u_macro_lo`` holds
+word bits 63:0 and ``u_macro_hi`` bits 127:64. The two share the address,
+chip enable and write enable and are read in the same cycle, so a bank word
+arrives as in section 2.3. The 9-cycle and 10-cycle bounds (sections 5.2
+and 6.5), the throughput and the interface are those of ``cvf``.
+
+The level thus holds eight fakeram_256x64 of 16.72 x 42.00 um (702.24 um2),
+four in the banks and the four line SRAMs. Their 5,617.9 um2 equal the area
+of the six macros of ``cvf``. Every macro's 139 signal pins lie on M4 along
+its west edge (in R0), at y = macro y + 0.060 + 0.048j um. The M4 tracks lie
+at 0.012 + 0.048k um, so the pins are on track only when the macro's origin
+y is a multiple of 0.048 um.
+
+13.2 Outline
+------------
+
+The first synthesis of the derivative gives 47,833 cells (8,163 registers)
+in 6,871.4 um2, and 12,489.3 um2 with the macros. At exactly 53% the core
+would be 23,565 um2, which with core margins of 2.16 um and a 4:1 die takes
+a die of about 317.9 x 79.5 um (about 25,300 um2). That exceeds the die-area
+goal of 24,600 um2, so the goal sets the outline and the utilization comes
+out above 53%.
+
+The core height is a multiple of eight rows. Eight rows of 0.27 um are
+2.16 um, or 45 x 0.048 um, so every boundary of eight rows from the core's
+origin lies on the 0.048 um grid, and a macro flush with the core's top edge
+has its pins on track. The tallest such core whose 4:1 die stays within the
+goal has 272 rows (73.44 um). The next, 280 rows, would give a die of
+319.68 x 79.92 um (25,549 um2). The outline is given below.
+
+=====================  =====================================================
+Figure                 Value
+=====================  =====================================================
+Die                    311.04 x 77.76 um (24,186.5 um2)
+Core                   (2.16, 2.16) to (308.88, 75.60) um, 306.72 x 73.44 um
+                       (22,525.5 um2), 272 rows
+Starting utilization   12,489.3 / 22,525.5 um2 = 55.4% (at least 53%)
+=====================  =====================================================
+
+No macro stands in a column of the full core height, so rows run across the
+whole core and sign-off's row extent equals the core.
+
+13.3 Regions and pins
+---------------------
+
+Every macro is flush with the core's top edge (origin y = 33.60 um) or its
+bottom edge (y = 2.16 um). The halves of a bank stand in staggered columns
+10.8 um apart, one at each edge, and both face the pass they feed. Their
+heights overlap by 10.56 um, and only there do the pins of the outer half
+face the back of the inner half, across a channel with 6.48 um of rows.
+Above or below the inner half, they face open rows. The line SRAMs follow
+the same pattern. The columns are listed below from west to east. The
+floorplan derives the x figures from the region widths. A macro after a
+region starts on a 0.054 um site, one after a macro abuts it, and the last
+ends on the core's east edge. As in ``cvf``, the regions set the macro
+columns only, and the placer spreads each unit's cells from there.
+
+=========================  ======  ==========  =====================================
+Column                     x (um)  Placement   Pins face, or content
+=========================  ======  ==========  =====================================
+West region, 25.92 um      2.16    logic       register file, synchronizers,
+                                               sequencer, advance tree
+``u_bank_a.u_macro_lo``    28.08   MY, top     east, channel
+Channel, 10.8 um           44.80   rows
+``u_bank_a.u_macro_hi``    55.62   MY, bottom  east, pass 1
+Pass 1, 51.84 um           72.34   logic       loader under the volume pins, slice
+                                               window, lanes
+``u_bank_b.u_macro_hi``    124.20  R0, bottom  west, pass 1
+Channel, 10.8 um           140.92  rows
+``u_bank_b.u_macro_lo``    151.74  R0, top     west, channel
+``u_line0.u_macro``        168.46  MY, top     east, channel (back to back with
+                                               ``u_bank_b.u_macro_lo``)
+Channel, 10.8 um           185.18  rows
+``u_line1.u_macro``        195.97  MY, bottom  east, pass 2
+Pass 2, 52.0 um            212.69  logic       line window, spatial lanes,
+                                               requantizers, output packer
+``u_line2.u_macro``        264.71  R0, bottom  west, pass 2
+Channel, 10.8 um           281.43  rows
+``u_line3.u_macro``        292.16  R0, top     west, channel (flush with the
+                                               core's east edge)
+=========================  ======  ==========  =====================================
+
+The crossbar runs from the pass-1 region over bank B and line SRAM 0, whose
+blockages cover M1 to M4 only, to the pins of the line SRAMs. The pins keep
+the edges and layers of ``cvf``. The volume stream spans the north edge from
+``u_bank_a.u_macro_lo`` to ``u_bank_b.u_macro_lo``, the result stream lies
+on the south edge over the pass-2 region, and on the west edge each clk
+chain's ``scan_in`` and ``scan_out`` sit at the height of its band.
+
+13.4 Macro placement rules
+--------------------------
+
+The floorplan places the macros by the rules below.
+
+* Every macro's origin y is a multiple of 0.048 um.
+* Every macro is fixed, flush with the core's top or bottom edge, in the
+  orientation of section 13.3.
+* Rows are cut 2.16 um from every macro, and about 29 um of rows remain
+  above or below it. No macro stands on another, since 42 + 42 um exceeds
+  the core height.
+* No macro stands within 8.64 um in front of another macro's pin edge, so
+  that the facing channel keeps at least 4.32 um of rows for the hold
+  buffers of the macro's inputs. The floorplan leaves 10.8 um.
+
+The floorplan check tests these rules, the side and layer of every pin, a
+die of exactly 4:1 and at most 24,600 um2, a starting utilization of at
+least 53% and a core of a multiple of eight rows.
+
+13.5 Power grid
+---------------
+
+The grid has the structure of ``cvf`` (section 11.3). The M7 straps stand
+every 10.8 um from x = 4.860 um (VSS) and x = 5.948 um (VDD), 29 of each
+net. The IR analysis assumes horizontal M8 straps of the top at a pitch of
+21.6 um with the nets alternating, two of each net inside the core.
+
+=======  ===============
+Net      M8 strap y (um)
+=======  ===============
+VDD      8.10, 51.30
+VSS      29.70, 72.90
+=======  ===============
+
+The straps assumed for ``cvf`` do not fit, because its VSS strap at
+77.76 um lies outside this core. A via stack at each crossing of an M7
+strap and an M8 strap of the same net is a source of the analysis, which
+gives 58 sources a net. The analysis assumes 2.0 mW for each
+fakeram_256x64, so the macros take 16.0 mW against 15.0 mW in ``cvf``.
+
+13.6 Clock tree and scan
+------------------------
+
+The clock tree has the budgets of section 12.1 and is built and balanced as
+in sections 12.2 and 12.3. The eight SRAM clock pins hang on the register
+tree through short buffer chains. The seven clk scan chains are stitched by
+location in horizontal bands across the core, and the pclk flops form chain
+7 as in ``cvf``.
+
+13.7 Shared and own parts
+-------------------------
+
+The derivative shares the rest of the RTL, the constraints
+(``constraints/cvf_*.sdc``), the flow's stage scripts from synthesis to the
+final stage except the floorplan (the power grid included), the checks, and
+the testbench with its cases. The parts below
+are its own.
+
+==========================  ==================================================
+Part                        Derivative
+==========================  ==================================================
+File list                   ``rtl/files_split.f``
+Floorplan                   ``flow/split/floorplan.tcl``, with the settings
+                            in ``flow/split/settings.tcl``
+IR sources                  ``signoff/cvf_split.power.toml``, generated from
+                            the power grid and the assumed M8 straps
+Sign-off configuration      ``signoff/cvf_split.toml`` (``cvf_split``), with
+                            the limits of ``signoff/cvf.limits.toml``
+Build folder                ``build/cvf_split/``
+Views                       ``views/cvf_split/``
+==========================  ==================================================
+
+The layout and its views name the cell ``cvf``, as the base level does,
+because both are the same module and the testbench instantiates ``cvf``. A
+top therefore uses one of the two levels. The figures of the derivative's
+routed layout are not part of this specification.
