@@ -1,0 +1,46 @@
+// -----------------------------------------------------------------------------
+// cvf_bank_sram.sv    displacement bank, two 256 x 64 macros
+// -----------------------------------------------------------------------------
+
+module cvf_bank_sram
+  import cvf_pkg::*;
+(
+  input  logic         clk,
+  input  logic         write_en,
+  input  logic [7:0]   write_addr,
+  input  logic [127:0] write_data,
+  input  logic         read_en,
+  input  logic [7:0]   read_addr,
+  output logic [127:0] read_data
+);
+
+  logic [7:0] address;
+
+  assign address = write_en ? write_addr : read_addr;
+
+  // Halves of the word
+  fakeram_256x64 u_macro_lo (
+    .clk     (clk),
+    .ce_in   (write_en | read_en),
+    .we_in   (write_en),
+    .addr_in (address),
+    .wd_in   (write_data[63:0]),
+    .rd_out  (read_data[63:0])
+  );
+
+  fakeram_256x64 u_macro_hi (
+    .clk     (clk),
+    .ce_in   (write_en | read_en),
+    .we_in   (write_en),
+    .addr_in (address),
+    .wd_in   (write_data[127:64]),
+    .rd_out  (read_data[127:64])
+  );
+
+  // Single port
+  always_ff @(posedge clk) begin
+    a_no_meet: assert ((write_en & read_en) !== 1'b1)
+      else $error("bank written and read in one cycle");
+  end
+
+endmodule
