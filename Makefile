@@ -7,21 +7,57 @@ include tools/tools.mk
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
+# The level: cvf, or the derivative cvf_split, whose banks are each two
+# 256 x 64 macros. It has its own file list, floorplan, build folder, views
+# and sign-off configuration, and is always laid out from scratch.
+LEVELS      := cvf cvf_split
+LEVEL       ?= cvf
+
+ifeq ($(LEVEL),cvf)
 BUILD       ?= build/cvf
 RTL_FILES   ?= rtl/files.f
+VIEWS_DIR   := views
+FLOORPLAN   := flow/floorplan.tcl
+else ifeq ($(LEVEL),cvf_split)
+BUILD       ?= build/cvf_split
+RTL_FILES   ?= rtl/files_split.f
+VIEWS_DIR   := views/cvf_split
+FLOORPLAN   := flow/split/floorplan.tcl
+LAYOUT      := scratch
+else
+$(error LEVEL is one of $(LEVELS), not $(LEVEL))
+endif
+
+SIGNOFF     := signoff/$(LEVEL).toml
 RTL_SOURCES := $(shell sed -e 's://.*::' -e 's:#.*::' $(RTL_FILES) 2>/dev/null)
 SDC         := constraints/cvf_func.sdc constraints/cvf_shift.sdc constraints/cvf_common.sdc
 FLOW_COMMON := flow/settings.tcl flow/load.tcl tools/tools.mk
 
 export CVF_BUILD   = $(BUILD)
 export CVF_THREADS = $(THREADS)
+export CVF_LEVEL   = $(LEVEL)
 
 LOGS := $(BUILD)/logs
 
 PYTHON_EXE ?= python3
 
-.PHONY: synth equiv floorplan pdn scan place stitch dplace cts route eco final gds handoff \
-        signoff signoff-slack reports images picture \
+# Sign-off, hand-off, the committed views and their read-back act on both
+# levels, one after the other, unless LEVEL is given on the command line.
+BOTH_LEVELS := signoff handoff views read-views read-views-fails
+
+.PHONY: $(BOTH_LEVELS) $(BOTH_LEVELS:%=%-level)
+
+ifeq ($(origin LEVEL),command line)
+$(BOTH_LEVELS): %: %-level
+else
+$(BOTH_LEVELS):
+	status=0; \
+	for level in $(LEVELS); do $(MAKE) LEVEL=$$level $@ || status=1; done; \
+	exit $$status
+endif
+
+.PHONY: synth equiv floorplan pdn scan place stitch dplace cts route eco final gds \
+        signoff-slack power-sources reports images picture \
         check-floorplan check-floorplan-fails ci-flow clean
 
 # -----------------------------------------------------------------------------
@@ -61,7 +97,7 @@ LAYOUT ?= eco
 
 ifeq ($(LAYOUT),scratch)
 
-$(BUILD)/floorplan.odb: $(BUILD)/synth/cvf.v flow/floorplan.tcl $(FLOW_COMMON) $(SDC)
+$(BUILD)/floorplan.odb: $(BUILD)/synth/cvf.v $(FLOORPLAN) flow/split/settings.tcl $(FLOW_COMMON) $(SDC)
 $(BUILD)/pdn.odb:       $(BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
 $(BUILD)/scan.odb:      $(BUILD)/pdn.odb flow/scan_swap.tcl $(FLOW_COMMON)
 $(BUILD)/place.odb:     $(BUILD)/scan.odb flow/place.tcl $(FLOW_COMMON) $(SDC)
@@ -70,6 +106,10 @@ $(BUILD)/dplace.odb:    $(BUILD)/stitch.odb flow/dplace.tcl $(FLOW_COMMON) $(SDC
 $(BUILD)/cts.odb:       $(BUILD)/dplace.odb flow/cts.tcl $(FLOW_COMMON) $(SDC)
 $(BUILD)/route.odb:     $(BUILD)/cts.odb flow/route.tcl $(FLOW_COMMON) $(SDC)
 $(BUILD)/eco.odb:       $(BUILD)/route.odb flow/eco.tcl $(FLOW_COMMON) $(SDC)
+
+$(BUILD)/floorplan.odb:
+	@mkdir -p $(LOGS)
+	$(PNR) $(FLOORPLAN) 2>&1 | tee $(LOGS)/floorplan.log
 
 $(BUILD)/scan.odb:
 	@mkdir -p $(LOGS)
@@ -194,9 +234,8 @@ HANDOFF_VIEWS   := $(HANDOFF)/cvf.lef $(addprefix $(HANDOFF)/,$(VIEW_LIBS))
 HANDOFF_SDC     := $(foreach mode,$(MODES),$(HANDOFF)/cvf_$(mode).sdc)
 HANDOFF_CHECKS  := $(HANDOFF)/checks/check_stages.log $(HANDOFF)/checks/check_fanout.log
 
-.PHONY: views read-views read-views-fails
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_SDC) $(foreach corner,$(CORNERS),$(HANDOFF)/cvf.$(corner).spef) \
+handoff-level: $(HANDOFF_VIEWS) $(HANDOFF_SDC) $(foreach corner,$(CORNERS),$(HANDOFF)/cvf.$(corner).spef) \
          $(HANDOFF)/cvf.v $(HANDOFF)/scan_chains.txt $(HANDOFF)/cvf.gds $(HANDOFF_CHECKS) \
          $(HANDOFF)/clock_latency.txt
 
@@ -209,10 +248,11 @@ $(HANDOFF_SDC): $(HANDOFF)/cvf_%.sdc: $(FINAL)/cvf.def flow/views.tcl $(SDC)
 	@mkdir -p $(HANDOFF_LOGS)
 	CVF_VIEW=$* $(PNR) flow/views.tcl 2>&1 | tee $(HANDOFF_LOGS)/views_$*.log
 
-# Each timing view is written in a session of its own.
-$(HANDOFF)/cvf_%.lib: $(FINAL)/cvf.def $(HANDOFF_SDC) flow/views.tcl
+# Each timing view is written in a session of its own, with the settings
+# that make the writer time gates as sign-off does.
+$(HANDOFF)/cvf_%.lib: $(FINAL)/cvf.def $(HANDOFF_SDC) flow/views.tcl $(VIEWS_HOOK)
 	@mkdir -p $(HANDOFF_LOGS)
-	CVF_VIEW=$* $(PNR) flow/views.tcl 2>&1 | tee $(HANDOFF_LOGS)/views_$*.log
+	CVF_VIEW=$* CVF_PNR_HOOK=$(VIEWS_HOOK) $(PNR) flow/views.tcl 2>&1 | tee $(HANDOFF_LOGS)/views_$*.log
 
 $(HANDOFF)/cvf.%.spef: $(FINAL)/cvf.def
 	@mkdir -p $(HANDOFF)
@@ -252,12 +292,12 @@ $(HANDOFF)/clock_latency.txt: $(FINAL)/cvf.def $(foreach corner,$(CORNERS),$(HAN
 
 # Committed copies of the abstract and the timing views, which sign-off
 # compares with those just built
-VIEWS := views/cvf.lef $(addprefix views/,$(VIEW_LIBS))
+VIEWS := $(VIEWS_DIR)/cvf.lef $(addprefix $(VIEWS_DIR)/,$(VIEW_LIBS))
 
-views: $(VIEWS)
+views-level: $(VIEWS)
 
-views/%: $(HANDOFF)/%
-	@mkdir -p views
+$(VIEWS_DIR)/%: $(HANDOFF)/%
+	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
 # -----------------------------------------------------------------------------
@@ -270,7 +310,7 @@ views/%: $(HANDOFF)/%
 # copies). Every step runs, and any miss fails the target.
 VIEWS_FROM  ?= $(HANDOFF)
 READ_BACK   := $(HANDOFF)/read_back
-VIEWS_FAILS := build/views_work/fails
+VIEWS_FAILS := $(BUILD)/views_work/fails
 READ_SPEF   := $(foreach corner,$(CORNERS),VIEWS_SPEF_$(corner)=$(FINAL)/cvf.$(corner).spef)
 
 # $(1) step, $(2) more environment, $(3) log, $(4) work folder
@@ -292,7 +332,7 @@ READ_HEAVY   := $(HANDOFF)/read_heavy
 HEAVY        := VIEWS_LOAD=20 VIEWS_TRANSITION=40
 HEAVY_LAYOUT := $(foreach corner,$(CORNERS),$(READ_HEAVY)/layout_func_$(corner).txt)
 
-read-views: $(HANDOFF_VIEWS) $(HANDOFF_SDC) $(READ_LAYOUT) $(HEAVY_LAYOUT)
+read-views-level: $(HANDOFF_VIEWS) $(HANDOFF_SDC) $(READ_LAYOUT) $(HEAVY_LAYOUT)
 	status=0; \
 	$(call read_views,abstract,VIEWS_LEF=$(VIEWS_FROM)/cvf.lef,$(READ_BACK)/abstract.log,$(READ_BACK)) || status=1; \
 	for mode in $(MODES); do \
@@ -328,7 +368,7 @@ $(READ_HEAVY)/layout_func_%.txt: $(FINAL)/cvf.def $(HANDOFF)/cvf_func.sdc script
 # the clock-to-output arcs without their derate in the SS view, a top whose
 # global derate reaches the cvf instance, and a missing pin and a sourced
 # file in the func constraints.
-read-views-fails: $(HANDOFF_VIEWS) $(HANDOFF)/cvf_func.sdc $(READ_BACK)/layout_func_SS.txt
+read-views-fails-level: $(HANDOFF_VIEWS) $(HANDOFF)/cvf_func.sdc $(READ_BACK)/layout_func_SS.txt
 	@mkdir -p $(VIEWS_FAILS)
 	tclsh scripts/damage_views.tcl side $(HANDOFF)/cvf.lef $(VIEWS_FAILS)/side.lef
 	if $(call read_views,abstract,VIEWS_LEF=$(VIEWS_FAILS)/side.lef,$(VIEWS_FAILS)/side.log,$(VIEWS_FAILS)) > /dev/null; then \
@@ -358,7 +398,6 @@ read-views-fails: $(HANDOFF_VIEWS) $(HANDOFF)/cvf_func.sdc $(READ_BACK)/layout_f
 # Sign-off
 # -----------------------------------------------------------------------------
 
-SIGNOFF     := signoff/cvf.toml
 SIGNOFF_DIR := build/signoff
 
 # The whole run, from synthesis to the stream and the hand-off views, which
@@ -370,18 +409,54 @@ SIGNOFF_DIR := build/signoff
 CHECKS_MAKE := $(wildcard scripts/checks.mk)
 CHECKS_RUN  := $(MAKE) -k -f Makefile $(if $(CHECKS_MAKE),-f $(CHECKS_MAKE)) checks check-floorplan
 
-signoff: gds $(HANDOFF_VIEWS) $(BUILD)/dplace.odb
+signoff-level: gds $(HANDOFF_VIEWS) $(BUILD)/dplace.odb
 	@mkdir -p $(SIGNOFF_DIR)
 	status=0; \
-	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/cvf 2>&1 | tee $(SIGNOFF_DIR)/cvf.log || status=1; \
+	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(LEVEL) 2>&1 | tee $(SIGNOFF_DIR)/$(LEVEL).log || status=1; \
 	$(CHECKS_RUN) || status=1; \
 	exit $$status
+
+# Power and IR drop of the derivative by the specification's limits less the
+# power of the fakeram_256x128, which sign-off requires to be a macro of the
+# layout. It stands in for sign-off's power and ir on cvf_split and must see
+# both pass; with a limit of 1% on IR drop it must fail.
+STANDIN        := $(BUILD)/standin
+STANDIN_LIMITS := $(STANDIN)/cvf.limits.toml
+
+.PHONY: power-standin power-standin-fails
+
+$(STANDIN_LIMITS): signoff/cvf.limits.toml
+	@mkdir -p $(STANDIN)
+	grep -v '^macro_mw.fakeram_256x128 ' $< > $@
+	test $$(( $$(wc -l < $<) - $$(wc -l < $@) )) -eq 1
+
+# $(1) output folder, $(2) more options
+power_standin = signoff run signoff/cvf_split_standin.toml --only power,ir $(2) --out $(1) 2>&1 | tee $(1).log \
+                && grep -q '^PASS  power ' $(1).log && grep -q '^PASS  ir ' $(1).log
+
+power-standin: gds $(STANDIN_LIMITS)
+	@mkdir -p $(SIGNOFF_DIR)
+	$(call power_standin,$(SIGNOFF_DIR)/$(LEVEL)-standin)
+
+power-standin-fails: gds $(STANDIN_LIMITS)
+	@mkdir -p $(SIGNOFF_DIR)
+	sed 's/^ir_drop_pct = 3$$/ir_drop_pct = 1/' $(STANDIN_LIMITS) > $(STANDIN)/damaged.limits.toml
+	grep -q '^ir_drop_pct = 1$$' $(STANDIN)/damaged.limits.toml
+	if $(call power_standin,$(SIGNOFF_DIR)/$(LEVEL)-standin-fails,-D limits=$(STANDIN)/damaged.limits.toml) \
+	        > /dev/null; then echo "the stand-in passed an IR limit of 1%"; exit 1; fi
+	grep '^FAIL  ir ' $(SIGNOFF_DIR)/$(LEVEL)-standin-fails.log
 
 # Slack and electrical rules alone, between layouts.
 signoff-slack: gds
 	@mkdir -p $(SIGNOFF_DIR)
-	signoff run $(SIGNOFF) --only slack,electrical --out $(SIGNOFF_DIR)/slack \
-	    2>&1 | tee $(SIGNOFF_DIR)/slack.log
+	signoff run $(SIGNOFF) --only slack,electrical --out $(SIGNOFF_DIR)/$(LEVEL)-slack \
+	    2>&1 | tee $(SIGNOFF_DIR)/$(LEVEL)-slack.log
+
+# IR-drop sources at the crossings of the block's M7 straps with the top's
+# assumed M8 straps, which flow/split/settings.tcl gives
+power-sources: $(BUILD)/pdn.odb scripts/power_sources.py flow/split/settings.tcl
+	m8=$$(echo 'source flow/split/settings.tcl; puts "--vdd $$m8_vdd_y --vss $$m8_vss_y"' | tclsh); \
+	$(PYTHON_EXE) scripts/power_sources.py $(BUILD)/pdn.def $$m8 --out signoff/$(LEVEL).power.toml
 
 # -----------------------------------------------------------------------------
 # Reports and pictures
@@ -400,10 +475,10 @@ images: $(BUILD)/images/floorplan.png $(BUILD)/images/pdn.png $(BUILD)/images/dp
 # cells by unit, drawn by the GUI for its highlight groups, and the routing.
 picture: $(FINAL)/cvf.def flow/picture.tcl flow/image.tcl $(FLOW_COMMON)
 	@mkdir -p $(LOGS)
-	QT_QPA_PLATFORM=offscreen CVF_IMAGE_DEF=$(FINAL)/cvf.def CVF_IMAGE_WIDTH=1200 CVF_IMAGE_OUT=runs/cvf_layout.png \
+	QT_QPA_PLATFORM=offscreen CVF_IMAGE_DEF=$(FINAL)/cvf.def CVF_IMAGE_WIDTH=1200 CVF_IMAGE_OUT=runs/$(LEVEL)_layout.png \
 	    $(VIEWER) -gui -no_settings flow/picture.tcl 2>&1 | tee $(LOGS)/image_layout.log
 	QT_QPA_PLATFORM=offscreen CVF_STAGE=final CVF_IMAGE_DEF=$(FINAL)/cvf.def CVF_IMAGE_WIDTH=1200 \
-	    CVF_IMAGE_OUT=runs/cvf_routed.png $(VIEWER) flow/image.tcl 2>&1 | tee $(LOGS)/image_routed.log
+	    CVF_IMAGE_OUT=runs/$(LEVEL)_routed.png $(VIEWER) flow/image.tcl 2>&1 | tee $(LOGS)/image_routed.log
 
 $(BUILD)/images/%.png: $(BUILD)/%.odb flow/image.tcl
 	@mkdir -p $(BUILD)/images $(LOGS)
@@ -417,7 +492,22 @@ check-floorplan: $(BUILD)/dplace.odb scripts/check_floorplan.tcl
 	CHECK_DEF=$(BUILD)/dplace.def $(VIEWER) scripts/check_floorplan.tcl 2>&1 \
 	    | grep -v '^\[INFO ODB' | tee $(LOGS)/check_floorplan.log
 
+# $(1) damage, $(2) layout, $(3) what the check must say, $(4) more environment
+define floorplan_fails
+	if $(4) CHECK_DEF=$(2) $(VIEWER) scripts/check_floorplan.tcl > $(BUILD)/check/$(1).log 2>&1; then \
+	    echo "check_floorplan passed a damaged layout ($(1))"; exit 1; fi
+	grep '$(3)' $(BUILD)/check/$(1).log
+endef
+
+# $(1) macro moved by $(2) and $(3) DEF units in x and y into $(4)
+move_macro = awk -v name='$(1)' -v dx=$(2) -v dy=$(3) \
+    '$$1 == "-" && $$2 == name && / FIXED / { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += dx; $$(i + 2) += dy; break } } {print}' \
+    $(BUILD)/dplace.def > $(4) && ! cmp -s $(BUILD)/dplace.def $(4)
+
 # The check must fail on a layout with one volume pin moved to the west edge.
+# That of cvf_split must fail as well on a macro moved 0.024 um off the M4
+# grid, a macro in front of another's pins, the top row removed, a die over
+# the area goal, and a synthesized area under the starting utilization.
 check-floorplan-fails: $(BUILD)/dplace.odb scripts/check_floorplan.tcl
 	@mkdir -p $(BUILD)/check
 	awk '/^    - vol_data\[0\] /{pin=1} pin && /PLACED/{sub(/PLACED \( [0-9]+ [0-9]+ \)/, "PLACED ( 0 44280 )"); pin=0} {print}' \
@@ -427,6 +517,22 @@ check-floorplan-fails: $(BUILD)/dplace.odb scripts/check_floorplan.tcl
 	        > $(BUILD)/check/damaged.log 2>&1; then \
 	    echo "check_floorplan passed a damaged layout"; exit 1; fi
 	grep 'MISS.*wrong side.*vol_data\[0\]' $(BUILD)/check/damaged.log
+ifeq ($(LEVEL),cvf_split)
+	$(call move_macro,u_bank_b.u_macro_hi,0,24,$(BUILD)/check/macro_grid.def)
+	$(call floorplan_fails,macro_grid,$(BUILD)/check/macro_grid.def,MISS.*off the 0.048 um grid: u_bank_b.u_macro_hi at y 2.184)
+	$(call move_macro,u_bank_a.u_macro_hi,-4320,0,$(BUILD)/check/pin_clearance.def)
+	$(call floorplan_fails,pin_clearance,$(BUILD)/check/pin_clearance.def,MISS.*u_bank_a.u_macro_hi in front of the east pins of u_bank_a.u_macro_lo)
+	awk 'NR == FNR { if ($$1 == "ROW" && $$5 > top) top = $$5; next } !($$1 == "ROW" && $$5 == top)' \
+	    $(BUILD)/dplace.def $(BUILD)/dplace.def > $(BUILD)/check/rows.def
+	$(call floorplan_fails,rows,$(BUILD)/check/rows.def,MISS.*core has 271 row positions)
+	grep 'MISS.*not a multiple of 8' $(BUILD)/check/rows.log
+	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 319680 79920 ) ;/' $(BUILD)/dplace.def > $(BUILD)/check/die_area.def
+	$(call floorplan_fails,die_area,$(BUILD)/check/die_area.def,MISS.*die area [0-9.]* um2 over 24600)
+	mkdir -p $(BUILD)/check/low_area/synth
+	sed 's/^area .*/area 11000.0/' $(BUILD)/synth/results.txt > $(BUILD)/check/low_area/synth/results.txt
+	! cmp -s $(BUILD)/synth/results.txt $(BUILD)/check/low_area/synth/results.txt
+	$(call floorplan_fails,low_area,$(BUILD)/dplace.def,MISS.*starting utilization 48.8% below,CVF_BUILD=$(BUILD)/check/low_area)
+endif
 
 ci-flow: dplace reports check-floorplan check-floorplan-fails
 

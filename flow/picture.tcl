@@ -30,6 +30,11 @@ set units {
     u_sat       14  #400071  "saturation counts, release 1.2"
     eco         14  #400071  "saturation counts, release 1.2"
 }
+# The derivative was laid out with the counts from the start.
+if {$level ne "cvf"} {
+    set units [string map {"saturation counts, release 1.2" "saturation counts"} $units]
+}
+
 set prefixes {}
 foreach {prefix group colour text} $units {
     lappend prefixes $prefix
@@ -169,6 +174,10 @@ foreach {id prefix} [array get unit] {
 
 # No highlight group is grey. Neutral cells are drawn as the boxes of a
 # region made for the picture alone, as a region takes any colour.
+# A fence of the layout would be drawn the same way, so it is removed first.
+foreach fence [$block getRegions] {
+    odb::dbRegion_destroy $fence
+}
 gui::set_display_controls "Misc/Regions" color $neutral_colour
 set region [odb::dbRegion_create $block picture_neutral]
 foreach id [array names neutral] {
@@ -200,7 +209,7 @@ foreach {prefix group colour text} $units {
     lappend legend $colour "$text ($prefix)"
 }
 lappend legend $neutral_colour "clock tree, repair and port buffers"
-lappend legend {} [format "cvf final layout, %.2f x %.2f um" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]]
+lappend legend {} [format "%s final layout, %.2f x %.2f um" $level [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]]
 
 set columns 4
 set column_width [expr {($die_x1 - $die_x0) / $columns}]

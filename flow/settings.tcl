@@ -214,3 +214,12 @@ set eco_slvt_share    0.345
 # reads a few ps apart, and the hold margin of the patch's repairs
 set eco_fix_margin    8
 set eco_hold_margin   10
+
+# -----------------------------------------------------------------------------
+# Derivative
+# -----------------------------------------------------------------------------
+
+set level [expr {[info exists ::env(CVF_LEVEL)] ? $::env(CVF_LEVEL) : "cvf"}]
+if {$level eq "cvf_split"} {
+    source flow/split/settings.tcl
+}
