@@ -11,9 +11,15 @@ CI_KEEP_GOING ?= 0
 # the routed layout of release 1.1 runs in make signoff.
 CI_MAKE       := $(MAKE) --no-print-directory THREADS=$(CI_THREADS) LAYOUT=scratch
 
-CI_STEPS := function place check-placed check-floorplan early equiv-placed arith units
+# The derivative's steps follow those of cvf, each in a make of LEVEL=cvf_split.
+CI_SPLIT_BUILD ?= build/cvf_split
+CI_SPLIT       := $(CI_MAKE) LEVEL=cvf_split BUILD=$(CI_SPLIT_BUILD)
+
+CI_STEPS := function place check-placed check-floorplan early equiv-placed arith units \
+            split-function split-place split-floorplan split-placed split-early split-equiv
 
 PLACED_FAILS  := $(BUILD)/check/placed_fails
+PLACED_BANK   := $(if $(filter cvf_split,$(LEVEL)),u_bank_a.u_macro_lo,u_bank_a.u_macro)
 PLACED_NET    := $(BUILD)/check/dplace.v
 PLACED_BROKEN := $(BUILD)/check/dplace_broken.v
 
@@ -56,10 +62,11 @@ ci-tools:
 # Steps
 # -----------------------------------------------------------------------------
 
-# $(1) output folder, $(2) more options; the verdict must be SIGNOFF PARTIAL.
+# $(1) output folder, $(2) more options, $(3) configuration where not that of
+# the level; the verdict must be SIGNOFF PARTIAL.
 define ci_signoff
 	@mkdir -p $(CI_SIGNOFF)
-	signoff run $(SIGNOFF) -j $(CI_THREADS) $(2) --out $(1) 2>&1 | tee $(1).log
+	signoff run $(or $(3),$(SIGNOFF)) -j $(CI_THREADS) $(2) --out $(1) 2>&1 | tee $(1).log
 	tail -n 1 $(1).log | grep -q '^SIGNOFF PARTIAL'
 endef
 
@@ -98,6 +105,30 @@ ci-units:
 	exit $$status
 
 # -----------------------------------------------------------------------------
+# Derivative
+# -----------------------------------------------------------------------------
+
+CI_SPLIT_FUNCTION := lock,design,bench,mutants,coverage
+
+ci-split-function:
+	$(call ci_signoff,$(CI_SIGNOFF)/ci-split-function,--only $(CI_SPLIT_FUNCTION),signoff/cvf_split.toml)
+
+ci-split-place:
+	$(CI_SPLIT) dplace
+
+ci-split-floorplan:
+	$(CI_SPLIT) check-floorplan check-floorplan-fails
+
+ci-split-placed:
+	$(CI_SPLIT) -k check-placed check-placed-fails
+
+ci-split-early:
+	$(call ci_signoff,$(CI_SIGNOFF)/ci-split-early,--early $(CI_SPLIT_BUILD)/dplace.def,signoff/cvf_split.toml)
+
+ci-split-equiv:
+	$(CI_SPLIT) -k equiv-placed equiv-placed-fails
+
+# -----------------------------------------------------------------------------
 # Placed layout
 # -----------------------------------------------------------------------------
 
@@ -123,7 +154,7 @@ check-placed-fails: $(BUILD)/dplace.odb scripts/check_placed.tcl scripts/damage_
 	    echo "check_placed passed a damaged layout"; exit 1; fi
 	grep '^FAIL   check_setup in func mode: .*unconstrained endpoints' $(PLACED_FAILS)/check.log
 	grep '^FAIL   .* match nothing .*res_spare' $(PLACED_FAILS)/check.log
-	grep '^FAIL   macro u_bank_a.u_macro .* outside the core' $(PLACED_FAILS)/check.log
+	grep '^FAIL   macro $(PLACED_BANK) .* outside the core' $(PLACED_FAILS)/check.log
 	grep '^FAIL   macro u_line0.u_macro stands in R0' $(PLACED_FAILS)/check.log
 	grep '^FAIL   macro u_line1.u_macro is placed but not fixed' $(PLACED_FAILS)/check.log
 	grep '^FAIL   macros u_line[01].u_macro and u_line[01].u_macro overlap' $(PLACED_FAILS)/check.log

@@ -93,8 +93,8 @@ set macros 0
 foreach pin $sinks {
     if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} { incr macros }
 }
-if {[llength $sinks] < 100 || $macros != 6} {
-    check_fail "check_clock: [llength $sinks] clk sinks with $macros fakeram clock pins, expected all six"
+if {[llength $sinks] < 100 || $macros != $level_macro_count} {
+    check_fail "check_clock: [llength $sinks] clk sinks with $macros fakeram clock pins, expected all $level_macro_count of $check_level"
 }
 
 set earliest ""

@@ -26,6 +26,26 @@ proc check_number {value what} {
     return $value
 }
 
+# Macros of each level by group
+set check_level [expr {[info exists ::env(CVF_LEVEL)] && $::env(CVF_LEVEL) ne "" ? $::env(CVF_LEVEL) : "cvf"}]
+set level_macros {
+    cvf {
+        bank_a {u_bank_a.u_macro}
+        bank_b {u_bank_b.u_macro}
+        line   {u_line0.u_macro u_line1.u_macro u_line2.u_macro u_line3.u_macro}
+    }
+    cvf_split {
+        bank_a {u_bank_a.u_macro_lo u_bank_a.u_macro_hi}
+        bank_b {u_bank_b.u_macro_lo u_bank_b.u_macro_hi}
+        line   {u_line0.u_macro u_line1.u_macro u_line2.u_macro u_line3.u_macro}
+    }
+}
+if {![dict exists $level_macros $check_level]} { check_fail "unknown level $check_level (CVF_LEVEL)" }
+set bank_a_macros [dict get $level_macros $check_level bank_a]
+set bank_b_macros [dict get $level_macros $check_level bank_b]
+set line_macros   [dict get $level_macros $check_level line]
+set level_macro_count [llength [concat $bank_a_macros $bank_b_macros $line_macros]]
+
 # Reads the layout in CHECK_DEF with the views of one corner (SS unless
 # given) and one set of constraints (the func constraints unless given).
 # CHECK_TREE = 1 propagates the clocks. CHECK_SPEF, where it names a file,

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# check_floorplan.tcl    floorplan, pin, scan and layer targets of cvf
+# check_floorplan.tcl    floorplan, pin, scan and layer targets by level
 # -----------------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -8,25 +8,67 @@ source flow/settings.tcl
 # Targets
 # -----------------------------------------------------------------------------
 
-set target_rows        312
 set target_aspect      4
-set target_util_pct    53.0
 set target_chains      8
 set target_top_layer   M7
-set target_macros {
-    u_bank_a.u_macro fakeram_256x128 MY 0 bottom
-    u_bank_b.u_macro fakeram_256x128 R0 1 bottom
-    u_line0.u_macro  fakeram_256x64  MY 2 top
-    u_line1.u_macro  fakeram_256x64  MY 2 bottom
-    u_line2.u_macro  fakeram_256x64  R0 3 top
-    u_line3.u_macro  fakeram_256x64  R0 3 bottom
-}
 set target_sides {
     west  {clk rst_n pclk presetn paddr* psel penable pwrite pwdata* prdata* pready pslverr scan_en scan_in* scan_out*}
     north {vol_*}
     south {res_*}
 }
 set target_pin_counts  {west 102 north 132 south 40}
+
+# Macros: instance, master, orientation, column (west to east), core edge.
+# Spans: side, then the macros and their edges that bound its pins.
+set check_level [expr {[info exists ::env(CVF_LEVEL)] && $::env(CVF_LEVEL) ne "" ? $::env(CVF_LEVEL) : "cvf"}]
+switch $check_level {
+    cvf {
+        set target_rows     312
+        set target_util_pct 53.0
+        set target_macros {
+            u_bank_a.u_macro fakeram_256x128 MY 0 bottom
+            u_bank_b.u_macro fakeram_256x128 R0 1 bottom
+            u_line0.u_macro  fakeram_256x64  MY 2 top
+            u_line1.u_macro  fakeram_256x64  MY 2 bottom
+            u_line2.u_macro  fakeram_256x64  R0 3 top
+            u_line3.u_macro  fakeram_256x64  R0 3 bottom
+        }
+        set target_east  {u_line2.u_macro "line pair 2/3"}
+        set target_spans {
+            north u_bank_a.u_macro east u_bank_b.u_macro west
+            south u_line1.u_macro  east u_line3.u_macro  west
+        }
+    }
+    cvf_split {
+        set target_rows          272
+        set target_row_multiple  8
+        set target_margin        2.16
+        set target_die_area      24600.0
+        set target_util_pct      53.0
+        set target_macro_grid    0.048       ;# the M4 track pitch
+        set target_pin_clearance 8.64
+        set target_macros {
+            u_bank_a.u_macro_lo fakeram_256x64 MY 0 top
+            u_bank_a.u_macro_hi fakeram_256x64 MY 1 bottom
+            u_bank_b.u_macro_hi fakeram_256x64 R0 2 bottom
+            u_bank_b.u_macro_lo fakeram_256x64 R0 3 top
+            u_line0.u_macro     fakeram_256x64 MY 4 top
+            u_line1.u_macro     fakeram_256x64 MY 5 bottom
+            u_line2.u_macro     fakeram_256x64 R0 6 bottom
+            u_line3.u_macro     fakeram_256x64 R0 7 top
+        }
+        set target_east  {u_line3.u_macro u_line3.u_macro}
+        set target_spans {
+            north u_bank_a.u_macro_lo west u_bank_b.u_macro_lo east
+            south u_line1.u_macro     east u_line2.u_macro     west
+        }
+    }
+    default {
+        puts "MISS   unknown level $check_level (CVF_LEVEL)"
+        exit 1
+    }
+}
+set derivative [expr {$check_level eq "cvf_split"}]
 
 set misses 0
 proc miss {text} {
@@ -41,8 +83,8 @@ proc note {text} { puts "note   $text" }
 # Layout
 # -----------------------------------------------------------------------------
 
-# CHECK_DEF names the layout. Every miss but utilization ends in exit 1, and
-# so does a layout that is missing.
+# CHECK_DEF names the layout. Every miss but the utilization of cvf ends in
+# exit 1, and so does a layout that is missing.
 if {![info exists ::env(CHECK_DEF)] || ![file exists $::env(CHECK_DEF)]} {
     puts "MISS   no layout to check (CHECK_DEF)"
     exit 1
@@ -58,9 +100,9 @@ set block [ord::get_db_block]
 proc um {dbu} { ord::dbu_to_microns $dbu }
 
 # Rows cut at the macros no longer span the core, so it is taken from the die
-# and the flow's core margin.
+# and the core margin, that of the flow for cvf.
 set die    [$block getDieArea]
-set margin [ord::microns_to_dbu $core_margin]
+set margin [ord::microns_to_dbu [expr {$derivative ? $target_margin : $core_margin}]]
 set core   [odb::Rect]
 $core init [expr {[$die xMin] + $margin}] [expr {[$die yMin] + $margin}] \
            [expr {[$die xMax] - $margin}] [expr {[$die yMax] - $margin}]
@@ -81,6 +123,38 @@ if {[$die dx] == $target_aspect * [$die dy] && $die_aspect == $target_aspect} {
     pass [format "die %.3f x %.3f um, %d times as long as tall" [um [$die dx]] [um [$die dy]] $target_aspect]
 } else {
     miss [format "die %.3f x %.3f um is not %d times as long as tall" [um [$die dx]] [um [$die dy]] $target_aspect]
+}
+
+# The derivative's rows: whole groups of eight, so that every row boundary
+# lies on the 0.048 um grid, and together they cover the core.
+if {$derivative} {
+    if {[dict size $row_ys] % $target_row_multiple == 0} {
+        pass "core rows a multiple of $target_row_multiple"
+    } else {
+        miss "[dict size $row_ys] row positions, not a multiple of $target_row_multiple"
+    }
+    set row_box {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {![llength $row_box]} {
+            set row_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        lassign $row_box lx ly ux uy
+        set row_box [list [expr {min($lx, [$box xMin])}] [expr {min($ly, [$box yMin])}] \
+                          [expr {max($ux, [$box xMax])}] [expr {max($uy, [$box yMax])}]]
+    }
+    set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+    if {$row_box eq $core_box && $core_margin == $target_margin} {
+        pass "rows span the core, $target_margin um inside the die"
+    } else {
+        miss "rows span [lmap value $row_box {um $value}] um, core [lmap value $core_box {um $value}] um (settings margin $core_margin)"
+    }
+    set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+    if {$die_area <= $target_die_area} {
+        pass [format "die area %.1f um2, at most %.0f" $die_area $target_die_area]
+    } else {
+        miss [format "die area %.1f um2 over %.0f" $die_area $target_die_area]
+    }
 }
 
 # -----------------------------------------------------------------------------
@@ -111,7 +185,19 @@ if {[file exists $synth_report]} {
     }
     close $channel
 }
-if {$util >= $target_util_pct - 1.0} {
+
+# The derivative is held to its starting utilization, the synthesized area
+# over the core; the placed figure only informs.
+if {$derivative} {
+    if {![info exists synth_area]} {
+        miss "no area in $synth_report, so no starting utilization"
+    } elseif {100.0 * $synth_area / $core_area >= $target_util_pct} {
+        pass [format "starting utilization %.1f%%, target %.1f%%" [expr {100.0 * $synth_area / $core_area}] $target_util_pct]
+    } else {
+        miss [format "starting utilization %.1f%% below the %.1f%% target" [expr {100.0 * $synth_area / $core_area}] $target_util_pct]
+    }
+    note "placed $figure"
+} elseif {$util >= $target_util_pct - 1.0} {
     pass "$figure, target $target_util_pct%"
 } else {
     puts "miss   $figure, below the $target_util_pct% target: the bank height binds the core (recorded, not an error)"
@@ -125,8 +211,9 @@ set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { dict set macros [$inst getName] $inst }
 }
-if {[dict size $macros] != [expr {[llength $target_macros] / 5}]} {
-    miss "[dict size $macros] macros, expected [expr {[llength $target_macros] / 5}]"
+set macro_count [expr {[llength $target_macros] / 5}]
+if {[dict size $macros] != $macro_count} {
+    miss "[dict size $macros] macros, expected $macro_count"
 }
 
 # Columns in x order must follow the table, flush with the core edges.
@@ -159,8 +246,78 @@ foreach column [lsort -integer [dict keys $column_x]] {
     set previous [lindex $xs 0]
 }
 if {$ordered} { pass "macro columns in order west to east" } else { miss "macro columns out of order" }
-if {[dict exists $macros u_line2.u_macro] && [[[dict get $macros u_line2.u_macro] getBBox] xMax] != [$core xMax]} {
-    miss "line pair 2/3 is not flush with the core's east edge"
+lassign $target_east east_macro east_label
+if {[dict exists $macros $east_macro] && [[[dict get $macros $east_macro] getBBox] xMax] != [$core xMax]} {
+    miss "$east_label is not flush with the core's east edge"
+}
+
+# Macro pins are on the M4 tracks only when the macro's y is on their grid.
+if {$derivative} {
+    set grid [ord::microns_to_dbu $target_macro_grid]
+    set off_grid {}
+    dict for {name macro} $macros {
+        set y [[$macro getBBox] yMin]
+        if {$y % $grid} { lappend off_grid [format "%s at y %.3f" $name [um $y]] }
+    }
+    set grid_setting [expr {[info exists macro_grid] ? $macro_grid : "none"}]
+    if {[llength $off_grid]} {
+        miss "macros off the $target_macro_grid um grid: [join $off_grid {, }]"
+    } elseif {$grid_setting ne "none" && abs($grid_setting - $target_macro_grid) < 1e-9} {
+        pass "every macro's y on the $target_macro_grid um grid"
+    } else {
+        miss "settings give macro_grid $grid_setting, not $target_macro_grid"
+    }
+}
+
+# Pin clearance: no other macro and no core edge within target_pin_clearance
+# in front of a macro's pin edge, over the macro's height. The edge is taken
+# from the pin shapes, so the orientation need not be trusted.
+proc pin_edge {inst} {
+    set box   [$inst getBBox]
+    set edges {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        if {[$pin xMin] == [$box xMin]} {
+            dict set edges west 1
+        } elseif {[$pin xMax] == [$box xMax]} {
+            dict set edges east 1
+        } else {
+            dict set edges inside 1
+        }
+    }
+    return [dict keys $edges]
+}
+if {$derivative} {
+    set depth [ord::microns_to_dbu $target_pin_clearance]
+    set crowded {}
+    dict for {name macro} $macros {
+        set box  [$macro getBBox]
+        set edge [pin_edge $macro]
+        switch $edge {
+            west    { set lx [expr {[$box xMin] - $depth}]; set ux [$box xMin] }
+            east    { set lx [$box xMax]; set ux [expr {[$box xMax] + $depth}] }
+            default { lappend crowded "$name (signal pins on [join $edge ,])"; continue }
+        }
+        if {$lx < [$core xMin] || $ux > [$core xMax]} {
+            lappend crowded "the core's edge in front of the $edge pins of $name"
+        }
+        dict for {other other_macro} $macros {
+            if {$other eq $name} continue
+            set obox [$other_macro getBBox]
+            if {[$obox xMax] > $lx && [$obox xMin] < $ux && [$obox yMax] > [$box yMin] && [$obox yMin] < [$box yMax]} {
+                lappend crowded "$other in front of the $edge pins of $name"
+            }
+        }
+    }
+    set clearance_setting [expr {[info exists pin_clearance] ? $pin_clearance : "none"}]
+    if {[llength $crowded]} {
+        miss "pin clearance of $target_pin_clearance um broken: [join $crowded {; }]"
+    } elseif {$clearance_setting ne "none" && $clearance_setting >= $target_pin_clearance} {
+        pass "no macro or core edge within $target_pin_clearance um of a macro's pin edge"
+    } else {
+        miss "settings give pin_clearance $clearance_setting, under $target_pin_clearance"
+    }
 }
 
 # Keep-outs: no cell within macro_keepout of a macro, taps and fill included.
@@ -244,19 +401,19 @@ dict for {side count} $target_pin_counts {
     }
 }
 
-# North pins above pass 1 (bank A to bank B), south pins below pass 2.
-proc span {names} {
-    set xs {}
-    foreach name $names {
-        set box [[dict get $::macros $name] getBBox]
-        lappend xs [$box xMin] [$box xMax]
-    }
-    lsort -integer $xs
+# North pins over the banks, south pins over pass 2
+proc edge_x {name edge} {
+    set box [[dict get $::macros $name] getBBox]
+    expr {$edge eq "west" ? [$box xMin] : [$box xMax]}
 }
-if {[dict size $macros] == 6} {
-    foreach {side left right} {north u_bank_a.u_macro u_bank_b.u_macro south u_line1.u_macro u_line3.u_macro} {
-        set lx [[[dict get $macros $left] getBBox] xMax]
-        set ux [[[dict get $macros $right] getBBox] xMin]
+set span_ready [expr {[dict size $macros] == $macro_count}]
+foreach {side left left_edge right right_edge} $target_spans {
+    if {![dict exists $macros $left] || ![dict exists $macros $right]} { set span_ready 0 }
+}
+if {$span_ready} {
+    foreach {side left left_edge right right_edge} $target_spans {
+        set lx [edge_x $left $left_edge]
+        set ux [edge_x $right $right_edge]
         set outside {}
         foreach bterm [$block getBTerms] {
             if {[group_of [$bterm getName]] ne $side} continue
@@ -387,8 +544,10 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
         set flops [lsearch -all -inline -index 0 $loads flop]
         set ports [lsearch -all -inline -index 0 $loads port]
         if {[llength $flops] > 1} { miss "chain $chain forks after $length flops"; break }
+        # The last flop may drive a functional output besides scan_out.
         if {[llength $flops] == 0} {
             set end [lindex $ports 0 1]
+            if {[lsearch -exact -index 1 $ports "scan_out\[$chain\]"] >= 0} { set end "scan_out\[$chain\]" }
             break
         }
         set inst [lindex $flops 0 1]

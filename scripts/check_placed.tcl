@@ -81,9 +81,27 @@ set core_uy [expr {[$die yMax] - $margin}]
 set tech [ord::get_db_tech]
 set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
 
+# The floorplan's macro table. The derivative's lists regions and macros
+# west to east, all of them fakeram_256x64.
 set expected {}
-foreach {names master orient} $macro_columns {
-    foreach name $names { dict set expected $name [list $master $orient] }
+if {$check_level eq "cvf_split"} {
+    if {![info exists split_columns]} { check_fail "check_placed: the settings of cvf_split give no split_columns" }
+    set rest $split_columns
+    while {[llength $rest]} {
+        if {[lindex $rest 0] eq "macro"} {
+            dict set expected [lindex $rest 1] [list fakeram_256x64 [lindex $rest 2]]
+            set rest [lrange $rest 4 end]
+        } else {
+            set rest [lrange $rest 3 end]
+        }
+    }
+} else {
+    foreach {names master orient} $macro_columns {
+        foreach name $names { dict set expected $name [list $master $orient] }
+    }
+}
+if {[dict size $expected] != $level_macro_count} {
+    fail "the floorplan's macro table holds [dict size $expected] macros, $check_level has $level_macro_count"
 }
 
 set macros {}

@@ -11,30 +11,31 @@ set ceiling_pct 100.0
 # Ranks
 # -----------------------------------------------------------------------------
 
-# name, start instances, end instances, end pins (patterns on instance names)
-set ranks {
-    {pass1 A}
-        {u_bank_a.u_macro u_bank_b.u_macro}
-        {u_disp.g_lane*.u_dot9.held_q* u_window.g_slot*.high_q* u_window.g_slot*.low_q*}
-        {}
-    {pass1 B}
-        {u_disp.g_lane*.u_dot9.held_q*}
-        {u_xbar.collect_q*}
-        {u_line*.u_macro/wd_in*}
-    {pass2 A}
-        {u_line0.u_macro u_line1.u_macro u_line2.u_macro u_line3.u_macro}
-        {u_spatial.g_lane*.u_dot9.held_q* u_spatial.g_word*.word_q*}
-        {}
-    {pass2 B}
-        {u_spatial.g_lane*.u_dot9.held_q*}
-        {u_spatial.g_lane*.u_requant.save_q* u_spatial.g_lane*.u_requant.carry_q*}
-        {}
-    {pass2 C}
-        {u_spatial.g_lane*.u_requant.save_q* u_spatial.g_lane*.u_requant.carry_q*}
+# name, start instances, end instances, end pins (patterns on instance names).
+# The memories are those of the level.
+set ranks [list \
+    {pass1 A} \
+        [concat $bank_a_macros $bank_b_macros] \
+        {u_disp.g_lane*.u_dot9.held_q* u_window.g_slot*.high_q* u_window.g_slot*.low_q*} \
+        {} \
+    {pass1 B} \
+        {u_disp.g_lane*.u_dot9.held_q*} \
+        {u_xbar.collect_q*} \
+        {u_line*.u_macro/wd_in*} \
+    {pass2 A} \
+        $line_macros \
+        {u_spatial.g_lane*.u_dot9.held_q* u_spatial.g_word*.word_q*} \
+        {} \
+    {pass2 B} \
+        {u_spatial.g_lane*.u_dot9.held_q*} \
+        {u_spatial.g_lane*.u_requant.save_q* u_spatial.g_lane*.u_requant.carry_q*} \
+        {} \
+    {pass2 C} \
+        {u_spatial.g_lane*.u_requant.save_q* u_spatial.g_lane*.u_requant.carry_q*} \
         {u_pack.collect_data_q* u_pack.g_fifo*.entry_q* u_pack.res_data* u_pack.res_keep*
-         u_pack.res_start* u_pack.res_last*}
-        {}
-}
+         u_pack.res_start* u_pack.res_last*} \
+        {} \
+]
 
 # Registers and macros only: tie cells that repair placed beside a flop
 # carry the flop's name too.

@@ -10,11 +10,29 @@ include tools/checks.mk
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-BUILD         ?= build/cvf
 PYTHON        ?= python3
 STAGE         ?= final
 CHECK_THREADS ?= 1
+
+# The level as in the Makefile: cvf, or the derivative cvf_split, whose
+# check results stay in its own build folder.
+LEVEL ?= cvf
+
+ifeq ($(LEVEL),cvf)
+BUILD         ?= build/cvf
+RTL_FILES     ?= rtl/files.f
 CHECKS        := build/checks/$(STAGE)
+XPROP         := build/checks/xprop
+else ifeq ($(LEVEL),cvf_split)
+BUILD         ?= build/cvf_split
+RTL_FILES     ?= rtl/files_split.f
+CHECKS        := $(BUILD)/check/$(STAGE)
+XPROP         := $(BUILD)/check/xprop
+else
+$(error LEVEL is one of cvf cvf_split, not $(LEVEL))
+endif
+
+export CVF_LEVEL = $(LEVEL)
 
 # -----------------------------------------------------------------------------
 # Inputs by stage
@@ -32,6 +50,7 @@ CHECK_NETLIST ?= $(CHECKS)/cvf.v
 CHECK_SPEF    ?=
 endif
 CHECK_CHAINS  ?= $(BUILD)/scan_chains.txt
+CHECK_PLACED  ?= $(BUILD)/dplace.def
 
 # Stages before the clock tree are timed with ideal clocks.
 PRE_TREE_STAGES := floorplan pdn scan place stitch dplace
@@ -104,7 +123,7 @@ check-slvt-fails:
 # hangs on the clk port's net ahead of the tree.
 check-clock-fails:
 	@mkdir -p $(CHECKS)/fails
-	if $(call check_layout,check_clock.tcl,$(CHECKS)/fails/check_clock.log,$(BUILD)/dplace.def); then \
+	if $(call check_layout,check_clock.tcl,$(CHECKS)/fails/check_clock.log,$(CHECK_PLACED)); then \
 	    echo "check_clock passed a layout without a clock tree"; exit 1; fi
 	grep 'no clock tree' $(CHECKS)/fails/check_clock.log
 	$(call damage_layout,clock_bare,$(CHECKS)/fails/clock_bare.def)
@@ -219,8 +238,6 @@ check-scan-fails: $(CHECK_NETLIST)
 # Four-state run of the RTL
 # -----------------------------------------------------------------------------
 
-XPROP := build/checks/xprop
-
 # $(1) RTL file list, $(2) work folder
 define xprop_prepare
 	@mkdir -p $(2)
@@ -229,7 +246,7 @@ define xprop_prepare
 endef
 
 check-xprop:
-	$(call xprop_prepare,rtl/files.f,$(XPROP))
+	$(call xprop_prepare,$(RTL_FILES),$(XPROP))
 	$(call check_xprop_sim,$(XPROP)/files.f) > $(XPROP)/run.log 2>&1 \
 	    || { grep -v 'Time:' $(XPROP)/run.log | tail -5; echo "FAIL   check_xprop"; exit 1; }
 	grep '^XPROP PASS' $(XPROP)/run.log
@@ -240,7 +257,7 @@ check-xprop-fails:
 	@mkdir -p $(XPROP)/fails
 	sed "s/res_valid <= 1'b0;/res_valid <= res_valid;/" rtl/cvf_out_pack.sv > $(XPROP)/fails/cvf_out_pack.sv
 	! cmp -s rtl/cvf_out_pack.sv $(XPROP)/fails/cvf_out_pack.sv
-	sed 's:^rtl/cvf_out_pack.sv:$(XPROP)/fails/cvf_out_pack.sv:' rtl/files.f > $(XPROP)/fails/rtl.f
+	sed 's:^rtl/cvf_out_pack.sv:$(XPROP)/fails/cvf_out_pack.sv:' $(RTL_FILES) > $(XPROP)/fails/rtl.f
 	grep -q '^$(XPROP)/fails/cvf_out_pack.sv' $(XPROP)/fails/rtl.f
 	$(call xprop_prepare,$(XPROP)/fails/rtl.f,$(XPROP)/fails)
 	if $(call check_xprop_sim,$(XPROP)/fails/files.f) > $(XPROP)/fails/run.log 2>&1; then \

@@ -17,13 +17,18 @@ proc find_inst {name} {
 
 switch $mode {
     stages {
-        # Bank A goes to the east end of the die, far from the pass-1 lanes.
-        set macro [find_inst u_bank_a.u_macro]
-        set die   [$block getDieArea]
-        set box   [$macro getBBox]
-        $macro setPlacementStatus PLACED
-        $macro setLocation [expr {[$die xMax] - [$box getDX]}] [$box yMin]
-        puts "damage: u_bank_a.u_macro moved to the east edge"
+        # Bank A goes to the east end of the die, far from the pass-1 lanes,
+        # its macros side by side.
+        set die [$block getDieArea]
+        set x   [$die xMax]
+        foreach name $bank_a_macros {
+            set macro [find_inst $name]
+            set box   [$macro getBBox]
+            set x     [expr {$x - [$box getDX]}]
+            $macro setPlacementStatus PLACED
+            $macro setLocation $x [$box yMin]
+        }
+        puts "damage: [join $bank_a_macros {, }] moved to the east edge"
     }
     fanout {
         # A hundred and fifty more data pins hang on one advance-tree flop, so it
@@ -134,7 +139,7 @@ switch $mode {
         # Bank A leaves the core, line 0 turns, line 1 lands on line 0 unfixed,
         # line 2 and one standard cell lose a supply pin.
         set die   [$block getDieArea]
-        set bank  [find_inst u_bank_a.u_macro]
+        set bank  [find_inst [lindex $bank_a_macros 0]]
         $bank setPlacementStatus PLACED
         $bank setLocation [$die xMin] [[$bank getBBox] yMin]
         $bank setPlacementStatus FIRM
@@ -155,7 +160,7 @@ switch $mode {
                 break
             }
         }
-        puts "damage: u_bank_a.u_macro outside the core, u_line0.u_macro in R0, u_line1.u_macro on it, u_line2.u_macro/VSS open"
+        puts "damage: [$bank getName] outside the core, u_line0.u_macro in R0, u_line1.u_macro on it, u_line2.u_macro/VSS open"
     }
     default {
         check_fail "damage_layout: unknown damage $mode"
