@@ -13,6 +13,9 @@ SYNTH        = gatesyn --run-record $(BUILD)/synth/run.json tools/synth.tcl
 PNR          = laypnr -exit
 PNR_HOOK     =
 
+# Settings of laypnr's own for the timing views
+VIEWS_HOOK   = tools/views_hook.tcl
+
 # Pictures and the floorplan check read DEF in OpenROAD itself
 VIEWER       = openroad -exit -no_init -no_splash
 
