@@ -16,3 +16,19 @@ cvf,setup_slack_ns,0.007251
 cvf,synth_cells,47738
 cvf,timed_endpoints,33566
 cvf,wire_length_um,415234
+cvf_split,bench_cycles,53630
+cvf_split,bench_entries_per_kcycle,3409.4
+cvf_split,bench_result_first_ns,1320.7
+cvf_split,bench_result_last_ns,43569.7
+cvf_split,cell_area_um2,8274.49
+cvf_split,core_area_um2,22525.5
+cvf_split,die_area_um2,24186.5
+cvf_split,excepted_endpoints,1112
+cvf_split,exceptions,7
+cvf_split,hold_slack_ns,0.00846
+cvf_split,max_delays_ns,11.8417
+cvf_split,period_ns,0.84175
+cvf_split,setup_slack_ns,0.001049
+cvf_split,synth_cells,47825
+cvf_split,timed_endpoints,33606
+cvf_split,wire_length_um,355844
