@@ -781,8 +781,8 @@ columns only, and the placer spreads each unit's cells from there.
 =========================  ======  ==========  =====================================
 Column                     x (um)  Placement   Pins face, or content
 =========================  ======  ==========  =====================================
-West region, 25.92 um      2.16    logic       register file, synchronizers,
-                                               sequencer, advance tree
+West region, 25.92 um      2.16    logic       APB, clock, reset and scan pins;
+                                               no unit assigned
 ``u_bank_a.u_macro_lo``    28.08   MY, top     east, channel
 Channel, 10.8 um           44.80   rows
 ``u_bank_a.u_macro_hi``    55.62   MY, bottom  east, pass 1
