@@ -50,6 +50,11 @@ Run  Change                          Stage   Setup     TNS       Hold FF  Overfl
 28   release 1.2 as ECO on run 26    final   +1.6      0         +9.8     .         0     48.6   r18_release_1_2
 29   clean checkout of b825798       final   +1.6      0         +9.8     .         0     48.6   r18_release_1_2
 30   clean checkout of fb56ca4       final   +1.6      0         +9.8     .         0     48.6   r18_release_1_2
+31   cvf_split, first layout         route   +9.1      0         +10.0    18        1     62.6   r19_release_1_3
+32   cvf_split, macros abut          final   +0.8      0         +8.7     7         0     62.2   r19_release_1_3
+33   cvf_split, fenced registers     final   +24.1     0         +3.5     2         0     62.7   r19_release_1_3
+34   cvf_split, run 32 rebuilt       final   +0.8      0         +8.7     7         0     62.2   r19_release_1_3
+35   clean checkout of 3a009da       final   +0.8      0         +8.7     7         0     62.2   r19_release_1_3
 ===  ==============================  ======  ========  ========  =======  ========  ====  =====  =====================
 
 Runs 1 to 6 used the RTL of commit 24e10f3 with arithmetic units that were
@@ -90,6 +95,12 @@ Runs 25 and 26 are the same in fresh clones of commits cf11f4f and
 f8abb58, which change the hand-off views and the project's checks but no
 stage of the layout. Both rebuilt the same final DEF byte for byte and gave
 the sign-off figures of run 24 (r17). Run 26 is release 1.1.
+
+Runs 31 to 35 lay out the derivative ``cvf_split`` from scratch on its own
+outline (r19). Their utilization is that of the flow, placed cells and
+macros over the core of 22,525.5 um2. Run 33 fenced the register file and
+was dropped. Run 35 also rebuilt ``cvf`` with the final DEF of runs 28 to
+30, whose row stands above.
 
 2. Commits
 ==========
@@ -135,6 +146,11 @@ Run  RTL      RTL state       Flow     Flow as built, against the flow commit
 28   c0a576b  as committed    8b7338a  as committed
 29   c0a576b  as committed    b825798  as committed
 30   c0a576b  as committed    fb56ca4  as committed
+31   53dac11  as committed    e14c088  macros snapped to sites also after a macro
+32   53dac11  as committed    e14c088  as committed
+33   53dac11  as committed    e14c088  register file's flops fenced into the west region
+34   53dac11  as committed    3a009da  as committed
+35   53dac11  as committed    3a009da  as committed
 ===  =======  ==============  =======  ==========================================================
 
 Runs 17, 21 and 23 to 26 are rebuilt by checking out the flow commit and
