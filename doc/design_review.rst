@@ -186,12 +186,12 @@ answer from the start, the rest are the reviewer's findings.
 ===  ========================================  ========  ===========================================  ============================
 No.  Failing case                              Severity  Fix                                          Cover
 ===  ========================================  ========  ===========================================  ============================
-D1   the VSS strap of the top assumed at       serious   the derivative assumes its own M8 straps,    sign-off IR check at both
-     y = 77.76 um for ``cvf`` lies outside a             VDD at 8.10 and 51.30 um and VSS at 29.70    rails, with the sources at
-     core about 74 um tall, so VSS would be              and 72.90 um, two of each net inside the     those straps
-     fed from one side over about 41 um                  core (plan 13.5, integration notes 10.4)
-     (about 3.5% by a strap model calibrated
-     on ``cvf``'s 11.4 mV)
+D1   the VSS strap of the top assumed at       serious   the derivative assumes its own M8 straps,    IR check at both rails,
+     y = 77.76 um for ``cvf`` lies outside a             VDD at 8.10 and 51.30 um and VSS at 29.70    with the sources at those
+     core about 74 um tall, so VSS would be              and 72.90 um, two of each net inside the     straps: 2.17% and 1.63%
+     fed from one side over about 41 um                  core (plan 13.5, integration notes 10.4)     (power stand-in, since
+     (about 3.5% by a strap model calibrated                                                          sign-off's check does not
+     on ``cvf``'s 11.4 mV)                                                                            run on the derivative)
 D2   a macro flush with the top of a 274-row   serious   every macro origin lies on the 0.048 um      floorplan check (every
      core stands at y = 34.14 um, off the M4             grid, and the core is a multiple of eight    macro's y, rows a multiple
      track grid, so its 139 signal pins sit              rows (plan 13.2, 13.4)                       of eight); routing check
