@@ -97,7 +97,7 @@ LAYOUT ?= eco
 
 ifeq ($(LAYOUT),scratch)
 
-$(BUILD)/floorplan.odb: $(BUILD)/synth/cvf.v $(FLOORPLAN) flow/split/settings.tcl $(FLOW_COMMON) $(SDC)
+$(BUILD)/floorplan.odb: $(BUILD)/synth/cvf.v $(FLOORPLAN) flow/outline.tcl flow/split/settings.tcl $(FLOW_COMMON) $(SDC)
 $(BUILD)/pdn.odb:       $(BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
 $(BUILD)/scan.odb:      $(BUILD)/pdn.odb flow/scan_swap.tcl $(FLOW_COMMON)
 $(BUILD)/place.odb:     $(BUILD)/scan.odb flow/place.tcl $(FLOW_COMMON) $(SDC)

@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/load.tcl
+source flow/outline.tcl
 
 set_thread_count $thread_count
 read_layouts
@@ -16,24 +17,8 @@ read_sdc $sdc_func
 # Die and rows
 # -----------------------------------------------------------------------------
 
-set core_height [expr {$core_rows * $row_height}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
-set die_width   [expr {$die_aspect * $die_height}]
-set core_lx     $core_margin
-set core_ly     $core_margin
-set core_ux     [expr {$die_width - $core_margin}]
-set core_uy     [expr {$core_ly + $core_height}]
-
-initialize_floorplan -site $site_name \
-    -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list $core_lx $core_ly $core_ux $core_uy]
-source $platform_dir/openRoad/make_tracks.tcl
-
+init_core
 set block [ord::get_db_block]
-set rows  [llength [$block getRows]]
-if {$rows != $core_rows} {
-    error "floorplan has $rows rows, not $core_rows"
-}
 
 # -----------------------------------------------------------------------------
 # Macros
@@ -121,39 +106,11 @@ foreach item $items {
 # Taps
 # -----------------------------------------------------------------------------
 
-tapcell -distance $tap_distance \
-    -tapcell_master $tap_master \
-    -endcap_master  $tap_master \
-    -halo_width_x   $macro_keepout \
-    -halo_width_y   $macro_keepout
+insert_taps
 
 # -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------
-
-proc port_names {patterns} {
-    set names {}
-    foreach port [get_ports $patterns] { lappend names [get_full_name $port] }
-    return $names
-}
-
-set west_ports  [port_names $pins_west]
-set north_ports [port_names $pins_north]
-set south_ports [port_names $pins_south]
-puts "pins: [llength $west_ports] west, [llength $north_ports] north, [llength $south_ports] south"
-
-# Chains 0 to 6 run through horizontal bands of the core, bottom to top, and
-# turn back west, so each pair of scan ports sits at its band's height.
-set core_chains [expr {$scan_chains - 1}]
-set band_height [expr {$core_height / $core_chains}]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set pair [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
-    set west_ports [lsearch -all -inline -not -exact $west_ports [lindex $pair 0]]
-    set west_ports [lsearch -all -inline -not -exact $west_ports [lindex $pair 1]]
-    set low  [expr {$core_ly + $chain * $band_height}]
-    set high [expr {$low + $band_height}]
-    set_io_pin_constraint -pin_names $pair -region [format "left:%.3f-%.3f" $low $high]
-}
 
 set north_lx [dict get $macro_x [lindex $north_span 0]]
 set north_ux [expr {[dict get $macro_x [lindex $north_span 1]] + $macro_width}]
@@ -161,9 +118,7 @@ lassign [dict get $regions $south_region] south_lx south_ux
 set south_lx [expr {$south_lx + $macro_keepout}]
 set south_ux [expr {$south_ux - $macro_keepout}]
 
-set_io_pin_constraint -pin_names $west_ports  -region left:*
-set_io_pin_constraint -pin_names $north_ports -region [format "top:%.3f-%.3f" $north_lx $north_ux]
-set_io_pin_constraint -pin_names $south_ports -region [format "bottom:%.3f-%.3f" $south_lx $south_ux]
-place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -corner_avoidance 2.0
+place_edge_pins [format "top:%.3f-%.3f" $north_lx $north_ux] \
+    [format "bottom:%.3f-%.3f" $south_lx $south_ux]
 
 save_stage floorplan
