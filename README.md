@@ -173,7 +173,9 @@ From a fresh clone of `3a009da` with an empty build folder (run 35):
   may stay open at a release, so both fail.
 
 The commits after `3a009da` change documents, run records, the reasons in
-`signoff/pending` and the recorded figures.
+`signoff/pending` and the recorded figures, and move the die, tap and pin
+set-up that both floorplans share into `flow/outline.tcl`, after which both
+floorplans write the same DEF as before.
 
 ## Release 1.2
 
