@@ -86,14 +86,9 @@ set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}
 set expected {}
 if {$check_level eq "cvf_split"} {
     if {![info exists split_columns]} { check_fail "check_placed: the settings of cvf_split give no split_columns" }
-    set rest $split_columns
-    while {[llength $rest]} {
-        if {[lindex $rest 0] eq "macro"} {
-            dict set expected [lindex $rest 1] [list fakeram_256x64 [lindex $rest 2]]
-            set rest [lrange $rest 4 end]
-        } else {
-            set rest [lrange $rest 3 end]
-        }
+    foreach item $split_columns {
+        lassign $item kind name orient
+        if {$kind eq "macro"} { dict set expected $name [list fakeram_256x64 $orient] }
     }
 } else {
     foreach {names master orient} $macro_columns {

@@ -31,19 +31,7 @@ proc snap {value grid} {
 # The region without a width takes what the others leave.
 set fixed_width 0.0
 set open_region {}
-set items {}
-set rest $split_columns
-while {[llength $rest]} {
-    set kind [lindex $rest 0]
-    if {$kind eq "region"} {
-        lappend items [lrange $rest 0 2]
-        set rest [lrange $rest 3 end]
-    } else {
-        lappend items [lrange $rest 0 3]
-        set rest [lrange $rest 4 end]
-    }
-}
-foreach item $items {
+foreach item $split_columns {
     if {[lindex $item 0] eq "macro"} {
         set fixed_width [expr {$fixed_width + $macro_width}]
     } elseif {[lindex $item 2] eq ""} {
@@ -68,7 +56,7 @@ foreach y [list $y_bottom $y_top] {
 set x $core_lx
 set regions {}
 set after_macro 0
-foreach item $items {
+foreach item $split_columns {
     lassign $item kind name arg1 arg2
     if {$kind eq "region"} {
         set width [expr {$arg1 eq "" ? $open_width : $arg1}]

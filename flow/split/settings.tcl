@@ -16,26 +16,26 @@ set macro_height   42.0
 set macro_width    16.72
 set macro_grid     0.048                ;# M4 pins on track
 
-# West to east: logic regions by width (um) and macros by instance,
-# orientation and the core edge they are flush with. The halves of a bank
-# stand in staggered columns, one at each edge, both facing the pass they
-# feed. The last macro stands at the east edge of the core.
+# West to east, one entry each: logic regions by width (um) and macros by
+# instance, orientation and the core edge they are flush with. The halves of
+# a bank stand in staggered columns, one at each edge, both facing the pass
+# they feed. The last macro stands at the east edge of the core.
 set split_columns {
-    region west    25.92
-    macro  u_bank_a.u_macro_lo MY top
-    region channel 10.80
-    macro  u_bank_a.u_macro_hi MY bottom
-    region pass1   51.84
-    macro  u_bank_b.u_macro_hi R0 bottom
-    region channel 10.80
-    macro  u_bank_b.u_macro_lo R0 top
-    macro  u_line0.u_macro     MY top
-    region channel 10.80
-    macro  u_line1.u_macro     MY bottom
-    region pass2   {}
-    macro  u_line2.u_macro     R0 bottom
-    region channel 10.80
-    macro  u_line3.u_macro     R0 top
+    {region west    25.92}
+    {macro  u_bank_a.u_macro_lo MY top}
+    {region channel 10.80}
+    {macro  u_bank_a.u_macro_hi MY bottom}
+    {region pass1   51.84}
+    {macro  u_bank_b.u_macro_hi R0 bottom}
+    {region channel 10.80}
+    {macro  u_bank_b.u_macro_lo R0 top}
+    {macro  u_line0.u_macro     MY top}
+    {region channel 10.80}
+    {macro  u_line1.u_macro     MY bottom}
+    {region pass2   {}}
+    {macro  u_line2.u_macro     R0 bottom}
+    {region channel 10.80}
+    {macro  u_line3.u_macro     R0 top}
 }
 
 # No macro stands within this distance (um) in front of another macro's pin
