@@ -7,25 +7,17 @@ include tools/tools.mk
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-# The level: cvf, or the derivative cvf_split, whose banks are each two
-# 256 x 64 macros. It has its own file list, floorplan, build folder, views
-# and sign-off configuration, and is always laid out from scratch.
-LEVELS      := cvf cvf_split
-LEVEL       ?= cvf
+# The derivative cvf_split also has its own floorplan, views and sign-off
+# configuration, and is always laid out from scratch.
+include levels.mk
 
 ifeq ($(LEVEL),cvf)
-BUILD       ?= build/cvf
-RTL_FILES   ?= rtl/files.f
 VIEWS_DIR   := views
 FLOORPLAN   := flow/floorplan.tcl
-else ifeq ($(LEVEL),cvf_split)
-BUILD       ?= build/cvf_split
-RTL_FILES   ?= rtl/files_split.f
+else
 VIEWS_DIR   := views/cvf_split
 FLOORPLAN   := flow/split/floorplan.tcl
 LAYOUT      := scratch
-else
-$(error LEVEL is one of $(LEVELS), not $(LEVEL))
 endif
 
 SIGNOFF     := signoff/$(LEVEL).toml
@@ -35,7 +27,6 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl tools/tools.mk
 
 export CVF_BUILD   = $(BUILD)
 export CVF_THREADS = $(THREADS)
-export CVF_LEVEL   = $(LEVEL)
 
 LOGS := $(BUILD)/logs
 

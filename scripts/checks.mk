@@ -14,25 +14,16 @@ PYTHON        ?= python3
 STAGE         ?= final
 CHECK_THREADS ?= 1
 
-# The level as in the Makefile: cvf, or the derivative cvf_split, whose
-# check results stay in its own build folder.
-LEVEL ?= cvf
+# The derivative's check results stay in its own build folder.
+include levels.mk
 
 ifeq ($(LEVEL),cvf)
-BUILD         ?= build/cvf
-RTL_FILES     ?= rtl/files.f
 CHECKS        := build/checks/$(STAGE)
 XPROP         := build/checks/xprop
-else ifeq ($(LEVEL),cvf_split)
-BUILD         ?= build/cvf_split
-RTL_FILES     ?= rtl/files_split.f
+else
 CHECKS        := $(BUILD)/check/$(STAGE)
 XPROP         := $(BUILD)/check/xprop
-else
-$(error LEVEL is one of cvf cvf_split, not $(LEVEL))
 endif
-
-export CVF_LEVEL = $(LEVEL)
 
 # -----------------------------------------------------------------------------
 # Inputs by stage
