@@ -173,9 +173,12 @@ From a fresh clone of `3a009da` with an empty build folder (run 35):
   may stay open at a release, so both fail.
 
 The commits after `3a009da` change documents, run records, the reasons in
-`signoff/pending` and the recorded figures, and move the die, tap and pin
-set-up that both floorplans share into `flow/outline.tcl`, after which both
-floorplans write the same DEF as before.
+`signoff/pending` and the recorded figures. Three refactors follow: the die,
+tap and pin set-up that both floorplans share moved into `flow/outline.tcl`,
+each column of the derivative's floorplan became one list entry, and the
+levels' build folders and file lists moved into `levels.mk`. Both
+floorplans still write the same DEF, and `make -n` gives the same
+commands.
 
 ## Release 1.2
 
