@@ -407,36 +407,6 @@ signoff-level: gds $(HANDOFF_VIEWS) $(BUILD)/dplace.odb
 	$(CHECKS_RUN) || status=1; \
 	exit $$status
 
-# Power and IR drop of the derivative by the specification's limits less the
-# power of the fakeram_256x128, which sign-off requires to be a macro of the
-# layout. It stands in for sign-off's power and ir on cvf_split and must see
-# both pass; with a limit of 1% on IR drop it must fail.
-STANDIN        := $(BUILD)/standin
-STANDIN_LIMITS := $(STANDIN)/cvf.limits.toml
-
-.PHONY: power-standin power-standin-fails
-
-$(STANDIN_LIMITS): signoff/cvf.limits.toml
-	@mkdir -p $(STANDIN)
-	grep -v '^macro_mw.fakeram_256x128 ' $< > $@
-	test $$(( $$(wc -l < $<) - $$(wc -l < $@) )) -eq 1
-
-# $(1) output folder, $(2) more options
-power_standin = signoff run signoff/cvf_split_standin.toml --only power,ir $(2) --out $(1) 2>&1 | tee $(1).log \
-                && grep -q '^PASS  power ' $(1).log && grep -q '^PASS  ir ' $(1).log
-
-power-standin: gds $(STANDIN_LIMITS)
-	@mkdir -p $(SIGNOFF_DIR)
-	$(call power_standin,$(SIGNOFF_DIR)/$(LEVEL)-standin)
-
-power-standin-fails: gds $(STANDIN_LIMITS)
-	@mkdir -p $(SIGNOFF_DIR)
-	sed 's/^ir_drop_pct = 3$$/ir_drop_pct = 1/' $(STANDIN_LIMITS) > $(STANDIN)/damaged.limits.toml
-	grep -q '^ir_drop_pct = 1$$' $(STANDIN)/damaged.limits.toml
-	if $(call power_standin,$(SIGNOFF_DIR)/$(LEVEL)-standin-fails,-D limits=$(STANDIN)/damaged.limits.toml) \
-	        > /dev/null; then echo "the stand-in passed an IR limit of 1%"; exit 1; fi
-	grep '^FAIL  ir ' $(SIGNOFF_DIR)/$(LEVEL)-standin-fails.log
-
 # Slack and electrical rules alone, between layouts.
 signoff-slack: gds
 	@mkdir -p $(SIGNOFF_DIR)

@@ -316,14 +316,11 @@ VDD      8.10, 51.30
 VSS      29.70, 72.90
 =======  ===============
 
-The analysis assumes 2.0 mW for each of the eight fakeram_256x64, 16.0 mW of
-macros against 15.0 mW in ``cvf``. The limit of 3% per rail is shared with
-the top as in section 5. Sign-off's power and IR checks do not run on the
-derivative, because the specification's limits also name the power of a
-fakeram_256x128, which it does not hold. ``make power-standin
-LEVEL=cvf_split`` runs the same checks by the same limits less that entry,
-and its figures stand for the block's share until sign-off runs them. The
-top must not route signals on M1 to M7 over the block.
+The derivative is signed off under limits of its own, which equal those of
+``cvf`` except that the macro power names fakeram_256x64 alone. The analysis
+assumes 2.0 mW for each of the eight, 16.0 mW of macros against 15.0 mW in
+``cvf``. The limit of 3% per rail is shared with the top as in section 5.
+The top must not route signals on M1 to M7 over the block.
 
 10.5 Resets, modes and software
 -------------------------------

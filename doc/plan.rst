@@ -847,8 +847,10 @@ VSS      29.70, 72.90
 The straps assumed for ``cvf`` do not fit, because its VSS strap at
 77.76 um lies outside this core. A via stack at each crossing of an M7
 strap and an M8 strap of the same net is a source of the analysis, which
-gives 58 sources a net. The analysis assumes 2.0 mW for each
-fakeram_256x64, so the macros take 16.0 mW against 15.0 mW in ``cvf``.
+gives 58 sources a net. The derivative has limits of its own, equal to
+those of ``cvf`` except that the macro power names fakeram_256x64 alone, at
+2.0 mW each. The analysis therefore assumes 16.0 mW for the eight macros,
+against 15.0 mW for the six of ``cvf``.
 
 13.6 Clock tree and scan
 ------------------------
@@ -876,8 +878,10 @@ Floorplan                   ``flow/split/floorplan.tcl``, with the settings
                             in ``flow/split/settings.tcl``
 IR sources                  ``signoff/cvf_split.power.toml``, generated from
                             the power grid and the assumed M8 straps
-Sign-off configuration      ``signoff/cvf_split.toml`` (``cvf_split``), with
-                            the limits of ``signoff/cvf.limits.toml``
+Limits                      ``signoff/cvf_split.limits.toml``, those of
+                            ``cvf`` with the macro power of fakeram_256x64
+                            alone
+Sign-off configuration      ``signoff/cvf_split.toml`` (``cvf_split``)
 Build folder                ``build/cvf_split/``
 Views                       ``views/cvf_split/``
 ==========================  ==================================================
