@@ -178,6 +178,7 @@ module cvf
 
   cvf_bank_sram u_bank_a (
     .clk        (clk),
+    .rst_n      (core_rst_n),
     .write_en   (bank_write_en[0]),
     .write_addr (bank_write_addr),
     .write_data (bank_write_data),
@@ -188,6 +189,7 @@ module cvf
 
   cvf_bank_sram u_bank_b (
     .clk        (clk),
+    .rst_n      (core_rst_n),
     .write_en   (bank_write_en[1]),
     .write_addr (bank_write_addr),
     .write_data (bank_write_data),
@@ -400,6 +402,7 @@ module cvf
 
   cvf_line_sram u_line0 (
     .clk        (clk),
+    .rst_n      (core_rst_n),
     .write_en   (line_write_en[0]),
     .write_addr (line_write_addr),
     .write_data (line_write_data),
@@ -410,6 +413,7 @@ module cvf
 
   cvf_line_sram u_line1 (
     .clk        (clk),
+    .rst_n      (core_rst_n),
     .write_en   (line_write_en[1]),
     .write_addr (line_write_addr),
     .write_data (line_write_data),
@@ -420,6 +424,7 @@ module cvf
 
   cvf_line_sram u_line2 (
     .clk        (clk),
+    .rst_n      (core_rst_n),
     .write_en   (line_write_en[2]),
     .write_addr (line_write_addr),
     .write_data (line_write_data),
@@ -430,6 +435,7 @@ module cvf
 
   cvf_line_sram u_line3 (
     .clk        (clk),
+    .rst_n      (core_rst_n),
     .write_en   (line_write_en[3]),
     .write_addr (line_write_addr),
     .write_data (line_write_data),

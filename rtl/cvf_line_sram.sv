@@ -6,6 +6,7 @@ module cvf_line_sram
   import cvf_pkg::*;
 (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         write_en,
   input  logic [7:0]   write_addr,
   input  logic [63:0]  write_data,
@@ -28,9 +29,22 @@ module cvf_line_sram
   );
 
   // Single port
+  // The check starts once the core's reset has been applied and released,
+  // since the start state is arbitrary. Only the check reads reset_seen, so
+  // synthesis removes it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    a_no_meet: assert ((write_en & read_en) !== 1'b1)
-      else $error("line SRAM written and read in one cycle");
+    if (reset_seen && rst_n)
+      a_no_meet: assert ((write_en & read_en) !== 1'b1)
+        else $error("line SRAM written and read in one cycle");
   end
 
 endmodule

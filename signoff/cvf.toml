@@ -237,6 +237,13 @@ patch   = "tests/faults/xprop_res_valid.patch"
 command = "make -f scripts/checks.mk check-xprop"
 says    = "XPROP FAIL"
 
+# A read and a write of one line SRAM in a cycle after reset, which the
+# wrapper's check must report
+[[fault]]
+patch   = "tests/faults/line_sram_collision.patch"
+command = "make -f tests/tests.mk bench-run RUNS=workload BENCH_BUILD=build/fault_collision"
+says    = "line SRAM written and read in one cycle"
+
 # The damage of check-floorplan-fails, planted as the placed layout
 [[fault]]
 name    = "floorplan_pin_side"

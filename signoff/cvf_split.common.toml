@@ -209,6 +209,12 @@ patch   = "tests/faults/xprop_res_valid.patch"
 command = "make -f scripts/checks.mk check-xprop"
 says    = "XPROP FAIL"
 
+# A read and a write of bank A in a cycle after reset, which the check of
+# the two-macro bank wrapper must report
+[[fault]]
+patch   = "tests/faults/bank_collision.patch"
+fails   = "bench"
+
 # The damage of check-floorplan-fails, planted as the placed layout
 [[fault]]
 name    = "floorplan_pin_side"

@@ -31,7 +31,7 @@ verdict() {
     local log=$1 rc=$2 last
     last=$(sed -E '/^- (.*: Verilog \$finish|S i m u l a t i o n)/,$d' "$log" \
            | grep -Ev '^(FIGURE |- |BENCH (NOTE|TRACE))|^\s*$' | tail -1)
-    if [ "$rc" != 0 ]; then echo "FAIL (exit $rc)"
+    if [ "$rc" != 0 ]; then echo "FAIL (exit $rc) $(grep -m1 -E '%(Error|Fatal)' "$log")"
     elif grep -q 'BENCH FAIL' "$log"; then grep -m1 'BENCH FAIL' "$log"
     elif grep -Eq '%(Error|Fatal)' "$log"; then grep -m1 -E '%(Error|Fatal)' "$log"
     elif [ "$last" != "BENCH PASS" ]; then echo "FAIL (last line: $last)"
