@@ -605,24 +605,52 @@ module cvf_tb;
     u_sb.armed   = 1;
   endtask
 
+  // Minimum reset lengths
+  function automatic real longer(real a, real b);
+    return (a > b) ? a : b;
+  endfunction
+
+  function automatic real rst_n_min_ns();
+    return longer(4.0 * period_ns, 2.0 * pclk_period_ns);
+  endfunction
+
+  function automatic real presetn_min_ns();
+    return 4.0 * pclk_period_ns;
+  endfunction
+
+  // A pulse counts from its fall to its release, which follows an edge of its
+  // clock (pclk with on_pclk set) by release_ns. The first edge that gives at
+  // least length_ns is taken, so a pulse held to its minimum is less than one
+  // cycle longer. The 0.1 ps of slack keeps rounding from adding an edge to
+  // an exact length. Delays are whole picoseconds, so no pulse comes out short.
+  task automatic hold_reset(bit on_pclk, real fall_ns, real length_ns, real release_ns);
+    while ($realtime + release_ns - fall_ns < length_ns - 1.0e-4)
+      if (on_pclk)
+        @(posedge pclk);
+      else
+        @(posedge clk);
+    #(release_ns);
+  endtask
+
   // Both resets from time zero, each held over the given number of edges of
-  // its own clock.
+  // its own clock, and longer where its minimum needs it.
   // The resets start high and fall at time zero, as at power-on, so their
-  // falling edges clear the reset synchronizers from any start state.
+  // falling edges clear the reset synchronizers from any start state. pclk
+  // only runs from pclk_phase_ns, so the minimum lengths count from there.
   task automatic power_on(int core_edges, int apb_edges, bit apb_access);
     rst_n   = 0;
     presetn = 0;
     fork
       begin
         repeat (apb_edges) @(posedge pclk);
-        #(1.0);
+        hold_reset(1, pclk_phase_ns, presetn_min_ns(), 1.0);
         presetn = 1;
         if (apb_access)
           reg_expect(REG_ID, ID_VALUE, "ID in the first cycle after presetn", 1);
       end
       begin
         repeat (core_edges) @(posedge clk);
-        #(0.1);
+        hold_reset(0, pclk_phase_ns, rst_n_min_ns(), 0.1);
         rst_n = 1;
       end
     join
@@ -633,25 +661,29 @@ module cvf_tb;
       regfile[i] = CONFIG_RESET[i];
   endtask
 
-  // rst_n asserted at a fraction of a clk cycle, held over edges edges, and
-  // released at another fraction
+  // rst_n asserted at a fraction of a clk cycle, held over edges edges, or
+  // more where its minimum needs them, and released at another fraction
   task automatic pulse_core(real assert_at, int edges, real release_at);
+    real fall_ns;
     @(posedge clk);
     #(assert_at * period_ns);
     rst_n = 0;
+    fall_ns   = $realtime;
     live_cfg  = -1;
     exp_flags = 0;
     repeat (edges) @(posedge clk);
-    #(release_at * period_ns);
+    hold_reset(0, fall_ns, rst_n_min_ns(), release_at * period_ns);
     rst_n = 1;
   endtask
 
   task automatic pulse_apb(real assert_at, int edges, real release_at);
+    real fall_ns;
     @(posedge pclk);
     #(assert_at * pclk_period_ns);
     presetn = 0;
+    fall_ns = $realtime;
     repeat (edges) @(posedge pclk);
-    #(release_at * pclk_period_ns);
+    hold_reset(1, fall_ns, presetn_min_ns(), release_at * pclk_period_ns);
     presetn = 1;
     for (int i = 0; i < 9; i++)
       regfile[i] = CONFIG_RESET[i];

@@ -441,14 +441,16 @@ task automatic test_regs();
 
   // Both resets together
   for (int round = 0; round < 2; round++) begin
+    real fall_ns;
     @(posedge pclk);
     #((0.2 + 0.5 * real'(round)) * pclk_period_ns);
     rst_n   = 0;
     presetn = 0;
+    fall_ns   = $realtime;
     live_cfg  = -1;
     exp_flags = 0;
     repeat (4 + round) @(posedge pclk);
-    #(0.5 * pclk_period_ns);
+    hold_reset(1, fall_ns, longer(rst_n_min_ns(), presetn_min_ns()), 0.5 * pclk_period_ns);
     rst_n   = 1;
     presetn = 1;
     for (int i = 0; i < 9; i++)
@@ -586,18 +588,19 @@ endtask
 // Resets in traffic
 // ---------------------------------------------------------------------------
 
-// The register file and the live set hold the set of list 0 on entry. The
-// first APB access after the release writes VOL_SIZE (first 0) or reads SAT1
-// (first 1) or SAT2 (first 2).
-task automatic core_reset_in_traffic(int kind, int edges, string what, int first = 0);
+// The register file and the live set hold the set of list 0 on entry. rst_n
+// lasts its minimum and extra clk cycles more. The first APB access after the
+// release writes VOL_SIZE (first 0) or reads SAT1 (first 1) or SAT2 (first 2).
+task automatic core_reset_in_traffic(int kind, int extra, string what, int first = 0);
   int  judged;
   bit  aborted;
   int  base_in  = u_src.taken_beats;
   int  base_out = u_sb.beats_total;
   real assert_at  = 0.05 + 0.9 * real'(rnd.range(0, 99)) / 100.0;
   real release_at = 0.05 + 0.9 * real'(rnd.range(0, 99)) / 100.0;
-  $display("BENCH NOTE %s: rst_n over %0d edges at %0.2f, release at %0.2f", what, edges,
-           assert_at, release_at);
+  real fall_ns;
+  $display("BENCH NOTE %s: rst_n %0d edges over its minimum at %0.2f, release at %0.2f", what,
+           extra, assert_at, release_at);
   fork
     send_list(0, aborted);
     begin
@@ -628,10 +631,10 @@ task automatic core_reset_in_traffic(int kind, int edges, string what, int first
       @(posedge clk);
       #(assert_at * period_ns);
       rst_n = 0;
+      fall_ns = $realtime;
     end
   join
-  repeat (edges) @(posedge clk);
-  #(release_at * period_ns);
+  hold_reset(0, fall_ns, rst_n_min_ns() + real'(extra) * period_ns, release_at * period_ns);
   rst_n = 1;
   live_cfg  = field(0, 0);
   exp_flags = 0;
@@ -668,8 +671,9 @@ endtask
 // presetn alone falls a few beats before the res_last of list k and rises
 // well after it, so FRAMES and the counts move while the APB side is in reset.
 task automatic apb_reset_across_end(int k, int first, string what);
-  bit aborted;
-  int done = u_sb.done_list.size();
+  bit  aborted;
+  int  done = u_sb.done_list.size();
+  real fall_ns;
   if (field(k, 0) != live_cfg)
     commit_set(field(k, 0), 0);
   fork
@@ -680,11 +684,12 @@ task automatic apb_reset_across_end(int k, int first, string what);
       @(posedge pclk);
       #(0.3 * pclk_period_ns);
       presetn = 0;
+      fall_ns = $realtime;
       if (u_sb.done_list.size() > done)
         report($sformatf("%s: the frame ended before presetn fell", what));
       wait (u_sb.done_list.size() > done);
       repeat (8) @(posedge pclk);
-      #(0.6 * pclk_period_ns);
+      hold_reset(1, fall_ns, presetn_min_ns(), 0.6 * pclk_period_ns);
       presetn = 1;
       for (int i = 0; i < 9; i++)
         regfile[i] = CONFIG_RESET[i];
@@ -702,13 +707,15 @@ task automatic apb_reset_across_end(int k, int first, string what);
   idle_check(what);
 endtask
 
-// presetn falls in the access phase of a write while frames flow.
-task automatic apb_reset_in_traffic(int edges, string what);
+// presetn falls in the access phase of a write while frames flow, and lasts
+// its minimum and extra pclk cycles more.
+task automatic apb_reset_in_traffic(int extra, string what);
   bit          aborted, error, write_aborted;
   logic [31:0] data;
   int          waits;
   logic [31:0] scale = 32'h0000_1234 ^ 32'(rnd.range(0, 255));
-  $display("BENCH NOTE %s: presetn over %0d edges", what, edges);
+  real         fall_ns;
+  $display("BENCH NOTE %s: presetn %0d edges over its minimum", what, extra);
   fork
     send_list(0, aborted);
     begin
@@ -719,12 +726,13 @@ task automatic apb_reset_in_traffic(int edges, string what);
           @(posedge pclk);
           #((0.2 + 0.6 * real'(rnd.range(0, 99)) / 100.0) * pclk_period_ns);
           presetn = 0;
+          fall_ns = $realtime;
         end
       join
       if (!write_aborted)
         report("a write survived presetn");
-      repeat (edges) @(posedge pclk);
-      #(real'(rnd.range(5, 95)) / 100.0 * pclk_period_ns);
+      hold_reset(1, fall_ns, presetn_min_ns() + real'(extra) * pclk_period_ns,
+                 real'(rnd.range(5, 95)) / 100.0 * pclk_period_ns);
       presetn = 1;
       for (int i = 0; i < 9; i++)
         regfile[i] = CONFIG_RESET[i];
@@ -754,12 +762,14 @@ task automatic apb_reset_in_traffic(int edges, string what);
 endtask
 
 // Both resets while frames flow; order 0 releases rst_n first, 1 presetn
-// first, 2 both at once.
+// first, 2 both at once. Each is held over its edges after the fall or after
+// the other's release, and on to its minimum where that is later.
 task automatic both_resets_in_traffic(int order, int core_edges, int apb_edges, string what);
   bit          aborted, error, write_aborted;
   logic [31:0] data;
   int          waits;
   logic [31:0] size = cfg_word(field(0, 0), 0);
+  real         fall_ns;
   $display("BENCH NOTE %s: order %0d", what, order);
   fork
     send_list(0, aborted);
@@ -769,6 +779,7 @@ task automatic both_resets_in_traffic(int order, int core_edges, int apb_edges, 
       #(0.3 * period_ns);
       rst_n   = 0;
       presetn = 0;
+      fall_ns = $realtime;
     end
   join
   live_cfg  = -1;
@@ -778,7 +789,7 @@ task automatic both_resets_in_traffic(int order, int core_edges, int apb_edges, 
       if (order == 1)
         @(posedge presetn);
       repeat (core_edges) @(posedge clk);
-      #(0.4 * period_ns);
+      hold_reset(0, fall_ns, rst_n_min_ns(), 0.4 * period_ns);
       if (order == 2)
         wait (presetn);
       rst_n = 1;
@@ -790,7 +801,7 @@ task automatic both_resets_in_traffic(int order, int core_edges, int apb_edges, 
       if (order == 0)
         @(posedge rst_n);
       repeat (apb_edges) @(posedge pclk);
-      #(0.5 * pclk_period_ns);
+      hold_reset(1, fall_ns, presetn_min_ns(), 0.5 * pclk_period_ns);
       presetn = 1;
       apb(1, REG_VOL_SIZE, size, data, error, waits, write_aborted, 1);
       if (write_aborted || error)
@@ -822,11 +833,11 @@ task automatic test_resets();
   for (int round = 0; round < 2; round++) begin
     if (round == 1)
       run_lists(0, 0);
-    core_reset_in_traffic(0, rnd.range(4, 10), "rst_n during input", round ? 0 : 1);
-    core_reset_in_traffic(1, rnd.range(4, 10), "rst_n with the output blocked", round ? 1 : 2);
-    core_reset_in_traffic(2, rnd.range(4, 10), "rst_n during the drain periods", round ? 2 : 0);
+    core_reset_in_traffic(0, rnd.range(0, 6), "rst_n during input", round ? 0 : 1);
+    core_reset_in_traffic(1, rnd.range(0, 6), "rst_n with the output blocked", round ? 1 : 2);
+    core_reset_in_traffic(2, rnd.range(0, 6), "rst_n during the drain periods", round ? 2 : 0);
   end
-  apb_reset_in_traffic(rnd.range(4, 8), "presetn during traffic");
+  apb_reset_in_traffic(rnd.range(0, 4), "presetn during traffic");
   apb_reset_across_end(5, 0, "presetn across a frame end");
   apb_reset_across_end(0, 1, "presetn across the next frame end");
   commit_set(field(0, 0), 0);
@@ -870,8 +881,7 @@ task automatic commit_handshake_sweep();
         repeat (offset) @(posedge clk);
         #(0.1 * period_ns);
         rst_n = 0;
-        repeat (4) @(posedge clk);
-        #(0.1 * period_ns);
+        hold_reset(0, $realtime, rst_n_min_ns(), 0.1 * period_ns);
         rst_n = 1;
       end
     join
@@ -903,8 +913,9 @@ task automatic commit_handshake_sweep();
           presetn = 0;
           if (both)
             rst_n = 0;
-          repeat (4) @(posedge pclk);
-          #(0.1 * pclk_period_ns);
+          hold_reset(1, $realtime,
+                     both ? longer(rst_n_min_ns(), presetn_min_ns()) : presetn_min_ns(),
+                     0.1 * pclk_period_ns);
           presetn = 1;
           rst_n = 1;
         end
@@ -950,9 +961,9 @@ task automatic test_reset_min();
   commit_set(field(0, 0), 1);
 
   // Each alone and both, at the minimum length, in traffic
-  core_reset_in_traffic(0, 4, "rst_n at the minimum length during input", 1);
-  core_reset_in_traffic(1, 4, "rst_n at the minimum length with the output blocked", 2);
-  apb_reset_in_traffic(4, "presetn at the minimum length during traffic");
+  core_reset_in_traffic(0, 0, "rst_n at the minimum length during input", 1);
+  core_reset_in_traffic(1, 0, "rst_n at the minimum length with the output blocked", 2);
+  apb_reset_in_traffic(0, "presetn at the minimum length during traffic");
   both_resets_in_traffic(2, 4, 4, "both resets at the minimum length");
 
   commit_handshake_sweep();
