@@ -189,9 +189,9 @@ No.  Failing case                              Severity  Fix                    
 D1   the VSS strap of the top assumed at       serious   the derivative assumes its own M8 straps,    IR check at both rails,
      y = 77.76 um for ``cvf`` lies outside a             VDD at 8.10 and 51.30 um and VSS at 29.70    with the sources at those
      core about 74 um tall, so VSS would be              and 72.90 um, two of each net inside the     straps: 2.17% and 1.63%
-     fed from one side over about 41 um                  core (plan 13.5, integration notes 10.4)     (power stand-in, since
-     (about 3.5% by a strap model calibrated                                                          sign-off's check does not
-     on ``cvf``'s 11.4 mV)                                                                            run on the derivative)
+     fed from one side over about 41 um                  core (plan 13.5, integration notes 10.4)     (sign-off's IR check from
+     (about 3.5% by a strap model calibrated                                                          release 1.4 on, a stand-in
+     on ``cvf``'s 11.4 mV)                                                                            before it)
 D2   a macro flush with the top of a 274-row   serious   every macro origin lies on the 0.048 um      floorplan check (every
      core stands at y = 34.14 um, off the M4             grid, and the core is a multiple of eight    macro's y, rows a multiple
      track grid, so its 139 signal pins sit              rows (plan 13.2, 13.4)                       of eight); routing check
@@ -220,3 +220,32 @@ The reviewer also worked through the fakeram_256x64 and fakeram_256x128
 timing views (equal clock-to-output, setup and hold), the pin counts of
 every edge, the pass-1 and pass-2 wire spans, the hold-buffer room at the
 macro inputs, the strap distances and the scan bands, and found them sound.
+
+7. Release 1.4: limits, resets and the collision check
+======================================================
+
+Release 1.4 changes no layout. The table lists the three cases it answers,
+each with the check or run that covers it.
+
+===  ========================================  ========  ===========================================  ============================
+No.  Failing case                              Severity  Fix                                          Cover
+===  ========================================  ========  ===========================================  ============================
+L1   sign-off of ``cvf_split`` stops with      serious   the derivative has limits of its own, those  sign-off's power and IR
+     "power.macro_mw: fakeram_256x128 must               of ``cvf`` with the macro power of           checks of ``cvf_split`` in
+     be a macro of the layout", because its              fakeram_256x64 alone, 16.0 mW for the        the release run
+     configuration took the limits of                    eight (plan 13.5, 13.7)
+     ``cvf``, which name a macro that the
+     derivative does not hold
+B1   the testbench releases ``rst_n`` after    serious   every power-on and reset pulse of the        four-state run of every
+     five clk edges (3.9 ns), before the                 testbench lasts at least the minimum of      test but fullsize; runs
+     first pclk edge; in four states the                 its reset (interface 6.1, 6.2), and the      resets, resets2 and
+     APB slave's handshake leaves reset                  minimum-length tests pulse at that minimum   reset_min
+     while the synchronized commit request
+     is still unknown, so 11 of 12 tests
+     fail and ``regs`` reads STATUS as
+     unknown
+A1   ``a_no_meet`` in the SRAM wrappers        minor     the check judges an edge only after the      40 random-start runs of
+     judges every edge from time zero, so a              core's reset has been seen low at an edge    test regs; planted faults
+     random start state fires it before any              and is high again; only the check reads      line_sram_collision and
+     reset (6 of 40 random-start runs)                   the flag, and the netlists are unchanged     bank_collision (sign-off)
+===  ========================================  ========  ===========================================  ============================
