@@ -55,6 +55,8 @@ Run  Change                          Stage   Setup     TNS       Hold FF  Overfl
 33   cvf_split, fenced registers     final   +24.1     0         +3.5     2         0     62.7   r19_release_1_3
 34   cvf_split, run 32 rebuilt       final   +0.8      0         +8.7     7         0     62.2   r19_release_1_3
 35   clean checkout of 3a009da       final   +0.8      0         +8.7     7         0     62.2   r19_release_1_3
+36   clean checkout of bbe2db4       final   +0.8      0         +8.7     7         0     62.2   r20_release_1_4
+37   clean checkout of ef57448       final   +0.8      0         +8.7     7         0     62.2   r20_release_1_4
 ===  ==============================  ======  ========  ========  =======  ========  ====  =====  =====================
 
 Runs 1 to 6 used the RTL of commit 24e10f3 with arithmetic units that were
@@ -99,8 +101,9 @@ the sign-off figures of run 24 (r17). Run 26 is release 1.1.
 Runs 31 to 35 lay out the derivative ``cvf_split`` from scratch on its own
 outline (r19). Their utilization is that of the flow, placed cells and
 macros over the core of 22,525.5 um2. Run 33 fenced the register file and
-was dropped. Run 35 also rebuilt ``cvf`` with the final DEF of runs 28 to
-30, whose row stands above.
+was dropped. Runs 35 to 37 also rebuilt ``cvf`` with the final DEF of runs
+28 to 30, whose row stands above, and runs 36 and 37 rebuilt the final DEF
+of ``cvf_split`` of runs 32, 34 and 35.
 
 2. Commits
 ==========
@@ -151,6 +154,8 @@ Run  RTL      RTL state       Flow     Flow as built, against the flow commit
 33   53dac11  as committed    e14c088  register file's flops fenced into the west region
 34   53dac11  as committed    3a009da  as committed
 35   53dac11  as committed    3a009da  as committed
+36   bbe2db4  as committed    bbe2db4  as committed
+37   bbe2db4  as committed    ef57448  as committed
 ===  =======  ==============  =======  ==========================================================
 
 Runs 17, 21 and 23 to 26 are rebuilt by checking out the flow commit and

@@ -28,6 +28,7 @@ cvf_split,exceptions,7
 cvf_split,hold_slack_ns,0.00846
 cvf_split,max_delays_ns,11.8417
 cvf_split,period_ns,0.84175
+cvf_split,power_mw,69.0703
 cvf_split,setup_slack_ns,0.001049
 cvf_split,synth_cells,47825
 cvf_split,timed_endpoints,33606

@@ -29,72 +29,73 @@ derivative's layout is `runs/cvf_split_layout.png` (routed:
 
 ## Status
 
-Release 1.3 adds the derivative `cvf_split` and leaves `cvf` as released
-in 1.2. Neither level is signed off.
+Release 1.4 signs off the derivative `cvf_split` and leaves the layouts of
+both levels as released in 1.3.
 
-* `cvf` ends **SIGNOFF OPEN**: every check passed but the specification's
-  die-area goal, which no outline that holds the upright 256 x 128 bank can
-  meet. That cause also rules out the 53% starting utilization.
-* `cvf_split` meets the die-area goal and the starting utilization and
-  ends **SIGNOFF OPEN**: every check passed but sign-off's power and IR
-  checks, which stop before they run, because the specification's limits
-  also name the power of a fakeram_256x128, which the derivative does not
-  hold. Both stand in `signoff/pending` as `tool:` rows. `make power-standin
-  LEVEL=cvf_split` runs the same two checks with the limits less that
-  entry, and they pass there; those figures stand in the table.
+* `cvf_split` is signed off: **SIGNOFF PASS** and `--release` PASS, at
+  commit `ef57448` in run 37 (`runs/r20_release_1_4.rst`). Sign-off's own
+  power and IR checks run under the derivative's limits, which give the
+  macro power of fakeram_256x64 alone.
+* `cvf` is not signed off. It ends **SIGNOFF OPEN** with every check
+  passed but the specification's die-area goal, which stands in
+  `signoff/pending` with its figure and cause: no outline that holds the
+  upright 256 x 128 bank can meet it. That cause also rules out the 53%
+  starting utilization. Its `--release` fails on that row alone.
 
-The project's own checks all pass on both levels. The figures below are
-those of run 35 unless the last column says otherwise: `make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone of commit `3a009da` with an empty
-build folder (`runs/r19_release_1_3.rst`). Figures that depend on the
-fakeram views, which are typical only, are estimates: timing through the
-SRAMs, power and IR drop.
+The project's own checks all pass on both levels. The figures below come
+from the run that the last column names. Run 37 is `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of commit `ef57448` with an empty
+build folder, which rebuilt the layouts of runs 30 and 35 byte for byte.
+Figures that depend on the fakeram views, which are typical only, are
+estimates: timing through the SRAMs, power and IR drop.
 
 | Target | Required | cvf | cvf_split | From |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 841.75 ps | setup slack +7.3 ps | setup slack +1.0 ps | sign-off |
-| Hold at FF (and SS) | met | +8.3 ps (FF), +29.1 ps (SS) | +8.5 ps (FF), +32.0 ps (SS) | sign-off |
-| Mode shift, 100 MHz | met | setup +904 ps, hold +8.3 ps | setup +774 ps, hold +8.5 ps | sign-off |
-| Port budgets (337, 379 ps, APB 5 ns) | met | met, port skew 13.9 ps at SS | met, port skew 8.3 ps at SS | sign-off |
-| Result rate | at least 1,768 per 1,000 cycles | 3,409 | 3,409 | testbench workload |
-| Placed cells | about 50,000 | 58,500 | 54,590 | sign-off |
-| Outline | 4:1, north/south/west pins | 354.24 x 88.56 um, kept by the ECO | 311.04 x 77.76 um | sign-off, `check_floorplan` |
-| Die area (goal) | at most 24,600 um2 | 31,371.5 um2 (open) | 24,186.5 um2 | sign-off |
-| Starting utilization | 53% | 42.4% of the core (missed) | 55.4% | synthesis, `check_floorplan` |
-| Signal layers | M1 to M7 | none above M7 | none above M7 | sign-off routing |
-| Static IR drop | 3% per rail | 2.50% VDD, 1.62% VSS (estimate) | 2.17% VDD, 1.63% VSS (estimate) | sign-off; stand-in for cvf_split |
-| SLVT share | at most 35% | 30.6% | 33.0% | `check_slvt` |
-| Worst path of each rank | 75% to 100% of the period | 91.1% to 94.3% | 89.1% to 95.4% | `check_stages` |
-| Sinks per flop of either pass | at most 24 | at most 23 | at most 23 | `check_fanout` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 841.75 ps | setup slack +7.3 ps | setup slack +1.0 ps | sign-off, run 37 |
+| Hold at FF (and SS) | met | +8.3 ps (FF), +29.1 ps (SS) | +8.5 ps (FF), +32.0 ps (SS) | sign-off, run 37 |
+| Mode shift, 100 MHz | met | setup +904 ps, hold +8.3 ps | setup +774 ps, hold +8.5 ps | sign-off, run 37 |
+| Port budgets (337, 379 ps, APB 5 ns) | met | met, port skew at most 13.9 ps (FF) | met, port skew at most 8.3 ps (FF) | sign-off, run 37 |
+| Result rate | at least 1,768 per 1,000 cycles | 3,409 | 3,409 | testbench workload, run 37 |
+| Placed cells | about 50,000 | 58,500 | 54,590 | sign-off, run 37 |
+| Outline | 4:1, north/south/west pins | 354.24 x 88.56 um, kept by the ECO | 311.04 x 77.76 um | sign-off and `check_floorplan`, run 37 |
+| Die area (goal) | at most 24,600 um2 | 31,371.5 um2 (open) | 24,186.5 um2 | sign-off, run 37 |
+| Starting utilization | 53% | 42.4% of the core (missed) | 55.4% | synthesis and `check_floorplan`, run 37 |
+| Signal layers | M1 to M7 | none above M7 | none above M7 | sign-off routing, run 37 |
+| Static IR drop | 3% per rail | 2.50% VDD, 1.62% VSS (estimate) | 2.17% VDD, 1.63% VSS (estimate) | sign-off, run 37 |
+| SLVT share | at most 35% | 30.6% | 33.0% | `check_slvt`, run 37 |
+| Worst path of each rank | 75% to 100% of the period | 91.1% to 94.3% | 89.1% to 95.4% | `check_stages`, run 37 |
+| Sinks per flop of either pass | at most 24 | at most 23 | at most 23 | `check_fanout`, run 37 |
 | Bank read to line write | at most 9 cycles | 6 at four lanes | 6 at four lanes | RTL assertion, every run |
 | Line read to output register | at most 10 cycles | 6 at four lanes | 6 at four lanes | RTL assertion, every run |
-| Clock skew / insertion (plan) | 30 ps / 300 ps | 25.3 ps / 293.4 ps | 25.8 ps / 274.4 ps | `check_clock` |
-| Clock-path transition | 84 ps | 73.1 ps clk, 40.3 ps pclk (SS) | 65.3 ps clk, 40.3 ps pclk (SS) | `check_clock_slew` |
-| DRC, LVS | clean | clean (stock rule classes only) | clean (stock rule classes only) | sign-off |
-| Coverage, mutants | 90%; 85% and 70% | 99.8% lines, 99.4% branches; 93.3% and 100% | 99.8% lines, 99.4% branches; 93.3% and 100% | sign-off |
-| Power | none set | 62.9 mW on the workload (estimate) | 69.1 mW on the workload (estimate) | sign-off; stand-in for cvf_split |
+| Clock skew / insertion (plan) | 30 ps / 300 ps | 25.3 ps / 293.4 ps | 25.8 ps / 274.4 ps | `check_clock`, run 37 |
+| Clock-path transition | 84 ps | 73.1 ps clk, 40.3 ps pclk (SS) | 65.3 ps clk, 40.3 ps pclk (SS) | `check_clock_slew`, run 37 |
+| DRC, LVS | clean | clean (stock rule classes only) | clean (stock rule classes only) | sign-off, run 37 |
+| Coverage, mutants | 90%; 85% and 70% | 99.8% lines, 99.4% branches; 93.3% and 100% | 99.8% lines, 99.4% branches; 93.3% and 100% | sign-off, run 37 |
+| Power | none set | 62.9 mW on the workload (estimate) | 69.1 mW on the workload (estimate) | sign-off, run 37 |
 
-The split costs power: the limits add 2.0 mW for each fakeram_256x64 and
-3.5 mW for each fakeram_256x128, 16.0 mW for the derivative's eight macros
-against 15.0 mW for the six of `cvf`, and with the macros' own Liberty
-power sign-off reads 42.9 against 35.3 mW of macro power, 6.2 mW more on
-the whole block. Its IR drop on VDD is lower (2.17% against 2.50%), because
-its assumed M8 straps lie inside the core (integration notes, section 10.4).
-The derivative's setup margin at SS is thin, 1.0 ps.
+The split costs power. The limits give 2.0 mW for each fakeram_256x64 and,
+for `cvf`, 3.5 mW for each fakeram_256x128, so 16.0 mW for the
+derivative's eight macros against 15.0 mW for the six of `cvf`. With the
+macros' own Liberty power, sign-off reads 42.9 against 35.3 mW of macro
+power, 6.2 mW more on the whole block. The derivative's IR drop on VDD is
+lower (2.17% against 2.50%), because its assumed M8 straps lie inside the
+core (integration notes, section 10.4).
 
-The die-area goal of `cvf` stands in `signoff/pending` with its figure and
-cause. The bank (16.72 x 84.0 um) stands upright, so every 4:1 die that
+The bank of `cvf` (16.72 x 84.0 um) stands upright, so every 4:1 die that
 holds it has a core at least 84.24 um tall, and the RTL's cells and macros
 then start at about 42% at best. Turning the bank is ruled out by the fixed
 gate direction of the FinFET process and by its M4 pins, and the design is
-not padded (specification, section 11.1). Up to release 1.2 this README
-gave 91.3% to 93.8% for the ranks of `cvf`, which were release 1.1's
-figures; `check_stages` reads 91.1% to 94.3% on its final layout.
+not padded (specification, section 11.1).
 
 The blocks are flat, so there is no flat timing across a hierarchy to run.
 ASAP7 has no antenna rules, so the antenna check has nothing to judge.
 Other open points:
 
+* The derivative's setup margin at SS is thin: 1.0 ps. The worst rank is
+  pass 2 rank A, from `u_line1.u_macro/rd_out`, at 95.4% of the period.
+* Hold at FF has 8.3 ps (`cvf`) and 8.5 ps (`cvf_split`) of margin, and the
+  design relies on the fakeram holding its read data while not enabled
+  (`doc/integration.rst`).
 * The proof of the arithmetic (specification, section 1.4) leaves only
   ring algebra: the sum of the proved row equalities and, for the
   requantizer, the distributive law. The rows, counter levels, registers
@@ -110,18 +111,56 @@ Other open points:
   tests/tests.mk bench-long`) takes both counts past 2^26. At the sign-off's
   default mutant seed the bench passes the bars; at seed 3 it catches 25 of
   30, one under the bar (`runs/r18_release_1_2.rst`, section 6).
-* The four-state run of test `regs` reads STATUS as unknown after power-on,
-  because the testbench's power-on `rst_n` (five clk edges) is shorter than
-  the interface specification's minimum of 4 clk and 2 pclk cycles
-  (`runs/r19_release_1_3.rst`, section 4). The testbench is locked for
-  this release. The line SRAM wrapper's assertion `a_no_meet` is not gated
-  by reset and fired at 0 ns in 2 of 8 runs from a random start state.
-* Hold at FF has 8.3 ps (`cvf`) and 8.5 ps (`cvf_split`) of margin, and the
-  design relies on the fakeram holding its read data while not enabled
-  (`doc/integration.rst`).
+* From some random start states in sign-off's simulator, the checks of the
+  saturation count fire before any reset, since their gate starts at a
+  random value, and one step of test `resets` sees `res_valid` high while
+  both resets are low (`runs/r20_release_1_4.rst`, section 6). The
+  sign-off's runs pass.
+* The project's simulator exceeds the bench's CPU budget of 40 s on a
+  loaded machine; sign-off's simulator takes about 17 s.
 * The crossing of the saturation counts assumes a pclk period below about
   360 clk periods, and `rst_n` lasts two pclk cycles at least
   (`doc/interface.rst`, section 6.1).
+
+## Release 1.4
+
+Release 1.4 is commit `ef57448` (`runs/r20_release_1_4.rst`). It changes no
+layout.
+
+* `signoff/cvf_split.toml` includes the derivative's own limits,
+  `signoff/cvf_split.limits.toml`, which equal those of `cvf` but give the
+  macro power of fakeram_256x64 alone (2.0 mW each, 16.0 mW for the
+  eight). Sign-off's power and IR checks now run on the derivative.
+* Every power-on and reset pulse of the testbench lasts at least the
+  interface minimum of its reset, and the tests at the minimum pulse at
+  it. All twelve tests now pass in four states, where eleven failed.
+* The collision check of the SRAM wrappers judges only edges after the
+  core's reset has been applied and released. The netlists are unchanged,
+  and two planted faults show the check still firing.
+* `doc/design_review.rst`, section 7, lists the three cases.
+
+From a fresh clone of `ef57448` with an empty build folder (run 37):
+
+* `make signoff SIGNOFF_FLAGS=--record` rebuilt the final DEFs of
+  release 1.1 (sha256 3df5a2bca214), release 1.2 (41713bdaa436) and
+  `cvf_split` (4df05447ba6c) byte for byte. `cvf_split` gave SIGNOFF PASS
+  (30 passed) and renewed `runs/signoff.csv`. The sign-off of `cvf` first
+  failed its faults check on a full disk; run again in the same clone
+  after space was freed, it gave SIGNOFF OPEN (30 passed, the die-area
+  goal open). Every project check passed on both levels.
+* `make handoff` wrote every view of both levels, equal to the committed
+  ones. `make read-views` passed every step, with the largest gap to the
+  layout 1.02 ps at SS and 0.48 ps at FF on `cvf` and 0.52 ps and 0.42 ps
+  on `cvf_split`, and `make read-views-fails` failed on each damaged input
+  on both levels.
+* `signoff run signoff/cvf_split.toml --release` gave SIGNOFF PASS (31
+  passed, the lock and the record among them). `signoff run
+  signoff/cvf.toml --release` gave SIGNOFF FAIL (31 passed) with only the
+  die-area goal failed.
+
+Releases 1.1 to 1.3 stay buildable: `make` rebuilds release 1.1 from its
+commit, and the layouts of releases 1.2 and 1.3 come back byte for byte
+from this checkout.
 
 ## Release 1.3
 
@@ -158,9 +197,6 @@ From a fresh clone of `3a009da` with an empty build folder (run 35):
   open) and `cvf_split` SIGNOFF OPEN (28 passed, power and IR open as tool
   rows), both renewed `runs/signoff.csv`, and every project check passed
   on both levels.
-* `make LEVEL=cvf_split power-standin` passed power and IR (69.07 mW,
-  2.17% VDD, 1.63% VSS), and `power-standin-fails` failed at an IR limit
-  of 1%.
 * `make handoff` wrote every view of both levels, equal to the committed
   ones. `make read-views` passed every step: the largest gap to the layout
   was 1.02 ps at SS and 0.48 ps at FF on `cvf`, and 0.52 ps and 0.42 ps on
@@ -319,6 +355,11 @@ Release 1.3 adds one RTL file, the derivative's bank wrapper
 derivative's synthesis gives 47,833 cells and 8,163 registers, with
 6,871.4 um2 of standard cells and 5,617.9 um2 of macros.
 
+Release 1.4 changes the three SRAM wrappers, which take the core's
+synchronized reset for their collision check, and their instances in
+`rtl/cvf.sv` (commit `bbe2db4`). Synthesis removes the check's flag, and
+both levels' netlists are byte for byte those of release 1.3.
+
 ## Building and testing
 
 The test command is `make ci`. It runs, for `cvf` and then for
@@ -337,8 +378,7 @@ For each it runs `signoff run signoff/LEVEL.toml` and then the project's
 own checks (`scripts/checks.mk` and the floorplan check). `make handoff`,
 `make views`, `make read-views` and `make read-views-fails` also act on
 both levels, and `LEVEL=cvf` or `LEVEL=cvf_split` on the command line
-takes one. `make power-standin LEVEL=cvf_split` runs the power and IR
-checks that sign-off cannot run on the derivative. `make signoff` needs the
+takes one. `make signoff` needs the
 git history of the checkout. Build results go to `build/`, which may be a
 link to a cache folder. The layout runs at eight threads (`THREADS`), the
 count at which its runs repeat exactly.
@@ -364,7 +404,7 @@ from `$FLOW_HOME`.
 | `flow/` | layout scripts, one per stage; `flow/split/` the floorplan and settings of `cvf_split` |
 | `eco/` | the functional ECO of release 1.2: patch derivation and its stages |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations of both levels, the power stand-in, locked limits, open items |
+| `signoff/` | sign-off configurations of both levels, locked limits, open items |
 | `views/` | committed LEF abstract and SS and FF timing views of both modes (generated); `views/cvf_split/` those of the derivative |
 | `tools/` | everything that names the tools, with versions |
 | `doc/` | specification, interface, design review, integration notes |
