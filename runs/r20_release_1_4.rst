@@ -189,8 +189,14 @@ eight threads.
 A first ``.ci/run`` with an empty HOME, in a fresh clone of ef57448,
 failed in its step ``units`` on the same full disk (``No space left on
 device`` while compiling a unit bench), after the seven steps before it
-had passed. It was run again, in a fresh clone of the commit that adds
-this record.
+had passed. It was run again with an empty HOME, in a fresh clone of
+e8e9eb4, the commit that adds this record, and passed 14 of 14 steps in
+1,960 s:
+
+::
+
+    ci: 1956 s in all, 0 steps not run
+    ci: 14 passed, 0 failed
 
 6. Not run, weaknesses
 ======================

@@ -368,8 +368,8 @@ coverage, mutants), the flow from scratch through detailed placement with
 its placed-layout and floorplan checks and their failing inputs, the early
 sign-off run on the placed layout and the equivalence proof of the placed
 netlist, and once the arithmetic and unit checks. `.ci/run` installs what
-it needs and calls it; with an empty HOME it passed on `3a009da` (14 of 14
-steps, 1,516 s).
+it needs and calls it; with an empty HOME it passed on `e8e9eb4` (14 of 14
+steps, 1,960 s), the commit before the one that records this.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and the
 hand-off views, one after the other: for `cvf` the layout of release 1.1
