@@ -125,7 +125,8 @@ Other open points:
 ## Release 1.4
 
 Release 1.4 is commit `ef57448` (`runs/r20_release_1_4.rst`). It changes no
-layout.
+layout, and the commits after it change only the README, the run records
+and the recorded sign-off figures.
 
 * `signoff/cvf_split.toml` includes the derivative's own limits,
   `signoff/cvf_split.limits.toml`, which equal those of `cvf` but give the
