@@ -28,12 +28,13 @@ echo "$selected" | xargs -P "$jobs" -L 1 bash -c \
 # A run passes when BENCH PASS is its last line before the simulator's own
 # closing lines, nothing failed on the way and the program exited with 0.
 verdict() {
-    local log=$1 rc=$2 last
+    local log=$1 rc=$2 last error
     last=$(sed -E '/^- (.*: Verilog \$finish|S i m u l a t i o n)/,$d' "$log" \
            | grep -Ev '^(FIGURE |- |BENCH (NOTE|TRACE))|^\s*$' | tail -1)
-    if [ "$rc" != 0 ]; then echo "FAIL (exit $rc) $(grep -m1 -E '%(Error|Fatal)' "$log")"
+    error=$(grep -m1 -E '%(Error|Fatal)' "$log")
+    if [ "$rc" != 0 ]; then echo "FAIL (exit $rc) $error"
     elif grep -q 'BENCH FAIL' "$log"; then grep -m1 'BENCH FAIL' "$log"
-    elif grep -Eq '%(Error|Fatal)' "$log"; then grep -m1 -E '%(Error|Fatal)' "$log"
+    elif [ -n "$error" ]; then echo "$error"
     elif [ "$last" != "BENCH PASS" ]; then echo "FAIL (last line: $last)"
     else echo "PASS"
     fi
