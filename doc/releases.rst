@@ -1,0 +1,334 @@
+.. -----------------------------------------------------------------------------
+.. releases.rst    releases 1.0 to 1.4 and their runs
+.. -----------------------------------------------------------------------------
+
+===============
+Release history
+===============
+
+Bremen-CVF has had five releases. Release 1.0 is the layout of the flat
+block ``cvf``, and release 1.1 keeps that layout with new timing views.
+Release 1.2 adds the saturation counts SAT1 and SAT2 to it as a functional
+ECO, release 1.3 adds the derivative ``cvf_split``, and release 1.4 signs
+off the derivative. Every release was checked by ``make signoff`` in a fresh
+clone with an empty build folder and by a sign-off run with ``--release``.
+
+1. Releases
+===========
+
+The releases are listed below with the commit of each fresh clone, the run
+that built it and the run record that describes it.
+
+=======  ========  ===  ======  ====================================================
+Release  Clone of  Run  Record  Change
+=======  ========  ===  ======  ====================================================
+1.0      9a5fcdc   24   r15     layout of ``cvf``
+1.1      f8abb58   26   r17     timing views, layout of release 1.0
+1.2      fb56ca4   30   r18     saturation counts as a functional ECO
+1.3      3a009da   35   r19     derivative ``cvf_split``
+1.4      ef57448   37   r20     limits of ``cvf_split``, testbench resets,
+                                collision check after reset
+=======  ========  ===  ======  ====================================================
+
+The record run of each release is ``make signoff SIGNOFF_FLAGS=--record``.
+Its verdicts and counts of passed checks are given below, with the largest
+gap between the read-back views and the layout (``make read-views``) where
+the run recorded one.
+
+=======  ===  ===========  ============  ======  ================  =============
+Release  Run  Level        Verdict       Passed  Open              Gap SS, FF
+=======  ===  ===========  ============  ======  ================  =============
+1.0      24   cvf          SIGNOFF OPEN  29      die-area goal     .
+1.1      26   cvf          SIGNOFF OPEN  29      die-area goal     .
+1.2      30   cvf          SIGNOFF OPEN  30      die-area goal     1.02, 0.48 ps
+1.3      35   cvf          SIGNOFF OPEN  30      die-area goal     1.02, 0.48 ps
+1.3      35   cvf_split    SIGNOFF OPEN  28      power and IR      0.52, 0.42 ps
+1.4      37   cvf          SIGNOFF OPEN  30      die-area goal     1.02, 0.48 ps
+1.4      37   cvf_split    SIGNOFF PASS  30      none              0.52, 0.42 ps
+=======  ===  ===========  ============  ======  ================  =============
+
+The release run is ``signoff run signoff/LEVEL.toml --release`` in the same
+clone. Nothing may stay open at a release, so every item left open in the
+record run fails the release run. The results follow.
+
+=======  ===  ===========  ============  ======  ==================  =============
+Release  Run  Level        Verdict       Passed  Among those passed  Failed
+=======  ===  ===========  ============  ======  ==================  =============
+1.0      24   cvf          SIGNOFF FAIL  30      record              die-area goal
+1.1      26   cvf          SIGNOFF FAIL  30      lock, record        die-area goal
+1.2      30   cvf          SIGNOFF FAIL  31      lock, record        die-area goal
+1.3      35   cvf          SIGNOFF FAIL  31      lock, record        die-area goal
+1.3      35   cvf_split    SIGNOFF FAIL  29      record              power and IR
+1.4      37   cvf          SIGNOFF FAIL  31      lock, record        die-area goal
+1.4      37   cvf_split    SIGNOFF PASS  31      lock, record        none
+=======  ===  ===========  ============  ======  ==================  =============
+
+In run 37 the release run of ``cvf`` failed only the die-area goal.
+
+2. RTL freeze
+=============
+
+The RTL was frozen at commit ``ecd938c``. One change came after the freeze,
+from a review finding. The prefix adder that ``cvf_dot9`` and
+``cvf_requant`` each wrote out is now one module (``cvf_prefix_adder``),
+which gives the same netlist but for instance names.
+
+Release 1.2 changed the RTL for the saturation counts it adds (commits
+``f4b8ea8``, ``0964f03`` and ``c0a576b``). The change holds the new modules
+``cvf_sat_count``, ``cvf_sat_acc`` and ``cvf_saturation``, the saturation
+test's own copies of the shift in both passes, the carried lanes beside the
+spatial pass's token, and SAT1 and SAT2 in the register file.
+
+Release 1.3 adds one RTL file, the derivative's bank wrapper
+``rtl/split/cvf_bank_sram.sv`` (commit ``53dac11``), and changes none.
+
+Release 1.4 changes the three SRAM wrappers, which take the core's
+synchronized reset for their collision check, and their instances in
+``rtl/cvf.sv`` (commit ``bbe2db4``). Synthesis removes the check's flag, and
+the netlists of both levels are byte for byte those of release 1.3.
+
+Synthesis gave the figures below. The areas of the synthesis of release 1.2
+are not listed.
+
+==============================  ======  =========  ====================  ============
+RTL                             Cells   Registers  Standard cells (um2)  Macros (um2)
+==============================  ======  =========  ====================  ============
+``cvf`` at the freeze           45,003  7,839      6,523                 5,618
+``cvf``, release 1.2            47,744  8,163      .                     .
+``cvf_split``, release 1.3      47,833  8,163      6,871.4               5,617.9
+==============================  ======  =========  ====================  ============
+
+3. Release 1.0
+==============
+
+Release 1.0 is commit ``9a5fcdc`` (run record r15).
+
+3.1 Release run
+---------------
+
+Run 24 is the fresh clone of ``9a5fcdc`` with an empty build folder. Its
+record run renewed ``runs/signoff.csv``, and every project check passed.
+``make handoff`` wrote every hand-off view.
+
+3.2 Closed and open
+-------------------
+
+Release 1.0 closed the following items:
+
+* the plan's clock budgets
+* the clock-path transition limit
+* the shared prefix adder
+* the tree and adder proofs
+* a planted fault for each of the project's own checks
+* the committed abstract and timing views
+
+Two items stayed open. These are the die-area goal (31,371.5 um2 against
+24,600 um2, set by the bank height) and the surviving frame-count mutant.
+
+3.3 Later commits
+-----------------
+
+The commits after ``9a5fcdc`` change only run records, documents, one
+comment, the recorded sign-off figures, the arithmetic checks and the way
+the project's checks open a layout, which gives the same figures. The
+arithmetic checks gained the sum of the Booth rows and run in CI.
+
+4. Release 1.1
+==============
+
+Release 1.1 is commit ``f8abb58`` (run record r17). It keeps the layout of
+release 1.0 and changes its timing views and records. It stays buildable
+from that commit, from which release 1.2 rebuilds it as the start of its
+ECO.
+
+4.1 Changes
+-----------
+
+Release 1.1 changed the following since release 1.0.
+
+* Every arc of the timing views holds the block's own derate, and the top
+  sets none on the instance (integration notes, section 1). The writer
+  gives the clock-to-output and clock tree arcs without derate, so they are
+  scaled by the derated over underated arrival measured on the layout
+  (1.05 late, 0.95 early).
+* The resets have recovery and removal arcs with the clock latency inside.
+* Mode shift has timing views of its own (``cvf_shift_SS.lib``,
+  ``cvf_shift_FF.lib``), committed and compared by the sign-off.
+* ``make read-views`` times the top with no derate, in both modes at both
+  corners, resets included, and again in mode func with 20 fF on every
+  output and 40 ps at every input. Every port lies within -1.18 and
+  +0.13 ps of the layout's slack. The views of release 1.0 read up to
+  24.02 ps optimistic and fail with 176 misses a corner.
+* ``check_clock`` decides a missing tree by structure instead of a load
+  count.
+* The run table names the RTL and flow commits of every run.
+* The frame-count mutant had a second attempt (run record r16).
+
+4.2 Release run
+---------------
+
+Run 26 is the fresh clone of ``f8abb58`` with an empty build folder. Its
+record run did not compare the record and gave the figures of run 24, and
+every project check passed. The final DEF equals that of run 24 byte for
+byte. ``make handoff`` wrote every view, and ``make read-views`` and
+``make read-views-fails`` passed.
+
+4.3 Open items
+--------------
+
+The two items open at release 1.0 stayed open. These are the die-area goal
+and the frame-count mutant, whose catching run takes 72 s against the
+bench's 40 s.
+
+4.4 Later commits
+-----------------
+
+The commits after ``f8abb58`` up to ``2b500e4`` change the README and the
+run records. They also share repeated code of the read-back, its damaged
+views and ``check_clock``, which give the same results.
+
+5. Release 1.2
+==============
+
+Release 1.2 is the functional ECO of run record r18. Its inputs are kept
+as follows. ``make`` rebuilds the layout of release 1.1 from that release's
+commit ``f8abb58``, read from git (``git archive``), whose RTL and scripts
+stay as they were, and checks that its final DEF comes back byte for byte.
+The RTL of the checkout is synthesized, ``eco/derive.py`` takes the patch
+from that netlist, and the stages of ``eco/`` place, clock, chain, repair
+and route it on the rebuilt layout.
+
+5.1 Changes
+-----------
+
+Release 1.2 made the following changes.
+
+* SAT1 and SAT2 count, per frame, the pass-1 and pass-2 entries whose
+  rounded value lies outside -128..127 before the clamp. They are checked
+  against the model in the testbench's twelve runs, and their counter and
+  test are proved formally in CI.
+* The patch adds 5,396 cells and 324 flops, routes 6,733 nets again, swaps
+  the threshold flavour of 90 start cells and moves none.
+* The sign-off's ``[frozen]`` check keeps ports, placement, pins, pin order
+  and outline, and its equivalence check proves the patched netlist equal
+  to the resynthesized RTL.
+* Every target that release 1.1 meets is met again, and the hand-off views
+  were rewritten and read back.
+* A review of the changed specification gave six findings, among them the
+  longer ``rst_n`` (design review, section 5).
+
+5.2 Release run
+---------------
+
+Run 30 is the fresh clone of ``fb56ca4`` with an empty build folder. Its
+record run rebuilt the layout of release 1.1 with its final DEF unchanged
+and laid the patch on it with the final DEF of runs 28 and 29. It renewed
+``runs/signoff.csv``, and every project check passed. ``make handoff`` wrote
+every view, equal to the committed ones, ``make read-views`` passed every
+step, and ``make read-views-fails`` failed on each damaged input.
+
+5.3 Later commits
+-----------------
+
+Commit ``cd8099d``, after run 30, adds test frames that catch one of the
+mutants that survived run 30. The later commits change documents and run
+records.
+
+6. Release 1.3
+==============
+
+Release 1.3 is the derivative of run record r19. Only the bank wrapper
+differs (``rtl/split/cvf_bank_sram.sv``, chosen by ``rtl/files_split.f``).
+``make LEVEL=cvf_split`` lays it out from scratch in ``build/cvf_split``
+with its own floorplan (``flow/split/``) and the stage scripts of ``cvf``.
+``signoff/cvf_split.toml`` signs it off with the specification's limits,
+the testbench and cases of ``cvf``, and IR sources at its own assumed M8
+straps (``signoff/cvf_split.power.toml``, generated by ``make power-sources
+LEVEL=cvf_split``).
+
+6.1 Changes
+-----------
+
+Release 1.3 made the following changes.
+
+* The die of 311.04 x 77.76 um (272 rows) is the largest 4:1 die of a
+  multiple of eight rows within the die-area goal. Its eight macros stand
+  flush with the core's top or bottom edge on the 0.048 um grid of the M4
+  pins, with the halves of each bank in staggered columns. No macro stands
+  within 8.64 um in front of another's pins (``check_floorplan``).
+* A review of the derivative's specification gave four findings besides
+  the three cases that it had to answer (design review, section 6).
+* The timing views of both levels are now written with gate inputs timed
+  one by one, as sign-off times them (Tools, section 3, in ``tools/``). Those of
+  ``cvf`` changed and were read back with the same result as before.
+* CI adds the derivative's function checks, flow through placement,
+  floorplan and placed checks, early sign-off and equivalence.
+
+6.2 Release run
+---------------
+
+Run 35 is the fresh clone of ``3a009da`` with an empty build folder. Its
+record run took 46 minutes for both levels. It rebuilt the layout of
+release 1.1 with its final DEF unchanged, the ECO of release 1.2 with its
+final DEF unchanged (sha256 41713bdaa436), and the derivative with the
+final DEF of the working checkout (sha256 4df05447ba6c). The power and IR
+checks of ``cvf_split`` stayed open as tool rows. The figures of both
+levels renewed ``runs/signoff.csv``, and every project check passed on
+both levels.
+
+``make handoff`` wrote every view of both levels, equal to the committed
+ones. ``make read-views`` passed every step, and ``make read-views-fails``
+failed on each damaged input on both levels.
+
+6.3 Later commits
+-----------------
+
+The commits after ``3a009da`` change documents, run records, the reasons in
+``signoff/pending`` and the recorded figures. Three refactors follow:
+
+* the die, tap and pin set-up that both floorplans share moved into
+  ``flow/outline.tcl``
+* each column of the derivative's floorplan became one list entry
+* the levels' build folders and file lists moved into ``levels.mk``
+
+Both floorplans still write the same DEF, and ``make -n`` gives the same
+commands.
+
+7. Release 1.4
+==============
+
+Release 1.4 is commit ``ef57448`` (run record r20). It changes no layout,
+and the commits after it change only the README, the run records and the
+recorded sign-off figures.
+
+7.1 Changes
+-----------
+
+Release 1.4 made the following changes.
+
+* ``signoff/cvf_split.toml`` includes the derivative's own limits,
+  ``signoff/cvf_split.limits.toml``. These equal the limits of ``cvf`` but
+  give the macro power of fakeram_256x64 alone (2.0 mW each, 16.0 mW for
+  the eight). Sign-off's power and IR checks now run on the derivative.
+* Every power-on and reset pulse of the testbench lasts at least the
+  interface minimum of its reset, and the tests at the minimum pulse at
+  it. All twelve tests now pass in four states, where eleven failed.
+* The collision check of the SRAM wrappers judges only edges after the
+  core's reset has been applied and released. The netlists are unchanged,
+  and two planted faults show the check still firing.
+* The design review lists the three cases in its section 7.
+
+7.2 Release run
+---------------
+
+Run 37 is the fresh clone of ``ef57448`` with an empty build folder. Its
+record run rebuilt the final DEFs of release 1.1 (sha256 3df5a2bca214),
+release 1.2 (41713bdaa436) and ``cvf_split`` (4df05447ba6c) byte for byte.
+The figures of ``cvf_split`` renewed ``runs/signoff.csv``. The sign-off of
+``cvf`` first failed its faults check on a full disk. After space was
+freed, it was run again in the same clone and gave the verdict of
+section 1. Every project check passed on both levels.
+
+``make handoff`` wrote every view of both levels, equal to the committed
+ones. ``make read-views`` passed every step, and ``make read-views-fails``
+failed on each damaged input on both levels.
