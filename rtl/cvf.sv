@@ -82,6 +82,22 @@ module cvf
     .sync_rst_n  (presetn_sync)
   );
 
+  // Check enable
+  // The start state is arbitrary, so the RTL checks judge an edge only once
+  // the core reset has been applied and released. Only checks read the flag,
+  // so synthesis removes it.
+  logic reset_seen;
+  logic check_en;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!core_rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  assign check_en = reset_seen & core_rst_n;
+
   // Scan chains are stitched in the layout.
   logic unused_scan_in;
 
@@ -133,6 +149,7 @@ module cvf
   // ---------------------------------------------------------------------------
 
   logic [1:0]   bank_write_en;
+  logic [1:0]   bank_write_next;
   logic [7:0]   bank_write_addr;
   logic [127:0] bank_write_data;
   logic         row_valid;
@@ -145,6 +162,7 @@ module cvf
   logic         row_take;
   logic [1:0]   bank_release;
   logic [1:0]   bank_read_en;
+  logic [1:0]   bank_read_next;
   logic [7:0]   bank_read_addr;
   logic [127:0] bank_a_data;
   logic [127:0] bank_b_data;
@@ -161,6 +179,7 @@ module cvf
     .cfg_live        (cfg_live),
     .cfg_valid       (cfg_valid),
     .bank_write_en   (bank_write_en),
+    .bank_write_next (bank_write_next),
     .bank_write_addr (bank_write_addr),
     .bank_write_data (bank_write_data),
     .row_valid       (row_valid),
@@ -177,25 +196,31 @@ module cvf
   );
 
   cvf_bank_sram u_bank_a (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .write_en   (bank_write_en[0]),
-    .write_addr (bank_write_addr),
-    .write_data (bank_write_data),
-    .read_en    (bank_read_en[0]),
-    .read_addr  (bank_read_addr),
-    .read_data  (bank_a_data)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .check_en    (check_en),
+    .access_next (bank_write_next[0] | bank_read_next[0]),
+    .write_en    (bank_write_en[0]),
+    .write_addr  (bank_write_addr),
+    .write_data  (bank_write_data),
+    .read_en     (bank_read_en[0]),
+    .read_addr   (bank_read_addr),
+    .read_data   (bank_a_data)
   );
 
   cvf_bank_sram u_bank_b (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .write_en   (bank_write_en[1]),
-    .write_addr (bank_write_addr),
-    .write_data (bank_write_data),
-    .read_en    (bank_read_en[1]),
-    .read_addr  (bank_read_addr),
-    .read_data  (bank_b_data)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .check_en    (check_en),
+    .access_next (bank_write_next[1] | bank_read_next[1]),
+    .write_en    (bank_write_en[1]),
+    .write_addr  (bank_write_addr),
+    .write_data  (bank_write_data),
+    .read_en     (bank_read_en[1]),
+    .read_addr   (bank_read_addr),
+    .read_data   (bank_b_data)
   );
 
   // ---------------------------------------------------------------------------
@@ -269,6 +294,7 @@ module cvf
   logic [SCALE_BITS-1:0]        p2_scale;
   logic [SHIFT2_BITS-1:0]       p2_shift;
   logic [3:0]                   line_read_en;
+  logic [3:0]                   line_read_next;
   logic [7:0]                   line_read_addr;
   logic [31:0]                  stamp;
   logic [3:0]                   pass1_line;
@@ -290,6 +316,7 @@ module cvf
     .row_take       (row_take),
     .bank_release   (bank_release),
     .bank_read_en   (bank_read_en),
+    .bank_read_next (bank_read_next),
     .bank_read_addr (bank_read_addr),
     .p1_valid       (p1_valid),
     .p1_cycle       (p1_cycle),
@@ -316,6 +343,7 @@ module cvf
     .p2_scale       (p2_scale),
     .p2_shift       (p2_shift),
     .line_read_en   (line_read_en),
+    .line_read_next (line_read_next),
     .line_read_addr (line_read_addr),
     .busy           (sequencer_busy),
     .draining_first (draining_first),
@@ -334,6 +362,7 @@ module cvf
   cvf_range_t [LANES-1:0]          disp_range;
   logic                            disp_entry_valid;
   logic [3:0]                      line_write_en;
+  logic [3:0]                      line_write_next;
   logic [7:0]                      line_write_addr;
   logic [63:0]                     line_write_data;
 
@@ -387,6 +416,7 @@ module cvf
     .p1_write_line   (p1_write_line),
     .result          (disp_result),
     .line_write_en   (line_write_en),
+    .line_write_next (line_write_next),
     .line_write_addr (line_write_addr),
     .line_write_data (line_write_data),
     .entry_valid     (disp_entry_valid),
@@ -401,47 +431,59 @@ module cvf
   logic [3:0][63:0] line_read_data;
 
   cvf_line_sram u_line0 (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .write_en   (line_write_en[0]),
-    .write_addr (line_write_addr),
-    .write_data (line_write_data),
-    .read_en    (line_read_en[0]),
-    .read_addr  (line_read_addr),
-    .read_data  (line_read_data[0])
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .check_en    (check_en),
+    .access_next (line_write_next[0] | line_read_next[0]),
+    .write_en    (line_write_en[0]),
+    .write_addr  (line_write_addr),
+    .write_data  (line_write_data),
+    .read_en     (line_read_en[0]),
+    .read_addr   (line_read_addr),
+    .read_data   (line_read_data[0])
   );
 
   cvf_line_sram u_line1 (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .write_en   (line_write_en[1]),
-    .write_addr (line_write_addr),
-    .write_data (line_write_data),
-    .read_en    (line_read_en[1]),
-    .read_addr  (line_read_addr),
-    .read_data  (line_read_data[1])
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .check_en    (check_en),
+    .access_next (line_write_next[1] | line_read_next[1]),
+    .write_en    (line_write_en[1]),
+    .write_addr  (line_write_addr),
+    .write_data  (line_write_data),
+    .read_en     (line_read_en[1]),
+    .read_addr   (line_read_addr),
+    .read_data   (line_read_data[1])
   );
 
   cvf_line_sram u_line2 (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .write_en   (line_write_en[2]),
-    .write_addr (line_write_addr),
-    .write_data (line_write_data),
-    .read_en    (line_read_en[2]),
-    .read_addr  (line_read_addr),
-    .read_data  (line_read_data[2])
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .check_en    (check_en),
+    .access_next (line_write_next[2] | line_read_next[2]),
+    .write_en    (line_write_en[2]),
+    .write_addr  (line_write_addr),
+    .write_data  (line_write_data),
+    .read_en     (line_read_en[2]),
+    .read_addr   (line_read_addr),
+    .read_data   (line_read_data[2])
   );
 
   cvf_line_sram u_line3 (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .write_en   (line_write_en[3]),
-    .write_addr (line_write_addr),
-    .write_data (line_write_data),
-    .read_en    (line_read_en[3]),
-    .read_addr  (line_read_addr),
-    .read_data  (line_read_data[3])
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .check_en    (check_en),
+    .access_next (line_write_next[3] | line_read_next[3]),
+    .write_en    (line_write_en[3]),
+    .write_addr  (line_write_addr),
+    .write_data  (line_write_data),
+    .read_en     (line_read_en[3]),
+    .read_addr   (line_read_addr),
+    .read_data   (line_read_data[3])
   );
 
   // ---------------------------------------------------------------------------
@@ -494,6 +536,7 @@ module cvf
   cvf_out_pack u_pack (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .check_en     (check_en),
     .scan_en      (scan_en),
     .advance      (advance[PACK_BASE]),
     .result       (spatial_result),
@@ -524,6 +567,7 @@ module cvf
   cvf_sat_count u_sat (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .check_en          (check_en),
     .p1_entry_valid    (disp_entry_valid),
     .p1_range          (disp_range),
     .p1_draining_first (draining_first),

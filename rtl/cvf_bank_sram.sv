@@ -7,6 +7,9 @@ module cvf_bank_sram
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         check_en,
+  input  logic         access_next,
   input  logic         write_en,
   input  logic [7:0]   write_addr,
   input  logic [127:0] write_data,
@@ -19,8 +22,25 @@ module cvf_bank_sram
 
   assign address = write_en ? write_addr : read_addr;
 
+  // Macro clock gate
+  // The enable flop holds access_next, which covers every cycle of a read or
+  // write one cycle ahead. Reset keeps the gate open.
+  logic clock_en_q;
+  logic macro_clk;
+
+  always_ff @(posedge clk) begin
+    clock_en_q <= access_next | ~rst_n;
+  end
+
+  cvf_clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (clock_en_q),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (write_en | read_en),
     .we_in   (write_en),
     .addr_in (address),
@@ -28,23 +48,14 @@ module cvf_bank_sram
     .rd_out  (read_data)
   );
 
-  // Single port
-  // The check starts once the core's reset has been applied and released,
-  // since the start state is arbitrary. Only the check reads reset_seen, so
-  // synthesis removes it.
-  logic reset_seen;
-
-  initial reset_seen = 1'b0;
-
-  always @(posedge clk) begin
-    if (!rst_n)
-      reset_seen <= 1'b1;
-  end
-
+  // Checks
   always_ff @(posedge clk) begin
-    if (reset_seen && rst_n)
+    if (check_en) begin
       a_no_meet: assert ((write_en & read_en) !== 1'b1)
         else $error("bank written and read in one cycle");
+      a_clock_en: assert (((write_en | read_en) & ~clock_en_q) !== 1'b1)
+        else $error("bank accessed with its clock gated");
+    end
   end
 
 endmodule

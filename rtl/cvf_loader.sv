@@ -19,6 +19,7 @@ module cvf_loader
   input  logic              cfg_valid,
 
   output logic [1:0]        bank_write_en,
+  output logic [1:0]        bank_write_next,
   output logic [7:0]        bank_write_addr,
   output logic [127:0]      bank_write_data,
 
@@ -423,6 +424,19 @@ module cvf_loader
   assign row_first = meta_first[head_meta_q[0]];
   assign row_last  = meta_last[head_meta_q[0]];
   assign row_cfg   = copy_a_q;
+
+  // Banks that can be written at the next edge, for the macro clock gates.
+  // A beat is written from the skid buffer, from the input register when
+  // vol_ready was high, or as padding, and only into a free bank, so this
+  // covers every write without using a port input.
+  logic write_bank_next;
+  logic write_next;
+
+  assign write_bank_next = write_bank_q ^ row_done;
+  assign write_next      = vol_ready | (skid_count_next != 2'd0) | padding_next;
+
+  assign bank_write_next = {write_next & write_bank_next & ~bank_busy_next[1],
+                            write_next & ~write_bank_next & ~bank_busy_next[0]};
 
   // ---------------------------------------------------------------------------
   // Ready, errors and busy

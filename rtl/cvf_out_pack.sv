@@ -7,6 +7,7 @@ module cvf_out_pack
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  check_en,
   input  logic                  scan_en,
 
   input  logic                  advance,
@@ -305,24 +306,23 @@ module cvf_out_pack
   // Checks
   // ---------------------------------------------------------------------------
 
-  // The checks look only from the second edge after reset, so the first
-  // edge, where a random start state meets a reset synchronizer not yet
-  // cleared, is never judged.
+  // The checks look only from the second edge after a reset, and never
+  // before the first one, since the start state is arbitrary.
   logic checks_armed_q;
 
   always_ff @(posedge clk) begin
     checks_armed_q <= rst_n;
   end
 
-  a_fifo_overflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed_q)
+  a_fifo_overflow: assert property (@(posedge clk) disable iff (!check_en || !checks_armed_q)
     fifo_total <= 5'(FIFO_DEPTH))
     else $error("result skid FIFO overflow");
 
-  a_frame_done: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed_q)
+  a_frame_done: assert property (@(posedge clk) disable iff (!check_en || !checks_armed_q)
     frame_done == $past(res_valid && res_ready && res_last))
     else $error("frame_done does not follow the res_last transfer");
 
-  a_result_held: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed_q)
+  a_result_held: assert property (@(posedge clk) disable iff (!check_en || !checks_armed_q)
     !$past(res_valid && !res_ready)
     || (res_valid && res_data == $past(res_data) && res_keep == $past(res_keep)
         && res_start == $past(res_start) && res_last == $past(res_last)))

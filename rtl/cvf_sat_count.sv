@@ -17,6 +17,7 @@ module cvf_sat_count
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   check_en,
 
   // Pass 1: the lanes' range terms, valid where a valid token leaves rank A,
   // and the first drain period of the sequencer
@@ -159,7 +160,8 @@ module cvf_sat_count
   // the next frame reaches the stream between a frame's last token and its
   // frame_done, no pass-1 token passes rank A around the close of a pass-1
   // count, and each frame_done publishes one closed pass-1 count. The checks
-  // look only from the second edge after reset.
+  // look only from the second edge after a reset, and never before the
+  // first one, since the start state is arbitrary.
   logic checks_armed_q;
   logic p2_open_q;
   logic p1_entry_q;
@@ -178,19 +180,19 @@ module cvf_sat_count
     end
   end
 
-  a_sat_p2_order: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed_q)
+  a_sat_p2_order: assert property (@(posedge clk) disable iff (!check_en || !checks_armed_q)
     !p2_open_q |-> p2_carried == '0)
     else $error("pass-2 entry of the next frame taken before frame_done");
 
-  a_sat_p1_quiet: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed_q)
+  a_sat_p1_quiet: assert property (@(posedge clk) disable iff (!check_en || !checks_armed_q)
     p1_close |-> !p1_entry_valid && !p1_entry_q)
     else $error("pass-1 token passed rank A at the close of a pass-1 count");
 
-  a_sat_p1_held: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed_q)
+  a_sat_p1_held: assert property (@(posedge clk) disable iff (!check_en || !checks_armed_q)
     p1_close |-> !p1_held_q)
     else $error("pass-1 count closed again before the frame's last beat");
 
-  a_sat_done: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed_q)
+  a_sat_done: assert property (@(posedge clk) disable iff (!check_en || !checks_armed_q)
     frame_done |-> p1_held_q && !p1_close)
     else $error("frame_done without a closed pass-1 count");
 

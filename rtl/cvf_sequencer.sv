@@ -23,6 +23,7 @@ module cvf_sequencer
   output logic [1:0]                 bank_release,
 
   output logic [1:0]                 bank_read_en,
+  output logic [1:0]                 bank_read_next,
   output logic [7:0]                 bank_read_addr,
 
   output logic                       p1_valid,
@@ -52,6 +53,7 @@ module cvf_sequencer
   output logic [SHIFT2_BITS-1:0]     p2_shift,
 
   output logic [3:0]                 line_read_en,
+  output logic [3:0]                 line_read_next,
   output logic [7:0]                 line_read_addr,
 
   output logic                       busy,
@@ -570,6 +572,20 @@ module cvf_sequencer
 
   assign bank_read_en = bank_read_q & advance[SINK_BANK_READ +: 2];
   assign line_read_en = line_read_q & advance[SINK_LINE_READ +: 4];
+
+  // Reads that can come at the next edge, for the macro clock gates. The
+  // token registers load only while the state clock runs.
+  logic [3:0] line_read_load;
+
+  always_comb begin
+    for (int line = 0; line < 4; line++) begin
+      line_read_load[line] = p2_read & (line_q != 2'(line));
+    end
+  end
+
+  assign bank_read_next = advance[SINK_STATE] ? {read_valid & read_bank, read_valid & ~read_bank}
+                                              : bank_read_q;
+  assign line_read_next = advance[SINK_STATE] ? line_read_load : line_read_q;
 
   // ---------------------------------------------------------------------------
   // Step weights

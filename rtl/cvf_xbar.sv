@@ -21,6 +21,7 @@ module cvf_xbar
   input  logic [LANES-1:0][7:0]              result,
 
   output logic [3:0]                         line_write_en,
+  output logic [3:0]                         line_write_next,
   output logic [7:0]                         line_write_addr,
   output logic [63:0]                        line_write_data,
 
@@ -169,6 +170,10 @@ module cvf_xbar
   end
 
   assign line_write_en   = {4{write_b_q & advance[SINK_WRITE]}} & line_b_q;
+
+  // Lines that can be written at the next edge, for the macro clock gates
+  assign line_write_next = advance[SINK_TOKEN] ? {4{write_a_q}} & line_a_q
+                                               : {4{write_b_q}} & line_b_q;
   assign line_write_addr = addr_b_q;
   assign line_write_data = merged;
 

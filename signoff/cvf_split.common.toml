@@ -215,6 +215,12 @@ says    = "XPROP FAIL"
 patch   = "tests/faults/bank_collision.patch"
 fails   = "bench"
 
+# The bank clock enable without its skid buffer term, which the check of
+# the two-macro bank wrapper must report
+[[fault]]
+patch   = "tests/faults/clock_en_skid.patch"
+fails   = "bench"
+
 # The damage of check-floorplan-fails, planted as the placed layout
 [[fault]]
 name    = "floorplan_pin_side"
