@@ -8,7 +8,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 # The derivative cvf_split also has its own floorplan, views and sign-off
-# configuration, and is always laid out from scratch.
+# configuration.
 include levels.mk
 
 ifeq ($(LEVEL),cvf)
@@ -17,7 +17,6 @@ FLOORPLAN   := flow/floorplan.tcl
 else
 VIEWS_DIR   := views/cvf_split
 FLOORPLAN   := flow/split/floorplan.tcl
-LAYOUT      := scratch
 endif
 
 SIGNOFF     := signoff/$(LEVEL).toml
@@ -81,12 +80,7 @@ cts:       $(BUILD)/cts.odb
 route:     $(BUILD)/route.odb
 eco:       $(BUILD)/eco.odb
 
-# LAYOUT=scratch lays the RTL out by the stages below. Release 1.2 is the
-# default, LAYOUT=eco: the routed layout of release 1.1 with the functional
-# ECO of the saturation counts, which the next section builds.
-LAYOUT ?= eco
-
-ifeq ($(LAYOUT),scratch)
+# Both levels are laid out from the RTL by the stages below.
 
 $(BUILD)/floorplan.odb: $(BUILD)/synth/cvf.v $(FLOORPLAN) flow/outline.tcl flow/split/settings.tcl $(FLOW_COMMON) $(SDC)
 $(BUILD)/pdn.odb:       $(BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
@@ -109,72 +103,6 @@ $(BUILD)/scan.odb:
 $(BUILD)/%.odb:
 	@mkdir -p $(LOGS)
 	$(PNR) flow/$*.tcl 2>&1 | tee $(LOGS)/$*.log
-
-else
-
-# -----------------------------------------------------------------------------
-# Release 1.1 layout and the functional ECO
-# -----------------------------------------------------------------------------
-
-# The layout of release 1.1 is rebuilt from its commit, whose RTL and scripts
-# stay as they were, at the thread count it was built with, and must come
-# back byte for byte. The git history of the checkout is needed.
-BASE_COMMIT  := f8abb58a95af7aa77d1d028f085602953f2333df
-BASE_DEF_SUM := 3df5a2bca2146670207fb5d504783a8272932029e6bac790e4c8c17fb5dd334e
-BASE         := build/base
-BASE_FINAL   := $(BASE)/cvf/final
-
-$(BASE_FINAL)/cvf.def:
-	rm -rf $(BASE)/src
-	mkdir -p $(BASE)/src
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE)/src
-	MAKEFLAGS= $(MAKE) -C $(BASE)/src final BUILD=$(abspath $(BASE))/cvf THREADS=8 \
-	    > $(BASE)/make.log 2>&1 || { tail -20 $(BASE)/make.log; exit 1; }
-	echo "$(BASE_DEF_SUM)  $@" | sha256sum -c
-
-# The stages up to routing are those of release 1.1, for the checks that
-# read them.
-BASE_STAGES := floorplan pdn scan place stitch dplace cts route
-
-$(BASE_STAGES:%=$(BUILD)/%.odb): $(BUILD)/%.odb: $(BASE_FINAL)/cvf.def
-	@mkdir -p $(BUILD)
-	cp $(BASE)/cvf/$*.odb $(BASE)/cvf/$*.def $(BUILD)/
-
-$(BUILD)/base.odb: $(BASE_FINAL)/cvf.def
-	@mkdir -p $(BUILD)
-	cp $(BASE_FINAL)/cvf.odb $(BUILD)/base.odb
-	cp $(BASE_FINAL)/cvf.def $(BUILD)/base.def
-
-# The patch: every new register and the logic between it and what the layout
-# already holds, taken from the resynthesized netlist. The read data and error
-# flops of the APB slave change their next state and are patched by eco/patch.tcl.
-ECO_DIR  := $(BUILD)/eco
-ECO_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-            $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-ECO_TCL  := eco/common.tcl flow/chains.tcl $(FLOW_COMMON) $(SDC)
-
-$(ECO_DIR)/patch.txt: $(BUILD)/synth/cvf.v $(BASE_FINAL)/cvf.def eco/derive.py
-	@mkdir -p $(ECO_DIR) $(LOGS)
-	$(PYTHON_EXE) eco/derive.py $(BUILD)/synth/cvf.v $(BASE_FINAL)/cvf.v $(ECO_LEFS) \
-	    --changed 'u_regs.prdata*' 'u_regs.pslverr*' --out $@ 2>&1 | tee $(LOGS)/derive.log
-
-$(BUILD)/patch.odb: $(BUILD)/base.odb $(ECO_DIR)/patch.txt eco/patch.tcl $(ECO_TCL)
-	@mkdir -p $(LOGS)
-	CVF_PATCH=$(ECO_DIR)/patch.txt $(PNR) eco/patch.tcl 2>&1 | tee $(LOGS)/patch.log
-
-$(BUILD)/repair.odb: $(BUILD)/patch.odb eco/repair.tcl $(ECO_TCL)
-	@mkdir -p $(LOGS)
-	$(PNR) eco/repair.tcl 2>&1 | tee $(LOGS)/repair.log
-
-$(BUILD)/routed.odb: $(BUILD)/repair.odb eco/route.tcl $(ECO_TCL)
-	@mkdir -p $(LOGS)
-	$(PNR) eco/route.tcl 2>&1 | tee $(LOGS)/routed.log
-
-$(BUILD)/eco.odb: $(BUILD)/routed.odb eco/fix.tcl $(ECO_TCL)
-	@mkdir -p $(LOGS)
-	$(PNR) eco/fix.tcl 2>&1 | tee $(LOGS)/eco.log
-
-endif
 
 # -----------------------------------------------------------------------------
 # Sign-off database and stream
@@ -395,7 +323,7 @@ SIGNOFF_DIR := build/signoff
 # sign-off compares with the committed ones, then the project's checks,
 # which run even when sign-off fails; either failing fails the target. The
 # placed layout is there for the faults and the floorplan check that read
-# it, which under the ECO is that of release 1.1.
+# it.
 # SIGNOFF_FLAGS passes options such as --record or --release to the run.
 CHECKS_MAKE := $(wildcard scripts/checks.mk)
 CHECKS_RUN  := $(MAKE) -k -f Makefile $(if $(CHECKS_MAKE),-f $(CHECKS_MAKE)) checks check-floorplan

@@ -7,9 +7,8 @@ CI_LOGS       := $(BUILD)/ci
 CI_SIGNOFF    ?= build/signoff
 CI_KEEP_GOING ?= 0
 
-# CI lays the RTL out from scratch through placement; the functional ECO on
-# the routed layout of release 1.1 runs in make signoff.
-CI_MAKE       := $(MAKE) --no-print-directory THREADS=$(CI_THREADS) LAYOUT=scratch
+# CI lays the RTL out through placement; make signoff runs the whole flow.
+CI_MAKE       := $(MAKE) --no-print-directory THREADS=$(CI_THREADS)
 
 # The derivative's steps follow those of cvf, each in a make of LEVEL=cvf_split.
 CI_SPLIT_BUILD ?= build/cvf_split

@@ -11,22 +11,35 @@ set_clock_wires
 set block [ord::get_db_block]
 
 # -----------------------------------------------------------------------------
-# Memory clock pins off the tree
+# Memory clock gates off the tree
 # -----------------------------------------------------------------------------
 
-# The tree builder would put the six fakerams on a macro tree of their own
-# and clock them well before the registers. Their clock pins are taken off
+# Each fakeram is clocked through its own clock gate, which drives the
+# macro's clk net. The tree builder would treat the gate as a sink and clock
+# the macro well after the registers, so the gate's clock pin is taken off
 # clk here and hung on the register tree once it stands.
 set memory_clocks {}
+set memory_gates  {}
 foreach inst [$block getInsts] {
     if {![string match fakeram* [[$inst getMaster] getName]]} continue
-    set pin [$inst findITerm clk]
+    set gated [[$inst findITerm clk] getNet]
+    set gate  ""
+    if {$gated ne "NULL"} {
+        foreach iterm [$gated getITerms] {
+            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                set gate [$iterm getInst]
+            }
+        }
+    }
+    if {$gate eq ""} { error "[$inst getName] has no clock gate of its own" }
+    set pin [$gate findITerm CLK]
     set net [$pin getNet]
-    if {$net eq "NULL"} { error "[$inst getName] has no clock" }
-    lappend memory_clocks [list $inst [$net getName]]
+    if {$net eq "NULL"} { error "[$gate getName] has no clock" }
+    lappend memory_clocks [list $inst $gate [$net getName]]
+    lappend memory_gates [$gate getName]
     $pin disconnect
 }
-puts "cts: [llength $memory_clocks] memory clock pins taken off the clock nets"
+puts "cts: [llength $memory_clocks] memory clock gates taken off the clock nets"
 
 # -----------------------------------------------------------------------------
 # Trees
@@ -130,15 +143,17 @@ proc remove_chain_buffer {net} {
 set_clock_wires
 estimate_parasitics -placement
 
-# Each memory gets a short chain of buffers beside its clock pin, fed from a
-# net of the register tree near it, so that it is clocked at the registers'
-# mean arrival less memory_clock_lead. Near the east edge only the inputs of
-# clock gates come close, and those run well ahead of the registers, so the
-# chain makes up the difference. Nets farther than memory_reach beyond the
-# nearest one are not taken, to keep the wire to the chain short.
+# Each memory's gate is placed beside its clock pin and fed from a net of
+# the register tree near it, and drives a short chain of buffers into the
+# pin, so that the macro is clocked at the registers' mean arrival less
+# memory_clock_lead. The gate never drives the 25 fF pin itself. Near the
+# east edge only the inputs of clock gates come close, and those run well
+# ahead of the registers, so the chain makes up the difference. Nets farther
+# than memory_reach beyond the nearest one are not taken, to keep the wire
+# to the gate short.
 set memory_chains {}
 foreach entry $memory_clocks {
-    lassign $entry inst root_name
+    lassign $entry inst gate root_name
     set pin    [$inst findITerm clk]
     set root   [$block findNet $root_name]
     set target [expr {[register_latency $root_name] - $memory_clock_lead}]
@@ -165,7 +180,7 @@ foreach entry $memory_clocks {
     foreach candidate $candidates {
         lassign $candidate net arrival distance
         if {$distance > $nearest + $memory_reach} continue
-        set wire  [expr {$memory_wire_delay * $distance}]
+        set wire  [expr {$memory_wire_delay * $distance + $memory_gate_delay}]
         set count [expr {round(($target - $arrival - $wire) / $memory_buffer_delay)}]
         set count [expr {min(max($count, 1), $memory_chain_max)}]
         set estimate [expr {$arrival + $wire + $count * $memory_buffer_delay}]
@@ -175,16 +190,21 @@ foreach entry $memory_clocks {
         }
     }
     if {$best eq ""} { error "no net of the register tree for [$inst getName]" }
+
+    [$gate findITerm CLK] connect $best
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+
     set name  [string map {. _} [$inst getName]]_clock
-    set input $best
+    set input [[$gate findITerm GCLK] getNet]
     set chain {}
     for {set stage 0} {$stage < $best_count} {incr stage} {
         set input [add_chain_buffer $inst $name $stage $input $x $y]
         lappend chain $input
     }
-    lappend memory_chains [list $inst $name $target $x $y $best $chain]
-    puts [format "cts: %s clock from %s, %.1f um away, %d buffers, %.1f ps by estimate, registers at %.1f ps" \
-        [$inst getName] [$best getName] $best_distance $best_count $best_estimate [expr {$target + $memory_clock_lead}]]
+    lappend memory_chains [list $inst $name $target $x $y $best $chain $gate]
+    puts [format "cts: %s clock from %s through %s, %.1f um away, %d buffers, %.1f ps by estimate, registers at %.1f ps" \
+        [$inst getName] [$best getName] [$gate getName] $best_distance $best_count $best_estimate [expr {$target + $memory_clock_lead}]]
 }
 global_connect
 detailed_placement
@@ -199,7 +219,7 @@ proc measure_memory_chains {{lead ""}} {
         set changed 0
         set chains {}
         foreach entry $memory_chains {
-            lassign $entry inst name target x y feed chain
+            lassign $entry inst name target x y feed chain gate
             set pin [$inst findITerm clk]
             if {$lead ne ""} { set target [expr {[register_latency clk] - $lead}] }
             set arrival [get_property [get_pins [$pin getName]] arrival_max_rise]
@@ -216,7 +236,7 @@ proc measure_memory_chains {{lead ""}} {
                 set changed 1
             }
             puts [format "cts: %s clock at %.1f ps, target %.1f ps, %d buffers" [$inst getName] $arrival $target [llength $chain]]
-            lappend chains [list $inst $name $target $x $y $feed $chain]
+            lappend chains [list $inst $name $target $x $y $feed $chain $gate]
         }
         set memory_chains $chains
         if {!$changed} break
@@ -224,7 +244,63 @@ proc measure_memory_chains {{lead ""}} {
         detailed_placement
     }
 }
+
+# A chain moves the arrival in steps of a buffer, so a memory that stays more
+# than memory_tolerance off its target has its gate fed from another net of
+# the ungated tree within gate_reach. Each move is timed and kept only if it
+# brings the pin nearer its target.
+proc refeed_memory_gates {{lead ""}} {
+    global memory_chains memory_tolerance memory_wire_delay gate_reach gate_tries
+    set block [ord::get_db_block]
+    estimate_parasitics -placement
+    set feeds {}
+    foreach net [tree_nets [[$block findBTerm clk] getNet]] {
+        set arrival [net_arrival $net]
+        if {$arrival ne ""} { lappend feeds [list $net $arrival] }
+    }
+    set chains {}
+    foreach entry $memory_chains {
+        lassign $entry inst name target x y feed chain gate
+        if {$lead ne ""} { set target [expr {[register_latency clk] - $lead}] }
+        set pin   [get_pins [[$inst findITerm clk] getName]]
+        set clock [$gate findITerm CLK]
+        set miss  [expr {[get_property $pin arrival_max_rise] - $target}]
+        if {abs($miss) > $memory_tolerance} {
+            set wanted [expr {[get_property [get_pins [$clock getName]] arrival_max_rise] - $miss}]
+            lassign [$clock getAvgXY] found gate_x gate_y
+            set candidates {}
+            foreach candidate $feeds {
+                lassign $candidate net arrival
+                if {$net eq [$clock getNet]} continue
+                set distance [ord::dbu_to_microns [distance_to_net $net $gate_x $gate_y]]
+                if {$distance > $gate_reach} continue
+                lappend candidates [list $net [expr {abs($arrival + $memory_wire_delay * $distance - $wanted)}]]
+            }
+            set home $feed
+            set best_miss $miss
+            foreach candidate [lrange [lsort -real -index 1 $candidates] 0 [expr {$gate_tries - 1}]] {
+                $clock disconnect
+                $clock connect [lindex $candidate 0]
+                estimate_parasitics -placement
+                set trial [expr {[get_property $pin arrival_max_rise] - $target}]
+                if {abs($trial) < abs($best_miss) - 1} {
+                    set feed [lindex $candidate 0]
+                    set best_miss $trial
+                }
+            }
+            $clock disconnect
+            $clock connect $feed
+            estimate_parasitics -placement
+            puts [format "cts: %s clock %+.1f ps off its target, %+.1f ps from %s" \
+                [$inst getName] $miss $best_miss [$feed getName]]
+        }
+        lappend chains [list $inst $name $target $x $y $feed $chain $gate]
+    }
+    set memory_chains $chains
+}
+
 measure_memory_chains
+refeed_memory_gates
 
 # -----------------------------------------------------------------------------
 # Constraints with the tree
@@ -332,6 +408,7 @@ for {set round 0} {$round < $gate_rounds} {incr round} {
     set moved 0
     foreach inst [$block getInsts] {
         if {![string match ICG* [[$inst getMaster] getName]]} continue
+        if {[$inst getName] in $memory_gates} continue
         set clock [$inst findITerm CLK]
         if {[$clock getNet] eq "NULL" || [output_net $inst] eq "NULL"} continue
         set miss [branch_miss $inst $target]
@@ -381,6 +458,7 @@ for {set round 0} {$round < $gate_rounds} {incr round} {
 
 # The memories follow the registers' new mean.
 measure_memory_chains $memory_clock_lead
+refeed_memory_gates $memory_clock_lead
 
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin

@@ -125,13 +125,16 @@ set gate_tries          3
 set gate_rounds         3
 
 # Memory clocks: lead over the registers' mean arrival, the estimate of each
-# buffer of a memory's own chain and of the wire to it (ps, ps per um), the
-# reach beyond the nearest net of the tree (um) and the longest chain.
+# memory's clock gate, of each buffer of its own chain and of the wire to it
+# (ps, ps per um), the reach beyond the nearest net of the tree (um), the
+# longest chain and the miss that moves a gate to another net (ps).
 set memory_clock_lead   10
+set memory_gate_delay   40
 set memory_buffer_delay 30
 set memory_wire_delay   0.45
 set memory_reach        20
 set memory_chain_max    6
+set memory_tolerance    4
 
 # -----------------------------------------------------------------------------
 # Routing

@@ -9,20 +9,11 @@ design  = "design.json"
 [vars]
 build = "build/cvf"
 
-# Files written by the flow (make gds). Release 1.2 is a functional ECO on
-# the routed layout of release 1.1, and synth is the resynthesized RTL.
+# Files written by the flow (make gds)
 [files]
 synth = "$build/synth/cvf.v"
 def   = "$build/final/cvf.def"
 gds   = "$build/final/cvf.gds"
-
-# The ECO keeps the ports, the place of every cell of release 1.1, the pins,
-# their order and the outline. Its start is the final layout of release 1.1,
-# which make rebuilds from that release's commit.
-[frozen]
-start  = "build/base/cvf/final/cvf.def"
-keep   = ["ports", "placement", "pins", "pin_order", "outline"]
-reason = "release 1.2 adds the saturation counts as a functional ECO on the routed layout of release 1.1"
 
 # Hand-off views committed under views/ (make views), against those that
 # make handoff has just written from the layout
@@ -243,6 +234,13 @@ says    = "XPROP FAIL"
 patch   = "tests/faults/line_sram_collision.patch"
 command = "make -f tests/tests.mk bench-run RUNS=workload BENCH_BUILD=build/fault_collision"
 says    = "line SRAM written and read in one cycle"
+
+# The bank clock enable without its skid buffer term, so that a beat written
+# from the skid buffer finds the bank's clock gated
+[[fault]]
+patch   = "tests/faults/clock_en_skid.patch"
+command = "make -f tests/tests.mk bench-run RUNS=workload BENCH_BUILD=build/fault_clock_en"
+says    = "bank accessed with its clock gated"
 
 # The damage of check-floorplan-fails, planted as the placed layout
 [[fault]]

@@ -152,16 +152,14 @@ among them.
 
 ### 2.2 Build and sign-off
 
-`make signoff` rebuilds both levels from a clean checkout to GDS and the
-hand-off views, one after the other. For `cvf` it rebuilds the layout of
-release 1.1 from its commit and lays the ECO on it, and for `cvf_split` it
-lays the layout out from scratch. `LAYOUT=scratch` lays the RTL of `cvf`
-out from scratch instead, as CI does through placement. For each level
+`make signoff` lays both levels out from the RTL of a clean checkout to GDS
+and the hand-off views, one after the other. CI runs the same stages
+through placement. For each level
 `make signoff` runs `signoff run signoff/LEVEL.toml` and then the project's
 own checks (`scripts/checks.mk` and the floorplan check). `make handoff`,
 `make views`, `make read-views` and `make read-views-fails` also act on
 both levels, and `LEVEL=cvf` or `LEVEL=cvf_split` on the command line
-takes one. `make signoff` needs the git history of the checkout. Build
+takes one. Build
 results go to `build/`, which may be a link to a cache folder. The layout
 runs at eight threads (`THREADS`), the count at which its runs repeat
 exactly.
@@ -208,7 +206,6 @@ The repository holds the folders below.
 | `model/` | bit-exact reference model and case generator |
 | `constraints/` | constraints by mode (func, shift) |
 | `flow/` | layout scripts, one per stage; `flow/split/` the floorplan and settings of `cvf_split` |
-| `eco/` | the functional ECO of release 1.2: patch derivation and its stages |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations of both levels, locked limits, open items |
 | `views/` | committed LEF abstract and SS and FF timing views of both modes (generated); `views/cvf_split/` those of the derivative |
