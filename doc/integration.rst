@@ -108,6 +108,17 @@ FF      pclk    late   53.6      59.3      56.7     525
 The block's skew is 25.3 ps and its insertion delay 293.4 ps at SS when the
 clock port is driven by a BUFx2, as in sign-off (check_clock, run 30).
 
+Each SRAM clock pin lies behind a clock gate of the block's own
+(specification, section 2.3). The gate stands beside its macro, heads the
+macro's buffer chain and is fed from the block's register tree, so that
+the macro pin is clocked about 10 ps ahead of the registers' mean arrival.
+The clock checks measure the skew, insertion and transition budgets at the
+macro pins behind their gates. The gates take ``scan_en`` on their test
+pin and are open in mode shift. The top therefore drives the block's clock
+pin alone and needs no knowledge of the gates. In release 1.2 the SRAM
+clock pins had no gates, and a layout with the gates gives its own figures
+in ``clock_latency.txt``.
+
 4. Port timing
 ==============
 
@@ -168,6 +179,17 @@ VDD     2.50% (17.5 mV)   3%      0.50%
 VSS     1.62% (11.4 mV)   3%      1.38%
 ======  ================  ======  ===========
 
+The fakeram Liberty view charges every rise and fall of a macro's clock
+pin (3.196 mW per macro at 1.188 GHz) with no condition on ``ce_in``, and
+the limits add a fixed 3.5 mW per fakeram_256x128 and 2.0 mW per
+fakeram_256x64 (15.0 mW for the six macros), which no change of the block
+recovers. The macro clocks are gated inside the block and run only in a
+cycle that the enable of the cycle before did not rule out (specification,
+section 2.3). On the workload a bank is idle in 46% and a line SRAM in 56%
+of cycles (run 37). In release 1.4 (run 37), in which every macro was
+clocked in every cycle, sign-off gave 62.86 mW on the workload, of which
+35.29 mW were the macros.
+
 The top must not route signals on M1 to M7 over the block.
 
 6. Resets and modes
@@ -212,10 +234,22 @@ before the reset.
 
 The fakeram views are typical only. Their timing carries a 10% derate in
 the constraints, and figures that rest on them are estimates. The design
-lets a stalled pipeline read the SRAM output again in later cycles, so it
-relies on the macro holding ``rd_out`` while ``ce_in`` is low, as the
-project's simulation models do. A replacement macro must do the same, or
-the stall path must be changed.
+lets a stalled pipeline read the SRAM output again in later cycles. Each
+macro's clock pin is also gated inside the block, so the macro sees no
+clock edge in a cycle that its enable has ruled out (specification,
+section 2.3). The design relies on the macro behaving as the project's
+simulation models do in two cases:
+
+* in a cycle with no clock edge, for any number of cycles, it does nothing
+  and holds ``rd_out``,
+* in a cycle with a clock edge and ``ce_in`` low, it does nothing and holds
+  ``rd_out``.
+
+A replacement macro must do the same, and its clock pin must accept the
+gated clock. Otherwise the stall path and the clock gating must be
+changed. The power figures of section 5 rest on the view charging every
+clock edge whatever ``ce_in`` is, so the view of another macro would change
+them.
 
 9. Open items
 =============
@@ -294,10 +328,14 @@ pin positions.
 --------------------------
 
 The clock tree keeps the budgets of ``cvf`` (specification, section 12.1).
-The arrival of each clock at the block's register and SRAM clock pins, per
-corner and edge, is in ``clock_latency.txt``, which ``make handoff`` writes
-for the derivative. The port budgets count from the mean arrival given
-there, and the notes of section 4 on reading the views apply as they stand.
+Each of the eight macros has a clock gate of its own beside it as in
+section 3, and both gates of a bank take the bank's one enable flop, so
+the halves of a bank are never clocked apart (specification, section
+13.6). The arrival of each clock at the block's register and SRAM clock
+pins, per corner and edge, is in ``clock_latency.txt``, which ``make
+handoff`` writes for the derivative. The port budgets count from the mean
+arrival given there, and the notes of section 4 on reading the views apply
+as they stand.
 
 10.4 Power
 ----------
@@ -320,6 +358,9 @@ The derivative is signed off under limits of its own, which equal those of
 ``cvf`` except that the macro power names fakeram_256x64 alone. The analysis
 assumes 2.0 mW for each of the eight, 16.0 mW of macros against 15.0 mW in
 ``cvf``. The limit of 3% per rail is shared with the top as in section 5.
+The macro clocks are gated as in section 5. In release 1.4 (run 37), in
+which every macro was clocked in every cycle, sign-off gave 69.07 mW on the
+workload, of which 42.92 mW were the macros.
 The top must not route signals on M1 to M7 over the block.
 
 10.5 Resets, modes and software
@@ -327,6 +368,6 @@ The top must not route signals on M1 to M7 over the block.
 
 Sections 6 to 8 apply to the derivative unchanged. The scan ports and
 chains are the same eight, the pclk chain on ``scan_in[7]`` to
-``scan_out[7]``. Both macros of a bank must hold ``rd_out`` while ``ce_in``
-is low, as section 8 requires of every macro. The die-area item of section 9
-does not apply to the derivative.
+``scan_out[7]``. Both macros of a bank must meet the assumptions of
+section 8, as every macro must. The die-area item of section 9 does not
+apply to the derivative.

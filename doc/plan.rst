@@ -180,8 +180,77 @@ The memories are single-ported. The SRAM simulation models in
 ``rtl/models`` return read data in the cycle after the edge that took the
 address, and leave ``rd_out`` unchanged on cycles without a read. The design
 uses read data in the cycle after the read, except that a stalled pipeline
-takes the same data again in later cycles. It therefore relies on the macro
-holding ``rd_out`` while ``ce_in`` is low (integration notes, section 8).
+takes the same data again in later cycles.
+
+Each macro is clocked through a clock gate of its own (``cvf_clock_gate``,
+an ICGx1) inside its SRAM wrapper. The gate's enable is a flop
+(``clock_en_q``) on the ungated clock that holds ``access_next``, a term
+that is high in the cycle before every read or write of the macro and may
+be high in other cycles as well. The flop is set while the core reset is
+asserted, so the gate is open during reset. The gate's test pin takes
+``scan_en``. The table gives the two terms whose OR is ``access_next`` for
+line SRAM l and bank b (bank A is 0, bank B is 1), with the unit that
+drives each.
+
+===========  ================================  ================================
+Macro        Write term                        Read term
+===========  ================================  ================================
+Line SRAM l  ``line_write_next[l]``, crossbar  ``line_read_next[l]``, sequencer
+Bank b       ``bank_write_next[b]``, loader    ``bank_read_next[b]``, sequencer
+===========  ================================  ================================
+
+The read terms and the line write terms are exact up to the advance enable
+of the next cycle. A read or a line write is the AND of a token flop and a
+copy of the advance enable, and the token flops load only while the state
+or token clock runs. Each term is therefore the token's value in the next
+cycle, taken from the token register's input where the pipeline advances
+and from its output otherwise. It stays high in a cycle where the advance
+enable then holds the access back.
+
+A bank write cannot be foreseen from the handshake in this way. The first
+beat of a strip row can be written from the skid buffer, and the padding
+beats after an early ``vol_last`` are written with no handshake in the
+cycle before. The loader's term is therefore high where ``vol_ready`` is
+high, the skid buffer will hold a beat in the next cycle or padding will
+continue, for the bank that takes the next write and only while that bank
+will not be busy. No port input enters the term without a register.
+
+In a cycle where the gate is closed, the macro has no clock edge, so it
+does nothing and ``rd_out`` holds. In a cycle where the gate is open
+without an access, the hold rests on ``ce_in`` being low. The design
+relies on both (integration notes, section 8).
+
+Each wrapper checks in every run that its macro is never read and written
+in one cycle (``a_no_meet``) and never accessed while its clock enable is
+low (``a_clock_en``). Because the start state is arbitrary, these checks
+and those of ``cvf_sat_count`` and ``cvf_out_pack`` judge an edge only once
+the core reset has been applied and released. The flag that marks this
+(``check_en``) is derived once in ``cvf`` and read by checks alone, so
+synthesis removes it.
+
+2.4 Power of the macros
+-----------------------
+
+The fakeram Liberty view charges every rise and fall of the macro's clock
+pin, with no condition on ``ce_in``, which comes to 3.196 mW per macro at
+1.188 GHz. The gates of section 2.3 remove that charge in every cycle in
+which ``clock_en_q`` is low. On the workload a bank is idle in
+46% and a line SRAM in 56% of cycles (run 37), and these idle cycles bound
+what the gates can save. The limits add a fixed 3.5 mW per
+fakeram_256x128 and 2.0 mW per fakeram_256x64 to the macro figure, which
+no change of the design recovers.
+
+The table gives sign-off's power on the workload in release 1.4 (run 37),
+in which every macro was clocked in every cycle, in mW.
+
+======================================  ==========  ==========
+Figure                                  cvf         cvf_split
+======================================  ==========  ==========
+Block                                   62.86       69.07
+Macros                                  35.29       42.92
+Macros, fixed by the limits             15.0        16.0
+Macros, clock pin charge (3.196 each)   19.18       25.57
+======================================  ==========  ==========
 
 3. Row periods and steps
 ========================
@@ -593,8 +662,10 @@ stages and the three port flops that the reset synchronizer's output clears
 asynchronously (``vol_ready``, ``res_valid``, ``pready``). Datapath flops
 have no reset; control flops have a synchronous one. Clock gates take
 ``scan_en`` on their test pin, and flops with a reset sit on clocks that no
-gate stops during reset. Eight chains are stitched by placement; the pclk
-flops form chain 7.
+gate stops during reset. The macro gates of section 2.3 take ``scan_en``
+as well, so in mode shift every macro is clocked, although no macro is on
+a chain. Eight chains are stitched by placement; the pclk flops form chain
+7.
 
 11. Floorplan
 =============
@@ -672,11 +743,13 @@ straps drop. Macro grids join the fakerams' M4 supply pins with M5.
 ------------
 
 ``clk`` enters on the west edge and drives one tree of BUFx12 and BUFx16f
-buffers in SLVT, with the 61 clock gates inside it. The six SRAM clock pins
-hang on the register tree through short buffer chains beside each macro,
-so that no separate macro tree runs ahead of the registers. The budgets
-below hold at SS with late derate on extracted wires, at every register and
-SRAM clock pin.
+buffers in SLVT, with the 67 clock gates inside it. Six of them gate the
+SRAM macros (section 2.3). Each of these heads a short buffer chain into
+its macro's clock pin and is fed from a net of the register tree (section
+12.4), so that no separate macro tree runs ahead of the registers. The
+budgets below hold at SS with late derate on extracted wires, at every
+register clock pin and at every SRAM clock pin behind its gate, where the
+project's clock checks measure them.
 
 =========================  ==========
 Figure                     Budget
@@ -707,6 +780,29 @@ makes every group of sinks that arrives more than 26 ps ahead of the latest
 sink later, by a slower threshold flavour of the buffer that drives it or
 of the chain above it. Flavours share footprint and pins, so the routed
 wires stay as they are. Clock cells are never swapped by the SLVT cap.
+
+12.4 Macro clock gates
+----------------------
+
+A macro gate cannot drive its macro's clock pin. The fakeram ``clk`` pin
+presents 25 fF, and an ICGx1 meets the 84 ps transition limit only up to
+about 6 fF. ICG cells are don't-use for repair, so the gate is not upsized
+either. Each gate therefore heads its macro's clock buffer chain and drives
+at least one buffer into the macro pin.
+
+The tree builder would take a macro gate as a sink and clock the macro
+well after the registers. The clock tree script therefore takes each macro
+gate's clock pin off ``clk`` before the tree is built. Once the tree
+stands, the gate is placed beside its macro's clock pin, at the location
+that the layout gives for that pin, and is fed from the net of the register
+tree that brings the macro pin to the registers' mean arrival less the
+memory clock lead of 10 ps. The chain is then made a buffer longer or
+shorter where that brings the pin nearer this target. A gate whose pin is
+still more than 4 ps off is moved to another net of the tree, and each
+move is timed and kept only if it brings the pin nearer. The balancing of
+the other clock gates leaves the macro gates alone. Once it has moved the
+registers' mean, the chains and feeds are measured again against the new
+target.
 
 13. Derivative cvf_split
 ========================
@@ -856,10 +952,14 @@ against 15.0 mW for the six of ``cvf``.
 ------------------------
 
 The clock tree has the budgets of section 12.1 and is built and balanced as
-in sections 12.2 and 12.3. The eight SRAM clock pins hang on the register
-tree through short buffer chains. The seven clk scan chains are stitched by
-location in horizontal bands across the core, and the pclk flops form chain
-7 as in ``cvf``.
+in sections 12.2 to 12.4. The eight macros are gated as in section 2.3 by
+eight gates, two per bank, and both gates of a bank take the bank's one
+enable flop, so the halves of a bank are never clocked apart. Each half's
+gate stands beside its own macro and heads that macro's buffer chain, so no
+gated clock net spans two macro columns. The synthesized netlist holds 69
+clock gates. The seven clk scan chains are stitched by location in
+horizontal bands across the core, and the pclk flops form chain 7 as in
+``cvf``.
 
 13.7 Shared and own parts
 -------------------------
