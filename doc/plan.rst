@@ -199,13 +199,13 @@ Line SRAM l  ``line_write_next[l]``, crossbar  ``line_read_next[l]``, sequencer
 Bank b       ``bank_write_next[b]``, loader    ``bank_read_next[b]``, sequencer
 ===========  ================================  ================================
 
-The read terms and the line write terms are exact up to the advance enable
-of the next cycle. A read or a line write is the AND of a token flop and a
-copy of the advance enable, and the token flops load only while the state
-or token clock runs. Each term is therefore the token's value in the next
-cycle, taken from the token register's input where the pipeline advances
-and from its output otherwise. It stays high in a cycle where the advance
-enable then holds the access back.
+A read or a line write is the AND of a token flop and a copy of the advance
+enable, and the token flops load only while the state or token clock runs.
+The read terms are therefore the OR of the token register's input and its
+output, and a line write term is the OR of the two token stages of the
+crossbar. Neither reads an advance copy, whose flops already drive up to 24
+sinks. A term stays high one cycle after a run of accesses ends and in
+cycles where the advance enable holds an access back.
 
 A bank write cannot be foreseen from the handshake in this way. The first
 beat of a strip row can be written from the skid buffer, and the padding

@@ -498,6 +498,7 @@ module cvf
   logic [LANES-1:0]      sat_carried;
   logic                  token_valid;
   logic [4:0]            token_pos;
+  logic [4:0]            token_pos_copy;
   logic [4:0]            token_count;
   logic                  token_first;
   logic                  token_last;
@@ -526,6 +527,7 @@ module cvf
     .range          (spatial_range),
     .token_valid    (token_valid),
     .token_pos      (token_pos),
+    .token_pos_copy (token_pos_copy),
     .token_count    (token_count),
     .token_first    (token_first),
     .token_last     (token_last),
@@ -534,28 +536,29 @@ module cvf
   );
 
   cvf_out_pack u_pack (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .check_en     (check_en),
-    .scan_en      (scan_en),
-    .advance      (advance[PACK_BASE]),
-    .result       (spatial_result),
-    .token_valid  (token_valid),
-    .token_pos    (token_pos),
-    .token_count  (token_count),
-    .token_first  (token_first),
-    .token_last   (token_last),
-    .res_valid    (res_valid),
-    .res_data     (res_data),
-    .res_keep     (res_keep),
-    .res_start    (res_start),
-    .res_last     (res_last),
-    .res_ready    (res_ready),
-    .entry_carried (spatial_carried),
-    .last_token   (spatial_last_token),
-    .advance_root (advance_root),
-    .frame_done   (frame_done),
-    .busy         (pack_busy)
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .check_en       (check_en),
+    .scan_en        (scan_en),
+    .advance        (advance[PACK_BASE]),
+    .result         (spatial_result),
+    .token_valid    (token_valid),
+    .token_pos      (token_pos),
+    .token_pos_copy (token_pos_copy),
+    .token_count    (token_count),
+    .token_first    (token_first),
+    .token_last     (token_last),
+    .res_valid      (res_valid),
+    .res_data       (res_data),
+    .res_keep       (res_keep),
+    .res_start      (res_start),
+    .res_last       (res_last),
+    .res_ready      (res_ready),
+    .entry_carried  (spatial_carried),
+    .last_token     (spatial_last_token),
+    .advance_root   (advance_root),
+    .frame_done     (frame_done),
+    .busy           (pack_busy)
   );
 
   // ---------------------------------------------------------------------------

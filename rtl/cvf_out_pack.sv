@@ -14,6 +14,7 @@ module cvf_out_pack
   input  logic [LANES-1:0][7:0] result,
   input  logic                  token_valid,
   input  logic [4:0]            token_pos,
+  input  logic [4:0]            token_pos_copy,
   input  logic [4:0]            token_count,
   input  logic                  token_first,
   input  logic                  token_last,
@@ -60,10 +61,12 @@ module cvf_out_pack
 
   assign low_beat = (token_pos == 5'd0) ? 4'd0 : 4'((token_pos - 5'd1) >> 2);
 
+  // The upper lanes take the second copy of the token position, so that
+  // neither drives more than 24 sinks.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       logic [5:0] offset;
-      position[lane]  = {1'b0, token_pos} + 6'(lane);
+      position[lane]  = {1'b0, (lane < LANES / 2) ? token_pos : token_pos_copy} + 6'(lane);
       offset          = position[lane] - 6'd1;
       in_range[lane]  = token_valid && (position[lane] != 6'd0)
                         && (position[lane] <= {1'b0, token_count});

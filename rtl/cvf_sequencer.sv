@@ -573,8 +573,9 @@ module cvf_sequencer
   assign bank_read_en = bank_read_q & advance[SINK_BANK_READ +: 2];
   assign line_read_en = line_read_q & advance[SINK_LINE_READ +: 4];
 
-  // Reads that can come at the next edge, for the macro clock gates. The
-  // token registers load only while the state clock runs.
+  // Reads that can come at the next edge, for the macro clock gates: the
+  // token register's input or its output, whichever the state clock leaves
+  // there. The advance copy is not read, to keep its sinks within 24.
   logic [3:0] line_read_load;
 
   always_comb begin
@@ -583,9 +584,8 @@ module cvf_sequencer
     end
   end
 
-  assign bank_read_next = advance[SINK_STATE] ? {read_valid & read_bank, read_valid & ~read_bank}
-                                              : bank_read_q;
-  assign line_read_next = advance[SINK_STATE] ? line_read_load : line_read_q;
+  assign bank_read_next = {read_valid & read_bank, read_valid & ~read_bank} | bank_read_q;
+  assign line_read_next = line_read_load | line_read_q;
 
   // ---------------------------------------------------------------------------
   // Step weights

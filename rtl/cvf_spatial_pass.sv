@@ -31,6 +31,7 @@ module cvf_spatial_pass
   output cvf_range_t [LANES-1:0]             range,
   output logic                               token_valid,
   output logic [4:0]                         token_pos,
+  output logic [4:0]                         token_pos_copy,
   output logic [4:0]                         token_count,
   output logic                               token_first,
   output logic                               token_last,
@@ -412,18 +413,19 @@ module cvf_spatial_pass
   end
 
   always_ff @(posedge control_clk) begin
-    lane_cycle_q <= p2_cycle;
-    lane_first_q <= p2_first;
-    lane_last_q  <= p2_last;
-    lane_count_q <= p2_count;
-    sum_pos_q    <= lane_pos;
-    sum_first_q  <= lane_first_q;
-    sum_last_q   <= lane_last_q;
-    sum_count_q  <= lane_count_q;
-    token_pos    <= sum_pos_q;
-    token_first  <= sum_first_q;
-    token_last   <= sum_last_q;
-    token_count  <= sum_count_q;
+    lane_cycle_q   <= p2_cycle;
+    lane_first_q   <= p2_first;
+    lane_last_q    <= p2_last;
+    lane_count_q   <= p2_count;
+    sum_pos_q      <= lane_pos;
+    sum_first_q    <= lane_first_q;
+    sum_last_q     <= lane_last_q;
+    sum_count_q    <= lane_count_q;
+    token_pos      <= sum_pos_q;
+    token_pos_copy <= sum_pos_q;
+    token_first    <= sum_first_q;
+    token_last     <= sum_last_q;
+    token_count    <= sum_count_q;
   end
 
   // ---------------------------------------------------------------------------

@@ -171,9 +171,9 @@ module cvf_xbar
 
   assign line_write_en   = {4{write_b_q & advance[SINK_WRITE]}} & line_b_q;
 
-  // Lines that can be written at the next edge, for the macro clock gates
-  assign line_write_next = advance[SINK_TOKEN] ? {4{write_a_q}} & line_a_q
-                                               : {4{write_b_q}} & line_b_q;
+  // Lines that can be written at the next edge, for the macro clock gates,
+  // from either token stage, so that no advance copy takes more sinks
+  assign line_write_next = ({4{write_a_q}} & line_a_q) | ({4{write_b_q}} & line_b_q);
   assign line_write_addr = addr_b_q;
   assign line_write_data = merged;
 
