@@ -109,7 +109,7 @@ report_corners $corners
 # Setup and hold
 # -----------------------------------------------------------------------------
 
-set setup_miss [expr {[sta::worst_slack -max] < 0}]
+set setup_miss [expr {[sta::worst_slack -max] < $eco_setup_floor}]
 set hold_miss  [expr {[sta::worst_slack -min] < 0}]
 if {!$setup_miss && !$hold_miss} {
     puts "eco: setup and hold are met, the routed wires are kept"

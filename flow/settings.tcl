@@ -160,63 +160,19 @@ foreach vt {R L SL} {
 # ECO
 # -----------------------------------------------------------------------------
 
-# The ECO aims at no margin: a margin of 5 ps resized cells in one dense spot
-# until the router left a violation there.
-set eco_passes     4
-set eco_margin     0
+# Setup under eco_setup_floor (ps) on extracted wires is repaired to
+# eco_margin, since a setup margin of at least 1 ps is held at sign-off,
+# whose extraction reads a few ps apart. A margin of 5 ps once resized cells
+# in one dense spot until the router left a violation there.
+set eco_passes      4
+set eco_setup_floor 3
+set eco_margin      3
 
 # Clock sinks more than clock_window (ps) ahead of the latest are made later
 # on extracted wires, in at most clock_rounds rounds. The plan allows 30 ps
 # of skew; the rest is margin for the repairs that follow.
 set clock_window   26
 set clock_rounds   8
-
-# -----------------------------------------------------------------------------
-# Functional ECO
-# -----------------------------------------------------------------------------
-
-# New cells start at the mean of their pins over eco_place_sweeps sweeps, nets
-# of more than eco_pull_limit pins left out. The placer then spreads them at
-# eco_place_density around the locked start cells, and they are legalized
-# within eco_displacement (um, x and y). A timing-driven spread left the
-# patch 31 ps short after threshold swaps, against +0.1 ps for this one.
-set eco_place_sweeps  12
-set eco_pull_limit    32
-set eco_displacement  {60 20}
-set eco_place_density 0.70
-
-# New clock sinks per leaf: a leaf of a clock with a skew budget
-# (eco_balanced_clocks) may take one for each eco_leaf_ps that its arrival
-# lies ahead of its clock's latest, as many as keep its sinks' slew
-# under eco_leaf_slew (ps, against the plan's 84), at most eco_leaf_extra,
-# or eco_leaf_extra_tight where hold into its registers has less than
-# eco_leaf_hold (ps). With 8 a leaf and no regard to
-# arrival or hold, five leaves near the counters took 22 to 30 each: skew
-# rose to 48 ps, hold into one register ended 1.9 ps short on a net that the
-# patch never touched, and one leaf of 10 sinks that took 24 came 11.7 ps
-# later, about 0.5 ps a sink.
-set eco_leaf_ps          0.5
-set eco_balanced_clocks  {clk}
-set eco_leaf_extra       12
-set eco_leaf_slew        70
-set eco_leaf_extra_tight 2
-set eco_leaf_hold        15
-
-# A new register farther than this (um) from its leaf's sinks moves beside them
-set eco_leaf_reach       20
-
-# Setup repair passes on the patch, whose logic is placed without timing
-set eco_repair_passes 100
-
-# Threshold swaps on the routed patch: rounds over the misses, and the SLVT
-# share that they may reach of the 35% allowed
-set eco_fix_rounds    40
-set eco_slvt_share    0.345
-
-# Slack that the threshold swaps aim at, since sign-off's own extraction
-# reads a few ps apart, and the hold margin of the patch's repairs
-set eco_fix_margin    8
-set eco_hold_margin   10
 
 # -----------------------------------------------------------------------------
 # Derivative
