@@ -107,3 +107,53 @@ bench-xstate:
 	grep -q '^BENCH PASS' $(BENCH_BUILD)/xstate/run.$(TEST).log
 
 .DEFAULT_GOAL := $(tests_default_goal)
+
+# -----------------------------------------------------------------------------
+# Random start states
+# -----------------------------------------------------------------------------
+
+# Runs of RANDOM_RUNS from start seeds 1 to RANDOM_SEEDS, in sign-off's
+# simulator and then in the project's, e.g.
+# make -f tests/tests.mk bench-random BENCH_BUILD=build/h_random RANDOM_SEEDS=8
+# Both builds take Verilator's +verilator+rand+reset+2 and +verilator+seed+N
+# with --x-initial unique, but each draws its own start state from a seed.
+# The bench's +seed stays as in the runs file, unless RANDOM_STIMULUS is
+# paired, which sets it to the start seed too.
+RANDOM_RUNS     ?= reset_min resets regs
+RANDOM_SEEDS    ?= 20
+RANDOM_STIMULUS ?= fixed
+RANDOM_JOBS     ?= 4
+RANDOM_LIMIT    ?= 300
+
+.PHONY: bench-random
+
+bench-random: $(BENCH_BUILD)/verilator/obj/bench $(BENCH_BUILD)/rtl/obj/bench
+	status=0; \
+	for sim in verilator rtl; do \
+	    echo "$$sim:"; \
+	    tests/run_random.sh $(BENCH_BUILD)/$$sim/obj/bench \
+	        $(BENCH_BUILD)/$$sim/random-$(RANDOM_STIMULUS) \
+	        $(BENCH_PERIOD) $(RANDOM_JOBS) $(RANDOM_LIMIT) $(RANDOM_SEEDS) \
+	        $(RANDOM_STIMULUS) $(BENCH_RUNS) $(RANDOM_RUNS) || status=1; \
+	done; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Reduced case of a reset fall that a simulator loses
+# -----------------------------------------------------------------------------
+
+# Prints the verdict of each simulator on tests/sim/lost_edge.sv and fails
+# unless both ran. Sign-off's simulator is known to lose the fall, so its
+# verdict is reported and not judged.
+.PHONY: lost-edge
+
+lost-edge:
+	@mkdir -p $(BENCH_BUILD)/lost_edge
+	$(BENCH_VERILATOR) --Mdir $(BENCH_BUILD)/lost_edge/verilator --top-module lost_edge \
+	    -o lost_edge tests/sim/lost_edge.sv > $(BENCH_BUILD)/lost_edge/verilator.log 2>&1
+	$(BENCH_BUILD)/lost_edge/verilator/lost_edge > $(BENCH_BUILD)/lost_edge/verilator.run 2>&1 || true
+	$(BENCH_XSTATE) --top lost_edge tests/sim/lost_edge.sv > $(BENCH_BUILD)/lost_edge/xstate.run 2>&1 || true
+	grep -q '^LOST EDGE' $(BENCH_BUILD)/lost_edge/verilator.run
+	grep -q '^LOST EDGE' $(BENCH_BUILD)/lost_edge/xstate.run
+	sed -n 's/^LOST EDGE/verilator: &/p' $(BENCH_BUILD)/lost_edge/verilator.run
+	sed -n 's/^LOST EDGE/project simulator: &/p' $(BENCH_BUILD)/lost_edge/xstate.run
