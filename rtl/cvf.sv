@@ -61,7 +61,8 @@ module cvf
   localparam int XBAR_BASE      = DISP_BASE + copies_for(DISP_SINKS);
   localparam int SPATIAL_BASE   = XBAR_BASE + copies_for(XBAR_SINKS);
   localparam int PACK_BASE      = SPATIAL_BASE + copies_for(SPATIAL_SINKS);
-  localparam int COPIES         = PACK_BASE + 1;
+  localparam int GATE_BASE      = PACK_BASE + 1;
+  localparam int COPIES         = GATE_BASE + 2;
 
   // ---------------------------------------------------------------------------
   // Resets and scan
@@ -306,6 +307,7 @@ module cvf
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .advance        (sequencer_advance),
+    .gate_advance   (advance[GATE_BASE]),
     .row_valid      (row_valid),
     .row_bank       (row_bank),
     .row_strip      (row_strip),
@@ -409,6 +411,7 @@ module cvf
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .advance         (xbar_advance),
+    .gate_advance    (advance[GATE_BASE + 1]),
     .p1_valid        (p1_valid),
     .p1_cycle        (p1_cycle),
     .p1_write_valid  (p1_write_valid),

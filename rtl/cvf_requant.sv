@@ -196,7 +196,7 @@ module cvf_requant #(
   logic [PRODUCT_BITS-1:0] carry_q;
   logic [PRODUCT_BITS-1:0] pick_d;
   logic [PRODUCT_BITS-1:0] pick_q;
-  logic [1:0][SHIFT2_BITS-1:0] saturation_shift_q;
+  logic [2:0][SHIFT2_BITS-1:0] saturation_shift_q;
 
   always_comb begin
     for (int value = 0; value < PRODUCT_BITS; value++) begin
@@ -217,10 +217,11 @@ module cvf_requant #(
     pick_q  <= pick_d;
   end
 
-  // The saturation test takes two copies of its own of the shift, in binary,
-  // so that neither they nor the pick flops drive more than 24 sinks.
+  // The saturation test takes three copies of its own of the shift, in
+  // binary, so that neither they nor the pick flops drive more than 24 sinks.
+  // Two copies left 23 sinks, and the layout's repairs took one to 26.
   always_ff @(posedge gated_clk) begin
-    saturation_shift_q <= {2{shift}};
+    saturation_shift_q <= {3{shift}};
   end
 
   // ---------------------------------------------------------------------------
@@ -256,7 +257,7 @@ module cvf_requant #(
   cvf_saturation #(
     .WIDTH      (PRODUCT_BITS),
     .SHIFT_BITS (SHIFT2_BITS),
-    .COPIES     (2)
+    .COPIES     (3)
   ) u_saturation (
     .value (product),
     .shift (saturation_shift_q),

@@ -11,6 +11,7 @@ module cvf_sequencer
   input  logic                       rst_n,
   input  logic                       scan_en,
   input  logic [SINKS-1:0]           advance,
+  input  logic                       gate_advance,
 
   input  logic                       row_valid,
   input  logic                       row_bank,
@@ -574,8 +575,9 @@ module cvf_sequencer
   assign line_read_en = line_read_q & advance[SINK_LINE_READ +: 4];
 
   // Reads that can come at the next edge, for the macro clock gates: the
-  // token register's input or its output, whichever the state clock leaves
-  // there. The advance copy is not read, to keep its sinks within 24.
+  // token register's input where the state clock runs, its output where it
+  // stops. gate_advance is an advance copy of these terms' own, since the
+  // copy of the state clock has no sinks to spare.
   logic [3:0] line_read_load;
 
   always_comb begin
@@ -584,8 +586,8 @@ module cvf_sequencer
     end
   end
 
-  assign bank_read_next = {read_valid & read_bank, read_valid & ~read_bank} | bank_read_q;
-  assign line_read_next = line_read_load | line_read_q;
+  assign bank_read_next = gate_advance ? {read_valid & read_bank, read_valid & ~read_bank} : bank_read_q;
+  assign line_read_next = gate_advance ? line_read_load : line_read_q;
 
   // ---------------------------------------------------------------------------
   // Step weights

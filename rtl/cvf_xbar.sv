@@ -11,6 +11,7 @@ module cvf_xbar
   input  logic                               rst_n,
   input  logic                               scan_en,
   input  logic [SINKS-1:0]                   advance,
+  input  logic                               gate_advance,
 
   input  logic                               p1_valid,
   input  logic [$clog2(STRIP_POS/LANES)-1:0] p1_cycle,
@@ -172,8 +173,8 @@ module cvf_xbar
   assign line_write_en   = {4{write_b_q & advance[SINK_WRITE]}} & line_b_q;
 
   // Lines that can be written at the next edge, for the macro clock gates,
-  // from either token stage, so that no advance copy takes more sinks
-  assign line_write_next = ({4{write_a_q}} & line_a_q) | ({4{write_b_q}} & line_b_q);
+  // from the token stage that the token clock leaves in place
+  assign line_write_next = gate_advance ? {4{write_a_q}} & line_a_q : {4{write_b_q}} & line_b_q;
   assign line_write_addr = addr_b_q;
   assign line_write_data = merged;
 
