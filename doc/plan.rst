@@ -201,11 +201,13 @@ Bank b       ``bank_write_next[b]``, loader    ``bank_read_next[b]``, sequencer
 
 A read or a line write is the AND of a token flop and a copy of the advance
 enable, and the token flops load only while the state or token clock runs.
-The read terms are therefore the OR of the token register's input and its
-output, and a line write term is the OR of the two token stages of the
-crossbar. Neither reads an advance copy, whose flops already drive up to 24
-sinks. A term stays high one cycle after a run of accesses ends and in
-cycles where the advance enable holds an access back.
+Each term is therefore the token's value in the next cycle, taken from the
+token register's input where the pipeline advances and from its output
+otherwise, and is exact up to the advance enable of the next cycle. It
+stays high in a cycle where the advance enable then holds the access back.
+The terms select on two advance copies of their own, one in the sequencer
+and one in the crossbar, since the copies of the state and token clocks
+have no sinks to spare.
 
 A bank write cannot be foreseen from the handshake in this way. The first
 beat of a strip row can be written from the skid buffer, and the padding
@@ -549,8 +551,9 @@ period boundary instead (section 3.1).
 The root drives a tree of duplicated enable flops, each driving at most 24
 clock-gate enables or gating terms. At four lanes the units take 58 such
 sinks (sequencer 11, window 19, displacement pass 8, crossbar 3, spatial
-pass 16, packer 1), served by one branch flop and one leaf copy per unit, so
-the enable acts on the third edge after the root changes (E = 3). Every pipeline flop (sequencer, window,
+pass 16, packer 1), served by one branch flop and one leaf copy per unit,
+and two more leaf copies serve the macro clock enables of section 2.3. The
+enable acts on the third edge after the root changes (E = 3). Every pipeline flop (sequencer, window,
 lanes, requantizer, collect registers, tokens and per-lane weights) is either
 behind a clock gate driven by the tree or takes a tree copy as its enable.
 The loader, the register file, the skid FIFO, the output register and the
