@@ -23,13 +23,21 @@ report_tns -digits 1
 # Clock balance on extracted wires
 # -----------------------------------------------------------------------------
 
-# The tree was balanced on estimated wires. On extracted ones, a group of clk
-# sinks that arrives more than clock_window ahead of the latest sink is made
-# later by a slower threshold flavour of its driving buffer, or of the
-# single-load buffers above it (the memories' chains). Flavours of one cell
-# share footprint and pins, so the routed wires stay as they are.
+# The tree was balanced on estimated wires. On extracted ones, a group of
+# register clock pins that arrives more than clock_window ahead of the latest
+# is made later by a slower threshold flavour of its driving buffer, or of
+# the single-load buffers above it. Flavours of one cell share footprint and
+# pins, so the routed wires stay as they are. The memories run ahead on
+# purpose and are left to the next section.
 proc slower_flavour {master} {
     foreach {from to} {_SL _L _L _R} {
+        if {[string match *$from $master]} { return [string range $master 0 end-[string length $from]]$to }
+    }
+    return ""
+}
+
+proc faster_flavour {master} {
+    foreach {from to} {_R _L _L _SL} {
         if {[string match *$from $master]} { return [string range $master 0 end-[string length $from]]$to }
     }
     return ""
@@ -46,10 +54,11 @@ proc arrival_range {pins} {
     list $first $last
 }
 
-# Sink pins of clk by the cell that drives them
+# Register clock pins of clk by the cell that drives them
 proc sink_groups {} {
     set groups [dict create]
     foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+        if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
         set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
         if {![llength $driver]} continue
         dict lappend groups [get_full_name [get_cells -of_objects $driver]] $pin
@@ -57,10 +66,15 @@ proc sink_groups {} {
     return $groups
 }
 
-# A driving buffer and the buffers above it whose output drives it alone
-proc buffer_chain {name} {
+# A driving buffer and the buffers above it whose output drives it alone,
+# with the clock gate that heads the chain where gates is set
+proc buffer_chain {name {gates 0}} {
     set chain {}
-    while {[regexp {^BUF} [get_property [get_cells $name] ref_name]]} {
+    while {[regexp {^(BUF|ICG)} [get_property [get_cells $name] ref_name]]} {
+        if {[string match ICG* [get_property [get_cells $name] ref_name]]} {
+            if {$gates} { lappend chain $name }
+            break
+        }
         lappend chain $name
         set input [get_pins -of_objects [get_cells $name] -filter "direction == input"]
         set net   [get_nets -of_objects $input]
@@ -103,6 +117,52 @@ for {set round 0} {$round < $clock_rounds} {incr round} {
 lassign [arrival_range [concat {*}[dict values $groups]]] earliest latest
 puts [format "eco: %d buffers swapped, clk sinks %.1f to %.1f ps, skew %.1f ps" \
     $swaps $earliest $latest [expr {$latest - $earliest}]]
+
+# -----------------------------------------------------------------------------
+# Memory clock lead on extracted wires
+# -----------------------------------------------------------------------------
+
+# Each memory's clock pin is brought back within memory_tolerance of the
+# registers' mean arrival less memory_clock_lead, by a faster or slower
+# flavour of its gate or chain buffers, one cell at a time and only where
+# that brings it nearer. A pin left 12 ps early took the skew at the macro
+# pins to 36 ps, over the 30 ps of the plan.
+set sum 0.0
+set count 0
+foreach pins [dict values $groups] {
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+}
+set memory_target [expr {$sum / $count - $memory_clock_lead}]
+
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set chain  [buffer_chain [get_full_name [get_cells -of_objects $driver]] 1]
+    set miss   [expr {[get_property $pin arrival_max_rise] - $memory_target}]
+    set start  $miss
+    for {set round 0} {$round < 2} {incr round} {
+        foreach member [lreverse $chain] {
+            if {abs($miss) <= $memory_tolerance} break
+            set cell   [get_cells $member]
+            set master [get_property $cell ref_name]
+            set other  [expr {$miss > 0 ? [faster_flavour $master] : [slower_flavour $master]}]
+            if {$other eq ""} continue
+            replace_cell $cell [lindex [get_lib_cells */$other] 0]
+            set trial [expr {[get_property $pin arrival_max_rise] - $memory_target}]
+            if {abs($trial) < abs($miss)} {
+                set miss $trial
+                incr swaps
+                continue
+            }
+            replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        }
+    }
+    puts [format "eco: %s clock %+.1f ps off %.1f ps, now %+.1f ps" \
+        [get_full_name $pin] $start $memory_target $miss]
+}
 report_corners $corners
 
 # -----------------------------------------------------------------------------

@@ -165,8 +165,8 @@ foreach vt {R L SL} {
 # whose extraction reads a few ps apart. A margin of 5 ps once resized cells
 # in one dense spot until the router left a violation there.
 set eco_passes      4
-set eco_setup_floor 3
-set eco_margin      3
+set eco_setup_floor 5
+set eco_margin      5
 
 # Clock sinks more than clock_window (ps) ahead of the latest are made later
 # on extracted wires, in at most clock_rounds rounds. The plan allows 30 ps
