@@ -106,8 +106,6 @@ bench-xstate:
 	    +test=$(TEST) +period_ns=$(BENCH_PERIOD) 2>&1 | tee $(BENCH_BUILD)/xstate/run.$(TEST).log
 	grep -q '^BENCH PASS' $(BENCH_BUILD)/xstate/run.$(TEST).log
 
-.DEFAULT_GOAL := $(tests_default_goal)
-
 # -----------------------------------------------------------------------------
 # Random start states
 # -----------------------------------------------------------------------------
@@ -157,3 +155,5 @@ lost-edge:
 	grep -q '^LOST EDGE' $(BENCH_BUILD)/lost_edge/xstate.run
 	sed -n 's/^LOST EDGE/verilator: &/p' $(BENCH_BUILD)/lost_edge/verilator.run
 	sed -n 's/^LOST EDGE/project simulator: &/p' $(BENCH_BUILD)/lost_edge/xstate.run
+
+.DEFAULT_GOAL := $(tests_default_goal)
