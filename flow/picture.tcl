@@ -27,12 +27,7 @@ set units {
     u_pack      3   #d000d0  "output packer"
     u_advance   10  #abe300  "advance tree"
     u_rst_sync  13  #6d350e  "reset synchronizers"
-    u_sat       14  #400071  "saturation counts, release 1.2"
-    eco         14  #400071  "saturation counts, release 1.2"
-}
-# The derivative was laid out with the counts from the start.
-if {$level ne "cvf"} {
-    set units [string map {"saturation counts, release 1.2" "saturation counts"} $units]
+    u_sat       14  #400071  "saturation counts"
 }
 
 set prefixes {}
@@ -90,9 +85,6 @@ set seeds [array size unit]
 # enable, broadcast controls) would tie unrelated units and are skipped.
 set fanout_limit 16
 
-# The cells of the functional ECO carry their names, and lend their unit to
-# no other cell.
-set patch_units {u_sat eco}
 set net_count 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND CLOCK}} continue
@@ -117,7 +109,7 @@ while {[llength $pending]} {
         if {[info exists nets_of($id)]} {
             foreach net $nets_of($id) {
                 foreach other $net_members($net) {
-                    if {[info exists unit($other)] && $unit($other) ni $patch_units} { dict incr votes $unit($other) }
+                    if {[info exists unit($other)]} { dict incr votes $unit($other) }
                 }
             }
         }
@@ -205,7 +197,6 @@ foreach macro $macros {
 lassign [ord::get_die_area] die_x0 die_y0 die_x1 die_y1
 set legend {}
 foreach {prefix group colour text} $units {
-    if {$prefix eq "eco"} continue
     lappend legend $colour "$text ($prefix)"
 }
 lappend legend $neutral_colour "clock tree, repair and port buffers"
