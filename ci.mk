@@ -174,9 +174,12 @@ equiv-placed: $(PLACED_NET) $(BUILD)/synth/cvf.v tools/equiv.sh
 	@mkdir -p $(LOGS)
 	$(EQUIV_RUN) $(BUILD) $(RTL_FILES) $(PLACED_NET) 2>&1 | tee $(LOGS)/equiv_placed.log
 
-# The first AND gate of the placed netlist turned into an OR
+# The output buffer of res_valid turned into an inverter. The first AND gate
+# turned into an OR lands in a bank's write enable in this netlist, where
+# the proof ends undecided rather than with a difference.
 equiv-placed-fails: $(PLACED_NET) $(BUILD)/synth/cvf.v tools/equiv.sh
-	sed -E '0,/^ AND2x2_ASAP7_75t_(R|L|SL) /s// OR2x2_ASAP7_75t_\1 /' $(PLACED_NET) > $(PLACED_BROKEN)
+	perl -0pe 's/ BUF\w+?_ASAP7_75t_(R|L|SL)( \w+ \(\.A\([^)]*\),\s*\.Y\(res_valid\)\);)/ INVx2_ASAP7_75t_$$1$$2/' \
+	    $(PLACED_NET) > $(PLACED_BROKEN)
 	! cmp -s $(PLACED_NET) $(PLACED_BROKEN)
 	if $(EQUIV_RUN) $(BUILD) $(RTL_FILES) $(PLACED_BROKEN) > $(BUILD)/check/equiv_broken.log 2>&1; then \
 	    echo "equivalence passed a broken netlist"; exit 1; fi
