@@ -64,6 +64,7 @@ for bench in "${benches[@]}"; do
         sram)
             run_bench sram "$rtl/cvf_pkg.sv" sram \
                 "$rtl/models/fakeram_256x128.sv" "$rtl/models/fakeram_256x64.sv" \
+                "$repo/rtl/models/ICGx1_ASAP7_75t_R.sv" "$repo/rtl/cvf_clock_gate.sv" \
                 "$rtl/cvf_bank_sram.sv" "$rtl/cvf_line_sram.sv" || status=1 ;;
         *)
             echo "unknown bench $bench"

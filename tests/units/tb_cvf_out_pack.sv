@@ -27,25 +27,27 @@ module tb_cvf_out_pack;
   logic                  busy;
 
   cvf_out_pack u_dut (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (1'b0),
-    .advance      (advance),
-    .result       (result),
-    .token_valid  (token_valid),
-    .token_pos    (token_pos),
-    .token_count  (token_count),
-    .token_first  (token_first),
-    .token_last   (token_last),
-    .res_valid    (res_valid),
-    .res_data     (res_data),
-    .res_keep     (res_keep),
-    .res_start    (res_start),
-    .res_last     (res_last),
-    .res_ready    (res_ready),
-    .advance_root (advance_root),
-    .frame_done   (frame_done),
-    .busy         (busy)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .check_en       (rst_n),
+    .scan_en        (1'b0),
+    .advance        (advance),
+    .result         (result),
+    .token_valid    (token_valid),
+    .token_pos      (token_pos),
+    .token_pos_copy (token_pos),
+    .token_count    (token_count),
+    .token_first    (token_first),
+    .token_last     (token_last),
+    .res_valid      (res_valid),
+    .res_data       (res_data),
+    .res_keep       (res_keep),
+    .res_start      (res_start),
+    .res_last       (res_last),
+    .res_ready      (res_ready),
+    .advance_root   (advance_root),
+    .frame_done     (frame_done),
+    .busy           (busy)
   );
 
   always #5 clk = ~clk;

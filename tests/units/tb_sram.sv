@@ -21,24 +21,48 @@ module tb_sram;
 
   always #5 clk = ~clk;
 
+  // Reset for the first cycles, then the wrappers' checks are armed. Each
+  // operation is planned a cycle ahead, as the design plans its accesses, so
+  // that the macro clock gates open exactly in the cycles of an access.
+  logic rst_n = 1'b0;
+  int   bank_plan = 2;
+  int   line_plan = 2;
+  logic [7:0]   bank_plan_addr = '0;
+  logic [127:0] bank_plan_data = '0;
+  logic [7:0]   line_plan_addr = '0;
+  logic [63:0]  line_plan_data = '0;
+
+  initial begin
+    repeat (4) @(posedge clk);
+    rst_n <= 1'b1;
+  end
+
   cvf_bank_sram u_bank (
-    .clk        (clk),
-    .write_en   (bank_write_en),
-    .write_addr (bank_write_addr),
-    .write_data (bank_write_data),
-    .read_en    (bank_read_en),
-    .read_addr  (bank_read_addr),
-    .read_data  (bank_read_data)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (1'b0),
+    .check_en    (rst_n),
+    .access_next (bank_plan != 2),
+    .write_en    (bank_write_en),
+    .write_addr  (bank_write_addr),
+    .write_data  (bank_write_data),
+    .read_en     (bank_read_en),
+    .read_addr   (bank_read_addr),
+    .read_data   (bank_read_data)
   );
 
   cvf_line_sram u_line (
-    .clk        (clk),
-    .write_en   (line_write_en),
-    .write_addr (line_write_addr),
-    .write_data (line_write_data),
-    .read_en    (line_read_en),
-    .read_addr  (line_read_addr),
-    .read_data  (line_read_data)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (1'b0),
+    .check_en    (rst_n),
+    .access_next (line_plan != 2),
+    .write_en    (line_write_en),
+    .write_addr  (line_write_addr),
+    .write_data  (line_write_data),
+    .read_en     (line_read_en),
+    .read_addr   (line_read_addr),
+    .read_data   (line_read_data)
   );
 
   logic [127:0] bank_model [256];
@@ -87,44 +111,51 @@ module tb_sram;
       line_known = 0;
     end
 
-    // Next operation: few addresses, so that rewrites are common. The random
-    // choice is drawn first, since a case on $urandom may draw once per item.
-    bank_choice = $urandom % 3;
-    line_choice = $urandom % 3;
-    case (bank_choice)
+    // The planned operation goes to the ports, and the next one is planned:
+    // few addresses, so that rewrites are common. The random choice is drawn
+    // first, since a case on $urandom may draw once per item.
+    case (bank_plan)
       0: begin
         bank_write_en   <= 1'b1;
         bank_read_en    <= 1'b0;
-        bank_write_addr <= 8'($urandom % 12);
-        bank_write_data <= {$urandom, $urandom, $urandom, $urandom};
+        bank_write_addr <= bank_plan_addr;
+        bank_write_data <= bank_plan_data;
       end
       1: begin
         bank_write_en  <= 1'b0;
         bank_read_en   <= 1'b1;
-        bank_read_addr <= 8'($urandom % 12);
+        bank_read_addr <= bank_plan_addr;
       end
       default: begin
         bank_write_en <= 1'b0;
         bank_read_en  <= 1'b0;
       end
     endcase
-    case (line_choice)
+    case (line_plan)
       0: begin
         line_write_en   <= 1'b1;
         line_read_en    <= 1'b0;
-        line_write_addr <= 8'(200 + $urandom % 12);
-        line_write_data <= {$urandom, $urandom};
+        line_write_addr <= line_plan_addr;
+        line_write_data <= line_plan_data;
       end
       1: begin
         line_write_en  <= 1'b0;
         line_read_en   <= 1'b1;
-        line_read_addr <= 8'(200 + $urandom % 12);
+        line_read_addr <= line_plan_addr;
       end
       default: begin
         line_write_en <= 1'b0;
         line_read_en  <= 1'b0;
       end
     endcase
+    bank_choice    = rst_n ? $urandom % 3 : 2;
+    line_choice    = rst_n ? $urandom % 3 : 2;
+    bank_plan      <= bank_choice;
+    line_plan      <= line_choice;
+    bank_plan_addr <= 8'($urandom % 12);
+    bank_plan_data <= {$urandom, $urandom, $urandom, $urandom};
+    line_plan_addr <= 8'(200 + $urandom % 12);
+    line_plan_data <= {$urandom, $urandom};
   end
 
   initial begin
