@@ -38,7 +38,7 @@ run_bench() {
 # Benches named on the command line, else all. RTL_DIR replaces rtl/ for the
 # units under test (a modified copy), BUILD_DIR the output folder.
 benches=("$@")
-[ ${#benches[@]} -eq 0 ] && benches=(loader apb_regs out_pack sram)
+[ ${#benches[@]} -eq 0 ] && benches=(loader apb_regs out_pack sram sram_split)
 
 status=0
 for bench in "${benches[@]}"; do
@@ -66,6 +66,11 @@ for bench in "${benches[@]}"; do
                 "$rtl/models/fakeram_256x128.sv" "$rtl/models/fakeram_256x64.sv" \
                 "$repo/rtl/models/ICGx1_ASAP7_75t_R.sv" "$repo/rtl/cvf_clock_gate.sv" \
                 "$rtl/cvf_bank_sram.sv" "$rtl/cvf_line_sram.sv" || status=1 ;;
+        sram_split)
+            run_bench sram_split "$rtl/cvf_pkg.sv" sram \
+                "$rtl/models/fakeram_256x64.sv" \
+                "$repo/rtl/models/ICGx1_ASAP7_75t_R.sv" "$repo/rtl/cvf_clock_gate.sv" \
+                "$rtl/split/cvf_bank_sram.sv" "$rtl/cvf_line_sram.sv" || status=1 ;;
         *)
             echo "unknown bench $bench"
             status=1 ;;

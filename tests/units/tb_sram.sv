@@ -78,6 +78,14 @@ module tb_sram;
   int           bank_choice;
   int           line_choice;
 
+  // Each gate is open in reset, from the first edge of the reset on
+  always @(posedge clk) begin
+    if (!rst_n && $time > 10 && (u_bank.clock_en_q !== 1'b1 || u_line.clock_en_q !== 1'b1)) begin
+      $error("macro clock enable %b %b in reset, expected open", u_bank.clock_en_q, u_line.clock_en_q);
+      errors++;
+    end
+  end
+
   // Port activity, one operation per memory and cycle; a read data check in
   // every cycle, also those without a read (the output holds)
   always @(posedge clk) begin
