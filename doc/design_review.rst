@@ -249,3 +249,49 @@ A1   ``a_no_meet`` in the SRAM wrappers        minor     the check judges an edg
      random start state fires it before any              and is high again; only the check reads      line_sram_collision and
      reset (6 of 40 random-start runs)                   the flag, and the netlists are unchanged     bank_collision (sign-off)
 ===  ========================================  ========  ===========================================  ============================
+
+8. Release 1.5: power recovery
+==============================
+
+The change plan for release 1.5 was reviewed before the work by a reviewer
+who had no part in it and received the requirements, the change plan and
+the project as it stood. Rows P1 to P5 are the reviewer's cases. Rows R1 to
+R3 are findings on the read of release 1.4 that the release answers.
+
+===  ========================================  ========  ===========================================  ============================
+No.  Failing case                              Severity  Fix                                          Cover
+===  ========================================  ========  ===========================================  ============================
+P1   an enable registered from the write       serious   the bank write term is high where            bench on the RTL in both
+     handshake gives no edge for the beat                ``vol_ready`` is high, the skid buffer       simulators and on both
+     written from the skid buffer at the                 will hold a beat or padding will go on,      netlists (sign-off gatesim);
+     start of a strip row, nor for padding               for the next write bank while it is free     ``a_clock_en``; planted
+     beats after an early ``vol_last``, so               (plan 2.3); reads and line writes take       fault clock_en_skid on both
+     bank word 0 keeps old data                          their token registers' next state            levels; the padding and
+                                                                                                      ``vol_ready`` terms dropped
+                                                                                                      fail framing and workload
+                                                                                                      (run record r21)
+P2   the ICGx1 cannot drive a 25 fF macro      serious   the gate heads its macro's buffer chain,     ``check_clock`` and
+     pin within 84 ps, and the tree script               its clock pin is taken off the tree before   ``check_clock_slew`` at the
+     would bypass the gate or clock the                  the tree is built, it is placed at the       macro pins behind their
+     macro 50 ps late                                    macro pin and fed for the 10 ps lead; each   gates, and sign-off's timing
+                                                         half of a split bank has its own gate on     at SS and FF, in the release
+                                                         one flop (plan 12.4, 13.6)                   run
+P3   part of the macro power is fixed, and     minor     the plan states the fixed 15.0 and 16.0 mW   the breakdown before and
+     "at most 62.2 mW" accepts less than 10%             and the targets 56.57 and 62.16 mW           after (run record r21)
+P4   no rule for the macro gates in shift      minor     every gate, the macro gates included, is     mode shift timing in
+                                                         open in shift through ``scan_en`` (plan 10)  sign-off and the chain
+                                                                                                      flush of ``check-scan``
+P5   access rates understated                  minor     idle fractions measured on the workload      macro fractions before and
+                                                                                                      after (run record r21)
+R1   the checks of ``cvf_sat_count`` and       minor     one flag in ``cvf``, reset applied and       ``bench-random``, 20 start
+     ``cvf_out_pack`` fire at 0 ns from a                released, gates these checks and those of    states of reset_min, resets
+     random start state (reset_min, seeds 5              the SRAM wrappers; only checks read it       and regs in both simulators;
+     and 8)                                                                                           planted faults of
+                                                                                                      ``tests/faults/checks``
+R2   in sign-off's simulator, resets at        minor     none in the RTL: a waveform shows the        ``make lost-edge`` on the
+     seeds 6 and 7 sees ``res_valid`` high               simulator losing the fall of ``rst_n``       reduced case
+     while both resets are low                           where the locked bench starts a wait for     ``tests/sim/lost_edge.sv``
+                                                         its rise in the same time step; listed
+R3   the README holds the release history      minor     the history is in the release history        the README as landed
+     (412 lines)                                         document
+===  ========================================  ========  ===========================================  ============================

@@ -91,22 +91,23 @@ The top's clock tree must allow for the block's own insertion delay. The
 table gives the arrival of each clock at the block's register and SRAM
 clock pins, counted from the block's clock pin without a driving cell, on
 extracted wires with the 5% derate (late and early), as ``make handoff``
-writes it into ``clock_latency.txt``. The figures are those of release 1.2
-(run 30), in ps.
+writes it into ``clock_latency.txt``. The figures are those of release 1.5
+(run 44), in ps.
 
 ======  ======  =====  ========  ========  =======  =======
 Corner  Clock   Edge   Earliest  Latest    Mean     Sinks
 ======  ======  =====  ========  ========  =======  =======
-SS      clk     late   252.1     277.5     263.5    7,644
-SS      clk     early  214.0     239.0     224.1    7,644
-SS      pclk    late   79.6      85.6      83.0     525
-FF      clk     late   164.3     191.1     174.2    7,644
-FF      clk     early  141.2     166.2     149.6    7,644
-FF      pclk    late   53.6      59.3      56.7     525
+SS      clk     late   239.4     266.6     253.0    7,681
+SS      clk     early  204.6     225.6     214.9    7,681
+SS      pclk    late   100.9     109.0     106.2    525
+FF      clk     late   155.9     175.3     165.5    7,681
+FF      clk     early  134.1     150.8     142.0    7,681
+FF      pclk    late   70.7      76.7      74.0     525
 ======  ======  =====  ========  ========  =======  =======
 
-The block's skew is 25.3 ps and its insertion delay 293.4 ps at SS when the
-clock port is driven by a BUFx2, as in sign-off (check_clock, run 30).
+The block's skew is 27.2 ps and its insertion delay 284.0 ps at SS when the
+clock port is driven by a BUFx2, as in sign-off, measured at the register
+pins and at the SRAM pins behind their gates (check_clock, run 44).
 
 Each SRAM clock pin lies behind a clock gate of the block's own
 (specification, section 2.3). The gate stands beside its macro, heads the
@@ -115,9 +116,8 @@ the macro pin is clocked about 10 ps ahead of the registers' mean arrival.
 The clock checks measure the skew, insertion and transition budgets at the
 macro pins behind their gates. The gates take ``scan_en`` on their test
 pin and are open in mode shift. The top therefore drives the block's clock
-pin alone and needs no knowledge of the gates. In release 1.2 the SRAM
-clock pins had no gates, and a layout with the gates gives its own figures
-in ``clock_latency.txt``.
+pin alone and needs no knowledge of the gates. The table above is that of
+the gated layout.
 
 4. Port timing
 ==============
@@ -151,7 +151,7 @@ note two points:
   view carries no clock period. The periods of mode shift (10 ns on both
   clocks) come from ``cvf_shift.sdc``.
 
-Hold inside the block is met with 8.3 ps to spare at FF (sign-off, run 30).
+Hold inside the block is met with 6.5 ps to spare at FF (sign-off, run 44).
 Flat timing at a top can read hold inside a block a few ps worse than the
 block alone, so the top should keep that margin in mind.
 
@@ -169,14 +169,14 @@ specification (2.0 mW per fakeram_256x64, 3.5 mW per fakeram_256x128).
 The limit of 3% per rail is shared with the top, since the drops add. The
 block takes the share below from ideal supplies at the feed points, and the
 rest is left to the top's mesh and bumps between its pads and those points.
-The figures are those of release 1.2 (run 30) on the workload (62.9 mW),
+The figures are those of release 1.5 (run 44) on the workload (51.7 mW),
 and are estimates, since the fakeram views are typical only.
 
 ======  ================  ======  ===========
 Rail    Block drop        Limit   Left to top
 ======  ================  ======  ===========
-VDD     2.50% (17.5 mV)   3%      0.50%
-VSS     1.62% (11.4 mV)   3%      1.38%
+VDD     1.71% (11.9 mV)   3%      1.29%
+VSS     1.71% (12.0 mV)   3%      1.29%
 ======  ================  ======  ===========
 
 The fakeram Liberty view charges every rise and fall of a macro's clock
@@ -188,7 +188,8 @@ cycle that the enable of the cycle before did not rule out (specification,
 section 2.3). On the workload a bank is idle in 46% and a line SRAM in 56%
 of cycles (run 37). In release 1.4 (run 37), in which every macro was
 clocked in every cycle, sign-off gave 62.86 mW on the workload, of which
-35.29 mW were the macros.
+35.29 mW were the macros. With the gates, release 1.5 gives 51.66 mW, of
+which 25.33 mW are the macros (run 44).
 
 The top must not route signals on M1 to M7 over the block.
 
@@ -254,8 +255,8 @@ them.
 9. Open items
 =============
 
-The items below are open at hand-off, with their figures from release 1.2
-(run 30).
+The items below are open at hand-off, with their figures from release 1.5
+(run 44).
 
 =============================  ==================================================
 Item                           State
@@ -269,7 +270,7 @@ Mutant of the frame count      bit 12 of its synchronizer survives the sign-off'
                                bench; the run that catches it takes 72 s (r16)
 Upper bits of SAT1 and SAT2    bits 16 to 26 are reached only by the long run
                                and the formal proof, not by the bench (r18)
-Hold margin                    8.3 ps at FF
+Hold margin                    6.5 ps at FF
 SRAM views                     typical only; timing, power and IR are estimates
 =============================  ==================================================
 
@@ -360,7 +361,8 @@ assumes 2.0 mW for each of the eight, 16.0 mW of macros against 15.0 mW in
 ``cvf``. The limit of 3% per rail is shared with the top as in section 5.
 The macro clocks are gated as in section 5. In release 1.4 (run 37), in
 which every macro was clocked in every cycle, sign-off gave 69.07 mW on the
-workload, of which 42.92 mW were the macros.
+workload, of which 42.92 mW were the macros. Release 1.5 gives 56.65 mW, of
+which 30.26 mW are the macros (run 44).
 The top must not route signals on M1 to M7 over the block.
 
 10.5 Resets, modes and software

@@ -243,16 +243,20 @@ fakeram_256x128 and 2.0 mW per fakeram_256x64 to the macro figure, which
 no change of the design recovers.
 
 The table gives sign-off's power on the workload in release 1.4 (run 37),
-in which every macro was clocked in every cycle, in mW.
+in which every macro was clocked in every cycle, and in release 1.5 with
+the gates (run 44), in mW.
 
-======================================  ==========  ==========
-Figure                                  cvf         cvf_split
-======================================  ==========  ==========
-Block                                   62.86       69.07
-Macros                                  35.29       42.92
-Macros, fixed by the limits             15.0        16.0
-Macros, clock pin charge (3.196 each)   19.18       25.57
-======================================  ==========  ==========
+======================================  ==========  ==========  ==========  ==========
+Figure                                  cvf 1.4     cvf 1.5     split 1.4   split 1.5
+======================================  ==========  ==========  ==========  ==========
+Block                                   62.86       51.66       69.07       56.65
+Macros                                  35.29       25.33       42.92       30.26
+Macros, fixed by the limits             15.0        15.0        16.0        16.0
+======================================  ==========  ==========  ==========  ==========
+
+With the gates a line SRAM is clocked in 43.5% of the workload's cycles,
+the cycles of its accesses, and a bank in 53.9% to 60.8% against 53.9% of
+accesses, the rest being the bank write term's superset.
 
 3. Row periods and steps
 ========================
