@@ -3,33 +3,33 @@ cvf,bench_cycles,53630
 cvf,bench_entries_per_kcycle,3409.4
 cvf,bench_result_first_ns,1320.7
 cvf,bench_result_last_ns,43569.7
-cvf,cell_area_um2,8713.85
+cvf,cell_area_um2,8468.75
 cvf,core_area_um2,27885.1
 cvf,die_area_um2,31371.5
 cvf,excepted_endpoints,1112
 cvf,exceptions,7
-cvf,hold_slack_ns,0.008299
+cvf,hold_slack_ns,0.006458
 cvf,max_delays_ns,11.8417
 cvf,period_ns,0.84175
-cvf,power_mw,62.8572
-cvf,setup_slack_ns,0.007251
-cvf,synth_cells,47738
-cvf,timed_endpoints,33566
-cvf,wire_length_um,415234
+cvf,power_mw,51.6606
+cvf,setup_slack_ns,0.005152
+cvf,synth_cells,48319
+cvf,timed_endpoints,33726
+cvf,wire_length_um,381919
 cvf_split,bench_cycles,53630
 cvf_split,bench_entries_per_kcycle,3409.4
 cvf_split,bench_result_first_ns,1320.7
 cvf_split,bench_result_last_ns,43569.7
-cvf_split,cell_area_um2,8274.49
+cvf_split,cell_area_um2,8395.16
 cvf_split,core_area_um2,22525.5
 cvf_split,die_area_um2,24186.5
 cvf_split,excepted_endpoints,1112
 cvf_split,exceptions,7
-cvf_split,hold_slack_ns,0.00846
+cvf_split,hold_slack_ns,0.00745
 cvf_split,max_delays_ns,11.8417
 cvf_split,period_ns,0.84175
-cvf_split,power_mw,69.0703
-cvf_split,setup_slack_ns,0.001049
-cvf_split,synth_cells,47825
-cvf_split,timed_endpoints,33606
-cvf_split,wire_length_um,355844
+cvf_split,power_mw,56.6545
+cvf_split,setup_slack_ns,0.013294
+cvf_split,synth_cells,48092
+cvf_split,timed_endpoints,33770
+cvf_split,wire_length_um,362405
