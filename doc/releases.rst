@@ -1,16 +1,17 @@
 .. -----------------------------------------------------------------------------
-.. releases.rst    releases 1.0 to 1.4 and their runs
+.. releases.rst    releases 1.0 to 1.5 and their runs
 .. -----------------------------------------------------------------------------
 
 ===============
 Release history
 ===============
 
-Bremen-CVF has had five releases. Release 1.0 is the layout of the flat
+Bremen-CVF has had six releases. Release 1.0 is the layout of the flat
 block ``cvf``, and release 1.1 keeps that layout with new timing views.
 Release 1.2 adds the saturation counts SAT1 and SAT2 to it as a functional
-ECO, release 1.3 adds the derivative ``cvf_split``, and release 1.4 signs
-off the derivative. Every release was checked by ``make signoff`` in a fresh
+ECO, release 1.3 adds the derivative ``cvf_split``, release 1.4 signs off
+the derivative, and release 1.5 gates the macros' clocks for power. Every
+release was checked by ``make signoff`` in a fresh
 clone with an empty build folder and by a sign-off run with ``--release``.
 
 1. Releases
@@ -28,6 +29,8 @@ Release  Clone of  Run  Record  Change
 1.3      3a009da   35   r19     derivative ``cvf_split``
 1.4      ef57448   37   r20     limits of ``cvf_split``, testbench resets,
                                 collision check after reset
+1.5      83aaeb1   44   r21     macro clock gates, both levels laid out from the
+                                RTL
 =======  ========  ===  ======  ====================================================
 
 The record run of each release is ``make signoff SIGNOFF_FLAGS=--record``.
@@ -45,6 +48,8 @@ Release  Run  Level        Verdict       Passed  Open              Gap SS, FF
 1.3      35   cvf_split    SIGNOFF OPEN  28      power and IR      0.52, 0.42 ps
 1.4      37   cvf          SIGNOFF OPEN  30      die-area goal     1.02, 0.48 ps
 1.4      37   cvf_split    SIGNOFF PASS  30      none              0.52, 0.42 ps
+1.5      44   cvf          SIGNOFF OPEN  29      die-area goal     0.53 ps
+1.5      44   cvf_split    SIGNOFF PASS  30      none              0.51 ps
 =======  ===  ===========  ============  ======  ================  =============
 
 The release run is ``signoff run signoff/LEVEL.toml --release`` in the same
@@ -61,6 +66,8 @@ Release  Run  Level        Verdict       Passed  Among those passed  Failed
 1.3      35   cvf_split    SIGNOFF FAIL  29      record              power and IR
 1.4      37   cvf          SIGNOFF FAIL  31      lock, record        die-area goal
 1.4      37   cvf_split    SIGNOFF PASS  31      lock, record        none
+1.5      44   cvf          SIGNOFF FAIL  30      lock, record        die-area goal
+1.5      44   cvf_split    SIGNOFF PASS  31      lock, record        none
 =======  ===  ===========  ============  ======  ==================  =============
 
 In run 37 the release run of ``cvf`` failed only the die-area goal.
@@ -332,3 +339,17 @@ section 1. Every project check passed on both levels.
 ``make handoff`` wrote every view of both levels, equal to the committed
 ones. ``make read-views`` passed every step, and ``make read-views-fails``
 failed on each damaged input on both levels.
+
+8. Release 1.5
+==============
+
+Release 1.5 is commit ``83aaeb1`` (run record r21). Every SRAM macro's
+clock passes through a clock gate of its own, enabled a cycle ahead of
+each access, and both levels are laid out afresh from the RTL, ``cvf``
+included. Sign-off's workload power falls from 62.86 to 51.66 mW on
+``cvf`` and from 69.07 to 56.65 mW on ``cvf_split``. The RTL checks of the
+SRAM wrappers, ``cvf_sat_count`` and ``cvf_out_pack`` start after a core
+reset, through one flag. The design review lists the release's cases in
+its section 8. Run 44 rebuilt the final DEFs of run 43 (``cvf``
+49c75d4fdd4a, ``cvf_split`` 77646558ae10). Release 1.4 is rebuilt from its
+commit as the README describes.

@@ -57,6 +57,20 @@ Run  Change                          Stage   Setup     TNS       Hold FF  Overfl
 35   clean checkout of 3a009da       final   +0.8      0         +8.7     7         0     62.2   r19_release_1_3
 36   clean checkout of bbe2db4       final   +0.8      0         +8.7     7         0     62.2   r20_release_1_4
 37   clean checkout of ef57448       final   +0.8      0         +8.7     7         0     62.2   r20_release_1_4
+38   cvf, gates head the chains      route   +1.5      0         +10.6    3         .     .      r21_release_1_5
+38   cvf_split, the same             route   +17.7     0         +10.2    1         .     .      r21_release_1_5
+39   cvf, gates moved within 4 ps    final   +0.5      0         +8.4     2         0     .      r21_release_1_5
+39   cvf_split, the same             final   +8.0      0         +8.8     25        0     .      r21_release_1_5
+40   cvf, superset read terms        final   +1.4      0         +4.9     11        0     .      r21_release_1_5
+40   cvf_split, the same             final   +2.0      0         +8.3     16        0     .      r21_release_1_5
+41   cvf, one own advance copy       final   +0.2      0         +8.7     64        0     .      r21_release_1_5
+41   cvf_split, the same             final   +12.5     0         +9.1     4         0     .      r21_release_1_5
+42   cvf, two copies, 3 of shift     final   +5.4      0         +8.4     20        0     .      r21_release_1_5
+42   cvf_split, the same             final   +4.5      0         +6.4     3         0     .      r21_release_1_5
+43   cvf, memories held to lead      final   +5.0      0         +8.4     20        0     .      r21_release_1_5
+43   cvf_split, the same             final   +4.5      0         +6.4     3         0     .      r21_release_1_5
+44   clean checkout of 83aaeb1       final   +5.2      0         +6.5     20        0     .      r21_release_1_5
+44   cvf_split, the same             final   +13.3     0         +7.5     3         0     .      r21_release_1_5
 ===  ==============================  ======  ========  ========  =======  ========  ====  =====  =====================
 
 Runs 1 to 6 used the RTL of commit 24e10f3 with arithmetic units that were
@@ -104,6 +118,13 @@ macros over the core of 22,525.5 um2. Run 33 fenced the register file and
 was dropped. Runs 35 to 37 also rebuilt ``cvf`` with the final DEF of runs
 28 to 30, whose row stands above, and runs 36 and 37 rebuilt the final DEF
 of ``cvf_split`` of runs 32, 34 and 35.
+
+Runs 38 to 44 lay out both levels from the RTL with the macro clock gates
+of release 1.5 (r21). ``cvf`` is laid out from scratch again, on the
+outline and floorplan of release 1.1. Each pair of rows is one run of both
+levels, and run 44 is the release run, whose setup and hold are
+sign-off's. Runs 43 and 44 gave the same final DEFs (cvf 49c75d4fdd4a,
+cvf_split 77646558ae10).
 
 2. Commits
 ==========
@@ -156,6 +177,13 @@ Run  RTL      RTL state       Flow     Flow as built, against the flow commit
 35   53dac11  as committed    3a009da  as committed
 36   bbe2db4  as committed    bbe2db4  as committed
 37   bbe2db4  as committed    ef57448  as committed
+38   0ba2a75  as committed    ff0e891  no move of gates to other nets, memory_gate_delay 25, ECO floor 0
+39   0ba2a75  as committed    ff0e891  as committed
+40   8ae8a73  as committed    7c07028  as committed
+41   8ae8a73  19:10           7c07028  as committed
+42   20e1274  as committed    2a64749  ECO trims late memories alone, in one round
+43   20e1274  as committed    2a64749  as committed (cvf_split in one round, which moved no memory)
+44   20e1274  as committed    83aaeb1  as committed
 ===  =======  ==============  =======  ==========================================================
 
 Runs 17, 21 and 23 to 26 are rebuilt by checking out the flow commit and

@@ -15,76 +15,75 @@ notes hold what the NPU top needs. All three are in `doc/`.
 
 ![cvf by unit, 354 x 89 um](runs/cvf_layout.png)
 
-The picture shows the final layout of `cvf` in release 1.2 (runs 28 to
-30, rebuilt unchanged in run 35), with the routing hidden (`make picture`).
-Cells are coloured by unit, the saturation counts of release 1.2 in dark
-purple, clock-tree and repair buffers are grey, and the two displacement
-banks and four line SRAMs are outlined. West of bank A lie the register
-file, the sequencer and part of the displacement lanes and slice window.
-Between the banks lie the rest of pass 1, the loader, part of the spatial
-lanes and the packer, and east of line SRAMs 0 and 1 the spatial lanes and
-the crossbar. The routed view is `runs/cvf_routed.png`, and the
+The picture shows the final layout of `cvf` in release 1.5 (run 44), with
+the routing hidden (`make picture`). Cells are coloured by unit,
+clock-tree, repair and port buffers are grey, and the two displacement
+banks and four line SRAMs are outlined. The register file, the sequencer
+and the loader lie between the banks, the displacement lanes and slice
+window west of bank A, and the spatial lanes, the packer and the crossbar
+east of bank B. The routed view is `runs/cvf_routed.png`, and the
 derivative's layout is `runs/cvf_split_layout.png` (routed:
 `runs/cvf_split_routed.png`).
 
 ## 1. Status
 
-Release 1.4 signs off the derivative `cvf_split` and leaves the layouts of
-both levels as released in 1.3.
+Release 1.5 is commit `83aaeb1`. It gates the clock of every SRAM macro
+and lays both levels out afresh from the RTL. Sign-off's workload power falls by 17.8% on `cvf`
+(62.86 to 51.66 mW) and by 18.0% on `cvf_split` (69.07 to 56.65 mW),
+against the 10% that the release asked for.
 
-* `cvf_split` is signed off. It gave **SIGNOFF PASS** and `--release` PASS
-  at commit `ef57448` in run 37 (run record r20). Sign-off's own power and
-  IR checks run under the derivative's limits, which give the macro power
-  of fakeram_256x64 alone.
+* `cvf_split` is signed off. It gave **SIGNOFF PASS** (30 checks) in run 44
+  at commit `83aaeb1` (run record r21), and `--release` PASS.
 * `cvf` is not signed off. It ends **SIGNOFF OPEN** with every check
   passed but the specification's die-area goal, which stands in
   `signoff/pending` with its figure and cause. No outline that holds the
   upright 256 x 128 bank can meet it. That cause also rules out the 53%
   starting utilization. Its `--release` fails on that row alone.
 
-What releases 1.0 to 1.4 changed, and the runs that released them, are
-described in the Release history.
+The commits after `83aaeb1` change only the CI's failing equivalence
+input, the unit benches, the documents, the run records and the recorded
+sign-off figures, none of RTL, constraints, flow, views or sign-off
+configuration. What each release changed, and the runs that released
+them, are described in the Release history.
 
 ### 1.1 Targets
 
 The project's own checks all pass on both levels. The figures below come
-from the run that the last column names. Run 37 is `make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone of commit `ef57448` with an empty
-build folder, which rebuilt the layouts of runs 30 and 35 byte for byte.
-Timing through the SRAMs, power and IR drop depend on the fakeram views,
-which are typical only, so their figures are estimates.
+from run 44, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of
+commit `83aaeb1` with an empty build folder, unless the last column says
+otherwise. Timing through the SRAMs, power and IR drop depend on the
+fakeram views, which are typical only, so their figures are estimates.
 
 | Target | Required | cvf | cvf_split | From |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 841.75 ps | setup slack +7.3 ps | setup slack +1.0 ps | sign-off, run 37 |
-| Hold at FF (and SS) | met | +8.3 ps (FF), +29.1 ps (SS) | +8.5 ps (FF), +32.0 ps (SS) | sign-off, run 37 |
-| Mode shift, 100 MHz | met | setup +904 ps, hold +8.3 ps | setup +774 ps, hold +8.5 ps | sign-off, run 37 |
-| Port budgets (337, 379 ps, APB 5 ns) | met | met, port skew at most 13.9 ps (FF) | met, port skew at most 8.3 ps (FF) | sign-off, run 37 |
-| Result rate | at least 1,768 per 1,000 cycles | 3,409 | 3,409 | testbench workload, run 37 |
-| Placed cells | about 50,000 | 58,500 | 54,590 | sign-off, run 37 |
-| Outline | 4:1, north/south/west pins | 354.24 x 88.56 um, kept by the ECO | 311.04 x 77.76 um | sign-off and `check_floorplan`, run 37 |
-| Die area (goal) | at most 24,600 um2 | 31,371.5 um2 (open) | 24,186.5 um2 | sign-off, run 37 |
-| Starting utilization | 53% | 42.4% of the core (missed) | 55.4% | synthesis and `check_floorplan`, run 37 |
-| Signal layers | M1 to M7 | none above M7 | none above M7 | sign-off routing, run 37 |
-| Static IR drop | 3% per rail | 2.50% VDD, 1.62% VSS (estimate) | 2.17% VDD, 1.63% VSS (estimate) | sign-off, run 37 |
-| SLVT share | at most 35% | 30.6% | 33.0% | `check_slvt`, run 37 |
-| Worst path of each rank | 75% to 100% of the period | 91.1% to 94.3% | 89.1% to 95.4% | `check_stages`, run 37 |
-| Sinks per flop of either pass | at most 24 | at most 23 | at most 23 | `check_fanout`, run 37 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 841.75 ps | setup slack +5.2 ps | setup slack +13.3 ps | sign-off |
+| Hold at FF (and SS) | met | +6.5 ps (FF), +32.6 ps (SS) | +7.5 ps (FF), +25.6 ps (SS) | sign-off |
+| Mode shift, 100 MHz | met | setup +975 ps, hold +6.5 ps | setup +838 ps, hold +7.5 ps | sign-off |
+| Port budgets (337, 379 ps, APB 5 ns) | met | met, port skew at most 9.9 ps (FF) | met, port skew at most 8.6 ps (FF) | sign-off |
+| Result rate | at least 1,768 per 1,000 cycles | 3,409 | 3,409 | testbench workload |
+| Workload power (release target) | 56.57 / 62.16 mW at most | 51.66 mW (estimate) | 56.65 mW (estimate) | sign-off |
+| Placed cells | about 50,000 | 56,356 | 55,471 | sign-off |
+| Outline | 4:1, north/south/west pins | 354.24 x 88.56 um | 311.04 x 77.76 um | sign-off and `check_floorplan` |
+| Die area (goal) | at most 24,600 um2 | 31,371.5 um2 (open) | 24,186.5 um2 | sign-off |
+| Starting utilization | 53% | 42.6% of the core (missed) | 55.6% | synthesis and `check_floorplan` |
+| Signal layers | M1 to M7 | none above M7 | none above M7 | sign-off routing |
+| Static IR drop | 3% per rail | 1.71% VDD, 1.71% VSS (estimate) | 1.83% VDD, 1.57% VSS (estimate) | sign-off |
+| SLVT share | at most 35% | 32.5% | 33.1% | `check_slvt` |
+| Worst path of each rank | 75% to 100% of the period | 88.9% to 95.8% | 89.2% to 93.4% | `check_stages` |
+| Sinks per flop of either pass | at most 24 | at most 22 | at most 22 | `check_fanout` |
 | Bank read to line write | at most 9 cycles | 6 at four lanes | 6 at four lanes | RTL assertion, every run |
 | Line read to output register | at most 10 cycles | 6 at four lanes | 6 at four lanes | RTL assertion, every run |
-| Clock skew / insertion (plan) | 30 ps / 300 ps | 25.3 ps / 293.4 ps | 25.8 ps / 274.4 ps | `check_clock`, run 37 |
-| Clock-path transition | 84 ps | 73.1 ps clk, 40.3 ps pclk (SS) | 65.3 ps clk, 40.3 ps pclk (SS) | `check_clock_slew`, run 37 |
-| DRC, LVS | clean | clean (stock rule classes only) | clean (stock rule classes only) | sign-off, run 37 |
-| Coverage, mutants | 90%; 85% and 70% | 99.8% lines, 99.4% branches; 93.3% and 100% | 99.8% lines, 99.4% branches; 93.3% and 100% | sign-off, run 37 |
-| Power | none set | 62.9 mW on the workload (estimate) | 69.1 mW on the workload (estimate) | sign-off, run 37 |
+| Clock skew / insertion (plan), macro pins behind their gates | 30 ps / 300 ps | 27.2 ps / 284.0 ps | 24.2 ps / 274.6 ps | `check_clock` |
+| Clock-path transition | 84 ps | 58.9 ps clk, 44.4 ps pclk (SS) | 55.2 ps clk, 32.3 ps pclk (SS) | `check_clock_slew` |
+| DRC, LVS | clean | clean (stock rule classes only) | clean (stock rule classes only) | sign-off |
+| Coverage, mutants | 90%; 85% and 70% | 99.8% lines, 99.4% branches; 90.0% and 95.0% | 99.8% lines, 99.4% branches; 90.0% and 95.0% | sign-off |
 
-The split costs power. The limits give 2.0 mW for each fakeram_256x64 and,
-for `cvf`, 3.5 mW for each fakeram_256x128, so 16.0 mW for the
-derivative's eight macros against 15.0 mW for the six of `cvf`. With the
-macros' own Liberty power, sign-off reads 42.9 against 35.3 mW of macro
-power, 6.2 mW more on the whole block. The derivative's IR drop on VDD is
-lower (2.17% against 2.50%), because its assumed M8 straps lie inside the
-core (integration notes, section 10.4).
+The power falls because the fakeram view charges every clock edge whatever
+`ce_in` is, and the macros are now clocked only in the cycles that their
+enables do not rule out: 43.5% of cycles for a line SRAM and 54% to 61%
+for a bank, against 100% before (run record r21, section 4). The fixed
+part that the limits add to every macro (15.0 mW on `cvf`, 16.0 mW on
+`cvf_split`) stays.
 
 The bank of `cvf` (16.72 x 84.0 um) stands upright, so every 4:1 die that
 holds it has a core at least 84.24 um tall, and the RTL's cells and macros
@@ -98,40 +97,54 @@ The blocks are flat, so there is no flat timing across a hierarchy to run.
 ASAP7 has no antenna rules, so the antenna check has nothing to judge.
 The other open points are listed below.
 
-* The derivative's setup margin at SS is thin, at 1.0 ps. The worst rank
-  is pass 2 rank A, from `u_line1.u_macro/rd_out`, at 95.4% of the period.
-* Hold at FF has 8.3 ps (`cvf`) and 8.5 ps (`cvf_split`) of margin, and the
-  design relies on the fakeram holding its read data while not enabled
-  (integration notes, section 8).
+* The macro clock gates rest on the fakeram doing nothing and holding its
+  read data in a cycle with no clock edge, as well as in a cycle with
+  `ce_in` low (integration notes, section 8). The power figures rest on its
+  view charging every clock edge.
+* Hold at FF has 6.5 ps (`cvf`) and 7.5 ps (`cvf_split`) of margin, less
+  than the 8.3 and 8.5 ps of release 1.4. The worst hold path of `cvf` runs
+  from the port `scan_in[1]`; between the block's own registers the least
+  is 8.7 ps (run 44).
+* The clock skew of `cvf`, measured at the macro pins behind their gates,
+  is 27.2 ps of the 30 ps allowed. Before the ECO stage trimmed the macro
+  chains one layout read 36.0 ps (run record r21, section 3).
+* Bank A of each level is clocked in 60.8% of the workload's cycles
+  against 53.9% of accesses, since the bank write term is a superset while
+  `vol_ready` is high and no beat comes.
+* No logic power change was made. Registers that load every cycle but
+  rarely change drew about 1.5 mW in release 1.4 (run record r21,
+  section 4).
 * The proof of the arithmetic (specification, section 1.4) leaves only
   ring algebra, which is the sum of the proved row equalities and, for the
   requantizer, the distributive law. The rows, counter levels, registers
   and final adders are proved or enumerated, and the netlist is proved
   equal to the RTL. The saturation counter and the saturation test are
   proved against the arithmetic in CI.
-* Two mutants survive the sign-off's bench on both levels. One is bit 12
-  of the frame count's synchronizer, whose catching run `frames` takes
-  72 s against the bench's budget of 40 s for all runs (run record r16).
-  The other is bit 26 of the pass-2 saturation count, which the bench's
-  frames cannot reach in that budget. The formal proof covers the counts'
-  width and carry, and run `fullsize` (`make -f tests/tests.mk bench-long`)
-  takes both counts past 2^26. At the sign-off's default mutant seed the
-  bench passes the bars, and at seed 3 it catches 25 of 30, one under the
-  bar (run record r18, section 6).
-* From some random start states in sign-off's simulator, the checks of the
-  saturation count fire before any reset, since their gate starts at a
-  random value, and one step of test `resets` sees `res_valid` high while
-  both resets are low (run record r20, section 6). The sign-off's runs
-  pass.
+* Four mutants survive sign-off's bench on each level. Bit 12 of the frame
+  count's synchronizer needs run `frames`, 72 s against the bench's budget
+  of 40 s for all runs (run record r16). Bit 26 of the pass-2 saturation
+  count is reached only by run `fullsize` (`make -f tests/tests.mk
+  bench-long`). The reset term of the macro clock enable of bank A and of
+  line SRAM 3, stuck at 0, cannot be seen by the top-level bench, since no
+  access comes in reset; the SRAM unit bench of CI fails on it.
+* In sign-off's simulator, test `resets` at bench seeds 6 and 7 sees
+  `res_valid` high while both resets are low. The simulator loses the fall
+  of `rst_n` where the locked bench starts a wait for its rise in the same
+  time step (`make -f tests/tests.mk lost-edge`, run record r21, section 6).
+  The sign-off's own runs pass.
 * The project's simulator exceeds the bench's CPU budget of 40 s on a
   loaded machine, while sign-off's simulator takes about 17 s.
 * The crossing of the saturation counts assumes a pclk period below about
   360 clk periods, and `rst_n` lasts two pclk cycles at least (interface
   specification, section 6.1).
+* Four-state runs (`bench-xstate`) and `bench-lanes` were not rerun on the
+  RTL of release 1.5; `bench-lanes`' lane counts are covered in CI by the
+  core unit bench at 2, 3 and 4 lanes.
 
 The RTL is frozen, and a later change needs a reason from a report, a
 review or a failing test, named in its commit. The changes made since the
-freeze are listed in the Release history, section 2.
+freeze are listed in the Release history, section 2, and those of release
+1.5 in run record r21.
 
 ## 2. Building and testing
 
@@ -143,8 +156,9 @@ coverage, mutants), the flow from scratch through detailed placement with
 its placed-layout and floorplan checks and their failing inputs, the early
 sign-off run on the placed layout and the equivalence proof of the placed
 netlist, and once the arithmetic and unit checks. `.ci/run` installs what
-it needs and calls it. With an empty HOME it passed on `e8e9eb4` (14 of 14
-steps, 1,960 s), the commit before the one that records this.
+it needs and calls it. With an empty HOME it passed on `c1db4e1` (14 of 14
+steps, 1,811 s); the commits after it change only the README, the run
+records and the release history.
 
 `make -f tests/arith/arith.mk arith-check arith-formal-tree` runs every
 check of the arithmetic, the requantizer's Booth proof (three minutes)
@@ -182,9 +196,8 @@ with an empty build folder.
 git worktree add ../cvf-1.4 ef57448 && cd ../cvf-1.4 && make signoff
 ```
 
-Releases 1.1 to 1.3 stay buildable. `make` rebuilds release 1.1 from its
-commit, and the layouts of releases 1.2 and 1.3 come back byte for byte
-from this checkout.
+Earlier releases are rebuilt the same way from the commits that the
+Release history names.
 
 ### 2.4 Tools
 
