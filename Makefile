@@ -31,9 +31,10 @@ LOGS := $(BUILD)/logs
 
 PYTHON_EXE ?= python3
 
-# Sign-off, hand-off, the committed views and their read-back act on both
-# levels, one after the other, unless LEVEL is given on the command line.
-BOTH_LEVELS := signoff handoff views read-views read-views-fails
+# Sign-off, hand-off, the committed views, their read-back and the proof of
+# the RTL against a reference commit act on both levels, one after the other,
+# unless LEVEL is given on the command line.
+BOTH_LEVELS := signoff handoff views read-views read-views-fails equiv-rtl equiv-rtl-fails
 
 .PHONY: $(BOTH_LEVELS) $(BOTH_LEVELS:%=%-level)
 
@@ -431,3 +432,4 @@ clean:
 	    $(BUILD)/final $(BUILD)/stream $(BUILD)/handoff
 
 include ci.mk
+include tools/equiv_rtl.mk
