@@ -589,17 +589,15 @@ module cvf
   // Checks
   // ---------------------------------------------------------------------------
 
-  // The port reset disables these at once; the synchronized copy follows only
-  // at the first edge.
-  a_line_port: assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
+  a_line_port: assert property (@(posedge clk) disable iff (!check_en)
     (line_write_en & line_read_en) == 4'b0000)
     else $error("line SRAM read and written in one cycle");
 
-  a_line_target: assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
+  a_line_target: assert property (@(posedge clk) disable iff (!check_en)
     (line_write_en & ~pass1_line) == 4'b0000)
     else $error("pass 1 wrote a line SRAM other than its period's");
 
-  a_sat_carried: assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
+  a_sat_carried: assert property (@(posedge clk) disable iff (!check_en)
     sat_carried == spatial_carried)
     else $error("saturation count and result packer disagree on the carried lanes");
 

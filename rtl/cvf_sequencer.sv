@@ -523,8 +523,18 @@ module cvf_sequencer
   // Token registers
   // ---------------------------------------------------------------------------
 
+  logic [1:0] bank_read_load;
+  logic [3:0] line_read_load;
   logic [1:0] bank_read_q;
   logic [3:0] line_read_q;
+
+  assign bank_read_load = {read_valid & read_bank, read_valid & ~read_bank};
+
+  always_comb begin
+    for (int line = 0; line < 4; line++) begin
+      line_read_load[line] = p2_read & (line_q != 2'(line));
+    end
+  end
 
   always_ff @(posedge state_clk) begin
     if (!rst_n) begin
@@ -542,13 +552,11 @@ module cvf_sequencer
       p1_step_start  <= issue & pass1 & (step != 7'd0) & (cycle == '0);
       p1_read_valid  <= read_valid;
       p1_write_valid <= write_valid;
-      bank_read_q    <= {read_valid & read_bank, read_valid & ~read_bank};
+      bank_read_q    <= bank_read_load;
       p2_valid       <= p2_on;
       p2_load        <= p2_on & (p2_step == 7'd0) & (p2_step_cycle == '0);
       p2_read_valid  <= p2_read;
-      for (int line = 0; line < 4; line++) begin
-        line_read_q[line] <= p2_read & (line_q != 2'(line));
-      end
+      line_read_q    <= line_read_load;
     end
   end
 
@@ -578,15 +586,7 @@ module cvf_sequencer
   // token register's input where the state clock runs, its output where it
   // stops. gate_advance is an advance copy of these terms' own, since the
   // copy of the state clock has no sinks to spare.
-  logic [3:0] line_read_load;
-
-  always_comb begin
-    for (int line = 0; line < 4; line++) begin
-      line_read_load[line] = p2_read & (line_q != 2'(line));
-    end
-  end
-
-  assign bank_read_next = gate_advance ? {read_valid & read_bank, read_valid & ~read_bank} : bank_read_q;
+  assign bank_read_next = gate_advance ? bank_read_load : bank_read_q;
   assign line_read_next = gate_advance ? line_read_load : line_read_q;
 
   // ---------------------------------------------------------------------------

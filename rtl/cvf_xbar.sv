@@ -170,11 +170,18 @@ module cvf_xbar
     collect_q <= collect_next;
   end
 
-  assign line_write_en   = {4{write_b_q & advance[SINK_WRITE]}} & line_b_q;
+  // Lines written by the token in each stage
+  logic [3:0] write_lines_a;
+  logic [3:0] write_lines_b;
+
+  assign write_lines_a = {4{write_a_q}} & line_a_q;
+  assign write_lines_b = {4{write_b_q}} & line_b_q;
+
+  assign line_write_en   = write_lines_b & {4{advance[SINK_WRITE]}};
 
   // Lines that can be written at the next edge, for the macro clock gates,
   // from the token stage that the token clock leaves in place
-  assign line_write_next = gate_advance ? {4{write_a_q}} & line_a_q : {4{write_b_q}} & line_b_q;
+  assign line_write_next = gate_advance ? write_lines_a : write_lines_b;
   assign line_write_addr = addr_b_q;
   assign line_write_data = merged;
 
