@@ -88,7 +88,7 @@ $(BUILD)/pdn.odb:       $(BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
 $(BUILD)/scan.odb:      $(BUILD)/pdn.odb flow/scan_swap.tcl $(FLOW_COMMON)
 $(BUILD)/place.odb:     $(BUILD)/scan.odb flow/place.tcl $(FLOW_COMMON) $(SDC)
 $(BUILD)/stitch.odb:    $(BUILD)/place.odb flow/stitch.tcl flow/chains.tcl $(FLOW_COMMON)
-$(BUILD)/dplace.odb:    $(BUILD)/stitch.odb flow/dplace.tcl $(FLOW_COMMON) $(SDC)
+$(BUILD)/dplace.odb:    $(BUILD)/stitch.odb flow/dplace.tcl flow/spares.tcl $(FLOW_COMMON) $(SDC)
 $(BUILD)/cts.odb:       $(BUILD)/dplace.odb flow/cts.tcl $(FLOW_COMMON) $(SDC)
 $(BUILD)/route.odb:     $(BUILD)/cts.odb flow/route.tcl $(FLOW_COMMON) $(SDC)
 $(BUILD)/eco.odb:       $(BUILD)/route.odb flow/eco.tcl $(FLOW_COMMON) $(SDC)
@@ -156,7 +156,7 @@ HANDOFF_CHECKS  := $(HANDOFF)/checks/check_stages.log $(HANDOFF)/checks/check_fa
 
 
 handoff-level: $(HANDOFF_VIEWS) $(HANDOFF_SDC) $(foreach corner,$(CORNERS),$(HANDOFF)/cvf.$(corner).spef) \
-         $(HANDOFF)/cvf.v $(HANDOFF)/scan_chains.txt $(HANDOFF)/cvf.gds $(HANDOFF_CHECKS) \
+         $(HANDOFF)/cvf.v $(HANDOFF)/scan_chains.txt $(HANDOFF)/spares.txt $(HANDOFF)/cvf.gds $(HANDOFF_CHECKS) \
          $(HANDOFF)/clock_latency.txt
 
 $(HANDOFF)/cvf.lef: $(FINAL)/cvf.def flow/views.tcl
@@ -185,6 +185,11 @@ $(HANDOFF)/cvf.v: $(FINAL)/cvf.def
 $(HANDOFF)/scan_chains.txt: $(FINAL)/cvf.def
 	@mkdir -p $(HANDOFF)
 	cp $(BUILD)/scan_chains.txt $@
+
+# Spare cells with their places, the reference of a metal-only change
+$(HANDOFF)/spares.txt: $(FINAL)/cvf.def
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/spares.txt $@
 
 $(HANDOFF)/cvf.gds: $(FINAL)/cvf.gds
 	@mkdir -p $(HANDOFF)

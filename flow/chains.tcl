@@ -29,11 +29,13 @@ proc clock_port {net {stop_at_gate 0}} {
     return ""
 }
 
-# Scan flops by the clock port that reaches them, each as {inst x y}
+# Scan flops by the clock port that reaches them, each as {inst x y}; spare
+# flops are on no chain
 proc scan_flops {} {
     set flops {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match SDF* [[$inst getMaster] getName]]} continue
+        if {[string match $::spare_prefix* [$inst getName]]} continue
         set clock [clock_port [[$inst findITerm CLK] getNet]]
         set box   [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]

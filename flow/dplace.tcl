@@ -4,14 +4,19 @@
 
 source flow/settings.tcl
 source flow/load.tcl
+source flow/spares.tcl
 
 open_stage stitch
+
+# Spare groups join the first legalization and are fixed after it.
+insert_spares
 
 estimate_parasitics -placement
 buffer_ports
 repair_design
 
 detailed_placement
+fix_spares $build_dir/spares.txt
 estimate_parasitics -placement
 
 # Setup repair under ideal clocks shows what placement leaves to the tree step.

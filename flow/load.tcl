@@ -150,6 +150,7 @@ proc report_area {stage path} {
     set cells 0
     set slvt  0
     set flops 0
+    set spares 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set name   [$master getName]
@@ -162,7 +163,11 @@ proc report_area {stage path} {
             set cell_area [expr {$cell_area + $area}]
             incr cells
             if {[string match *_SL $name]} { incr slvt }
-            if {[regexp {^(SDF|DFF)} $name]} { incr flops }
+            if {[string match $::spare_prefix* [$inst getName]]} {
+                incr spares
+            } elseif {[regexp {^(SDF|DFF)} $name]} {
+                incr flops
+            }
         }
     }
 
@@ -170,6 +175,7 @@ proc report_area {stage path} {
     puts $channel [format "stage               %s"       $stage]
     puts $channel [format "cells               %d"       $cells]
     puts $channel [format "flops               %d"       $flops]
+    puts $channel [format "spare_cells         %d"       $spares]
     puts $channel [format "slvt_cells_pct      %.1f"     [expr {100.0 * $slvt / max($cells, 1)}]]
     puts $channel [format "cell_area_um2       %.1f"     $cell_area]
     puts $channel [format "macro_area_um2      %.1f"     $macro_area]

@@ -48,6 +48,7 @@ set unit_pattern   "^([join $prefixes |])"
 
 set macros  {}
 set pending {}
+set spare_boxes {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -57,6 +58,11 @@ foreach inst [$block getInsts] {
     if {[$master getType] ne "CORE"} continue
 
     set name [$inst getName]
+    if {[regexp "^(${::spare_prefix}\[^_\]+)_" $name -> group]} {
+        set box [$inst getBBox]
+        dict lappend spare_boxes $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        continue
+    }
     set id   [$inst getId]
     set cell($id) $inst
     if {[regexp $clock_pattern $name]} {
@@ -194,12 +200,31 @@ foreach macro $macros {
         -color white -size 11 $label
 }
 
+# Spare groups, logic and register, marked at their centres
+set spare_marks {g "\u25a1" r "\u25c6"}
+set spare_colour #ffffff
+dict for {group boxes} $spare_boxes {
+    set xs {}
+    set ys {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        lappend xs $x0 $x1
+        lappend ys $y0 $y1
+    }
+    set x [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+    set kind [string index [string range $group [string length $::spare_prefix] end] 0]
+    add_label -position [list $x $y] -color $spare_colour -size 9 [dict get $spare_marks $kind]
+}
+puts "picture: [dict size $spare_boxes] spare groups marked"
+
 lassign [ord::get_die_area] die_x0 die_y0 die_x1 die_y1
 set legend {}
 foreach {prefix group colour text} $units {
     lappend legend $colour "$text ($prefix)"
 }
 lappend legend $neutral_colour "clock tree, repair and port buffers"
+lappend legend $spare_colour "spare groups: \u25a1 logic, \u25c6 register"
 lappend legend {} [format "%s final layout, %.2f x %.2f um" $level [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]]
 
 set columns 4

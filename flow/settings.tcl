@@ -97,6 +97,41 @@ set scan_apb_clock pclk
 set scan_excluded  {u_rst_sync* u_sync*}
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Logic groups on a grid of spare_grid_rows rows, with as many columns in
+# each logic region as keep every register within spare_reach (um, to the
+# group's farthest cell); spare_margin (um) is kept for legalization.
+# Register groups stand at the centre of the banks named below. All spares
+# are LVT, every input on the group's tie-low.
+set spare_prefix        spare_
+set spare_vt            L
+set spare_tie           TIELOx1
+set spare_reach         30.0
+set spare_margin        1.5
+set spare_grid_rows     3
+set spare_logic_rows    3
+set spare_register_rows 4
+set spare_logic_mix {
+    sdf   SDFHx1  2   inv   INVx1   2   nand2 NAND2x1 2   nor2  NOR2x1  2
+    and2  AND2x2  2   ao22  AO22x1  2   buf   BUFx2   1   oai22 OAI22x1 1
+    xor2  XOR2x1  1   or2   OR2x2   1
+}
+set spare_register_mix {
+    sdf   SDFHx1  6   inv   INVx1   6   ao22  AO22x1  3   and2  AND2x2  3
+    nand2 NAND2x1 1   nor2  NOR2x1  1   or2   OR2x2   1
+}
+set spare_register_banks {
+    regs  {u_regs.regs_q* u_regs.copy_q* u_regs.cfg_live*}
+    copya {u_loader.copy_a_q*}
+    copyb {u_seq.copy_b_q*}
+    copyc {u_seq.weight2_c_q* u_seq.scale2_c_q* u_seq.shift2_c_q*}
+    sat   {u_sat.* u_regs.sat1_q* u_regs.sat2_q*}
+    rst   {u_rst_sync*}
+}
+
+# -----------------------------------------------------------------------------
 # Timing corners
 # -----------------------------------------------------------------------------
 
