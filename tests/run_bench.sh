@@ -6,6 +6,7 @@
 # in seconds (0 for none), runs file, and optionally the names to run.
 
 set -u
+. "$(dirname "$0")/verdict.sh" || exit 1
 program=$1 logs=$2 period=$3 jobs=$4 limit=$5 runs=$6
 shift 6
 mkdir -p "$logs"
@@ -25,32 +26,17 @@ echo "$selected" | xargs -P "$jobs" -L 1 bash -c \
          "'"$program"'" "$@" +period_ns='"$period"' > "'"$logs"'/run.$name.log" 2>&1;
      echo $? > "'"$logs"'/run.$name.rc"'
 
-# A run passes when BENCH PASS is its last line before the simulator's own
-# closing lines, nothing failed on the way and the program exited with 0.
-verdict() {
-    local log=$1 rc=$2 last error
-    last=$(sed -E '/^- (.*: Verilog \$finish|S i m u l a t i o n)/,$d' "$log" \
-           | grep -Ev '^(FIGURE |- |BENCH (NOTE|TRACE))|^\s*$' | tail -1)
-    error=$(grep -m1 -E '%(Error|Fatal)' "$log")
-    if [ "$rc" != 0 ]; then echo "FAIL (exit $rc) $error"
-    elif grep -q 'BENCH FAIL' "$log"; then grep -m1 'BENCH FAIL' "$log"
-    elif [ -n "$error" ]; then echo "$error"
-    elif [ "$last" != "BENCH PASS" ]; then echo "FAIL (last line: $last)"
-    else echo "PASS"
-    fi
-}
-
 failed=0
 total=0
 printf '%-10s %8s %9s  %s\n' run "cpu s" cycles verdict
 while read -r name _; do
     log=$logs/run.$name.log
-    result=$(verdict "$log" "$(cat "$logs/run.$name.rc")")
+    result=$(bench_verdict "$log" "$(cat "$logs/run.$name.rc" 2>/dev/null)") \
+        || failed=$((failed + 1))
     cpu=$(awk 'NF == 2 {print $1 + $2}' "$logs/run.$name.time")
     cycles=$(sed -nE 's/^FIGURE cycles ([0-9]+).*/\1/p' "$log" | tail -1)
     printf '%-10s %8s %9s  %s\n' "$name" "${cpu:--}" "${cycles:--}" "$result"
     grep -h '^FIGURE entries_per_kcycle' "$log" | sed 's/^/           /'
-    [ "$result" = PASS ] || failed=$((failed + 1))
     total=$(echo "$total + ${cpu:-0}" | bc)
 done <<< "$selected"
 

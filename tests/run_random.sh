@@ -7,6 +7,7 @@
 # names of the runs.
 
 set -u
+. "$(dirname "$0")/verdict.sh" || exit 1
 program=$1 logs=$2 period=$3 jobs=$4 limit=$5 seeds=$6 stimulus=$7 runs=$8
 shift 8
 mkdir -p "$logs"
@@ -60,28 +61,12 @@ if [ -s "$table" ]; then
          echo "$(date +%s.%N) - $start" | bc > "$base.time"' < "$table"
 fi
 
-# A run passes when BENCH PASS is its last line before the simulator's own
-# closing lines, nothing failed on the way and the program exited with 0.
-verdict() {
-    local log=$1 rc=$2 last error
-    [ -f "$log" ] || { echo "FAIL (no log)"; return; }
-    last=$(sed -E '/^- (.*: Verilog \$finish|S i m u l a t i o n)/,$d' "$log" \
-           | grep -Ev '^(FIGURE |- |BENCH (NOTE|TRACE))|^\s*$' | tail -1)
-    error=$(grep -m1 -E '%(Error|Fatal)|BENCH (ERROR|FAIL)|Assertion failed' "$log")
-    if [ "$rc" = 124 ] || [ "$rc" = 137 ]; then echo "FAIL (over $limit s) $error"
-    elif [ "$rc" != 0 ]; then echo "FAIL (exit $rc) $error"
-    elif [ -n "$error" ]; then echo "FAIL $error"
-    elif [ "$last" != "BENCH PASS" ]; then echo "FAIL (last line: $last)"
-    else echo "PASS"
-    fi
-}
-
 while read -r name seed _; do
     base=$logs/run.$name.$seed
-    result=$(verdict "$base.log" "$(cat "$base.rc" 2>/dev/null || echo none)")
+    result=$(bench_verdict "$base.log" "$(cat "$base.rc" 2>/dev/null)") \
+        || failed=$((failed + 1))
     wall=$(cat "$base.time" 2>/dev/null)
     printf '%-10s %5s %7.1f  %s\n' "$name" "$seed" "${wall:-0}" "$result"
-    [ "$result" = PASS ] || failed=$((failed + 1))
     total=$((total + 1))
 done < "$table"
 

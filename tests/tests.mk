@@ -100,11 +100,16 @@ bench-long: $(BENCH_BUILD)/verilator/obj/bench
 	    tests/bench_long_runs.txt
 
 # One test in four states, e.g. make bench-xstate TEST=regs
+# The simulator runs on after a failed assertion and can still reach BENCH
+# PASS, so its exit status is kept aside from the pipe and judged as well.
 bench-xstate:
 	@mkdir -p $(BENCH_BUILD)/xstate
-	$(BENCH_XSTATE) -Itb -f rtl/files.f -f rtl/models.f $(BENCH_FILES) --top $(BENCH_TOP) \
-	    +test=$(TEST) +period_ns=$(BENCH_PERIOD) 2>&1 | tee $(BENCH_BUILD)/xstate/run.$(TEST).log
-	grep -q '^BENCH PASS' $(BENCH_BUILD)/xstate/run.$(TEST).log
+	@rm -f $(BENCH_BUILD)/xstate/run.$(TEST).rc
+	{ $(BENCH_XSTATE) -Itb -f rtl/files.f -f rtl/models.f $(BENCH_FILES) --top $(BENCH_TOP) \
+	    +test=$(TEST) +period_ns=$(BENCH_PERIOD) 2>&1; \
+	  echo $$? > $(BENCH_BUILD)/xstate/run.$(TEST).rc; } | tee $(BENCH_BUILD)/xstate/run.$(TEST).log
+	@. tests/verdict.sh; bench_verdict $(BENCH_BUILD)/xstate/run.$(TEST).log \
+	    "$$(cat $(BENCH_BUILD)/xstate/run.$(TEST).rc 2>/dev/null)"
 
 # -----------------------------------------------------------------------------
 # Random start states

@@ -11,6 +11,11 @@ FAULT_BUILD ?= build/h_faults
 FAULT_JOBS  ?= 4
 FAULT_LIMIT ?= 600
 
+# tests.mk's own rule for its bench builds would take the faults' targets.
+ifeq ($(abspath $(FAULT_BUILD)),$(abspath $(BENCH_BUILD)))
+$(error FAULT_BUILD must differ from BENCH_BUILD)
+endif
+
 .PHONY: faults FORCE
 .DEFAULT_GOAL := faults
 
@@ -40,8 +45,8 @@ a_result_held_TEXT   := result beat changed before it was taken
 # All faults
 # -----------------------------------------------------------------------------
 
-# The builds share one pool of FAULT_JOBS jobs, which the compiler runs of
-# every build draw from as well. A fault whose build fails has no verdict.
+# FAULT_JOBS builds run side by side, each on FAULT_THREADS threads. A fault
+# whose build fails has no verdict.
 faults:
 	@mkdir -p $(FAULT_BUILD)
 	@rm -f $(FAULTS:%=$(FAULT_BUILD)/%/verdict)
@@ -52,7 +57,7 @@ faults:
 	for name in $(FAULTS); do \
 	    verdict=$(FAULT_BUILD)/$$name/verdict; \
 	    if [ ! -f $$verdict ]; then \
-	        error=$$(grep -m1 -hE '%Error|FAILED|malformed|t find|error:' \
+	        error=$$(grep -m1 -hE '%Error|FAILED|malformed|not in rtl|t find|error:' \
 	                 $(FAULT_BUILD)/$$name/patch.log $(FAULT_BUILD)/$$name/build.log 2>/dev/null \
 	                 | head -1); \
 	        printf '%-16s %-10s %7s %7s  %-8s %s\n' $$name - - - NO-BUILD "$$error" \
@@ -73,31 +78,33 @@ faults:
 # One fault
 # -----------------------------------------------------------------------------
 
-# The copy holds rtl/ and tb/ with the patch applied, and file lists that
-# point at it. The options are those of bench-verilator, with --binary taken
-# apart so that the compiler runs join the shared pool of jobs. The program
-# takes the time of the copy, so an RTL edit made during the build still
-# counts as newer.
-FAULT_OPTIONS = $(filter-out --binary,$(BENCH_OPTIONS)) --main --exe
+# The copy holds rtl/ with the patch applied and a file list that points at
+# it, and tests.mk builds it as it builds the bench of rtl/. The bench and the
+# models come from the repository, so a patch may change the files of
+# rtl/files.f only. The program takes the time of the copy, so an RTL edit
+# made during the build still counts as newer.
+FAULT_THREADS ?= 1
 
 $(FAULT_BUILD)/%/obj/bench: $(FAULT_DIR)/%.patch $(BENCH_RTL) $(BENCH_DEPS) rtl/files.f rtl/models.f
 	@echo "build $*"
 	@rm -rf $(FAULT_BUILD)/$* $(FAULT_BUILD)/$*.verdict
 	@mkdir -p $(FAULT_BUILD)/$*
 	@date +%s > $(FAULT_BUILD)/$*/build.start
-	@cp -r rtl tb $(FAULT_BUILD)/$*/
+	@awk '/^\+\+\+ / {print substr($$2, 3)}' $< > $(FAULT_BUILD)/$*/patched
+	@test -s $(FAULT_BUILD)/$*/patched \
+	    || { echo "$*: malformed patch, no file named" | tee $(FAULT_BUILD)/$*/patch.log; exit 1; }
+	@while read -r file; do \
+	    grep -qx "$$file" rtl/files.f \
+	        || { echo "$*: $$file is not in rtl/files.f" | tee $(FAULT_BUILD)/$*/patch.log; exit 1; }; \
+	done < $(FAULT_BUILD)/$*/patched
+	@cp -r rtl $(FAULT_BUILD)/$*/
 	@patch -d $(FAULT_BUILD)/$* -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch \
 	    < $< > $(FAULT_BUILD)/$*/patch.log 2>&1 \
 	    || { echo "$*: patch does not apply"; cat $(FAULT_BUILD)/$*/patch.log; exit 1; }
 	@sed 's:^rtl/:$(FAULT_BUILD)/$*/rtl/:' $(FAULT_BUILD)/$*/rtl/files.f > $(FAULT_BUILD)/$*/files.f
-	@sed 's:^rtl/:$(FAULT_BUILD)/$*/rtl/:' $(FAULT_BUILD)/$*/rtl/models.f > $(FAULT_BUILD)/$*/models.f
-	@verilator $(FAULT_OPTIONS) --Mdir $(@D) -I$(FAULT_BUILD)/$*/tb \
-	    -f $(FAULT_BUILD)/$*/files.f -f $(FAULT_BUILD)/$*/models.f \
-	    $(BENCH_FILES:%=$(FAULT_BUILD)/$*/%) --top-module $(BENCH_TOP) -o bench \
-	    > $(FAULT_BUILD)/$*/build.log 2>&1 \
-	    || { echo "$*: verilation failed"; grep -m5 %Error $(FAULT_BUILD)/$*/build.log; exit 1; }
-	@$(MAKE) -C $(@D) -f V$(BENCH_TOP).mk >> $(FAULT_BUILD)/$*/build.log 2>&1 \
-	    || { echo "$*: compile failed"; grep -m5 -i error $(FAULT_BUILD)/$*/build.log; exit 1; }
+	@$(MAKE) -f tests/tests.mk --no-print-directory BENCH_BUILD=$(FAULT_BUILD) \
+	    SIM_THREADS=$(FAULT_THREADS) $@ > $(FAULT_BUILD)/$*/make.log 2>&1 \
+	    || { echo "$*: build failed"; cat $(FAULT_BUILD)/$*/make.log; exit 1; }
 	@echo $$(( $$(date +%s) - $$(cat $(FAULT_BUILD)/$*/build.start) )) > $(FAULT_BUILD)/$*/build.time
 	@touch -d @$$(cat $(FAULT_BUILD)/$*/build.start) $@
 

@@ -7,6 +7,7 @@
 # verdict, and writes it to the folder's verdict file.
 
 set -u
+. "$(dirname "$0")/../verdict.sh" || exit 1
 folder=$1 run=$2 text=$3 period=$4 runs=$5 limit=$6
 name=$(basename "$folder")
 program=$folder/obj/bench
@@ -24,6 +25,7 @@ args=$(awk -v run="$run" '!/^#/ && $1 == run {$1 = ""; print}' "$runs")
 # Run
 run_time=-
 rc=-
+failure="(exit $rc)"
 if [ ! -x "$program" ]; then
     verdict=NO-BUILD
 elif [ -z "$args" ]; then
@@ -36,19 +38,16 @@ else
     rc=$?
     run_time=$(printf '%.1fs' "$(echo "$(date +%s.%N) - $start" | bc)")
 
-    # The run fails as in run_bench.sh. A timeout or a signal counts as a
-    # crash even where the message came first, since the log may be cut.
-    failed=0
-    if [ "$rc" != 0 ] || grep -q 'BENCH FAIL' "$log" || grep -qE '%(Error|Fatal)' "$log"; then
-        failed=1
-    fi
+    # A timeout or a signal counts as a crash even where the message came
+    # first, since the log may be cut.
+    failure=$(bench_verdict "$log" "$rc")
     if [ ! -s "$log" ]; then
         verdict=NO-LOG
     elif [ "$rc" -eq 124 ]; then
         verdict=TIMEOUT
     elif [ "$rc" -gt 128 ]; then
         verdict=CRASH
-    elif [ "$failed" = 0 ]; then
+    elif [ "$failure" = PASS ]; then
         verdict=PASSED
     elif grep -qF -- "$text" "$log"; then
         verdict=FIRED
@@ -57,8 +56,7 @@ else
     fi
 fi
 
-first=$(grep -m1 -E '%(Error|Fatal)|BENCH FAIL' "$log" 2>/dev/null)
 line=$(printf '%-16s %-10s %7s %7s  %-8s %s' "$name" "$run" "$build_time" "$run_time" \
-       "$verdict" "${first:-(exit $rc)}")
+       "$verdict" "${failure#FAIL }")
 echo "$line" > "$folder/verdict"
 echo "$line"
