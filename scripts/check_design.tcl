@@ -21,6 +21,9 @@ proc check_input {name} {
     return $::env($name)
 }
 
+# Spare cells for metal-only changes: no other instance name starts so.
+proc is_spare {name} { string match spare_* $name }
+
 proc check_number {value what} {
     if {![string is double -strict $value]} { check_fail "no number for $what ('$value')" }
     return $value

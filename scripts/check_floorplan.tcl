@@ -469,6 +469,9 @@ if {$high_wires} {
 # Repair may put buffers or inverter pairs between two scan flops.
 proc is_buffer {inst} { regexp {^(BUF|HB|INV)} [[$inst getMaster] getName] }
 
+# Spare cells for metal-only changes: no other instance name starts so.
+proc is_spare {name} { string match spare_* $name }
+
 # Clock port behind a clock pin, through buffers, inverters and clock gates.
 proc clock_port {net} {
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
@@ -515,6 +518,7 @@ proc scan_loads {net} {
 set scan_flops {}
 set plain {}
 foreach inst [$block getInsts] {
+    if {[is_spare [$inst getName]]} continue
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master]} { dict set scan_flops [$inst getName] 0 }
     if {[regexp {^DFF[HL]Q} $master]} {
@@ -551,6 +555,7 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
             break
         }
         set inst [lindex $flops 0 1]
+        if {![dict exists $scan_flops [$inst getName]]} { miss "chain $chain runs through spare [$inst getName]"; break }
         if {[dict get $scan_flops [$inst getName]]} { miss "chain $chain loops at [$inst getName]"; break }
         dict set scan_flops [$inst getName] 1
         dict set clocks [clock_port [[$inst findITerm CLK] getNet]] 1

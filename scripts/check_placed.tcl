@@ -38,12 +38,32 @@ open_checked_layout
 set block [ord::get_db_block]
 
 # The resets have no input delay on purpose (set_max_delay from the ports), so
-# inputs without one are left to the sign-off's own check.
+# inputs without one are left to the sign-off's own check. The spare flops'
+# clock pins are tied low, so their pins are taken out of each warning, and a
+# warning of spares alone goes.
 proc setup_problems {} {
     sta::redirect_string_begin
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops \
         -generated_clocks -no_output_delay
-    return [string trim [sta::redirect_string_end]]
+    set report [string trim [sta::redirect_string_end]]
+    set warnings {}
+    foreach line [split $report "\n"] {
+        if {[string match {  *} $line] && [llength $warnings]} {
+            lset warnings end end+1 $line
+        } else {
+            lappend warnings [list $line]
+        }
+    }
+    set kept {}
+    foreach warning $warnings {
+        set pins [lrange $warning 1 end]
+        set others [lmap pin $pins {expr {[is_spare [string trim $pin]] ? [continue] : $pin}}]
+        if {[llength $pins] && ![llength $others]} continue
+        set title [lindex $warning 0]
+        if {[llength $others] < [llength $pins]} { regsub {[0-9]+} $title [llength $others] title }
+        lappend kept $title {*}$others
+    }
+    return [join $kept "\n"]
 }
 
 set problems [setup_problems]

@@ -54,13 +54,13 @@ CELL_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/, \
 SRAM_MODELS := rtl/models/fakeram_256x128.sv rtl/models/fakeram_256x64.sv
 
 .PHONY: checks checks-fails check-stages check-fanout check-slvt check-clock check-clock-slew \
-        check-scan check-xprop check-stages-fails check-fanout-fails check-slvt-fails \
-        check-clock-fails check-clock-slew-fails check-scan-fails check-xprop-fails
+        check-spares check-scan check-xprop check-stages-fails check-fanout-fails check-slvt-fails \
+        check-clock-fails check-clock-slew-fails check-spares-fails check-scan-fails check-xprop-fails
 
-checks: check-stages check-fanout check-slvt check-clock check-clock-slew check-scan check-xprop
+checks: check-stages check-fanout check-slvt check-clock check-clock-slew check-spares check-scan check-xprop
 
 checks-fails: check-stages-fails check-fanout-fails check-slvt-fails check-clock-fails \
-              check-clock-slew-fails check-scan-fails check-xprop-fails
+              check-clock-slew-fails check-spares-fails check-scan-fails check-xprop-fails
 
 # -----------------------------------------------------------------------------
 # Layout checks
@@ -76,7 +76,7 @@ damage_layout = CVF_BUILD=$(BUILD) CVF_THREADS=$(CHECK_THREADS) CHECK_DEF=$(CHEC
                 CHECK_DAMAGE=$(1) CHECK_DAMAGED_DEF=$(2) $(VIEWER) scripts/damage_layout.tcl 2>&1 \
                 | grep -v '^\[INFO ODB' | tee $(2:.def=.log)
 
-check-stages check-fanout check-slvt check-clock: check-%:
+check-stages check-fanout check-slvt check-clock check-spares: check-%:
 	@mkdir -p $(CHECKS)
 	$(call check_layout,check_$(subst -,_,$*).tcl,$(CHECKS)/check_$(subst -,_,$*).log,$(CHECK_DEF))
 
@@ -121,6 +121,22 @@ check-clock-fails:
 	if $(call check_layout,check_clock.tcl,$(CHECKS)/fails/check_clock_bare.log,$(CHECKS)/fails/clock_bare.def); then \
 	    echo "check_clock passed a register ahead of the tree"; exit 1; fi
 	grep 'no clock tree (1 of ' $(CHECKS)/fails/check_clock_bare.log
+
+# $(1) damage, $(2) what check_spares must say of it
+define spares_fails
+	$(call damage_layout,$(1),$(CHECKS)/fails/$(1).def)
+	if $(call check_layout,check_spares.tcl,$(CHECKS)/fails/check_$(1).log,$(CHECKS)/fails/$(1).def); then \
+	    echo "check_spares passed a damaged layout ($(1))"; exit 1; fi
+	grep '^FAIL   check_spares: .*$(2)' $(CHECKS)/fails/check_$(1).log
+endef
+
+# A spare's output on a register's data net, a logic group taken out, and a
+# spare flop stitched into a scan chain
+check-spares-fails:
+	@mkdir -p $(CHECKS)/fails
+	$(call spares_fails,spare_output,connected output)
+	$(call spares_fails,spare_group,missing group)
+	$(call spares_fails,spare_scan,on a scan chain)
 
 # -----------------------------------------------------------------------------
 # Clock-path slew

@@ -15,6 +15,17 @@ proc find_inst {name} {
     return $inst
 }
 
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+    lassign [centre $a] ax ay
+    lassign [centre $b] bx by
+    expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
 switch $mode {
     stages {
         # Bank A goes to the east end of the die, far from the pass-1 lanes,
@@ -124,7 +135,7 @@ switch $mode {
         set root [[$block findBTerm clk] getNet]
         set moved ""
         foreach inst [$block getInsts] {
-            if {![string match SDF* [[$inst getMaster] getName]]} continue
+            if {[is_spare [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} continue
             set pin [$inst findITerm CLK]
             if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [$pin getNet] eq $root} continue
             $pin disconnect
@@ -161,6 +172,73 @@ switch $mode {
             }
         }
         puts "damage: [$bank getName] outside the core, u_line0.u_macro in R0, u_line1.u_macro on it, u_line2.u_macro/VSS open"
+    }
+    spare_output {
+        # The buffer of the first logic group drives the data net of the
+        # register nearest to it, beside that net's own driver.
+        set spare [find_inst spare_g00_buf0]
+        set nearest ""
+        foreach inst [$block getInsts] {
+            if {[is_spare [$inst getName]] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+            if {[[$inst findITerm D] getNet] eq "NULL"} continue
+            set gap [distance $spare $inst]
+            if {$nearest eq "" || $gap < [lindex $nearest 0]} { set nearest [list $gap $inst] }
+        }
+        if {$nearest eq ""} { check_fail "damage_layout: no register with a data net" }
+        set net [[[lindex $nearest 1] findITerm D] getNet]
+        [$spare findITerm Y] connect $net
+        puts "damage: [$spare getName]/Y connected to net [$net getName]"
+    }
+    spare_group {
+        # The logic group nearest the die's centre goes, its tie net with it.
+        set die [$block getDieArea]
+        set cx  [expr {([$die xMin] + [$die xMax]) / 2}]
+        set cy  [expr {([$die yMin] + [$die yMax]) / 2}]
+        set members [dict create]
+        foreach inst [$block getInsts] {
+            if {[regexp {^(spare_g[0-9]+)_} [$inst getName] -> group]} { dict lappend members $group $inst }
+        }
+        if {![dict size $members]} { check_fail "damage_layout: no logic spare group" }
+        set nearest ""
+        dict for {group insts} $members {
+            lassign [centre [lindex $insts 0]] x y
+            set gap [expr {abs($x - $cx) + abs($y - $cy)}]
+            if {$nearest eq "" || $gap < [lindex $nearest 0]} { set nearest [list $gap $group] }
+        }
+        set group [lindex $nearest 1]
+        foreach inst [dict get $members $group] { odb::dbInst_destroy $inst }
+        set tie [$block findNet ${group}_lo]
+        if {$tie ne "NULL"} { odb::dbNet_destroy $tie }
+        puts "damage: group $group removed, [llength [dict get $members $group]] cells"
+    }
+    spare_scan {
+        # The first flop of the first logic group joins the chain between the
+        # two directly linked scan flops nearest it: SI from the first one's
+        # QN, its own QN to the second one's SI.
+        set spare [find_inst spare_g00_sdf0]
+        set nearest ""
+        foreach inst [$block getInsts] {
+            if {[is_spare [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} continue
+            set net [[$inst findITerm SI] getNet]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set from [$iterm getInst]
+                if {[is_spare [$from getName]] || ![string match SDF* [[$from getMaster] getName]]} continue
+                set gap [distance $spare $inst]
+                if {$nearest eq "" || $gap < [lindex $nearest 0]} { set nearest [list $gap $from $inst $net] }
+            }
+        }
+        if {$nearest eq ""} { check_fail "damage_layout: no two scan flops linked directly" }
+        lassign $nearest gap from to link
+        set si [$spare findITerm SI]
+        $si disconnect
+        $si connect $link
+        set next [odb::dbNet_create $block damage_scan_link]
+        [$to findITerm SI] disconnect
+        [$to findITerm SI] connect $next
+        [$spare findITerm QN] connect $next
+        puts "damage: [$spare getName] stitched between [$from getName] and [$to getName]"
     }
     default {
         check_fail "damage_layout: unknown damage $mode"

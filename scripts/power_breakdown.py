@@ -22,6 +22,7 @@ FIGURES = ["power_mw", "clock_power_mw", "sequential_power_mw", "combinational_p
            "macro_power_mw", "leakage_power_mw", "internal_power_mw", "switching_power_mw"]
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L", "rd_out"}
 SUPPLY_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP|FILLERxp5)")
+SPARE_PREFIX = "spare_"
 
 
 def fail(message):
@@ -96,6 +97,8 @@ def read_netlist(run):
 
 
 def class_of(name, cell):
+    if name.startswith(SPARE_PREFIX):
+        return "spare cells"
     if cell.startswith("fakeram"):
         return "macro"
     if SUPPLY_CELLS.match(cell):
@@ -114,6 +117,8 @@ def class_of(name, cell):
 
 
 def unit_of(name):
+    if name.startswith(SPARE_PREFIX):
+        return "spares"
     return name.split(".")[0] if "." in name else None
 
 

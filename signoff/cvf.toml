@@ -216,6 +216,29 @@ command = "make -f scripts/checks.mk BUILD=$build check-clock-slew"
 says    = "pin edges over"
 needs   = ["$build/final/cvf.def", "$build/final/cvf.SS.spef", "$build/final/cvf.FF.spef"]
 
+# A spare's output on a register's data net, a logic group taken out, and a
+# spare flop stitched into a scan chain
+[[fault]]
+name    = "spare_output"
+build   = "make -f scripts/checks.mk BUILD=$build damage-spare_output DAMAGED_DEF=$build/final/cvf.def"
+command = "make -f scripts/checks.mk BUILD=$build check-spares"
+says    = "connected output"
+needs   = ["$build/final/cvf.def", "$build/final/cvf.SS.spef", "$build/spares.txt"]
+
+[[fault]]
+name    = "spare_group"
+build   = "make -f scripts/checks.mk BUILD=$build damage-spare_group DAMAGED_DEF=$build/final/cvf.def"
+command = "make -f scripts/checks.mk BUILD=$build check-spares"
+says    = "missing group"
+needs   = ["$build/final/cvf.def", "$build/final/cvf.SS.spef", "$build/spares.txt"]
+
+[[fault]]
+name    = "spare_scan"
+build   = "make -f scripts/checks.mk BUILD=$build damage-spare_scan DAMAGED_DEF=$build/final/cvf.def"
+command = "make -f scripts/checks.mk BUILD=$build check-spares"
+says    = "on a scan chain"
+needs   = ["$build/final/cvf.def", "$build/final/cvf.SS.spef", "$build/spares.txt"]
+
 [[fault]]
 name    = "scan_chain_cut"
 build   = "python3 tests/scan/damage_chain.py cut 3 $build/final/cvf.v $build/scan_chains.txt $build/final/cvf.v"
