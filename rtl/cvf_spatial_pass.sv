@@ -47,7 +47,7 @@ module cvf_spatial_pass
 
   // Registers of the weights and SCALE2 in each lane
   localparam int WEIGHT_COPIES = 2;
-  localparam int SCALE_COPIES  = 3;
+  localparam int SCALE_COPIES  = 4;
 
   // Advance sinks
   localparam int SINK_CONTROL = 0;
@@ -308,7 +308,7 @@ module cvf_spatial_pass
     localparam int SINK_REQUANT = SINK_LANE + (LANES << 1) + lane;
 
     // Own copy of the period's masked weights, SCALE2 and SHIFT2. The weights
-    // are held twice and SCALE2 three times, each register selecting its
+    // are held twice and SCALE2 four times, each register selecting its
     // share of the bits of the Booth rows.
     logic                                    copy_clk;
     logic [WEIGHT_COPIES-1:0][TAPS-1:0][7:0] weight_q;

@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 
 module formal_requant_copies #(
-  parameter int COPIES = 3
+  parameter int COPIES = 4               // SCALE_COPIES of the spatial pass
 ) (
   input logic        clk,
   input logic        scan_en,
