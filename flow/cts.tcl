@@ -75,6 +75,26 @@ proc tree_nets {net {inverted 0} {depth 0}} {
     return $nets
 }
 
+# Nets of the trunk: the clock port's net and those below it down to the
+# first net that feeds more than one repeater. A memory chain fed from the
+# trunk would have no tree level between its macro pin and the port, as
+# check_clock requires; one was so fed on cvf_split.
+proc trunk_nets {net} {
+    set nets {}
+    for {set depth 0} {$depth < 40} {incr depth} {
+        lappend nets $net
+        set repeaters {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {[regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} { lappend repeaters [$iterm getInst] }
+        }
+        if {[llength $repeaters] != 1} break
+        set net [output_net [lindex $repeaters 0]]
+        if {$net eq "NULL"} break
+    }
+    return $nets
+}
+
 proc distance_to_net {net x y} {
     set best 1e30
     foreach iterm [$net getITerms] {
@@ -167,7 +187,9 @@ foreach entry $memory_clocks {
 
     set candidates {}
     set nearest 1e30
+    set trunk [trunk_nets [[$block findBTerm clk] getNet]]
     foreach net [tree_nets $root] {
+        if {$net in $trunk} continue
         set arrival [net_arrival $net]
         if {$arrival eq ""} continue
         set distance [ord::dbu_to_microns [distance_to_net $net $x $y]]
@@ -254,7 +276,10 @@ proc refeed_memory_gates {{lead ""}} {
     set block [ord::get_db_block]
     estimate_parasitics -placement
     set feeds {}
-    foreach net [tree_nets [[$block findBTerm clk] getNet]] {
+    set root  [[$block findBTerm clk] getNet]
+    set trunk [trunk_nets $root]
+    foreach net [tree_nets $root] {
+        if {$net in $trunk} continue
         set arrival [net_arrival $net]
         if {$arrival ne ""} { lappend feeds [list $net $arrival] }
     }
@@ -371,11 +396,25 @@ proc mean_arrival {iterms} {
 # gate_tolerance has its gate's clock input moved to a net of the ungated
 # tree within gate_reach. The wire and the gate's new input slew are hard to
 # foretell, so each move is timed and taken back unless it brings the branch
-# nearer the mean and leaves the earliest and latest flop where they were;
-# the nets are tried in the order of their estimate.
+# nearer the mean, leaves the earliest and latest flop where they were and
+# keeps the estimated transition at every load of the new net within
+# gate_slew_limit; the nets are tried in the order of their estimate. Two
+# gates moved onto one leaf net of cvf once took its transition to 93 ps on
+# extracted wires, over the 84 ps of the plan.
 proc branch_miss {inst target} {
     set mean [mean_arrival [branch_sinks [output_net $inst]]]
     expr {$mean eq "" ? 0.0 : $mean - $target}
+}
+
+# Worst estimated transition at the input pins on a net (ps)
+proc net_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set slew [get_property [get_pins [$iterm getName]] slew_max]
+        if {$slew ne "" && $slew > $worst} { set worst $slew }
+    }
+    return $worst
 }
 
 # Earliest and latest arrival at the flops of clk
@@ -436,7 +475,9 @@ for {set round 0} {$round < $gate_rounds} {incr round} {
             estimate_parasitics -placement
             set trial [branch_miss $inst $target]
             lassign [flop_extremes $flop_pins] first last
-            if {abs($trial) < abs($best_miss) - 2 && $first >= $earliest - 1 && $last <= $latest + 1} {
+            set slew [net_slew $net]
+            if {abs($trial) < abs($best_miss) - 2 && $first >= $earliest - 1 && $last <= $latest + 1
+                && $slew <= $gate_slew_limit} {
                 lassign [list $net $trial $first $last] best best_miss best_first best_last
             }
         }

@@ -10,6 +10,7 @@ open_stage stitch
 
 # Spare groups join the first legalization and are fixed after it.
 insert_spares
+global_connect
 
 estimate_parasitics -placement
 buffer_ports

@@ -86,8 +86,55 @@ proc buffer_chain {name {gates 0}} {
     return $chain
 }
 
+# The clock gate that heads a driver's branch, through buffers of any fanout
+proc branch_gate {name} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set ref [get_property [get_cells $name] ref_name]
+        if {[string match ICG* $ref]} { return $name }
+        if {![regexp {^(BUF|INV|CKINV)} $ref]} { return "" }
+        set input  [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+        if {![llength $driver]} { return "" }
+        set name [get_full_name [get_cells -of_objects $driver]]
+    }
+    return ""
+}
+
 set groups [sink_groups]
 set swaps 0
+
+# Groups whose last sink arrives after clock_latest are made earlier first,
+# by a faster flavour of their driving buffer, the single-load buffers above
+# it or the clock gate that heads their branch, where no clk sink then
+# arrives earlier than before. A gated branch behind the crossbar's collect gate once
+# reached 301 ps, over the 300 ps insertion of the plan.
+set all_pins [concat {*}[dict values $groups]]
+lassign [arrival_range $all_pins] earliest latest
+dict for {name pins} $groups {
+    lassign [arrival_range $pins] first last
+    if {$last <= $clock_latest} continue
+    set members [buffer_chain $name 1]
+    set gate    [branch_gate $name]
+    if {$gate ne "" && $gate ni $members} { lappend members $gate }
+    foreach member $members {
+        set cell   [get_cells $member]
+        set master [get_property $cell ref_name]
+        set faster [faster_flavour $master]
+        if {$faster eq ""} continue
+        replace_cell $cell [lindex [get_lib_cells */$faster] 0]
+        lassign [arrival_range $pins] new_first new_last
+        lassign [arrival_range $all_pins] all_first all_last
+        if {$new_last < $last && $all_first >= $earliest} {
+            puts [format "eco: %s to %s, its sinks %.1f to %.1f ps" $member $faster $new_first $new_last]
+            set last $new_last
+            incr swaps
+            if {$last <= $clock_latest} break
+            continue
+        }
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    }
+}
+
 for {set round 0} {$round < $clock_rounds} {incr round} {
     lassign [arrival_range [concat {*}[dict values $groups]]] earliest latest
     set floor [expr {$latest - $clock_window}]

@@ -153,11 +153,14 @@ set scan_en_fanout      24              ;# loads per net of the scan_en tree
 
 # Gated branches are moved on the tree when their registers miss the mean of
 # all registers by more than gate_tolerance (ps), to nets within gate_reach
-# (um), the best gate_tries of them timed, for at most gate_rounds rounds.
+# (um), the best gate_tries of them timed, for at most gate_rounds rounds,
+# where the estimated transition at the new net's loads stays within
+# gate_slew_limit (ps).
 set gate_tolerance      5
 set gate_reach          60
 set gate_tries          3
 set gate_rounds         3
+set gate_slew_limit     84
 
 # Memory clocks: lead over the registers' mean arrival, the estimate of each
 # memory's clock gate, of each buffer of its own chain and of the wire to it
@@ -208,6 +211,11 @@ set eco_margin      5
 # of skew; the rest is margin for the repairs that follow.
 set clock_window   26
 set clock_rounds   8
+
+# Sinks later than clock_latest (ps) on extracted wires are made earlier
+# first; the plan allows 300 ps of insertion, and sign-off's extraction
+# reads a few ps apart.
+set clock_latest   292
 
 # -----------------------------------------------------------------------------
 # Derivative
