@@ -438,3 +438,4 @@ clean:
 
 include ci.mk
 include tools/equiv_rtl.mk
+include rehearsal.mk
