@@ -295,3 +295,63 @@ R2   in sign-off's simulator, resets at        minor     none in the RTL: a wave
 R3   the README holds the release history      minor     the history is in the release history        the README as landed
      (412 lines)                                         document
 ===  ========================================  ========  ===========================================  ============================
+
+9. Release 1.6: spare cells
+===========================
+
+The change plan for release 1.6 had one review round by a reviewer who had
+no part in it and received the requirements, the whole plan and the
+project as released in 1.5. Rows S1 to S5 are the reviewer's cases. Rows
+F1 to F6 are findings on the read of release 1.5 that the release answers.
+Figures are those of run 50, the release run.
+
+===  ========================================  ========  ===========================================  ============================
+No.  Failing case                              Severity  Fix                                          Cover
+===  ========================================  ========  ===========================================  ============================
+S1   spare flops with tied clocks reach the    serious   the groups are inserted at the start of      check_floorplan, check_placed
+     stitch stage and stop it ("scan flops               detailed placement, after stitching and      and check-scan pass on both
+     have no clock"), or count as scan flops             before the first legalization, under the     levels with the spares; the
+     on no chain and as unclocked pins in                prefix ``spare_``; the chain script and      spare report fails on the
+     the project's checks                                every check that counts flops, scan cells    planted fault spare_scan
+                                                         or unclocked pins skip exactly the prefix
+                                                         (plan 14.3)
+S2   a configuration bit or status flag        serious   register groups of six flops, six INV,       spare report: six register
+     needs more flops, on more gated                     three AO22 and three AND2 beside the         groups on each level; the
+     branches, than a group of two flops                 register file, the configuration copies,     rehearsal's flop on a leaf
+     holds, and the nearest leaf may be of               the saturation counts and the reset          of the right branch, checked
+     another gated branch                                synchronizers; an ECO flop takes a leaf of   by the stage; check_clock and
+                                                         the same gated branch as the register it     sign-off's clocks on the
+                                                         extends (plan 14.1, 14.4)                    rehearsal
+S3   a two-gate insertion 30 um away costs     serious   LVT spares; datapath ranks take no spare;    spare report: the cost timed
+     more than any datapath rank's margin                the spare report times the insertion and     on every run, and by unit the
+                                                         counts by unit the endpoints with more       endpoints over it
+                                                         slack than its cost (plan 14.5)
+S4   ten columns do not hold 30 um on          minor     the grid takes as many columns in each       spare report: worst register
+     ``cvf``; the cell count was wrong                   region as keep 30 um, measured to the        28.1 um (cvf) and 26.6 um
+                                                         group's farthest cell after legalization;    (cvf_split) from a complete
+                                                         33 groups (3, 4 and 4) on ``cvf``, 36 on     group; planted fault
+                                                         ``cvf_split``; 16 cells a logic group        spare_group
+S5   the rehearsal ran too few checks to       minor     the rehearsal runs sign-off's frozen         run record r22, section 6
+     show the spares usable, and "not moved"             (``base_layers``), routing, DRC, LVS,
+     failed on every group                               slack, clocks and electrical with the fill
+                                                         in place, and ``check_clock`` and
+                                                         ``check_clock_slew``;
+                                                         the reference places are those after
+                                                         legalization
+F1   the sequencer's token registers and       minor     one bank read term and one line read term    ``make equiv-rtl``: 22dea78
+     their macro-gate look-ahead each wrote              feed both                                    proved equal to release 1.5
+     the bank and line read terms                                                                     on both levels
+F2   the crossbar wrote ``line_write_next``    minor     each token stage's line write term is        the same proof
+     apart from its stages' terms                        named once
+F3   the checks of ``cvf.sv`` were disabled    minor     they use ``check_en`` like the others        bench and sign-off's bench
+     by the resets, not by ``check_en``                                                               on both levels
+F4   three copies of the bench verdict, and    minor     one sourced ``bench_verdict``; a run passes  55 bad logs, each failed;
+     a fourth in the four-state recipe,                  only with exit 0, no failure line of the     the old copies passed up to
+     passed a four-state run whose assertion             bench or either simulator and one BENCH      12 of them; 200 logs of the
+     fired 3,404 times before BENCH PASS                 PASS as its last line                        final RTL judged alike
+F5   ``tests/faults/checks.mk`` built each     minor     it builds through the bench rule of          7 of 7 checks fired
+     patched copy by its own Verilator rule              ``tests/tests.mk``
+F6   paired-seed random runs, the four-state   minor     rerun on the final RTL                       run record r22, section 5;
+     runs and ``bench-lanes`` were not rerun                                                          7 of 60 paired Verilator
+     on release 1.5's RTL                                                                             runs fail (listed)
+===  ========================================  ========  ===========================================  ============================

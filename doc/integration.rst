@@ -91,23 +91,24 @@ The top's clock tree must allow for the block's own insertion delay. The
 table gives the arrival of each clock at the block's register and SRAM
 clock pins, counted from the block's clock pin without a driving cell, on
 extracted wires with the 5% derate (late and early), as ``make handoff``
-writes it into ``clock_latency.txt``. The figures are those of release 1.5
-(run 44), in ps.
+writes it into ``clock_latency.txt``. The figures are those of release 1.6
+(run 50), in ps.
 
 ======  ======  =====  ========  ========  =======  =======
 Corner  Clock   Edge   Earliest  Latest    Mean     Sinks
 ======  ======  =====  ========  ========  =======  =======
-SS      clk     late   239.4     266.6     253.0    7,681
-SS      clk     early  204.6     225.6     214.9    7,681
-SS      pclk    late   100.9     109.0     106.2    525
-FF      clk     late   155.9     175.3     165.5    7,681
-FF      clk     early  134.1     150.8     142.0    7,681
-FF      pclk    late   70.7      76.7      74.0     525
+SS      clk     late   249.3     278.5     264.5    7,745
+SS      clk     early  214.5     242.5     225.2    7,745
+SS      pclk    late   101.6     108.6     105.8    525
+FF      clk     late   160.0     189.1     171.7    7,745
+FF      clk     early  138.5     165.2     147.6    7,745
+FF      pclk    late   68.5      75.8      73.0     525
 ======  ======  =====  ========  ========  =======  =======
 
-The block's skew is 27.2 ps and its insertion delay 284.0 ps at SS when the
+The block's skew is 29.2 ps and its insertion delay 295.2 ps at SS when the
 clock port is driven by a BUFx2, as in sign-off, measured at the register
-pins and at the SRAM pins behind their gates (check_clock, run 44).
+pins and at the SRAM pins behind their gates (check_clock, run 50). The
+spare flops are tied and are no sinks of either clock.
 
 Each SRAM clock pin lies behind a clock gate of the block's own
 (specification, section 2.3). The gate stands beside its macro, heads the
@@ -124,8 +125,8 @@ the gated layout.
 
 The stream budgets of the interface specification (337 ps on the volume
 stream, 379 ps on the result stream, 5 ns on APB) are counted from the mean
-arrival of the port's clock at the block's registers, which is 262.4 ps
-after the clk pin at SS. The block's constraints and the hand-off
+arrival of the port's clock at the block's registers, which is 264.5 ps
+after the clk pin at SS in release 1.6. The block's constraints and the hand-off
 constraints of both modes tie each budget to a register whose arrival is
 that mean. A top whose tree clocks the neighbours' registers at the same
 time as the block's meets the budgets when the neighbours keep their own
@@ -151,7 +152,7 @@ note two points:
   view carries no clock period. The periods of mode shift (10 ns on both
   clocks) come from ``cvf_shift.sdc``.
 
-Hold inside the block is met with 6.5 ps to spare at FF (sign-off, run 44).
+Hold inside the block is met with 5.1 ps to spare at FF (sign-off, run 50).
 Flat timing at a top can read hold inside a block a few ps worse than the
 block alone, so the top should keep that margin in mind.
 
@@ -169,14 +170,14 @@ specification (2.0 mW per fakeram_256x64, 3.5 mW per fakeram_256x128).
 The limit of 3% per rail is shared with the top, since the drops add. The
 block takes the share below from ideal supplies at the feed points, and the
 rest is left to the top's mesh and bumps between its pads and those points.
-The figures are those of release 1.5 (run 44) on the workload (51.7 mW),
+The figures are those of release 1.6 (run 50) on the workload (51.6 mW),
 and are estimates, since the fakeram views are typical only.
 
 ======  ================  ======  ===========
 Rail    Block drop        Limit   Left to top
 ======  ================  ======  ===========
-VDD     1.71% (11.9 mV)   3%      1.29%
-VSS     1.71% (12.0 mV)   3%      1.29%
+VDD     1.70% (11.9 mV)   3%      1.30%
+VSS     1.42% (9.9 mV)    3%      1.58%
 ======  ================  ======  ===========
 
 The fakeram Liberty view charges every rise and fall of a macro's clock
@@ -188,8 +189,9 @@ cycle that the enable of the cycle before did not rule out (specification,
 section 2.3). On the workload a bank is idle in 46% and a line SRAM in 56%
 of cycles (run 37). In release 1.4 (run 37), in which every macro was
 clocked in every cycle, sign-off gave 62.86 mW on the workload, of which
-35.29 mW were the macros. With the gates, release 1.5 gives 51.66 mW, of
-which 25.33 mW are the macros (run 44).
+35.29 mW were the macros. With the gates, release 1.5 gave 51.66 mW, of
+which 25.33 mW were the macros (run 44), and release 1.6, with its tied
+spare cells, gives 51.62 mW, of which 25.34 mW are the macros (run 50).
 
 The top must not route signals on M1 to M7 over the block.
 
@@ -255,8 +257,8 @@ them.
 9. Open items
 =============
 
-The items below are open at hand-off, with their figures from release 1.5
-(run 44).
+The items below are open at hand-off, with their figures from release 1.6
+(run 50).
 
 =============================  ==================================================
 Item                           State
@@ -270,7 +272,8 @@ Mutant of the frame count      bit 12 of its synchronizer survives the sign-off'
                                bench; the run that catches it takes 72 s (r16)
 Upper bits of SAT1 and SAT2    bits 16 to 26 are reached only by the long run
                                and the formal proof, not by the bench (r18)
-Hold margin                    6.5 ps at FF
+Hold margin                    5.1 ps at FF
+Clock skew                     29.2 ps of 30 ps at the register and macro pins
 SRAM views                     typical only; timing, power and IR are estimates
 =============================  ==================================================
 
@@ -373,3 +376,32 @@ chains are the same eight, the pclk chain on ``scan_in[7]`` to
 ``scan_out[7]``. Both macros of a bank must meet the assumptions of
 section 8, as every macro must. The die-area item of section 9 does not
 apply to the derivative.
+
+11. Spare cells
+===============
+
+Both levels carry spare cells for later metal-only changes (specification,
+section 14). Nothing changes at the ports: the pins, the outline, the
+abstract's obstructions and the timing views are those of a block whose
+spare cells are tied and unloaded. The views carry the spares as follows.
+
+=============================  ==================================================
+File                           Spares
+=============================  ==================================================
+``cvf.gds``                    every spare cell and its tie cell, placed and
+                               fixed, wired to its tie net
+``cvf.v``                      the spares under the instance prefix ``spare_``,
+                               every input on the group's tie net
+                               (``<group>_lo``), outputs open
+``cvf.SS.spef``,               the tie nets
+``cvf.FF.spef``
+``spares.txt``                 every spare with its group, cell and place (DBU,
+                               lower-left) and orientation, after legalization
+timing views, abstract         unchanged by the spares: no spare is on a timed
+                               path, a chain or the clock tree
+=============================  ==================================================
+
+A later release that uses the spares changes only metal and via layers of
+the block (sign-off's frozen ``base_layers``), so a top that has placed the
+block keeps its placement and the block's GDS base layers. Its pins and
+timing views are then renewed with that release.

@@ -997,3 +997,193 @@ The layout and its views name the cell ``cvf``, as the base level does,
 because both are the same module and the testbench instantiates ``cvf``. A
 top therefore uses one of the two levels. The figures of the derivative's
 routed layout are not part of this specification.
+
+14. Spare cells
+===============
+
+Both levels carry spare cells in their base layers, so that a late
+functional change of a few gates and a few registers at one place can be
+made by rewiring on the metal layers alone, with every cell and fill cell
+where it was.
+
+14.1 Changes that the spares serve
+----------------------------------
+
+=============================  ==============================================
+Change                         Cells
+=============================  ==============================================
+Gate on a control path         an extra term in a condition, an inversion or
+                               a select between two signals: two to four
+                               gates at one place
+Sticky status flag             its flop on ``clk``, two synchronizer stages
+                               on ``pclk`` and a read-data term: three flops
+                               on two clocks
+Configuration bit end to end   ``regs_q`` and ``copy_q`` on ``pclk``,
+                               ``cfg_live`` on ``clk``, ``copy_a_q`` behind
+                               ``u_copy_gate``, ``copy_b_q`` and the pass-2
+                               copy behind ``u_copy_b_gate`` and
+                               ``u_copy_c_gate``: six flops in three units on
+                               five clock branches
+=============================  ==============================================
+
+A spare flop is the scan flop of the scan swap, SDFHx1, with QN only and no
+reset. Every register bit of a change therefore also takes an inverter, and
+an AND2 or AO22 for its synchronous reset or write select.
+
+14.2 Groups
+-----------
+
+Every spare is LVT: a threshold cannot be changed once the masks exist, the
+SLVT share can only fall, and a group leaks about 15 nW at TT. Each group
+has one TIELOx1, whose net ties every input of the group, the clock, data,
+scan-in and scan-enable pins of the flops included. Outputs are open. No
+spare is on a scan chain or on the clock tree.
+
+==============  =====  ===================================================  =====
+Group           Flops  Gates                                                Cells
+==============  =====  ===================================================  =====
+Logic           2      2 INVx1, 2 NAND2x1, 2 NOR2x1, 2 AND2x2, 2 AO22x1,    16
+                       BUFx2, OAI22x1, XOR2x1, OR2x2
+Register        6      6 INVx1, 3 AO22x1, 3 AND2x2, NAND2x1, NOR2x1, OR2x2  21
+==============  =====  ===================================================  =====
+
+The mix is the one of the plan, checked against section 14.1: each flop of
+a group has the inverter and the AND2 or AO22 that a register bit needs; a
+logic group holds a gate change of up to four gates beside one or two
+register bits; the sticky flag takes one logic group and two flops of the
+register group beside the register file; the configuration bit takes three
+flops of that group, one of the loader's and two of the sequencer's.
+
+Logic groups stand on a grid over the logic regions: three rows over the
+core height, and in each region as many columns as keep its corners within
+30 um of a group, the group's own half-size taken off. The points are
+computed from the core and the macro boxes grown by their 2.16 um
+keep-out; a point on a macro or its keep-out moves to the nearest free
+rows. The script then measures every register, as global placement left it,
+against the grid, with a legalization margin of 1.5 um, and adds a column
+where one lies too far.
+
+Register groups stand at the centre of the registers of their bank:
+
+======  ==================================================================
+Group   Registers
+======  ==================================================================
+regs    register file: ``u_regs.regs_q``, ``copy_q``, ``cfg_live``
+copya   loader's configuration copy ``u_loader.copy_a_q``
+copyb   sequencer's copy ``u_seq.copy_b_q``
+copyc   pass-2 copy ``u_seq.weight2_c_q``, ``scale2_c_q``, ``shift2_c_q``
+sat     saturation counts ``u_sat``, ``u_regs.sat1_q``, ``sat2_q``
+rst     reset synchronizers ``u_rst_sync*``
+======  ==================================================================
+
+The grid and the counts of the two levels follow (run 50).
+
+=================================  =================  =================
+Figure                             ``cvf``            ``cvf_split``
+=================================  =================  =================
+Logic regions                      3 (77.8, 95.7 and  1, the staggered
+                                   98.8 um wide)      macros close none
+Columns                            3, 4 and 4         12
+Logic groups                       33                 36
+Register groups                    6                  6
+Spare cells, ties included         693                744
+Share of the placed cells          1.2%               1.3%
+Cell area                          90.7 um2           97.1 um2
+Worst register to a group          28.1 um            26.6 um
+=================================  =================  =================
+
+On ``cvf_split`` the points on its staggered macros move to the free rows
+above or below them, and the register check added two columns to the ten
+that the grid rule gives.
+
+14.3 Insertion in the flow
+--------------------------
+
+The detailed placement stage inserts the groups first, after the scan
+chains are stitched and before its first legalization, all under the
+instance prefix ``spare_``: logic groups ``spare_gNN``, register groups
+``spare_rNAME``, each cell named by its group and kind
+(``spare_g07_nand2_1``), and the tie net ``<group>_lo``. The cells of a
+group are laid out in rows around the group's point and legalized with the
+rest. The stage then fixes them and writes their places to ``spares.txt``
+in the build folder, the reference of the spare report, which the
+hand-off carries.
+
+The gates and ties, and the tie nets, are dont_touch. The flops are not,
+since the tree builder stops on a dont_touch flop; with their inputs tied
+and their outputs open they are on no timing path, and repair, resizing,
+threshold swaps, hold fixing and fill leave them alone. The scan stitch runs
+before the spares exist. The floorplan and placement checks, and every
+project check that counts flops, scan cells or unclocked pins, skip exactly
+the prefix ``spare_``; the spare report judges those cells instead.
+
+14.4 Rules for a change that uses the spares
+--------------------------------------------
+
+* A change is made on the routed database of the released layout, by
+  rewiring alone: spare inputs are taken off their tie net and connected,
+  outputs are connected, nets are cut and made. No cell is added, removed,
+  moved or resized, fill stays in place, and no antenna diode is added.
+  ``flow/metal_eco.tcl`` makes such a change from a change description.
+* An ECO flop is clocked from a leaf net of the same gated branch as the
+  register that it extends, never from the nearest leaf of another branch:
+  a ``copy_b`` bit on a leaf of ``u_state_gate`` would load on every
+  advancing cycle. A flop of a free register takes a leaf of the free tree.
+* Datapath ranks cannot take a spare: they end at 89.0% to 95.4% of the
+  period in run 50. A path can take a two-gate insertion from a group only where its
+  setup slack at SS exceeds the cost of that insertion from its nearest
+  group (section 14.5). The spare report counts these endpoints by unit.
+* The reset synchronizers, the qualified crossings and the synchronizers of
+  the register file keep their schemes: a new crossing takes two flops of
+  the register group beside the register file and a listed scheme.
+
+14.5 Cost of a spare on a path
+------------------------------
+
+A change that uses a logic group taps a control net at distance d from the
+group, runs it through two gates of the group and back to a register's data
+pin. Its cost is the rise in that register's data arrival at SS, with the
+late derate of 1.05, over the same path without the gates. The spare
+report times it in its own session on every run: the tapped net's driver is
+the slowest of five common x1 RVT gates (INVx1, NAND2x1, NOR2x1, AO32x1,
+AO332x1), it drives d um of wire to the group's NAND2x1, which drives the
+XOR2x1 across the widest group (4.16 um), whose output runs d um back to an
+SDFHx1 data pin. The wires take the platform's signal RC (32.3 ohm/um,
+0.173 fF/um) as pi models, and every input pin pair of the two gates is
+tried. On ``cvf`` in run 50 the cost is 56.9, 72.0, 86.2, 99.3, 112.4,
+125.4 and 138.5 ps at d = 0, 5, ..., 30 um. At 30 um that is 39.1 ps for the
+driver and the wire out, 41.5 ps for the NAND2 at its slow input
+transition, 0.2 ps between the gates, 54.5 ps for the XOR2 and 3.1 ps for
+the wire back. The report takes the least-squares line, raised until no
+timed point lies above it:
+
+    cost(d) = 59.2 ps + 2.70 ps/um x d,   140.1 ps at 30 um
+
+(``cvf_split``: 59.7 ps + 2.70 ps/um x d, 140.7 ps at 30 um). The figure is
+above the plan's estimate of about 125 ps, which left out the first gate's own
+delay and took a stronger driver. A path can take a spare only where its
+setup slack exceeds cost(d) for the distance to its nearest complete logic
+group; the datapath ranks, with 38 to 93 ps of slack in run 50, cannot.
+
+14.6 Checks
+-----------
+
+* The spare report (``make -f scripts/checks.mk check-spares``, run by
+  ``make signoff`` on both levels) gives groups and cells by kind, and
+  fails on a group missing or incomplete, a spare input off its tie net, a
+  connected output, a spare flop on a scan chain or a clock net, a spare
+  moved from ``spares.txt`` or of another master, and a register more than
+  30 um from its nearest complete logic group, measured from the register's
+  centre to the group's farthest cell. It also gives, by unit, the register
+  endpoints whose setup slack exceeds the cost of section 14.5 from their
+  nearest group. Three planted faults of sign-off (a spare output
+  connected, a group removed, a spare flop stitched into a chain) must make
+  it fail.
+* Sign-off needs no entry for the spares. They are not in the synthesized
+  netlist, and its equivalence, structure, electrical and LVS checks pass
+  over them.
+* A metal-only rehearsal on a scratch copy of each routed layout rewires
+  one change through spare gates and a spare flop with ``flow/metal_eco.tcl``
+  and runs sign-off's frozen (``base_layers``), routing, DRC, LVS, slack,
+  clocks and electrical checks on it with the project's ``check_clock`` and
+  ``check_clock_slew`` (``make rehearsal``). It is not part of a release.

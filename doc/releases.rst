@@ -1,16 +1,17 @@
 .. -----------------------------------------------------------------------------
-.. releases.rst    releases 1.0 to 1.5 and their runs
+.. releases.rst    releases 1.0 to 1.6 and their runs
 .. -----------------------------------------------------------------------------
 
 ===============
 Release history
 ===============
 
-Bremen-CVF has had six releases. Release 1.0 is the layout of the flat
+Bremen-CVF has had seven releases. Release 1.0 is the layout of the flat
 block ``cvf``, and release 1.1 keeps that layout with new timing views.
 Release 1.2 adds the saturation counts SAT1 and SAT2 to it as a functional
 ECO, release 1.3 adds the derivative ``cvf_split``, release 1.4 signs off
-the derivative, and release 1.5 gates the macros' clocks for power. Every
+the derivative, release 1.5 gates the macros' clocks for power, and release
+1.6 adds spare cells for metal-only changes. Every
 release was checked by ``make signoff`` in a fresh
 clone with an empty build folder and by a sign-off run with ``--release``.
 
@@ -31,6 +32,7 @@ Release  Clone of  Run  Record  Change
                                 collision check after reset
 1.5      83aaeb1   44   r21     macro clock gates, both levels laid out from the
                                 RTL
+1.6      03ad15f   50   r22     spare cells on both levels
 =======  ========  ===  ======  ====================================================
 
 The record run of each release is ``make signoff SIGNOFF_FLAGS=--record``.
@@ -50,6 +52,8 @@ Release  Run  Level        Verdict       Passed  Open              Gap SS, FF
 1.4      37   cvf_split    SIGNOFF PASS  30      none              0.52, 0.42 ps
 1.5      44   cvf          SIGNOFF OPEN  29      die-area goal     0.53 ps
 1.5      44   cvf_split    SIGNOFF PASS  30      none              0.51 ps
+1.6      50   cvf          SIGNOFF OPEN  29      die-area goal     0.51, 0.44 ps
+1.6      50   cvf_split    SIGNOFF PASS  30      none              0.40, 0.55 ps
 =======  ===  ===========  ============  ======  ================  =============
 
 The release run is ``signoff run signoff/LEVEL.toml --release`` in the same
@@ -68,6 +72,8 @@ Release  Run  Level        Verdict       Passed  Among those passed  Failed
 1.4      37   cvf_split    SIGNOFF PASS  31      lock, record        none
 1.5      44   cvf          SIGNOFF FAIL  30      lock, record        die-area goal
 1.5      44   cvf_split    SIGNOFF PASS  31      lock, record        none
+1.6      50   cvf          SIGNOFF FAIL  30      lock, record        die-area goal
+1.6      50   cvf_split    SIGNOFF PASS  31      lock, record        none
 =======  ===  ===========  ============  ======  ==================  =============
 
 In run 37 the release run of ``cvf`` failed only the die-area goal.
@@ -94,6 +100,12 @@ synchronized reset for their collision check, and their instances in
 ``rtl/cvf.sv`` (commit ``bbe2db4``). Synthesis removes the check's flag, and
 the netlists of both levels are byte for byte those of release 1.3.
 
+Release 1.6 writes the next-state terms of the sequencer's token registers
+and of the crossbar's line write once and lets the checks of ``rtl/cvf.sv``
+use ``check_en`` (commit ``22dea78``, proved equal to release 1.5), and holds
+SCALE2 four times in each spatial lane (commit ``b855092``), 64 registers
+more, so that no flop of ``cvf_split`` drives more than 24 sinks.
+
 Synthesis gave the figures below. The areas of the synthesis of release 1.2
 are not listed.
 
@@ -103,6 +115,8 @@ RTL                             Cells   Registers  Standard cells (um2)  Macros 
 ``cvf`` at the freeze           45,003  7,839      6,523                 5,618
 ``cvf``, release 1.2            47,744  8,163      .                     .
 ``cvf_split``, release 1.3      47,833  8,163      6,871.4               5,617.9
+``cvf``, release 1.6            48,521  8,264      .                     .
+``cvf_split``, release 1.6      48,386  8,264      .                     .
 ==============================  ======  =========  ====================  ============
 
 3. Release 1.0
@@ -353,3 +367,49 @@ reset, through one flag. The design review lists the release's cases in
 its section 8. Run 44 rebuilt the final DEFs of run 43 (``cvf``
 49c75d4fdd4a, ``cvf_split`` 77646558ae10). Release 1.4 is rebuilt from its
 commit as the README describes.
+
+9. Release 1.6
+==============
+
+Release 1.6 is commit ``03ad15f`` (run record r22). Both levels carry spare
+cells in their base layers for later metal-only changes: logic groups on a
+grid over the logic regions and register groups beside the register file,
+the configuration copies, the saturation counts and the reset
+synchronizers, all LVT, tied, fixed and recorded in ``spares.txt``
+(specification, section 14). Both levels are laid out afresh. The project's
+spare report judges the groups, their ties, places and reach on every
+``make signoff``, and fails on three planted faults. A metal-only change
+stage (``flow/metal_eco.tcl``) and its rehearsal (``make rehearsal``) show
+the spares usable; the rehearsal is not part of the release.
+
+9.1 Changes
+-----------
+
+* RTL: the sequencer's and crossbar's next-state terms are written once and
+  the checks of ``cvf.sv`` use ``check_en`` (proved equal to release 1.5);
+  SCALE2 is held four times in each spatial lane, so that no flop of
+  ``cvf_split`` drives more than 24 sinks.
+* Flow: the spare insertion; memory chains off the clock trunk, gate moves
+  within the clock transition limit, late branches made earlier in the ECO
+  stage.
+* Checks: the spare report and its faults, one verdict for every bench run,
+  fault copies built through the bench rule, ``make equiv-rtl``.
+* The design review lists the release's cases in its section 9.
+
+9.2 Release run
+---------------
+
+Run 50 is the fresh clone of ``03ad15f`` with an empty build folder and
+92 GB free at its start, ``make signoff SIGNOFF_FLAGS=--record``
+uninterrupted at eight threads, 87 minutes for both levels. It rebuilt the
+final DEFs of run 49 byte for byte (``cvf`` 5e51750f693c, ``cvf_split``
+c2bf873f536a), and its ``rebuilt`` check found the committed views equal to
+those just built. Every project check passed on both levels, the spare
+report among them, and sign-off's faults check ran the three spare faults
+with the others (13 of 13 passed on each level). The figures renewed
+``runs/signoff.csv``.
+
+``make handoff`` wrote every view of both levels, the spare list among
+them, equal to the committed ones. ``make read-views`` passed every step,
+and ``make read-views-fails`` failed on each damaged input on both levels.
+Release 1.5 is rebuilt from its commit as the README describes.

@@ -71,6 +71,15 @@ Run  Change                          Stage   Setup     TNS       Hold FF  Overfl
 43   cvf_split, the same             final   +4.5      0         +6.4     3         0     .      r21_release_1_5
 44   clean checkout of 83aaeb1       final   +5.2      0         +6.5     20        0     .      r21_release_1_5
 44   cvf_split, the same             final   +13.3     0         +7.5     3         0     .      r21_release_1_5
+45   cvf, 1.5 RTL with spares        final   +3.8      0         +9.1     10        0     .      r22_release_1_6
+45   cvf_split, the same             eco     +16.9     0         +8.9     1         0     .      r22_release_1_6
+46   cvf, RTL of 22dea78             final   +5.6      0         +5.3     47        0     .      r22_release_1_6
+46   cvf_split, the same             final   +18.6     0         +8.2     3         0     .      r22_release_1_6
+47   four scale copies, late pull    eco     .         .         .        .         0     .      r22_release_1_6
+48   late gates earlier, no trunk    eco     +5.1      .         +5.3     .         0     .      r22_release_1_6
+48   cvf_split, the same             eco     +12.4     .         +6.5     .         0     .      r22_release_1_6
+49   gate moves within 84 ps         final   +2.9      0         +5.1     .         0     .      r22_release_1_6
+49   cvf_split, the same             eco     +12.4     .         +6.5     .         0     .      r22_release_1_6
 ===  ==============================  ======  ========  ========  =======  ========  ====  =====  =====================
 
 Runs 1 to 6 used the RTL of commit 24e10f3 with arithmetic units that were
@@ -184,6 +193,11 @@ Run  RTL      RTL state       Flow     Flow as built, against the flow commit
 42   20e1274  as committed    2a64749  ECO trims late memories alone, in one round
 43   20e1274  as committed    2a64749  as committed (cvf_split in one round, which moved no memory)
 44   20e1274  as committed    83aaeb1  as committed
+45   83aaeb1  as committed    d702ae5  spares of d702ae5 before its commit, release 1.5's stitched layouts
+46   22dea78  as committed    d702ae5  as committed
+47   b855092  as committed    dde08bc  without the slew rule, the trunk rule and gates in the late pull
+48   b855092  as committed    dde08bc  without the slew rule of gate moves
+49   b855092  as committed    dde08bc  as committed
 ===  =======  ==============  =======  ==========================================================
 
 Runs 17, 21 and 23 to 26 are rebuilt by checking out the flow commit and

@@ -15,81 +15,85 @@ notes hold what the NPU top needs. All three are in `doc/`.
 
 ![cvf by unit, 354 x 89 um](runs/cvf_layout.png)
 
-The picture shows the final layout of `cvf` in release 1.5 (run 44), with
+The picture shows the final layout of `cvf` in release 1.6 (run 50), with
 the routing hidden (`make picture`). Cells are coloured by unit,
-clock-tree, repair and port buffers are grey, and the two displacement
-banks and four line SRAMs are outlined. The register file, the sequencer
-and the loader lie between the banks, the displacement lanes and slice
-window west of bank A, and the spatial lanes, the packer and the crossbar
-east of bank B. The routed view is `runs/cvf_routed.png`, and the
-derivative's layout is `runs/cvf_split_layout.png` (routed:
+clock-tree, repair and port buffers are grey, the two displacement banks
+and four line SRAMs are outlined, and the spare groups are marked in white
+(squares for logic groups, diamonds for register groups). The register
+file, the sequencer and the loader lie between the banks, the displacement
+lanes and slice window west of bank A, and the spatial lanes, the packer
+and the crossbar east of bank B. The routed view is `runs/cvf_routed.png`,
+and the derivative's layout is `runs/cvf_split_layout.png` (routed:
 `runs/cvf_split_routed.png`).
 
 ## 1. Status
 
-Release 1.5 is commit `83aaeb1`. It gates the clock of every SRAM macro
-and lays both levels out afresh from the RTL. Sign-off's workload power falls by 17.8% on `cvf`
-(62.86 to 51.66 mW) and by 18.0% on `cvf_split` (69.07 to 56.65 mW),
-against the 10% that the release asked for.
+Release 1.6 is commit `03ad15f`. It puts spare cells into the base layers
+of both levels for later metal-only changes: 33 logic groups and 6
+register groups on `cvf` (693 cells), 36 and 6 on `cvf_split` (744 cells),
+all LVT, tied and fixed, every register within 30 um of a complete logic
+group (specification, section 14). A metal-only rehearsal rewired one
+change through two spare gates and a spare flop on each level and passed
+sign-off's frozen (`base_layers`), routing, DRC, LVS, slack, clocks and
+electrical checks, `check_clock` and `check_clock_slew` (run record r22,
+section 6). The rehearsal is not part of the release.
 
-* `cvf_split` is signed off. It gave **SIGNOFF PASS** (30 checks) in run 44
-  at commit `83aaeb1` (run record r21), and `--release` PASS.
-* `cvf` is not signed off. It ends **SIGNOFF OPEN** with every check
-  passed but the specification's die-area goal, which stands in
+* `cvf_split` is signed off. It gave **SIGNOFF PASS** (30 checks) in run
+  50 at commit `03ad15f` (run record r22), and `--release` PASS (31
+  checks, lock, record and rebuilt among them).
+* `cvf` is not signed off. It ends **SIGNOFF OPEN** (29 checks passed)
+  with only the specification's die-area goal open, which stands in
   `signoff/pending` with its figure and cause. No outline that holds the
   upright 256 x 128 bank can meet it. That cause also rules out the 53%
   starting utilization. Its `--release` fails on that row alone.
 
-The commits after `83aaeb1` change only the CI's failing equivalence
-input, the unit benches, the documents, the run records and the recorded
-sign-off figures, none of RTL, constraints, flow, views or sign-off
-configuration. What each release changed, and the runs that released
-them, are described in the Release history.
+The commits after `03ad15f` change only the rehearsal's change
+descriptions, the documents, the run records and the recorded sign-off
+figures, none of RTL, constraints, flow, views or sign-off configuration.
+What each release changed, and the runs that released them, are described
+in the Release history.
 
 ### 1.1 Targets
 
 The project's own checks all pass on both levels. The figures below come
-from run 44, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of
-commit `83aaeb1` with an empty build folder, unless the last column says
+from run 50, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of
+commit `03ad15f` with an empty build folder, unless the last column says
 otherwise. Timing through the SRAMs, power and IR drop depend on the
 fakeram views, which are typical only, so their figures are estimates.
 
 | Target | Required | cvf | cvf_split | From |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 841.75 ps | setup slack +5.2 ps | setup slack +13.3 ps | sign-off |
-| Hold at FF (and SS) | met | +6.5 ps (FF), +32.6 ps (SS) | +7.5 ps (FF), +25.6 ps (SS) | sign-off |
-| Mode shift, 100 MHz | met | setup +975 ps, hold +6.5 ps | setup +838 ps, hold +7.5 ps | sign-off |
-| Port budgets (337, 379 ps, APB 5 ns) | met | met, port skew at most 9.9 ps (FF) | met, port skew at most 8.6 ps (FF) | sign-off |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 841.75 ps | setup slack +2.9 ps | setup slack +15.7 ps | sign-off |
+| Hold at FF (and SS) | met | +5.1 ps (FF), +27.3 ps (SS) | +6.5 ps (FF), +19.4 ps (SS) | sign-off |
+| Mode shift, 100 MHz | met | setup +787 ps, hold +5.1 ps | setup +849 ps, hold +6.5 ps | sign-off |
+| Port budgets (337, 379 ps, APB 5 ns) | met | met, port skew at most 18.5 ps (FF) | met, port skew at most 10.0 ps (FF) | sign-off |
 | Result rate | at least 1,768 per 1,000 cycles | 3,409 | 3,409 | testbench workload |
-| Workload power (release target) | 56.57 / 62.16 mW at most | 51.66 mW (estimate) | 56.65 mW (estimate) | sign-off |
-| Placed cells | about 50,000 | 56,356 | 55,471 | sign-off |
+| Workload power (release target) | 56.57 / 62.16 mW at most | 51.62 mW (estimate) | 56.38 mW (estimate) | sign-off |
+| Spare groups, cells | logic grid and register groups, about 1.2% | 33 + 6, 693 cells (1.2%) | 36 + 6, 744 cells (1.3%) | `check_spares` |
+| Register to a complete logic group | at most 30 um | 28.1 um | 26.6 um | `check_spares` |
+| Placed cells | about 50,000 | 56,430 | 56,484 | `check_slvt` |
 | Outline | 4:1, north/south/west pins | 354.24 x 88.56 um | 311.04 x 77.76 um | sign-off and `check_floorplan` |
 | Die area (goal) | at most 24,600 um2 | 31,371.5 um2 (open) | 24,186.5 um2 | sign-off |
 | Starting utilization | 53% | 42.6% of the core (missed) | 55.6% | synthesis and `check_floorplan` |
 | Signal layers | M1 to M7 | none above M7 | none above M7 | sign-off routing |
-| Static IR drop | 3% per rail | 1.71% VDD, 1.71% VSS (estimate) | 1.83% VDD, 1.57% VSS (estimate) | sign-off |
-| SLVT share | at most 35% | 32.5% | 33.1% | `check_slvt` |
-| Worst path of each rank | 75% to 100% of the period | 88.9% to 95.8% | 89.2% to 93.4% | `check_stages` |
+| Static IR drop | 3% per rail | 1.70% VDD, 1.42% VSS (estimate) | 1.29% VDD, 1.31% VSS (estimate) | sign-off |
+| SLVT share | at most 35% | 33.1% | 32.9% | `check_slvt` |
+| Worst path of each rank | 75% to 100% of the period | 90.2% to 95.4% | 89.0% to 94.5% | `check_stages` |
 | Sinks per flop of either pass | at most 24 | at most 22 | at most 22 | `check_fanout` |
 | Bank read to line write | at most 9 cycles | 6 at four lanes | 6 at four lanes | RTL assertion, every run |
 | Line read to output register | at most 10 cycles | 6 at four lanes | 6 at four lanes | RTL assertion, every run |
-| Clock skew / insertion (plan), macro pins behind their gates | 30 ps / 300 ps | 27.2 ps / 284.0 ps | 24.2 ps / 274.6 ps | `check_clock` |
-| Clock-path transition | 84 ps | 58.9 ps clk, 44.4 ps pclk (SS) | 55.2 ps clk, 32.3 ps pclk (SS) | `check_clock_slew` |
+| Clock skew / insertion (plan), macro pins behind their gates | 30 ps / 300 ps | 29.2 ps / 295.2 ps | 25.7 ps / 279.1 ps | `check_clock` |
+| Clock-path transition | 84 ps | 65.0 ps clk, 46.8 ps pclk (SS) | 62.2 ps clk, 42.4 ps pclk (SS) | `check_clock_slew` |
 | DRC, LVS | clean | clean (stock rule classes only) | clean (stock rule classes only) | sign-off |
 | Coverage, mutants | 90%; 85% and 70% | 99.8% lines, 99.4% branches; 90.0% and 95.0% | 99.8% lines, 99.4% branches; 90.0% and 95.0% | sign-off |
 
-The power falls because the fakeram view charges every clock edge whatever
-`ce_in` is, and the macros are now clocked only in the cycles that their
-enables do not rule out: 43.5% of cycles for a line SRAM and 54% to 61%
-for a bank, against 100% before (run record r21, section 4). The fixed
-part that the limits add to every macro (15.0 mW on `cvf`, 16.0 mW on
-`cvf_split`) stays.
-
-The bank of `cvf` (16.72 x 84.0 um) stands upright, so every 4:1 die that
-holds it has a core at least 84.24 um tall, and the RTL's cells and macros
-then start at about 42% at best. Turning the bank is ruled out by the fixed
-gate direction of the FinFET process and by its M4 pins, and the design is
-not padded (specification, section 11.1).
+The spares are tied and draw leakage only: power moved from 51.66 to
+51.62 mW on `cvf` and from 56.65 to 56.38 mW on `cvf_split` with the new
+layouts. The bank of `cvf` (16.72 x 84.0 um) stands upright, so every 4:1
+die that holds it has a core at least 84.24 um tall, and the RTL's cells
+and macros then start at about 42% at best. Turning the bank is ruled out
+by the fixed gate direction of the FinFET process and by its M4 pins, and
+the design is not padded (specification, section 11.1).
 
 ### 1.2 Open items
 
@@ -97,54 +101,60 @@ The blocks are flat, so there is no flat timing across a hierarchy to run.
 ASAP7 has no antenna rules, so the antenna check has nothing to judge.
 The other open points are listed below.
 
+* The clock skew of `cvf` at the macro pins is 29.2 ps of the 30 ps
+  allowed, and its insertion 295.2 ps of 300 ps (`check_clock`). Its hold
+  at FF has 5.1 ps of margin (release 1.5: 6.5 ps).
+* The RTL of release 1.6 holds SCALE2 four times in each spatial lane, to
+  keep every flop within 24 sinks on `cvf_split`. The form-only clean-up
+  before it was proved equal to release 1.5 (`make equiv-rtl`), and the
+  added copy by the requantizer's copies proof; the whole-design proof
+  against release 1.5 ends undecided, since the added copy has no reset and
+  no partner (run record r22, section 2).
+* Seven paired-seed random runs of test `resets` fail in Verilator and
+  pass in the project's simulator (run record r22, section 5). Six match
+  the simulator's lost reset fall of release 1.5
+  (`make -f tests/tests.mk lost-edge`); seed 20, which names `vol_ready`,
+  was not traced.
+* The spare report's insertion cost rests on its own model of the driver,
+  the wires and the distance (specification, section 14.5), and it judges
+  data pins in mode func only. The rehearsal's change descriptions hold
+  numbered cell and net names of one layout.
 * The macro clock gates rest on the fakeram doing nothing and holding its
   read data in a cycle with no clock edge, as well as in a cycle with
   `ce_in` low (integration notes, section 8). The power figures rest on its
   view charging every clock edge.
-* Hold at FF has 6.5 ps (`cvf`) and 7.5 ps (`cvf_split`) of margin, less
-  than the 8.3 and 8.5 ps of release 1.4. The worst hold path of `cvf` runs
-  from the port `scan_in[1]`; between the block's own registers the least
-  is 8.7 ps (run 44).
-* The clock skew of `cvf`, measured at the macro pins behind their gates,
-  is 27.2 ps of the 30 ps allowed. Before the ECO stage trimmed the macro
-  chains one layout read 36.0 ps (run record r21, section 3).
-* Bank A of each level is clocked in 60.8% of the workload's cycles
-  against 53.9% of accesses, since the bank write term is a superset while
-  `vol_ready` is high and no beat comes.
-* No logic power change was made. Registers that load every cycle but
-  rarely change drew about 1.5 mW in release 1.4 (run record r21,
-  section 4).
+* Bank A of each level is clocked more often than it is accessed, since
+  the bank write term is a superset while `vol_ready` is high and no beat
+  comes (release 1.5). No logic power change was made.
 * The proof of the arithmetic (specification, section 1.4) leaves only
   ring algebra, which is the sum of the proved row equalities and, for the
   requantizer, the distributive law. The rows, counter levels, registers
   and final adders are proved or enumerated, and the netlist is proved
   equal to the RTL. The saturation counter and the saturation test are
   proved against the arithmetic in CI.
-* Four mutants survive sign-off's bench on each level. Bit 12 of the frame
-  count's synchronizer needs run `frames`, 72 s against the bench's budget
-  of 40 s for all runs (run record r16). Bit 26 of the pass-2 saturation
-  count is reached only by run `fullsize` (`make -f tests/tests.mk
-  bench-long`). The reset term of the macro clock enable of bank A and of
-  line SRAM 3, stuck at 0, cannot be seen by the top-level bench, since no
-  access comes in reset; the SRAM unit bench of CI fails on it.
+* Four mutants survive sign-off's bench on each level, as in release 1.5.
+  Bit 12 of the frame count's synchronizer needs run `frames`, 72 s against
+  the bench's budget of 40 s for all runs (run record r16). Bit 26 of the
+  pass-2 saturation count is reached only by run `fullsize` (`make -f
+  tests/tests.mk bench-long`). The reset term of the macro clock enable of
+  bank A and of line SRAM 3, stuck at 0, cannot be seen by the top-level
+  bench, since no access comes in reset; the SRAM unit bench of CI fails on
+  it.
 * In sign-off's simulator, test `resets` at bench seeds 6 and 7 sees
-  `res_valid` high while both resets are low. The simulator loses the fall
-  of `rst_n` where the locked bench starts a wait for its rise in the same
-  time step (`make -f tests/tests.mk lost-edge`, run record r21, section 6).
-  The sign-off's own runs pass.
+  `res_valid` high while both resets are low, where the simulator loses the
+  fall of `rst_n` (run record r21, section 6). The sign-off's own runs
+  pass.
 * The project's simulator exceeds the bench's CPU budget of 40 s on a
-  loaded machine, while sign-off's simulator takes about 17 s.
+  loaded machine (53.1 s in release 1.6 runs), while sign-off's simulator
+  takes about 17 s.
 * The crossing of the saturation counts assumes a pclk period below about
   360 clk periods, and `rst_n` lasts two pclk cycles at least (interface
   specification, section 6.1).
-* Four-state runs (`bench-xstate`) and `bench-lanes` were not rerun on the
-  RTL of release 1.5; `bench-lanes`' lane counts are covered in CI by the
-  core unit bench at 2, 3 and 4 lanes.
 
 The RTL is frozen, and a later change needs a reason from a report, a
 review or a failing test, named in its commit. The changes made since the
 freeze are listed in the Release history, section 2, and those of release
-1.5 in run record r21.
+1.6 in run record r22.
 
 ## 2. Building and testing
 
@@ -156,9 +166,10 @@ coverage, mutants), the flow from scratch through detailed placement with
 its placed-layout and floorplan checks and their failing inputs, the early
 sign-off run on the placed layout and the equivalence proof of the placed
 netlist, and once the arithmetic and unit checks. `.ci/run` installs what
-it needs and calls it. With an empty HOME it passed on `c1db4e1` (14 of 14
-steps, 1,811 s); the commits after it change only the README, the run
-records and the release history.
+it needs and calls it. With an empty HOME it passed on `9dd534a` (14 of 14
+steps, 3,013 s on a loaded machine); the commits after it change only the
+committed views and pictures, the rehearsal's change descriptions, the
+documents and the run records.
 
 `make -f tests/arith/arith.mk arith-check arith-formal-tree` runs every
 check of the arithmetic, the requantizer's Booth proof (three minutes)
@@ -184,16 +195,25 @@ with its chain list, SPEF at both corners, the constraints of both modes,
 the stage and fanout reports and the clock arrival at the registers.
 `make views` copies the abstract and the timing views into `views/`, where
 they are committed and compared by the sign-off, and `make read-views`
-reads them back as the top would.
+reads them back as the top would. The hand-off also carries `spares.txt`,
+the spare cells with their places.
+
+`make rehearsal LEVEL=...` makes the metal-only change of
+`flow/metal/rehearsal_LEVEL.txt` on a copy of the level's routed layout in
+`build/LEVEL-rehearsal` and runs sign-off's frozen, routing, DRC, LVS,
+slack, clocks and electrical checks on it, with `check_clock` and
+`check_clock_slew`. It is not part of `make signoff` or of a release.
+`make equiv-rtl` proves the RTL equal to that of a reference commit
+(`EQUIV_REF`, release 1.5 by default).
 
 ### 2.3 Earlier releases
 
-Release 1.4 can be rebuilt from its commit `ef57448` in a worktree of its
+Release 1.5 can be rebuilt from its commit `83aaeb1` in a worktree of its
 own, which shares the git history that `make signoff` needs and starts
 with an empty build folder.
 
 ```
-git worktree add ../cvf-1.4 ef57448 && cd ../cvf-1.4 && make signoff
+git worktree add ../cvf-1.5 83aaeb1 && cd ../cvf-1.5 && make signoff
 ```
 
 Earlier releases are rebuilt the same way from the commits that the
@@ -218,7 +238,7 @@ The repository holds the folders below.
 | `tb/`, `tests/` | top-level testbench, generated cases, unit benches, arithmetic proofs, scan and X checks |
 | `model/` | bit-exact reference model and case generator |
 | `constraints/` | constraints by mode (func, shift) |
-| `flow/` | layout scripts, one per stage; `flow/split/` the floorplan and settings of `cvf_split` |
+| `flow/` | layout scripts, one per stage, the spare insertion and the metal-only change stage; `flow/split/` the floorplan and settings of `cvf_split`; `flow/metal/` the rehearsal's change descriptions |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations of both levels, locked limits, open items |
 | `views/` | committed LEF abstract and SS and FF timing views of both modes (generated); `views/cvf_split/` those of the derivative |
