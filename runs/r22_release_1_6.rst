@@ -309,3 +309,6 @@ documents and the run records.
 * The sequencer's and crossbar's look-ahead terms still select on their own
   advance copies; only the duplicated next-state terms were merged.
 * The four mutant survivors of release 1.5 stay.
+* Density and congestion near the groups were judged from the global
+  route's overflow totals and the layout pictures only, not group by group
+  from the congestion map.
