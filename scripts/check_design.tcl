@@ -22,7 +22,7 @@ proc check_input {name} {
 }
 
 # Spare cells for metal-only changes: no other instance name starts so.
-proc is_spare {name} { string match spare_* $name }
+proc is_spare {name} { string match $::spare_prefix* $name }
 
 proc check_number {value what} {
     if {![string is double -strict $value]} { check_fail "no number for $what ('$value')" }

@@ -470,7 +470,7 @@ if {$high_wires} {
 proc is_buffer {inst} { regexp {^(BUF|HB|INV)} [[$inst getMaster] getName] }
 
 # Spare cells for metal-only changes: no other instance name starts so.
-proc is_spare {name} { string match spare_* $name }
+proc is_spare {name} { string match $::spare_prefix* $name }
 
 # Clock port behind a clock pin, through buffers, inverters and clock gates.
 proc clock_port {net} {

@@ -4,22 +4,16 @@
 
 source scripts/check_design.tcl
 
-set reach_limit 30.0
-set shown       5
+set shown 5
 
-# Mixes by group type: kind, cell, count. Every spare is LVT.
-set spare_suffix _ASAP7_75t_L
-set tie_cell     TIELOx1
-set logic_mix {
-    sdf   SDFHx1  2   inv   INVx1   2   nand2 NAND2x1 2   nor2  NOR2x1  2
-    and2  AND2x2  2   ao22  AO22x1  2   buf   BUFx2   1   oai22 OAI22x1 1
-    xor2  XOR2x1  1   or2   OR2x2   1
-}
-set register_mix {
-    sdf   SDFHx1  6   inv   INVx1   6   ao22  AO22x1  3   and2  AND2x2  3
-    nand2 NAND2x1 1   nor2  NOR2x1  1   or2   OR2x2   1
-}
-set register_banks {regs copya copyb copyc sat rst}
+# Reach, tie, threshold flavour, mixes ({kind cell count}) and register
+# banks are those that flow/settings.tcl gives the insertion.
+set reach_limit    $spare_reach
+set spare_suffix   _ASAP7_75t_$spare_vt
+set tie_cell       $spare_tie
+set logic_mix      $spare_logic_mix
+set register_mix   $spare_register_mix
+set register_banks [dict keys $spare_register_banks]
 
 # Insertion experiment: drivers of the tapped net, the spare gate pair, the
 # register that the path ends at, and the distances timed (um)
