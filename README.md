@@ -49,7 +49,10 @@ section 6). The rehearsal is not part of the release.
 
 The commits after `03ad15f` change only the rehearsal's change
 descriptions, the documents, the run records and the recorded sign-off
-figures, none of RTL, constraints, flow, views or sign-off configuration.
+figures, none of RTL, constraints, flow, views or sign-off configuration,
+and once the spare report, which now takes its mixes and reach from the
+flow's settings and gave the same report on both release layouts
+(c792dd9).
 What each release changed, and the runs that released them, are described
 in the Release history.
 
@@ -169,7 +172,8 @@ netlist, and once the arithmetic and unit checks. `.ci/run` installs what
 it needs and calls it. With an empty HOME it passed on `9dd534a` (14 of 14
 steps, 3,013 s on a loaded machine); the commits after it change only the
 committed views and pictures, the rehearsal's change descriptions, the
-documents and the run records.
+documents, the run records and, without a change of its report, the spare
+report (c792dd9), which CI does not run.
 
 `make -f tests/arith/arith.mk arith-check arith-formal-tree` runs every
 check of the arithmetic, the requantizer's Booth proof (three minutes)
