@@ -50,9 +50,10 @@ section 6). The rehearsal is not part of the release.
 The commits after `03ad15f` change only the rehearsal's change
 descriptions, the documents, the run records and the recorded sign-off
 figures, none of RTL, constraints, flow, views or sign-off configuration,
-and once the spare report, which now takes its mixes and reach from the
-flow's settings and gave the same report on both release layouts
-(c792dd9).
+and once the project's checks: the spare report now takes its mixes and
+reach from the flow's settings and gave the same report on both release
+layouts, and the floorplan and placement checks take the spare prefix
+from them (c792dd9).
 What each release changed, and the runs that released them, are described
 in the Release history.
 
@@ -172,8 +173,9 @@ netlist, and once the arithmetic and unit checks. `.ci/run` installs what
 it needs and calls it. With an empty HOME it passed on `9dd534a` (14 of 14
 steps, 3,013 s on a loaded machine); the commits after it change only the
 committed views and pictures, the rehearsal's change descriptions, the
-documents, the run records and, without a change of its report, the spare
-report (c792dd9), which CI does not run.
+documents, the run records, and (c792dd9, no report changed) the spare
+report's settings and the prefix test of the floorplan and placement
+checks, which passed on `cvf` after it.
 
 `make -f tests/arith/arith.mk arith-check arith-formal-tree` runs every
 check of the arithmetic, the requantizer's Booth proof (three minutes)
