@@ -83,6 +83,7 @@ eco:       $(BUILD)/eco.odb
 
 # Both levels are laid out from the RTL by the stages below.
 
+ifeq ($(IN_ECO),)
 $(BUILD)/floorplan.odb: $(BUILD)/synth/cvf.v $(FLOORPLAN) flow/outline.tcl flow/split/settings.tcl $(FLOW_COMMON) $(SDC)
 $(BUILD)/pdn.odb:       $(BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
 $(BUILD)/scan.odb:      $(BUILD)/pdn.odb flow/scan_swap.tcl $(FLOW_COMMON)
@@ -104,6 +105,11 @@ $(BUILD)/scan.odb:
 $(BUILD)/%.odb:
 	@mkdir -p $(LOGS)
 	$(PNR) flow/$*.tcl 2>&1 | tee $(LOGS)/$*.log
+else
+$(BUILD)/%.odb:
+	@echo "$@ is a stage of release 1.6 and is made in $(patsubst %-eco,%,$(BUILD)), not here"
+	@exit 1
+endif
 
 # -----------------------------------------------------------------------------
 # Sign-off database and stream
@@ -155,9 +161,11 @@ HANDOFF_SDC     := $(foreach mode,$(MODES),$(HANDOFF)/cvf_$(mode).sdc)
 HANDOFF_CHECKS  := $(HANDOFF)/checks/check_stages.log $(HANDOFF)/checks/check_fanout.log
 
 
+ifneq ($(ECO_REDIRECT),1)
 handoff-level: $(HANDOFF_VIEWS) $(HANDOFF_SDC) $(foreach corner,$(CORNERS),$(HANDOFF)/cvf.$(corner).spef) \
          $(HANDOFF)/cvf.v $(HANDOFF)/scan_chains.txt $(HANDOFF)/spares.txt $(HANDOFF)/cvf.gds $(HANDOFF_CHECKS) \
          $(HANDOFF)/clock_latency.txt
+endif
 
 $(HANDOFF)/cvf.lef: $(FINAL)/cvf.def flow/views.tcl
 	@mkdir -p $(HANDOFF_LOGS)
@@ -219,7 +227,9 @@ $(HANDOFF)/clock_latency.txt: $(FINAL)/cvf.def $(foreach corner,$(CORNERS),$(HAN
 # compares with those just built
 VIEWS := $(VIEWS_DIR)/cvf.lef $(addprefix $(VIEWS_DIR)/,$(VIEW_LIBS))
 
+ifneq ($(ECO_REDIRECT),1)
 views-level: $(VIEWS)
+endif
 
 $(VIEWS_DIR)/%: $(HANDOFF)/%
 	@mkdir -p $(VIEWS_DIR)
@@ -257,6 +267,7 @@ READ_HEAVY   := $(HANDOFF)/read_heavy
 HEAVY        := VIEWS_LOAD=20 VIEWS_TRANSITION=40
 HEAVY_LAYOUT := $(foreach corner,$(CORNERS),$(READ_HEAVY)/layout_func_$(corner).txt)
 
+ifneq ($(ECO_REDIRECT),1)
 read-views-level: $(HANDOFF_VIEWS) $(HANDOFF_SDC) $(READ_LAYOUT) $(HEAVY_LAYOUT)
 	status=0; \
 	$(call read_views,abstract,VIEWS_LEF=$(VIEWS_FROM)/cvf.lef,$(READ_BACK)/abstract.log,$(READ_BACK)) || status=1; \
@@ -273,6 +284,7 @@ read-views-level: $(HANDOFF_VIEWS) $(HANDOFF_SDC) $(READ_LAYOUT) $(HEAVY_LAYOUT)
 	    VIEWS_FIGURES=$(READ_HEAVY)/layout_func_$(corner).txt,$(READ_HEAVY)/top_$(corner).log,$(READ_HEAVY)) \
 	    | grep -E '^(ok .*largest|MISS|PASS|FAIL|note) ' || status=1; ) \
 	exit $$status
+endif
 
 # The routed block's port slacks in one mode at one corner
 $(READ_BACK)/layout_%.txt: $(FINAL)/cvf.def $(HANDOFF_SDC) scripts/read_views.tcl
@@ -293,6 +305,7 @@ $(READ_HEAVY)/layout_func_%.txt: $(FINAL)/cvf.def $(HANDOFF)/cvf_func.sdc script
 # the clock-to-output arcs without their derate in the SS view, a top whose
 # global derate reaches the cvf instance, and a missing pin and a sourced
 # file in the func constraints.
+ifneq ($(ECO_REDIRECT),1)
 read-views-fails-level: $(HANDOFF_VIEWS) $(HANDOFF)/cvf_func.sdc $(READ_BACK)/layout_func_SS.txt
 	@mkdir -p $(VIEWS_FAILS)
 	tclsh scripts/damage_views.tcl side $(HANDOFF)/cvf.lef $(VIEWS_FAILS)/side.lef
@@ -318,6 +331,7 @@ read-views-fails-level: $(HANDOFF_VIEWS) $(HANDOFF)/cvf_func.sdc $(READ_BACK)/la
 	if $(call read_views,sdc,VIEWS_MODE=func VIEWS_SDC=$(VIEWS_FAILS)/cvf_func.sdc $(READ_SPEF),$(VIEWS_FAILS)/sdc.log,$(VIEWS_FAILS)) > /dev/null; then \
 	    echo "read_views passed constraints with a missing pin"; exit 1; fi
 	grep -E 'MISS.*(u_gone.q_reg/CLK. not found|source)' $(VIEWS_FAILS)/sdc.log
+endif
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -334,12 +348,14 @@ SIGNOFF_DIR := build/signoff
 CHECKS_MAKE := $(wildcard scripts/checks.mk)
 CHECKS_RUN  := $(MAKE) -k -f Makefile $(if $(CHECKS_MAKE),-f $(CHECKS_MAKE)) checks check-floorplan
 
+ifneq ($(ECO_REDIRECT),1)
 signoff-level: gds $(HANDOFF_VIEWS) $(BUILD)/dplace.odb
 	@mkdir -p $(SIGNOFF_DIR)
 	status=0; \
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(LEVEL) 2>&1 | tee $(SIGNOFF_DIR)/$(LEVEL).log || status=1; \
 	$(CHECKS_RUN) || status=1; \
 	exit $$status
+endif
 
 # Slack and electrical rules alone, between layouts.
 signoff-slack: gds
@@ -368,12 +384,14 @@ images: $(BUILD)/images/floorplan.png $(BUILD)/images/pdn.png $(BUILD)/images/dp
 
 # The README's pictures of the signed-off layout, committed under runs/: the
 # cells by unit, drawn by the GUI for its highlight groups, and the routing.
+ifneq ($(ECO_REDIRECT),1)
 picture: $(FINAL)/cvf.def flow/picture.tcl flow/image.tcl $(FLOW_COMMON)
 	@mkdir -p $(LOGS)
 	QT_QPA_PLATFORM=offscreen CVF_IMAGE_DEF=$(FINAL)/cvf.def CVF_IMAGE_WIDTH=1200 CVF_IMAGE_OUT=runs/$(LEVEL)_layout.png \
 	    $(VIEWER) -gui -no_settings flow/picture.tcl 2>&1 | tee $(LOGS)/image_layout.log
 	QT_QPA_PLATFORM=offscreen CVF_STAGE=final CVF_IMAGE_DEF=$(FINAL)/cvf.def CVF_IMAGE_WIDTH=1200 \
 	    CVF_IMAGE_OUT=runs/$(LEVEL)_routed.png $(VIEWER) flow/image.tcl 2>&1 | tee $(LOGS)/image_routed.log
+endif
 
 $(BUILD)/images/%.png: $(BUILD)/%.odb flow/image.tcl
 	@mkdir -p $(BUILD)/images $(LOGS)
@@ -439,3 +457,4 @@ clean:
 include ci.mk
 include tools/equiv_rtl.mk
 include rehearsal.mk
+include eco/eco.mk

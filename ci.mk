@@ -71,7 +71,10 @@ endef
 
 CI_FUNCTION := lock,design,bench,mutants,coverage
 
+# The function checks read the patched copies of release 1.7 (eco/eco.mk),
+# which a clean checkout lacks until make patched has written them.
 ci-function:
+	$(CI_MAKE) patched
 	$(call ci_signoff,$(CI_SIGNOFF)/ci-function,--only $(CI_FUNCTION))
 
 ci-place:
@@ -110,6 +113,7 @@ ci-units:
 CI_SPLIT_FUNCTION := lock,design,bench,mutants,coverage
 
 ci-split-function:
+	$(CI_MAKE) patched
 	$(call ci_signoff,$(CI_SIGNOFF)/ci-split-function,--only $(CI_SPLIT_FUNCTION),signoff/cvf_split.toml)
 
 ci-split-place:

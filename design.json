@@ -1,29 +1,29 @@
 {
   "top": "cvf",
   "files": [
-    "rtl/cvf_pkg.sv",
-    "rtl/cvf_clock_gate.sv",
-    "rtl/cvf_sync.sv",
-    "rtl/cvf_reset_sync.sv",
-    "rtl/cvf_prefix_adder.sv",
-    "rtl/cvf_dot9.sv",
-    "rtl/cvf_shift_round.sv",
-    "rtl/cvf_saturation.sv",
-    "rtl/cvf_requant.sv",
-    "rtl/cvf_sat_acc.sv",
-    "rtl/cvf_sat_count.sv",
-    "rtl/cvf_apb_regs.sv",
-    "rtl/cvf_loader.sv",
-    "rtl/cvf_bank_sram.sv",
-    "rtl/cvf_line_sram.sv",
-    "rtl/cvf_sequencer.sv",
-    "rtl/cvf_slice_window.sv",
-    "rtl/cvf_disp_pass.sv",
-    "rtl/cvf_xbar.sv",
-    "rtl/cvf_spatial_pass.sv",
-    "rtl/cvf_out_pack.sv",
-    "rtl/cvf_advance_tree.sv",
-    "rtl/cvf.sv"
+    "build/patched/rtl/cvf_pkg.sv",
+    "build/patched/rtl/cvf_clock_gate.sv",
+    "build/patched/rtl/cvf_sync.sv",
+    "build/patched/rtl/cvf_reset_sync.sv",
+    "build/patched/rtl/cvf_prefix_adder.sv",
+    "build/patched/rtl/cvf_dot9.sv",
+    "build/patched/rtl/cvf_shift_round.sv",
+    "build/patched/rtl/cvf_saturation.sv",
+    "build/patched/rtl/cvf_requant.sv",
+    "build/patched/rtl/cvf_sat_acc.sv",
+    "build/patched/rtl/cvf_sat_count.sv",
+    "build/patched/rtl/cvf_apb_regs.sv",
+    "build/patched/rtl/cvf_loader.sv",
+    "build/patched/rtl/cvf_bank_sram.sv",
+    "build/patched/rtl/cvf_line_sram.sv",
+    "build/patched/rtl/cvf_sequencer.sv",
+    "build/patched/rtl/cvf_slice_window.sv",
+    "build/patched/rtl/cvf_disp_pass.sv",
+    "build/patched/rtl/cvf_xbar.sv",
+    "build/patched/rtl/cvf_spatial_pass.sv",
+    "build/patched/rtl/cvf_out_pack.sv",
+    "build/patched/rtl/cvf_advance_tree.sv",
+    "build/patched/rtl/cvf.sv"
   ],
   "inc": [],
   "clocks": [
@@ -53,15 +53,15 @@
   "bench": {
     "top": "cvf_tb",
     "files": [
-      "tb/cvf_tb_pkg.sv",
-      "tb/cvf_tb_apb.sv",
-      "tb/cvf_tb_source.sv",
-      "tb/cvf_tb_sink.sv",
-      "tb/cvf_tb_scoreboard.sv",
-      "tb/cvf_tb.sv"
+      "build/patched/tb/cvf_tb_pkg.sv",
+      "build/patched/tb/cvf_tb_apb.sv",
+      "build/patched/tb/cvf_tb_source.sv",
+      "build/patched/tb/cvf_tb_sink.sv",
+      "build/patched/tb/cvf_tb_scoreboard.sv",
+      "build/patched/tb/cvf_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/patched/tb"
     ],
     "data": [
       "tests/cases"
@@ -84,7 +84,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
-  "model": "model/cvf_model.py",
+  "model": "build/patched/model/cvf_model.py",
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64"

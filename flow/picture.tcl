@@ -49,6 +49,7 @@ set unit_pattern   "^([join $prefixes |])"
 set macros  {}
 set pending {}
 set spare_boxes {}
+set spares_used {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -61,6 +62,12 @@ foreach inst [$block getInsts] {
     if {[regexp "^(${::spare_prefix}\[^_\]+)_" $name -> group]} {
         set box [$inst getBBox]
         dict lappend spare_boxes $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend spares_used [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+                break
+            }
+        }
         continue
     }
     set id   [$inst getId]
@@ -218,6 +225,14 @@ dict for {group boxes} $spare_boxes {
 }
 puts "picture: [dict size $spare_boxes] spare groups marked"
 
+# Spares whose output drives a net, those of a metal-only change
+set spare_used_colour #ffd000
+foreach point $spares_used {
+    lassign $point x y
+    add_label -position [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -color $spare_used_colour -size 6 "\u25cf"
+}
+puts "picture: [llength $spares_used] spare cells in use marked"
+
 lassign [ord::get_die_area] die_x0 die_y0 die_x1 die_y1
 set legend {}
 foreach {prefix group colour text} $units {
@@ -225,6 +240,9 @@ foreach {prefix group colour text} $units {
 }
 lappend legend $neutral_colour "clock tree, repair and port buffers"
 lappend legend $spare_colour "spare groups: \u25a1 logic, \u25c6 register"
+if {[llength $spares_used]} {
+    lappend legend $spare_used_colour "spare cells in use (\u25cf)"
+}
 lappend legend {} [format "%s final layout, %.2f x %.2f um" $level [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]]
 
 set columns 4

@@ -4,9 +4,18 @@
 
 design  = "design_split.json"
 
-# Build folder of the flow; another layout is judged with -D build=FOLDER
+# Release 1.7 is the metal-only change of eco/cvf_split.txt, laid in
+# build/cvf_split-eco on the routed layout of release 1.6 in build/cvf_split.
+# Another layout is judged with -D build=FOLDER.
 [vars]
-build = "build/cvf_split"
+build = "build/cvf_split-eco"
+start = "build/cvf_split"
+
+# Every cell, fill cell and pin of release 1.6 stays where it was.
+[frozen]
+start  = "$start/final/cvf.def"
+keep   = ["base_layers", "ports", "pins", "outline"]
+reason = "STATUS[3] CORE_RESET is made on the metal layers alone, from spare cells of release 1.6"
 
 # Files written by the flow (make gds LEVEL=cvf_split)
 [files]
@@ -128,6 +137,13 @@ scheme = "synchroniser"
 from   = ["u_regs.request_q", "u_regs.ack_q", "u_regs.busy_q", "u_regs.cfg_valid", "u_regs.need_q",
           "u_regs.errors_q*", "u_regs.frames_gray_q*"]
 reason = "commit request and acknowledge, status levels and the Gray frame count pass through cvf_sync"
+
+# CORE_RESET (release 1.7): the flag flop on clk into two stages on pclk,
+# each a spare flop whose QN feeds the next D straight
+[[crossing]]
+scheme = "synchroniser"
+from   = ["spare_rregs_sdf4"]
+reason = "the core reset flag passes to the APB side through two spare flops on pclk"
 
 # The configuration copy and its clear flag are written on pclk before the
 # request and are read on clk only at the synchronized request.
