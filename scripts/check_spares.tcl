@@ -29,17 +29,20 @@ set cost_steps         {0 5 10 15 20 25 30}
 
 # Kind, then the phrase for one and for several
 set problem_kinds {
-    name       {"unparsed name"        "unparsed names"}
-    missing    {"missing group"        "missing groups"}
-    incomplete {"incomplete group"     "incomplete groups"}
-    master     {"wrong master"         "wrong masters"}
-    tie        {"tie fault"            "tie faults"}
-    input      {"input off its tie"    "inputs off their tie"}
-    output     {"connected output"     "connected outputs"}
-    clock      {"flop on a clock net"  "flops on a clock net"}
-    scan       {"flop on a scan chain" "flops on a scan chain"}
-    moved      {"moved cell"           "moved cells"}
-    unrecorded {"unrecorded cell"      "unrecorded cells"}
+    name       {"unparsed name"                "unparsed names"}
+    missing    {"missing group"                "missing groups"}
+    incomplete {"incomplete group"             "incomplete groups"}
+    master     {"wrong master"                 "wrong masters"}
+    tie        {"tie fault"                    "tie faults"}
+    input      {"input off its tie"            "inputs off their tie"}
+    output     {"connected output"             "connected outputs"}
+    clock      {"flop on a clock net"          "flops on a clock net"}
+    scan       {"flop on a scan chain"         "flops on a scan chain"}
+    moved      {"moved cell"                   "moved cells"}
+    unrecorded {"unrecorded cell"              "unrecorded cells"}
+    change     {"pin off its change"           "pins off their change"}
+    unnamed    {"spare connected by no change" "spares connected by no change"}
+    mark       {"used mark off the change"     "used marks off the change"}
 }
 set problems     [dict create]
 set group_faults [dict create]
@@ -47,32 +50,87 @@ set group_faults [dict create]
 # A problem of a group's own cells takes the group out of the reach figure.
 proc problem {kind group text} {
     dict lappend ::problems $kind $text
-    if {$group ne "" && $kind ni {moved unrecorded}} { dict set ::group_faults $group 1 }
+    if {$group ne "" && $kind ni {moved unrecorded mark}} { dict set ::group_faults $group 1 }
 }
 
 # -----------------------------------------------------------------------------
 # Record of the places
 # -----------------------------------------------------------------------------
 
+# The record of a changed layout (scripts/spares_used.py) marks the spares
+# that its change uses in a seventh column.
 set record_path $build_dir/spares.txt
 if {![file exists $record_path]} { check_fail "check_spares: no spare record $record_path" }
 set record [dict create]
+set marked [dict create]
 set channel [open $record_path]
 set number 0
 while {[gets $channel line] >= 0} {
     incr number
     if {[string trim $line] eq "" || [string match #* [string trim $line]]} continue
     set fields [regexp -all -inline {\S+} $line]
-    lassign $fields name group master x y orient
-    if {[llength $fields] != 6 || ![is_spare $name] || ![string is integer -strict $x] || ![string is integer -strict $y]
-        || $orient ni {R0 R90 R180 R270 MX MY MXR90 MYR90} || ![string match ${group}_* $name]} {
+    lassign $fields name group master x y orient mark
+    if {[llength $fields] ni {6 7} || ![is_spare $name] || ![string is integer -strict $x] || ![string is integer -strict $y]
+        || $orient ni {R0 R90 R180 R270 MX MY MXR90 MYR90} || ![string match ${group}_* $name]
+        || ([llength $fields] == 7 && $mark ne "used")} {
         check_fail "check_spares: unparsed line $number of $record_path: $line"
     }
     if {[dict exists $record $name]} { check_fail "check_spares: $name twice in $record_path" }
     dict set record $name [list $group $master $x $y $orient]
+    if {$mark eq "used"} { dict set marked $name 1 }
 }
 close $channel
 if {![dict size $record]} { check_fail "check_spares: no spare in $record_path" }
+
+# -----------------------------------------------------------------------------
+# Change descriptions
+# -----------------------------------------------------------------------------
+
+# SPARES_CHANGE names the descriptions of a metal-only change in the order
+# they were made, in the format that flow/metal_eco.tcl reads, or is none
+# for a layout judged as changed by nothing. Left empty, the layout is
+# judged as the spares were inserted, and the report is that of release 1.6.
+set change_paths [expr {[info exists ::env(SPARES_CHANGE)] ? [regexp -all -inline {\S+} $::env(SPARES_CHANGE)] : {}}]
+set changed [expr {[llength $change_paths] > 0}]
+if {"none" in $change_paths} {
+    if {[llength $change_paths] > 1} { check_fail "check_spares: SPARES_CHANGE holds none beside descriptions" }
+    set change_paths {}
+}
+
+# Commands as {where verb arguments}, the level lines taken out
+set change_words {level 1 net 1 connect 2 disconnect 1 clock 3}
+set commands {}
+foreach path $change_paths {
+    if {![file exists $path]} { check_fail "check_spares: no change description $path" }
+    set channel [open $path]
+    set lines [split [read $channel] \n]
+    close $channel
+    set level_seen 0
+    set number 0
+    foreach line $lines {
+        incr number
+        set words [regexp -all -inline {\S+} [regsub {#.*$} $line {}]]
+        if {![llength $words]} continue
+        set arguments [lassign $words verb]
+        if {![dict exists $change_words $verb] || [llength $arguments] != [dict get $change_words $verb]} {
+            check_fail "check_spares: unparsed line $number of $path: [string trim $line]"
+        }
+        if {$verb eq "level"} {
+            if {$level_seen} { check_fail "check_spares: a second level line, line $number of $path" }
+            if {[lindex $arguments 0] ne $check_level} {
+                check_fail "check_spares: $path is written for [lindex $arguments 0], the layout is $check_level"
+            }
+            set level_seen 1
+            continue
+        }
+        if {!$level_seen} { check_fail "check_spares: $path does not begin with its level line" }
+        if {$verb eq "net" && [string first / [lindex $arguments 0]] >= 0} {
+            check_fail "check_spares: a net name with a slash, line $number of $path"
+        }
+        lappend commands [list "$path line $number" $verb $arguments]
+    }
+    if {!$level_seen} { check_fail "check_spares: $path holds no level line" }
+}
 
 # -----------------------------------------------------------------------------
 # Layout
@@ -82,6 +140,9 @@ open_checked_layout
 set block [ord::get_db_block]
 puts "layout $::env(CHECK_DEF), SS, clocks $check_clocks, parasitics $check_parasitics"
 puts "record $record_path, [dict size $record] cells"
+if {$changed} {
+    puts "change [expr {[llength $change_paths] ? [join $change_paths {, }] : {none}}]"
+}
 
 proc is_flop {master} { regexp {^(SDF|DFF)} $master }
 proc is_repeater {master} { regexp {^(BUF|INV|HB[0-9]|CKINV|CKBUF)} $master }
@@ -180,6 +241,226 @@ proc group_mix {group} {
 }
 
 # -----------------------------------------------------------------------------
+# Change against the layout
+# -----------------------------------------------------------------------------
+
+# The commands are replayed on names. A net named by a pin is the net that
+# the pin is on at that line, so where a later line moves the pin, the net
+# is read from the start layout in SPARES_START.
+proc plain {name} { string map {\\ {}} $name }
+proc db_name {name} { string map {[ \\[ ] \\]} $name }
+
+proc change_inst {name} {
+    foreach candidate [list $name [db_name $name]] {
+        set inst [$::block findInst $candidate]
+        if {$inst ne "NULL"} { return $inst }
+    }
+
+    # Registers by their names without the suffix that synthesis adds
+    if {![info exists ::register_stems]} {
+        set ::register_stems [dict create]
+        foreach inst [$::block getInsts] {
+            set at [string first \$ [$inst getName]]
+            if {$at > 0 && [is_flop [[$inst getMaster] getName]]} {
+                dict lappend ::register_stems [string range [$inst getName] 0 [expr {$at - 1}]] $inst
+            }
+        }
+    }
+    set stem [db_name $name]
+    if {[dict exists $::register_stems $stem] && [llength [dict get $::register_stems $stem]] == 1} {
+        return [lindex [dict get $::register_stems $stem] 0]
+    }
+    return ""
+}
+
+# Pins of the change by key, the cell's database name and the pin
+set change_pins [dict create]
+proc change_pin {where text} {
+    set slash [string last / $text]
+    set inst  [expr {$slash > 0 ? [change_inst [string range $text 0 [expr {$slash - 1}]]] : ""}]
+    if {$inst eq ""} {
+        problem change "" "$where: no cell of $text in the layout"
+        return ""
+    }
+    set pin   [string range $text [expr {$slash + 1}] end]
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        problem change "" "$where: no pin $text"
+        return ""
+    }
+    dict set ::change_pins [$inst getName]/$pin $iterm
+    return [$inst getName]/$pin
+}
+
+# Nets as tokens: {net NAME}, {pin KEY} for the net that KEY had at the
+# start, or open
+set described [dict create]
+proc change_token {where text} {
+    if {[string first / $text] < 0} { return [list net $text] }
+    set key [change_pin $where $text]
+    if {$key eq ""} { return "" }
+    if {[dict exists $::described $key]} { return [lindex [dict get $::described $key] 0] }
+    return [list pin $key]
+}
+
+# Spares named by the change: the cell of a CELL/PIN, and the flop and the
+# register of a clock line
+set used   [dict create]
+set leaves {}
+foreach command $commands {
+    lassign $command where verb arguments
+    foreach word $arguments position {0 1 2} {
+        set slash [string last / $word]
+        if {$slash > 0} {
+            set cell [string range $word 0 [expr {$slash - 1}]]
+        } elseif {$verb eq "clock" && $position != 1} {
+            set cell $word
+        } else {
+            continue
+        }
+        if {[is_spare $cell] && ![dict exists $used $cell]} { dict set used $cell $where }
+    }
+
+    switch -- $verb {
+        connect {
+            lassign $arguments pin net
+            set key   [change_pin $where $pin]
+            set token [change_token $where $net]
+            if {$key ne "" && $token ne ""} { dict set described $key [list $token $where] }
+        }
+        disconnect {
+            set key [change_pin $where [lindex $arguments 0]]
+            if {$key ne ""} { dict set described $key [list open $where] }
+        }
+        clock {
+            lassign $arguments flop net register
+            set key   [change_pin $where $flop/CLK]
+            set token [change_token $where $net]
+            if {[change_inst $register] eq ""} { problem change "" "$where: no register $register in the layout" }
+            if {$key ne "" && $token ne ""} {
+                dict set described $key [list $token $where]
+                lappend leaves [list $token $where]
+            }
+        }
+    }
+}
+
+# Start nets of the pins that name a net and move later
+set start_keys {}
+foreach entry [concat [dict values $described] $leaves] {
+    lassign [lindex $entry 0] type key
+    if {$type eq "pin" && [dict exists $described $key]} { lappend start_keys $key }
+}
+set start_keys [lsort -unique $start_keys]
+set start_path [expr {[info exists ::env(SPARES_START)] ? $::env(SPARES_START) : ""}]
+set start_nets [dict create]
+if {[llength $start_keys] && $start_path ne "" && [file exists $start_path]} {
+    set needles [dict create]
+    foreach key $start_keys {
+        set slash [string last / $key]
+        dict set needles "( [string range $key 0 [expr {$slash - 1}]] [string range $key [expr {$slash + 1}] end] )" $key
+    }
+    set channel [open $start_path]
+    set in_nets 0
+    set net ""
+    while {[gets $channel line] >= 0} {
+        if {!$in_nets} {
+            set in_nets [string match "NETS *" $line]
+            continue
+        }
+        if {[string match "END NETS*" $line]} break
+        regexp {^\s*-\s+(\S+)} $line -> net
+        dict for {needle key} $needles {
+            if {[string first $needle $line] >= 0} { dict set start_nets $key $net }
+        }
+    }
+    close $channel
+}
+
+# {1 NET} for a token, NULL when open, or {0 reason}
+proc token_net {token} {
+    lassign $token type name
+    switch -- $type {
+        open { return {1 NULL} }
+        net {
+            foreach candidate [list $name [db_name $name]] {
+                set net [$::block findNet $candidate]
+                if {$net ne "NULL"} { return [list 1 $net] }
+            }
+            return [list 0 "no net $name in the layout"]
+        }
+        pin {
+            if {![dict exists $::described $name]} { return [list 1 [[dict get $::change_pins $name] getNet]] }
+            if {![dict exists $::start_nets $name]} {
+                set why [expr {$::start_path eq "" ? "no start layout in SPARES_START" :
+                               [file exists $::start_path] ? "not in $::start_path" : "$::start_path missing"}]
+                return [list 0 "the net of [plain $name] before the change is unknown, $why"]
+            }
+            set net [$::block findNet [dict get $::start_nets $name]]
+            if {$net eq "NULL"} {
+                return [list 0 "net [plain [dict get $::start_nets $name]], that of [plain $name] at the start, is not in the layout"]
+            }
+            return [list 1 $net]
+        }
+    }
+}
+proc net_text {net} { expr {$net eq "NULL" ? "open" : "on [plain [$net getName]]"} }
+proc group_of {name} { expr {[regexp $::name_pattern $name -> group] ? $group : ""} }
+
+# Every pin of the change as its last line leaves it
+dict for {key entry} $described {
+    lassign $entry token where
+    set iterm [dict get $change_pins $key]
+    set group [group_of [[$iterm getInst] getName]]
+    lassign [token_net $token] known want
+    if {!$known} {
+        problem change $group "[plain $key]: $want ($where)"
+    } elseif {[$iterm getNet] ne $want} {
+        problem change $group "[plain $key] [net_text [$iterm getNet]], $where puts it [net_text $want]"
+    }
+}
+
+# A clock line's net drives register clock pins alone.
+foreach leaf $leaves {
+    lassign $leaf token where
+    lassign [token_net $token] known net
+    if {!$known || $net eq "NULL"} continue
+    set others {}
+    foreach iterm [$net getITerms] {
+        if {![is_input $iterm]} continue
+        if {[[$iterm getMTerm] getName] ne "CLK" || ![is_flop [[[$iterm getInst] getMaster] getName]]} {
+            lappend others [plain [pin_name $iterm]]
+        }
+    }
+    if {[llength $others]} {
+        problem change "" "[plain [$net getName]] of $where is no leaf, it feeds [join [lrange $others 0 2] {, }]"
+    }
+}
+
+# Used spares by group
+set used_groups [dict create]
+dict for {name where} $used {
+    set group [group_of $name]
+    if {$group eq "" || ![dict exists $groups $group $name]} {
+        problem change "" "$name, named by $where, is no spare of the layout"
+        continue
+    }
+    dict lappend used_groups $group $name
+}
+
+# Marks of the record against the change
+if {!$changed && [dict size $marked]} {
+    problem mark "" "spares.txt marks [dict size $marked] spares used, and SPARES_CHANGE names no change"
+} elseif {$changed && [dict size $marked]} {
+    foreach name [lsort [dict keys $marked]] {
+        if {![dict exists $used $name]} { problem mark "" "$name is marked used in spares.txt, and no change names it" }
+    }
+    foreach name [lsort [dict keys $used]] {
+        if {![dict exists $marked $name]} { problem mark "" "$name, named by [dict get $used $name], is not marked used in spares.txt" }
+    }
+}
+
+# -----------------------------------------------------------------------------
 # Groups and their cells
 # -----------------------------------------------------------------------------
 
@@ -252,11 +533,11 @@ foreach group [lsort [dict keys $expected]] {
         }
     }
 
-    # Pins of every cell
+    # Pins of every cell, those that a change names aside
     dict for {name entry} $cells {
         lassign $entry kind index inst
         set chained {}
-        if {$kind eq "sdf"} {
+        if {$kind eq "sdf" && ![dict exists $used $name]} {
             set source ""
             set sinks  {}
             set si [$inst findITerm SI]
@@ -274,7 +555,7 @@ foreach group [lsort [dict keys $expected]] {
         foreach iterm [$inst getITerms] {
             set pin [[$iterm getMTerm] getName]
             set net [$iterm getNet]
-            if {$pin in $chained} continue
+            if {$pin in $chained || [dict exists $described $name/$pin]} continue
             if {[is_output $iterm] && $kind ne "tie" && $net ne "NULL"} {
                 problem output $group "[pin_name $iterm] on net [$net getName]"
             } elseif {[is_input $iterm] && ($net eq "NULL" || $net ne $tie_net)} {
@@ -286,6 +567,16 @@ foreach group [lsort [dict keys $expected]] {
                 }
             }
         }
+
+        # Connections of a spare that no change names
+        if {!$changed || $kind eq "tie" || [dict exists $used $name]} continue
+        set connections {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ([is_input $iterm] && $net eq $tie_net) || (![is_input $iterm] && ![is_output $iterm])} continue
+            lappend connections "[[$iterm getMTerm] getName] on [plain [$net getName]]"
+        }
+        if {[llength $connections]} { problem unnamed $group "$name: [join $connections {, }]" }
     }
 }
 
@@ -331,7 +622,7 @@ proc centre {inst} {
 set complete {}
 set extent 0.0
 dict for {group cells} $groups {
-    if {![string match spare_g* $group] || [dict exists $group_faults $group]} continue
+    if {![string match spare_g* $group] || [dict exists $group_faults $group] || [dict exists $used_groups $group]} continue
     set us {}
     set vs {}
     dict for {name entry} $cells {
@@ -519,7 +810,9 @@ puts ""
 puts [format "%-9s %7s %9s %7s" groups found complete cells]
 foreach {type pattern} {logic spare_g* register spare_r*} {
     set found [dict keys $groups $pattern]
-    set whole [llength [lmap group $found {expr {[dict exists $group_faults $group] ? [continue] : $group}}]]
+    set whole [llength [lmap group $found {
+        expr {[dict exists $group_faults $group] || ($type eq "logic" && [dict exists $used_groups $group]) ? [continue] : $group}
+    }]]
     set cells 0
     foreach group $found { incr cells [dict size [dict get $groups $group]] }
     puts [format "%-9s %7d %9d %7d" $type [llength $found] $whole $cells]
@@ -533,6 +826,37 @@ foreach {kind cell count} [list tie $tie_cell 1 {*}$logic_mix] {
         dict for {name entry} $cells { if {[lindex $entry 0] eq $kind} { dict incr tally $type } }
     }
     puts [format "%-6s %-22s %7d %9d" $kind $cell$spare_suffix [dict get $tally logic] [dict get $tally register]]
+}
+
+# Spares of the change by group and kind
+if {$changed} {
+    puts ""
+    if {![llength $change_paths]} {
+        puts "change    none, every spare as inserted"
+    } else {
+        puts [format "change    %d commands, %d pins described, %d spares used in %d groups" \
+            [expr {[llength $commands] + [llength $change_paths]}] [dict size $described] [dict size $used] [dict size $used_groups]]
+    }
+    if {[llength $start_keys]} {
+        puts "start     [expr {$start_path eq {} ? {none given} : $start_path}], for the nets of [join [lmap key $start_keys {plain $key}] {, }] before the change"
+    }
+    if {[dict size $used_groups]} {
+        puts [format "%-14s %-9s %-6s %4s %4s  %s" "used in" type kind used of cells]
+    }
+    foreach group [lsort [dict keys $used_groups]] {
+        set type  [expr {[string match spare_g* $group] ? "logic" : "register"}]
+        set names [dict get $used_groups $group]
+        foreach {kind cell count} [list tie $tie_cell 1 {*}[group_mix $group]] {
+            set picked [lsort [lmap name $names {
+                expr {[lindex [dict get $groups $group $name] 0] eq $kind ? $name : [continue]}
+            }]]
+            if {![llength $picked]} continue
+            set total [llength [lmap entry [dict values [dict get $groups $group]] {
+                expr {[lindex $entry 0] eq $kind ? 1 : [continue]}
+            }]]
+            puts [format "%-14s %-9s %-6s %4d %4d  %s" $group $type $kind [llength $picked] $total [join $picked {, }]]
+        }
+    }
 }
 
 if {[dict size $problems]} { puts "" }
@@ -602,5 +926,6 @@ if {[llength $misses]} {
     puts "FAIL   check_spares: [join $misses {, }]"
     exit 1
 }
-puts [format "PASS   check_spares: %d logic and %d register groups complete and in place, worst register %.1f um from a group (limit %.0f um)" \
-    [llength [dict keys $groups spare_g*]] [llength [dict keys $groups spare_r*]] $distance $reach_limit]
+set used_text [expr {!$changed ? "" : [llength $change_paths] ? ", [dict size $used] spares used by the change as described" : ", no spare used"}]
+puts [format "PASS   check_spares: %d logic and %d register groups complete and in place, worst register %.1f um from a group (limit %.0f um)%s" \
+    [llength [dict keys $groups spare_g*]] [llength [dict keys $groups spare_r*]] $distance $reach_limit $used_text]

@@ -76,7 +76,7 @@ damage_layout = CVF_BUILD=$(BUILD) CVF_THREADS=$(CHECK_THREADS) CHECK_DEF=$(CHEC
                 CHECK_DAMAGE=$(1) CHECK_DAMAGED_DEF=$(2) $(VIEWER) scripts/damage_layout.tcl 2>&1 \
                 | grep -v '^\[INFO ODB' | tee $(2:.def=.log)
 
-check-stages check-fanout check-slvt check-clock check-spares: check-%:
+check-stages check-fanout check-slvt check-clock: check-%:
 	@mkdir -p $(CHECKS)
 	$(call check_layout,check_$(subst -,_,$*).tcl,$(CHECKS)/check_$(subst -,_,$*).log,$(CHECK_DEF))
 
@@ -122,21 +122,75 @@ check-clock-fails:
 	    echo "check_clock passed a register ahead of the tree"; exit 1; fi
 	grep 'no clock tree (1 of ' $(CHECKS)/fails/check_clock_bare.log
 
-# $(1) damage, $(2) what check_spares must say of it
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# A layout changed on the metal layers is judged against the descriptions of
+# its change, in the order made. The ECO folder of a level takes the level's
+# own, and any other folder SPARES_UNCHANGED: empty judges the spares as
+# inserted, none judges the layout as one that no change has touched.
+# SPARES_START is the layout that a change started from, read for a net
+# named by a pin that the change moves later.
+SPARES_FOLDER    := $(patsubst %/,%,$(BUILD))
+SPARES_UNCHANGED ?=
+SPARES_CHANGE    ?= $(if $(filter $(LEVEL)-eco,$(notdir $(SPARES_FOLDER))),eco/$(LEVEL).txt,$(SPARES_UNCHANGED))
+SPARES_START     ?= $(if $(filter %-eco %-rehearsal,$(SPARES_FOLDER)),$(patsubst %-rehearsal,%,$(patsubst %-eco,%,$(SPARES_FOLDER)))/final/cvf.def)
+
+# $(1) change descriptions
+spares_env = SPARES_CHANGE='$(strip $(1))' SPARES_START=$(SPARES_START)
+
+check-spares:
+	@mkdir -p $(CHECKS)
+	$(call check_layout,check_spares.tcl,$(CHECKS)/check_spares.log,$(CHECK_DEF),$(call spares_env,$(SPARES_CHANGE)))
+
+# An unused spare of the regs group, its first input moved from the tie net
+# onto the output net of a regs register: a connection that only a change
+# may make. The DEF is edited as text, so the routes stay as they were.
+SPARES_UNNAMED_GROUP  ?= spare_rregs
+SPARES_UNNAMED_SOURCE ?= u_regs.regs_q
+
+damage-spare_unnamed:
+	@mkdir -p $(dir $(DAMAGED_DEF))
+	spare=$$(cat $(BUILD)/spares.txt \
+	    $(foreach change,$(filter-out none,$(SPARES_CHANGE)),| $(PYTHON) scripts/spares_used.py --level $(LEVEL) /dev/stdin $(change) -) \
+	    | awk '$$2 == "$(SPARES_UNNAMED_GROUP)" && $$3 !~ /^(TIELO|SDF)/ && $$7 != "used" { print $$1; exit }'); \
+	test -n "$$spare" || { echo "damage: no unused spare in $(SPARES_UNNAMED_GROUP)"; exit 1; }; \
+	awk -v spare="$$spare" -v tie=$(SPARES_UNNAMED_GROUP)_lo -v source='$(SPARES_UNNAMED_SOURCE)' \
+	    -v report=$(DAMAGED_DEF:.def=.log) ' \
+	    BEGIN { gsub(/\./, "\\.", source) } \
+	    FNR == 1 { pass++ } \
+	    /^NETS / { nets = 1 } \
+	    /^END NETS/ { nets = 0 } \
+	    nets && $$1 == "-" { net = $$2 } \
+	    pass == 1 && nets && net == tie && pin == "" && match($$0, "\\( " spare " [^ )]+ \\)") { pin = substr($$0, RSTART, RLENGTH) } \
+	    pass == 1 && nets && target == "" && match($$0, "\\( " source "[^ ]* QN \\)") { target = net } \
+	    pass == 2 && nets && net == tie && pin != "" && (at = index($$0, pin)) { $$0 = substr($$0, 1, at - 1) substr($$0, at + length(pin) + 1) } \
+	    pass == 2 && nets && $$1 == "-" && $$2 == target { at = index($$0, "- "); $$0 = substr($$0, 1, at + 1) target " " pin substr($$0, at + 2 + length(target)) } \
+	    pass == 2 { print } \
+	    END { if (pin == "" || target == "") exit 1; print "damage: " pin " moved from " tie " onto " target > report } \
+	    ' $(CHECK_DEF) $(CHECK_DEF) > $(DAMAGED_DEF).work
+	mv $(DAMAGED_DEF).work $(DAMAGED_DEF)
+	cat $(DAMAGED_DEF:.def=.log)
+
+# $(1) damage, $(2) what check_spares must say of it, $(3) change descriptions
 define spares_fails
-	$(call damage_layout,$(1),$(CHECKS)/fails/$(1).def)
-	if $(call check_layout,check_spares.tcl,$(CHECKS)/fails/check_$(1).log,$(CHECKS)/fails/$(1).def); then \
+	$(MAKE) --no-print-directory -f scripts/checks.mk damage-$(1) DAMAGED_DEF=$(CHECKS)/fails/$(1).def
+	if $(call check_layout,check_spares.tcl,$(CHECKS)/fails/check_$(1).log,$(CHECKS)/fails/$(1).def,$(call spares_env,$(3))); then \
 	    echo "check_spares passed a damaged layout ($(1))"; exit 1; fi
 	grep '^FAIL   check_spares: .*$(2)' $(CHECKS)/fails/check_$(1).log
 endef
 
-# A spare's output on a register's data net, a logic group taken out, and a
-# spare flop stitched into a scan chain
+# A spare's output on a register's data net, a logic group taken out, a
+# spare flop stitched into a scan chain, and a spare connected where no
+# change names it, judged as changed by nothing where the layout has no
+# change of its own
 check-spares-fails:
 	@mkdir -p $(CHECKS)/fails
-	$(call spares_fails,spare_output,connected output)
-	$(call spares_fails,spare_group,missing group)
-	$(call spares_fails,spare_scan,on a scan chain)
+	$(call spares_fails,spare_output,connected output,$(SPARES_CHANGE))
+	$(call spares_fails,spare_group,missing group,$(SPARES_CHANGE))
+	$(call spares_fails,spare_scan,on a scan chain,$(SPARES_CHANGE))
+	$(call spares_fails,spare_unnamed,connected by no change,$(or $(SPARES_CHANGE),none))
 
 # -----------------------------------------------------------------------------
 # Clock-path slew

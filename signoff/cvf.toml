@@ -255,6 +255,15 @@ command = "make -f scripts/checks.mk BUILD=$build check-spares"
 says    = "on a scan chain"
 needs   = ["$build/final/cvf.def", "$build/final/cvf.SS.spef", "$build/spares.txt"]
 
+# A spare of the register group regs with an input moved off its tie onto a
+# register's output net, where no change description names it
+[[fault]]
+name    = "spare_unnamed"
+build   = "make -f scripts/checks.mk BUILD=$build damage-spare_unnamed DAMAGED_DEF=$build/final/cvf.def"
+command = "make -f scripts/checks.mk BUILD=$build check-spares"
+says    = "connected by no change"
+needs   = ["$build/final/cvf.def", "$build/final/cvf.SS.spef", "$build/spares.txt", "$start/final/cvf.def"]
+
 [[fault]]
 name    = "scan_chain_cut"
 build   = "python3 tests/scan/damage_chain.py cut 3 $build/final/cvf.v $build/scan_chains.txt $build/final/cvf.v"
