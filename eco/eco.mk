@@ -20,22 +20,29 @@ PATCHED_LISTS := $(PATCHED)/rtl/files.f $(PATCHED)/rtl/files_split.f $(PATCHED)/
 
 patched: $(PATCHED_STAMP)
 
-# A patch that does not apply exactly (no fuzz) fails the target, and the
-# copy is removed, so that nothing reads a half-patched tree.
+# The copy is made in a folder of its own and takes only the files whose
+# content changed, so that a file that stays the same keeps its date and
+# nothing reads a half-patched tree. A patch that does not apply exactly (no
+# fuzz) fails the target and leaves the copy as it was.
+PATCHED_WORK := $(PATCHED).work
+
 $(PATCHED_STAMP): $(ECO_PATCHES) $(PATCHED_FROM) eco/eco.mk
-	rm -rf $(PATCHED)
-	mkdir -p $(PATCHED)
-	cp -r rtl tb model $(PATCHED)/
+	rm -rf $(PATCHED_WORK)
+	mkdir -p $(PATCHED_WORK)
+	cp -r rtl tb model $(PATCHED_WORK)/
 	for file in $(ECO_PATCHES); do \
-	    patch -p1 --fuzz=0 --no-backup-if-mismatch --quiet -d $(PATCHED) < $$file \
-	        || { echo "patched: $$file does not apply"; rm -rf $(PATCHED); exit 1; }; \
+	    patch -p1 --fuzz=0 --no-backup-if-mismatch --quiet -d $(PATCHED_WORK) < $$file \
+	        || { echo "patched: $$file does not apply"; exit 1; }; \
 	done
-	sed -i 's:^rtl/:$(PATCHED)/rtl/:' $(PATCHED_LISTS)
+	sed -i 's:^rtl/:$(PATCHED)/rtl/:' $(PATCHED_LISTS:$(PATCHED)/%=$(PATCHED_WORK)/%)
 	for list in $(PATCHED_LISTS); do \
-	    sed -e 's://.*::' -e 's:#.*::' $$list | awk 'NF' | while read -r file; do \
-	        test -f "$$file" || { echo "patched: $$list names $$file, which is missing"; exit 1; }; \
-	    done || { rm -rf $(PATCHED); exit 1; }; \
+	    sed -e 's://.*::' -e 's:#.*::' $(PATCHED_WORK)/$${list#$(PATCHED)/} | awk 'NF' | while read -r file; do \
+	        test -f "$(PATCHED_WORK)/$${file#$(PATCHED)/}" || { echo "patched: $$list names $$file, which is missing"; exit 1; }; \
+	    done || exit 1; \
 	done
+	mkdir -p $(PATCHED)
+	rsync -rc --delete --exclude $(notdir $(PATCHED_STAMP)) $(PATCHED_WORK)/ $(PATCHED)/
+	rm -rf $(PATCHED_WORK)
 	{ echo "# Written by make patched (eco/eco.mk): rtl/, tb/ and model/ with these patches"; \
 	  for file in $(ECO_PATCHES); do sha256sum $$file; done; } > $@.work
 	mv $@.work $@
@@ -50,22 +57,25 @@ ifeq ($(IN_ECO),)
 # rtl/. Its routed database is copied into $(ECO_BUILD) as the start, the
 # level's change description is applied there by flow/metal_eco.tcl, and the
 # final stage, the stream and the hand-off views are written from the
-# changed database. make run on $(ECO_BUILD) must never remake a stage of
-# release 1.6, so the copied files are given to it as old.
+# changed database. Inside $(ECO_BUILD) the stages of release 1.6 have no
+# rule (Makefile), so the copied files are taken as they are.
 ECO_BUILD    := $(patsubst %/,%,$(BUILD))-eco
 ECO_CHANGE   := eco/$(LEVEL).txt
 ECO_LOGS     := $(ECO_BUILD)/logs
 ECO_RTL      := $(PATCHED)/rtl/$(notdir $(RTL_FILES))
 ECO_COPIES   := dplace.odb dplace.def scan_chains.txt
-ECO_MAKE     := $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES=$(ECO_RTL) \
-                $(foreach file,eco.odb synth/cvf.v $(ECO_COPIES) spares.txt,-o $(ECO_BUILD)/$(file))
+ECO_MAKE     := $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES=$(ECO_RTL)
 
 .PHONY: eco-synth eco-layout eco-equiv eco-equiv-fails
 
 # The patched RTL, synthesized as the reference of the change's netlist
 eco-synth: $(ECO_BUILD)/synth/cvf.v
 
-$(ECO_BUILD)/synth/cvf.v: $(PATCHED_STAMP) $(SDC) tools/synth.tcl tools/tools.mk
+# The patched sources are known once make patched has run, and the RTL
+# patch stands for them before.
+ECO_RTL_SOURCES := $(shell sed -e 's://.*::' -e 's:#.*::' $(ECO_RTL) 2>/dev/null)
+
+$(ECO_BUILD)/synth/cvf.v: eco/rtl.patch $(ECO_RTL_SOURCES) $(SDC) tools/synth.tcl tools/tools.mk | $(PATCHED_STAMP)
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES=$(ECO_RTL) synth
 
 $(ECO_COPIES:%=$(ECO_BUILD)/%): $(ECO_BUILD)/%: $(BUILD)/eco.odb
@@ -83,11 +93,11 @@ $(ECO_BUILD)/start/eco.odb: $(BUILD)/eco.odb
 	cp $< $@
 
 $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/start/eco.odb $(ECO_CHANGE) flow/metal_eco.tcl $(FLOW_COMMON) $(SDC) \
-                      $(ECO_COPIES:%=$(ECO_BUILD)/%) $(ECO_BUILD)/spares.txt $(ECO_BUILD)/synth/cvf.v
+                      $(ECO_COPIES:%=$(ECO_BUILD)/%) $(ECO_BUILD)/spares.txt
 	@mkdir -p $(ECO_LOGS)
 	CVF_BUILD=$(ECO_BUILD) CVF_CHANGE=$(ECO_CHANGE) $(PNR) flow/metal_eco.tcl 2>&1 | tee $(ECO_LOGS)/metal_eco.log
 
-eco-layout: $(ECO_BUILD)/eco.odb
+eco-layout: $(ECO_BUILD)/eco.odb $(ECO_BUILD)/synth/cvf.v
 	$(ECO_MAKE) gds
 
 # The project's proof of the changed netlist against the patched RTL, and
