@@ -145,8 +145,9 @@ bench-random: $(BENCH_BUILD)/verilator/obj/bench $(BENCH_BUILD)/rtl/obj/bench
 # Reduced case of a reset fall that a simulator loses
 # -----------------------------------------------------------------------------
 
-# Prints the verdict of each simulator on tests/sim/lost_edge.sv and fails
-# unless both ran. Sign-off's simulator is known to lose the fall, so its
+# Prints the verdict of each simulator on tests/sim/lost_edge.sv and on the
+# reset fall of paired seed 20 (tests/sim/seed20_vol_ready.sv, with and
+# without a 1 ps gap before the wait), and fails unless every run ended. Sign-off's simulator is known to lose the fall, so its
 # verdict is reported and not judged.
 .PHONY: lost-edge
 
@@ -160,5 +161,16 @@ lost-edge:
 	grep -q '^LOST EDGE' $(BENCH_BUILD)/lost_edge/xstate.run
 	sed -n 's/^LOST EDGE/verilator: &/p' $(BENCH_BUILD)/lost_edge/verilator.run
 	sed -n 's/^LOST EDGE/project simulator: &/p' $(BENCH_BUILD)/lost_edge/xstate.run
+	$(BENCH_VERILATOR) --Mdir $(BENCH_BUILD)/lost_edge/seed20 --top-module seed20_vol_ready \
+	    -o seed20 rtl/cvf_reset_sync.sv tests/sim/seed20_vol_ready.sv > $(BENCH_BUILD)/lost_edge/seed20.log 2>&1
+	for gap in '' +gap; do \
+	    $(BENCH_BUILD)/lost_edge/seed20/seed20 $$gap > $(BENCH_BUILD)/lost_edge/seed20$$gap.run 2>&1 || true; \
+	    $(BENCH_XSTATE) --top seed20_vol_ready rtl/cvf_reset_sync.sv tests/sim/seed20_vol_ready.sv $$gap \
+	        > $(BENCH_BUILD)/lost_edge/seed20_xstate$$gap.run 2>&1 || true; \
+	    grep -q '^SEED20 \(PASS\|FAIL\)' $(BENCH_BUILD)/lost_edge/seed20$$gap.run || exit 1; \
+	    grep -q '^SEED20 \(PASS\|FAIL\)' $(BENCH_BUILD)/lost_edge/seed20_xstate$$gap.run || exit 1; \
+	    sed -n "s/^SEED20 \(PASS\|FAIL\)/verilator $$gap: &/p" $(BENCH_BUILD)/lost_edge/seed20$$gap.run; \
+	    sed -n "s/^SEED20 \(PASS\|FAIL\)/project simulator $$gap: &/p" $(BENCH_BUILD)/lost_edge/seed20_xstate$$gap.run; \
+	done
 
 .DEFAULT_GOAL := $(tests_default_goal)
