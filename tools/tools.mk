@@ -23,8 +23,9 @@ VIEWER       = openroad -exit -no_init -no_splash
 SIM          = poppy sim
 
 # Equivalence: a job file written beside the netlist, run in the real folder
-EQUIV        = eqcheck --config
-EQUIV_RUN    = tools/equiv.sh
+EQUIV          = eqcheck --config
+EQUIV_RUN      = tools/equiv.sh
+EQUIV_NETLISTS = tools/equiv_netlists.sh
 
 export PLATFORM_DIR
 export CVF_PNR_HOOK = $(PNR_HOOK)
