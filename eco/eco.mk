@@ -100,17 +100,23 @@ $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/start/eco.odb $(ECO_CHANGE) flow/metal_eco.tc
 eco-layout: $(ECO_BUILD)/eco.odb $(ECO_BUILD)/synth/cvf.v
 	$(ECO_MAKE) gds
 
-# The project's proof of the changed netlist against the patched RTL, and
-# the same proof of release 1.6's netlist, which must fail on STATUS[3]
+# The project's proof of the changed netlist against the patched RTL, in two
+# steps: the patched RTL's synthesis against that RTL, then the changed
+# netlist against the synthesis. In one step the proof found no relation
+# between the registers. Release 1.6's netlist against the same synthesis
+# must show a difference, in STATUS[3].
 eco-equiv: eco-layout
 	@mkdir -p $(ECO_LOGS)
-	$(EQUIV_RUN) $(ECO_BUILD) $(ECO_RTL) $(ECO_BUILD)/final/cvf.v 2>&1 | tee $(ECO_LOGS)/equiv_final.log
+	$(EQUIV_RUN) $(ECO_BUILD) $(ECO_RTL) 2>&1 | tee $(ECO_LOGS)/equiv_synth.log
+	$(EQUIV_NETLISTS) $(ECO_BUILD)/equiv_final $(ECO_BUILD)/synth/cvf.v $(ECO_BUILD)/final/cvf.v \
+	    2>&1 | tee $(ECO_LOGS)/equiv_final.log
 
-eco-equiv-fails: eco-layout $(BUILD)/final/cvf.def
+eco-equiv-fails: eco-layout $(FINAL)/cvf.def
 	@mkdir -p $(ECO_BUILD)/check
-	if $(EQUIV_RUN) $(ECO_BUILD) $(ECO_RTL) $(BUILD)/final/cvf.v > $(ECO_BUILD)/check/equiv_base.log 2>&1; then \
-	    echo "equivalence passed the netlist of release 1.6 against the patched RTL"; exit 1; fi
-	grep '^equiv: FAIL .* differs from the RTL' $(ECO_BUILD)/check/equiv_base.log
+	if $(EQUIV_NETLISTS) $(ECO_BUILD)/check/equiv_base $(ECO_BUILD)/synth/cvf.v $(FINAL)/cvf.v \
+	        > $(ECO_BUILD)/check/equiv_base.log 2>&1; then \
+	    echo "equivalence passed the netlist of release 1.6 against the patched synthesis"; exit 1; fi
+	grep '^equiv: FAIL .* differs from ' $(ECO_BUILD)/check/equiv_base.log
 
 # -----------------------------------------------------------------------------
 # Targets of the released layout
