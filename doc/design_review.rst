@@ -355,3 +355,67 @@ F6   paired-seed random runs, the four-state   minor     rerun on the final RTL 
      runs and ``bench-lanes`` were not rerun                                                          7 of 60 paired Verilator
      on release 1.5's RTL                                                                             runs fail (listed)
 ===  ========================================  ========  ===========================================  ============================
+
+10. Release 1.7: CORE_RESET on the metal layers
+===============================================
+
+The change plan for release 1.7 had one review round by a reviewer who had
+no part in it and received the requirements, the whole plan, the released
+specification and the RTL of the register file. Rows R1 to R5 are the
+reviewer's cases. Rows N1 to N8 are findings made while the change was
+built and checked. Figures are those of the release run (run record r23).
+
+===  ========================================  ========  ===========================================  ==============================
+No.  Failing case                              Severity  Fix                                          Cover
+===  ========================================  ========  ===========================================  ==============================
+R1   a clearing commit in flight across        serious   the clear is qualified by the core being     bench checks clear-in-flight,
+     ``rst_n`` is captured as the reset ends             configured before the capture edge, so the   merged-clear, automatic-commit
+     and clears the flag at once; the                    capture that configures the core never       and queued-clear; formal
+     automatic commit may carry CLEAR_ERRORS             clears it; a clearing commit queued behind   property clear_or_hold
+     (queued, or merged with a CTRL write)               it does (interface specification, 4.2 and
+                                                         5)
+R2   gates from a logic group break the        serious   every cell comes from the register group     spare report on both changed
+     30 um reach of the spare report                     ``regs``; used cells of a register group     layouts: eight spares of
+                                                         stay out of the reach figure, which counts   ``spare_rregs`` used as
+                                                         complete logic groups only                   described, reach 28.1 and
+                                                                                                      26.6 um; a change using a
+                                                                                                      logic group fails it (38.3 um)
+R3   the flag flop is a functional flop on     minor     the specification lists it, and the copy of  specification 10 and 15.4,
+     no chain, and the scan checks skip the              ``cfg_valid`` (N1), as exceptions with       interface specification 7;
+     spare prefix                                        their reason and the stuck-at faults that    check-scan passes on both
+                                                         they cost; the chain list is unchanged       changed layouts
+R4   the tap rule forbade the STATUS read      minor     APB paths may be tapped with their           change descriptions: every tap
+     term and the flops' clock pins                      measured slack; a clock leaf takes a pin     with its slack; the stage's
+                                                         only through the stage's clock command,      clock command checked each
+                                                         which checks the branch                      leaf's head
+R5   CI's function checks read patched         minor     CI runs ``make patched`` before its          CI on the release commit
+     sources that a clean checkout lacks                 function checks, on both levels
+N1   ``cfg_valid``'s output has 152 ps         serious   a spare flop on ``cfg_valid``'s leaf takes   sign-off's equiv and rtl; the
+     (``cvf``) and 189 ps (``cvf_split``) of             its next state (424 / 342 ps) and stands     formal property
+     setup slack at SS, below the 200 ps of a            in for it: four flops, not three             configured_copy
+     tap; a tap of its QN cut 21 ps off a
+     bank clock enable path
+N2   paired seed 20 of test ``resets`` fails   minor     none in the design: Verilator loses the      ``make -f tests/tests.mk
+     in Verilator on ``vol_ready``                       fall of ``rst_n`` when a wait starts in the  lost-edge``: seed 20 reduced,
+                                                         same time step, as for seeds 6 and 7         Verilator FAIL, PASS with a
+                                                                                                      1 ps gap; project simulator
+                                                                                                      PASS
+N3   four mutants of the new logic survive     minor     formal properties of the register file's     ``make -f eco/formal.mk
+     the bench within the four-pclk lag                  flag, copy and stages                        eco-formal-check``: all four
+     (clear over reset, copy without its                                                              mutants fail their property
+     capture term, one or three stages)
+N4   sign-off runs twelve bench runs at most   minor     the CORE_RESET checks sit in the regs,       sign-off's bench on both
+                                                         resets and reset_min runs; the separate      levels; ``make -f eco/bench.mk
+                                                         ``core_reset`` run is the project's only     eco-bench-project``
+N5   the locked bench reads STATUS exactly     minor     every difference accounted as CORE_RESET     ``make -f eco/netlist_bench.mk
+     in regs                                             alone (bit 3, 0x0C for 0x04)                 netlist-differences``, four
+                                                                                                      lines on each changed netlist
+N6   the kit's flop models race in Verilator   minor     plain flop models for the netlist runs in    release 1.6's netlist: 12 of
+     and fail release 1.6's own netlist                  Verilator; the kit's models in the           12 with them; listed
+                                                         four-state simulator
+N7   the changed layout's final stage did not  minor     inside ``build/LEVEL-eco`` the stages of     two ``make eco-layout`` runs
+     follow a new changed database (make                 release 1.6 have no rule, and make is        gave the same DEF
+     ``-o``)                                             called without ``-o``
+N8   the rehearsal configurations set          minor     they take it from the level's                ``signoff validate``
+     ``[frozen]`` a second time                          configuration
+===  ========================================  ========  ===========================================  ==============================

@@ -14,8 +14,9 @@ south.
 1. Views
 ========
 
-``make handoff`` writes the views into ``build/cvf/handoff/`` from the
-signed-off layout. The abstract and the four timing views are also committed
+``make handoff`` writes the views into ``build/cvf-eco/handoff/`` from the
+signed-off layout, which release 1.7 made on the metal layers of release
+1.6's layout in ``build/cvf`` (section 12). The abstract and the four timing views are also committed
 under ``views/`` (``make views``), and the sign-off compares them with the
 ones just built.
 
@@ -37,6 +38,7 @@ File                           Content
 ``checks/check_stages.log``    worst path of every register rank
 ``checks/check_fanout.log``    sinks per flop of both passes
 ``clock_latency.txt``          clock arrival at the registers, both clocks and corners
+``spares.txt``                 spare cells with their places, those in use marked
 =============================  ===================================================
 
 Each timing view is written in a session with only its own corner loaded and
@@ -210,6 +212,17 @@ Eight chains run from ``scan_in[c]`` to ``scan_out[c]``, the pclk chain on
 
 7. Software
 ===========
+
+Release 1.7 defines STATUS bit 3, CORE_RESET, which reads 0 in earlier
+releases. It is 1 after power-on and after every ``rst_n``, and is cleared
+by a commit with CLEAR_ERRORS = 1 that the core captures once it is
+configured (interface specification, section 4.2). A core reset alone drops
+the frame in progress and the block re-commits by itself, so software that
+polls STATUS learns of the lost frames from CORE_RESET. After seeing it,
+software waits for CORE_CONFIGURED = 1 and then clears it with a commit
+with CLEAR_ERRORS = 1, which also clears the four framing flags. A read of
+STATUS right after power-on returns 0x08 (0x0C once the core is
+configured), where release 1.6 returned 0x00 (0x04).
 
 Release 1.2 adds two read-only registers, SAT1 (0x040) and SAT2 (0x044).
 They hold the number of entries of the last completed frame that saturated
@@ -405,3 +418,38 @@ A later release that uses the spares changes only metal and via layers of
 the block (sign-off's frozen ``base_layers``), so a top that has placed the
 block keeps its placement and the block's GDS base layers. Its pins and
 timing views are then renewed with that release.
+
+12. Release 1.7: CORE_RESET on the metal layers
+===============================================
+
+Release 1.7 adds CORE_RESET (section 7) to both levels by rewiring spare
+cells of the register group beside the register file, on the metal and via
+layers alone (specification, section 15). Every cell, fill cell and pin is
+where release 1.6 put it, which sign-off's frozen check
+(``base_layers``, ``ports``, ``pins``, ``outline``) compares with release
+1.6's final DEF. A top that has placed release 1.6 keeps its placement and
+the block's base layers. The views change as follows.
+
+=============================  ==================================================
+File                           Change from release 1.6
+=============================  ==================================================
+``cvf.gds``                    metal and via layers of the changed nets
+``cvf.v``                      four spare flops and four spare gates of
+                               ``spare_rregs`` connected, and the nets
+                               ``eco_core_reset_*``, ``eco_core_configured_n``
+                               and ``eco_status_bit3_n``
+``cvf.SS.spef``,               the changed nets
+``cvf.FF.spef``
+``spares.txt``                 the eight cells in use marked ``used``
+``cvf.lef``                    unchanged pins and outline
+timing views                   renewed from the changed layout; ``prdata[3]``
+                               now has the read term in its path
+``scan_chains.txt``            unchanged: no flop of the change is on a chain
+=============================  ==================================================
+
+The flag flop and its copy of CORE_CONFIGURED are functional flops on no
+scan chain, and the two synchronizer stages are not on a chain either, as
+for the block's other synchronizers. About 50 stuck-at faults of the change
+cannot be reached through the chains, 0.01% of either level
+(specification, section 15.4).
+

@@ -189,9 +189,10 @@ Offset  Name        Access  Fields                                            Re
 ======  ==========  ======  ================================================  ================================
 0x000   ID          RO      [31:0] 0x43564631                                 0x43564631
 0x004   CTRL        W       [0] COMMIT, [1] CLEAR_ERRORS                      0x00000000
-0x008   STATUS      RO      [0] COMMIT_PENDING, [1] CORE_BUSY,                0x00000000
-                            [2] CORE_CONFIGURED, [4] EARLY_START,
-                            [5] EARLY_LAST, [6] MISSING_LAST, [7] NO_START
+0x008   STATUS      RO      [0] COMMIT_PENDING, [1] CORE_BUSY,                0x00000008 (section 4.2)
+                            [2] CORE_CONFIGURED, [3] CORE_RESET,
+                            [4] EARLY_START, [5] EARLY_LAST,
+                            [6] MISSING_LAST, [7] NO_START
 0x00C   FRAMES      RO      [15:0] frames completed, modulo 2^16              0x00000000
 0x010   VOL_SIZE    RW      [9:0] COLS_M1 (W-1), [25:16] ROWS_M1 (H-1)        0x021B03BF
 0x014   SHIFTS      RW      [4:0] SHIFT1, [13:8] SHIFT2                       0x00000000
@@ -224,6 +225,20 @@ bits and FRAMES reach the APB side through synchronizers, so they lag the
 core by up to four pclk cycles. FRAMES is passed in Gray code and never reads
 a value that the counter did not hold.
 
+CORE_RESET tells software that the core has been reset, and so has dropped
+any frame in progress and taken a new live set by the automatic commit of
+section 4.3. It is set in every ``clk`` cycle in which the core's
+synchronized reset is asserted, so it is 1 after power-on and after every
+``rst_n``, and it stays 1 after the reset ends. It is cleared at the capture
+edge of a commit with CLEAR_ERRORS = 1 that the core captures while it is
+configured (CORE_CONFIGURED = 1 before that edge). The capture that
+configures the core after a reset therefore never clears it, whichever
+commit that is. The reset wins over a clear in the same cycle. ``presetn``
+neither sets nor clears it, and like the other core bits its synchronizer has
+no reset. It reads 1 at the latest four pclk cycles after ``rst_n`` falls.
+Software that has seen CORE_RESET = 1 clears it with a commit with
+CLEAR_ERRORS = 1 once CORE_CONFIGURED reads 1.
+
 4.3 Commit
 ----------
 
@@ -233,8 +248,9 @@ starts one: the register file is copied into a commit copy, COMMIT_PENDING
 rises, the core captures the whole copy at once into its live set through a
 four-phase request and acknowledge handshake, and COMMIT_PENDING falls after
 the core's acknowledge has fallen again. With CLEAR_ERRORS = 1 in the same
-write, the core clears the four sticky error flags when it captures. The
-register file can be written at any time, also during a commit, without
+write, the core clears the four sticky error flags when it captures, and
+also CORE_RESET if the core was configured before the capture
+(section 4.2). The register file can be written at any time, also during a commit, without
 effect on the copy in flight. A frame keeps its configuration in every pass,
 so every register may change between back-to-back frames.
 
@@ -370,6 +386,22 @@ Frame end while ``presetn`` is low            FRAMES, SAT1 and SAT2 move as in n
 ``rst_n`` during a frame                      the frame's counts are dropped, and after the
                                               window of section 4.4 SAT1 and SAT2 read 0 until
                                               a frame completes
+``rst_n`` while a commit with CLEAR_ERRORS    the commit completes after the reset and
+is in flight                                  configures the core; the four error flags are
+                                              cleared and CORE_RESET stays 1
+Commit with CLEAR_ERRORS started in the       one commit configures the core; the four error
+pclk cycle in which the APB side starts the   flags are cleared and CORE_RESET stays 1
+automatic commit
+Commit with CLEAR_ERRORS while the automatic  remembered as any other, and captured with the
+commit is pending                             core configured: CORE_RESET is cleared
+Core reset in the cycle of a capture with     CORE_RESET is 1: the reset wins
+CLEAR_ERRORS
+``presetn`` alone                             CORE_RESET keeps its value
+Read of STATUS in the first pclk cycle after  CORE_RESET = 1 if ``rst_n`` lasted four pclk
+``rst_n`` ends                                cycles or more, and otherwise 1 or the value
+                                              before the reset
+Read of STATUS in the first pclk cycle after  CORE_RESET as before the reset
+``presetn`` ends
 APB write to SAT1 or SAT2                     PSLVERR = 1, and the counts are not changed
 Read of SAT1 or SAT2 right after ``rst_n``    0, but the previous counts or 0 within the
 ends                                          window of section 4.4, which can outlast ``rst_n``
@@ -392,7 +424,7 @@ output asynchronously clears the port flops of ``vol_ready`` and
 state, the pipeline, the skid FIFO and the output register, drops any frame
 in progress (the next frame must start with ``vol_start``), clears the live
 set (CORE_CONFIGURED = 0), the sticky errors, the frame counter and the
-saturation counts. The APB register file keeps its values and re-commits
+saturation counts, and sets CORE_RESET (section 4.2). The APB register file keeps its values and re-commits
 them by itself (section 4.3). A commit in flight completes normally, since
 its handshake is level based.
 
@@ -423,8 +455,8 @@ WEIGHT2_2) to its reset values and abandons a commit in flight on the APB
 side (the core then drops its acknowledge). The core keeps processing with
 its live set, which no longer matches the register file until software
 commits again. The core's bits of STATUS, FRAMES, SAT1 and SAT2 are not
-cleared. Their synchronizers and pclk copies have no reset and keep
-following the core while ``presetn`` is low, also when a frame completes
+cleared, and CORE_RESET is not set. Their synchronizers and pclk copies have
+no reset and keep following the core while ``presetn`` is low, also when a frame completes
 during the reset. The core's request for a configuration is 0 while the
 core is configured, so the APB reset starts no commit.
 
@@ -440,7 +472,8 @@ running.
 ---------------
 
 Both resets together give the reset state of sections 6.1 and 6.2, in
-either order of release. SAT1 and SAT2 behave as after ``rst_n`` alone.
+either order of release, with CORE_RESET set. SAT1 and SAT2 behave as after
+``rst_n`` alone.
 After both, the first commit is started by the APB side as in section 4.3.
 
 7. Test
@@ -450,6 +483,8 @@ In mode shift, ``scan_en`` = 1 turns every scan flop into a shift register
 stage. Eight chains run from ``scan_in[c]`` to ``scan_out[c]``; chain 7
 holds the pclk flops and chains 0 to 6 the clk flops. Reset synchronizers,
 synchronizer stages and the three asynchronously cleared port flops
-(``vol_ready``, ``res_valid``, ``pready``) are not on a chain. Clock gates
+(``vol_ready``, ``res_valid``, ``pready``) are not on a chain, nor are the
+CORE_RESET flag and its copy of CORE_CONFIGURED, which were added on the
+metal layers (design plan, section 15). Clock gates
 pass the clock while ``scan_en`` is 1. The chain order is set by placement
 and is listed with the netlist handed off. In mode func ``scan_en`` must be 0.

@@ -665,8 +665,9 @@ and the advance tree. The outputs of the two reset synchronizers are reset
 nets, which the layout buffers.
 
 Every flop is a scan flop except the reset synchronizers, the synchronizer
-stages and the three port flops that the reset synchronizer's output clears
-asynchronously (``vol_ready``, ``res_valid``, ``pready``). Datapath flops
+stages, the three port flops that the reset synchronizer's output clears
+asynchronously (``vol_ready``, ``res_valid``, ``pready``) and the two
+functional flops of the CORE_RESET change (section 15.4). Datapath flops
 have no reset; control flops have a synchronous one. Clock gates take
 ``scan_en`` on their test pin, and flops with a reset sit on clocks that no
 gate stops during reset. The macro gates of section 2.3 take ``scan_en``
@@ -1187,3 +1188,138 @@ group; the datapath ranks, with 38 to 93 ps of slack in run 50, cannot.
   and runs sign-off's frozen (``base_layers``), routing, DRC, LVS, slack,
   clocks and electrical checks on it with the project's ``check_clock`` and
   ``check_clock_slew`` (``make rehearsal``). It is not part of a release.
+
+15. CORE_RESET on the metal layers
+==================================
+
+STATUS bit 3, CORE_RESET, is added to both levels of the released layouts
+by rewiring spare cells on the metal layers alone (interface
+specification, sections 4.2 and 5). Every cell, fill cell and pin stays
+where it was in the layout of section 14. The RTL, testbench and model of
+the layout's own stages are kept as they are, so that the stages rebuild
+that layout byte for byte. The change is a description per level,
+``eco/cvf.txt`` and ``eco/cvf_split.txt``, which ``flow/metal_eco.tcl``
+applies to the routed database, and the RTL, testbench and model changes
+are patches in ``eco/`` that ``make patched`` applies to copies in
+``build/patched``.
+
+15.1 Logic
+----------
+
+The flag and its crossing are written in the patched register file as the
+netlist builds them, with flops that have no reset and an inverted output:
+
+::
+
+    core_configured_q <= rst_n & (cfg_valid | capture);                 // clk
+    core_reset_q      <= ~rst_n | (core_reset_q & ~(capture & copy_clear_q
+                                                    & core_configured_q)); // clk
+    core_reset_meta_n <= ~core_reset_q;                                 // pclk
+    core_reset_sync   <= ~core_reset_meta_n;                            // pclk
+    STATUS[3]          = core_reset_sync
+
+``rst_n`` is the core's synchronized reset. The flag's reset is part of its
+next state, which works because its clock leaf runs during reset.
+``core_configured_q`` is a copy of ``cfg_valid`` with the same next state.
+It stands in for ``cfg_valid`` because ``cfg_valid``'s output feeds a bank
+clock enable path with 152 ps of setup slack at SS on ``cvf`` (189 ps on
+``cvf_split``), less than the 200 ps that a tap needs (section 15.3). The
+first synchronizer stage takes the flag flop's QN straight, and the second
+the first's QN, so no gate lies on the crossing or between the stages.
+
+15.2 Cells
+----------
+
+Every cell comes from the register group ``regs`` beside the register file,
+so no logic group loses a cell and the 30 um reach of section 14.2 holds.
+Both levels use the same cells of their own group.
+
+======================  =======  ==================================================================
+Cell                    Kind     Use
+======================  =======  ==================================================================
+``spare_rregs_sdf2``    SDFHx1   ``core_configured_q``, on the ``clk`` leaf of ``u_regs.cfg_valid``
+``spare_rregs_sdf4``    SDFHx1   ``core_reset_q``, on the ``clk`` leaf of ``u_regs.errors_q``
+``spare_rregs_sdf5``    SDFHx1   first stage, on a ``pclk`` leaf of ``u_regs.u_sync_status``
+``spare_rregs_sdf3``    SDFHx1   second stage, on the same leaf
+``spare_rregs_nor20``   NOR2x1   clear term
+``spare_rregs_or20``    OR2x2    hold term, ``~core_reset_q | clear``
+``spare_rregs_nand20``  NAND2x1  next state, with the reset
+``spare_rregs_ao220``   AO22x1   read term into ``prdata[3]``
+======================  =======  ==================================================================
+
+That is four flops and four gates a level. A sticky flag takes three flops
+(section 14.1), and the copy of ``cfg_valid`` takes the fourth. The clear
+and read terms fit in one NOR2 and one AO22, because the netlists hold the
+framing flags' clear term and the STATUS address decode as nets of their
+own.
+
+15.3 Taps
+---------
+
+A tap is a control net with at least 200 ps of setup slack at SS in the
+released layout, or an APB path. No datapath rank and no stream port path is
+tapped. The nets below were read from each level's own netlist, which are
+synthesized separately, and the description names them with the reason for
+each. The slacks are those of the released layout.
+
+============================================================  ======================  ======================  =================
+Net                                                           ``cvf``                 ``cvf_split``           Setup slack at SS
+============================================================  ======================  ======================  =================
+``~(capture & copy_clear_q)``, the framing flags' clear term  ``_058452_/Y``          ``_052341_/Y``          555 / 515 ps
+``cfg_valid``'s next state                                    ``u_regs.cfg_valid/D``  ``u_regs.cfg_valid/D``  424 / 342 ps
+Core reset leaf, ``rst_n`` sense                              ``net1989``             ``net1959``             373 / 359 ps
+``~(paddr == STATUS)``                                        ``_058322_/Y``          ``_063901_/Y``          4,311 / 4,236 ps
+Complement of bit 3 of the other read values                  ``_058341_/Y``          ``_070297_/Y``          4,143 / 4,171 ps
+============================================================  ======================  ======================  =================
+
+The read term cuts the AND4 that gives the complement of bit 3 of the other
+registers' read values from the NOR2 that gates it with the read enable
+into ``prdata[3]``, and puts the AO22 between them, which clears the
+complement for a STATUS read of a set flag.
+
+15.4 Clocks and scan
+--------------------
+
+The flag flop and the copy of ``cfg_valid`` take the leaf of the registers
+that they extend (``clknet_leaf_25_clk`` on ``cvf``, ``clknet_leaf_27_clk``
+on ``cvf_split``), and both synchronizer stages one leaf of the branch of
+``u_regs.u_sync_status`` (``clknet_leaf_9_pclk``, ``clknet_leaf_10_pclk``).
+The stage's clock command checks that each leaf drives register clock pins
+alone and is headed by the same clock port or gate as the named register.
+The change adds two sinks to a ``clk`` leaf and two to a ``pclk`` leaf.
+
+The two synchronizer stages are of a kind that the scan plan leaves off
+the chains. The flag flop and the copy of ``cfg_valid`` are functional flops
+on no chain. A metal-only change cannot re-order the chains without new
+shift tests, so they are listed as exceptions (section 10). Their D logic
+and the read term's flag input cannot be set or observed through the
+chains: about 50 stuck-at faults, two per pin of the four flops, three gates
+and the AO22's flag inputs, out of about 444,000 on either level (two per
+pin of every cell), or 0.01%. No ATPG has been run on either level, so this
+is a count of pins, not a measured coverage. The chains, and the chain list
+of the hand-off, are those of section 14.
+
+15.5 Flow and checks
+--------------------
+
+``make signoff`` builds each level as section 14 does and records the
+hash of its final DEF, copies the routed database to ``build/LEVEL-eco``,
+applies the level's description there, and writes the final database, GDS
+and hand-off views from the changed database. The stage refuses any
+instance change, connects only the named pins, reroutes only the touched
+nets with the fill left in place, and fails on router violations. The
+sign-off configuration of each level keeps ``[frozen]`` with
+``base_layers``, ``ports``, ``pins`` and ``outline`` against the release
+1.6 DEF, names the new crossing, and points its RTL, testbench and model at
+the patched copies. ``files.synth`` is the synthesis of the patched RTL, so
+sign-off's equivalence check compares the changed netlist with it. The
+project also proves the changed netlist equal to the patched RTL
+(``make eco-equiv``), and the same proof of release 1.6's netlist must fail
+(``make eco-equiv-fails``).
+
+The spare report reads the level's description, judges the used spares as
+connected as described and every other spare as before, and leaves used
+cells of a register group out of the reach figure, which counts complete
+logic groups only. ``spares.txt`` of the changed layout marks the used
+cells.
+
