@@ -345,6 +345,10 @@ SIGNOFF_DIR := build/signoff
 # placed layout is there for the faults and the floorplan check that read
 # it.
 # SIGNOFF_FLAGS passes options such as --record or --release to the run.
+# Sign-off runs without make's own environment, so that the variables given
+# to this make (RTL_FILES, BUILD) do not reach the make commands of its
+# planted faults, which run in copies of the project.
+SIGNOFF_RUN := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run
 CHECKS_MAKE := $(wildcard scripts/checks.mk)
 CHECKS_RUN  := $(MAKE) -k -f Makefile $(if $(CHECKS_MAKE),-f $(CHECKS_MAKE)) checks check-floorplan
 
@@ -352,7 +356,7 @@ ifneq ($(ECO_REDIRECT),1)
 signoff-level: gds $(HANDOFF_VIEWS) $(BUILD)/dplace.odb
 	@mkdir -p $(SIGNOFF_DIR)
 	status=0; \
-	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(LEVEL) 2>&1 | tee $(SIGNOFF_DIR)/$(LEVEL).log || status=1; \
+	$(SIGNOFF_RUN) $(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(LEVEL) 2>&1 | tee $(SIGNOFF_DIR)/$(LEVEL).log || status=1; \
 	$(CHECKS_RUN) || status=1; \
 	exit $$status
 endif
@@ -360,7 +364,7 @@ endif
 # Slack and electrical rules alone, between layouts.
 signoff-slack: gds
 	@mkdir -p $(SIGNOFF_DIR)
-	signoff run $(SIGNOFF) --only slack,electrical --out $(SIGNOFF_DIR)/$(LEVEL)-slack \
+	$(SIGNOFF_RUN) $(SIGNOFF) --only slack,electrical --out $(SIGNOFF_DIR)/$(LEVEL)-slack \
 	    2>&1 | tee $(SIGNOFF_DIR)/$(LEVEL)-slack.log
 
 # IR-drop sources at the crossings of the block's M7 straps with the top's

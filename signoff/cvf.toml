@@ -271,9 +271,11 @@ command = "make -f scripts/checks.mk BUILD=$build check-scan"
 says    = "differ from the chain list"
 needs   = ["$build/final/cvf.v", "$build/scan_chains.txt"]
 
+# The reset of res_valid dropped in the RTL, which make patched carries into
+# the patched copy that the four-state run reads
 [[fault]]
 patch   = "tests/faults/xprop_res_valid.patch"
-command = "make -f scripts/checks.mk check-xprop"
+command = "make patched && make -f scripts/checks.mk check-xprop RTL_FILES=build/patched/rtl/files.f"
 says    = "XPROP FAIL"
 
 # A read and a write of one line SRAM in a cycle after reset, which the

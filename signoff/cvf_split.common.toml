@@ -252,9 +252,11 @@ command = "make -f scripts/checks.mk LEVEL=cvf_split BUILD=$build check-scan"
 says    = "differ from the chain list"
 needs   = ["$build/final/cvf.v", "$build/scan_chains.txt"]
 
+# The reset of res_valid dropped in the RTL, which make patched carries into
+# the patched copy that the four-state run reads
 [[fault]]
 patch   = "tests/faults/xprop_res_valid.patch"
-command = "make -f scripts/checks.mk check-xprop"
+command = "make patched && make -f scripts/checks.mk LEVEL=cvf_split check-xprop RTL_FILES=build/patched/rtl/files_split.f"
 says    = "XPROP FAIL"
 
 # A read and a write of bank A in a cycle after reset, which the check of
