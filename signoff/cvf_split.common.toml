@@ -260,15 +260,18 @@ command = "make patched && make -f scripts/checks.mk LEVEL=cvf_split check-xprop
 says    = "XPROP FAIL"
 
 # A read and a write of bank A in a cycle after reset, which the check of
-# the two-macro bank wrapper must report
+# the two-macro bank wrapper must report. The bench reads the patched copy,
+# so make patched carries the planted fault into it.
 [[fault]]
 patch   = "tests/faults/bank_collision.patch"
+build   = "make patched"
 fails   = "bench"
 
 # The bank clock enable without its skid buffer term, which the check of
 # the two-macro bank wrapper must report
 [[fault]]
 patch   = "tests/faults/clock_en_skid.patch"
+build   = "make patched"
 fails   = "bench"
 
 # The damage of check-floorplan-fails, planted as the placed layout
