@@ -388,8 +388,8 @@ R4   the tap rule forbade the STATUS read      minor     APB paths may be tapped
      term and the flops' clock pins                      measured slack; a clock leaf takes a pin     with its slack; the stage's
                                                          only through the stage's clock command,      clock command checked each
                                                          which checks the branch                      leaf's head
-R5   CI's function checks read patched         minor     CI runs ``make patched`` before its          CI on the release commit
-     sources that a clean checkout lacks                 function checks, on both levels
+R5   CI's function checks read patched         minor     CI runs ``make patched`` before its          CI on ``bbf7c3f`` with an
+     sources that a clean checkout lacks                 function checks, on both levels              empty HOME, 14 of 14 steps
 N1   ``cfg_valid``'s output has 152 ps         serious   a spare flop on ``cfg_valid``'s leaf takes   sign-off's equiv and rtl; the
      (``cvf``) and 189 ps (``cvf_split``) of             its next state (424 / 342 ps) and stands     formal property
      setup slack at SS, below the 200 ps of a            in for it: four flops, not three             configured_copy

@@ -270,8 +270,8 @@ them.
 9. Open items
 =============
 
-The items below are open at hand-off, with their figures from release 1.6
-(run 50).
+The items below are open at hand-off, with their figures from release 1.7
+(run 52), which are those of release 1.6.
 
 =============================  ==================================================
 Item                           State
@@ -446,6 +446,10 @@ timing views                   renewed from the changed layout; ``prdata[3]``
                                now has the read term in its path
 ``scan_chains.txt``            unchanged: no flop of the change is on a chain
 =============================  ==================================================
+
+The figures of sections 3 to 5 come from release 1.6 (run 50). Release 1.7
+(run 52) gave the same setup and hold slack, port skew, clock skew and
+insertion, and workload power (run record r23, section 3).
 
 The flag flop and its copy of CORE_CONFIGURED are functional flops on no
 scan chain, and the two synchronizer stages are not on a chain either, as

@@ -1,17 +1,18 @@
 .. -----------------------------------------------------------------------------
-.. releases.rst    releases 1.0 to 1.6 and their runs
+.. releases.rst    releases 1.0 to 1.7 and their runs
 .. -----------------------------------------------------------------------------
 
 ===============
 Release history
 ===============
 
-Bremen-CVF has had seven releases. Release 1.0 is the layout of the flat
+Bremen-CVF has had eight releases. Release 1.0 is the layout of the flat
 block ``cvf``, and release 1.1 keeps that layout with new timing views.
 Release 1.2 adds the saturation counts SAT1 and SAT2 to it as a functional
 ECO, release 1.3 adds the derivative ``cvf_split``, release 1.4 signs off
-the derivative, release 1.5 gates the macros' clocks for power, and release
-1.6 adds spare cells for metal-only changes. Every
+the derivative, release 1.5 gates the macros' clocks for power, release
+1.6 adds spare cells for metal-only changes, and release 1.7 uses them to
+add STATUS[3] CORE_RESET on the metal layers alone. Every
 release was checked by ``make signoff`` in a fresh
 clone with an empty build folder and by a sign-off run with ``--release``.
 
@@ -33,6 +34,8 @@ Release  Clone of  Run  Record  Change
 1.5      83aaeb1   44   r21     macro clock gates, both levels laid out from the
                                 RTL
 1.6      03ad15f   50   r22     spare cells on both levels
+1.7      bbf7c3f   52   r23     CORE_RESET on the metal layers of both levels;
+                                release commit f123a60
 =======  ========  ===  ======  ====================================================
 
 The record run of each release is ``make signoff SIGNOFF_FLAGS=--record``.
@@ -54,6 +57,8 @@ Release  Run  Level        Verdict       Passed  Open              Gap SS, FF
 1.5      44   cvf_split    SIGNOFF PASS  30      none              0.51 ps
 1.6      50   cvf          SIGNOFF OPEN  29      die-area goal     0.51, 0.44 ps
 1.6      50   cvf_split    SIGNOFF PASS  30      none              0.40, 0.55 ps
+1.7      52   cvf          SIGNOFF OPEN  30      die-area goal     0.51, 0.46 ps
+1.7      52   cvf_split    SIGNOFF FAIL  30      faults (r23)      .     
 =======  ===  ===========  ============  ======  ================  =============
 
 The release run is ``signoff run signoff/LEVEL.toml --release`` in the same
@@ -413,3 +418,51 @@ with the others (13 of 13 passed on each level). The figures renewed
 them, equal to the committed ones. ``make read-views`` passed every step,
 and ``make read-views-fails`` failed on each damaged input on both levels.
 Release 1.5 is rebuilt from its commit as the README describes.
+
+10. Release 1.7
+===============
+
+Release 1.7 is commit ``f123a60`` (run record r23). It defines STATUS bit 3,
+CORE_RESET, on both levels, made on the metal layers alone on the routed
+layouts of release 1.6 from eight spare cells of the register group
+``regs`` (specification, section 15; interface specification, sections
+4.2 and 5). The RTL, testbench and model of release 1.6 are unchanged in
+the repository; the change is a description per level in ``eco/``, and the
+RTL, testbench and model changes are patches there that ``make patched``
+applies to copies.
+
+10.1 Changes
+------------
+
+* Design: the flag on ``clk``, a copy of ``cfg_valid`` that qualifies its
+  clear, two synchronizer stages on ``pclk`` and a read term into
+  ``prdata[3]``, from four spare flops and a NOR2, an OR2, a NAND2 and an
+  AO22 of ``spare_rregs`` on each level.
+* Flow: ``make signoff`` builds release 1.6 and then the change in
+  ``build/LEVEL-eco``, from which the final stage, GDS and views are
+  written; sign-off checks ``[frozen]`` against release 1.6's DEF.
+* Checks: the patched bench and its failure on release 1.6's RTL, the
+  formal properties of the flag, the locked bench on the changed netlists
+  with every difference accounted, the two-step proof of the changed
+  netlist, and the spare report with used spares and a fourth fault.
+* The design review lists the release's cases in its section 10.
+
+10.2 Release run
+----------------
+
+Run 52 is the fresh clone of ``bbf7c3f`` with an empty build folder and
+82 GB free at its start, ``make signoff SIGNOFF_FLAGS=--record``
+uninterrupted at eight threads, 112 minutes for both levels beside CI. It
+rebuilt release 1.6's final DEFs byte for byte (``cvf`` 5e51750f693c,
+``cvf_split`` c2bf873f536a) and laid the change on them (a2c85b2362c5,
+8da151c7c471). Every project check passed on both levels, but sign-off's
+faults check failed on both for faults of the configuration, which
+``fed60e7`` and ``f123a60`` mend (run record r23, section 5). The record
+run of ``cvf`` was made again in the same build on ``fed60e7`` (SIGNOFF
+OPEN, 30 passed), and the release runs on ``f123a60``. The figures renewed
+``runs/signoff.csv``. The release runs were still running when this was
+written.
+
+The release tables above give the record run of ``cvf`` on ``fed60e7`` and
+that of ``cvf_split`` on ``bbf7c3f`` and ``fed60e7``.
+

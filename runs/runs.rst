@@ -80,6 +80,8 @@ Run  Change                          Stage   Setup     TNS       Hold FF  Overfl
 48   cvf_split, the same             eco     +12.4     .         +6.5     .         0     .      r22_release_1_6
 49   gate moves within 84 ps         final   +2.9      0         +5.1     .         0     .      r22_release_1_6
 49   cvf_split, the same             eco     +12.4     .         +6.5     .         0     .      r22_release_1_6
+51   cvf, CORE_RESET on metal        final   +2.9      0         +5.1     .         0     .      r23_release_1_7
+51   cvf_split, the same             final   +15.7     0         +6.5     .         0     .      r23_release_1_7
 ===  ==============================  ======  ========  ========  =======  ========  ====  =====  =====================
 
 Runs 1 to 6 used the RTL of commit 24e10f3 with arithmetic units that were
@@ -198,6 +200,7 @@ Run  RTL      RTL state       Flow     Flow as built, against the flow commit
 47   b855092  as committed    dde08bc  without the slew rule, the trunk rule and gates in the late pull
 48   b855092  as committed    dde08bc  without the slew rule of gate moves
 49   b855092  as committed    dde08bc  as committed
+51   b855092  as committed    40cb9a8  as committed; the change of eco/ of 40cb9a8 on release 1.6's routed layouts
 ===  =======  ==============  =======  ==========================================================
 
 Runs 17, 21 and 23 to 26 are rebuilt by checking out the flow commit and

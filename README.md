@@ -15,53 +15,64 @@ notes hold what the NPU top needs. All three are in `doc/`.
 
 ![cvf by unit, 354 x 89 um](runs/cvf_layout.png)
 
-The picture shows the final layout of `cvf` in release 1.6 (run 50), with
+The picture shows the final layout of `cvf` in release 1.7 (run 52), with
 the routing hidden (`make picture`). Cells are coloured by unit,
 clock-tree, repair and port buffers are grey, the two displacement banks
-and four line SRAMs are outlined, and the spare groups are marked in white
-(squares for logic groups, diamonds for register groups). The register
-file, the sequencer and the loader lie between the banks, the displacement
-lanes and slice window west of bank A, and the spatial lanes, the packer
-and the crossbar east of bank B. The routed view is `runs/cvf_routed.png`,
-and the derivative's layout is `runs/cvf_split_layout.png` (routed:
-`runs/cvf_split_routed.png`).
+and four line SRAMs are outlined, the spare groups are marked in white
+(squares for logic groups, diamonds for register groups), and the spare
+cells that release 1.7 uses are marked in yellow beside the register file.
+The register file, the sequencer and the loader lie between the banks, the
+displacement lanes and slice window west of bank A, and the spatial lanes,
+the packer and the crossbar east of bank B. The routed view is
+`runs/cvf_routed.png`, and the derivative's layout is
+`runs/cvf_split_layout.png` (routed: `runs/cvf_split_routed.png`).
 
 ## 1. Status
 
-Release 1.6 is commit `03ad15f`. It puts spare cells into the base layers
-of both levels for later metal-only changes: 33 logic groups and 6
-register groups on `cvf` (693 cells), 36 and 6 on `cvf_split` (744 cells),
-all LVT, tied and fixed, every register within 30 um of a complete logic
-group (specification, section 14). A metal-only rehearsal rewired one
-change through two spare gates and a spare flop on each level and passed
-sign-off's frozen (`base_layers`), routing, DRC, LVS, slack, clocks and
-electrical checks, `check_clock` and `check_clock_slew` (run record r22,
-section 6). The rehearsal is not part of the release.
+Release 1.7 is commit `f123a60`. It defines STATUS bit 3, CORE_RESET,
+which tells software that the core has been reset and has dropped the frame
+in progress (interface specification, section 4.2). The change is made on
+the metal layers alone, on the routed layouts of release 1.6, from four
+spare flops and four spare gates of the register group beside the register
+file on each level (specification, section 15). Every cell, fill cell and
+pin is where release 1.6 put it, which sign-off's frozen check
+(`base_layers`, `ports`, `pins`, `outline`) confirmed on both levels
+against the release 1.6 DEFs, which `make signoff` rebuilt byte for byte
+first (cvf 5e51750f693c, cvf_split c2bf873f536a).
 
-* `cvf_split` is signed off. It gave **SIGNOFF PASS** (30 checks) in run
-  50 at commit `03ad15f` (run record r22), and `--release` PASS (31
-  checks, lock, record and rebuilt among them).
-* `cvf` is not signed off. It ends **SIGNOFF OPEN** (29 checks passed)
-  with only the specification's die-area goal open, which stands in
-  `signoff/pending` with its figure and cause. No outline that holds the
-  upright 256 x 128 bank can meet it. That cause also rules out the 53%
-  starting utilization. Its `--release` fails on that row alone.
+* `cvf_split`: in run 52's record run every check passed but sign-off's
+  planted faults (12 of 14), for a fault of the configuration that
+  `f123a60` mends. Its `signoff run --release` on `f123a60` was still
+  running when this README was written, so `cvf_split` is not yet signed
+  off in release 1.7 (run record r23, section 5).
+* `cvf` is not signed off. At commit `fed60e7`, `make LEVEL=cvf signoff`
+  ends **SIGNOFF OPEN** (30 checks passed) with only the specification's
+  die-area goal open, which stands in `signoff/pending` with its figure and
+  cause. No outline that holds the upright 256 x 128 bank can meet it. That
+  cause also rules out the 53% starting utilization. Its `--release` run on
+  `f123a60` was still running when this README was written.
 
-The commits after `03ad15f` change only the rehearsal's change
-descriptions, the documents, the run records and the recorded sign-off
-figures, none of RTL, constraints, flow, views or sign-off configuration,
-and once the project's checks: the spare report now takes its mixes and
-reach from the flow's settings and gave the same report on both release
-layouts, and the floorplan and placement checks take the spare prefix
-from them (c792dd9).
-What each release changed, and the runs that released them, are described
-in the Release history.
+Run 52 is a fresh clone of `bbf7c3f` with an empty build folder. Its
+uninterrupted `make signoff SIGNOFF_FLAGS=--record` rebuilt every layout
+and passed every project check, but sign-off's planted faults failed on
+both levels for faults of the configuration: make handed its RTL file list
+to a fault's own make, and two bench faults did not reach the patched
+copy. Commits `fed60e7` and `f123a60` mend them, and the sign-off runs
+above were made again on the same build (run record r23, section 5).
+
+The RTL, testbench and model of release 1.6 stay as they are in `rtl/`,
+`tb/` and `model/`, so that the stages rebuild release 1.6's layouts. The
+change is a description per level (`eco/cvf.txt`, `eco/cvf_split.txt`),
+and the RTL, testbench and model changes are patches in `eco/` that `make
+patched` applies to copies in `build/patched`, which the design
+descriptions and sign-off read. What each release changed, and the runs
+that released them, are described in the Release history.
 
 ### 1.1 Targets
 
 The project's own checks all pass on both levels. The figures below come
-from run 50, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of
-commit `03ad15f` with an empty build folder, unless the last column says
+from run 52, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of
+commit `bbf7c3f` with an empty build folder, unless the last column says
 otherwise. Timing through the SRAMs, power and IR drop depend on the
 fakeram views, which are typical only, so their figures are estimates.
 
@@ -73,6 +84,7 @@ fakeram views, which are typical only, so their figures are estimates.
 | Port budgets (337, 379 ps, APB 5 ns) | met | met, port skew at most 18.5 ps (FF) | met, port skew at most 10.0 ps (FF) | sign-off |
 | Result rate | at least 1,768 per 1,000 cycles | 3,409 | 3,409 | testbench workload |
 | Workload power (release target) | 56.57 / 62.16 mW at most | 51.62 mW (estimate) | 56.38 mW (estimate) | sign-off |
+| STATUS[3] CORE_RESET | as specified, on the metal layers alone | 8 spares of `regs`, 0 cells added, removed, resized or moved | 8 spares of `regs`, 0 cells added, removed, resized or moved | sign-off frozen, `check_spares` |
 | Spare groups, cells | logic grid and register groups, about 1.2% | 33 + 6, 693 cells (1.2%) | 36 + 6, 744 cells (1.3%) | `check_spares` |
 | Register to a complete logic group | at most 30 um | 28.1 um | 26.6 um | `check_spares` |
 | Placed cells | about 50,000 | 56,430 | 56,484 | `check_slvt` |
@@ -87,13 +99,14 @@ fakeram views, which are typical only, so their figures are estimates.
 | Bank read to line write | at most 9 cycles | 6 at four lanes | 6 at four lanes | RTL assertion, every run |
 | Line read to output register | at most 10 cycles | 6 at four lanes | 6 at four lanes | RTL assertion, every run |
 | Clock skew / insertion (plan), macro pins behind their gates | 30 ps / 300 ps | 29.2 ps / 295.2 ps | 25.7 ps / 279.1 ps | `check_clock` |
-| Clock-path transition | 84 ps | 65.0 ps clk, 46.8 ps pclk (SS) | 62.2 ps clk, 42.4 ps pclk (SS) | `check_clock_slew` |
+| Clock-path transition | 84 ps | 65.0 ps clk, 47.0 ps pclk (SS) | 62.2 ps clk, 42.2 ps pclk (SS) | `check_clock_slew` |
 | DRC, LVS | clean | clean (stock rule classes only) | clean (stock rule classes only) | sign-off |
 | Coverage, mutants | 90%; 85% and 70% | 99.8% lines, 99.4% branches; 90.0% and 95.0% | 99.8% lines, 99.4% branches; 90.0% and 95.0% | sign-off |
 
-The spares are tied and draw leakage only: power moved from 51.66 to
-51.62 mW on `cvf` and from 56.65 to 56.38 mW on `cvf_split` with the new
-layouts. The bank of `cvf` (16.72 x 84.0 um) stands upright, so every 4:1
+The change of release 1.7 left the power of release 1.6 (51.62 and
+56.38 mW) and its timing as they were, to the picosecond, and moved the
+worst pclk clock-path transition by 0.2 ps on each level. The bank of
+`cvf` (16.72 x 84.0 um) stands upright, so every 4:1
 die that holds it has a core at least 84.24 um tall, and the RTL's cells
 and macros then start at about 42% at best. Turning the bank is ruled out
 by the fixed gate direction of the FinFET process and by its M4 pins, and
@@ -108,6 +121,20 @@ The other open points are listed below.
 * The clock skew of `cvf` at the macro pins is 29.2 ps of the 30 ps
   allowed, and its insertion 295.2 ps of 300 ps (`check_clock`). Its hold
   at FF has 5.1 ps of margin (release 1.5: 6.5 ps).
+* Release 1.7's change uses four spare flops and four spare gates a level,
+  not the three flops and about seven gates foreseen: `cfg_valid`'s output
+  has 152 ps (`cvf`) and 189 ps (`cvf_split`) of setup slack, below the
+  200 ps of a tap, so a spare flop holds a copy of it (run record r23,
+  section 1). The flag and the copy are functional flops on no scan chain;
+  about 50 stuck-at faults (0.01%) are lost, a count of pins, since no ATPG
+  has been run (specification, section 15.4).
+* The project's proof of a changed netlist against the patched RTL in one
+  job is inconclusive. `make eco-equiv` proves it in two steps, through the
+  synthesis of the patched RTL (run record r23, section 2).
+* The kit's flop models race in Verilator, so the netlist runs of the
+  locked and patched benches use plain flop models there; the patched bench
+  ran on the changed netlists in the four-state simulator only (run record
+  r23, section 6).
 * The RTL of release 1.6 holds SCALE2 four times in each spatial lane, to
   keep every flop within 24 sinks on `cvf_split`. The form-only clean-up
   before it was proved equal to release 1.5 (`make equiv-rtl`), and the
@@ -115,14 +142,14 @@ The other open points are listed below.
   against release 1.5 ends undecided, since the added copy has no reset and
   no partner (run record r22, section 2).
 * Seven paired-seed random runs of test `resets` fail in Verilator and
-  pass in the project's simulator (run record r22, section 5). Six match
-  the simulator's lost reset fall of release 1.5
-  (`make -f tests/tests.mk lost-edge`); seed 20, which names `vol_ready`,
-  was not traced.
+  pass in the project's simulator (run record r22, section 5). All seven
+  are the simulator's lost reset fall; seed 20, which names `vol_ready`, is
+  reduced to `tests/sim/seed20_vol_ready.sv` and run by
+  `make -f tests/tests.mk lost-edge` (run record r23, section 4).
 * The spare report's insertion cost rests on its own model of the driver,
   the wires and the distance (specification, section 14.5), and it judges
-  data pins in mode func only. The rehearsal's change descriptions hold
-  numbered cell and net names of one layout.
+  data pins in mode func only. The change descriptions of release 1.7
+  and of the rehearsal hold numbered cell and net names of one layout.
 * The macro clock gates rest on the fakeram doing nothing and holding its
   read data in a cycle with no clock edge, as well as in a cycle with
   `ce_in` low (integration notes, section 8). The power figures rest on its
@@ -165,17 +192,16 @@ freeze are listed in the Release history, section 2, and those of release
 ### 2.1 Tests
 
 The test command is `make ci`. It runs, for `cvf` and then for
-`cvf_split`, the sign-off's function checks (lock, design, bench,
-coverage, mutants), the flow from scratch through detailed placement with
-its placed-layout and floorplan checks and their failing inputs, the early
-sign-off run on the placed layout and the equivalence proof of the placed
-netlist, and once the arithmetic and unit checks. `.ci/run` installs what
-it needs and calls it. With an empty HOME it passed on `9dd534a` (14 of 14
-steps, 3,013 s on a loaded machine); the commits after it change only the
-committed views and pictures, the rehearsal's change descriptions, the
-documents, the run records, and (c792dd9, no report changed) the spare
-report's settings and the prefix test of the floorplan and placement
-checks, which passed on `cvf` after it.
+`cvf_split`, `make patched` and the sign-off's function checks on the
+patched copies (lock, design, bench, coverage, mutants), the flow of
+release 1.6 from scratch through detailed placement with its placed-layout
+and floorplan checks and their failing inputs, the early sign-off run on
+the placed layout and the equivalence proof of the placed netlist, and once
+the arithmetic and unit checks. `.ci/run` installs what it needs and calls
+it. With an empty HOME it passed on `bbf7c3f` (14 of 14
+steps, 3,235 s, beside the release run); the later commits change the way
+make starts sign-off, the commands of three planted faults, the pictures,
+the documents and the run records, none of which CI runs.
 
 `make -f tests/arith/arith.mk arith-check arith-formal-tree` runs every
 check of the arithmetic, the requantizer's Booth proof (three minutes)
@@ -183,11 +209,17 @@ among them.
 
 ### 2.2 Build and sign-off
 
-`make signoff` lays both levels out from the RTL of a clean checkout to GDS
-and the hand-off views, one after the other. CI runs the same stages
-through placement. For each level
-`make signoff` runs `signoff run signoff/LEVEL.toml` and then the project's
-own checks (`scripts/checks.mk` and the floorplan check). `make handoff`,
+`make signoff` lays both levels out from the RTL of release 1.6 in a clean
+checkout to the routed layout in `build/LEVEL`, one after the other, and
+prints the hash of its final DEF. It then copies the routed database to
+`build/LEVEL-eco`, applies the level's change description there
+(`flow/metal_eco.tcl`), and writes the final database, GDS and hand-off
+views from the changed database. CI runs the same stages through
+placement. For each level `make signoff` runs `signoff run
+signoff/LEVEL.toml` on the changed layout, with `[frozen]` against release
+1.6's DEF, then the project's own checks (`scripts/checks.mk` and the
+floorplan check) and its two-step proof of the changed netlist
+(`make eco-equiv`, `make eco-equiv-fails`). `make handoff`,
 `make views`, `make read-views` and `make read-views-fails` also act on
 both levels, and `LEVEL=cvf` or `LEVEL=cvf_split` on the command line
 takes one. Build
@@ -195,14 +227,23 @@ results go to `build/`, which may be a link to a cache folder. The layout
 runs at eight threads (`THREADS`), the count at which its runs repeat
 exactly.
 
-`make handoff` rebuilds the views for the NPU top from the layout in
-`build/cvf`: GDS, LEF abstract, Liberty at SS and FF, the routed netlist
+`make handoff` rebuilds the views for the NPU top from the changed layout
+in `build/cvf-eco`: GDS, LEF abstract, Liberty at SS and FF, the routed netlist
 with its chain list, SPEF at both corners, the constraints of both modes,
 the stage and fanout reports and the clock arrival at the registers.
 `make views` copies the abstract and the timing views into `views/`, where
 they are committed and compared by the sign-off, and `make read-views`
 reads them back as the top would. The hand-off also carries `spares.txt`,
-the spare cells with their places.
+the spare cells with their places, those that release 1.7 uses marked.
+
+`make patched` writes the patched copies of `rtl/`, `tb/` and `model/`.
+`make -f eco/bench.mk eco-bench-project eco-bench-old` runs the patched
+bench on the patched RTL and on release 1.6's RTL, where every CORE_RESET
+check must fail. `make -f eco/formal.mk eco-formal-check` proves the flag's
+properties and fails them on four mutants. `make -f eco/netlist_bench.mk
+netlist-runs netlist-differences LEVEL=...` runs the locked bench on a
+changed netlist and accounts for every difference (a Verilator build takes
+about 40 minutes).
 
 `make rehearsal LEVEL=...` makes the metal-only change of
 `flow/metal/rehearsal_LEVEL.txt` on a copy of the level's routed layout in
@@ -214,12 +255,13 @@ slack, clocks and electrical checks on it, with `check_clock` and
 
 ### 2.3 Earlier releases
 
-Release 1.5 can be rebuilt from its commit `83aaeb1` in a worktree of its
+Release 1.6 can be rebuilt from its commit `03ad15f` in a worktree of its
 own, which shares the git history that `make signoff` needs and starts
-with an empty build folder.
+with an empty build folder. Its layouts are also the ones that `make
+signoff` of release 1.7 builds first in `build/LEVEL`.
 
 ```
-git worktree add ../cvf-1.5 83aaeb1 && cd ../cvf-1.5 && make signoff
+git worktree add ../cvf-1.6 03ad15f && cd ../cvf-1.6 && make signoff
 ```
 
 Earlier releases are rebuilt the same way from the commits that the
@@ -245,6 +287,7 @@ The repository holds the folders below.
 | `model/` | bit-exact reference model and case generator |
 | `constraints/` | constraints by mode (func, shift) |
 | `flow/` | layout scripts, one per stage, the spare insertion and the metal-only change stage; `flow/split/` the floorplan and settings of `cvf_split`; `flow/metal/` the rehearsal's change descriptions |
+| `eco/` | release 1.7: change descriptions of both levels, RTL, testbench and model patches, their make includes, the formal check of the flag and the netlist runs |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations of both levels, locked limits, open items |
 | `views/` | committed LEF abstract and SS and FF timing views of both modes (generated); `views/cvf_split/` those of the derivative |
