@@ -58,7 +58,7 @@ Release  Run  Level        Verdict       Passed  Open              Gap SS, FF
 1.6      50   cvf          SIGNOFF OPEN  29      die-area goal     0.51, 0.44 ps
 1.6      50   cvf_split    SIGNOFF PASS  30      none              0.40, 0.55 ps
 1.7      52   cvf          SIGNOFF OPEN  30      die-area goal     0.51, 0.46 ps
-1.7      52   cvf_split    SIGNOFF FAIL  30      faults (r23)      .     
+1.7      52   cvf_split    SIGNOFF FAIL  30      faults (r23)      0.46, 0.55 ps
 =======  ===  ===========  ============  ======  ================  =============
 
 The release run is ``signoff run signoff/LEVEL.toml --release`` in the same
@@ -79,6 +79,8 @@ Release  Run  Level        Verdict       Passed  Among those passed  Failed
 1.5      44   cvf_split    SIGNOFF PASS  31      lock, record        none
 1.6      50   cvf          SIGNOFF FAIL  30      lock, record        die-area goal
 1.6      50   cvf_split    SIGNOFF PASS  31      lock, record        none
+1.7      52   cvf          SIGNOFF FAIL  31      lock, record        die-area goal
+1.7      52   cvf_split    SIGNOFF PASS  32      lock, record        none
 =======  ===  ===========  ============  ======  ==================  =============
 
 In run 37 the release run of ``cvf`` failed only the die-area goal.
@@ -460,8 +462,11 @@ faults check failed on both for faults of the configuration, which
 ``fed60e7`` and ``f123a60`` mend (run record r23, section 5). The record
 run of ``cvf`` was made again in the same build on ``fed60e7`` (SIGNOFF
 OPEN, 30 passed), and the release runs on ``f123a60``. The figures renewed
-``runs/signoff.csv``. The release runs were still running when this was
-written.
+``runs/signoff.csv``. The release runs on ``f123a60`` passed every check
+but the die-area goal of ``cvf``, faults 14 of 14 on each level, and
+``cvf_split`` gave SIGNOFF PASS. ``make handoff`` wrote every view of both
+levels equal to the committed ones, ``make read-views`` passed every step,
+and ``make read-views-fails`` failed on each damaged input.
 
 The release tables above give the record run of ``cvf`` on ``fed60e7`` and
 that of ``cvf_split`` on ``bbf7c3f`` and ``fed60e7``.

@@ -197,13 +197,23 @@ of ``cvf`` had then passed every check but the die-area goal, faults not
 yet judged. They were started again, the two ``--release`` runs side by
 side at seven jobs each, and the hand-off after them.
 
-The two ``signoff run --release`` runs on ``f123a60`` were still running
-when this record was written. ``make handoff`` wrote every view of
-``cvf`` and ``cvf_split`` equal to the committed ones, the marked
-``spares.txt`` among them, and on ``cvf`` ``make read-views`` passed
-every step (largest gaps 0.51 ps at SS and 0.46 ps at FF) and ``make
-read-views-fails`` failed on each damaged input. ``runs/signoff.csv``
-comes from the record runs.
+``signoff run --release`` on ``f123a60`` (the last lines)::
+
+    cvf        PASS  faults  14 of 14 items passed
+               FAIL  goals   1 of 2 items passed
+               SIGNOFF FAIL cvf (not signed off): 31 passed; failed: goals;
+               not applicable: antenna, levels
+    cvf_split  PASS  faults  14 of 14 items passed
+               PASS  record  19 of 19 items passed
+               SIGNOFF PASS cvf_split: 32 passed; not applicable: antenna, levels
+
+Both passed lock, rebuilt, frozen, equiv, rtl and record. ``make handoff``
+wrote every view of both levels equal to the committed ones, the marked
+``spares.txt`` among them. ``make read-views`` passed every step, with
+largest gaps of 0.51 ps at SS and 0.46 ps at FF on ``cvf`` and 0.46 and
+0.55 ps on ``cvf_split``, and ``make read-views-fails`` failed on each
+damaged input on both levels. ``runs/signoff.csv`` comes from the record
+runs.
 
 CI with an empty HOME (``.ci/run``) passed 14 of 14 steps on ``bbf7c3f``
 in 3,235 s, beside the release run. The later commits change the way make

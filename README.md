@@ -40,17 +40,18 @@ pin is where release 1.6 put it, which sign-off's frozen check
 against the release 1.6 DEFs, which `make signoff` rebuilt byte for byte
 first (cvf 5e51750f693c, cvf_split c2bf873f536a).
 
-* `cvf_split`: in run 52's record run every check passed but sign-off's
-  planted faults (12 of 14), for a fault of the configuration that
-  `f123a60` mends. Its `signoff run --release` on `f123a60` was still
-  running when this README was written, so `cvf_split` is not yet signed
-  off in release 1.7 (run record r23, section 5).
+* `cvf_split` is signed off. In run 52, `signoff run --release` at commit
+  `f123a60` gave **SIGNOFF PASS** (32 checks, lock, record, rebuilt,
+  frozen and faults among them; run record r23). Its record run before,
+  on `bbf7c3f` and `fed60e7`, had passed every check but the planted
+  faults (12 of 14), for a fault of the configuration that `f123a60`
+  mends.
 * `cvf` is not signed off. At commit `fed60e7`, `make LEVEL=cvf signoff`
   ends **SIGNOFF OPEN** (30 checks passed) with only the specification's
   die-area goal open, which stands in `signoff/pending` with its figure and
   cause. No outline that holds the upright 256 x 128 bank can meet it. That
   cause also rules out the 53% starting utilization. Its `--release` run on
-  `f123a60` was still running when this README was written.
+  `f123a60` fails on that row alone (31 checks passed).
 
 Run 52 is a fresh clone of `bbf7c3f` with an empty build folder. Its
 uninterrupted `make signoff SIGNOFF_FLAGS=--record` rebuilt every layout
@@ -128,6 +129,11 @@ The other open points are listed below.
   section 1). The flag and the copy are functional flops on no scan chain;
   about 50 stuck-at faults (0.01%) are lost, a count of pins, since no ATPG
   has been run (specification, section 15.4).
+* No `make signoff` of `cvf_split` ran whole on `f123a60`: its record run
+  in run 52 ran on `bbf7c3f` and `fed60e7`, and its sign-off verdict is
+  that of the `--release` run on `f123a60`. A second record run on the
+  same build was stopped with the session's shell when the machine was
+  overloaded, and was not made again (run record r23, section 5).
 * The project's proof of a changed netlist against the patched RTL in one
   job is inconclusive. `make eco-equiv` proves it in two steps, through the
   synthesis of the patched RTL (run record r23, section 2).
