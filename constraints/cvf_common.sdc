@@ -144,7 +144,17 @@ set_false_path -hold                -from [get_clocks pclk] -to [get_clocks clk]
 # -----------------------------------------------------------------------------
 
 # rst_n and presetn assert asynchronously and are released through reset
-# synchronizers, so their paths have no clock. A bound of 1000 ps keeps the
-# reset tree short, and no hold check applies.
+# synchronizers, so their paths have no clock and no hold check applies. The
+# bound of 1000 ps holds each path from a reset pin to the clear pins of its
+# synchronizer's two flops, the only pins that they reach. The timer
+# follows no path through a clear arc, so the bound ends there: the reset
+# nets behind the synchronizers are timed by recovery and removal against
+# their clocks, which bounds the release alone. The assertion from each
+# reset pin to the port flops of vol_ready, res_valid and pready, through the
+# clear arcs, is timed by check-reset-path (scripts/checks.mk) against the
+# promises of the interface specification (sections 6.1 and 6.2). Those
+# limits leave no room for the synchronizer's clear arc on the streams, so
+# as constraints they would hold every session on paths that no layout
+# meets.
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n presetn}] 1000
 set_false_path -hold                -from [get_ports {rst_n presetn}]

@@ -55,12 +55,15 @@ SRAM_MODELS := rtl/models/fakeram_256x128.sv rtl/models/fakeram_256x64.sv
 
 .PHONY: checks checks-fails check-stages check-fanout check-slvt check-clock check-clock-slew \
         check-spares check-scan check-xprop check-stages-fails check-fanout-fails check-slvt-fails \
-        check-clock-fails check-clock-slew-fails check-spares-fails check-scan-fails check-xprop-fails
+        check-clock-fails check-clock-slew-fails check-spares-fails check-scan-fails check-xprop-fails \
+        check-reset-path check-reset-path-fails
 
-checks: check-stages check-fanout check-slvt check-clock check-clock-slew check-spares check-scan check-xprop
+checks: check-stages check-fanout check-slvt check-clock check-clock-slew check-spares check-scan check-xprop \
+        check-reset-path
 
 checks-fails: check-stages-fails check-fanout-fails check-slvt-fails check-clock-fails \
-              check-clock-slew-fails check-spares-fails check-scan-fails check-xprop-fails
+              check-clock-slew-fails check-spares-fails check-scan-fails check-xprop-fails \
+              check-reset-path-fails
 
 # -----------------------------------------------------------------------------
 # Layout checks
@@ -121,6 +124,30 @@ check-clock-fails:
 	if $(call check_layout,check_clock.tcl,$(CHECKS)/fails/check_clock_bare.log,$(CHECKS)/fails/clock_bare.def); then \
 	    echo "check_clock passed a register ahead of the tree"; exit 1; fi
 	grep 'no clock tree (1 of ' $(CHECKS)/fails/check_clock_bare.log
+
+# -----------------------------------------------------------------------------
+# Reset assertion paths
+# -----------------------------------------------------------------------------
+
+# Reset pin, port and promise in ps: no beat is transferred on either stream
+# at an edge 400 ps or more after rst_n falls (interface specification,
+# section 6.1), and PREADY is 0 at every pclk edge 6 ns or more after
+# presetn falls (section 6.2). The check takes each port's output budget off
+# its promise and times the path at SS through the clear arcs.
+RESET_PATHS ?= rst_n vol_ready 400 rst_n res_valid 400 presetn pready 6000
+
+check-reset-path:
+	@mkdir -p $(CHECKS)
+	$(call check_layout,check_reset_path.tcl,$(CHECKS)/check_reset_path.log,$(CHECK_DEF),CHECK_RESET_PATHS='$(RESET_PATHS)')
+
+# The promise of pready cut to 5,100 ps leaves a limit of 100 ps, below the
+# delay of the synchronizer's clear arc alone, which must fail.
+check-reset-path-fails:
+	@mkdir -p $(CHECKS)/fails
+	if $(call check_layout,check_reset_path.tcl,$(CHECKS)/fails/check_reset_path.log,$(CHECK_DEF),CHECK_RESET_PATHS='presetn pready 5100'); then \
+	    echo "check_reset_path passed a limit of 100 ps on pready"; exit 1; fi
+	grep -E '^path   presetn to pready .* limit +100.0 ps .* over by ' $(CHECKS)/fails/check_reset_path.log
+	grep '^FAIL   check_reset_path: 1 of 1 reset paths over their limits at SS' $(CHECKS)/fails/check_reset_path.log
 
 # -----------------------------------------------------------------------------
 # Spare cells
