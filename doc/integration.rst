@@ -220,9 +220,10 @@ configured (interface specification, section 4.2). A core reset alone drops
 the frame in progress and the block re-commits by itself, so software that
 polls STATUS learns of the lost frames from CORE_RESET. After seeing it,
 software waits for CORE_CONFIGURED = 1 and then clears it with a commit
-with CLEAR_ERRORS = 1, which also clears the four framing flags. A read of
-STATUS right after power-on returns 0x08 (0x0C once the core is
-configured), where release 1.6 returned 0x00 (0x04).
+with CLEAR_ERRORS = 1, which also clears the four framing flags. After
+power-on STATUS reads 0x08, then 0x09 and 0x0D while the automatic commit
+runs, and 0x0C once it has ended, where release 1.6 read 0x00, 0x01, 0x05
+and 0x04.
 
 Release 1.2 adds two read-only registers, SAT1 (0x040) and SAT2 (0x044).
 They hold the number of entries of the last completed frame that saturated

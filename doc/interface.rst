@@ -84,7 +84,8 @@ zero inside the block, so the stream may carry anything there.
 
 A beat is transferred at a rising edge of ``clk`` where ``vol_valid`` and
 ``vol_ready`` are both 1. ``vol_valid`` and the data may not be withdrawn
-until the beat is taken.
+until the beat is taken, except while ``rst_n`` or its synchronized copy is
+asserted.
 
 2.2 When the block takes beats
 ------------------------------
@@ -153,8 +154,9 @@ strip's results follow its own.
 ``res_last`` on its last (s = S-1, r = H-1, d = 80). A beat is transferred at
 a rising edge of ``clk`` where ``res_valid`` and ``res_ready`` are both 1.
 ``res_valid`` never depends on ``res_ready``, so a sink may wait for
-``res_valid`` before it raises ``res_ready``. Data and flags are stable while
-``res_valid`` is 1 and the beat has not been taken.
+``res_valid`` before it raises ``res_ready``. Once ``res_valid`` is 1 it
+stays 1, with data and flags unchanged, until the beat is taken or ``rst_n``
+clears it.
 
 3.2 Latency and rate
 --------------------
@@ -163,8 +165,11 @@ With both streams unthrottled, the displacement pass retires LANES entries a
 cycle (four in this build) and a strip row takes 82 steps of 24 / LANES
 cycles. The last two output rows of a frame are produced by two drain periods
 that follow the frame's last strip row whatever comes next, so ``res_last``
-leaves without a following frame. Result rows lag their input rows by two
-row periods. Results of frames that follow each other are never mixed or
+leaves without a following frame. Pass 2 outputs a strip row two row
+periods after pass 1 processes it, so with both streams unthrottled the
+row's first result beat leaves two to three row periods after its last
+volume beat, unless the row waited for the drain periods of the frame
+before. Results of frames that follow each other are never mixed or
 reordered.
 
 4. Registers
@@ -182,7 +187,8 @@ Transfers have no wait states, so PREADY rises at the pclk edge that ends
 the setup phase. An access that the APB reset holds gets PREADY only after
 the release (section 6.2). The read data is registered at the edge at which
 PREADY rises, so a read returns the value that the register held just before
-that edge.
+that edge. A write takes effect at the edge that completes it (PSEL, PENABLE
+and PREADY all 1), and a CTRL write with COMMIT = 1 starts its commit there.
 
 ======  ==========  ======  ================================================  ================================
 Offset  Name        Access  Fields                                            Reset value
@@ -207,7 +213,7 @@ Offset  Name        Access  Fields                                            Re
 0x044   SAT2        RO      [26:0] saturated pass-2 entries                   0 after ``rst_n`` (section 4.4)
 ======  ==========  ======  ================================================  ================================
 
-CTRL reads 0. A CTRL write without COMMIT has no effect. Addresses are
+CTRL reads 0 with PSLVERR = 0. A CTRL write without COMMIT has no effect. Addresses are
 decoded on all twelve bits, so an address that is not a multiple of four is
 unmapped. The reset values give W = 960, H = 540 and two identity
 filters (centre tap 1, SHIFT1 = 0, SCALE2 = 1, SHIFT2 = 0). Tap t = 3i + j
@@ -219,10 +225,14 @@ weights the neighbour at offset (i-1, j-1): in pass 1 the offset is
 
 FRAMES counts result frames whose ``res_last`` beat has been transferred; the
 count moves one ``clk`` cycle after the transfer.
-CORE_BUSY is 1 while a frame is being loaded, while the pipeline holds any
-part of a frame, and while the result stream holds an untaken beat. Status
-bits and FRAMES reach the APB side through synchronizers, so they lag the
-core by up to four pclk cycles. FRAMES is passed in Gray code and never reads
+CORE_BUSY is 1 while the loader holds a transferred beat, also one that it
+discards, while a frame is being loaded, while the pipeline holds any part
+of a frame, and while the result stream holds an untaken beat, and 0
+otherwise. Status bits and FRAMES reach the APB side through synchronizers,
+so they lag the core by up to four pclk cycles, from the ``clk`` edge at
+which the core's status flop or frame counter changes to the pclk edge that
+registers the read data. CORE_BUSY's flop follows the busy condition by one
+``clk`` cycle. FRAMES is passed in Gray code and never reads
 a value that the counter did not hold.
 
 CORE_RESET tells software that the core has been reset, and so has dropped
@@ -265,12 +275,26 @@ later frames. For a commit in between, either set may apply.
 After ``rst_n`` the core holds no live set (CORE_CONFIGURED = 0) and, once
 its reset has ended, asks for one. The APB side starts a commit by itself
 when it sees that request and no commit is pending, so the core takes the
-register file's current values without software action. ``vol_ready`` stays
-0 until then. The core does not ask while it is in reset, nor after an APB
+register file's current values without software action. COMMIT_PENDING is
+1 during the automatic commit, as during any other. ``vol_ready`` stays 0
+until then. The core does not ask while it is in reset, nor after an APB
 reset alone, so an APB reset never commits the reset values to a configured
 core. Software that programs the block after a reset should wait for
 CORE_CONFIGURED = 1 before its own commit, so that the automatic commit does
 not take a half-written set.
+
+At the rated clocks each crossing of the handshake into ``clk``, with the
+core's answer, settles within one pclk cycle, and each crossing into pclk
+takes two pclk edges, so a commit takes a fixed number of pclk edges.
+Counted from the edge at which a commit starts (the edge that completes its
+CTRL write, or for a remembered commit the edge at which the commit before
+it ends), COMMIT_PENDING reads 0 in a read whose data is registered at the
+sixth edge or later, and a remembered commit starts at that sixth edge.
+After ``rst_n`` rises, or after ``presetn`` rises where that is later, the
+APB side starts the automatic commit at the third or fourth pclk edge,
+CORE_CONFIGURED reads 1 from the seventh edge at the latest, and
+COMMIT_PENDING reads 0 from the tenth. Software that waits for either bit
+can set its time-out from these counts.
 
 4.4 Saturation counts
 ---------------------
@@ -359,7 +383,9 @@ APB write to VOL_SIZE..WEIGHT2_2 while        completes without wait states and 
 COMMIT_PENDING = 1                            register file only, not the commit in flight
 COMMIT while COMMIT_PENDING = 1               remembered (one deep, CLEAR_ERRORS bits ORed); it
                                               starts when the pending commit completes, with the
-                                              register file's values at that time
+                                              register file's values at that time;
+                                              COMMIT_PENDING stays 1 until the remembered commit
+                                              completes
 Commit captured at the edge that takes a      the frame uses the set live before the capture;
 ``vol_start`` beat                            the commit applies from the next frame
 Frame start while a commit is pending         the frame may use the old or the new set; software
@@ -442,8 +468,9 @@ discarded, and a result beat may be taken by the sink although the block
 counts it as lost. FRAMES may read any value for four pclk cycles after
 ``rst_n`` falls (counted as in section 4.4), because all bits of its Gray
 code clear at once. The window of SAT1 and SAT2 is one cycle longer
-(section 4.4). After the release, ``vol_ready`` rises at the earliest three
-edges after the synchronized reset ends.
+(section 4.4). After the release, ``vol_ready`` rises at the earliest at the
+fourth rising edge of ``clk`` after ``rst_n`` rises, two edges after the
+synchronized reset ends.
 
 6.2 APB reset ``presetn``
 -------------------------
@@ -460,8 +487,9 @@ no reset and keep following the core while ``presetn`` is low, also when a frame
 during the reset. The core's request for a configuration is 0 while the
 core is configured, so the APB reset starts no commit.
 
-An APB access that starts while the synchronized reset is still asserted is
-held with PREADY = 0 until the release, and then completes. An access whose
+An APB access that starts while the synchronized reset is still asserted, or
+whose setup phase is under way when ``presetn`` falls, is held with
+PREADY = 0 until the release, and then completes. An access whose
 access phase is under way when ``presetn`` falls is abandoned: PREADY falls
 at once, and a write may or may not have taken effect.
 
