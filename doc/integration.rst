@@ -154,6 +154,35 @@ note two points:
   view carries no clock period. The periods of mode shift (10 ns on both
   clocks) come from ``cvf_shift.sdc``.
 
+The fall of a reset reaches the port flops through the clear arcs of its
+synchronizer and of the port flop (interface specification, sections 6.1
+and 6.2). ``make signoff`` times these paths at SS with 5% OCV on the final
+layouts (``check-reset-path``); the figures below are those of release 1.7
+(run 54). The limit is the specified bound less the neighbour's share of
+the port's budget, and the window is the delay plus that share: no transfer
+is taken at an edge that comes later than the window after the fall.
+
+======================  ========  =========  ========  ===================
+Path                    cvf       cvf_split  Limit     Window, worse level
+======================  ========  =========  ========  ===================
+``rst_n`` to            729.1 ps  638.3 ps   63 ps     1,066 ps against
+``vol_ready``                                          400 ps, missed
+``rst_n`` to            741.1 ps  783.7 ps   21 ps     1,163 ps against
+``res_valid``                                          400 ps, missed
+``presetn`` to          500.7 ps  739.1 ps   1,000 ps  5.74 ns against
+``pready``                                             6 ns, kept
+======================  ========  =========  ========  ===================
+
+The timing views carry no arc from a reset to these outputs, so a top that
+needs the delays takes them from this table. With the timer's clear arcs
+enabled, the timing model also takes the synchronizer's clocked output
+through the port flop's clear arc as a clock-to-output path, which is
+false, since the synchronizer's output falls only by its clear, and the
+model writer leaves out the exceptions with ``-through`` that a false path
+through the clear pins would need. A trial view of ``cvf`` at SS (run 53)
+gave ``vol_ready`` a clock-to-output arc of 699 ps for its 463 ps, and each
+reset pin a check of its falling edge against the clock.
+
 Hold inside the block is met with 5.1 ps to spare at FF (sign-off, run 50).
 Flat timing at a top can read hold inside a block a few ps worse than the
 block alone, so the top should keep that margin in mind.
@@ -287,6 +316,10 @@ Mutant of the frame count      bit 12 of its synchronizer survives the sign-off'
 Upper bits of SAT1 and SAT2    bits 16 to 26 are reached only by the long run
                                and the formal proof, not by the bench (r18)
 Hold margin                    5.1 ps at FF
+Reset to the stream ports      the fall of ``rst_n`` reaches ``vol_ready`` and
+                               ``res_valid`` in 638 to 784 ps against limits of
+                               63 and 21 ps; no layout of the synchronized clear
+                               meets them (section 4)
 Clock skew                     29.2 ps of 30 ps at the register and macro pins
 SRAM views                     typical only; timing, power and IR are estimates
 =============================  ==================================================
@@ -352,8 +385,8 @@ the halves of a bank are never clocked apart (specification, section
 13.6). The arrival of each clock at the block's register and SRAM clock
 pins, per corner and edge, is in ``clock_latency.txt``, which ``make
 handoff`` writes for the derivative. The port budgets count from the mean
-arrival given there, and the notes of section 4 on reading the views apply
-as they stand.
+arrival given there, and the notes of section 4 on reading the views and
+the reset delays (in their ``cvf_split`` column) apply as they stand.
 
 10.4 Power
 ----------

@@ -461,11 +461,23 @@ holds that reset for at least two edges after ``rst_n`` rises, so the
 ``clk`` length leaves margin. The ``pclk`` length is needed because the APB
 side must see CORE_CONFIGURED = 0 to take the cleared saturation counts.
 
-No beat is transferred on either stream at an edge that comes 400 ps or
-more after ``rst_n`` falls. At an edge closer than that, the clear may not
-yet have reached the port flop: a volume beat transferred there is
-discarded, and a result beat may be taken by the sink although the block
-counts it as lost. FRAMES may read any value for four pclk cycles after
+The specified bound is that no beat is transferred on either stream at an
+edge that comes 400 ps or more after ``rst_n`` falls. At such an edge the
+neighbour must already see the port at 0 within its share of the port's
+budget (section 1), so the clear must reach the ``vol_ready`` pin within
+400 - 337 = 63 ps of the fall at the ``rst_n`` pin, and the ``res_valid``
+pin within 400 - 379 = 21 ps, at SS with 5% OCV. Neither level keeps the
+bound. The path runs through the synchronizer's clear arc, its reset net
+and the port flop's clear arc, and the synchronizer's clear arc alone takes
+about 60 ps and the port's output buffer about 50 ps, so no layout of this
+structure meets either limit. The integration notes (section 4) give the
+delays of the layouts and the windows that they keep instead: a beat may be
+transferred at an edge up to 1,066 ps after the fall on the volume stream
+and 1,163 ps after it on the result stream, which can be the second edge
+after the fall. At an edge inside the window the clear may not yet have
+reached the port flop: a volume beat transferred there is discarded, and a
+result beat may be taken by the sink although the block counts it as lost.
+FRAMES may read any value for four pclk cycles after
 ``rst_n`` falls (counted as in section 4.4), because all bits of its Gray
 code clear at once. The window of SAT1 and SAT2 is one cycle longer
 (section 4.4). After the release, ``vol_ready`` rises at the earliest at the
@@ -475,8 +487,8 @@ synchronized reset ends.
 6.2 APB reset ``presetn``
 -------------------------
 
-``presetn`` low asynchronously clears ``pready`` and the APB reset
-synchronizer, and its release reaches the APB side after two rising edges of
+``presetn`` low asynchronously clears the APB reset synchronizer, whose
+output asynchronously clears ``pready``, and its release reaches the APB side after two rising edges of
 ``pclk``. The APB reset alone returns the register file (VOL_SIZE to
 WEIGHT2_2) to its reset values and abandons a commit in flight on the APB
 side (the core then drops its acknowledge). The core keeps processing with
@@ -490,8 +502,12 @@ core is configured, so the APB reset starts no commit.
 An APB access that starts while the synchronized reset is still asserted, or
 whose setup phase is under way when ``presetn`` falls, is held with
 PREADY = 0 until the release, and then completes. An access whose
-access phase is under way when ``presetn`` falls is abandoned: PREADY falls
-at once, and a write may or may not have taken effect.
+access phase is under way when ``presetn`` falls is abandoned: PREADY is 0 at
+every rising edge of ``pclk`` that comes 6 ns or more after the fall, and a
+write may or may not have taken effect. Of these 6 ns the master takes the
+5 ns of PREADY's budget (section 1), which leaves the clear 1 ns, a tenth of
+the pclk period, from the fall at the ``presetn`` pin to the ``pready`` pin
+at SS with 5% OCV. Both levels keep it (integration notes, section 4).
 
 The minimum length of ``presetn`` is 4 cycles of ``pclk``, with ``pclk``
 running.
