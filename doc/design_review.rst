@@ -28,9 +28,13 @@ No.  Failing case                              Severity  Fix                    
      output rows and res_last never leave                strip row, needing no input (plan 3.1)
 3    SCALE2 changed between frames: frame n's  serious   the configuration travels with the frame as  run configs
      last rows take frame n+1's values                   copies A, B and C (plan 8)
-4    rst_n falls 300 ps after an edge while a  serious   vol_ready, res_valid and pready come from    runs resets, reset_min
-     beat is offered: a synchronously reset              flops cleared asynchronously by the reset
-     ready flop takes one more beat                      synchronizer (interface 6)
+4    rst_n falls 300 ps after an edge while a  serious   vol_ready, res_valid and pready come from    runs resets, reset_min in
+     beat is offered: a synchronously reset              flops cleared asynchronously by the reset    zero delay; check-reset-path
+     ready flop takes one more beat                      synchronizer (interface 6)                   times the clear at SS: 638 to
+                                                                                                      784 ps to the stream ports,
+                                                                                                      so the edge 542 ps after the
+                                                                                                      fall can still transfer (open,
+                                                                                                      interface 6.1)
 5    two lanes: line word 1 written 10 or      serious   read schedule fixed per lane count, with     bound assertions in every
      more cycles after its last bank read                the h0 re-read at two lanes (plan 4.3, 5.2)  run at L = 2, 3, 4
 6    late strip row: pass 1 reads a bank the   serious   the period starts only when the row is       run stalls (late row at
