@@ -36,6 +36,9 @@ Release  Clone of  Run  Record  Change
 1.6      03ad15f   50   r22     spare cells on both levels
 1.7      bbf7c3f   52   r23     CORE_RESET on the metal layers of both levels;
                                 release commit f123a60
+1.8      3abc4f0   54   r24     reset assertion timed, its stream misses listed;
+                                interface completed; layouts of 1.7;
+                                release commit 9ef08f4
 =======  ========  ===  ======  ====================================================
 
 The record run of each release is ``make signoff SIGNOFF_FLAGS=--record``.
@@ -59,6 +62,8 @@ Release  Run  Level        Verdict       Passed  Open              Gap SS, FF
 1.6      50   cvf_split    SIGNOFF PASS  30      none              0.40, 0.55 ps
 1.7      52   cvf          SIGNOFF OPEN  30      die-area goal     0.51, 0.46 ps
 1.7      52   cvf_split    SIGNOFF FAIL  30      faults (r23)      0.46, 0.55 ps
+1.8      54   cvf          SIGNOFF OPEN  30      die-area goal     0.51, 0.46 ps
+1.8      54   cvf_split    SIGNOFF PASS  31      none              0.46, 0.55 ps
 =======  ===  ===========  ============  ======  ================  =============
 
 The release run is ``signoff run signoff/LEVEL.toml --release`` in the same
@@ -81,6 +86,7 @@ Release  Run  Level        Verdict       Passed  Among those passed  Failed
 1.6      50   cvf_split    SIGNOFF PASS  31      lock, record        none
 1.7      52   cvf          SIGNOFF FAIL  31      lock, record        die-area goal
 1.7      52   cvf_split    SIGNOFF PASS  32      lock, record        none
+1.8      54   cvf_split    SIGNOFF PASS  32      lock, record        none
 =======  ===  ===========  ============  ======  ==================  =============
 
 In run 37 the release run of ``cvf`` failed only the die-area goal.
@@ -470,4 +476,48 @@ and ``make read-views-fails`` failed on each damaged input.
 
 The release tables above give the record run of ``cvf`` on ``fed60e7`` and
 that of ``cvf_split`` on ``bbf7c3f`` and ``fed60e7``.
+
+11. Release 1.8
+===============
+
+Release 1.8 is commit ``9ef08f4`` (run record r24). Its layouts, views
+and hand-off files are those of release 1.7, which ``make signoff``
+rebuilds byte for byte. It adds the timing of each reset's fall through to
+the port flops that it clears, and corrects and completes the interface
+specification.
+
+11.1 Changes
+------------
+
+* Checks: ``check-reset-path`` (``scripts/check_reset_path.tcl``), run by
+  ``make signoff``, times ``rst_n`` to ``vol_ready`` and ``res_valid`` and
+  ``presetn`` to ``pready`` at SS through the clear arcs, against the
+  specified bounds less the ports' budgets, and ``check-reset-path-fails``
+  fails it on a cut bound. The stream paths miss on both levels and stand
+  in ``signoff/pending``; ``pready`` keeps its bound.
+* Constraints: the comment on the reset pins' bound says what it bounds,
+  the path to the synchronizers alone. No timing changed.
+* Interface specification: the reset bounds with their derivation and the
+  miss (6.1), PREADY's bound (6.2), the first rise of ``vol_ready`` after
+  ``rst_n`` (6.1), and twelve points of sections 2.1 to 6.2.
+* Integration notes: the reset delays of both levels (section 4), the
+  STATUS sequence after power-on (section 7) and the open reset item
+  (section 9).
+
+11.2 Release run
+----------------
+
+Run 54 is the fresh clone of ``3abc4f0`` with an empty build folder,
+``make signoff SIGNOFF_FLAGS=--record`` of each level at eight threads,
+the two levels side by side. It rebuilt the final DEFs of releases 1.6 and
+1.7 byte for byte, and every project check passed but ``check-reset-path``,
+which failed on the listed stream paths of both levels. Sign-off itself
+stopped at once on the keys of the new open rows, which ``95bcf8b``
+mends, and the record runs were made again in the same build on
+``9ef08f4``: ``cvf`` SIGNOFF OPEN (30 passed, the die-area goal open),
+``cvf_split`` SIGNOFF PASS (31 passed), with a ``runs/signoff.csv`` equal
+to the committed one. The release run of ``cvf_split`` on ``9ef08f4`` gave
+SIGNOFF PASS (32 passed, faults 14 of 14). ``cvf`` had no release run,
+since its open die-area goal fails one. ``make read-views`` in the same
+build passed every step (run record r24, section 7).
 

@@ -29,53 +29,65 @@ the packer and the crossbar east of bank B. The routed view is
 
 ## 1. Status
 
-Release 1.7 is commit `f123a60`. It defines STATUS bit 3, CORE_RESET,
-which tells software that the core has been reset and has dropped the frame
-in progress (interface specification, section 4.2). The change is made on
-the metal layers alone, on the routed layouts of release 1.6, from four
-spare flops and four spare gates of the register group beside the register
-file on each level (specification, section 15). Every cell, fill cell and
-pin is where release 1.6 put it, which sign-off's frozen check
-(`base_layers`, `ports`, `pins`, `outline`) confirmed on both levels
-against the release 1.6 DEFs, which `make signoff` rebuilt byte for byte
-first (cvf 5e51750f693c, cvf_split c2bf873f536a).
+Release 1.8 is commit `9ef08f4`. Its layouts, views and hand-off files are
+those of release 1.7, which `make signoff` rebuilds byte for byte. It
+times the fall of each reset through to the port flops that it clears
+(`check-reset-path`), which no timing session had followed, and finds that
+the stream paths miss the interface specification's bound on both levels
+(section 1.2). It also corrects and completes the interface specification
+(sections 2.1 to 6.2) and the integration notes (sections 4, 7 and 9).
 
-* `cvf_split` is signed off. In run 52, `signoff run --release` at commit
-  `f123a60` gave **SIGNOFF PASS** (32 checks, lock, record, rebuilt,
-  frozen and faults among them; run record r23). Its record run before,
-  on `bbf7c3f` and `fed60e7`, had passed every check but the planted
-  faults (12 of 14), for a fault of the configuration that `f123a60`
-  mends.
-* `cvf` is not signed off. At commit `fed60e7`, `make LEVEL=cvf signoff`
-  ends **SIGNOFF OPEN** (30 checks passed) with only the specification's
+Release 1.7 (commit `f123a60`) defined STATUS bit 3, CORE_RESET, which
+tells software that the core has been reset and has dropped the frame in
+progress (interface specification, section 4.2). The change is made on the
+metal layers alone, on the routed layouts of release 1.6, from four spare
+flops and four spare gates of the register group beside the register file
+on each level (specification, section 15). Every cell, fill cell and pin
+is where release 1.6 put it, which sign-off's frozen check (`base_layers`,
+`ports`, `pins`, `outline`) confirms on both levels against the release
+1.6 DEFs, which `make signoff` rebuilds byte for byte first (cvf
+5e51750f693c, cvf_split c2bf873f536a).
+
+* `cvf_split` is signed off. In run 54, `signoff run --release` at commit
+  `9ef08f4` gave **SIGNOFF PASS** (32 checks, lock, record, rebuilt,
+  frozen and faults among them), after its record run on the same commit
+  gave SIGNOFF PASS (31 checks). Its `make signoff` fails on the project's
+  reset-path check alone, on the two stream paths that stand in
+  `signoff/pending` as the project's own rows.
+* `cvf` is not signed off. At commit `9ef08f4`, its record run ends
+  **SIGNOFF OPEN** (30 checks passed) with only the specification's
   die-area goal open, which stands in `signoff/pending` with its figure and
   cause. No outline that holds the upright 256 x 128 bank can meet it. That
-  cause also rules out the 53% starting utilization. Its `--release` run on
-  `f123a60` fails on that row alone (31 checks passed).
+  cause also rules out the 53% starting utilization. Its `make signoff`
+  also fails on the reset-path check's two stream paths.
 
-Run 52 is a fresh clone of `bbf7c3f` with an empty build folder. Its
-uninterrupted `make signoff SIGNOFF_FLAGS=--record` rebuilt every layout
-and passed every project check, but sign-off's planted faults failed on
-both levels for faults of the configuration: make handed its RTL file list
-to a fault's own make, and two bench faults did not reach the patched
-copy. Commits `fed60e7` and `f123a60` mend them, and the sign-off runs
-above were made again on the same build (run record r23, section 5).
+Run 54 is a fresh clone of `3abc4f0` with an empty build folder. Its
+`make signoff SIGNOFF_FLAGS=--record` of each level rebuilt every layout
+with the DEFs above (release 1.7's change: a2c85b2362c5, 8da151c7c471) and
+ran every project check, and all passed but the reset-path check, as
+listed. Sign-off itself stopped at once, since it took the new open rows,
+then keyed by level, for checks of its own; commit `95bcf8b` keys them
+apart, and the record runs were made again in the same build on
+`9ef08f4`, followed by the release run of `cvf_split` (run record r24,
+section 7).
 
 The RTL, testbench and model of release 1.6 stay as they are in `rtl/`,
 `tb/` and `model/`, so that the stages rebuild release 1.6's layouts. The
-change is a description per level (`eco/cvf.txt`, `eco/cvf_split.txt`),
-and the RTL, testbench and model changes are patches in `eco/` that `make
-patched` applies to copies in `build/patched`, which the design
-descriptions and sign-off read. What each release changed, and the runs
-that released them, are described in the Release history.
+change of release 1.7 is a description per level (`eco/cvf.txt`,
+`eco/cvf_split.txt`), and the RTL, testbench and model changes are patches
+in `eco/` that `make patched` applies to copies in `build/patched`, which
+the design descriptions and sign-off read. What each release changed, and
+the runs that released them, are described in the Release history.
 
 ### 1.1 Targets
 
-The project's own checks all pass on both levels. The figures below come
-from run 52, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of
-commit `bbf7c3f` with an empty build folder, unless the last column says
-otherwise. Timing through the SRAMs, power and IR drop depend on the
-fakeram views, which are typical only, so their figures are estimates.
+The project's own checks pass on both levels, but for the reset-path
+check's stream paths. The figures below come from run 54, `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of commit `3abc4f0` with an empty
+build folder, made again on `9ef08f4` in the same build, and equal those
+of run 52 (release 1.7), unless the last column says otherwise. Timing
+through the SRAMs, power and IR drop depend on the fakeram views, which are
+typical only, so their figures are estimates.
 
 | Target | Required | cvf | cvf_split | From |
 |---|---|---|---|---|
@@ -83,6 +95,8 @@ fakeram views, which are typical only, so their figures are estimates.
 | Hold at FF (and SS) | met | +5.1 ps (FF), +27.3 ps (SS) | +6.5 ps (FF), +19.4 ps (SS) | sign-off |
 | Mode shift, 100 MHz | met | setup +787 ps, hold +5.1 ps | setup +849 ps, hold +6.5 ps | sign-off |
 | Port budgets (337, 379 ps, APB 5 ns) | met | met, port skew at most 18.5 ps (FF) | met, port skew at most 10.0 ps (FF) | sign-off |
+| Reset fall to `vol_ready`, `res_valid` at SS (bound 400 ps less the port budget) | 63 ps, 21 ps | 729.1 ps, 741.1 ps (missed) | 638.3 ps, 783.7 ps (missed) | `check_reset_path` |
+| Reset fall to `pready` at SS (bound 6 ns less the port budget) | 1 ns | 500.7 ps | 739.1 ps | `check_reset_path` |
 | Result rate | at least 1,768 per 1,000 cycles | 3,409 | 3,409 | testbench workload |
 | Workload power (release target) | 56.57 / 62.16 mW at most | 51.62 mW (estimate) | 56.38 mW (estimate) | sign-off |
 | STATUS[3] CORE_RESET | as specified, on the metal layers alone | 8 spares of `regs`, 0 cells added, removed, resized or moved | 8 spares of `regs`, 0 cells added, removed, resized or moved | sign-off frozen, `check_spares` |
@@ -119,6 +133,24 @@ The blocks are flat, so there is no flat timing across a hierarchy to run.
 ASAP7 has no antenna rules, so the antenna check has nothing to judge.
 The other open points are listed below.
 
+* The fall of `rst_n` reaches `vol_ready` in 729.1 ps (`cvf`) and
+  638.3 ps (`cvf_split`), and `res_valid` in 741.1 and 783.7 ps, at SS,
+  against the 63 ps and 21 ps that the interface specification's bound of
+  400 ps leaves beside the ports' budgets (section 6.1). `make signoff`
+  fails on these four paths (`check-reset-path`), and they stand in
+  `signoff/pending` as rows `reset_path:LEVEL:PORT`. No layout of the
+  present structure can meet them: the synchronizer's clear arc alone takes
+  about 60 ps and the port's output buffer about 50 ps, so no ECO or new
+  layout was made. A beat may be transferred up to 1,066 ps (volume) and
+  1,163 ps (result) after the fall, which can be the second edge after it
+  (run record r24, sections 2 and 3). `pready` keeps its bound of 1 ns,
+  which release 1.8 set, a tenth of the pclk period, after the delay had
+  been measured (interface specification, section 6.2).
+* The timing views carry no arc from a reset to an output: with the clear
+  arcs enabled, the model writer also takes a false clocked path through
+  the port flops' clear, which lengthened the clock-to-output arc of
+  `vol_ready` from 463 to 699 ps in a trial view. The integration notes,
+  section 4, give the delays instead (run record r24, section 4).
 * The clock skew of `cvf` at the macro pins is 29.2 ps of the 30 ps
   allowed, and its insertion 295.2 ps of 300 ps (`check_clock`). Its hold
   at FF has 5.1 ps of margin (release 1.5: 6.5 ps).
@@ -129,11 +161,12 @@ The other open points are listed below.
   section 1). The flag and the copy are functional flops on no scan chain;
   about 50 stuck-at faults (0.01%) are lost, a count of pins, since no ATPG
   has been run (specification, section 15.4).
-* No `make signoff` of `cvf_split` ran whole on `f123a60`: its record run
-  in run 52 ran on `bbf7c3f` and `fed60e7`, and its sign-off verdict is
-  that of the `--release` run on `f123a60`. A second record run on the
-  same build was stopped with the session's shell when the machine was
-  overloaded, and was not made again (run record r23, section 5).
+* No `make signoff` ran uninterrupted from an empty build folder on the
+  release commit `9ef08f4`: run 54 laid the layouts out in a fresh clone
+  of `3abc4f0`, whose sign-off stopped at once on the keys of the open
+  list, and made the sign-off runs and project checks again in that build
+  on `9ef08f4`, whose later commits change only the open list and the
+  documents (run record r24, section 7).
 * The project's proof of a changed netlist against the patched RTL in one
   job is inconclusive. `make eco-equiv` proves it in two steps, through the
   synthesis of the patched RTL (run record r23, section 2).
@@ -204,10 +237,9 @@ release 1.6 from scratch through detailed placement with its placed-layout
 and floorplan checks and their failing inputs, the early sign-off run on
 the placed layout and the equivalence proof of the placed netlist, and once
 the arithmetic and unit checks. `.ci/run` installs what it needs and calls
-it. With an empty HOME it passed on `bbf7c3f` (14 of 14
-steps, 3,235 s, beside the release run); the later commits change the way
-make starts sign-off, the commands of three planted faults, the pictures,
-the documents and the run records, none of which CI runs.
+it. With an empty HOME it passed on `9ef08f4` (14 of 14 steps, 2,482 s,
+beside the release run of run 54); the later commits change only the
+documents and run records.
 
 `make -f tests/arith/arith.mk arith-check arith-formal-tree` runs every
 check of the arithmetic, the requantizer's Booth proof (three minutes)
@@ -223,7 +255,8 @@ prints the hash of its final DEF. It then copies the routed database to
 views from the changed database. CI runs the same stages through
 placement. For each level `make signoff` runs `signoff run
 signoff/LEVEL.toml` on the changed layout, with `[frozen]` against release
-1.6's DEF, then the project's own checks (`scripts/checks.mk` and the
+1.6's DEF, then the project's own checks (`scripts/checks.mk`, with the
+reset-path check, which fails on the listed stream paths, and the
 floorplan check) and its two-step proof of the changed netlist
 (`make eco-equiv`, `make eco-equiv-fails`). `make handoff`,
 `make views`, `make read-views` and `make read-views-fails` also act on
