@@ -477,10 +477,11 @@ and 1,163 ps after it on the result stream, which can be the second edge
 after the fall. At an edge inside the window the clear may not yet have
 reached the port flop: a volume beat transferred there is discarded, and a
 result beat may be taken by the sink although the block counts it as lost.
-FRAMES may read any value for four pclk cycles after
-``rst_n`` falls (counted as in section 4.4), because all bits of its Gray
-code clear at once. The window of SAT1 and SAT2 is one cycle longer
-(section 4.4). After the release, ``vol_ready`` rises at the earliest at the
+
+FRAMES may read any value for four pclk cycles after ``rst_n`` falls
+(counted as in section 4.4), because all bits of its Gray code clear at
+once. The window of SAT1 and SAT2 is one cycle longer (section 4.4). After
+the release, ``vol_ready`` rises at the earliest at the
 fourth rising edge of ``clk`` after ``rst_n`` rises, two edges after the
 synchronized reset ends.
 
@@ -488,8 +489,8 @@ synchronized reset ends.
 -------------------------
 
 ``presetn`` low asynchronously clears the APB reset synchronizer, whose
-output asynchronously clears ``pready``, and its release reaches the APB side after two rising edges of
-``pclk``. The APB reset alone returns the register file (VOL_SIZE to
+output asynchronously clears ``pready``, and its release reaches the APB
+side after two rising edges of ``pclk``. The APB reset alone returns the register file (VOL_SIZE to
 WEIGHT2_2) to its reset values and abandons a commit in flight on the APB
 side (the core then drops its acknowledge). The core keeps processing with
 its live set, which no longer matches the register file until software
