@@ -158,7 +158,8 @@ The fall of a reset reaches the port flops through the clear arcs of its
 synchronizer and of the port flop (interface specification, sections 6.1
 and 6.2). ``make signoff`` times these paths at SS with 5% OCV on the final
 layouts (``check-reset-path``); the figures below are those of release 1.8
-(run 54), whose layouts are those of release 1.7. The limit is the specified bound less the neighbour's share of
+(run 54), whose layouts are those of release 1.7 (final DEFs a2c85b2362c5
+of ``cvf`` and 8da151c7c471 of ``cvf_split``). The limit is the specified bound less the neighbour's share of
 the port's budget, and the window is the delay plus that share: no transfer
 is taken at an edge that comes later than the window after the fall.
 
