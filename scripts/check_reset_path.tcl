@@ -12,13 +12,12 @@
 # can no longer take a transfer, so the path is timed as a maximum delay of
 # the promise ending at the port, where the port's output budget (the
 # neighbour's share) is taken off it: the limit of the path is the promise
-# less that budget. The layout is read at one corner (SS unless
-# CHECK_CORNER), with the constraints' derates.
+# less that budget. The layout is read at SS, the corner of the longest
+# delay, with the SS parasitics of CHECK_SPEF and the constraints' derates.
 
 source scripts/check_design.tcl
 
-set corner [expr {[info exists ::env(CHECK_CORNER)] && $::env(CHECK_CORNER) ne "" ? $::env(CHECK_CORNER) : "SS"}]
-if {$corner ni $corners} { check_fail "check_reset_path: corner '$corner' is none of $corners" }
+set corner SS
 if {![info exists ::env(CHECK_RESET_PATHS)] || [llength $::env(CHECK_RESET_PATHS)] == 0} {
     check_fail "check_reset_path: no paths given in CHECK_RESET_PATHS"
 }
@@ -67,10 +66,9 @@ foreach entry $checked {
     set through {}
     foreach pin [lreverse [[$path path] pins]] {
         if {[$pin is_top_level_port]} continue
-        set name [get_full_name $pin]
-        set cell [get_cells -of_objects [get_pins $name]]
+        set cell [get_cells -of_objects $pin]
         if {[string match *DFF* [get_property $cell ref_name]]} {
-            lappend through "[get_full_name $cell]/[get_property [get_pins $name] lib_pin_name]"
+            lappend through "[get_full_name $cell]/[get_property $pin lib_pin_name]"
         }
     }
     if {![llength [lsearch -all -regexp $through {/(RESETN|SETN)$}]]} {
