@@ -15,7 +15,7 @@ south.
 ========
 
 ``make handoff`` writes the views into ``build/cvf-eco/handoff/`` from the
-signed-off layout, which release 1.7 made on the metal layers of release
+final layout, which release 1.7 made on the metal layers of release
 1.6's layout in ``build/cvf`` (section 12). The abstract and the four timing views are also committed
 under ``views/`` (``make views``), and the sign-off compares them with the
 ones just built.
@@ -336,7 +336,7 @@ fakeram_256x64 (specification, section 13) and is handed over with the same
 set of views as ``cvf``. Its layout and views name the cell ``cvf``, as the
 base level does, so a top instantiates one of the two levels and takes all
 its views from that level. ``make handoff`` writes the derivative's views
-into ``build/cvf_split/handoff/`` from its signed-off layout, with the file
+into ``build/cvf_split/handoff/`` from its final layout, with the file
 names of section 1 (``make handoff LEVEL=cvf_split`` builds this level
 alone). The
 abstract and the four timing views are also committed under
@@ -406,7 +406,7 @@ VDD      8.10, 51.30
 VSS      29.70, 72.90
 =======  ===============
 
-The derivative is signed off under limits of its own, which equal those of
+The derivative is judged against limits of its own, which equal those of
 ``cvf`` except that the macro power names fakeram_256x64 alone. The analysis
 assumes 2.0 mW for each of the eight, 16.0 mW of macros against 15.0 mW in
 ``cvf``. The limit of 3% per rail is shared with the top as in section 5.

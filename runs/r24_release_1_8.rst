@@ -96,7 +96,7 @@ window, but none comes near the limits, so no ECO or new layout was made
 for them. Meeting the volume limit at all would take a gate on the output
 that the reset pin drives directly, which the interface's rule that every
 output comes from a flop excludes; the result limit is below one such gate
-as well. The rows ``reset_path:LEVEL:PORT`` of ``signoff/pending`` and the
+as well. The rows ``reset_path_LEVEL_PORT`` of ``signoff/pending`` and the
 README list the four misses with their figures and causes.
 
 4. Timing views
@@ -126,7 +126,11 @@ and the integration notes (section 4) give the delays.
   takes a row of ``signoff/pending`` that starts with a configuration's
   name as one of its own checks, and ``reset_path`` is none. The rows now
   start with ``reset_path``; a sign-off run read the list without
-  complaint (``95bcf8b``).
+  complaint (``95bcf8b``). Since the requirements key a miss of the
+  project's own scripts without a colon, the rows were then keyed
+  ``reset_path_LEVEL_PORT``, with their figures and causes unchanged, and
+  run 55, a sign-off run of each level on the build of run 54's layouts,
+  read the list without complaint (section 9).
 
 6. Interface corrections
 ========================
@@ -224,3 +228,28 @@ release run and the read-back.
 * No ``make signoff`` ran uninterrupted from an empty build folder on
   ``9ef08f4``; run 54 built the layouts from ``3abc4f0`` and ran sign-off
   and the checks again on ``9ef08f4`` in the same build.
+
+9. Run 55: the open rows keyed without a colon
+==============================================
+
+Run 55 is ``signoff run`` of each level, with no flags, at seven cores, in
+the working build of run 53's layouts, after the four reset-path rows of
+``signoff/pending`` were keyed ``reset_path_LEVEL_PORT``. Both runs read the
+list without complaint. Every other check passed, but the die-area goal of
+``cvf``, which stays open, and ``frozen``, which could not run: the working
+build held no final DEF of release 1.6 (``there is no file
+build/LEVEL/final/cvf.def``), so each run ended SIGNOFF FAIL (``cvf`` 30
+passed, the die-area goal open; ``cvf_split`` 31 passed). The final folders
+of release 1.6 from run 54's build, whose DEFs hash to 5e51750f693c and
+c2bf873f536a as listed in section 7, were copied in, and ``signoff run
+--only frozen`` then passed 4 of 4 items on each level. The figures that
+sign-off printed (slack, power, area, bench) equal those of run 54. No
+``make signoff`` and no project check was run, since no input of either
+changed.
+
+.. code-block:: text
+
+    SIGNOFF FAIL cvf (not signed off): 30 passed; failed: frozen; open: goals; not applicable: antenna, levels
+    SIGNOFF FAIL cvf_split (not signed off): 31 passed; failed: frozen; not applicable: antenna, levels
+    PASS  frozen       4 of 4 items passed, 82 s
+    PASS  frozen       4 of 4 items passed, 90 s

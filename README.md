@@ -48,13 +48,15 @@ is where release 1.6 put it, which sign-off's frozen check (`base_layers`,
 1.6 DEFs, which `make signoff` rebuilds byte for byte first (cvf
 5e51750f693c, cvf_split c2bf873f536a).
 
-* `cvf_split` is signed off. In run 54, `signoff run --release` at commit
-  `9ef08f4` gave **SIGNOFF PASS** (32 checks, lock, record, rebuilt,
+Neither level is signed off.
+
+* `cvf_split` gives SIGNOFF PASS: in run 54, `signoff run --release` at
+  commit `9ef08f4` gave **SIGNOFF PASS** (32 checks, lock, record, rebuilt,
   frozen and faults among them), after its record run on the same commit
-  gave SIGNOFF PASS (31 checks). Its `make signoff` fails on the project's
-  reset-path check alone, on the two stream paths that stand in
-  `signoff/pending` as the project's own rows.
-* `cvf` is not signed off. At commit `9ef08f4`, its record run ends
+  gave SIGNOFF PASS (31 checks). It is not signed off, since its `make
+  signoff` fails on the project's reset-path check, on the two stream
+  paths listed in section 1.2.
+* `cvf` gives SIGNOFF OPEN: at commit `9ef08f4`, its record run ends
   **SIGNOFF OPEN** (30 checks passed) with only the specification's
   die-area goal open, which stands in `signoff/pending` with its figure and
   cause. No outline that holds the upright 256 x 128 bank can meet it. That
@@ -138,7 +140,7 @@ The other open points are listed below.
   against the 63 ps and 21 ps that the interface specification's bound of
   400 ps leaves beside the ports' budgets (section 6.1). `make signoff`
   fails on these four paths (`check-reset-path`), and they stand in
-  `signoff/pending` as rows `reset_path:LEVEL:PORT`. No layout of the
+  `signoff/pending` as rows `reset_path_LEVEL_PORT`. No layout of the
   present structure can meet them: the synchronizer's clear arc alone takes
   about 60 ps and the port's output buffer about 50 ps, so no ECO or new
   layout was made. A beat may be transferred up to 1,066 ps (volume) and
@@ -308,12 +310,13 @@ Release history names.
 
 ### 2.4 Tools
 
-The project needs the `signoff` command, which is its sign-off, and only
-SIGNOFF PASS is signed off. It also needs the synthesis, layout, simulation
-and equivalence tools listed with their versions in `tools/` (Tools,
-section 1), OpenROAD and KLayout for pictures and the GDS merge, Verilator,
-Icarus, Yosys with SBY and Z3, and Python 3 with NumPy. The ASAP7 platform
-is read from `$FLOW_HOME`.
+The project needs the `signoff` command, which is its sign-off. A level is
+signed off when its `make signoff` gives SIGNOFF PASS and every project
+check passes. It also needs the synthesis, layout, simulation and
+equivalence tools listed with their versions in `tools/` (Tools, section
+1), OpenROAD and KLayout for pictures and the GDS merge, Verilator, Icarus,
+Yosys with SBY and Z3, and Python 3 with NumPy. The ASAP7 platform is read
+from `$FLOW_HOME`.
 
 ## 3. Layout of the repository
 
