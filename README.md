@@ -167,8 +167,9 @@ The other open points are listed below.
   release commit `9ef08f4`: run 54 laid the layouts out in a fresh clone
   of `3abc4f0`, whose sign-off stopped at once on the keys of the open
   list, and made the sign-off runs and project checks again in that build
-  on `9ef08f4`, whose later commits change only the open list and the
-  documents (run record r24, section 7).
+  on `9ef08f4`. The later commits change the documents, the keys of the
+  open list and, in `847b6d1`, the reset-path check's script, which gives
+  the same paths and figures (run record r24, section 7).
 * The project's proof of a changed netlist against the patched RTL in one
   job is inconclusive. `make eco-equiv` proves it in two steps, through the
   synthesis of the patched RTL (run record r23, section 2).
@@ -240,8 +241,9 @@ and floorplan checks and their failing inputs, the early sign-off run on
 the placed layout and the equivalence proof of the placed netlist, and once
 the arithmetic and unit checks. `.ci/run` installs what it needs and calls
 it. With an empty HOME it passed on `9ef08f4` (14 of 14 steps, 2,482 s,
-beside the release run of run 54); the later commits change only the
-documents and run records.
+beside the release run of run 54); the later commits change the
+documents, the run records, the keys of the open list and the reset-path
+check's script, which CI does not run.
 
 `make -f tests/arith/arith.mk arith-check arith-formal-tree` runs every
 check of the arithmetic, the requantizer's Booth proof (three minutes)
